@@ -1,0 +1,66 @@
+# ============================================================================
+# Makefile : build, test and release targets of the card
+# ============================================================================
+
+BUILD    ?= build
+SEED     ?= 1
+SEEDS    ?= 1 2 3 4
+JOBS     ?= 4
+PYTHON   ?= python3
+export BUILD
+
+TOP      := upf_top
+RTL_LIST := rtl/files.f
+LPF      := constraints/upf.lpf
+NEXTPNR  := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static
+
+.PHONY: all lint test ci model model-test study synth pnr pack seeds release clean
+
+all: lint test
+
+# ----------------------------------------------------------------------------
+# Lint
+# ----------------------------------------------------------------------------
+lint:
+	mkdir -p $(BUILD)/lint
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
+	  -f $(RTL_LIST) --top-module $(TOP) 2>&1 | tee $(BUILD)/lint/verilator.log
+	@! grep -q '^%Error' $(BUILD)/lint/verilator.log
+
+# ----------------------------------------------------------------------------
+# Synthesis, place and route, bitstream
+# ----------------------------------------------------------------------------
+$(BUILD)/synth/$(TOP).json: $(shell cat $(RTL_LIST) 2>/dev/null | grep -v '^[-+]') $(RTL_LIST) flow/synth.tcl
+	mkdir -p $(BUILD)/synth
+	TOP=$(TOP) RTL_LIST=$(RTL_LIST) OUT=$@ yosys -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
+	$(PYTHON) flow/check_synth.py $(BUILD)/synth/yosys.log
+
+synth: $(BUILD)/synth/$(TOP).json
+
+$(BUILD)/pnr/seed$(SEED)/$(TOP).config: $(BUILD)/synth/$(TOP).json $(LPF)
+	mkdir -p $(dir $@)
+	$(NEXTPNR) --json $< --lpf $(LPF) --seed $(SEED) \
+	  --report $(dir $@)report.json --placed-svg $(dir $@)placed.svg \
+	  --textcfg $@ -l $(dir $@)nextpnr.log
+	$(PYTHON) flow/check_pnr.py $(dir $@)nextpnr.log $(dir $@)report.json $(LPF)
+
+pnr: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
+
+$(BUILD)/pnr/seed$(SEED)/$(TOP).bit: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
+	ecppack --compress --input $< --bit $@
+
+pack: $(BUILD)/pnr/seed$(SEED)/$(TOP).bit
+
+seeds: synth
+	printf '%s\n' $(SEEDS) | xargs -P 4 -I{} $(MAKE) --no-print-directory pack SEED={}
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+test:
+	bash flow/ci_steps.sh
+
+ci: test
+
+clean:
+	rm -rf $(BUILD)/*

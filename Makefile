@@ -64,3 +64,17 @@ ci: test
 
 clean:
 	rm -rf $(BUILD)/*
+
+# ----------------------------------------------------------------------------
+# Fragments of the units, models and testbenches
+# ----------------------------------------------------------------------------
+# A missing fragment leaves its targets undefined, so the CI step that calls
+# them fails.
+-include model/model.mk
+-include model/tests/tests.mk
+-include formal/model.mk
+-include tb/unit/io/unit.mk
+-include tb/unit/table/unit.mk
+-include tb/unit/meter/unit.mk
+-include tb/unit/lane/unit.mk
+-include tb/top/top.mk

@@ -24,7 +24,7 @@ all: lint test
 lint:
 	mkdir -p $(BUILD)/lint
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
-	  -f $(RTL_LIST) --top-module $(TOP) 2>&1 | tee $(BUILD)/lint/verilator.log
+	  tb/models/ecp5_sim.sv -f $(RTL_LIST) --top-module $(TOP) 2>&1 | tee $(BUILD)/lint/verilator.log
 	@! grep -q '^%Error' $(BUILD)/lint/verilator.log
 
 # ----------------------------------------------------------------------------
@@ -78,3 +78,8 @@ clean:
 -include tb/unit/meter/unit.mk
 -include tb/unit/lane/unit.mk
 -include tb/top/top.mk
+
+# ----------------------------------------------------------------------------
+# Release checks
+# ----------------------------------------------------------------------------
+-include flow/release.mk

@@ -43,7 +43,7 @@ if [ ! -f "$known" ]; then
 fi
 
 run_step tools       bash flow/check_tools.sh
-run_step pinplan     python3 tools/pinplan.py --check
+run_step pinplan     bash flow/check_pins.sh
 run_step lint        make --no-print-directory lint
 run_step model-test  make --no-print-directory model-test
 run_step unit-io     make --no-print-directory unit-io

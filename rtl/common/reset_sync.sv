@@ -1,0 +1,20 @@
+// ============================================================================
+// reset_sync.sv : asynchronous assert, synchronous release
+// ============================================================================
+
+module reset_sync (
+  input  logic clk,
+  input  logic rst_in,
+  output logic rst_out
+);
+
+  (* ASYNC_REG = "TRUE" *) logic [1:0] stages;
+
+  always_ff @(posedge clk or posedge rst_in) begin
+    if (rst_in) stages <= 2'b11;
+    else        stages <= {stages[0], 1'b0};
+  end
+
+  assign rst_out = stages[1];
+
+endmodule

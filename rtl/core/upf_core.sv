@@ -1,0 +1,375 @@
+// ============================================================================
+// upf_core.sv : lanes, stream table, meters and sessions
+// ============================================================================
+
+module upf_core
+  import upf_pkg::*;
+#(
+  parameter int SRAM_RD_LAT = 3,
+  parameter int CHAIN_MAX   = 16,
+  parameter int CLEAR_WORDS = 524288
+) (
+  input  logic        clk_core,
+  input  logic        rst_core,
+  input  logic        clk_sram,
+  input  logic        rst_sram,
+  input  logic        clk_sram_ph,
+  input  logic        clk_tx,
+  input  logic        rst_tx,
+
+  // Receive lanes, clk_core
+  // The uplink halves of these ports are idle until the uplink is built.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]  rx_valid,
+  input  lane_word_t  rx_word [8],
+  output logic [7:0]  rx_ready,
+
+  // Transmit byte streams, clk_tx
+  output logic [7:0]  tx_valid,
+  output logic [7:0]  tx_data [8],
+  output logic [7:0]  tx_last,
+  input  logic [7:0]  tx_ready,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // SRAM pins
+  output logic        sram_clk,
+  output logic [19:0] sram_a,
+  inout  wire  [35:0] sram_dq,
+  output logic [3:0]  sram_bw_n,
+  output logic        sram_we_n,
+  output logic        sram_ce_n,
+  output logic        sram_oe_n,
+  output logic        sram_adv_ld,
+  output logic        sram_cen_n,
+  output logic        sram_zz,
+
+  // Register bus slave, clk_core
+  input  logic        rb_req,
+  input  logic        rb_we,
+  input  logic [23:2] rb_addr,
+  input  logic [31:0] rb_wdata,
+  output logic        rb_ack,
+  output logic [31:0] rb_rdata,
+
+  output logic [7:0]  irq_source,
+
+  // clk_sram reset deferral
+  input  logic        sram_clear_on_start,
+  input  logic        sram_quiesce_req,
+  output logic        sram_quiesce_ack
+);
+
+  // ==========================================================================
+  // Register decode
+  // ==========================================================================
+  localparam int SLAVES = 8;
+  localparam int S_GLOBAL  = 0;
+  localparam int S_TABLE   = 1;
+  localparam int S_SESSION = 2;
+  localparam int S_METER   = 3;
+  localparam int S_LANE    = 4;
+
+  logic [SLAVES-1:0] slave_req;
+  logic [SLAVES-1:0] slave_ack;
+  logic [31:0]       slave_rdata [SLAVES];
+  logic [2:0]        select;
+  logic              select_none;
+
+  always_comb begin
+    select      = 3'(S_GLOBAL);
+    select_none = 1'b0;
+    if (rb_addr[23:8] == 16'h0000)
+      select = 3'(S_GLOBAL);
+    else if (rb_addr[23:8] == 16'h0001)
+      select = 3'(S_TABLE);
+    else if (rb_addr[23:12] == 12'h001 && rb_addr[11] == 1'b0)
+      select = 3'(S_LANE);
+    else if (rb_addr[23:16] == 8'h01 || rb_addr[23:17] == 7'b0000001)
+      select = 3'(S_SESSION);
+    else if (rb_addr[23:12] == 12'h040 || rb_addr[23:17] == 7'b0000011)
+      select = 3'(S_METER);
+    else
+      select_none = 1'b1;
+  end
+
+  // Lanes: N6 block 0x1000 + 0x100 n and N3 block 0x1400 + 0x100 n both go to
+  // lane n, which decodes its own two blocks.
+  logic [3:0] lane_req;
+  logic [3:0] lane_ack;
+  logic [31:0] lane_rdata [4];
+  logic [1:0] lane_select;
+  logic       lane_hit;
+
+  assign lane_hit    = rb_addr[23:12] == 12'h001 && rb_addr[11] == 1'b0;
+  assign lane_select = rb_addr[9:8];
+
+  always_comb begin
+    slave_req = '0;
+    lane_req  = '0;
+    if (rb_req && !select_none) begin
+      if (lane_hit)
+        lane_req[lane_select] = 1'b1;
+      else
+        slave_req[select] = 1'b1;
+    end
+  end
+
+  // Unmapped addresses are acknowledged, read 0 and ignore writes.
+  logic none_ack;
+  always_ff @(posedge clk_core) begin
+    if (rst_core) none_ack <= 1'b0;
+    else          none_ack <= rb_req && select_none && !none_ack;
+  end
+
+  always_comb begin
+    rb_ack   = none_ack;
+    rb_rdata = '0;
+    if (lane_hit) begin
+      rb_ack   = lane_ack[lane_select];
+      rb_rdata = lane_rdata[lane_select];
+    end else if (!select_none) begin
+      rb_ack   = slave_ack[select];
+      rb_rdata = slave_rdata[select];
+    end
+  end
+
+  assign slave_ack[SLAVES-1:S_LANE] = '0;
+  for (genvar s = S_LANE; s < SLAVES; s++) begin : g_unused_slave
+    assign slave_rdata[s] = '0;
+  end
+
+  // ==========================================================================
+  // Core globals: drain bound and age limit
+  // ==========================================================================
+  logic [15:0] drain_bound_us;
+  logic [15:0] age_limit_us;
+  logic        global_ack;
+  logic [31:0] global_rdata;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      drain_bound_us <= 16'd150;
+      age_limit_us   <= 16'd100;
+      global_ack     <= 1'b0;
+      global_rdata   <= '0;
+    end else begin
+      global_ack <= slave_req[S_GLOBAL] && !global_ack;
+      if (slave_req[S_GLOBAL] && !global_ack) begin
+        case (rb_addr[7:2])
+          6'h0C: begin
+            if (rb_we) drain_bound_us <= rb_wdata[15:0];
+            global_rdata <= {16'd0, drain_bound_us};
+          end
+          6'h0D: begin
+            if (rb_we) age_limit_us <= rb_wdata[15:0];
+            global_rdata <= {16'd0, age_limit_us};
+          end
+          default: global_rdata <= '0;
+        endcase
+      end
+    end
+  end
+
+  assign slave_ack[S_GLOBAL]   = global_ack;
+  assign slave_rdata[S_GLOBAL] = global_rdata;
+
+  // ==========================================================================
+  // Stream table
+  // ==========================================================================
+  logic [3:0]  lk_req_valid, lk_req_ready;
+  logic [62:0] lk_req_key [4];
+  logic [3:0]  lk_rsp_valid, lk_rsp_hit, lk_rsp_blocked;
+  logic [11:0] lk_rsp_session [4];
+  logic [1:0]  lk_rsp_qf [4];
+  logic [12:0] lk_rsp_meter [4];
+  logic [14:0] lk_rsp_handle [4];
+
+  logic [3:0]  cnt_valid, cnt_ready, cnt_drop;
+  logic [14:0] cnt_handle [4];
+  logic [3:0]  cnt_reason [4];
+
+  logic        irq_refused;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        table_ready;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  stream_table #(
+    .SRAM_RD_LAT (SRAM_RD_LAT),
+    .CHAIN_MAX   (CHAIN_MAX),
+    .CLEAR_WORDS (CLEAR_WORDS)
+  ) table_unit (
+    .clk_core, .rst_core, .clk_sram, .rst_sram, .clk_sram_ph,
+    .lk_req_valid, .lk_req_ready, .lk_req_key,
+    .lk_rsp_valid, .lk_rsp_hit, .lk_rsp_blocked, .lk_rsp_session, .lk_rsp_qf,
+    .lk_rsp_meter, .lk_rsp_handle,
+    .cnt_valid, .cnt_ready, .cnt_handle, .cnt_drop, .cnt_reason,
+    .rb_req   (slave_req[S_TABLE]),
+    .rb_we, .rb_addr, .rb_wdata,
+    .rb_ack   (slave_ack[S_TABLE]),
+    .rb_rdata (slave_rdata[S_TABLE]),
+    .drain_bound_us,
+    .irq_refused,
+    .table_ready,
+    .clear_on_start (sram_clear_on_start),
+    .quiesce_req    (sram_quiesce_req),
+    .quiesce_gnt    (sram_quiesce_ack),
+    .sram_clk, .sram_a, .sram_dq, .sram_bw_n, .sram_we_n, .sram_ce_n,
+    .sram_oe_n, .sram_adv_ld, .sram_cen_n, .sram_zz
+  );
+
+  // ==========================================================================
+  // Meters
+  // ==========================================================================
+  logic [7:0]  mt_req_valid;
+  logic [12:0] mt_req_meter [8];
+  logic [10:0] mt_req_bytes [8];
+  logic [1:0]  mt_rsp_color [8];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0]  mt_req_ready, mt_rsp_valid;
+  logic [15:0] meter_now;
+  logic        meter_tick;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  meter_bank meters (
+    .clk_core, .rst_core,
+    .mt_req_valid, .mt_req_ready, .mt_req_meter, .mt_req_bytes,
+    .mt_rsp_valid, .mt_rsp_color,
+    .now  (meter_now),
+    .tick (meter_tick),
+    .rb_req   (slave_req[S_METER]),
+    .rb_we, .rb_addr, .rb_wdata,
+    .rb_ack   (slave_ack[S_METER]),
+    .rb_rdata (slave_rdata[S_METER])
+  );
+
+  // Uplink requesters are not built yet.
+  for (genvar n = 4; n < 8; n++) begin : g_uplink_meter_idle
+    assign mt_req_valid[n] = 1'b0;
+    assign mt_req_meter[n] = '0;
+    assign mt_req_bytes[n] = '0;
+  end
+
+  // ==========================================================================
+  // Sessions and peers
+  // ==========================================================================
+  logic [3:0]  ss_req_valid;
+  logic [11:0] ss_req_session [4];
+  logic [1:0]  ss_req_qf [4];
+  logic [3:0]  ss_rsp_valid, ss_rsp_session_valid, ss_rsp_blocked, ss_rsp_flow_valid;
+  logic [5:0]  ss_rsp_qfi [4];
+  logic [1:0]  ss_rsp_cls [4];
+  logic [5:0]  ss_rsp_dscp [4];
+  logic [31:0] ss_rsp_remote_teid [4];
+  logic [31:0] ss_rsp_peer_ipv4 [4];
+  logic [47:0] ss_rsp_peer_mac [4];
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]  ul_rsp_valid, ul_rsp_session_valid, ul_rsp_blocked;
+  logic [19:0] ul_rsp_teid_tag [4];
+  logic [12:0] ul_rsp_meter [4];
+  logic [3:0]  ul_rsp_flow_valid [4];
+  logic [5:0]  ul_rsp_flow_qfi [4][4];
+  logic [1:0]  ul_rsp_flow_cls [4][4];
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [11:0] ul_req_session [4];
+
+  for (genvar n = 0; n < 4; n++) begin : g_uplink_session_idle
+    assign ul_req_session[n] = '0;
+  end
+
+  session_table sessions (
+    .clk_core, .rst_core,
+    .ss_req_valid, .ss_req_session, .ss_req_qf,
+    .ss_rsp_valid, .ss_rsp_session_valid, .ss_rsp_blocked, .ss_rsp_flow_valid,
+    .ss_rsp_qfi, .ss_rsp_cls, .ss_rsp_dscp, .ss_rsp_remote_teid,
+    .ss_rsp_peer_ipv4, .ss_rsp_peer_mac,
+    .ul_req_valid (4'b0000),
+    .ul_req_session,
+    .ul_rsp_valid, .ul_rsp_session_valid, .ul_rsp_blocked, .ul_rsp_teid_tag,
+    .ul_rsp_meter, .ul_rsp_flow_valid, .ul_rsp_flow_qfi, .ul_rsp_flow_cls,
+    .rb_req   (slave_req[S_SESSION]),
+    .rb_we, .rb_addr, .rb_wdata,
+    .rb_ack   (slave_ack[S_SESSION]),
+    .rb_rdata (slave_rdata[S_SESSION])
+  );
+
+  // ==========================================================================
+  // Downlink lanes
+  // ==========================================================================
+  for (genvar n = 0; n < 4; n++) begin : g_downlink
+    // The port addresses are for the uplink's ARP and echo replies.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [47:0] n3_mac;
+    logic [31:0] n3_ipv4;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    dl_lane #(.LANE(n)) lane (
+      .clk_core, .rst_core, .clk_tx, .rst_tx,
+      .rx_valid (rx_valid[n]),
+      .rx_word  (rx_word[n]),
+      .rx_ready (rx_ready[n]),
+      .lk_req_valid (lk_req_valid[n]),
+      .lk_req_ready (lk_req_ready[n]),
+      .lk_req_key   (lk_req_key[n]),
+      .lk_rsp_valid   (lk_rsp_valid[n]),
+      .lk_rsp_hit     (lk_rsp_hit[n]),
+      .lk_rsp_blocked (lk_rsp_blocked[n]),
+      .lk_rsp_session (lk_rsp_session[n]),
+      .lk_rsp_qf      (lk_rsp_qf[n]),
+      .lk_rsp_meter   (lk_rsp_meter[n]),
+      .lk_rsp_handle  (lk_rsp_handle[n]),
+      .ss_req_valid   (ss_req_valid[n]),
+      .ss_req_session (ss_req_session[n]),
+      .ss_req_qf      (ss_req_qf[n]),
+      .ss_rsp_valid         (ss_rsp_valid[n]),
+      .ss_rsp_session_valid (ss_rsp_session_valid[n]),
+      .ss_rsp_blocked       (ss_rsp_blocked[n]),
+      .ss_rsp_flow_valid    (ss_rsp_flow_valid[n]),
+      .ss_rsp_qfi           (ss_rsp_qfi[n]),
+      .ss_rsp_cls           (ss_rsp_cls[n]),
+      .ss_rsp_dscp          (ss_rsp_dscp[n]),
+      .ss_rsp_remote_teid   (ss_rsp_remote_teid[n]),
+      .ss_rsp_peer_ipv4     (ss_rsp_peer_ipv4[n]),
+      .ss_rsp_peer_mac      (ss_rsp_peer_mac[n]),
+      .mt_req_valid (mt_req_valid[n]),
+      .mt_req_ready (mt_req_ready[n]),
+      .mt_req_meter (mt_req_meter[n]),
+      .mt_req_bytes (mt_req_bytes[n]),
+      .mt_rsp_valid (mt_rsp_valid[n]),
+      .mt_rsp_color (mt_rsp_color[n]),
+      .cnt_valid  (cnt_valid[n]),
+      .cnt_ready  (cnt_ready[n]),
+      .cnt_handle (cnt_handle[n]),
+      .cnt_drop   (cnt_drop[n]),
+      .cnt_reason (cnt_reason[n]),
+      .age_limit_us,
+      .rb_req   (lane_req[n]),
+      .rb_we, .rb_addr, .rb_wdata,
+      .rb_ack   (lane_ack[n]),
+      .rb_rdata (lane_rdata[n]),
+      .n3_mac, .n3_ipv4,
+      .tx_valid (tx_valid[4 + n]),
+      .tx_data  (tx_data[4 + n]),
+      .tx_last  (tx_last[4 + n]),
+      .tx_ready (tx_ready[4 + n])
+    );
+  end
+
+  // ==========================================================================
+  // Uplink, not built yet
+  // ==========================================================================
+  // N3 receive lanes are drained and dropped, and the N6 transmitters stay
+  // idle, so no uplink frame leaves the card.
+  assign rx_ready[7:4] = 4'b1111;
+  for (genvar n = 0; n < 4; n++) begin : g_uplink_idle
+    assign tx_valid[n] = 1'b0;
+    assign tx_data[n]  = '0;
+    assign tx_last[n]  = 1'b0;
+  end
+
+  // ==========================================================================
+  // Interrupt sources
+  // ==========================================================================
+  assign irq_source = {7'd0, irq_refused};
+
+endmodule

@@ -1,0 +1,171 @@
+// ============================================================================
+// rx_port.sv : receive MAC, FIFO, clock monitor and counters
+// ============================================================================
+
+// Status outputs that nothing here needs are left open, and the lane reset
+// is also read as a level to close a cut frame
+/* verilator lint_off PINCONNECTEMPTY */
+/* verilator lint_off SYNCASYNCNET */
+
+module rx_port #(
+  parameter int RX_DELAY_TAPS  = 39,
+  parameter int LOSS_CYCLES    = 180,
+  parameter int RECOVER_CYCLES = 9000
+) (
+  input  wire         rxc,
+  input  wire         rx_ctl,
+  input  wire  [3:0]  rxd,
+
+  input  logic        rst_card,
+  input  logic        rst_rx_request,
+
+  input  logic        clk_core,
+  input  logic        rst_core,
+  input  logic        flush_request,
+
+  output logic        rx_valid,
+  output upf_pkg::lane_word_t rx_word,
+  input  logic        rx_ready,
+
+  output logic        lost,
+  output logic        present,
+  output logic        loss_event,
+  output logic        activity,
+
+  input  logic        reg_write,
+  input  logic [2:0]  reg_index,
+  output logic [31:0] reg_rdata
+);
+
+  localparam int FIFO_LOG2 = 9;
+
+  // --------------------------------------------------------------------------
+  // Receive domain
+  // --------------------------------------------------------------------------
+  logic                rx_clk, rst_rx;
+  logic                fifo_wr;
+  logic [35:0]         fifo_wdata;
+  logic [FIFO_LOG2:0]  fifo_free;
+
+  // A core reset also clears the write side, so both FIFO pointers restart
+  // from zero together
+  reset_sync rx_reset (.clk(rx_clk), .rst_in(rst_rx_request | lost | rst_core), .rst_out(rst_rx));
+
+  rgmii_rx #(.RX_DELAY_TAPS(RX_DELAY_TAPS), .FIFO_LOG2(FIFO_LOG2)) mac (
+    .rxc      (rxc),
+    .rx_ctl   (rx_ctl),
+    .rxd      (rxd),
+    .rx_clk   (rx_clk),
+    .rst_rx   (rst_rx),
+    .fifo_wr  (fifo_wr),
+    .fifo_data(fifo_wdata),
+    .fifo_free(fifo_free)
+  );
+
+  // The divider sees only the card reset, so the monitor keeps seeing the
+  // clock while the receive domain is held.
+  logic [3:0] divider;
+
+  always_ff @(posedge rx_clk or posedge rst_card) begin
+    if (rst_card) divider <= '0;
+    else          divider <= divider + 1'b1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Crossing
+  // --------------------------------------------------------------------------
+  logic               lane_down;
+  logic               fifo_empty;
+  logic               fifo_rd;
+  logic [35:0]        fifo_rdata;
+
+  assign lane_down = rst_core | lost | flush_request;
+
+  async_fifo #(.WIDTH(36), .DEPTH_LOG2(FIFO_LOG2)) fifo (
+    .wr_clk  (rx_clk),
+    .wr_rst  (rst_rx),
+    .wr_en   (fifo_wr),
+    .wr_data (fifo_wdata),
+    .wr_full (),
+    .wr_free (fifo_free),
+    .rd_clk  (clk_core),
+    .rd_rst  (lane_down),
+    .rd_en   (fifo_rd),
+    .rd_data (fifo_rdata),
+    .rd_empty(fifo_empty),
+    .rd_level()
+  );
+
+  // --------------------------------------------------------------------------
+  // Lane stream
+  // --------------------------------------------------------------------------
+  logic in_frame;
+  logic closing;
+  logic error_end;
+  logic take;
+
+  assign error_end = fifo_rdata[35] && fifo_rdata[34];
+
+  // A frame cut off by a lane reset is closed with an error end, and the
+  // lane stays closed until that end is taken, however short the reset.
+  always_comb begin
+    rx_word = '0;
+    if (lane_down || closing) begin
+      rx_valid     = in_frame && !rst_core;
+      rx_word.eop  = 1'b1;
+      rx_word.err  = 1'b1;
+      rx_word.data = 32'd1;
+    end else begin
+      rx_valid     = !fifo_empty;
+      rx_word.sop  = error_end ? !in_frame : fifo_rdata[35];
+      rx_word.eop  = fifo_rdata[34];
+      rx_word.err  = error_end;
+      rx_word.mty  = fifo_rdata[33:32];
+      rx_word.data = fifo_rdata[31:0];
+    end
+  end
+
+  assign take    = rx_valid && rx_ready;
+  assign fifo_rd = rx_ready && !lane_down && !closing;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      in_frame <= 1'b0;
+      closing  <= 1'b0;
+    end else begin
+      if (take) in_frame <= !rx_word.eop;
+      if (lane_down && in_frame && !take) closing <= 1'b1;
+      else if (take)                      closing <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Monitor and counters
+  // --------------------------------------------------------------------------
+  clock_monitor #(.LOSS_CYCLES(LOSS_CYCLES), .RECOVER_CYCLES(RECOVER_CYCLES)) monitor (
+    .clk_core  (clk_core),
+    .rst_core  (rst_core),
+    .rx_toggle (divider[3]),
+    .lost      (lost),
+    .present   (present),
+    .loss_event(loss_event)
+  );
+
+  rx_counters counters (
+    .clk_core  (clk_core),
+    .rst_core  (rst_core),
+    .take      (take),
+    .eop       (rx_word.eop),
+    .err       (rx_word.err),
+    .mty       (rx_word.mty),
+    .reason    (rx_word.data[3:0]),
+    .loss_event(loss_event),
+    .lost      (lost),
+    .reg_write (reg_write),
+    .reg_index (reg_index),
+    .reg_rdata (reg_rdata)
+  );
+
+  assign activity = take && rx_word.eop && !rx_word.err;
+
+endmodule

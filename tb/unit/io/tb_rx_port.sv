@@ -1,0 +1,218 @@
+// ============================================================================
+// tb_rx_port.sv : receive MAC and FIFO unit test
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module tb_rx_port;
+
+  `include "eth_frames.svh"
+
+  typedef struct {
+    frame_t     bytes;
+    bit         err;
+    logic [3:0] reason;
+  } result_t;
+
+  int passed = 0;
+  int failed = 0;
+
+  // --------------------------------------------------------------------------
+  // Clocks and resets
+  // --------------------------------------------------------------------------
+  logic clk_core = 1'b0;
+  logic rst_core = 1'b0;
+  logic rst_card = 1'b0;
+
+  // Asynchronous resets need an edge, whatever the flops power up with
+  initial begin
+    #5;
+    rst_core = 1'b1;
+    rst_card = 1'b1;
+  end
+
+  always #(500.0 / 90.0) clk_core = !clk_core;
+
+  // --------------------------------------------------------------------------
+  // Two ports, one fast and one slow by 100 ppm
+  // --------------------------------------------------------------------------
+  localparam real FAST_NS = 8.0 * (1.0 - 100e-6);
+  localparam real SLOW_NS = 8.0 * (1.0 + 100e-6);
+
+  logic [1:0]          rxc, rx_ctl, rx_valid, rx_ready, lost, present;
+  logic [3:0]          rxd [2];
+  upf_pkg::lane_word_t rx_word [2];
+  logic [2:0]          reg_index = '0;
+  logic [31:0]         reg_rdata [2];
+
+  rgmii_source #(.PERIOD_NS(FAST_NS)) fast (.rxc(rxc[0]), .rx_ctl(rx_ctl[0]), .rxd(rxd[0]));
+  rgmii_source #(.PERIOD_NS(SLOW_NS)) slow (.rxc(rxc[1]), .rx_ctl(rx_ctl[1]), .rxd(rxd[1]));
+
+  for (genvar p = 0; p < 2; p++) begin : g_port
+    rx_port dut (
+      .rxc           (rxc[p]),
+      .rx_ctl        (rx_ctl[p]),
+      .rxd           (rxd[p]),
+      .rst_card      (rst_card),
+      .rst_rx_request(rst_card),
+      .clk_core      (clk_core),
+      .rst_core      (rst_core),
+      .flush_request (1'b0),
+      .rx_valid      (rx_valid[p]),
+      .rx_word       (rx_word[p]),
+      .rx_ready      (rx_ready[p]),
+      .lost          (lost[p]),
+      .present       (present[p]),
+      .loss_event    (),
+      .activity      (),
+      .reg_write     (1'b0),
+      .reg_index     (reg_index),
+      .reg_rdata     (reg_rdata[p])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Collection, with the reader stalled at random
+  // --------------------------------------------------------------------------
+  result_t received [2][$];
+  frame_t  partial [2];
+
+  always @(posedge clk_core) begin
+    for (int p = 0; p < 2; p++) begin
+      if (rx_valid[p] && rx_ready[p]) begin
+        if (rx_word[p].sop) partial[p] = {};
+        if (rx_word[p].err) begin
+          received[p].push_back('{partial[p], 1'b1, rx_word[p].data[3:0]});
+        end else begin
+          for (int b = 0; b < 4 - int'(rx_word[p].mty) || (!rx_word[p].eop && b < 4); b++) begin
+            partial[p].push_back(rx_word[p].data[31 - 8*b -: 8]);
+          end
+          if (rx_word[p].eop) received[p].push_back('{partial[p], 1'b0, 4'd0});
+        end
+      end
+    end
+    rx_ready <= 2'($urandom);
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  task automatic check(input bit condition, input string what);
+    if (condition) passed++;
+    else begin
+      failed++;
+      $display("FAIL: %s", what);
+    end
+  endtask
+
+  task automatic expect_frame(input int p, input frame_t bytes, input string what);
+    result_t got;
+    wait (received[p].size() > 0);
+    got = received[p].pop_front();
+    check(!got.err && got.bytes == bytes,
+          $sformatf("%s on port %0d: err %0d, %0d bytes, expected %0d", what, p, got.err,
+                    got.bytes.size(), bytes.size()));
+  endtask
+
+  task automatic expect_error(input int p, input logic [3:0] reason, input string what);
+    result_t got;
+    wait (received[p].size() > 0);
+    got = received[p].pop_front();
+    check(got.err && got.reason == reason,
+          $sformatf("%s on port %0d: err %0d reason %0d, expected reason %0d", what, p,
+                    got.err, got.reason, reason));
+  endtask
+
+  task automatic send(input int p, input frame_t bytes, input int error_at = -1);
+    if (p == 0) fast.send(bytes, error_at);
+    else        slow.send(bytes, error_at);
+  endtask
+
+  task automatic read_counter(input int p, input int index, output logic [31:0] value);
+    @(negedge clk_core);
+    reg_index = 3'(index);
+    @(negedge clk_core);
+    value = reg_rdata[p];
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sequence per port
+  // --------------------------------------------------------------------------
+  task automatic run_port(input int p);
+    frame_t frame, bad;
+    int     good_frames = 0;
+    longint good_bytes = 0;
+    int     lengths[8] = '{60, 61, 62, 63, 64, 100, 1514, 1596};
+    logic [31:0] value;
+
+    // Good frames of every tail length
+    foreach (lengths[i]) begin
+      int length;
+      length = lengths[i];
+      frame = make_frame(length, i + p);
+      send(p, with_fcs(frame));
+      expect_frame(p, frame, $sformatf("good frame of %0d bytes", length));
+      good_frames++;
+      good_bytes += length + 4;
+    end
+
+    // FCS error
+    bad = with_fcs(make_frame(80, 3));
+    bad[20] ^= 8'h01;
+    send(p, bad);
+    expect_error(p, 4'd1, "FCS error");
+
+    // rx_er inside the frame
+    send(p, with_fcs(make_frame(90, 4)), 30);
+    expect_error(p, 4'd1, "rx_er");
+
+    // Runt
+    send(p, with_fcs(make_frame(36, 5)));
+    expect_error(p, 4'd2, "runt of 40 bytes");
+
+    // Giant, cut at 1600 bytes
+    send(p, with_fcs(make_frame(1700, 6)));
+    expect_error(p, 4'd1, "giant of 1704 bytes");
+
+    // Back-to-back minimum frames against a stalling reader
+    for (int n = 0; n < 40; n++) send(p, with_fcs(make_frame(60, 100 + n)));
+    for (int n = 0; n < 40; n++) expect_frame(p, make_frame(60, 100 + n), "burst frame");
+    good_frames += 40;
+    good_bytes  += 40 * 64;
+
+    // Counters
+    repeat (20) @(posedge clk_core);
+    read_counter(p, 0, value);
+    check(value == 32'(good_frames), $sformatf("RX_FRAMES %0d, expected %0d", value, good_frames));
+    read_counter(p, 1, value);
+    check(value == 32'(good_bytes), $sformatf("RX_BYTES %0d, expected %0d", value, good_bytes));
+    read_counter(p, 2, value);
+    check(value == 32'd3, $sformatf("RX_ERRORS %0d, expected 3", value));
+    read_counter(p, 3, value);
+    check(value == 32'd1, $sformatf("RX_RUNTS %0d, expected 1", value));
+  endtask
+
+  initial begin
+    repeat (10) @(posedge clk_core);
+    rst_card = 1'b0;
+    rst_core = 1'b0;
+    repeat (20) @(posedge clk_core);
+    fast.idle(4);
+
+    // Counter reads share one index, so the ports run one after the other
+    run_port(0);
+    run_port(1);
+
+    check(received[0].size() == 0 && received[1].size() == 0, "no stray frames");
+    check(lost == 2'b00, "no clock loss reported");
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "tb_rx_port failed");
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $fatal(1, "tb_rx_port timed out");
+  end
+
+endmodule

@@ -12,7 +12,6 @@ export BUILD
 TOP      := upf_top
 RTL_LIST := rtl/files.f
 LPF      := constraints/upf.lpf
-NEXTPNR  := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static
 
 .PHONY: all lint test ci model model-test study synth pnr pack seeds release clean
 
@@ -32,17 +31,15 @@ lint:
 # ----------------------------------------------------------------------------
 $(BUILD)/synth/$(TOP).json: $(shell cat $(RTL_LIST) 2>/dev/null | grep -v '^[-+]') $(RTL_LIST) flow/synth.tcl
 	mkdir -p $(BUILD)/synth
-	TOP=$(TOP) RTL_LIST=$(RTL_LIST) OUT=$@ yosys -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
+	rm -f $@
+	TOP=$(TOP) RTL_LIST=$(RTL_LIST) OUT=$@.partial yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 	$(PYTHON) flow/check_synth.py $(BUILD)/synth/yosys.log
+	mv $@.partial $@
 
 synth: $(BUILD)/synth/$(TOP).json
 
-$(BUILD)/pnr/seed$(SEED)/$(TOP).config: $(BUILD)/synth/$(TOP).json $(LPF)
-	mkdir -p $(dir $@)
-	$(NEXTPNR) --json $< --lpf $(LPF) --seed $(SEED) \
-	  --report $(dir $@)report.json --placed-svg $(dir $@)placed.svg \
-	  --textcfg $@ -l $(dir $@)nextpnr.log
-	$(PYTHON) flow/check_pnr.py $(dir $@)nextpnr.log $(dir $@)report.json $(LPF)
+$(BUILD)/pnr/seed$(SEED)/$(TOP).config: $(BUILD)/synth/$(TOP).json $(LPF) flow/pnr.sh
+	bash flow/pnr.sh $< $(LPF) $(SEED) $(dir $@)
 
 pnr: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
 

@@ -47,9 +47,9 @@ run_step pinplan     bash flow/check_pins.sh
 run_step lint        make --no-print-directory lint
 run_step model-test  make --no-print-directory model-test
 run_step unit-io     make --no-print-directory unit-io
-run_step unit-table  make --no-print-directory unit-table
+run_step unit-table  make --no-print-directory table-unit
 run_step unit-meter  make --no-print-directory unit-meter
-run_step unit-lane   make --no-print-directory unit-lane
+run_step unit-lane   make --no-print-directory lane-unit
 run_step tb-short    make --no-print-directory tb-short
 run_step synth       make --no-print-directory synth
 run_step pack        make --no-print-directory pack SEED=1

@@ -21,4 +21,4 @@ yosys synth_ecp5 -top $top -nowidelut -json $out
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
-yosys tee -o [file rootname $out].stat stat
+yosys tee -o [file dirname $out]/$top.stat stat

@@ -77,7 +77,7 @@ module rx_port #(
   logic               lane_down;
   logic               fifo_empty;
   logic               fifo_rd;
-  logic [35:0]        fifo_rdata;
+  logic [35:0]        fifo_head;
 
   assign lane_down = rst_core | lost | flush_request;
 
@@ -91,10 +91,40 @@ module rx_port #(
     .rd_clk  (clk_core),
     .rd_rst  (lane_down),
     .rd_en   (fifo_rd),
-    .rd_data (fifo_rdata),
+    .rd_data (fifo_head),
     .rd_empty(fifo_empty),
     .rd_level()
   );
+
+  // --------------------------------------------------------------------------
+  // Output register
+  // --------------------------------------------------------------------------
+  // Two words held in flip-flops between the block RAM and the lane. The RAM
+  // output and its read enable would otherwise sit inside the lane's and the
+  // counters' logic paths, which missed 90 MHz on the routed card.
+  logic [35:0] held [2];
+  logic [1:0]  held_count;
+  logic        held_pop;
+  logic        fifo_rdata_valid;
+  logic [35:0] fifo_rdata;
+
+  assign fifo_rd          = held_count != 2'd2 && !lane_down;
+  assign fifo_rdata_valid = held_count != 2'd0;
+  assign fifo_rdata       = held[0];
+
+  always_ff @(posedge clk_core or posedge lane_down) begin
+    if (lane_down) held_count <= '0;
+    else           held_count <= held_count + 2'(fifo_rd && !fifo_empty) - 2'(held_pop);
+  end
+
+  always_ff @(posedge clk_core) begin
+    unique case ({fifo_rd && !fifo_empty, held_pop})
+      2'b10:   held[held_count[0]] <= fifo_head;
+      2'b01:   held[0] <= held[1];
+      2'b11:   held[0] <= held_count == 2'd1 ? fifo_head : held[1];
+      default: ;
+    endcase
+  end
 
   // --------------------------------------------------------------------------
   // Lane stream
@@ -116,7 +146,7 @@ module rx_port #(
       rx_word.err  = 1'b1;
       rx_word.data = 32'd1;
     end else begin
-      rx_valid     = !fifo_empty;
+      rx_valid     = fifo_rdata_valid;
       rx_word.sop  = error_end ? !in_frame : fifo_rdata[35];
       rx_word.eop  = fifo_rdata[34];
       rx_word.err  = error_end;
@@ -126,7 +156,7 @@ module rx_port #(
   end
 
   assign take    = rx_valid && rx_ready;
-  assign fifo_rd = rx_ready && !lane_down && !closing;
+  assign held_pop = rx_ready && fifo_rdata_valid && !lane_down && !closing;
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin

@@ -162,14 +162,30 @@ module upf_top #(
   wire  [7:0]  txc, tx_ctl;
   wire  [31:0] txd;
 
+  // A register slice sits between each lane and its MAC, because the lanes
+  // are placed toward the middle of the die and the MACs at the pins.
   for (genvar p = 0; p < 8; p++) begin : g_tx
+    logic       mac_valid, mac_last, mac_ready;
+    logic [7:0] mac_data;
+
+    reg_slice #(.WIDTH(9)) slice (
+      .clk       (clk_tx),
+      .rst       (rst_tx),
+      .in_valid  (tx_valid[p]),
+      .in_data   ({tx_last[p], tx_data[p]}),
+      .in_ready  (tx_ready[p]),
+      .out_valid (mac_valid),
+      .out_data  ({mac_last, mac_data}),
+      .out_ready (mac_ready)
+    );
+
     rgmii_tx mac (
       .clk_tx    (clk_tx),
       .rst_tx    (rst_tx),
-      .tx_valid  (tx_valid[p]),
-      .tx_data   (tx_data[p]),
-      .tx_last   (tx_last[p]),
-      .tx_ready  (tx_ready[p]),
+      .tx_valid  (mac_valid),
+      .tx_data   (mac_data),
+      .tx_last   (mac_last),
+      .tx_ready  (mac_ready),
       .txc       (txc[p]),
       .tx_ctl    (tx_ctl[p]),
       .txd       (txd[4*p +: 4])

@@ -1,0 +1,30 @@
+#!/usr/bin/env bash
+# ============================================================================
+# pnr.sh : nextpnr-ecp5 run of one seed with its checks
+# ============================================================================
+# usage: pnr.sh SYNTH_JSON LPF SEED OUT_DIR
+# The config is kept only when nextpnr and both checks pass, so a failed run
+# is never taken for a finished one.
+
+set -u
+json=$1
+lpf=$2
+seed=$3
+out=$4
+mkdir -p "$out"
+rm -f "$out/upf_top.config"
+
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static \
+  --json "$json" --lpf "$lpf" --seed "$seed" \
+  --report "$out/report.json" --write "$out/routed.json" \
+  --textcfg "$out/upf_top.config.partial" -l "$out/nextpnr.log" >/dev/null 2>&1
+status=$?
+echo "nextpnr exit $status"
+
+python3 flow/place_map.py "$out/routed.json" "$out/placement.png" || status=1
+python3 flow/check_pnr.py "$out/nextpnr.log" "$out/report.json" "$lpf" || status=1
+
+if [ $status -eq 0 ]; then
+  mv "$out/upf_top.config.partial" "$out/upf_top.config"
+fi
+exit $status

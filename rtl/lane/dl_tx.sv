@@ -1,0 +1,299 @@
+// ============================================================================
+// dl_tx.sv : N3 egress scheduler and transmit byte stream
+// ============================================================================
+
+module dl_tx
+  import dl_lane_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst,
+
+  input  logic [7:0]    desc_write_pointer [4],
+  output logic [7:0]    desc_read_pointer [4],
+  output logic          desc_re,
+  output logic [8:0]    desc_raddr,
+  input  descriptor_t   desc_rdata,
+
+  output logic          ring_re,
+  output logic [11:0]   ring_raddr,
+  input  logic [31:0]   ring_rdata,
+  output logic [10:0]   read_pointer [4],
+
+  input  logic [15:0]   now_us,
+  input  logic [15:0]   age_limit,
+  input  logic          class0_hold,
+  output logic [3:0]    aged_toggle,
+
+  output logic          tx_valid,
+  output logic [7:0]    tx_data,
+  output logic          tx_last,
+  input  logic          tx_ready
+);
+
+  // --------------------------------------------------------------------------
+  // Queue heads
+  // --------------------------------------------------------------------------
+  logic [9:0]  head_start [4];
+  logic [8:0]  head_words [4];
+  logic [10:0] head_length [4];
+  logic [15:0] head_stamp [4];
+  logic [3:0]  head_valid;
+  logic [3:0]  head_send;
+  logic [3:0]  head_checked;
+  logic [3:0]  aged;
+  logic [15:0] deadline;
+  logic [3:0]  nonempty;
+  logic [3:0]  load_want;
+  logic        load_pending;
+  logic [1:0]  load_class;
+  logic [1:0]  load_turn;
+
+  // The registered queue state lags a head load by one cycle, which the
+  // two-cycle load cadence covers.
+  for (genvar c = 0; c < 4; c++) begin : g_queue
+    always_ff @(posedge clk or posedge rst)
+      if (rst) nonempty[c] <= 1'b0;
+      else     nonempty[c] <= desc_read_pointer[c] != desc_write_pointer[c];
+    assign load_want[c] = nonempty[c] && !head_valid[c];
+  end
+
+  // Heads load in turn, one class per cycle, to keep the RAM address on a
+  // registered select
+  assign desc_re    = !load_pending && load_want[load_turn];
+  assign desc_raddr = {load_turn, desc_read_pointer[load_turn][6:0]};
+
+  // --------------------------------------------------------------------------
+  // Selection and discards
+  // --------------------------------------------------------------------------
+  logic        busy;
+  logic [1:0]  tx_class;
+  logic [3:0]  sending;
+  logic [10:0] release_pending [4];
+  logic [3:0]  eligible;
+  logic        block_lower;
+  logic        start;
+  logic [1:0]  start_class;
+  logic        launch;
+  logic [1:0]  launch_class;
+  logic [3:0]  discard;
+  logic        skip_start;
+  logic [1:0]  skip_class;
+  logic        skip_add;
+  logic [1:0]  skip_which;
+  logic [8:0]  skip_words;
+  logic [3:0]  release_word;
+
+  // Lower classes wait while a class 0 frame is anywhere between its class
+  // decision and its queue head, so they never start ahead of it.
+  assign block_lower = class0_hold || nonempty[0] || head_valid[0] ||
+                       (load_pending && load_class == 2'd0);
+
+  // Eligibility is registered. A head consumed in one cycle is never picked
+  // in the next because the pick sets busy and a discard excludes a pick.
+  // A class never discards while it sends, because released words are
+  // counted, not addressed, and would free the tail of the frame on the wire.
+  for (genvar c = 0; c < 4; c++) begin : g_select
+    always_ff @(posedge clk or posedge rst)
+      if (rst) eligible[c] <= 1'b0;
+      else     eligible[c] <= head_checked[c] && head_send[c] && !aged[c] &&
+                              (c == 0 || !block_lower) && !(start && start_class == 2'(c));
+    assign discard[c] = head_checked[c] && (!head_send[c] || aged[c]) && !sending[c];
+  end
+
+  always_comb begin
+    start_class = 2'd0;
+    for (int c = 3; c >= 0; c--)
+      if (eligible[c]) start_class = 2'(c);
+    skip_class = 2'd0;
+    for (int c = 3; c >= 0; c--)
+      if (discard[c]) skip_class = 2'(c);
+  end
+
+  assign start      = !busy && |eligible;
+  assign skip_start = |discard;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      load_pending <= 1'b0;
+      load_class   <= '0;
+      load_turn    <= '0;
+      head_valid   <= '0;
+      head_send    <= '0;
+      head_checked <= '0;
+      aged         <= '0;
+      deadline     <= '0;
+      aged_toggle  <= '0;
+      skip_add     <= 1'b0;
+      skip_which   <= '0;
+      skip_words   <= '0;
+      for (int c = 0; c < 4; c++) begin
+        head_start[c]        <= '0;
+        head_words[c]        <= '0;
+        head_length[c]       <= '0;
+        head_stamp[c]        <= '0;
+        release_pending[c]   <= '0;
+        desc_read_pointer[c] <= '0;
+        read_pointer[c]      <= '0;
+      end
+    end else begin
+      // Head loads
+      load_pending <= desc_re;
+      load_turn    <= load_turn + 1'b1;
+      if (desc_re) begin
+        load_class                   <= load_turn;
+        desc_read_pointer[load_turn] <= desc_read_pointer[load_turn] + 1'b1;
+      end
+
+      // Ages are compared against a registered deadline, which is exact while
+      // every head is examined within 32 ms of its stamp.
+      deadline <= now_us - age_limit;
+      for (int c = 0; c < 4; c++) begin
+        aged[c]         <= $signed(deadline - head_stamp[c]) > 0;
+        head_checked[c] <= head_valid[c];
+      end
+
+      if (load_pending) begin
+        head_start[load_class]   <= desc_rdata.start;
+        head_words[load_class]   <= desc_rdata.words;
+        head_length[load_class]  <= desc_rdata.length;
+        head_send[load_class]    <= desc_rdata.send;
+        head_stamp[load_class]   <= desc_rdata.stamp;
+        head_valid[load_class]   <= 1'b1;
+        head_checked[load_class] <= 1'b0;
+      end
+
+      // Freed words return one per cycle, so the Gray copy of the read
+      // pointer never changes by more than one bit. Release may lag the
+      // transmitter and the discards, which only holds space a little longer.
+      skip_add   <= skip_start;
+      skip_which <= skip_class;
+      skip_words <= head_words[skip_class];
+      for (int c = 0; c < 4; c++) begin
+        release_pending[c] <= release_pending[c] - {10'd0, release_pending[c] != '0} +
+                              {10'd0, release_word[c]} +
+                              ((skip_add && skip_which == 2'(c)) ? {2'd0, skip_words} : 11'd0);
+        if (release_pending[c] != '0)
+          read_pointer[c] <= read_pointer[c] + 1'b1;
+      end
+
+      if (skip_start) begin
+        head_valid[skip_class]   <= 1'b0;
+        head_checked[skip_class] <= 1'b0;
+      end
+      for (int c = 0; c < 4; c++)
+        if (skip_start && skip_class == 2'(c) && head_send[c])
+          aged_toggle[c] <= ~aged_toggle[c];
+
+      if (start) begin
+        head_valid[start_class]   <= 1'b0;
+        head_checked[start_class] <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Word fetch and byte stream
+  // --------------------------------------------------------------------------
+  logic [10:0] bytes_left;
+  logic [9:0]  fetch_pointer;
+  logic [8:0]  fetch_left;
+  logic        inflight;
+  logic [31:0] prefetch [4];
+  logic [1:0]  prefetch_write;
+  logic [1:0]  prefetch_read;
+  logic [2:0]  prefetch_count;
+  logic [2:0]  slots_used;
+  logic        fetch_more;
+  logic        started;
+  logic        final_byte;
+  logic [1:0]  byte_index;
+  logic        accept;
+  logic        word_done;
+  logic [31:0] current;
+
+  assign ring_re    = fetch_more && !slots_used[2];
+  assign ring_raddr = {tx_class, fetch_pointer};
+
+  assign current   = prefetch[prefetch_read];
+  assign tx_valid  = started && prefetch_count != '0;
+  assign tx_data   = current[8*(3-int'(byte_index)) +: 8];
+  assign tx_last   = final_byte;
+  assign accept    = tx_valid && tx_ready;
+  assign word_done = accept && (byte_index == 2'd3 || tx_last);
+
+  for (genvar c = 0; c < 4; c++) begin : g_release
+    always_ff @(posedge clk or posedge rst)
+      if (rst) release_word[c] <= 1'b0;
+      else     release_word[c] <= word_done && tx_class == 2'(c);
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      busy           <= 1'b0;
+      tx_class       <= '0;
+      sending        <= '0;
+      launch         <= 1'b0;
+      launch_class   <= '0;
+      bytes_left     <= '0;
+      fetch_pointer  <= '0;
+      fetch_left     <= '0;
+      inflight       <= 1'b0;
+      prefetch_write <= '0;
+      prefetch_read  <= '0;
+      prefetch_count <= '0;
+      slots_used     <= '0;
+      fetch_more     <= 1'b0;
+      started        <= 1'b0;
+      final_byte     <= 1'b0;
+      byte_index     <= '0;
+    end else begin
+      inflight   <= ring_re;
+      slots_used <= slots_used + {2'd0, ring_re} - {2'd0, word_done};
+      if (ring_re) begin
+        fetch_pointer <= fetch_pointer + 1'b1;
+        fetch_left    <= fetch_left - 1'b1;
+        fetch_more    <= fetch_left != 9'd1;
+      end
+      if (inflight) prefetch_write <= prefetch_write + 1'b1;
+      if (word_done) prefetch_read <= prefetch_read + 1'b1;
+      prefetch_count <= prefetch_count + {2'd0, inflight} - {2'd0, word_done};
+
+      // The frame is picked in one cycle and its fields are loaded in the
+      // next, from a registered class.
+      launch <= start;
+      if (start) begin
+        busy         <= 1'b1;
+        sending      <= 4'b0001 << start_class;
+        tx_class     <= start_class;
+        launch_class <= start_class;
+      end
+      if (launch) begin
+        final_byte    <= 1'b0;
+        bytes_left    <= head_length[launch_class];
+        fetch_pointer <= head_start[launch_class];
+        fetch_left    <= head_words[launch_class];
+        fetch_more    <= 1'b1;
+      end
+
+      if (busy && !started && (prefetch_count >= 3'd2 || (fetch_left == '0 && prefetch_count != '0))) begin
+        started    <= 1'b1;
+        byte_index <= 2'd2;
+      end
+
+      if (accept) begin
+        bytes_left <= bytes_left - 1'b1;
+        final_byte <= bytes_left == 11'd2;
+        byte_index <= byte_index + 1'b1;
+        if (tx_last) begin
+          busy    <= 1'b0;
+          sending <= '0;
+          started <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (inflight) prefetch[prefetch_write] <= ring_rdata;
+
+endmodule

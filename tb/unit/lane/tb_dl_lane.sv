@@ -1,0 +1,891 @@
+// ============================================================================
+// tb_dl_lane.sv : self-checking testbench of the downlink lane
+// ============================================================================
+
+`timescale 1ns / 1fs
+
+module tb_dl_lane;
+  import upf_pkg::*;
+
+  // The summary must be the last line, so the exit status is set directly
+  // rather than through $fatal, which prints after it.
+  import "DPI-C" function void lane_exit(input int code);
+
+  // ==========================================================================
+  // Clocks and reset
+  // ==========================================================================
+  localparam realtime CORE_HALF = 5.5555555;
+  localparam realtime TX_HALF   = 4.0002;
+  localparam realtime BYTE_NS   = 8.0;
+  localparam int      LANE      = 1;
+
+  logic clk_core = 1'b0;
+  logic clk_tx   = 1'b0;
+  logic rst_core = 1'b1;
+  logic rst_tx   = 1'b1;
+
+  always #(CORE_HALF) clk_core = ~clk_core;
+  always #(TX_HALF)   clk_tx   = ~clk_tx;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+  logic        rx_valid = 1'b0;
+  lane_word_t  rx_word  = '0;
+  logic        rx_ready;
+  logic        lk_req_valid;
+  logic        lk_req_ready = 1'b1;
+  logic [62:0] lk_req_key;
+  logic        lk_rsp_valid = 1'b0;
+  logic        lk_rsp_hit = 1'b0;
+  logic        lk_rsp_blocked = 1'b0;
+  logic [11:0] lk_rsp_session = '0;
+  logic [1:0]  lk_rsp_qf = '0;
+  logic [12:0] lk_rsp_meter = '0;
+  logic [14:0] lk_rsp_handle = '0;
+  logic        ss_req_valid;
+  logic [11:0] ss_req_session;
+  logic [1:0]  ss_req_qf;
+  logic        ss_rsp_valid = 1'b0;
+  logic        ss_rsp_session_valid = 1'b0;
+  logic        ss_rsp_blocked = 1'b0;
+  logic        ss_rsp_flow_valid = 1'b0;
+  logic [5:0]  ss_rsp_qfi = '0;
+  logic [1:0]  ss_rsp_cls = '0;
+  logic [5:0]  ss_rsp_dscp = '0;
+  logic [31:0] ss_rsp_remote_teid = '0;
+  logic [31:0] ss_rsp_peer_ipv4 = '0;
+  logic [47:0] ss_rsp_peer_mac = '0;
+  logic        mt_req_valid;
+  logic        mt_req_ready = 1'b1;
+  logic [12:0] mt_req_meter;
+  logic [10:0] mt_req_bytes;
+  logic        mt_rsp_valid = 1'b0;
+  logic [1:0]  mt_rsp_color = '0;
+  logic        cnt_valid;
+  logic        cnt_ready = 1'b1;
+  logic [14:0] cnt_handle;
+  logic        cnt_drop;
+  logic [3:0]  cnt_reason;
+  logic [15:0] age_limit_us = 16'd100;
+  logic        rb_req = 1'b0;
+  logic        rb_we = 1'b0;
+  logic [23:2] rb_addr = '0;
+  logic [31:0] rb_wdata = '0;
+  logic        rb_ack;
+  logic [31:0] rb_rdata;
+  logic [47:0] n3_mac;
+  logic [31:0] n3_ipv4;
+  logic        tx_valid;
+  logic [7:0]  tx_data;
+  logic        tx_last;
+  logic        tx_ready = 1'b1;
+
+  dl_lane #(.LANE(LANE)) dut (.*);
+
+  // ==========================================================================
+  // Score keeping
+  // ==========================================================================
+  int passed = 0;
+  int failed = 0;
+
+  function automatic void check(bit condition, string what);
+    if (condition) passed++;
+    else begin
+      failed++;
+      $display("%t FAIL %s", $realtime, what);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Streams, sessions and frames
+  // ==========================================================================
+  class Stream;
+    int handle;
+    int session;
+    int qf;
+    int meter;
+    bit blocked;
+  endclass
+
+  class Frame;
+    int            id;
+    int            cls;
+    int            length;
+    bit            error;
+    bit            counted;
+    Stream         stream;
+    byte unsigned  data[];
+    byte unsigned  n3[];
+    realtime       eop_time;
+    realtime       excused;
+    int            verdict;
+  endclass
+
+  Stream   streams [bit [62:0]];
+  int      meter_color [int];
+  Frame    counted_frames [$];
+  Frame    expected [4][$];
+  Frame    all_frames [$];
+  int      reason_tally [16];
+  int      forwarded_count = 0;
+  int      next_id = 0;
+  bit [15:0] pcp_map = 16'h05AF;
+
+  localparam logic [47:0] PORT_MAC  = 48'h02_55_50_46_00_05;
+  localparam logic [31:0] PORT_IPV4 = 32'hC0_A8_0A_05;
+
+  function automatic int class_of(int pcp);
+    return int'(pcp_map[2*pcp +: 2]);
+  endfunction
+
+  function automatic bit [62:0] key_of(bit [47:0] da, int vid, int pcp);
+    return {da, 12'(vid), 3'(pcp)};
+  endfunction
+
+  function automatic void install(bit [47:0] da, int vid, int pcp, int handle, int session,
+                                  int qf, int meter, bit blocked);
+    Stream s = new;
+    s.handle  = handle;
+    s.session = session;
+    s.qf      = qf;
+    s.meter   = meter;
+    s.blocked = blocked;
+    streams[key_of(da, vid, pcp)] = s;
+  endfunction
+
+  // Session contents, a fixed function of the index
+  function automatic bit session_valid(int s);      return s != 99;             endfunction
+  function automatic bit session_blocked(int s);    return s == 98;             endfunction
+  function automatic bit flow_valid(int s, int qf); return !(s == 97 && qf == 3); endfunction
+  function automatic bit [5:0]  qfi_of(int s, int qf); return 6'((s * 5 + qf + 1) % 64); endfunction
+  function automatic bit [5:0]  dscp_of(int s);     return 6'((s * 3 + 46) % 64);    endfunction
+  function automatic bit [31:0] teid_of(int s);     return 32'hA000_0000 | 32'(s * 257); endfunction
+  function automatic bit [31:0] peer_ip_of(int s);  return 32'h0A_00_00_00 | 32'(s);    endfunction
+  function automatic bit [47:0] peer_mac_of(int s); return 48'h02_00_5E_00_00_00 | 48'(s); endfunction
+
+  function automatic Frame make_frame(bit [47:0] da, int vid, int pcp, int length,
+                                      bit untagged = 0, bit error = 0);
+    Frame f = new;
+    f.id     = next_id++;
+    f.length = length;
+    f.error  = error;
+    f.data   = new[length];
+    for (int i = 0; i < length; i++) f.data[i] = 8'((f.id * 13 + i * 7) & 8'hFF);
+    for (int i = 0; i < 6 && i < length; i++) f.data[i] = da[47 - 8*i -: 8];
+    for (int i = 6; i < 12 && i < length; i++) f.data[i] = 8'h20 + 8'(i);
+    if (!untagged && length >= 16) begin
+      f.data[12] = 8'h81;
+      f.data[13] = 8'h00;
+      f.data[14] = 8'(pcp << 5) | 8'(vid >> 8);
+      f.data[15] = 8'(vid);
+    end else if (length >= 14) begin
+      f.data[12] = 8'h08;
+      f.data[13] = 8'h00;
+    end
+    f.cls = (untagged || length < 16) ? 3 : class_of(pcp);
+    if (!untagged && length > 16 && streams.exists(key_of(da, vid, pcp)))
+      f.stream = streams[key_of(da, vid, pcp)];
+    f.counted = f.stream != null && !error && length >= 60 && length <= 1518;
+    f.verdict = -1;
+    return f;
+  endfunction
+
+  // ==========================================================================
+  // Reference encapsulation
+  // ==========================================================================
+  function automatic void put16(ref byte unsigned b[], input int at, input int value);
+    b[at]     = 8'(value >> 8);
+    b[at + 1] = 8'(value);
+  endfunction
+
+  function automatic void put32(ref byte unsigned b[], input int at, input bit [31:0] value);
+    for (int i = 0; i < 4; i++) b[at + i] = value[31 - 8*i -: 8];
+  endfunction
+
+  function automatic void encapsulate(Frame f, int counter, ref byte unsigned n3[]);
+    int s = f.stream.session;
+    int qf = f.stream.qf;
+    int L = f.length;
+    int sum = 0;
+    n3 = new[58 + L];
+    for (int i = 0; i < 6; i++) n3[i]     = peer_mac_of(s)[47 - 8*i -: 8];
+    for (int i = 0; i < 6; i++) n3[6 + i] = PORT_MAC[47 - 8*i -: 8];
+    put16(n3, 12, 16'h0800);
+    n3[14] = 8'h45;
+    n3[15] = {dscp_of(s), 2'b00};
+    put16(n3, 16, 44 + L);
+    put16(n3, 18, counter & 16'hFFFF);
+    put16(n3, 20, 16'h4000);
+    n3[22] = 8'd64;
+    n3[23] = 8'd17;
+    put16(n3, 24, 0);
+    put32(n3, 26, PORT_IPV4);
+    put32(n3, 30, peer_ip_of(s));
+    for (int i = 14; i < 34; i += 2) sum += (int'(n3[i]) << 8) | int'(n3[i + 1]);
+    while (sum > 16'hFFFF) sum = (sum & 16'hFFFF) + (sum >> 16);
+    put16(n3, 24, ~sum & 16'hFFFF);
+    put16(n3, 34, 2152);
+    put16(n3, 36, 2152);
+    put16(n3, 38, 24 + L);
+    put16(n3, 40, 0);
+    n3[42] = 8'h36;
+    n3[43] = 8'hFF;
+    put16(n3, 44, 8 + L);
+    put32(n3, 46, teid_of(s));
+    put16(n3, 50, counter & 16'hFFFF);
+    n3[52] = 8'h00;
+    n3[53] = 8'h85;
+    n3[54] = 8'h01;
+    n3[55] = 8'h00;
+    n3[56] = {2'b00, qfi_of(s, qf)};
+    n3[57] = 8'h00;
+    for (int i = 0; i < L; i++) n3[58 + i] = f.data[i];
+  endfunction
+
+  // ==========================================================================
+  // Responders
+  // ==========================================================================
+  typedef struct {
+    longint    due;
+    bit [62:0] key;
+  } lookup_job_t;
+
+  typedef struct {
+    longint due;
+    int     session;
+    int     qf;
+  } session_job_t;
+
+  typedef struct {
+    longint due;
+    int     meter;
+  } meter_job_t;
+
+  lookup_job_t  lookup_jobs [$];
+  session_job_t session_jobs [$];
+  meter_job_t   meter_jobs [$];
+  longint       core_cycle = 0;
+  int           lookup_latency = 30;
+  int           meter_busy = 0;
+
+  always @(posedge clk_core) begin
+    core_cycle <= core_cycle + 1;
+
+    // Lookup and counter ports stall at random
+    lk_req_ready <= $urandom_range(3) != 0;
+    cnt_ready    <= $urandom_range(2) != 0;
+
+    if (lk_req_valid && lk_req_ready)
+      lookup_jobs.push_back('{due: core_cycle + lookup_latency, key: lk_req_key});
+    lk_rsp_valid <= 1'b0;
+    if (lookup_jobs.size() != 0 && lookup_jobs[0].due <= core_cycle) begin
+      lookup_job_t job;
+      job = lookup_jobs.pop_front();
+      lk_rsp_valid   <= 1'b1;
+      lk_rsp_hit     <= streams.exists(job.key);
+      lk_rsp_blocked <= streams.exists(job.key) ? streams[job.key].blocked : 1'b0;
+      lk_rsp_session <= streams.exists(job.key) ? 12'(streams[job.key].session) : 12'hFFF;
+      lk_rsp_qf      <= streams.exists(job.key) ? 2'(streams[job.key].qf) : 2'd0;
+      lk_rsp_meter   <= streams.exists(job.key) ? 13'(streams[job.key].meter) : 13'd0;
+      lk_rsp_handle  <= streams.exists(job.key) ? 15'(streams[job.key].handle) : 15'd0;
+    end
+
+    if (ss_req_valid)
+      session_jobs.push_back('{due: core_cycle + 3, session: int'(ss_req_session), qf: int'(ss_req_qf)});
+    ss_rsp_valid <= 1'b0;
+    if (session_jobs.size() != 0 && session_jobs[0].due <= core_cycle) begin
+      session_job_t job;
+      job = session_jobs.pop_front();
+      ss_rsp_valid         <= 1'b1;
+      ss_rsp_session_valid <= session_valid(job.session);
+      ss_rsp_blocked       <= session_blocked(job.session);
+      ss_rsp_flow_valid    <= flow_valid(job.session, job.qf);
+      ss_rsp_qfi           <= qfi_of(job.session, job.qf);
+      ss_rsp_cls           <= 2'(job.qf);
+      ss_rsp_dscp          <= dscp_of(job.session);
+      ss_rsp_remote_teid   <= teid_of(job.session);
+      ss_rsp_peer_ipv4     <= peer_ip_of(job.session);
+      ss_rsp_peer_mac      <= peer_mac_of(job.session);
+    end
+
+    // Meter takes a request every other cycle
+    meter_busy   <= (mt_req_valid && mt_req_ready) ? 1 : 0;
+    mt_req_ready <= !(mt_req_valid && mt_req_ready);
+    if (mt_req_valid && mt_req_ready) begin
+      meter_jobs.push_back('{due: core_cycle + 4, meter: int'(mt_req_meter)});
+      check(mt_req_bytes == 11'(counted_frames.size() != 0 ? counted_frames[0].length + 4 : 0),
+            "meter bytes equal N6 length with FCS");
+    end
+    mt_rsp_valid <= 1'b0;
+    if (meter_jobs.size() != 0 && meter_jobs[0].due <= core_cycle) begin
+      meter_job_t job;
+      job = meter_jobs.pop_front();
+      mt_rsp_valid <= 1'b1;
+      mt_rsp_color <= meter_color.exists(job.meter) ? 2'(meter_color[job.meter]) : GREEN;
+    end
+
+    if (cnt_valid && cnt_ready) take_verdict();
+  end
+
+  // ==========================================================================
+  // Verdicts
+  // ==========================================================================
+
+  function automatic void take_verdict();
+    Frame f;
+    if (counted_frames.size() == 0) begin
+      check(0, "stream counter update without a counted frame");
+      return;
+    end
+    f = counted_frames.pop_front();
+    check(int'(cnt_handle) == f.stream.handle, $sformatf("handle of frame %0d", f.id));
+    f.verdict = cnt_drop ? int'(cnt_reason) : 0;
+    check(cnt_drop == (cnt_reason != 4'd0), "drop flag agrees with reason");
+    if (!cnt_drop) begin
+      encapsulate(f, forwarded_count, f.n3);
+      forwarded_count++;
+      expected[f.cls].push_back(f);
+    end else begin
+      reason_tally[cnt_reason]++;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Transmit MAC model and monitor
+  // ==========================================================================
+  byte unsigned out_bytes [$];
+  realtime      out_first;
+  realtime      lower_start [$];
+  realtime      lower_end [$];
+  realtime      class0_last_departure = 0;
+  realtime      class0_last_excused = 0;
+  int           gap = 0;
+  int           out_frames = 0;
+  bit           in_frame = 0;
+  realtime      residences [$];
+
+  always @(posedge clk_tx) begin
+    if (dut.egress_rst_tx) begin
+      check(!tx_valid, "no transmit byte offered in reset");
+      in_frame = 0;
+      out_bytes.delete();
+      gap      <= 0;
+      tx_ready <= 1'b1;
+    end else if (gap != 0) begin
+      gap      <= gap - 1;
+      tx_ready <= gap == 1;
+    end
+
+    if (in_frame && !tx_valid && !dut.egress_rst_tx)
+      check(0, "byte stream paused inside a frame");
+
+    if (tx_valid && tx_ready && !dut.egress_rst_tx) begin
+      if (!in_frame) begin
+        out_first = $realtime;
+        in_frame  = 1;
+      end
+      out_bytes.push_back(tx_data);
+      if (tx_last) begin
+        in_frame = 0;
+        gap      <= 24;
+        tx_ready <= 1'b0;
+        finish_frame($realtime + 25 * 2 * TX_HALF);
+      end
+    end
+  end
+
+  // A class 0 frame is excused the rest of a lower-class frame that was on
+  // the wire at its last byte, or the excuse of the class 0 frame it queued
+  // behind.
+  function automatic realtime excuse(Frame f);
+    realtime own = 0;
+    foreach (lower_start[i])
+      if (lower_start[i] <= f.eop_time && f.eop_time < lower_end[i])
+        own = lower_end[i] - f.eop_time;
+    if (class0_last_departure > f.eop_time && class0_last_excused > own)
+      own = class0_last_excused;
+    return own;
+  endfunction
+
+  function automatic void finish_frame(realtime busy_until);
+    int   cls;
+    Frame f;
+    bit   same;
+    out_frames++;
+    cls = out_bytes.size() > 72 ? class_of(int'(out_bytes[58 + 14]) >> 5) : 3;
+    if (expected[cls].size() == 0) begin
+      check(0, $sformatf("unexpected frame of %0d bytes in class %0d", out_bytes.size(), cls));
+      out_bytes.delete();
+      return;
+    end
+    f = expected[cls].pop_front();
+    same = out_bytes.size() == f.n3.size();
+    for (int i = 0; same && i < out_bytes.size(); i++)
+      if (out_bytes[i] != f.n3[i]) begin
+        same = 0;
+        $display("  frame %0d byte %0d: got %02x expected %02x", f.id, i, out_bytes[i], f.n3[i]);
+      end
+    check(same, $sformatf("N3 bytes of frame %0d (%0d bytes)", f.id, f.n3.size()));
+    if (cls != 0) begin
+      lower_start.push_back(out_first);
+      lower_end.push_back(busy_until);
+      if (lower_start.size() > 8) begin
+        void'(lower_start.pop_front());
+        void'(lower_end.pop_front());
+      end
+    end else begin
+      realtime residence = out_first - f.eop_time;
+      f.excused = excuse(f);
+      class0_last_departure = out_first;
+      class0_last_excused   = f.excused;
+      residences.push_back(residence - f.excused);
+      check(residence - f.excused <= 1900.0,
+            $sformatf("class 0 residence of frame %0d: %0.0f ns, %0.0f ns excused",
+                      f.id, residence, f.excused));
+    end
+    out_bytes.delete();
+  endfunction
+
+  // ==========================================================================
+  // Receive driver
+  // ==========================================================================
+  realtime wire_free = 0;
+  int      core_generation = 0;
+  bit      hold_traffic = 0;
+
+  task automatic put_word(lane_word_t word);
+    bit taken = 0;
+    @(negedge clk_core);
+    rx_valid = 1'b1;
+    rx_word  = word;
+    while (!taken) begin
+      #0.5;
+      taken = rx_ready;
+      @(negedge clk_core);
+    end
+    rx_valid = 1'b0;
+  endtask
+
+  task automatic send(Frame f);
+    realtime start = wire_free > $realtime ? wire_free : $realtime;
+    int      words = (f.length + 3) / 4;
+    int      generation = core_generation;
+    wire_free = start + (f.length + 24) * BYTE_NS;
+    all_frames.push_back(f);
+    for (int k = 0; k < words; k++) begin
+      lane_word_t word;
+      realtime    ready_at;
+      word      = '0;
+      word.sop  = k == 0;
+      word.eop  = k == words - 1;
+      word.err  = word.eop && f.error;
+      word.mty  = word.eop ? 2'((4 - f.length % 4) % 4) : 2'd0;
+      for (int b = 0; b < 4; b++)
+        if (4*k + b < f.length) word.data[31 - 8*b -: 8] = f.data[4*k + b];
+      ready_at = start + BYTE_NS * (word.eop ? 12 + f.length : 8 + 4*k + 4);
+      while ($realtime < ready_at || hold_traffic) @(negedge clk_core);
+      if (k == 0) generation = core_generation;
+      put_word(word);
+    end
+    f.eop_time = $realtime - CORE_HALF;
+
+    // A frame cut by a core reset is lost and never gets a verdict
+    if (f.counted && generation == core_generation) counted_frames.push_back(f);
+  endtask
+
+  task automatic idle(realtime ns);
+    realtime finish_at = (wire_free > $realtime ? wire_free : $realtime) + ns;
+    while ($realtime < finish_at) @(negedge clk_core);
+  endtask
+
+  task automatic drain();
+    idle(200_000);
+  endtask
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+  task automatic rb_access(bit write, int address, bit [31:0] data, output bit [31:0] value);
+    @(negedge clk_core);
+    rb_req   = 1'b1;
+    rb_we    = write;
+    rb_addr  = 22'(address >> 2);
+    rb_wdata = data;
+    do @(negedge clk_core); while (!rb_ack);
+    value  = rb_rdata;
+    rb_req = 1'b0;
+  endtask
+
+  task automatic rb_write(int address, bit [31:0] data);
+    bit [31:0] unused;
+    rb_access(1, address, data, unused);
+  endtask
+
+  function automatic int n6_block(); return 32'h1000 + 32'h100 * LANE;       endfunction
+  function automatic int n3_block(); return 32'h1000 + 32'h100 * (4 + LANE); endfunction
+
+  task automatic check_drops(string scenario, int expect_counts [16]);
+    bit [31:0] value;
+    for (int r = 1; r <= 10; r++) begin
+      rb_access(0, n6_block() + 32'h40 + 4*r, 0, value);
+      if (expect_counts[r] >= 0)
+        check(int'(value) == expect_counts[r],
+              $sformatf("%s drop counter %0d reads %0d, expected %0d", scenario, r, value,
+                        expect_counts[r]));
+    end
+  endtask
+
+  task automatic clear_drops();
+    for (int r = 1; r <= 10; r++) rb_write(n6_block() + 32'h40 + 4*r, 0);
+    for (int r = 0; r < 16; r++) reason_tally[r] = 0;
+  endtask
+
+  task automatic check_empty(string scenario);
+    for (int c = 0; c < 4; c++)
+      check(expected[c].size() == 0,
+            $sformatf("%s class %0d frames missing on N3: %0d", scenario, c, expected[c].size()));
+    check(counted_frames.size() == 0,
+          $sformatf("%s frames without a verdict: %0d", scenario, counted_frames.size()));
+  endtask
+
+  // ==========================================================================
+  // Scenarios
+  // ==========================================================================
+  localparam bit [47:0] DA_BASE = 48'h00_1B_19_00_10_00;
+
+  task automatic minimum_and_maximum();
+    int counts [16];
+    Frame f;
+    $display("--- minimum and maximum frames, policy drops");
+    install(DA_BASE + 1, 100, 4, 11, 21, 1, 1, 0);
+    install(DA_BASE + 2, 100, 7, 12, 22, 0, 2, 0);
+    install(DA_BASE + 3, 200, 1, 13, 23, 2, 3, 0);
+    install(DA_BASE + 4, 100, 4, 14, 24, 0, 4, 1);
+    install(DA_BASE + 5, 100, 4, 15, 99, 0, 5, 0);
+    install(DA_BASE + 6, 100, 4, 16, 98, 0, 6, 0);
+    install(DA_BASE + 7, 100, 4, 17, 97, 3, 7, 0);
+    install(DA_BASE + 8, 100, 4, 18, 25, 1, 8, 0);
+    install(DA_BASE + 9, 100, 4, 19, 26, 1, 9, 0);
+    meter_color[8] = RED;
+    meter_color[9] = YELLOW;
+
+    send(make_frame(DA_BASE + 1, 100, 4, 60));
+    send(make_frame(DA_BASE + 1, 100, 4, 1518));
+    send(make_frame(DA_BASE + 2, 100, 7, 60));
+    send(make_frame(DA_BASE + 2, 100, 7, 1518));
+    send(make_frame(DA_BASE + 3, 200, 1, 61));
+    send(make_frame(DA_BASE + 3, 200, 1, 1000));
+    send(make_frame(DA_BASE + 1, 100, 4, 59));
+    send(make_frame(DA_BASE + 1, 100, 4, 1519));
+    send(make_frame(DA_BASE + 1, 100, 4, 10));
+    send(make_frame(DA_BASE + 1, 100, 4, 100, 1));
+    send(make_frame(DA_BASE + 1, 100, 4, 100, 0, 1));
+    send(make_frame(DA_BASE + 1, 100, 5, 100));
+    send(make_frame(DA_BASE + 4, 100, 4, 100));
+    send(make_frame(DA_BASE + 5, 100, 4, 100));
+    send(make_frame(DA_BASE + 6, 100, 4, 100));
+    send(make_frame(DA_BASE + 7, 100, 4, 100));
+    send(make_frame(DA_BASE + 8, 100, 4, 100));
+    send(make_frame(DA_BASE + 9, 100, 4, 100));
+    f = make_frame(DA_BASE + 1, 100, 4, 63);
+    send(f);
+    drain();
+
+    check_empty("min-max");
+    counts = '{default: 0};
+    counts[DROP_RX_ERROR]  = 1;
+    counts[DROP_LENGTH]    = 3;
+    counts[DROP_UNTAGGED]  = 1;
+    counts[DROP_MISS]      = 1;
+    counts[DROP_BLOCKED]   = 1;
+    counts[DROP_SESSION]   = 3;
+    counts[DROP_METER_RED] = 1;
+    counts[DROP_QUEUE]     = 1;
+    check_drops("min-max", counts);
+    check(reason_tally[DROP_BLOCKED] == 1 && reason_tally[DROP_SESSION] == 3 &&
+          reason_tally[DROP_METER_RED] == 1 && reason_tally[DROP_QUEUE] == 1,
+          "min-max stream counter reasons");
+    clear_drops();
+  endtask
+
+  task automatic yellow_threshold();
+    int counts [16];
+    int yellow_sent = 0;
+    int yellow_queue = 0;
+    $display("--- yellow fill threshold");
+    all_frames.delete();
+    rb_write(n3_block() + 32'h14 + 8*1, 32'd70);
+    install(DA_BASE + 10, 100, 4, 30, 30, 1, 300, 0);
+    install(DA_BASE + 11, 100, 4, 31, 31, 1, 301, 0);
+    meter_color[301] = YELLOW;
+    for (int i = 0; i < 40; i++) send(make_frame(DA_BASE + 10 + (i % 2), 100, 4, 60));
+    drain();
+    check_empty("yellow");
+    foreach (all_frames[i]) begin
+      if (all_frames[i].stream.meter == 301 && all_frames[i].verdict == 0) yellow_sent++;
+      if (all_frames[i].stream.meter == 301 && all_frames[i].verdict == DROP_QUEUE) yellow_queue++;
+      if (all_frames[i].stream.meter == 300)
+        check(all_frames[i].verdict == 0, "green frames pass the yellow threshold");
+    end
+    $display("    yellow frames sent %0d, queue drops %0d", yellow_sent, yellow_queue);
+    check(yellow_sent > 0 && yellow_queue > 0, "yellow threshold sheds part of the yellow frames");
+    counts = '{default: 0};
+    counts[DROP_QUEUE] = yellow_queue;
+    check_drops("yellow", counts);
+    rb_write(n3_block() + 32'h14 + 8*1, 32'd768);
+    all_frames.delete();
+    clear_drops();
+  endtask
+
+  task automatic alternating();
+    int counts [16];
+    $display("--- back-to-back minimum frames, installed and unknown streams");
+    install(DA_BASE + 32, 300, 2, 40, 40, 1, 40, 0);
+    for (int i = 0; i < 200; i++)
+      if (i % 2 == 0) send(make_frame(DA_BASE + 32, 300, 2, 60));
+      else            send(make_frame(DA_BASE + 33 + i, 300, 2, 60));
+    drain();
+    check_empty("alternating");
+    counts = '{default: 0};
+    counts[DROP_MISS] = 100;
+    check_drops("alternating", counts);
+    clear_drops();
+  endtask
+
+  task automatic shedding();
+    int counts [16];
+    int high_drops = 0;
+    int low_drops = 0;
+    $display("--- priority shedding with minimum frames");
+    all_frames.delete();
+    install(DA_BASE + 64, 400, 4, 50, 50, 1, 50, 0);
+    install(DA_BASE + 65, 400, 0, 51, 51, 2, 51, 0);
+    for (int i = 0; i < 400; i++)
+      if (i % 2 == 0) send(make_frame(DA_BASE + 64, 400, 4, 60));
+      else            send(make_frame(DA_BASE + 65, 400, 0, 60));
+    drain();
+    check_empty("shedding");
+    foreach (all_frames[i])
+      if (all_frames[i].verdict == DROP_QUEUE) begin
+        if (all_frames[i].cls == 1) high_drops++;
+        else low_drops++;
+      end
+    $display("    queue drops: class 1 %0d, class 3 %0d", high_drops, low_drops);
+    check(high_drops == 0, "shedding keeps every class 1 frame");
+    check(low_drops > 0, "shedding drops class 3 frames");
+    counts = '{default: -1};
+    counts[DROP_QUEUE] = reason_tally[DROP_QUEUE];
+    counts[DROP_MISS]  = 0;
+    check_drops("shedding", counts);
+    clear_drops();
+    all_frames.delete();
+  endtask
+
+  task automatic mixed_overload();
+    int counts [16];
+    $display("--- one class overloaded with mixed lengths");
+    install(DA_BASE + 224, 900, 4, 95, 95, 1, 95, 0);
+    for (int i = 0; i < 200; i++) send(make_frame(DA_BASE + 224, 900, 4, 60 + (i * 37) % 400));
+    drain();
+    check_empty("mixed overload");
+    $display("    queue drops %0d", reason_tally[DROP_QUEUE]);
+    check(reason_tally[DROP_QUEUE] > 0, "mixed overload sheds frames");
+    counts = '{default: 0};
+    counts[DROP_QUEUE] = reason_tally[DROP_QUEUE];
+    check_drops("mixed overload", counts);
+    clear_drops();
+  endtask
+
+  task automatic class0_bursts();
+    int counts [16];
+    int late = 0;
+    realtime backlog_end = 0;
+    $display("--- class 0 bursts against a loaded port");
+    install(DA_BASE + 96, 500, 7, 60, 60, 0, 60, 0);
+    install(DA_BASE + 97, 500, 2, 61, 61, 3, 61, 0);
+    for (int burst = 1; burst <= 6; burst++) begin
+      Frame burst_frames [$];
+      send(make_frame(DA_BASE + 97, 500, 2, 1518));
+      send(make_frame(DA_BASE + 97, 500, 2, 1518));
+      for (int i = 0; i < burst; i++) begin
+        Frame f = make_frame(DA_BASE + 96, 500, 7, 60);
+        send(f);
+        burst_frames.push_back(f);
+      end
+      idle(30_000);
+      backlog_end = 0;
+      foreach (burst_frames[i]) begin
+        realtime ready = burst_frames[i].eop_time + 1000.0;
+        realtime departure = backlog_end > ready ? backlog_end : ready;
+        realtime residence = departure - burst_frames[i].eop_time;
+        bit      is_late = residence > 2000.0;
+        bit      borderline = residence > 1960.0 && residence < 2040.0;
+        if (!is_late) backlog_end = departure + (60 + 82) * BYTE_NS;
+        if (!borderline)
+          check((burst_frames[i].verdict == DROP_LATE) == is_late,
+                $sformatf("burst %0d frame %0d admission: verdict %0d, predicted residence %0.0f ns",
+                          burst, i, burst_frames[i].verdict, residence));
+        if (burst_frames[i].verdict == DROP_LATE) late++;
+      end
+    end
+    send(make_frame(DA_BASE + 96, 500, 7, 1518));
+    send(make_frame(DA_BASE + 96, 500, 7, 1518));
+    send(make_frame(DA_BASE + 96, 500, 7, 1518));
+    drain();
+    check_empty("class 0");
+    residences.sort();
+    $display("    late drops %0d, class 0 residences measured %0d, net %0.0f to %0.0f ns",
+             late, residences.size(), residences[0], residences[$]);
+    counts = '{default: 0};
+    counts[DROP_LATE] = late;
+    check_drops("class 0", counts);
+    clear_drops();
+  endtask
+
+  task automatic transmit_reset();
+    int counts [16];
+    int queue_before;
+    int stale;
+    $display("--- transmit domain reset in mid-traffic");
+    install(DA_BASE + 160, 700, 4, 80, 80, 1, 80, 0);
+    for (int i = 0; i < 120; i++) begin
+      send(make_frame(DA_BASE + 160, 700, 4, 60 + (i % 7) * 40));
+      if (i == 50) begin
+        queue_before = reason_tally[DROP_QUEUE];
+        @(negedge clk_tx);
+        rst_tx = 1'b1;
+        // Frames already queued are lost with the transmit side
+        for (int c = 0; c < 4; c++) expected[c].delete();
+        repeat (20) @(negedge clk_tx);
+        rst_tx = 1'b0;
+      end
+    end
+    drain();
+    stale = reason_tally[DROP_QUEUE] - queue_before;
+    $display("    frames dropped in flight %0d", stale);
+    check_empty("transmit reset");
+    counts = '{default: 0};
+    counts[DROP_QUEUE] = reason_tally[DROP_QUEUE];
+    check_drops("transmit reset", counts);
+    clear_drops();
+  endtask
+
+  task automatic core_reset();
+    int counts [16];
+    $display("--- core domain reset in mid-traffic");
+    install(DA_BASE + 192, 800, 4, 90, 90, 1, 90, 0);
+    fork
+      for (int i = 0; i < 120; i++) send(make_frame(DA_BASE + 192, 800, 4, 60 + (i % 5) * 100));
+      begin
+        idle(40_000);
+        hold_traffic = 1;
+        do @(negedge clk_core); while (rx_valid);
+        rst_core = 1'b1;
+        core_generation++;
+        counted_frames.delete();
+        for (int c = 0; c < 4; c++) expected[c].delete();
+        lookup_jobs.delete();
+        session_jobs.delete();
+        meter_jobs.delete();
+        forwarded_count = 0;
+        for (int r = 0; r < 16; r++) reason_tally[r] = 0;
+        repeat (5) @(negedge clk_core);
+        check(!rx_ready && !lk_req_valid && !cnt_valid && !mt_req_valid,
+              "core ports closed in core reset");
+        rst_core = 1'b0;
+        configure();
+        hold_traffic = 0;
+      end
+    join
+    drain();
+    check_empty("core reset");
+    counts = '{default: 0};
+    counts[DROP_QUEUE] = reason_tally[DROP_QUEUE];
+    check_drops("core reset", counts);
+    clear_drops();
+  endtask
+
+  task automatic configure();
+    bit [31:0] value;
+    rb_access(0, n6_block(), 0, value);
+    check(value == 32'h05AF, "PCP_CLASS reset value");
+    rb_access(0, n3_block() + 32'h0C, 0, value);
+    check(value == 32'd2000, "C0_LIMIT reset value");
+    for (int r = 1; r <= 10; r++) begin
+      rb_access(0, n6_block() + 32'h40 + 4*r, 0, value);
+      check(value == 0, $sformatf("drop counter %0d clear after reset", r));
+    end
+    rb_write(n3_block() + 32'h00, 32'(PORT_MAC[47:32]));
+    rb_write(n3_block() + 32'h04, PORT_MAC[31:0]);
+    rb_write(n3_block() + 32'h08, PORT_IPV4);
+    rb_access(0, n3_block() + 32'h04, 0, value);
+    check(value == PORT_MAC[31:0] && n3_mac == PORT_MAC && n3_ipv4 == PORT_IPV4,
+          "N3 address registers");
+    rb_write(n3_block() + 32'h10 + 8*3, 32'd200);
+  endtask
+
+  task automatic age_discard();
+    int counts [16];
+    Frame starved;
+    $display("--- age discard of a starved class");
+    // Class 1 backlog is held under 17 us, well inside the 30 us age limit
+    age_limit_us = 16'd30;
+    rb_write(n3_block() + 32'h10 + 8*1, 32'd480);
+    install(DA_BASE + 128, 600, 4, 70, 70, 1, 70, 0);
+    install(DA_BASE + 129, 600, 0, 71, 71, 2, 71, 0);
+    for (int i = 0; i < 3; i++) send(make_frame(DA_BASE + 128, 600, 4, 60));
+    starved = make_frame(DA_BASE + 129, 600, 0, 60);
+    send(starved);
+    for (int i = 0; i < 120; i++) send(make_frame(DA_BASE + 128, 600, 4, 60));
+    drain();
+    check(starved.verdict == 0, "starved frame was admitted");
+    check(expected[3].size() == 1 && expected[3][0] == starved, "starved frame never sent");
+    expected[3].delete();
+    check_empty("age");
+    counts = '{default: -1};
+    counts[DROP_AGED]  = 1;
+    counts[DROP_QUEUE] = reason_tally[DROP_QUEUE];
+    check_drops("age", counts);
+    age_limit_us = 16'd100;
+    rb_write(n3_block() + 32'h10 + 8*1, 32'd1024);
+    clear_drops();
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+  initial begin
+    #100;
+    check(!rx_ready && !tx_valid, "ports closed in reset");
+    rst_tx = 1'b0;
+    #20;
+    @(negedge clk_core);
+    rst_core = 1'b0;
+
+    // Register access from the first cycle after reset, held until the
+    // counter clear sweep lets it through
+    configure();
+
+    minimum_and_maximum();
+    yellow_threshold();
+    alternating();
+    shedding();
+    mixed_overload();
+    class0_bursts();
+    transmit_reset();
+    core_reset();
+    age_discard();
+
+    $display("%0d passed, %0d failed", passed, failed);
+    lane_exit(failed != 0 ? 1 : 0);
+  end
+
+  initial begin
+    #50ms;
+    $display("time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    lane_exit(1);
+  end
+
+endmodule

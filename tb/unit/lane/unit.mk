@@ -1,0 +1,36 @@
+# ============================================================================
+# unit.mk : downlink lane unit testbench and lint
+# ============================================================================
+
+LANE_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
+LANE_BUILD  ?= $(LANE_ROOT)/build/lane/unit
+LANE_RTL     = $(LANE_ROOT)/rtl/pkg/upf_pkg.sv \
+               $(addprefix $(LANE_ROOT)/rtl/common/, sync_2ff.sv reset_sync.sv handshake_sync.sv) \
+               $(addprefix $(LANE_ROOT)/rtl/lane/, dl_lane_pkg.sv dl_ram.sv dl_fifo.sv dl_ingress.sv \
+                 dl_commit.sv dl_tx.sv dl_regs.sv dl_lane.sv)
+LANE_TB      = $(LANE_ROOT)/tb/unit/lane/tb_dl_lane.sv $(LANE_ROOT)/tb/unit/lane/lane_exit.cpp
+LANE_VLT     = $(LANE_ROOT)/tb/unit/lane/lint.vlt
+
+.PHONY: lane-unit lane-lint
+
+lane-lint:
+	verilator --lint-only -Wall $(LANE_VLT) $(LANE_RTL) --top-module dl_lane
+
+$(LANE_BUILD)/Vtb_dl_lane: $(LANE_RTL) $(LANE_TB)
+	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_dl_lane --Mdir $(LANE_BUILD) -o Vtb_dl_lane $(LANE_RTL) $(LANE_TB)
+
+lane-unit: $(LANE_BUILD)/Vtb_dl_lane
+	$(LANE_BUILD)/Vtb_dl_lane
+
+LANE_SEED   ?= 1
+
+# Out-of-context timing, clocks a third above the card
+.PHONY: lane-ooc
+lane-ooc:
+	mkdir -p $(LANE_ROOT)/build/lane
+	cd $(LANE_ROOT) && yosys -q -l build/lane/yosys.log flow/ooc/dl_lane.ys
+	cd $(LANE_ROOT) && nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
+	  --placer static --seed $(LANE_SEED) --threads 2 --json build/lane/dl_lane.json \
+	  --pre-pack flow/ooc/dl_lane_clocks.py --report build/lane/dl_lane_report.json \
+	  -l build/lane/nextpnr.log

@@ -14,6 +14,9 @@ import sys
 
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)':\s+([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 CROSS = re.compile(r"Max delay (posedge|negedge) (\S+)\s+-> (posedge|negedge) (\S+)\s*:\s+([\d.]+) ns")
+# Clocks that reach only an I/O cell have no register path for nextpnr to
+# time; they are reported as such instead of failing.
+IO_ONLY_CLOCKS = {"clk_sram_ph": "drives only the ODDRX1F of sram_clk"}
 LPF_FREQ = re.compile(r"^\s*FREQUENCY\s+(PORT|NET)\s+\"([^\"]+)\"\s+([\d.]+)\s*MHz", re.M)
 
 
@@ -48,7 +51,11 @@ def main(log_path, report_path, lpf_path):
     if not constrained:
         problems.append("no FREQUENCY constraint in the LPF")
     for _kind, name, _mhz in constrained:
-        if not any(name in clock for clock in clocks):
+        if any(name in clock for clock in clocks):
+            continue
+        if name in IO_ONLY_CLOCKS:
+            print(f"  not timed: {name} ({IO_ONLY_CLOCKS[name]})")
+        else:
             problems.append(f"constrained clock {name} has no timing result")
 
     # crossings

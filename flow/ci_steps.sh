@@ -48,7 +48,7 @@ run_step lint        make --no-print-directory lint
 run_step model-test  make --no-print-directory model-test
 run_step unit-io     make --no-print-directory unit-io
 run_step unit-table  make --no-print-directory table-unit
-run_step unit-meter  make --no-print-directory unit-meter
+run_step unit-meter  make --no-print-directory unit-meter-session
 run_step unit-lane   make --no-print-directory lane-unit
 run_step tb-short    make --no-print-directory tb-short
 run_step synth       make --no-print-directory synth

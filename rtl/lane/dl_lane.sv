@@ -282,16 +282,40 @@ module dl_lane
   /* verilator lint_on PINCONNECTEMPTY */
 
   // Session read once per lookup result
+  // The session table serves each lane once per slot cycle of SESSION_SPACING
+  // clocks and keeps one request per lane, so lookups that return back to
+  // back are queued here and issued that far apart.
+  localparam int SESSION_SPACING = 9;
+
+  logic [13:0] session_request;
+  logic        session_request_empty;
+  logic        session_issue;
+  logic [3:0]  since_request;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  dl_fifo #(.WIDTH(14), .DEPTH(16)) session_request_fifo (
+    .clk (clk_core), .rst (rst_core),
+    .push (lk_rsp_valid), .push_data ({lk_rsp_qf, lk_rsp_session}), .pop (session_issue),
+    .head (session_request), .empty (session_request_empty), .full (), .count ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign session_issue = !session_request_empty && since_request >= 4'(SESSION_SPACING - 1);
+
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       ss_req_valid   <= 1'b0;
       ss_req_session <= '0;
       ss_req_qf      <= '0;
+      since_request  <= 4'(SESSION_SPACING - 1);
     end else begin
-      ss_req_valid <= lk_rsp_valid;
-      if (lk_rsp_valid) begin
-        ss_req_session <= lk_rsp_session;
-        ss_req_qf      <= lk_rsp_qf;
+      ss_req_valid <= session_issue;
+      if (session_issue) begin
+        ss_req_session <= session_request[11:0];
+        ss_req_qf      <= session_request[13:12];
+        since_request  <= '0;
+      end else if (since_request != 4'(SESSION_SPACING - 1)) begin
+        since_request <= since_request + 1'b1;
       end
     end
   end

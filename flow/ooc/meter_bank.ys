@@ -1,0 +1,7 @@
+# ============================================================================
+# meter_bank.ys : out-of-context synthesis of the meter bank
+# ============================================================================
+
+read_slang rtl/meter/meter_bank.sv --top meter_bank
+synth_ecp5 -nowidelut -top meter_bank
+tee -o /dev/stdout stat -width

@@ -1,0 +1,7 @@
+# ============================================================================
+# session_table.ys : out-of-context synthesis of the session table
+# ============================================================================
+
+read_slang rtl/session/session_table.sv --top session_table
+synth_ecp5 -nowidelut -top session_table
+tee -o /dev/stdout stat -width

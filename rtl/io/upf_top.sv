@@ -15,7 +15,8 @@ module upf_top #(
   parameter int LOSS_CYCLES    = 180,
   parameter int RECOVER_CYCLES = 9000,
   parameter int DUMMY_CYCLES   = 16,
-  parameter int RX_DELAY_TAPS  = 39
+  parameter int RX_DELAY_TAPS  = 39,
+  parameter int CLEAR_WORDS    = 524288
 ) (
   input  wire        osc_25,
   input  wire        card_rst_n,
@@ -326,7 +327,7 @@ module upf_top #(
   // --------------------------------------------------------------------------
   // Core
   // --------------------------------------------------------------------------
-  upf_core #(.SRAM_RD_LAT(SRAM_RD_LAT)) core (
+  upf_core #(.SRAM_RD_LAT(SRAM_RD_LAT), .CLEAR_WORDS(CLEAR_WORDS)) core (
     .clk_core   (clk_core),
     .rst_core   (rst_core),
     .clk_sram   (clk_sram),

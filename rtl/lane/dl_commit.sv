@@ -148,7 +148,13 @@ module dl_commit
 
         DECIDE: begin
           state <= RELEASE;
-          if (frame.err)
+          // The receive MAC gives runts and FIFO overflows their own reason
+          // in the errored end word.
+          if (frame.err && frame.err_reason == 4'(DROP_LENGTH))
+            reason <= DROP_LENGTH;
+          else if (frame.err && frame.err_reason == 4'(DROP_OVERFLOW))
+            reason <= DROP_OVERFLOW;
+          else if (frame.err)
             reason <= DROP_RX_ERROR;
           else if (length_bad || frame.oversize)
             reason <= DROP_LENGTH;
@@ -340,6 +346,7 @@ module dl_commit
         drop_reason <= final_reason;
         class0_done <= frame.cls == 2'd0 && frame.looked_up;
         if (lookup.hit && final_reason != DROP_RX_ERROR && final_reason != DROP_LENGTH &&
+            final_reason != DROP_OVERFLOW &&
             final_reason != DROP_UNTAGGED) begin
           cnt_valid  <= 1'b1;
           cnt_handle <= lookup.handle;

@@ -197,6 +197,7 @@ module dl_ingress
   logic [8:0]  words;
   logic [1:0]  empty_bytes;
   logic        err;
+  logic [3:0]  err_reason;
   logic [15:0] t_last;
   logic        emit;
   logic        word_fits;
@@ -258,6 +259,7 @@ module dl_ingress
       words       <= '0;
       empty_bytes <= '0;
       err         <= 1'b0;
+      err_reason  <= '0;
       t_last      <= '0;
       fresh       <= 1'b0;
       emit        <= 1'b0;
@@ -298,6 +300,7 @@ module dl_ingress
           emit        <= 1'b1;
           empty_bytes <= stage_head.mty;
           err         <= stage_head.err;
+          err_reason  <= stage_head.data[3:0];
           t_last      <= stage_head.time_bt;
         end
       end
@@ -319,6 +322,7 @@ module dl_ingress
   assign frame.length     = {words, 2'b00} - {9'd0, empty_bytes};
   assign frame.t_last     = t_last;
   assign frame.err        = err;
+  assign frame.err_reason = err_reason;
   assign frame.oversize   = words > 9'(MAX_WORDS);
   assign frame.untagged   = untagged;
   assign frame.looked_up  = looked_up;

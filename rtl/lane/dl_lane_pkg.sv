@@ -16,6 +16,7 @@ package dl_lane_pkg;
     logic [10:0] length;
     logic [15:0] t_last;
     logic        err;
+    logic [3:0]  err_reason;
     logic        oversize;
     logic        untagged;
     logic        looked_up;

@@ -1,0 +1,258 @@
+// ============================================================================
+// stream_table.sv : stream table in external SRAM
+// ============================================================================
+
+module stream_table #(
+  parameter int SRAM_RD_LAT = 3,
+  parameter int CHAIN_MAX   = 16,
+  parameter int CLEAR_WORDS = 524288
+) (
+  input  logic         clk_core,
+  input  logic         rst_core,
+  input  logic         clk_sram,
+  input  logic         rst_sram,
+  input  logic         clk_sram_ph,
+
+  // Lookups, clk_core
+  input  logic [3:0]   lk_req_valid,
+  output logic [3:0]   lk_req_ready,
+  input  logic [62:0]  lk_req_key [4],
+  output logic [3:0]   lk_rsp_valid,
+  output logic [3:0]   lk_rsp_hit,
+  output logic [3:0]   lk_rsp_blocked,
+  output logic [11:0]  lk_rsp_session [4],
+  output logic [1:0]   lk_rsp_qf [4],
+  output logic [12:0]  lk_rsp_meter [4],
+  output logic [14:0]  lk_rsp_handle [4],
+
+  // Stream counter updates, clk_core
+  input  logic [3:0]   cnt_valid,
+  output logic [3:0]   cnt_ready,
+  input  logic [14:0]  cnt_handle [4],
+  input  logic [3:0]   cnt_drop,
+  input  logic [3:0]   cnt_reason [4],
+
+  // Register bus slave, clk_core
+  input  logic         rb_req,
+  input  logic         rb_we,
+  input  logic [23:2]  rb_addr,
+  input  logic [31:0]  rb_wdata,
+  output logic         rb_ack,
+  output logic [31:0]  rb_rdata,
+
+  input  logic [15:0]  drain_bound_us,
+  output logic         irq_refused,
+  output logic         table_ready,
+
+  // Reset controller
+  input  logic         clear_on_start,
+  input  logic         quiesce_req,
+  output logic         quiesce_gnt,
+
+  // SRAM pins
+  output logic         sram_clk,
+  output logic [19:0]  sram_a,
+  inout  wire  [35:0]  sram_dq,
+  output logic [3:0]   sram_bw_n,
+  output logic         sram_we_n,
+  output logic         sram_ce_n,
+  output logic         sram_oe_n,
+  output logic         sram_adv_ld,
+  output logic         sram_cen_n,
+  output logic         sram_zz
+);
+
+  // --------------------------------------------------------------------------
+  // Crossing resets
+  // --------------------------------------------------------------------------
+  // Both halves of every crossing are reset when either domain is, so that
+  // neither side ever sees the other's pointers jump.
+  // They are also sampled as plain signals, which is safe after the synchronizer.
+  /* verilator lint_off SYNCASYNCNET */
+  logic link_rst_core, link_rst_sram;
+  /* verilator lint_on SYNCASYNCNET */
+
+  reset_sync link_core (.clk(clk_core), .rst_in(rst_core || rst_sram), .rst_out(link_rst_core));
+  reset_sync link_sram (.clk(clk_sram), .rst_in(rst_core || rst_sram), .rst_out(link_rst_sram));
+
+  // --------------------------------------------------------------------------
+  // Crossings
+  // --------------------------------------------------------------------------
+  logic         request_push, request_full, request_valid, request_pop;
+  logic [64:0]  request_data_core, request_data_sram;
+  logic         response_push, response_valid, response_pop;
+  logic [45:0]  response_data_sram, response_data_core;
+  logic [4:0]   response_free;
+  logic         update_push, update_full, update_valid, update_pop;
+  logic [19:0]  update_data_core, update_data_sram;
+  logic         command_valid_core, command_ready, command_valid_sram;
+  logic [109:0] command_data_core, command_data_sram;
+  logic         result_valid_sram, result_valid_core;
+  logic [125:0] result_data_sram, result_data_core;
+  logic         ready_sram, quiesce_sram, clear_sram;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  table_afifo #(.WIDTH(65), .DEPTH_LOG2(4)) request_cross (
+    .wr_clk(clk_core), .wr_rst(link_rst_core), .wr_en(request_push), .wr_data(request_data_core),
+    .wr_full(request_full), .wr_free(),
+    .rd_clk(clk_sram), .rd_rst(link_rst_sram), .rd_en(request_pop), .rd_valid(request_valid),
+    .rd_data(request_data_sram)
+  );
+
+  table_afifo #(.WIDTH(46), .DEPTH_LOG2(4)) response_cross (
+    .wr_clk(clk_sram), .wr_rst(link_rst_sram), .wr_en(response_push), .wr_data(response_data_sram),
+    .wr_full(), .wr_free(response_free),
+    .rd_clk(clk_core), .rd_rst(link_rst_core), .rd_en(response_pop), .rd_valid(response_valid),
+    .rd_data(response_data_core)
+  );
+
+  table_afifo #(.WIDTH(20), .DEPTH_LOG2(4)) update_cross (
+    .wr_clk(clk_core), .wr_rst(link_rst_core), .wr_en(update_push), .wr_data(update_data_core),
+    .wr_full(update_full), .wr_free(),
+    .rd_clk(clk_sram), .rd_rst(link_rst_sram), .rd_en(update_pop), .rd_valid(update_valid),
+    .rd_data(update_data_sram)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  handshake_sync #(.WIDTH(110)) command_cross (
+    .src_clk(clk_core), .src_rst(link_rst_core), .src_valid(command_valid_core),
+    .src_data(command_data_core), .src_ready(command_ready),
+    .dst_clk(clk_sram), .dst_rst(link_rst_sram), .dst_valid(command_valid_sram),
+    .dst_data(command_data_sram)
+  );
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  handshake_sync #(.WIDTH(126)) result_cross (
+    .src_clk(clk_sram), .src_rst(link_rst_sram), .src_valid(result_valid_sram),
+    .src_data(result_data_sram), .src_ready(),
+    .dst_clk(clk_core), .dst_rst(link_rst_core), .dst_valid(result_valid_core),
+    .dst_data(result_data_core)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  sync_2ff ready_to_core (.clk(clk_core), .rst(link_rst_core), .d(ready_sram), .q(table_ready));
+  sync_2ff quiesce_in    (.clk(clk_sram), .rst(rst_sram), .d(quiesce_req), .q(quiesce_sram));
+  sync_2ff clear_in      (.clk(clk_sram), .rst(rst_sram), .d(clear_on_start), .q(clear_sram));
+
+  // --------------------------------------------------------------------------
+  // clk_core side
+  // --------------------------------------------------------------------------
+  table_host #(.CHAIN_MAX(CHAIN_MAX)) host (
+    .clk(clk_core), .rst(rst_core), .link_rst(link_rst_core), .table_ready,
+    .lk_req_valid, .lk_req_ready, .lk_req_key,
+    .lk_rsp_valid, .lk_rsp_hit, .lk_rsp_blocked, .lk_rsp_session, .lk_rsp_qf, .lk_rsp_meter,
+    .lk_rsp_handle,
+    .cnt_valid, .cnt_ready, .cnt_handle, .cnt_drop, .cnt_reason,
+    .request_push, .request_data(request_data_core), .request_full,
+    .response_empty(!response_valid), .response_data(response_data_core), .response_pop,
+    .update_push, .update_data(update_data_core), .update_full,
+    .command_valid(command_valid_core), .command_data(command_data_core), .command_ready,
+    .result_valid(result_valid_core), .result_data(result_data_core),
+    .rb_req, .rb_we, .rb_addr, .rb_wdata, .rb_ack, .rb_rdata,
+    .drain_bound_us, .irq_refused
+  );
+
+  // --------------------------------------------------------------------------
+  // clk_sram side
+  // --------------------------------------------------------------------------
+  logic        lookup_valid, lookup_take;
+  logic [15:0] lookup_h0, lookup_h1;
+  logic [1:0]  epoch;
+
+  logic        hash_valid, hash_take, hash_done;
+  logic [62:0] hash_key;
+  logic [15:0] hash_h0, hash_h1;
+
+  logic        counter_read_valid, counter_read_take;
+  logic [19:0] counter_read_addr;
+  logic [2:0]  counter_read_entry;
+  logic        counter_write_push, counter_write_issued;
+  logic [19:0] counter_write_addr;
+  logic [35:0] counter_write_data;
+  logic [2:0]  counter_write_entry, counter_write_issued_entry;
+  logic [4:0]  counter_write_free;
+
+  logic        maint_read_valid, maint_read_two, maint_read_take;
+  logic [19:0] maint_read_addr_a;
+  logic [19:2] maint_read_addr_b;
+  logic        maint_write_push, maint_write_last, maint_write_room, maint_write_idle;
+  logic [19:0] maint_write_addr;
+  logic [35:0] maint_write_data;
+
+  logic        counter_hold, counter_idle;
+  logic        host_valid, host_read, host_take, host_done;
+  logic [15:0] host_index;
+  logic [35:0] host_data;
+
+  logic        cmd_valid, cmd_write;
+  logic [19:0] cmd_addr;
+  logic [35:0] cmd_wdata;
+  logic [4:0]  cmd_tag;
+  logic        rsp_valid;
+  logic [4:0]  rsp_tag;
+  logic [35:0] rsp_data;
+
+  table_lookup lookup (
+    .clk(clk_sram), .rst(rst_sram), .link_rst(link_rst_sram), .table_ready(ready_sram),
+    .epoch,
+    .request_valid, .request_data(request_data_sram), .request_pop,
+    .response_push, .response_data(response_data_sram), .response_free,
+    .maint_hash_valid(hash_valid), .maint_hash_key(hash_key), .maint_hash_take(hash_take),
+    .maint_hash_done(hash_done), .maint_hash_h0(hash_h0), .maint_hash_h1(hash_h1),
+    .lookup_valid, .lookup_h0, .lookup_h1, .lookup_take,
+    .read_valid(rsp_valid && rsp_tag[4:3] == 2'd0), .read_index(rsp_tag[2:0]), .read_data(rsp_data)
+  );
+
+  table_counter counter (
+    .clk(clk_sram), .rst(rst_sram), .hold(counter_hold), .idle(counter_idle),
+    .update_valid(update_valid && !link_rst_sram), .update_data(update_data_sram),
+    .update_pop,
+    .host_valid, .host_read, .host_index, .host_take, .host_done, .host_data,
+    .read_request_valid(counter_read_valid), .read_request_addr(counter_read_addr),
+    .read_request_entry(counter_read_entry), .read_request_take(counter_read_take),
+    .write_push(counter_write_push), .write_addr(counter_write_addr),
+    .write_data(counter_write_data), .write_entry(counter_write_entry),
+    .write_free(counter_write_free), .write_issued(counter_write_issued),
+    .write_issued_entry(counter_write_issued_entry),
+    .read_valid(rsp_valid && rsp_tag[4:3] == 2'd1), .read_entry(rsp_tag[2:0]), .read_data(rsp_data)
+  );
+
+  table_maint #(.CHAIN_MAX(CHAIN_MAX), .CLEAR_WORDS(CLEAR_WORDS)) maint (
+    .clk(clk_sram), .rst(rst_sram), .epoch,
+    .clear_on_start(clear_sram), .table_ready(ready_sram),
+    .quiesce_req(quiesce_sram), .quiesce_gnt,
+    .command_valid(command_valid_sram), .command_data(command_data_sram),
+    .result_valid(result_valid_sram), .result_data(result_data_sram),
+    .hash_valid, .hash_key, .hash_take, .hash_done, .hash_h0, .hash_h1,
+    .read_valid(maint_read_valid), .read_two(maint_read_two),
+    .read_addr_a(maint_read_addr_a), .read_addr_b(maint_read_addr_b), .read_take(maint_read_take),
+    .write_push(maint_write_push), .write_addr(maint_write_addr), .write_data(maint_write_data),
+    .write_last(maint_write_last), .write_room(maint_write_room), .write_idle(maint_write_idle),
+    .data_valid(rsp_valid && rsp_tag[4:3] == 2'd2), .data_index(rsp_tag[2:0]), .data(rsp_data),
+    .counter_hold, .counter_idle,
+    .counter_valid(host_valid), .counter_read(host_read), .counter_index(host_index),
+    .counter_take(host_take), .counter_done(host_done), .counter_data(host_data)
+  );
+
+  table_sched #(.SRAM_RD_LAT(SRAM_RD_LAT)) sched (
+    .clk(clk_sram), .rst(rst_sram),
+    .lookup_valid, .lookup_h0, .lookup_h1, .lookup_take,
+    .counter_read_valid, .counter_read_addr, .counter_read_entry, .counter_read_take,
+    .maint_read_valid, .maint_read_two, .maint_read_addr_a,
+    .maint_read_addr_b, .maint_read_take,
+    .maint_write_push, .maint_write_addr, .maint_write_data, .maint_write_last,
+    .maint_write_room, .maint_write_idle,
+    .counter_write_push, .counter_write_addr, .counter_write_data, .counter_write_entry,
+    .counter_write_free, .counter_write_issued, .counter_write_issued_entry,
+    .cmd_valid, .cmd_write, .cmd_addr, .cmd_wdata, .cmd_tag
+  );
+
+  sram_phy #(.SRAM_RD_LAT(SRAM_RD_LAT), .TAG_W(5)) phy (
+    .clk_sram, .rst_sram, .clk_sram_ph,
+    .cmd_valid, .cmd_write, .cmd_addr, .cmd_wdata, .cmd_tag,
+    .rsp_valid, .rsp_tag, .rsp_data,
+    .sram_clk, .sram_a, .sram_dq, .sram_bw_n, .sram_we_n, .sram_ce_n, .sram_oe_n,
+    .sram_adv_ld, .sram_cen_n, .sram_zz
+  );
+
+endmodule

@@ -1,0 +1,196 @@
+// ============================================================================
+// table_lookup.sv : lookup hashing, burst issue and slot compare
+// ============================================================================
+
+module table_lookup (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        link_rst,
+  input  logic        table_ready,
+  output logic [1:0]  epoch,
+
+  // Requests from the clk_core crossing
+  input  logic        request_valid,
+  input  logic [64:0] request_data,
+  output logic        request_pop,
+
+  // Responses to the clk_core crossing
+  output logic        response_push,
+  output logic [45:0] response_data,
+  input  logic [4:0]  response_free,
+
+  // Hash port of the maintenance engine
+  input  logic        maint_hash_valid,
+  input  logic [62:0] maint_hash_key,
+  output logic        maint_hash_take,
+  output logic        maint_hash_done,
+  output logic [15:0] maint_hash_h0,
+  output logic [15:0] maint_hash_h1,
+
+  // Scheduler
+  output logic        lookup_valid,
+  output logic [15:0] lookup_h0,
+  output logic [15:0] lookup_h1,
+  input  logic        lookup_take,
+
+  // Read data
+  input  logic        read_valid,
+  input  logic [2:0]  read_index,
+  input  logic [35:0] read_data
+);
+
+  // --------------------------------------------------------------------------
+  // Epoch
+  // --------------------------------------------------------------------------
+  // Work in flight when the clk_core side resets is marked with the old epoch
+  // and dropped, because the hash pipeline and the SRAM reads run on.
+  logic link_rst_seen;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      epoch         <= '0;
+      link_rst_seen <= 1'b0;
+    end else begin
+      link_rst_seen <= link_rst;
+      if (link_rst && !link_rst_seen) epoch <= epoch + 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Hash input
+  // --------------------------------------------------------------------------
+  localparam int IN_FLIGHT_MAX = 8;
+
+  logic [3:0]  in_flight;
+  logic        response_done;
+  logic        hash_out_valid;
+  logic [62:0] hash_out_key;
+  logic [4:0]  hash_out_tag;
+  logic [15:0] hash_out_h0, hash_out_h1;
+
+  // Room is judged a cycle late, so it leaves one place for a request taken
+  // in the cycle before.
+  logic room;
+
+  always_ff @(posedge clk or posedge link_rst) begin
+    if (link_rst) room <= 1'b0;
+    else          room <= (in_flight < 4'(IN_FLIGHT_MAX - 1)) && ({1'b0, in_flight} + 5'd1 < response_free);
+  end
+
+  assign request_pop = request_valid && !link_rst && room;
+  assign maint_hash_take = maint_hash_valid && !request_pop;
+
+  stream_hash #(.TAG_W(5)) hash (
+    .clk, .rst,
+    .in_valid(request_pop || maint_hash_take),
+    .in_key(request_pop ? request_data[62:0] : maint_hash_key),
+    .in_tag({request_pop, request_data[64:63], epoch}),
+    .out_valid(hash_out_valid), .out_key(hash_out_key), .out_tag(hash_out_tag),
+    .out_h0(hash_out_h0), .out_h1(hash_out_h1)
+  );
+
+  assign maint_hash_done = hash_out_valid && !hash_out_tag[4];
+  assign maint_hash_h0   = hash_out_h0;
+  assign maint_hash_h1   = hash_out_h1;
+
+  always_ff @(posedge clk or posedge link_rst) begin
+    if (link_rst) in_flight <= '0;
+    else          in_flight <= in_flight + 4'(request_pop) - 4'(response_done);
+  end
+
+  // --------------------------------------------------------------------------
+  // Lookup queue and in-flight contexts
+  // --------------------------------------------------------------------------
+  logic        hashed_lookup, bypass;
+  logic [98:0] queue_head;
+  logic        queue_empty;
+  logic [66:0] context_head;
+  logic        context_empty;
+
+  assign hashed_lookup = hash_out_valid && hash_out_tag[4] && (hash_out_tag[1:0] == epoch) && !link_rst;
+  assign bypass        = hashed_lookup && !table_ready;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  table_fifo #(.WIDTH(99), .DEPTH_LOG2(3)) queue (
+    .clk, .rst(link_rst),
+    .push(hashed_lookup && table_ready),
+    .push_data({hash_out_tag[3:0], hash_out_key, hash_out_h0, hash_out_h1}),
+    .pop(lookup_take), .head(queue_head), .empty(queue_empty), .full(), .count()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign lookup_valid = !queue_empty;
+  assign lookup_h0    = queue_head[31:16];
+  assign lookup_h1    = queue_head[15:0];
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  table_fifo #(.WIDTH(67), .DEPTH_LOG2(3)) contexts (
+    .clk, .rst,
+    .push(lookup_take), .push_data(queue_head[98:32]),
+    .pop(read_valid && read_index == 3'd5), .head(context_head), .empty(context_empty),
+    .full(), .count()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // --------------------------------------------------------------------------
+  // Slot compare
+  // --------------------------------------------------------------------------
+  logic [62:0] key;
+  logic        low_match;
+  logic [1:0]  way_hit;
+  logic [7:0]  session_low [2];
+  logic [35:0] fields [2];
+  logic        result_valid;
+  logic [3:0]  result_context;
+
+  assign key = context_head[62:0];
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      case (read_index)
+        3'd0, 3'd3: low_match <= (read_data == key[35:0]);
+        3'd1: begin
+          way_hit[0]     <= low_match && read_data[27] && (read_data[26:0] == key[62:36]);
+          session_low[0] <= read_data[35:28];
+        end
+        3'd4: begin
+          way_hit[1]     <= low_match && read_data[27] && (read_data[26:0] == key[62:36]);
+          session_low[1] <= read_data[35:28];
+        end
+        3'd2:    fields[0] <= read_data;
+        default: fields[1] <= read_data;
+      endcase
+    end
+    result_context <= context_head[66:63];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) result_valid <= 1'b0;
+    else     result_valid <= read_valid && (read_index == 3'd5) && !context_empty;
+  end
+
+  // --------------------------------------------------------------------------
+  // Response
+  // --------------------------------------------------------------------------
+  logic        result_current;
+  logic        use_way;
+  logic [34:0] hit_fields;
+
+  assign result_current = result_valid && (result_context[1:0] == epoch) && !link_rst;
+  assign use_way        = !way_hit[0];
+  assign hit_fields     = fields[use_way][34:0];
+  assign response_done  = result_current || bypass;
+  assign response_push  = response_done;
+
+  always_comb begin
+    if (result_current) begin
+      response_data = {result_context[3:2], |way_hit, hit_fields[19],
+                       hit_fields[3:0], session_low[use_way],
+                       hit_fields[5:4], hit_fields[18:6], hit_fields[34:20]};
+      if (way_hit == 2'b00) response_data[43:0] = '0;
+    end else begin
+      response_data = {hash_out_tag[3:2], 44'd0};
+    end
+  end
+
+endmodule

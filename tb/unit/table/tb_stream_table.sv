@@ -1,0 +1,709 @@
+// ============================================================================
+// tb_stream_table.sv : stream table unit testbench
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module tb_stream_table;
+
+  parameter int  SRAM_RD_LAT = 3;
+  parameter int  CHAIN_MAX   = 16;
+  parameter int  CLEAR_WORDS = 524288;
+  parameter int  COMMANDS    = 300;
+  parameter int  SEED        = 1;
+  parameter int  MODEL_RD_LAT = SRAM_RD_LAT;
+
+  `include "hash_consts.svh"
+
+  // --------------------------------------------------------------------------
+  // Clocks and resets
+  // --------------------------------------------------------------------------
+  localparam real CORE_HALF_NS = 5.5556;
+  localparam real SRAM_HALF_NS = 3.3333;
+
+  logic clk_core = 1'b0;
+  logic clk_sram = 1'b0;
+  logic clk_sram_ph;
+  logic rst_core = 1'b1;
+  logic rst_sram = 1'b1;
+
+  always #(CORE_HALF_NS) clk_core = !clk_core;
+  always #(SRAM_HALF_NS) clk_sram = !clk_sram;
+
+  // 180 degrees
+  assign clk_sram_ph = !clk_sram;
+
+  // --------------------------------------------------------------------------
+  // Device and SRAM
+  // --------------------------------------------------------------------------
+  logic [3:0]  lk_req_valid = '0;
+  logic [3:0]  lk_req_ready;
+  logic [62:0] lk_req_key [4] = '{default: '0};
+  logic [3:0]  lk_rsp_valid, lk_rsp_hit, lk_rsp_blocked;
+  logic [11:0] lk_rsp_session [4];
+  logic [1:0]  lk_rsp_qf [4];
+  logic [12:0] lk_rsp_meter [4];
+  logic [14:0] lk_rsp_handle [4];
+  logic [3:0]  cnt_valid = '0;
+  logic [3:0]  cnt_ready;
+  logic [14:0] cnt_handle [4] = '{default: '0};
+  logic [3:0]  cnt_drop = '0;
+  logic [3:0]  cnt_reason [4] = '{default: '0};
+  logic        rb_req = 1'b0, rb_we = 1'b0, rb_ack;
+  logic [23:2] rb_addr = '0;
+  logic [31:0] rb_wdata = '0, rb_rdata;
+  logic [15:0] drain_bound_us = 16'd3;
+  logic        irq_refused, table_ready;
+  logic        quiesce_req = 1'b0, quiesce_gnt;
+  logic        clear_on_start = 1'b1;
+
+  logic        sram_clk, sram_we_n, sram_ce_n, sram_oe_n, sram_adv_ld, sram_cen_n, sram_zz;
+  logic [19:0] sram_a;
+  logic [3:0]  sram_bw_n;
+  wire  [35:0] sram_dq;
+
+  stream_table #(
+    .SRAM_RD_LAT(SRAM_RD_LAT), .CHAIN_MAX(CHAIN_MAX), .CLEAR_WORDS(CLEAR_WORDS)
+  ) dut (
+    .clk_core, .rst_core, .clk_sram, .rst_sram, .clk_sram_ph,
+    .lk_req_valid, .lk_req_ready, .lk_req_key,
+    .lk_rsp_valid, .lk_rsp_hit, .lk_rsp_blocked, .lk_rsp_session, .lk_rsp_qf, .lk_rsp_meter,
+    .lk_rsp_handle,
+    .cnt_valid, .cnt_ready, .cnt_handle, .cnt_drop, .cnt_reason,
+    .rb_req, .rb_we, .rb_addr, .rb_wdata, .rb_ack, .rb_rdata,
+    .drain_bound_us, .irq_refused, .table_ready,
+    .clear_on_start, .quiesce_req, .quiesce_gnt,
+    .sram_clk, .sram_a, .sram_dq, .sram_bw_n, .sram_we_n, .sram_ce_n, .sram_oe_n,
+    .sram_adv_ld, .sram_cen_n, .sram_zz
+  );
+
+  sram_nobl #(.SRAM_RD_LAT(MODEL_RD_LAT), .INIT(1'b0), .STOP(1'b0)) sram (
+    .sram_clk, .sram_a, .sram_dq, .sram_bw_n, .sram_we_n, .sram_ce_n, .sram_oe_n,
+    .sram_adv_ld, .sram_cen_n, .sram_zz
+  );
+
+  // --------------------------------------------------------------------------
+  // Results
+  // --------------------------------------------------------------------------
+  int passed = 0;
+  int failed = 0;
+
+  function automatic void check(input bit condition, input string what);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      if (failed <= 20) $display("FAIL %0t: %s", $time, what);
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Reference hash
+  // --------------------------------------------------------------------------
+  localparam logic [3:0] SBOX [16] = '{4'hC, 4'h5, 4'h6, 4'hB, 4'h9, 4'h0, 4'hA, 4'hD,
+                                       4'h3, 4'hE, 4'hF, 4'h8, 4'h4, 4'h7, 4'h1, 4'h2};
+
+  function automatic logic [15:0] slot_of(input logic [62:0] key, input bit way);
+    logic [63:0] x, y;
+    logic [63:0] constants [5];
+    logic [15:0] slot;
+    constants = '{HASH_RC0, HASH_RC1, HASH_RC2, HASH_RC3, HASH_RC4};
+    x = {1'b1, key};
+    for (int r = 0; r < HASH_ROUNDS; r++) begin
+      x = x ^ constants[r];
+      for (int i = 0; i < 16; i++) x[4*i +: 4] = SBOX[x[4*i +: 4]];
+      y = '0;
+      for (int i = 0; i < 64; i++) y[(i == 63) ? 63 : (16 * i) % 63] = x[i];
+      x = y;
+    end
+    for (int j = 0; j < 16; j++) slot[j] = way ? ^(x & HASH_M1[j]) : ^(x & HASH_M0[j]);
+    return slot;
+  endfunction
+
+  function automatic logic [62:0] random_key();
+    return {$urandom, $urandom}[62:0];
+  endfunction
+
+  function automatic logic [62:0] key_on_slot(input bit way, input logic [15:0] slot);
+    logic [62:0] key;
+    do key = random_key(); while (slot_of(key, way) != slot);
+    return key;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Table model
+  // --------------------------------------------------------------------------
+  typedef struct packed {
+    logic        present;
+    logic        blocked;
+    logic [11:0] session;
+    logic [1:0]  qf;
+    logic [12:0] meter;
+    logic [14:0] handle;
+  } entry_t;
+
+  entry_t        installed [logic [62:0]];
+  entry_t        changing  [logic [62:0]];
+  logic [62:0]   known_keys [$];
+  logic [62:0]   watched    [$];
+
+  function automatic entry_t state_of(input logic [62:0] key);
+    if (installed.exists(key)) return installed[key];
+    return '0;
+  endfunction
+
+  function automatic entry_t next_of(input logic [62:0] key);
+    if (changing.exists(key)) return changing[key];
+    return state_of(key);
+  endfunction
+
+  function automatic bit same(input entry_t a, input entry_t b);
+    if (!a.present && !b.present) return 1'b1;
+    return a == b;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Lanes: lookups
+  // --------------------------------------------------------------------------
+  typedef struct {
+    logic [62:0] key;
+    entry_t      old_state;
+    entry_t      new_state;
+    time         issued;
+  } pending_t;
+
+  pending_t    pending [4][$];
+  int          lookup_gap  = 59;
+  bit          lookups_on  = 1'b0;
+  int          watch_share = 0;
+  int unsigned lookups_done = 0;
+  int unsigned stall_cycles = 0;
+  bit          measuring    = 1'b0;
+  time         worst_latency = 0;
+  int          gap_left [4] = '{0, 0, 0, 0};
+
+  function automatic logic [62:0] pick_key();
+    int roll;
+    roll = $urandom_range(99);
+    if (roll < watch_share && watched.size() > 0) return watched[$urandom_range(watched.size() - 1)];
+    if (roll < 80 && known_keys.size() > 0) return known_keys[$urandom_range(known_keys.size() - 1)];
+    return random_key();
+  endfunction
+
+  for (genvar n = 0; n < 4; n++) begin : g_lane
+    always @(posedge clk_core) begin
+      if (lk_req_valid[n] && lk_req_ready[n] && !dut.link_rst_core) begin
+        pending_t p;
+        p.key    = lk_req_key[n];
+        p.old_state = state_of(lk_req_key[n]);
+        p.new_state  = next_of(lk_req_key[n]);
+        p.issued = $time;
+        pending[n].push_back(p);
+        lk_req_valid[n] <= 1'b0;
+        gap_left[n]     <= lookup_gap;
+      end else if (lk_req_valid[n]) begin
+        if (measuring) stall_cycles++;
+      end else if (gap_left[n] > 0) begin
+        gap_left[n] <= gap_left[n] - 1;
+      end else if (lookups_on) begin
+        lk_req_valid[n] <= 1'b1;
+        lk_req_key[n]   <= pick_key();
+      end
+
+      if (dut.link_rst_core) begin
+        pending[n].delete();
+        lk_req_valid[n] <= 1'b0;
+      end
+
+      if (lk_rsp_valid[n]) begin
+        pending_t p;
+        entry_t   seen, now_state, now_next;
+        if (pending[n].size() == 0) begin
+          check(1'b0, $sformatf("lane %0d response without request", n));
+        end else begin
+          p = pending[n].pop_front();
+          seen.present = lk_rsp_hit[n];
+          seen.blocked = lk_rsp_blocked[n];
+          seen.session = lk_rsp_session[n];
+          seen.qf      = lk_rsp_qf[n];
+          seen.meter   = lk_rsp_meter[n];
+          seen.handle  = lk_rsp_handle[n];
+          now_state    = state_of(p.key);
+          now_next     = next_of(p.key);
+          check(same(seen, p.old_state) || same(seen, p.new_state) || same(seen, now_state) ||
+                same(seen, now_next),
+                $sformatf("lane %0d key %h: got hit %0d h %0d, expected hit %0d h %0d",
+                          n, p.key, seen.present, seen.handle, p.old_state.present, p.old_state.handle));
+          if (measuring && $time - p.issued > worst_latency) worst_latency = $time - p.issued;
+          lookups_done++;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Lanes: counter updates
+  // --------------------------------------------------------------------------
+  localparam int COUNTER_HANDLES = 8;
+
+  longint unsigned forwarded [COUNTER_HANDLES];
+  longint unsigned dropped   [COUNTER_HANDLES];
+  logic [3:0]      reason_of [COUNTER_HANDLES];
+  int              update_mode = 0;
+  int              update_hot  = 3;
+
+  initial begin
+    for (int h = 0; h < COUNTER_HANDLES; h++) begin
+      forwarded[h] = 0;
+      dropped[h]   = 0;
+      reason_of[h] = 4'(5 + h % 5);
+    end
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : g_count
+    always @(posedge clk_core) begin
+      if (cnt_valid[n] && cnt_ready[n]) begin
+        if (cnt_drop[n]) dropped[cnt_handle[n]]++;
+        else             forwarded[cnt_handle[n]]++;
+        cnt_valid[n] <= 1'b0;
+      end
+      if (!(cnt_valid[n] && !cnt_ready[n]) && update_mode != 0 &&
+          (update_mode == 2 || $urandom_range(29) == 0)) begin
+        logic [14:0] h;
+        h = (update_mode == 2) ? 15'(update_hot) : 15'($urandom_range(COUNTER_HANDLES - 1));
+        cnt_valid[n]  <= 1'b1;
+        cnt_handle[n] <= h;
+        cnt_drop[n]   <= $urandom_range(1);
+        cnt_reason[n] <= reason_of[h];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Register access and commands
+  // --------------------------------------------------------------------------
+  localparam logic [7:0] KEY_LOW       = 8'h00;
+  localparam logic [7:0] KEY_HIGH      = 8'h04;
+  localparam logic [7:0] FIELDS        = 8'h08;
+  localparam logic [7:0] HANDLE        = 8'h0C;
+  localparam logic [7:0] COMMAND       = 8'h10;
+  localparam logic [7:0] STATUS        = 8'h14;
+  localparam logic [7:0] RESULT_FIELDS = 8'h18;
+  localparam logic [7:0] RESULT_HANDLE = 8'h1C;
+  localparam logic [7:0] FORWARD_LOW   = 8'h20;
+  localparam logic [7:0] FORWARD_HIGH  = 8'h24;
+  localparam logic [7:0] DROPPED       = 8'h28;
+  localparam logic [7:0] DROP_REASON   = 8'h2C;
+  localparam logic [7:0] REFUSED_COUNT = 8'h30;
+  localparam logic [7:0] IRQ_STATUS    = 8'h34;
+
+  localparam int OP_INSERT = 1, OP_DELETE = 2, OP_MODIFY = 3, OP_BLOCK = 4, OP_UNBLOCK = 5,
+                 OP_READ = 6, OP_COUNTER_READ = 7, OP_COUNTER_CLEAR = 8;
+  localparam int ST_OK = 2, ST_EXISTS = 3, ST_NOT_FOUND = 4, ST_REFUSED = 5;
+
+  task automatic rb_access(input bit write, input logic [7:0] offset, input logic [31:0] data,
+                           output logic [31:0] value);
+    @(posedge clk_core);
+    rb_req   <= 1'b1;
+    rb_we    <= write;
+    rb_addr  <= 22'((32'h100 + 32'(offset)) >> 2);
+    rb_wdata <= data;
+    do @(posedge clk_core); while (!rb_ack);
+    value  = rb_rdata;
+    rb_req <= 1'b0;
+  endtask
+
+  task automatic rb_write(input logic [7:0] offset, input logic [31:0] data);
+    logic [31:0] unused;
+    rb_access(1'b1, offset, data, unused);
+  endtask
+
+  task automatic rb_read(input logic [7:0] offset, output logic [31:0] value);
+    rb_access(1'b0, offset, '0, value);
+  endtask
+
+  int last_moves;
+
+  task automatic command(input int opcode, input logic [62:0] key, input entry_t fields,
+                         output int status, output time took);
+    logic [31:0] value;
+    time         start;
+    rb_write(KEY_LOW, key[31:0]);
+    rb_write(KEY_HIGH, {1'b0, key[62:32]});
+    rb_write(FIELDS, {3'b0, fields.meter, fields.blocked, 1'b0, fields.qf, fields.session});
+    rb_write(HANDLE, {17'b0, fields.handle});
+    start = $time;
+    rb_write(COMMAND, 32'(opcode));
+    do rb_read(STATUS, value); while (value[8]);
+    took       = $time - start;
+    status     = int'(value[3:0]);
+    last_moves = int'(value[20:16]);
+  endtask
+
+  function automatic entry_t random_fields(input int handle);
+    entry_t e;
+    e.present = 1'b1;
+    e.blocked = 1'b0;
+    e.session = 12'($urandom);
+    e.qf      = 2'($urandom);
+    e.meter   = 13'($urandom);
+    e.handle  = 15'(handle);
+    return e;
+  endfunction
+
+  int next_handle = 64;
+
+  task automatic insert(input logic [62:0] key, input int expect_status, input int expect_moves);
+    entry_t e;
+    int     status;
+    time    took;
+    e = random_fields(next_handle);
+    if (!installed.exists(key)) changing[key] = e;
+    command(OP_INSERT, key, e, status, took);
+    changing.delete(key);
+    if (expect_status >= 0)
+      check(status == expect_status, $sformatf("insert %h status %0d, expected %0d", key, status, expect_status));
+    if (expect_moves >= 0 && status == ST_OK)
+      check(last_moves == expect_moves, $sformatf("insert %h moves %0d, expected %0d", key, last_moves, expect_moves));
+    if (status == ST_OK) begin
+      check(!installed.exists(key), $sformatf("insert %h accepted twice", key));
+      installed[key] = e;
+      known_keys.push_back(key);
+      next_handle++;
+    end else if (status == ST_EXISTS) begin
+      check(installed.exists(key), $sformatf("insert %h reported present", key));
+    end else if (status == ST_REFUSED) begin
+      check(expect_status == ST_REFUSED, $sformatf("insert %h refused", key));
+    end
+  endtask
+
+  task automatic change(input int opcode, input logic [62:0] key);
+    entry_t e, changed;
+    int     status;
+    time    took;
+    bit     was;
+    was   = installed.exists(key);
+    e     = random_fields(0);
+    changed = state_of(key);
+    if (was) begin
+      case (opcode)
+        OP_DELETE:  changed = '0;
+        OP_MODIFY:  begin
+          changed.session = e.session;
+          changed.qf      = e.qf;
+          changed.meter   = e.meter;
+          e.handle      = changed.handle;
+        end
+        OP_BLOCK:   changed.blocked = 1'b1;
+        OP_UNBLOCK: changed.blocked = 1'b0;
+        default: ;
+      endcase
+      changing[key] = changed;
+    end
+    command(opcode, key, e, status, took);
+    changing.delete(key);
+    check(status == (was ? ST_OK : ST_NOT_FOUND),
+          $sformatf("op %0d key %h status %0d", opcode, key, status));
+    if (was && status == ST_OK) begin
+      check(took >= time'(drain_bound_us) * 1000,
+            $sformatf("op %0d done after %0t, before the drain bound", opcode, took));
+      if (opcode == OP_DELETE) installed.delete(key);
+      else                     installed[key] = changed;
+    end
+  endtask
+
+  task automatic read_back(input logic [62:0] key);
+    entry_t      e, seen;
+    int          status;
+    time         took;
+    logic [31:0] fields, handle;
+    e = '0;
+    command(OP_READ, key, e, status, took);
+    rb_read(RESULT_FIELDS, fields);
+    rb_read(RESULT_HANDLE, handle);
+    if (installed.exists(key)) begin
+      seen.present = 1'b1;
+      seen.blocked = fields[15];
+      seen.session = fields[11:0];
+      seen.qf      = fields[13:12];
+      seen.meter   = fields[28:16];
+      seen.handle  = handle[14:0];
+      check(status == ST_OK && seen == installed[key], $sformatf("read %h mismatch", key));
+    end else begin
+      check(status == ST_NOT_FOUND, $sformatf("read %h status %0d", key, status));
+    end
+  endtask
+
+  task automatic counter_read(input int handle, output longint unsigned forward_count,
+                              output longint unsigned drop_count, output logic [3:0] reason);
+    entry_t      e;
+    int          status;
+    time         took;
+    logic [31:0] low, high, drop, why;
+    e        = '0;
+    e.handle = 15'(handle);
+    command(OP_COUNTER_READ, '0, e, status, took);
+    check(status == ST_OK, "counter read status");
+    rb_read(FORWARD_LOW, low);
+    rb_read(FORWARD_HIGH, high);
+    rb_read(DROPPED, drop);
+    rb_read(DROP_REASON, why);
+    forward_count = {high[3:0], low};
+    drop_count    = drop;
+    reason        = why[3:0];
+  endtask
+
+  task automatic counter_clear(input int handle);
+    entry_t e;
+    int     status;
+    time    took;
+    e        = '0;
+    e.handle = 15'(handle);
+    command(OP_COUNTER_CLEAR, '0, e, status, took);
+    check(status == ST_OK, "counter clear status");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Relocation scenarios
+  // --------------------------------------------------------------------------
+  // Chain A of K runs X at (0,h0 K), W at (1,h1 X), then a free (0,h0 W);
+  // chain B runs Y at (1,h1 K) and Z at (0,h0 Y), so A wins with two moves.
+  task automatic two_move_insert();
+    logic [62:0] k, x, w, v, y, z;
+    k = random_key();
+    x = key_on_slot(1'b0, slot_of(k, 1'b0));
+    w = key_on_slot(1'b1, slot_of(x, 1'b1));
+    v = key_on_slot(1'b0, slot_of(w, 1'b0));
+    y = key_on_slot(1'b1, slot_of(k, 1'b1));
+    z = key_on_slot(1'b0, slot_of(y, 1'b0));
+    insert(v, ST_OK, 0);
+    insert(w, ST_OK, 0);
+    change(OP_DELETE, v);
+    insert(x, ST_OK, 0);
+    insert(z, ST_OK, 0);
+    insert(y, ST_OK, 0);
+    watched = '{k, x, w, y, z};
+    watch_share = 60;
+    repeat (200) @(posedge clk_core);
+    if (CHAIN_MAX >= 2) begin
+      insert(k, ST_OK, 2);
+    end else begin
+      insert(k, ST_REFUSED, -1);
+      check(irq_refused, "refused insertion raises the interrupt");
+      rb_write(IRQ_STATUS, 32'd1);
+      @(posedge clk_core);
+      check(!irq_refused, "interrupt clears");
+    end
+    repeat (200) @(posedge clk_core);
+    watch_share = 0;
+    read_back(k);
+    read_back(x);
+    read_back(w);
+  endtask
+
+  task automatic one_move_insert();
+    logic [62:0] k, x, y, z;
+    k = random_key();
+    x = key_on_slot(1'b0, slot_of(k, 1'b0));
+    y = key_on_slot(1'b1, slot_of(k, 1'b1));
+    z = key_on_slot(1'b0, slot_of(y, 1'b0));
+    insert(x, ST_OK, 0);
+    insert(z, ST_OK, 0);
+    insert(y, ST_OK, 0);
+    watched = '{k, x, y, z};
+    watch_share = 60;
+    insert(k, (CHAIN_MAX >= 1) ? ST_OK : ST_REFUSED, 1);
+    repeat (100) @(posedge clk_core);
+    watch_share = 0;
+    read_back(x);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Domain resets
+  // --------------------------------------------------------------------------
+  task automatic core_reset();
+    logic [31:0] value;
+    entry_t      e;
+    int          status;
+    time         took;
+    repeat (37) @(posedge clk_core);
+    rst_core <= 1'b1;
+    repeat (5) @(posedge clk_core);
+    rst_core <= 1'b0;
+
+    // First cycle after the reset
+    rb_read(STATUS, value);
+    check(!value[8], "no command busy after a clk_core reset");
+    do rb_read(STATUS, value); while (!value[9]);
+    insert(random_key(), ST_OK, -1);
+  endtask
+
+  task automatic sram_reset(input int delay);
+    logic [62:0] key;
+    entry_t      e, seen;
+    logic [31:0] value, fields, handle;
+    int          status;
+    time         took;
+    key = random_key();
+    e   = random_fields(next_handle);
+    changing[key] = e;
+    rb_write(KEY_LOW, key[31:0]);
+    rb_write(KEY_HIGH, {1'b0, key[62:32]});
+    rb_write(FIELDS, {3'b0, e.meter, e.blocked, 1'b0, e.qf, e.session});
+    rb_write(HANDLE, {17'b0, e.handle});
+    rb_write(COMMAND, 32'(OP_INSERT));
+    repeat (delay) @(posedge clk_core);
+
+    // The reset waits for the engine to reach a safe point
+    clear_on_start <= 1'b0;
+    quiesce_req    <= 1'b1;
+    wait (quiesce_gnt);
+    @(posedge clk_sram);
+    rst_sram <= 1'b1;
+    repeat (6) @(posedge clk_sram);
+    rst_sram <= 1'b0;
+    quiesce_req <= 1'b0;
+
+    do rb_read(STATUS, value); while (value[8] || !value[9]);
+    status = int'(value[3:0]);
+    check(status == ST_OK || status == 6, $sformatf("insert across a clk_sram reset ends with %0d", status));
+    $display("clk_sram reset %0d cycles into an insertion: status %0d", delay, status);
+
+    command(OP_READ, key, '0, status, took);
+    if (status == ST_OK) begin
+      rb_read(RESULT_FIELDS, fields);
+      rb_read(RESULT_HANDLE, handle);
+      seen.present = 1'b1;
+      seen.blocked = fields[15];
+      seen.session = fields[11:0];
+      seen.qf      = fields[13:12];
+      seen.meter   = fields[28:16];
+      seen.handle  = handle[14:0];
+      check(seen == e, "entry written across the reset is whole");
+      installed[key] = e;
+      known_keys.push_back(key);
+      next_handle++;
+    end
+    changing.delete(key);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sequence
+  // --------------------------------------------------------------------------
+  initial begin
+    logic [31:0]     value;
+    longint unsigned forward_count, drop_count;
+    logic [3:0]      reason;
+    time             ready_at;
+    int              status;
+    int unsigned     full_rate_stalls;
+    time             full_rate_latency;
+
+    void'($urandom(SEED));
+    #100;
+    rst_sram = 1'b0;
+    #50;
+    rst_core = 1'b0;
+
+    // Lookups answer as misses while the table is cleared
+    lookups_on = 1'b1;
+    wait (table_ready);
+    ready_at = $time;
+    check(ready_at >= time'(CLEAR_WORDS) * 6666 / 1000, "clear takes one write per word");
+    $display("table ready at %0t after clearing %0d words", ready_at, CLEAR_WORDS);
+
+    // Counter words are written before any update
+    for (int h = 0; h < COUNTER_HANDLES; h++) counter_clear(h);
+
+    one_move_insert();
+    two_move_insert();
+
+    // Random maintenance under full-rate lookups and counter updates
+    update_mode = 1;
+    for (int i = 0; i < COMMANDS; i++) begin
+      int roll;
+      roll = $urandom_range(99);
+      if (roll < 55 || known_keys.size() == 0) begin
+        insert(random_key(), ST_OK, -1);
+      end else if (roll < 60) begin
+        insert(known_keys[$urandom_range(known_keys.size() - 1)], -1, -1);
+      end else begin
+        logic [62:0] key;
+        key = known_keys[$urandom_range(known_keys.size() - 1)];
+        case ($urandom_range(4))
+          0: change(OP_DELETE, key);
+          1: change(OP_MODIFY, key);
+          2: change(OP_BLOCK, key);
+          3: change(OP_UNBLOCK, key);
+          default: read_back(key);
+        endcase
+      end
+    end
+
+    // Back-to-back updates of one handle from every lane
+    update_mode = 2;
+    repeat (400) @(posedge clk_core);
+    update_mode = 1;
+
+    // Minimum frames on every lane, then lookups as fast as the port takes them
+    measuring = 1'b1;
+    repeat (6000) @(posedge clk_core);
+    measuring = 1'b0;
+    full_rate_stalls = stall_cycles;
+    full_rate_latency = worst_latency;
+    lookup_gap = 0;
+    repeat (2000) @(posedge clk_core);
+    lookup_gap = 59;
+    update_mode = 0;
+    repeat (400) @(posedge clk_core);
+
+    for (int h = 0; h < COUNTER_HANDLES; h++) begin
+      counter_read(h, forward_count, drop_count, reason);
+      check(forward_count == forwarded[h] && drop_count == dropped[h],
+            $sformatf("handle %0d counts %0d/%0d, expected %0d/%0d", h, forward_count, drop_count,
+                      forwarded[h], dropped[h]));
+      if (dropped[h] != 0) check(reason == reason_of[h], $sformatf("handle %0d reason %0d", h, reason));
+    end
+
+    // New streams start from zero
+    counter_read(64, forward_count, drop_count, reason);
+    check(forward_count == 0 && drop_count == 0, "inserted stream counters cleared");
+
+    rb_read(STATUS, value);
+    check(value[9], "table ready in status");
+    rb_write(COMMAND, 32'd12);
+    rb_read(STATUS, value);
+    check(value[3:0] == 4'd7, "bad opcode reported");
+
+    // Resets of one domain in mid-traffic
+    core_reset();
+    for (int i = 0; i < 10; i++) sram_reset(6 * i);
+    for (int i = 0; i < 20; i++) read_back(known_keys[$urandom_range(known_keys.size() - 1)]);
+    lookups_on = 1'b0;
+    repeat (400) @(posedge clk_core);
+
+    for (int n = 0; n < 4; n++) check(pending[n].size() == 0, $sformatf("lane %0d lookups unanswered", n));
+    check(full_rate_stalls == 0, $sformatf("%0d lane cycles stalled at minimum frames", full_rate_stalls));
+    check(sram.contentions == 0, "no bus contention");
+    check(sram.protocol_errors == 0, "no SRAM protocol error");
+    check(sram.unwritten_reads == 0, "no read of an unwritten word");
+
+    status = 0;
+    $display("lookups %0d, worst latency at minimum frames %0t, installed %0d",
+             lookups_done, full_rate_latency, installed.num());
+    $display("SRAM reads %0d, writes %0d", sram.reads, sram.writes);
+    $display("%0d passed, %0d failed", passed, failed);
+    $fflush;
+    if (failed != 0) $c("std::exit(1);");
+    $c("std::exit(0);");
+  end
+
+  initial begin
+    #(200ms);
+    $display("time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fflush;
+    $c("std::exit(1);");
+  end
+
+endmodule

@@ -23,6 +23,7 @@ echo "nextpnr exit $status"
 
 python3 flow/place_map.py "$out/routed.json" "$out/placement.png" || status=1
 python3 flow/check_pnr.py "$out/nextpnr.log" "$out/report.json" "$lpf" || status=1
+python3 flow/check_crossings.py "$out/nextpnr.log" flow/crossings.tsv || status=1
 
 if [ $status -eq 0 ]; then
   mv "$out/upf_top.config.partial" "$out/upf_top.config"

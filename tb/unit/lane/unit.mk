@@ -17,6 +17,7 @@ lane-lint:
 	verilator --lint-only -Wall $(LANE_VLT) $(LANE_RTL) --top-module dl_lane
 
 $(LANE_BUILD)/Vtb_dl_lane: $(LANE_RTL) $(LANE_TB)
+	mkdir -p $(LANE_BUILD)
 	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_dl_lane --Mdir $(LANE_BUILD) -o Vtb_dl_lane $(LANE_RTL) $(LANE_TB)
 

@@ -50,6 +50,7 @@ run_step unit-io     make --no-print-directory unit-io
 run_step unit-table  make --no-print-directory table-unit
 run_step unit-meter  make --no-print-directory unit-meter-session
 run_step unit-lane   make --no-print-directory lane-unit
+run_step mutants     python3 tools/mutate.py run --build "$BUILD"
 run_step tb-short    make --no-print-directory tb-short
 run_step synth       make --no-print-directory synth
 run_step pack        make --no-print-directory pack SEED=1

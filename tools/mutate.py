@@ -169,6 +169,24 @@ def run(build, only, timeout):
         print("mutate: the table is empty")
         return 1
     caught = escaped = gone = 0
+
+    # every check must pass on the unchanged tree, or it cannot judge a fault
+    checks = sorted({row["check"] for row in rows if not only or row["id"] in only})
+    for check in checks:
+        copy = Path(build) / "mutants" / "baseline"
+        copy_tree(copy)
+        print(f"baseline: {check}", flush=True)
+        try:
+            result = subprocess.run(check, shell=True, cwd=copy, timeout=timeout, capture_output=True,
+                                    text=True, env={**os.environ, "BUILD": str((copy / "build").resolve())})
+            status = result.returncode
+        except subprocess.TimeoutExpired:
+            status = -1
+        shutil.rmtree(copy, ignore_errors=True)
+        if status != 0:
+            print(f"mutate: the check '{check}' fails on the unchanged tree (exit {status})")
+            return 1
+
     for row in rows:
         if only and row["id"] not in only:
             continue

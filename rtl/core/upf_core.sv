@@ -60,6 +60,44 @@ module upf_core
 );
 
   // ==========================================================================
+  // Register bus bridge
+  // ==========================================================================
+  // The access is registered on its way in and its result on its way out,
+  // because the slaves sit across the whole die. A slave still sees its
+  // request drop in the cycle after its acknowledge, as from the master.
+  logic        bus_req;
+  logic        bus_we;
+  logic [23:2] bus_addr;
+  logic [31:0] bus_wdata;
+  logic        bus_ack;
+  logic [31:0] bus_rdata;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      bus_req <= 1'b0;
+      rb_ack  <= 1'b0;
+    end else begin
+      rb_ack <= 1'b0;
+      if (!bus_req && rb_req && !rb_ack) begin
+        bus_req   <= 1'b1;
+      end else if (bus_req && bus_ack) begin
+        bus_req <= 1'b0;
+        rb_ack  <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!bus_req) begin
+      bus_we    <= rb_we;
+      bus_addr  <= rb_addr;
+      bus_wdata <= rb_wdata;
+    end
+    if (bus_req && bus_ack)
+      rb_rdata <= bus_rdata;
+  end
+
+  // ==========================================================================
   // Register decode
   // ==========================================================================
   localparam int SLAVES = 8;
@@ -78,15 +116,15 @@ module upf_core
   always_comb begin
     select      = 3'(S_GLOBAL);
     select_none = 1'b0;
-    if (rb_addr[23:8] == 16'h0000)
+    if (bus_addr[23:8] == 16'h0000)
       select = 3'(S_GLOBAL);
-    else if (rb_addr[23:8] == 16'h0001)
+    else if (bus_addr[23:8] == 16'h0001)
       select = 3'(S_TABLE);
-    else if (rb_addr[23:12] == 12'h001 && rb_addr[11] == 1'b0)
+    else if (bus_addr[23:12] == 12'h001 && bus_addr[11] == 1'b0)
       select = 3'(S_LANE);
-    else if (rb_addr[23:16] == 8'h01 || rb_addr[23:17] == 7'b0000001)
+    else if (bus_addr[23:16] == 8'h01 || bus_addr[23:17] == 7'b0000001)
       select = 3'(S_SESSION);
-    else if (rb_addr[23:12] == 12'h040 || rb_addr[23:17] == 7'b0000011)
+    else if (bus_addr[23:12] == 12'h040 || bus_addr[23:17] == 7'b0000011)
       select = 3'(S_METER);
     else
       select_none = 1'b1;
@@ -100,13 +138,13 @@ module upf_core
   logic [1:0] lane_select;
   logic       lane_hit;
 
-  assign lane_hit    = rb_addr[23:12] == 12'h001 && rb_addr[11] == 1'b0;
-  assign lane_select = rb_addr[9:8];
+  assign lane_hit    = bus_addr[23:12] == 12'h001 && bus_addr[11] == 1'b0;
+  assign lane_select = bus_addr[9:8];
 
   always_comb begin
     slave_req = '0;
     lane_req  = '0;
-    if (rb_req && !select_none) begin
+    if (bus_req && !select_none) begin
       if (lane_hit)
         lane_req[lane_select] = 1'b1;
       else
@@ -118,18 +156,18 @@ module upf_core
   logic none_ack;
   always_ff @(posedge clk_core) begin
     if (rst_core) none_ack <= 1'b0;
-    else          none_ack <= rb_req && select_none && !none_ack;
+    else          none_ack <= bus_req && select_none && !none_ack;
   end
 
   always_comb begin
-    rb_ack   = none_ack;
-    rb_rdata = '0;
+    bus_ack   = none_ack;
+    bus_rdata = '0;
     if (lane_hit) begin
-      rb_ack   = lane_ack[lane_select];
-      rb_rdata = lane_rdata[lane_select];
+      bus_ack   = lane_ack[lane_select];
+      bus_rdata = lane_rdata[lane_select];
     end else if (!select_none) begin
-      rb_ack   = slave_ack[select];
-      rb_rdata = slave_rdata[select];
+      bus_ack   = slave_ack[select];
+      bus_rdata = slave_rdata[select];
     end
   end
 
@@ -155,13 +193,13 @@ module upf_core
     end else begin
       global_ack <= slave_req[S_GLOBAL] && !global_ack;
       if (slave_req[S_GLOBAL] && !global_ack) begin
-        case (rb_addr[7:2])
+        case (bus_addr[7:2])
           6'h0C: begin
-            if (rb_we) drain_bound_us <= rb_wdata[15:0];
+            if (bus_we) drain_bound_us <= bus_wdata[15:0];
             global_rdata <= {16'd0, drain_bound_us};
           end
           6'h0D: begin
-            if (rb_we) age_limit_us <= rb_wdata[15:0];
+            if (bus_we) age_limit_us <= bus_wdata[15:0];
             global_rdata <= {16'd0, age_limit_us};
           end
           default: global_rdata <= '0;
@@ -204,7 +242,7 @@ module upf_core
     .lk_rsp_meter, .lk_rsp_handle,
     .cnt_valid, .cnt_ready, .cnt_handle, .cnt_drop, .cnt_reason,
     .rb_req   (slave_req[S_TABLE]),
-    .rb_we, .rb_addr, .rb_wdata,
+    .rb_we (bus_we), .rb_addr (bus_addr), .rb_wdata (bus_wdata),
     .rb_ack   (slave_ack[S_TABLE]),
     .rb_rdata (slave_rdata[S_TABLE]),
     .drain_bound_us,
@@ -237,7 +275,7 @@ module upf_core
     .now  (meter_now),
     .tick (meter_tick),
     .rb_req   (slave_req[S_METER]),
-    .rb_we, .rb_addr, .rb_wdata,
+    .rb_we (bus_we), .rb_addr (bus_addr), .rb_wdata (bus_wdata),
     .rb_ack   (slave_ack[S_METER]),
     .rb_rdata (slave_rdata[S_METER])
   );
@@ -288,7 +326,7 @@ module upf_core
     .ul_rsp_valid, .ul_rsp_session_valid, .ul_rsp_blocked, .ul_rsp_teid_tag,
     .ul_rsp_meter, .ul_rsp_flow_valid, .ul_rsp_flow_qfi, .ul_rsp_flow_cls,
     .rb_req   (slave_req[S_SESSION]),
-    .rb_we, .rb_addr, .rb_wdata,
+    .rb_we (bus_we), .rb_addr (bus_addr), .rb_wdata (bus_wdata),
     .rb_ack   (slave_ack[S_SESSION]),
     .rb_rdata (slave_rdata[S_SESSION])
   );
@@ -344,7 +382,7 @@ module upf_core
       .cnt_reason (cnt_reason[n]),
       .age_limit_us,
       .rb_req   (lane_req[n]),
-      .rb_we, .rb_addr, .rb_wdata,
+      .rb_we (bus_we), .rb_addr (bus_addr), .rb_wdata (bus_wdata),
       .rb_ack   (lane_ack[n]),
       .rb_rdata (lane_rdata[n]),
       .n3_mac, .n3_ipv4,

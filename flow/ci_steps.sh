@@ -51,7 +51,15 @@ run_step unit-table  make --no-print-directory table-unit
 run_step unit-meter  make --no-print-directory unit-meter-session
 run_step unit-lane   make --no-print-directory lane-unit
 run_step mutants     python3 tools/mutate.py run --build "$BUILD"
-run_step tb-short    make --no-print-directory tb-short
+run_step tb-build    make --no-print-directory tb-build
+
+# The short tests run side by side in one call; each is then judged as a
+# step of its own against the known failures.
+make --no-print-directory tb-short > "$BUILD/ci/tb-short.log" 2>&1
+tail -n 12 "$BUILD/ci/tb-short.log"
+for test in $(cat tests/cases/top/short.list); do
+  run_step "tb-$test" bash -c "grep -q '^test $test: PASSED' '$BUILD/tb/short/$test.log' && [ \"\$(cat '$BUILD/tb/short/$test.rc')\" = 0 ]"
+done
 run_step synth       make --no-print-directory synth
 run_step pack        make --no-print-directory pack SEED=1
 

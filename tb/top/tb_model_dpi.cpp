@@ -1,0 +1,255 @@
+// ============================================================================
+// tb_model_dpi.cpp : scoreboard access to the reference model
+// ============================================================================
+
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <map>
+#include <vector>
+
+#include "svdpi.h"
+#include "upf_model.h"
+
+namespace {
+
+// ============================================================================
+// Model instance and frames in flight
+// ============================================================================
+
+struct Pending {
+  int                  lane = 0;
+  std::vector<uint8_t> frame;      // DA to end of payload
+  upf::Session         session;    // as read when the lookup returned
+  uint8_t              qf = 0;
+};
+
+upf::Card& card() {
+  static upf::Card instance;
+  return instance;
+}
+
+std::map<int, Pending>& pending() {
+  static std::map<int, Pending> frames;
+  return frames;
+}
+
+std::vector<uint8_t>& frame_in() {
+  static std::vector<uint8_t> bytes;
+  return bytes;
+}
+
+std::vector<uint8_t>& frame_out() {
+  static std::vector<uint8_t> bytes;
+  return bytes;
+}
+
+upf::QosFlow unpack_flow(int word) {
+  upf::QosFlow flow;
+  flow.valid = (word >> 15) & 1;
+  flow.dscp  = (word >> 8) & 0x3F;
+  flow.cls   = (word >> 6) & 0x3;
+  flow.qfi   = word & 0x3F;
+  return flow;
+}
+
+}  // namespace
+
+extern "C" {
+
+void tb_exit(int code) {
+  std::fflush(stdout);
+  std::exit(code);
+}
+
+// ============================================================================
+// Configuration
+// ============================================================================
+
+void tb_model_reset() {
+  card().reset();
+  pending().clear();
+}
+
+void tb_model_port(int port, long long mac, int ipv4, int pcp_to_class, int limit_ns,
+                   int fixed_ns) {
+  upf::PortConfig config = card().port(port);
+  config.mac  = uint64_t(mac) & 0xFFFFFFFFFFFFULL;
+  config.ipv4 = uint32_t(ipv4);
+  for (int p = 0; p < 8; p++) config.pcp_to_class[p] = (pcp_to_class >> (2 * p)) & 3;
+  config.residence_limit_ns = uint32_t(limit_ns);
+  config.fixed_latency_ns   = uint32_t(fixed_ns);
+  card().set_port(port, config);
+}
+
+void tb_model_peer(int index, int ipv4, long long mac) {
+  upf::Peer peer;
+  peer.ipv4 = uint32_t(ipv4);
+  peer.mac  = uint64_t(mac) & 0xFFFFFFFFFFFFULL;
+  card().set_peer(uint8_t(index), peer);
+}
+
+void tb_model_session(int index, int valid, int blocked, int teid_tag, int remote_teid,
+                      int peer, int ul_meter, int flow0, int flow1, int flow2, int flow3) {
+  upf::Session session;
+  session.valid       = valid;
+  session.blocked     = blocked;
+  session.teid_tag    = uint32_t(teid_tag) & 0xFFFFF;
+  session.remote_teid = uint32_t(remote_teid);
+  session.peer        = uint8_t(peer);
+  session.ul_meter    = uint16_t(ul_meter) & 0x1FFF;
+  session.flow[0]     = unpack_flow(flow0);
+  session.flow[1]     = unpack_flow(flow1);
+  session.flow[2]     = unpack_flow(flow2);
+  session.flow[3]     = unpack_flow(flow3);
+  card().set_session(uint16_t(index), session);
+}
+
+void tb_model_profile(int index, int cir, int pir, int cbs, int pbs) {
+  upf::MeterProfile profile;
+  profile.cir = uint32_t(cir) & 0xFFFFF;
+  profile.pir = uint32_t(pir) & 0xFFFFF;
+  profile.cbs = uint16_t(cbs);
+  profile.pbs = uint16_t(pbs);
+  card().meters().write_profile(uint8_t(index), profile);
+}
+
+void tb_model_meter_write(int meter, int tc, int tp, int profile, int now) {
+  card().meters().write_state(uint16_t(meter), uint32_t(tc) & 0xFFFFFF,
+                              uint32_t(tp) & 0xFFFFFF, uint8_t(profile), uint16_t(now));
+}
+
+// ============================================================================
+// Stream table
+// ============================================================================
+
+static upf::StreamEntry make_entry(int session, int qf, int meter, int blocked, int handle) {
+  upf::StreamEntry entry;
+  entry.session = uint16_t(session) & 0xFFF;
+  entry.qf      = uint8_t(qf) & 3;
+  entry.meter   = uint16_t(meter) & 0x1FFF;
+  entry.blocked = blocked;
+  entry.handle  = uint16_t(handle) & 0x7FFF;
+  return entry;
+}
+
+int tb_model_insert(long long key, int session, int qf, int meter, int blocked, int handle) {
+  return int(card().table().insert(uint64_t(key) & upf::kKeyMask,
+                                   make_entry(session, qf, meter, blocked, handle)));
+}
+
+int tb_model_delete(long long key) {
+  return int(card().table().remove(uint64_t(key) & upf::kKeyMask));
+}
+
+int tb_model_block(long long key, int blocked) {
+  return int(card().table().block(uint64_t(key) & upf::kKeyMask, blocked));
+}
+
+// A key not in the table whose slots are both taken, so that inserting it
+// has to move at least one entry.
+long long tb_model_find_moving_key(int seed) {
+  uint64_t state = 0x9E3779B97F4A7C15ULL * uint64_t(seed + 1);
+  for (long tries = 0; tries < 400000000L; tries++) {
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    upf::Key key = state & upf::kKeyMask;
+    uint16_t slot[2];
+    upf::hash_both(key, slot);
+    if (card().table().slot(0, slot[0]).valid && card().table().slot(1, slot[1]).valid &&
+        !card().table().lookup(key).hit)
+      return (long long)key;
+  }
+  return -1;
+}
+
+long long tb_model_occupant(long long key, int way) {
+  const upf::Slot& slot = card().table().slot(way, upf::hash_slot(way, uint64_t(key) & upf::kKeyMask));
+  return slot.valid ? (long long)slot.key : -1;
+}
+
+// ============================================================================
+// Frames
+// ============================================================================
+
+void tb_model_frame_clear() { frame_in().clear(); }
+
+void tb_model_frame_byte(unsigned char value) { frame_in().push_back(value); }
+
+unsigned char tb_model_out_byte(int index) {
+  return index < int(frame_out().size()) ? frame_out()[index] : 0;
+}
+
+// Downlink prediction of one N6 frame (no FCS in data) at meter time now.
+// Egress drops are left to the scoreboard, which sees the real queues.
+int tb_model_downlink(int lane, int serial, int rx_error, int bad_fcs, int now, int* color,
+                      int* cls, int* meter, int* handle, int* session) {
+  std::vector<uint8_t> frame = frame_in();
+  std::vector<uint8_t> wire  = frame;
+  upf::append_fcs(&wire);
+  if (bad_fcs) wire.back() ^= 0x01;
+
+  upf::EgressView egress;
+  upf::FrameResult result = card().downlink(lane, wire.data(), wire.size(), uint16_t(now),
+                                            egress, true, rx_error);
+  *color   = int(result.color);
+  *cls     = result.cls;
+  *meter   = result.lookup.meter;
+  *handle  = result.lookup.hit ? result.lookup.handle : -1;
+  *session = result.lookup.session;
+
+  if (result.forwarded || result.reason == upf::Drop::Queue || result.reason == upf::Drop::Late) {
+    Pending entry;
+    entry.lane    = lane;
+    entry.frame   = frame;
+    entry.session = card().session(result.lookup.session);
+    entry.qf      = result.lookup.qf;
+    pending()[serial] = entry;
+  }
+  return int(result.reason);
+}
+
+// N3 bytes of a predicted frame with the identification and sequence that
+// the port used, read back by tb_model_out_byte. Returns the length, or -1
+// for an unknown serial.
+int tb_model_encapsulate(int serial, int ident, int sequence) {
+  auto found = pending().find(serial);
+  if (found == pending().end()) return -1;
+  const Pending& entry = found->second;
+  std::vector<uint8_t> bytes =
+      card().encapsulate(entry.lane, entry.frame.data(), entry.frame.size(), entry.session,
+                         entry.qf, uint16_t(ident), uint16_t(sequence));
+  frame_out() = bytes;
+  return int(bytes.size());
+}
+
+int tb_model_meter_op(int meter, int bytes, int now) {
+  return int(card().meters().operate(uint16_t(meter), uint16_t(bytes), uint16_t(now)));
+}
+
+void tb_model_meter_state(int meter, int* tc, int* tp, int* last, int* profile) {
+  const upf::MeterState& state = card().meters().state(uint16_t(meter));
+  *tc      = int(state.tc);
+  *tp      = int(state.tp);
+  *last    = state.last;
+  *profile = state.profile;
+}
+
+// ============================================================================
+// Counters
+// ============================================================================
+
+void tb_model_stream_counter(int handle, long long* forwarded, int* dropped, int* reason) {
+  const upf::StreamCounter& counter = card().stream_counter(uint16_t(handle));
+  *forwarded = (long long)counter.forwarded;
+  *dropped   = int(counter.dropped);
+  *reason    = int(counter.last_reason);
+}
+
+int tb_model_port_drop(int port, int reason) {
+  return int(card().port_counters(port).drops[reason & 15]);
+}
+
+}  // extern "C"

@@ -1,0 +1,573 @@
+// ============================================================================
+// tb_scoreboard.svh : downlink prediction, N3 comparison and counters
+// ============================================================================
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+  typedef struct {
+    int meter;
+    int bytes;
+    int now;
+  } meter_op_t;
+
+  // A frame with no meter request this long after its last byte is judged
+  // without one; the meter sees every frame well inside this.
+  localparam realtime VERDICT_NS = 20000.0;
+
+  tb_frame     sb_pending [4][$];
+  tb_frame     sb_queued  [4][4][$];
+  tb_frame     sb_frames  [int];
+  meter_op_t   sb_taps    [8][$];
+  int          sb_colors  [8][$];
+  bit          sb_verbose = $test$plusargs("sb_verbose");
+
+  int          sb_serial      = 0;
+  bit          sb_allow_shed  = 0;
+  int          sb_sent        [4];
+  int          sb_sent_good   [4];
+  int          sb_sent_bytes  [4];
+  int          sb_forwarded   [4];
+  int          sb_shed        [4];
+  int          sb_shed_class  [4][4];
+  int          sb_shed_class0 [4];
+  int          sb_class0      [4];
+  int          sb_dropped     [16];
+  int          sb_handle_shed [int];
+  int          sb_meter_ops   = 0;
+  int          sb_aged        = 0;
+  realtime     sb_loss_until  = 0;
+  realtime     sb_residence_max = 0;
+  realtime     sb_residence_limit = 2000.0;
+  logic [15:0] sb_ident    [4];
+  logic [15:0] sb_sequence [4];
+  logic [15:0] sb_idents   [4][int];
+
+  // Streams whose frames must not leave after a given time
+  realtime     sb_forbid_after[logic [62:0]];
+
+  function automatic void sb_reset();
+    for (int lane = 0; lane < 4; lane++) begin
+      sb_pending[lane].delete();
+      for (int c = 0; c < 4; c++) sb_queued[lane][c].delete();
+      sb_wire_start[lane].delete();
+      sb_wire_end[lane].delete();
+      sb_sent[lane]        = 0;
+      sb_sent_good[lane]   = 0;
+      sb_sent_bytes[lane]  = 0;
+      sb_forwarded[lane]   = 0;
+      sb_shed[lane]        = 0;
+      sb_shed_class0[lane] = 0;
+      for (int c = 0; c < 4; c++) sb_shed_class[lane][c] = 0;
+      sb_class0[lane]      = 0;
+      sb_ident[lane]       = 0;
+      sb_sequence[lane]    = 0;
+      sb_idents[lane].delete();
+    end
+    for (int r = 0; r < 8; r++) begin
+      sb_taps[r].delete();
+      sb_colors[r].delete();
+    end
+    foreach (sb_dropped[r]) sb_dropped[r] = 0;
+    sb_frames.delete();
+    sb_handle_shed.delete();
+    sb_forbid_after.delete();
+    sb_meter_ops     = 0;
+    sb_aged          = 0;
+    sb_residence_max = 0;
+    sb_allow_shed    = 0;
+  endfunction
+
+  task automatic sb_read_sequences();
+    logic [31:0] value;
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_read(port_reg(4 + lane, N3_IDSEQ), value);
+      sb_ident[lane]    = value[15:0];
+      sb_sequence[lane] = value[31:16];
+    end
+  endtask
+
+  // ==========================================================================
+  // Sending
+  // ==========================================================================
+  function automatic tb_frame sb_frame(int lane, stream_t stream, int wire_length, int gap = 12);
+    tb_frame frame = make_tagged(stream.da, SOURCE_MAC, stream.vid, stream.pcp, wire_length,
+                                 sb_serial, lane);
+    sb_serial++;
+    frame.gap    = gap;
+    frame.lane   = lane;
+    frame.handle = stream.handle;
+    return frame;
+  endfunction
+
+  function automatic void sb_send(tb_frame frame);
+    int lane = frame.lane;
+    sb_frames[frame.serial] = frame;
+    sb_pending[lane].push_back(frame);
+    sb_sent[lane]++;
+    phy_send(lane, frame);
+  endfunction
+
+  function automatic void sb_send_stream(int lane, stream_t stream, int wire_length, int gap = 12);
+    sb_send(sb_frame(lane, stream, wire_length, gap));
+  endfunction
+
+  // ==========================================================================
+  // Verdicts
+  // ==========================================================================
+  function automatic void sb_resolve(int lane, bit force_all);
+    while (sb_pending[lane].size() > 0) begin
+      tb_frame        frame = sb_pending[lane][0];
+      bit             have_op;
+      int             now, color, cls, meter, handle, session, reason;
+
+      if (frame.t_last == 0 && !frame.aborted) break;
+      have_op = sb_taps[lane].size() > 0;
+      if (!have_op && !force_all && $realtime < frame.t_last + VERDICT_NS) break;
+      void'(sb_pending[lane].pop_front());
+
+      if (frame.aborted) begin
+        frame.reason = DROP_RX_ERROR;
+        continue;
+      end
+
+      if (!frame.errored() && frame.wire_length() >= 64 && frame.wire_length() <= 1600) begin
+        sb_sent_good[lane]++;
+        sb_sent_bytes[lane] += frame.wire_length();
+      end
+
+      now = have_op ? sb_taps[lane][0].now : 0;
+      model_frame(frame.data);
+      reason = tb_model_downlink(lane, frame.serial, int'(frame.rx_er_at >= 0),
+                                 int'(frame.bad_fcs), now, color, cls, meter, handle, session);
+      frame.reason = reason;
+      frame.color  = color;
+      frame.cls    = cls;
+      if (handle >= 0) frame.handle = handle;
+
+      if (color != COLOR_NONE) begin
+        if (!have_op) begin
+          fail($sformatf("no meter request seen for %s", frame.describe()));
+        end else begin
+          meter_op_t op = sb_taps[lane].pop_front();
+          if (op.meter != meter || op.bytes != frame.wire_length())
+            fail($sformatf("meter request (meter %0d, %0d bytes) for %s, model meter %0d",
+                           op.meter, op.bytes, frame.describe(), meter));
+          sb_colors[lane].push_back(color);
+        end
+      end
+
+      if (reason == DROP_NONE) sb_queued[lane][cls].push_back(frame);
+      else sb_dropped[reason & 15]++;
+    end
+  endfunction
+
+  // Requests of downlink lanes are judged frame by frame; any other
+  // requester runs the model meter directly. One process serves every tap in
+  // arrival order, so meters shared between lanes see the grant order.
+  typedef struct {
+    int requester;
+    int meter;
+    int bytes;
+    int now;
+  } tap_t;
+
+  tap_t sb_tap_queue[$];
+  int   sb_rsp_queue[$];   // requester * 4 + color
+  event sb_wake;
+  bit   sb_force = 0;
+  int   sb_lanes = 4;
+
+  // Variables of this static process are declared without initializers,
+  // which would run only once.
+  initial forever begin
+    tap_t tap;
+    int   response, requester, expected;
+    @(sb_wake);
+    while (sb_tap_queue.size() > 0 || sb_rsp_queue.size() > 0) begin
+      if (sb_tap_queue.size() > 0) begin
+        tap = sb_tap_queue.pop_front();
+        sb_meter_ops++;
+        if (tap.requester < 4) begin
+          meter_op_t op;
+          op.meter = tap.meter;
+          op.bytes = tap.bytes;
+          op.now   = tap.now;
+          sb_taps[tap.requester].push_back(op);
+          sb_resolve(tap.requester, 0);
+        end else begin
+          sb_colors[tap.requester].push_back(tb_model_meter_op(tap.meter, tap.bytes, tap.now));
+        end
+      end else begin
+        response  = sb_rsp_queue.pop_front();
+        requester = response / 4;
+        if (sb_colors[requester].size() == 0) begin
+          if ($realtime > sb_loss_until)
+            fail($sformatf("meter response %0d on requester %0d with no model verdict",
+                           response % 4, requester));
+        end else begin
+          expected = sb_colors[requester].pop_front();
+          if (response % 4 != expected)
+            fail($sformatf("meter color %0d on requester %0d, model %0d", response % 4,
+                           requester, expected));
+        end
+      end
+    end
+    for (int lane = 0; lane < sb_lanes; lane++) sb_resolve(lane, sb_force);
+  end
+
+  initial forever begin
+    #1000;
+    ->sb_wake;
+  end
+
+  // ==========================================================================
+  // Meter tap
+  // ==========================================================================
+  // Every granted request and every host commit of a meter entry is replayed
+  // on the model with the time stamp the pipeline held in that cycle.
+`ifndef TB_NO_TAP
+  // A host write takes the time stamp of the cycle its request is raised,
+  // which is when the meter pipeline takes it; the acknowledge can fall in
+  // the next tick.
+  int          tap_request_now;
+  bit          tap_request_seen = 0;
+  logic [31:0] tap_stage [4];
+  bit          tap_staged[4];
+
+  always @(posedge `TB_METER.clk_core) begin
+    if (!`TB_METER.rst_core) begin
+      for (int r = 0; r < 8; r++) begin
+        if (`TB_METER.mt_req_valid[r] && `TB_METER.mt_req_ready[r]) begin
+          tap_t tap;
+          tap.requester = r;
+          tap.meter     = int'(`TB_METER.mt_req_meter[r]);
+          tap.bytes     = int'(`TB_METER.mt_req_bytes[r]);
+          tap.now       = int'(`TB_METER.now);
+          sb_tap_queue.push_back(tap);
+          ->sb_wake;
+        end
+        if (`TB_METER.mt_rsp_valid[r]) begin
+          sb_rsp_queue.push_back(4 * r + int'(`TB_METER.mt_rsp_color[r]));
+          ->sb_wake;
+        end
+      end
+      if (`TB_METER.rb_req && !tap_request_seen) tap_request_now = int'(`TB_METER.now);
+      tap_request_seen = `TB_METER.rb_req && !`TB_METER.rb_ack;
+      if (`TB_METER.rb_req && `TB_METER.rb_ack && `TB_METER.rb_we)
+        tap_host_write({`TB_METER.rb_addr, 2'b00}, `TB_METER.rb_wdata, tap_request_now);
+    end
+  end
+
+  logic [31:0] tap_profile [4];
+  bit          tap_profile_staged[4];
+
+  function automatic void tap_host_write(logic [23:0] address, logic [31:0] data, int now);
+    int word = int'(address[3:2]);
+    if (address >= PROFILE_BASE && address < PROFILE_BASE + 24'h001000) begin
+      if (word != 0) begin
+        tap_profile[word]        = data;
+        tap_profile_staged[word] = 1;
+      end else begin
+        tb_model_profile(int'((address - PROFILE_BASE) >> 4), int'(data[19:0]),
+                         int'(tap_profile[1][19:0]), int'(tap_profile[2][15:0]),
+                         int'(tap_profile[3][15:0]));
+        foreach (tap_profile_staged[i]) tap_profile_staged[i] = 0;
+      end
+    end
+    if (address >= METER_BASE && address < METER_BASE + 24'h020000) begin
+      if (word == 1 || word == 2) begin
+        tap_stage[word]  = data;
+        tap_staged[word] = 1;
+      end else if (word == 0) begin
+        int meter = int'((address - METER_BASE) >> 4);
+        int tc, tp, last, profile;
+        tb_model_meter_state(meter, tc, tp, last, profile);
+        if (tap_staged[1]) tc = int'(tap_stage[1][23:0]);
+        if (tap_staged[2]) tp = int'(tap_stage[2][23:0]);
+        tb_model_meter_write(meter, tc, tp, int'(data[7:0]), now);
+        tap_staged[1] = 0;
+        tap_staged[2] = 0;
+      end
+    end
+  endfunction
+`endif
+
+  // A reset of one domain loses the frames then in the card, which no rule
+  // predicts. Frames that had started on the wire are set aside, and any of
+  // them that still leaves is only checked for being a frame that was sent;
+  // frames still waiting in the PHYs are judged as usual.
+  localparam int LOST_IN_RESET = -3;
+
+  // Responses to requests granted before the loss still arrive for a while
+  function automatic void sb_reset_loss();
+    sb_loss_until = $realtime + 5000.0;
+    for (int lane = 0; lane < 4; lane++) begin
+      tb_frame waiting[$];
+      foreach (sb_pending[lane][i])
+        if (sb_pending[lane][i].t_first == 0) waiting.push_back(sb_pending[lane][i]);
+        else sb_pending[lane][i].reason = LOST_IN_RESET;
+      sb_pending[lane] = waiting;
+      for (int c = 0; c < 4; c++) begin
+        foreach (sb_queued[lane][c][i]) sb_queued[lane][c][i].reason = LOST_IN_RESET;
+        sb_queued[lane][c].delete();
+      end
+      sb_idents[lane].delete();
+    end
+    for (int r = 0; r < 8; r++) begin
+      sb_taps[r].delete();
+      sb_colors[r].delete();
+    end
+    sb_tap_queue.delete();
+    sb_rsp_queue.delete();
+  endfunction
+
+  // ==========================================================================
+  // N3 frames
+  // ==========================================================================
+  localparam int INNER_OFFSET = 58;
+
+  function automatic void sb_n3_frame(int lane, tb_frame out);
+    int             serial;
+    tb_frame        source;
+    int             position;
+    int             length;
+    logic [15:0]    ident, seq_number;
+    bytes_t         expected_q;
+    int             difference;
+
+    serial = find_serial(out.data, INNER_OFFSET);
+    if (serial < 0 || !sb_frames.exists(serial)) begin
+      fail($sformatf("N3 port %0d sent a frame that no test sent: %s", lane,
+                     hex_bytes(out.data, 0, 80)));
+      return;
+    end
+    source = sb_frames[serial];
+    if (source.seen) begin
+      fail($sformatf("%s left twice", source.describe()));
+      return;
+    end
+    source.seen  = 1;
+    source.t_out = out.t_first;
+
+    if (sb_forbid_after.exists(source.key) && out.t_first > sb_forbid_after[source.key])
+      fail($sformatf("%s left at %0t, after its stream was blocked or deleted at %0t",
+                     source.describe(), out.t_first, sb_forbid_after[source.key]));
+    if (source.lane != lane)
+      fail($sformatf("%s sent on N3 port %0d", source.describe(), lane));
+    if (source.reason == LOST_IN_RESET) return;
+    if (source.reason < 0) begin
+      fail($sformatf("%s left before any verdict", source.describe()));
+      return;
+    end
+    if (source.reason != DROP_NONE) begin
+      fail($sformatf("%s left, model drops it with reason %0d", source.describe(), source.reason));
+      return;
+    end
+
+    // Frames of the same class ahead of it were shed
+    position = -1;
+    foreach (sb_queued[lane][source.cls][i])
+      if (sb_queued[lane][source.cls][i] == source) begin
+        position = i;
+        break;
+      end
+    if (position < 0) begin
+      fail($sformatf("%s out of order in class %0d", source.describe(), source.cls));
+      return;
+    end
+    repeat (position) sb_shed_frame(lane, sb_queued[lane][source.cls].pop_front());
+    void'(sb_queued[lane][source.cls].pop_front());
+
+    // Bytes, with the identification and sequence the frame carries; their
+    // order is checked at the end. The model gives the frame with its FCS,
+    // which the PHY has checked already.
+    ident      = (out.data.size() > 51) ? {out.data[18], out.data[19]} : 16'd0;
+    seq_number = (out.data.size() > 51) ? {out.data[50], out.data[51]} : 16'd0;
+    length     = tb_model_encapsulate(serial, int'(ident), int'(seq_number));
+    expected_q = model_output(length - 4);
+    if (seq_number - ident != sb_sequence[lane] - sb_ident[lane])
+      fail($sformatf("%s carries identification %04h and sequence %04h, which started at %04h and %04h",
+                     source.describe(), ident, seq_number, sb_ident[lane], sb_sequence[lane]));
+    sb_idents[lane][serial] = ident;
+    difference = first_difference(out.data, expected_q);
+    if (difference >= 0)
+      fail($sformatf("%s N3 byte %0d differs (length %0d, model %0d): got %s model %s",
+                     source.describe(), difference, out.data.size(), length,
+                     hex_bytes(out.data, difference < 8 ? 0 : difference - 8, 24),
+                     hex_bytes(expected_q, difference < 8 ? 0 : difference - 8, 24)));
+    sb_forwarded[lane]++;
+
+    if (source.cls == 0) sb_class0_residence(lane, source, out);
+    sb_wire_busy(lane, out, source.cls);
+    if (sb_verbose)
+      note($sformatf("N3 port %0d: %s class %0d color %0d in %0.1f out %0.1f ident %04h", lane,
+                     source.describe(), source.cls, source.color, source.t_last, out.t_first, ident));
+  endfunction
+
+  function automatic void sb_shed_frame(int lane, tb_frame frame);
+    sb_shed[lane]++;
+    if (frame.cls == 0) sb_shed_class0[lane]++;
+    if (frame.cls >= 0) sb_shed_class[lane][frame.cls]++;
+    if (sb_handle_shed.exists(frame.handle)) sb_handle_shed[frame.handle]++;
+    else sb_handle_shed[frame.handle] = 1;
+    if (!sb_allow_shed)
+      fail($sformatf("%s (class %0d, color %0d) was not forwarded", frame.describe(), frame.cls,
+                     frame.color));
+  endfunction
+
+  // Residence runs from the last FCS nibble on RXD to the first DA nibble on
+  // TXD. Time in which a lower-class frame held the wire (from its preamble
+  // to the end of the gap after it) is excused; class 0 frames ahead in a
+  // burst are not.
+  realtime sb_wire_start[4][$];
+  realtime sb_wire_end  [4][$];
+
+  function automatic void sb_wire_busy(int lane, tb_frame out, int cls);
+    if (cls == 0) return;
+    sb_wire_start[lane].push_back(out.t_first - 64.0);
+    sb_wire_end[lane].push_back(out.t_last + 4.0 + 96.0);
+    if (sb_wire_start[lane].size() > 32) begin
+      void'(sb_wire_start[lane].pop_front());
+      void'(sb_wire_end[lane].pop_front());
+    end
+  endfunction
+
+  function automatic void sb_class0_residence(int lane, tb_frame source, tb_frame out);
+    realtime excused = 0;
+    realtime residence;
+
+    sb_class0[lane]++;
+    foreach (sb_wire_start[lane][i]) begin
+      realtime from  = (sb_wire_start[lane][i] > source.t_last) ? sb_wire_start[lane][i] : source.t_last;
+      realtime upto = (sb_wire_end[lane][i] < out.t_first) ? sb_wire_end[lane][i] : out.t_first;
+      if (upto > from) excused += upto - from;
+    end
+    residence = out.t_first - source.t_last - excused;
+    if (residence > sb_residence_max) sb_residence_max = residence;
+    if (residence >= sb_residence_limit)
+      fail($sformatf("class 0 %s residence %0.1f ns (excused %0.1f ns)", source.describe(),
+                     residence, excused));
+  endfunction
+
+  // ==========================================================================
+  // End of a test
+  // ==========================================================================
+  task automatic sb_drain(int quiet_us = 300);
+    wait_sent();
+    #(quiet_us * 1000.0);
+    sb_force = 1;
+    ->sb_wake;
+    #1;
+    sb_force = 0;
+    for (int lane = 0; lane < sb_lanes; lane++) begin
+      for (int c = 0; c < 4; c++)
+        while (sb_queued[lane][c].size() > 0) sb_shed_frame(lane, sb_queued[lane][c].pop_front());
+    end
+    sb_check_idents();
+    for (int r = 0; r < 8; r++) begin
+      if (sb_taps[r].size() > 0)
+        fail($sformatf("%0d meter requests on requester %0d matched no frame", sb_taps[r].size(), r));
+      if (sb_colors[r].size() > 0)
+        fail($sformatf("%0d meter verdicts on requester %0d had no response", sb_colors[r].size(), r));
+    end
+  endtask
+
+  // Identification and sequence are taken per frame in the order frames
+  // reach the port's queues, as the model counts them, so they follow the
+  // serial numbers of one lane whatever order the classes leave in.
+  function automatic void sb_check_idents();
+    for (int lane = 0; lane < sb_lanes; lane++) begin
+      logic [15:0] expected = sb_ident[lane];
+      logic [15:0] previous;
+      bit          first = 1;
+      foreach (sb_idents[lane][serial]) begin
+        logic [15:0] ident = sb_idents[lane][serial];
+        if (!sb_allow_shed && ident != expected)
+          fail($sformatf("frame %0d on N3 port %0d carries identification %04h, expected %04h",
+                         serial, lane, ident, expected));
+        else if (sb_allow_shed && !first && (ident - previous == 0 || ident - previous > 16'h7FFF))
+          fail($sformatf("frame %0d on N3 port %0d carries identification %04h after %04h",
+                         serial, lane, ident, previous));
+        expected = ident + 1;
+        previous = ident;
+        first    = 0;
+      end
+      sb_sequence[lane] = expected + (sb_sequence[lane] - sb_ident[lane]);
+      sb_ident[lane]    = expected;
+      sb_idents[lane].delete();
+    end
+  endfunction
+
+  // Port drop counters and receive counters of the N6 side against the
+  // model, with the frames shed in egress taken from the N3 observation.
+  task automatic sb_check_port_counters();
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [31:0] drops[$];
+      logic [31:0] value;
+      int          egress = 0;
+      int          expected_egress = sb_shed[lane];
+
+      host.read_burst(port_reg(lane, N6_DROPS + 4), 10, drops);
+      for (int r = 1; r <= 10; r++) begin
+        int expected = tb_model_port_drop(lane, r);
+        if (r == DROP_QUEUE || r == DROP_LATE || r == DROP_AGED) begin
+          egress += int'(drops[r - 1]);
+          expected_egress += expected;
+        end else if (int'(drops[r - 1]) != expected) begin
+          fail($sformatf("N6 port %0d drop counter %0d reads %0d, model %0d", lane, r,
+                         drops[r - 1], expected));
+        end
+      end
+      if (egress != expected_egress)
+        fail($sformatf("N6 port %0d egress drops read %0d, %0d frames missing on N3", lane,
+                       egress, expected_egress));
+      if (egress != 0)
+        note($sformatf("N6 port %0d egress drops: QUEUE %0d, LATE %0d, AGED %0d", lane,
+                       drops[DROP_QUEUE - 1], drops[DROP_LATE - 1], drops[DROP_AGED - 1]));
+      sb_aged += int'(drops[DROP_AGED - 1]);
+
+      reg_read(port_reg(lane, PORT_RX_FRAMES), value);
+      if (int'(value) != sb_sent_good[lane])
+        fail($sformatf("N6 port %0d receive frames %0d, sent %0d", lane, value, sb_sent_good[lane]));
+      reg_read(port_reg(lane, PORT_RX_BYTES), value);
+      if (int'(value) != sb_sent_bytes[lane])
+        fail($sformatf("N6 port %0d receive bytes %0d, sent %0d", lane, value, sb_sent_bytes[lane]));
+    end
+  endtask
+
+  task automatic sb_check_stream_counters(int first, int count);
+    for (int i = first; i < first + count && i < streams.size(); i++) begin
+      longint forwarded, model_forwarded;
+      int     dropped, reason, model_dropped, model_reason, shed;
+      if (!streams[i].installed) continue;
+      stream_counters(streams[i].handle, forwarded, dropped, reason);
+      tb_model_stream_counter(streams[i].handle, model_forwarded, model_dropped, model_reason);
+      shed = sb_handle_shed.exists(streams[i].handle) ? sb_handle_shed[streams[i].handle] : 0;
+      // AGED frames count at the port only, so a stream keeps them as
+      // forwarded; with any of them the split can only be bounded.
+      if (sb_aged == 0 && (forwarded != model_forwarded - shed || dropped != model_dropped + shed))
+        fail($sformatf("stream %0d counters forwarded %0d dropped %0d, model %0d and %0d less %0d shed",
+                       i, forwarded, dropped, model_forwarded, model_dropped, shed));
+      if (sb_aged != 0 && (forwarded + dropped != model_forwarded + model_dropped ||
+                           forwarded < model_forwarded - shed || dropped > model_dropped + shed))
+        fail($sformatf("stream %0d counters forwarded %0d dropped %0d, model %0d and %0d, %0d shed",
+                       i, forwarded, dropped, model_forwarded, model_dropped, shed));
+      if (shed == 0 && dropped != 0 && reason != model_reason)
+        fail($sformatf("stream %0d last drop reason %0d, model %0d", i, reason, model_reason));
+    end
+  endtask
+
+  function automatic void sb_summary();
+    int sent = 0, forwarded = 0, shed = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      sent += sb_sent[lane];
+      forwarded += sb_forwarded[lane];
+      shed += sb_shed[lane];
+    end
+    note($sformatf("sent %0d, forwarded %0d, shed %0d, miss %0d, blocked %0d, red %0d, meter ops %0d",
+                   sent, forwarded, shed, sb_dropped[DROP_MISS], sb_dropped[DROP_BLOCKED],
+                   sb_dropped[DROP_METER], sb_meter_ops));
+    if (sb_residence_max > 0)
+      note($sformatf("largest class 0 residence %0.1f ns", sb_residence_max));
+  endfunction

@@ -1,0 +1,680 @@
+// ============================================================================
+// tb_tests.svh : top-level tests selected by +test=
+// ============================================================================
+
+  function automatic int arg_int(string name, int fallback);
+    int value;
+    if ($value$plusargs({name, "=%d"}, value)) return value;
+    return fallback;
+  endfunction
+
+  bit long_run = $test$plusargs("long");
+
+  function automatic int pick(int count);
+    return int'($urandom_range(count - 1));
+  endfunction
+
+  // Streams of one class under the default PCP map
+  function automatic int stream_of_class(int cls, int index);
+    int pcp_of_class[4] = '{7, 5, 3, 1};
+    return 8 * index + pcp_of_class[cls];
+  endfunction
+
+  task automatic finish_traffic(int quiet_us = 300, int handles = 64);
+    sb_drain(quiet_us);
+    sb_check_port_counters();
+    sb_check_stream_counters(0, handles);
+    sb_summary();
+  endtask
+
+  // ==========================================================================
+  // smoke
+  // ==========================================================================
+  task automatic test_smoke();
+    setup_card(16);
+    spread_drift(0);
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int i = 0; i < 6; i++)
+        sb_send_stream(lane, streams[(4 * lane + i) % 16], 64 + 91 * i, 60);
+      sb_send_stream(lane, unknown_stream(lane), 64, 60);
+    end
+    finish_traffic(100, 16);
+    for (int lane = 0; lane < 4; lane++)
+      if (sb_forwarded[lane] != 6) fail($sformatf("lane %0d forwarded %0d of 6", lane, sb_forwarded[lane]));
+  endtask
+
+  // ==========================================================================
+  // line_rate
+  // ==========================================================================
+  task automatic test_line_rate();
+    int count  = arg_int("streams", long_run ? 32768 : 256);
+    int frames = arg_int("frames", long_run ? 20000 : 300);
+    setup_card(count, 64, 64);
+    spread_drift(1);
+    sb_allow_shed = 1;
+    for (int i = 0; i < frames; i++)
+      for (int lane = 0; lane < 4; lane++)
+        sb_send_stream(lane, streams[pick(count)], 64, 12);
+    finish_traffic(300, count < 1024 ? count : 1024);
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [31:0] value;
+      reg_read(port_reg(lane, PORT_RX_OVERFLOW), value);
+      if (value != 0) fail($sformatf("N6 port %0d receive overflow count %0d", lane, value));
+    end
+    if (sb_dropped[DROP_MISS] != 0) fail("model predicts misses for installed streams");
+  endtask
+
+  // ==========================================================================
+  // unknown_blocked
+  // ==========================================================================
+  // One class on lane 0, back to back: installed, unknown and blocked streams
+  // in turn.
+  task automatic test_unknown_blocked();
+    int frames = arg_int("frames", long_run ? 6000 : 600);
+    for (int i = 0; i < 8; i++) install_blocked.push_back(stream_of_class(3, i));
+    setup_card(128);
+    install_blocked.delete();
+    spread_drift(2);
+    for (int i = 0; i < frames; i++)
+      case (i % 3)
+        0: sb_send_stream(0, streams[stream_of_class(3, 8 + (i / 3) % 8)], 64, 12);
+        1: sb_send_stream(0, unknown_stream(8 * (i % 40) + 1), 64, 12);
+        2: sb_send_stream(0, streams[stream_of_class(3, (i / 3) % 8)], 64, 12);
+      endcase
+    finish_traffic(200, 128);
+    if (sb_forwarded[0] != (frames + 2) / 3)
+      fail($sformatf("forwarded %0d of %0d installed frames", sb_forwarded[0], (frames + 2) / 3));
+  endtask
+
+  // ==========================================================================
+  // sizes
+  // ==========================================================================
+  task automatic test_sizes();
+    int lengths[7] = '{64, 65, 66, 67, 1522, 63, 1523};
+    setup_card(16);
+    spread_drift(3);
+    for (int lane = 0; lane < 4; lane++) begin
+      tb_frame frame;
+      foreach (lengths[i]) sb_send_stream(lane, streams[lane + 4 * (i % 4)], lengths[i], 40);
+
+      frame = sb_frame(lane, streams[lane], 64, 40);
+      frame.bad_fcs = 1;
+      sb_send(frame);
+      frame = sb_frame(lane, streams[lane], 1522, 40);
+      frame.bad_fcs = 1;
+      sb_send(frame);
+      frame = sb_frame(lane, streams[lane], 100, 40);
+      frame.rx_er_at = 50;
+      sb_send(frame);
+      frame = sb_frame(lane, streams[lane], 68, 40);
+      for (int i = 0; i < 4; i++) frame.data.delete(12);
+      sb_send(frame);
+      sb_send_stream(lane, streams[lane + 4], 64, 12);
+      sb_send_stream(lane, streams[lane + 8], 1522, 12);
+    end
+    finish_traffic(200, 16);
+
+    // Receive MAC counters: two bad FCS and one RX_ER frame, one runt
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [31:0] value;
+      reg_read(port_reg(lane, PORT_RX_ERRORS), value);
+      if (value != 3) fail($sformatf("N6 port %0d receive errors %0d, 3 sent", lane, value));
+      reg_read(port_reg(lane, PORT_RX_RUNTS), value);
+      if (value != 1) fail($sformatf("N6 port %0d runts %0d, 1 sent", lane, value));
+    end
+  endtask
+
+  // ==========================================================================
+  // meter
+  // ==========================================================================
+  // Two streams on one tight meter, from two lanes, with host rewrites of
+  // that meter while its frames arrive back to back.
+  task automatic test_meter();
+    int      frames = arg_int("frames", long_run ? 4000 : 500);
+    stream_t first, second;
+    setup_card(16);
+    spread_drift(4);
+    set_profile(1, 6400, 12800, 3000, 6000);
+    set_meter(40, 1, 0, 0);
+    first         = make_stream(200, 16, 16);
+    first.meter   = 40;
+    second        = make_stream(201, 16, 16);
+    second.meter  = 40;
+    streams.push_back(first);
+    streams.push_back(second);
+    install_stream(16);
+    install_stream(17);
+    #20000;
+
+    for (int i = 0; i < frames; i++) begin
+      sb_send_stream(0, first, 64 + (i % 7) * 40, 12);
+      if (i % 3 == 0) sb_send_stream(1, second, 64, 12);
+    end
+
+    fork
+      for (int k = 0; k < 12; k++) begin
+        #(15000 + 1700 * k);
+        set_meter(40, 1, int'($urandom_range(3000 << 8)), int'($urandom_range(6000 << 8)));
+        if (k == 6) set_profile(1, 9600, 16000, 2000, 5000);
+      end
+    join
+    finish_traffic(200, 18);
+    if (sb_dropped[DROP_METER] == 0) fail("no red frame, the meter was not exercised");
+  endtask
+
+  // ==========================================================================
+  // relocation
+  // ==========================================================================
+  int stream_by_key[logic [62:0]];
+
+  // Inserts keys whose both slots are taken while the occupants of those
+  // slots are sent at line rate on every lane.
+  task automatic test_relocation();
+    int      base   = arg_int("streams", long_run ? 16384 : 2048);
+    int      insert = arg_int("inserts", long_run ? 200 : 40);
+    int      moved[$];
+    setup_card(base, 64, 64);
+    spread_drift(5);
+    sb_allow_shed = 1;
+    foreach (streams[i]) stream_by_key[streams[i].key] = i;
+
+    for (int k = 0; k < insert; k++) begin
+      stream_t     stream;
+      longint      key = tb_model_find_moving_key(k + 1);
+      if (key < 0) begin
+        fail("no key found whose insertion moves an entry");
+        return;
+      end
+      for (int way = 0; way < 2; way++) begin
+        longint occupant = tb_model_occupant(key, way);
+        if (occupant >= 0 && stream_by_key.exists(63'(occupant)))
+          moved.push_back(stream_by_key[63'(occupant)]);
+      end
+      stream           = make_stream(base + k, 64, 64);
+      stream.da        = key[62:15];
+      stream.vid       = key[14:3];
+      stream.pcp       = key[2:0];
+      stream.key       = 63'(key);
+      streams.push_back(stream);
+    end
+    if (moved.size() == 0) fail("no insertion would move an entry");
+
+    fork
+      for (int i = 0; i < 40 * insert; i++)
+        for (int lane = 0; lane < 4; lane++)
+          sb_send_stream(lane, streams[moved[pick(moved.size())]], 64, 12);
+      begin
+        #5000;
+        for (int k = 0; k < insert; k++) install_stream(base + k);
+      end
+    join
+    finish_traffic(300, 0);
+    if (sb_dropped[DROP_MISS] != 0) fail("model predicts misses during relocation");
+  endtask
+
+  // ==========================================================================
+  // shedding
+  // ==========================================================================
+  task automatic test_shedding();
+    int frames = arg_int("frames", long_run ? 8000 : 1600);
+    setup_card(64);
+    spread_drift(6);
+    sb_allow_shed = 1;
+    for (int i = 0; i < frames; i++)
+      for (int lane = 0; lane < (long_run ? 4 : 1); lane++)
+        sb_send_stream(lane, streams[stream_of_class(i % 4, (i / 4) % 8)], 64, 12);
+    finish_traffic(300, 64);
+    for (int lane = 0; lane < (long_run ? 4 : 1); lane++) begin
+      note($sformatf("lane %0d shed by class: %0d %0d %0d %0d", lane, sb_shed_class[lane][0],
+                     sb_shed_class[lane][1], sb_shed_class[lane][2], sb_shed_class[lane][3]));
+      if (sb_shed_class[lane][0] != 0 || sb_shed_class[lane][1] != 0)
+        fail($sformatf("lane %0d shed frames of class 0 or 1, which fit the port", lane));
+      if (sb_shed_class[lane][3] == 0)
+        fail($sformatf("lane %0d shed nothing of class 3, although N3 is overloaded", lane));
+    end
+  endtask
+
+  // ==========================================================================
+  // class0_burst
+  // ==========================================================================
+  // Bursts of one to six class 0 frames behind lower-class load; residence
+  // of every forwarded class 0 frame and a LATE count for every refused one.
+  task automatic test_class0_burst();
+    int lanes  = long_run ? 4 : 1;
+    int rounds = long_run ? 4 : 1;
+    setup_card(64);
+    spread_drift(7);
+    sb_allow_shed = 1;
+    for (int round = 0; round < rounds; round++)
+      for (int size = 0; size < 2; size++)
+        for (int burst = 1; burst <= (size == 0 || long_run ? 6 : 3); burst++)
+          for (int lane = 0; lane < lanes; lane++) begin
+            for (int i = 0; i < 6; i++)
+              sb_send_stream(lane, streams[stream_of_class(2 + i % 2, i % 8)], 64 + 291 * i, 12);
+            for (int i = 0; i < burst; i++)
+              sb_send_stream(lane, streams[stream_of_class(0, i % 8)], size ? 1522 : 64, 12);
+            for (int i = 0; i < 4; i++)
+              sb_send_stream(lane, streams[stream_of_class(3, i % 8)], 1522, 12);
+          end
+    finish_traffic(400, 64);
+    for (int lane = 0; lane < lanes; lane++) begin
+      logic [31:0] late;
+      reg_read(port_reg(lane, N6_DROPS + 4 * DROP_LATE), late);
+      note($sformatf("lane %0d class 0 forwarded %0d, refused %0d, LATE count %0d", lane,
+                     sb_class0[lane], sb_shed_class0[lane], late));
+      if (int'(late) != sb_shed_class0[lane])
+        fail($sformatf("lane %0d: %0d class 0 frames missing, LATE count %0d", lane,
+                       sb_shed_class0[lane], late));
+    end
+    if (sb_class0[0] == 0) fail("no class 0 frame forwarded");
+  endtask
+
+  // ==========================================================================
+  // block_drain
+  // ==========================================================================
+  // A class 3 frame of a stream is starved behind a class 1 backlog while its
+  // stream is blocked; it must never leave. Then a stream is deleted and its
+  // session index reused while its frames are queued.
+  task automatic test_block_drain();
+    int      backlog_frames = arg_int("frames", long_run ? 15000 : 3000);
+    stream_t starved, deleted;
+    realtime done_at;
+    setup_card(64);
+    spread_drift(0);
+    sb_allow_shed = 1;
+    starved = streams[stream_of_class(3, 0)];
+    deleted = streams[stream_of_class(2, 1)];
+
+    for (int i = 0; i < backlog_frames; i++) begin
+      sb_send_stream(0, streams[stream_of_class(1, i % 4)], 64, 12);
+      if (i == 100) sb_send_stream(0, starved, 64, 12);
+      if (i >= 100 && i < 120) sb_send_stream(0, deleted, 1522, 12);
+    end
+
+    #100000;
+    block_stream(stream_of_class(3, 0), 1, 2000);
+    done_at = $realtime;
+    sb_forbid_after[starved.key] = done_at;
+    note($sformatf("block done %0.1f us after the starved frame arrived", (done_at - 100000.0) / 1000.0));
+
+    delete_stream(stream_of_class(2, 1), 2000);
+    sb_forbid_after[deleted.key] = $realtime;
+    set_session(deleted.session, 1, 0, 20'hABCDE, 32'hDEAD_0000 + 32'(deleted.session),
+                0, 0, 2'd0);
+
+    finish_traffic(400, 64);
+  endtask
+
+  // ==========================================================================
+  // sram_reset
+  // ==========================================================================
+  task automatic test_sram_reset();
+    int base   = arg_int("streams", long_run ? 8192 : 2048);
+    int insert = arg_int("inserts", 20);
+    int moved[$];
+    setup_card(base, 64, 64);
+    spread_drift(1);
+    sb_allow_shed = 1;
+    foreach (streams[i]) stream_by_key[streams[i].key] = i;
+    for (int k = 0; k < insert; k++) begin
+      stream_t stream;
+      longint  key = tb_model_find_moving_key(100 + k);
+      if (key < 0) begin
+        fail("no key found whose insertion moves an entry");
+        return;
+      end
+      for (int way = 0; way < 2; way++) begin
+        longint occupant = tb_model_occupant(key, way);
+        if (occupant >= 0 && stream_by_key.exists(63'(occupant)))
+          moved.push_back(stream_by_key[63'(occupant)]);
+      end
+      stream     = make_stream(base + k, 64, 64);
+      stream.da  = key[62:15];
+      stream.vid = key[14:3];
+      stream.pcp = key[2:0];
+      stream.key = 63'(key);
+      streams.push_back(stream);
+    end
+
+    fork
+      for (int i = 0; i < 30 * insert; i++)
+        for (int lane = 0; lane < 4; lane++)
+          sb_send_stream(lane, streams[moved[pick(moved.size())]], 64, 12);
+      begin
+        for (int k = 0; k < insert; k++) begin
+          if (k == insert / 2) begin
+            fork install_stream(base + k); join_none
+            #300;
+            reg_write(REG_RESET, 32'(1) << RESET_SRAM);
+            wait fork;
+          end else begin
+            install_stream(base + k);
+          end
+        end
+      end
+    join
+
+    foreach (moved[i]) begin
+      if (i % 2) begin
+        if (streams[moved[i]].installed) delete_stream(moved[i]);
+      end else if (!streams[moved[i]].blocked) begin
+        block_stream(moved[i], 1);
+      end
+      sb_forbid_after[streams[moved[i]].key] = $realtime;
+    end
+    for (int i = 0; i < 200; i++)
+      sb_send_stream(i % 4, streams[moved[pick(moved.size())]], 64, 12);
+    sb_drain(300);
+    sb_summary();
+  endtask
+
+  // ==========================================================================
+  // qspi_burst
+  // ==========================================================================
+  task automatic test_qspi_burst();
+    int count = long_run ? 256 : 16;
+    setup_card(16);
+    spread_drift(2);
+    sb_allow_shed = 1;
+
+    fork
+      for (int i = 0; i < (long_run ? 20000 : 2000); i++)
+        for (int lane = 0; lane < 4; lane++)
+          sb_send_stream(lane, streams[pick(16)], 64 + 64 * (i % 3), 12);
+      qspi_burst_tables(count);
+    join
+    finish_traffic(300, 16);
+  endtask
+
+  task automatic qspi_burst_tables(int count);
+    logic [31:0] words[$];
+    logic [31:0] readback[$];
+
+    for (int s = 0; s < count; s++) begin
+      int index = 1000 + s;
+      words.delete();
+      words.push_back(32'hC000_0000 + 32'(s));
+      words.push_back(session_word2(8'(s % PEERS_USED), 13'(s)));
+      for (int k = 0; k < 4; k++) words.push_back(flow_word(1'b1, 6'(k + s), 2'(k), 6'(s)));
+      host.write_burst(SESSION_BASE + SESSION_STRIDE * 24'(index) + 4, words);
+      host.write(SESSION_BASE + SESSION_STRIDE * 24'(index), session_word0(1, 0, 20'(s)));
+      host.read_burst(SESSION_BASE + SESSION_STRIDE * 24'(index), 7, readback);
+      words.push_front(session_word0(1, 0, 20'(s)));
+      foreach (words[i])
+        if (readback[i] !== words[i])
+          fail($sformatf("session %0d word %0d reads %08h, written %08h", index, i, readback[i], words[i]));
+    end
+
+    for (int m = 0; m < count; m++) begin
+      int meter = 4000 + m;
+      int tc, tp, last, profile;
+      words.delete();
+      words.push_back(32'(m * 1000));
+      words.push_back(32'(m * 2000));
+      host.write_burst(METER_BASE + METER_STRIDE * 24'(meter) + 4, words);
+      host.write(METER_BASE + METER_STRIDE * 24'(meter), 32'd0);
+      host.read_burst(METER_BASE + METER_STRIDE * 24'(meter), 4, readback);
+      tb_model_meter_state(meter, tc, tp, last, profile);
+      if (readback[0] !== 32'(profile) || readback[1] !== 32'(tc) || readback[2] !== 32'(tp) ||
+          readback[3] !== 32'(last))
+        fail($sformatf("meter %0d reads %08h %08h %08h %08h, model %08h %08h %08h %08h", meter,
+                       readback[0], readback[1], readback[2], readback[3], profile, tc, tp, last));
+    end
+
+    for (int k = 0; k < count; k++) begin
+      logic [31:0] first[$], second[$];
+      host.read_burst(port_reg(k % 4, PORT_RX_FRAMES), 5, first);
+      host.read_burst(port_reg(k % 4, PORT_RX_FRAMES), 5, second);
+      if (second[0] < first[0])
+        fail($sformatf("port %0d frame count went back from %0d to %0d", k % 4, first[0], second[0]));
+    end
+
+    for (int k = 0; k < 64; k++) begin
+      host.write(REG_SCRATCH, 32'h5A5A_0000 + 32'(k));
+      reg_expect(REG_SCRATCH, 32'h5A5A_0000 + 32'(k), "scratch after a one-word write");
+    end
+  endtask
+
+  // ==========================================================================
+  // resets
+  // ==========================================================================
+  // Each domain is reset alone in mid-traffic and the register port is used
+  // in the first cycle after that reset ends.
+  task automatic test_resets();
+    string names[4] = '{"core", "sram", "tx", "rx"};
+    setup_card(16);
+    spread_drift(3);
+    sb_allow_shed = 1;
+
+    for (int domain = 0; domain < 4; domain++) begin
+      int bit_index = (domain == 3) ? RESET_RX0 + 1 : domain;
+      fork
+        for (int i = 0; i < 300; i++)
+          for (int lane = 0; lane < 4; lane++)
+            sb_send_stream(lane, streams[pick(16)], 64 + 32 * (i % 4), 20);
+        begin
+          #20000;
+          note({"reset of ", names[domain], " alone"});
+          reg_write(REG_RESET, 32'(1) << bit_index);
+          wait_domain_reset(domain);
+          sb_reset_loss();
+          reg_expect(REG_ID, CARD_ID, {"first access after a ", names[domain], " reset"});
+          host.write(REG_SCRATCH, 32'h1234_0000 + 32'(domain));
+          reg_expect(REG_SCRATCH, 32'h1234_0000 + 32'(domain), {"scratch after a ", names[domain], " reset"});
+        end
+      join
+      sb_drain(200);
+      sb_reset_loss();
+      sb_read_sequences();
+    end
+
+    // Traffic after all resets must match the model exactly
+    sb_allow_shed = 0;
+    for (int lane = 0; lane < 4; lane++)
+      for (int i = 0; i < 8; i++) sb_send_stream(lane, streams[(lane + 4 * i) % 16], 128, 80);
+    sb_drain(100);
+    sb_summary();
+  endtask
+
+  task automatic wait_domain_reset(int domain);
+    realtime limit = $realtime + 50000.0;
+    logic    state;
+    do begin
+      state = domain_reset(domain);
+      if ($realtime > limit) begin
+        fail($sformatf("domain %0d reset not seen", domain));
+        return;
+      end
+      if (!state) #1;
+    end while (!state);
+    while (domain_reset(domain)) #0.1;
+  endtask
+
+  function automatic logic domain_reset(int domain);
+`ifdef TB_NO_TAP
+    return 1'b0;
+`else
+    case (domain)
+      0: return `TB_METER.rst_core;
+      1: return dut.rst_sram;
+      2: return dut.rst_tx;
+      default: return dut.g_rx[1].port.rst_rx;
+    endcase
+`endif
+  endfunction
+
+  // ==========================================================================
+  // clock_loss
+  // ==========================================================================
+  task automatic test_clock_loss();
+    logic [31:0] value, frames_before;
+    setup_card(16);
+    spread_drift(4);
+
+    for (int i = 0; i < 20; i++)
+      for (int lane = 0; lane < 4; lane++) sb_send_stream(lane, streams[lane + 4 * (i % 4)], 128, 100);
+    wait_sent();
+    #20000;
+    reg_read(port_reg(2, PORT_RX_FRAMES), frames_before);
+
+    sb_send_stream(2, streams[2], 1522, 12);
+    wait (g_n6[2].phy.current != null);
+    #3000;
+    fork
+      for (int i = 0; i < 100; i++)
+        for (int lane = 0; lane < 4; lane++)
+          if (lane != 2) sb_send_stream(lane, streams[lane + 4 * (i % 4)], 64, 100);
+      begin
+        phy_stop(2);
+        #5000;
+        reg_read(port_reg(2, PORT_RX_STATUS), value);
+        if (!value[0]) fail("port 2 receive clock not reported lost");
+        reg_read(port_reg(2, PORT_RX_FRAMES), value);
+        if (value != frames_before) fail($sformatf("port 2 frame count %0d while stopped, %0d before", value, frames_before));
+        reg_read(REG_CLOCK_LOST, value);
+        if (value[7:0] != 8'h04) fail($sformatf("clock lost flags %02h", value[7:0]));
+        #5000;
+        phy_start(2);
+      end
+    join
+
+    #130000;
+    reg_read(port_reg(2, PORT_RX_STATUS), value);
+    if (value[0]) fail("port 2 still reported lost 130 us after its clock returned");
+    reg_read(port_reg(2, PORT_CLOCK_LOSS), value);
+    if (value != 1) fail($sformatf("port 2 clock loss count %0d", value));
+    for (int i = 0; i < 10; i++) sb_send_stream(2, streams[2 + 4 * (i % 4)], 64 + 10 * i, 100);
+    sb_drain(100);
+    for (int lane = 0; lane < 4; lane++) begin
+      int expected = (lane == 2) ? 30 : 120;
+      if (sb_forwarded[lane] != expected)
+        fail($sformatf("lane %0d forwarded %0d of %0d", lane, sb_forwarded[lane], expected));
+    end
+    sb_summary();
+  endtask
+
+  // ==========================================================================
+  // Self-checks of the models, on the loopback stand-in
+  // ==========================================================================
+  bit loopback = 0;
+  int loopback_seen = 0;
+
+  function automatic void loopback_frame(int port, tb_frame out);
+    int serial = find_serial(out.data, 0);
+    if (!out.fcs_ok) return;
+    if (serial < 0 || !sb_frames.exists(serial)) begin
+      fail($sformatf("port %0d received an unknown frame", port));
+      return;
+    end
+    if (first_difference(out.data, sb_frames[serial].data) >= 0)
+      fail($sformatf("frame %0d changed in loopback", serial));
+    loopback_seen++;
+  endfunction
+
+  task automatic test_phy_loopback();
+    int bad = 0;
+    loopback = 1;
+    spread_drift(5);
+    for (int port = 0; port < 8; port++)
+      for (int i = 0; i < 12; i++) begin
+        stream_t stream = make_stream(i, 4, 4);
+        tb_frame frame  = make_tagged(stream.da, SOURCE_MAC, stream.vid, stream.pcp,
+                                      64 + 131 * i, sb_serial++, port);
+        if (i == 5) begin
+          frame.bad_fcs = 1;
+          bad++;
+        end
+        sb_frames[frame.serial] = frame;
+        phy_send(port, frame);
+      end
+    wait_sent();
+    #2000;
+    phy_stop(1);
+    #10000;
+    phy_start(1);
+    #2000;
+    if (loopback_seen != 8 * 12 - bad)
+      fail($sformatf("%0d frames came back, %0d expected", loopback_seen, 8 * 12 - bad));
+
+    // The receivers must have flagged exactly the bad frames
+    if (model_errors() != bad) fail($sformatf("PHY receivers flagged %0d errors, %0d bad frames sent", model_errors(), bad));
+    errors -= bad;
+  endtask
+
+  task automatic test_qspi_loopback();
+    logic [31:0] words[$];
+    logic [31:0] readback[$];
+    for (int i = 0; i < 16; i++) words.push_back($urandom);
+    host.write_burst(24'h020040, words);
+    host.read_burst(24'h020040, 16, readback);
+    foreach (words[i])
+      if (readback[i] !== words[i]) fail($sformatf("word %0d reads %08h, written %08h", i, readback[i], words[i]));
+    host.write(REG_SCRATCH, 32'hCAFE_F00D);
+    reg_expect(REG_SCRATCH, 32'hCAFE_F00D, "scratch");
+    reg_expect(REG_SCRATCH + 4, 32'hCAFE_F00D, "an address never written");
+    errors -= 1;
+  endtask
+
+  task automatic test_model_print();
+    logic [31:0] pcp_to_class = PCP_CLASS_RESET;
+    tb_model_reset();
+    sb_reset();
+    for (int lane = 0; lane < 4; lane++) begin
+      tb_model_port(lane, 0, 0, int'(pcp_to_class[15:0]), 2000, 1000);
+      tb_model_port(4 + lane, longint'(N3_MAC_BASE | 48'(lane)), int'(N3_IPV4_BASE + 32'(lane)),
+                    int'(pcp_to_class[15:0]), 2000, 1000);
+    end
+    tb_model_peer(0, 32'h0AC8_0000, 48'h02_99_00_00_00_00);
+    tb_model_session(0, 1, 0, 1, 32'h1000_0000, 0, 0, model_flow(1, 6'd9, 2'd1, 6'd46), 0, 0, 0);
+    tb_model_profile(0, 32000, 32000, 65535, 65535);
+    tb_model_meter_write(0, 65535 << 8, 65535 << 8, 0, 0);
+    for (int i = 0; i < 4; i++) begin
+      stream_t stream = make_stream(8 * i, 1, 1);
+      stream.qf = 0;
+      if (i < 3) void'(tb_model_insert(longint'(stream.key), 0, 0, 0, int'(i == 2), i));
+      begin
+        tb_frame frame = sb_frame(0, stream, 64 + 16 * i, 12);
+        int      color, cls, meter, handle, session, reason, length;
+        model_frame(frame.data);
+        reason = tb_model_downlink(0, frame.serial, 0, 0, 10 * i, color, cls, meter, handle,
+                                   session);
+        note($sformatf("frame %0d key %016h: reason %0d color %0d class %0d", i, stream.key,
+                       reason, color, cls));
+        if (reason == 0) begin
+          bytes_t bytes;
+          length = tb_model_encapsulate(frame.serial, i, i);
+          bytes  = model_output(length);
+          if (crc32(bytes, 0, length - 4) != {bytes[length - 1], bytes[length - 2],
+                                              bytes[length - 3], bytes[length - 4]})
+            fail($sformatf("frame %0d: model FCS does not check", i));
+          note($sformatf("  N3 %0d bytes: %s", length, hex_bytes(bytes, 0, length)));
+        end
+        if ((i < 2) != (reason == 0)) fail($sformatf("frame %0d verdict %0d", i, reason));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Dispatch
+  // ==========================================================================
+  task automatic run_test(string name);
+    case (name)
+      "smoke":           test_smoke();
+      "line_rate":       test_line_rate();
+      "unknown_blocked": test_unknown_blocked();
+      "sizes":           test_sizes();
+      "meter":           test_meter();
+      "relocation":      test_relocation();
+      "shedding":        test_shedding();
+      "class0_burst":    test_class0_burst();
+      "block_drain":     test_block_drain();
+      "sram_reset":      test_sram_reset();
+      "qspi_burst":      test_qspi_burst();
+      "resets":          test_resets();
+      "clock_loss":      test_clock_loss();
+      "phy_loopback":    test_phy_loopback();
+      "qspi_loopback":   test_qspi_loopback();
+      "model_print":     test_model_print();
+      default:           fail({"no test named ", name});
+    endcase
+  endtask

@@ -11,6 +11,7 @@ module upf_core
 ) (
   input  logic        clk_core,
   input  logic        rst_core,
+  input  logic        rst_card_core,
   input  logic        clk_sram,
   input  logic        rst_sram,
   input  logic        clk_sram_ph,
@@ -184,24 +185,30 @@ module upf_core
   logic        global_ack;
   logic [31:0] global_rdata;
 
+  // Both values are configuration and survive a clk_core reset alone.
   always_ff @(posedge clk_core) begin
-    if (rst_core) begin
+    if (rst_card_core) begin
       drain_bound_us <= 16'd150;
       age_limit_us   <= 16'd100;
-      global_ack     <= 1'b0;
-      global_rdata   <= '0;
+    end else if (slave_req[S_GLOBAL] && !global_ack && bus_we) begin
+      case (bus_addr[7:2])
+        6'h0C:   drain_bound_us <= bus_wdata[15:0];
+        6'h0D:   age_limit_us   <= bus_wdata[15:0];
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      global_ack   <= 1'b0;
+      global_rdata <= '0;
     end else begin
       global_ack <= slave_req[S_GLOBAL] && !global_ack;
       if (slave_req[S_GLOBAL] && !global_ack) begin
         case (bus_addr[7:2])
-          6'h0C: begin
-            if (bus_we) drain_bound_us <= bus_wdata[15:0];
-            global_rdata <= {16'd0, drain_bound_us};
-          end
-          6'h0D: begin
-            if (bus_we) age_limit_us <= bus_wdata[15:0];
-            global_rdata <= {16'd0, age_limit_us};
-          end
+          6'h0C:   global_rdata <= {16'd0, drain_bound_us};
+          6'h0D:   global_rdata <= {16'd0, age_limit_us};
           default: global_rdata <= '0;
         endcase
       end
@@ -343,6 +350,7 @@ module upf_core
 
     dl_lane #(.LANE(n)) lane (
       .clk_core, .rst_core, .clk_tx, .rst_tx,
+      .rst_card (rst_card_core),
       .rx_valid (rx_valid[n]),
       .rx_word  (rx_word[n]),
       .rx_ready (rx_ready[n]),

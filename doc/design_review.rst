@@ -1,0 +1,122 @@
+.. ============================================================================
+.. design_review.rst : review findings, fixes and covering tests
+.. ============================================================================
+
+##############################################
+titmouse-upf User-Plane Card: Design Review
+##############################################
+
+The plan of the card was reviewed against its requirements before design
+work started, by working concrete cases through it and recomputing its
+budgets. Every fault that could be shown with a failing case is listed
+below with the fix taken into the design and the test or run that covers
+it. Findings DR-1 to DR-11 come from the first review, DR-12 to DR-16 from a
+second review of the same plan, and DR-17 to DR-19 from the interface
+budgets of the Specification. Severity is high where a requirement fails in
+normal operation and medium where it fails at a limit or in a corner.
+
+======================================================================
+1 Findings
+======================================================================
+
+The findings, their fixes and the tests that cover them are listed below.
+
+======  ==========================================  ========  ====================================  ============================
+Label   Failing case                                Severity  Fix                                   Covered by
+======  ==========================================  ========  ====================================  ============================
+DR-1    A 64-byte frame committed as 122 bytes      high      No rollback. Verdicts cross as        top-level test
+        moves a ring's committed pointer from word            descriptors in a queue per class,     unknown_blocked
+        248 to 279 at once, three Gray bits, so               discarded frames are skipped, and
+        clk_tx can send stale words. Rolling back             freed space returns one word at a
+        on a late verdict erases the next frame's             time.
+        start.
+DR-2    With 2 KB N6 rings, back-to-back G-PDUs     high      16 KB per port, every ring holds two  top-level test
+        with 1,518-byte inner frames of one class             maximum frames, and the inner length  uplink_max_burst (uplink,
+        find about 530 bytes free, so every second            is taken from the outer IPv4 total    not built yet)
+        frame is shed.                                        length.
+DR-3    With the port counters in rx_clk, a host    high      Port counters are kept in clk_core,   top-level test clock_loss
+        read of a port whose RXC has stopped never            so no host access crosses into a
+        completes and stalls the register bus of              receive clock.
+        the whole card.
+DR-4    A reset synchronizer on sclk eats the       high      sclk logic is reset by CS_N high and  top-level test resets
+        first two edges of the next transaction,              released by its falling edge. Domain
+        so the address byte is taken as the                   resets are pulses from a controller
+        command. A clk_core reset written over the            that only a card reset clears.
+        register bus repeats its own write.
+DR-5    A clk_sram reset between two moves leaves   medium    A host clk_sram reset waits for a     top-level test sram_reset
+        a key valid in both ways, and a delete                quiesce at a move boundary. A card    and formal/stream_table.m
+        that stops at the first match leaves a                reset clears the table. Delete,
+        live copy. A reset inside a burst tears a             modify and block write both ways.
+        slot.
+DR-6    A report's clear lands between a frame's    high      Clears and read-and-reset are         top-level test meter,
+        read and write of the same count, which is            counter engine operations through     pipeline Murphi model,
+        then reported twice. A host meter write               its pending-write table. Host meter   usage_report_sum (upgrade,
+        between the pipeline's read and write is              and profile writes enter the          not built yet)
+        lost, and a profile written word by word              pipeline as one operation from a
+        is seen half new.                                     shadow.
+DR-7    Back-to-back 64-byte class 0 frames arrive  medium    Every class 0 frame is measured, and  top-level test class0_burst
+        every 672 ns and leave N3 every 1,136 ns,             admission drops one that would miss
+        so the fourth leaves 2,362 ns after its               its limit as LATE. Three frames of a
+        last byte.                                            downlink burst are carried, and any
+                                                              uplink burst.
+DR-8    After the host deletes stream S and         high      Session data is read once at lookup   top-level test block_drain
+        session 7 and installs a new session 7, a             and travels with the frame. Delete,
+        long frame of S still arriving goes into              modify and block are done after the
+        the new tunnel. A block is reported done              drain bound.
+        while frames of S still wait in a ring.
+DR-9    Through the PCLK tree an input register     high      DELAYG on every RXD and RX_CTL        Specification sections 12.1
+        needs about 2.7 ns of hold at the pins,               input, and receive and transmit       and 12.2, netlist check of
+        and the PHY gives 1.0 ns, so every frame              budgets with their assumed figures    every RGMII input
+        fails FCS.                                            marked.
+DR-10   A word lasts 160 ns at 50 MHz but takes up  medium    Two-word prefetch, a write FIFO, a    top-level test qspi_burst,
+        to 235 ns to fetch, so the second word of             fixed table slot for the register     Specification section 12.4
+        a burst is stale and burst writes overrun.            port, and 16 dummy cycles with a
+                                                              read budget.
+DR-11   12 EBR give 12 bits per flow, too few for   medium    Two SRAM words per counted frame,     synthesis reports of both
+        the upgrade's state, and reading a                    the threshold read only at a report,  images in runs/ (upgrade
+        threshold with every frame needs 107.1                idle state in 8 EBR, and every table  image not built yet)
+        Mword/s against 105.                                  counted at a legal shape.
+DR-12   Class 1 minimum frames keep N3 backlogged.  high      Descriptors carry the lookup time,    top-level test block_drain
+        A class 3 frame of a stream blocked                   and the transmitter discards frames
+        meanwhile leaves long after done, possibly            older than the age limit in every
+        with a reused TEID.                                   class (AGED).
+DR-13   Two minimum class 0 frames on an idle N3    medium    Departure predicted as the latest of  top-level test class0_burst,
+        port: the second would leave 1,434 ns                 the ready time, the end of the class  model unit test of admission
+        after its last byte, but adding the queued            0 backlog and the end of a lower-
+        time to the fixed latency gives 2,106 ns              class frame on the wire, whose wait
+        and drops it.                                         is excused.
+DR-14   CS_N raised 10 ns after the last SCLK edge  high      CS_N resets only the bit counter and  top-level test qspi_burst
+        resets the write holding register before              command state. Written words wait in  (CS_N rises 10 ns after the
+        clk_core has taken the word, and the write            a FIFO that only a card reset         last edge in every test)
+        is lost silently.                                     clears.
+DR-15   With linear hashes, 4,096 MACs at stride    high      A nonlinear mixing stage before both  insertion study in runs/,
+        16 with one VLAN and eight priorities can             hashes. Three rounds still refused    model unit tests of the
+        reach only 24,576 slots, so 8,192 or more             up to 3,724 keys of a structured set  hashes
+        insertions are refused at any chain                   in the study, so the stage has five.
+        length.
+DR-16   If reading pops the usage-record FIFO, the  medium    Reads have no side effects. The host  top-level test record_ack
+        register port's prefetch removes words the            releases records through an           (upgrade, not built yet)
+        host never receives, and later records are            acknowledge register.
+        misaligned.
+DR-17   With sram_clk half a cycle late, a write    medium    One deselect cycle between a read     Specification section 12.3
+        right after a read, or a read right after             and a write in either order.          (the testbench SRAM model
+        a write, drives sram_dq from both ends for                                                  folds the pin delays and
+        up to 4 ns.                                                                                 sees only the read-to-write
+                                                                                                    case)
+DR-18   A controller that expects read data one     high      SRAM_RD_LAT of 3 at the 180-degree    Specification section 12.3,
+        edge later than a real pipelined no-bus-              phase, derived from the part's        unit target table-unit-
+        latency part drives it captures the wrong             timing, and a testbench SRAM model    selfcheck (a one-cycle
+        cycle.                                                that drives data as the part does.    mismatch must fail)
+DR-19   A read nibble launched on the falling SCLK  medium    Read nibbles are launched on the      Specification section 12.4
+        edge reaches the host 7.26 ns later, while            rising edge at which the host takes   only, since no simulation
+        a 45 % duty host samples after 9.0 ns and             the previous one, which gives         carries the clock tree
+        needs 2.0 ns of setup.                                10.7 ns of setup and 4.7 ns of hold.
+======  ==========================================  ========  ====================================  ============================
+
+======================================================================
+2 Status
+======================================================================
+
+The tests named above are top-level testbench tests of tb/ and the runs are
+recorded in runs/. The status of each is reported in the known-issues list
+of the README, and this table claims no result.

@@ -1,0 +1,459 @@
+.. ============================================================================
+.. interface.rst : ports, registers and host-visible behaviour
+.. ============================================================================
+
+##############################################
+titmouse-upf User-Plane Card: Interface
+##############################################
+
+The card is seen from outside through eight RGMII ports, an SRAM bus, two
+MDIO buses and a quad-SPI register port with an interrupt line. The
+management processor installs streams, sessions, peers and meters and
+reads every counter through the register port. This document gives what a
+testbench or a driver sees at those ports and registers. Frame formats,
+drop reasons, table behaviour and timing are given in the Specification,
+whose section numbers are cited below.
+
+======================================================================
+1 Ports
+======================================================================
+
+The top-level module upf_top has the ports below. Port n of a bus uses
+bits 4n + 3 to 4n of the RGMII data buses. Pins and I/O standards are given
+in Specification section 2.
+
+==================================  ===========  =========  ============================================
+Port                                Direction    Width      Function
+==================================  ===========  =========  ============================================
+osc_25                              in           1          25 MHz oscillator
+card_rst_n                          in           1          card reset, low active, pulled up
+n6_rxc, n6_rx_ctl                   in           4, 4       N6 RGMII receive clock and control
+n6_rxd                              in           16         N6 RGMII receive data
+n6_txc, n6_tx_ctl                   out          4, 4       N6 RGMII transmit clock and control
+n6_txd                              out          16         N6 RGMII transmit data
+n3_rxc, n3_rx_ctl, n3_rxd           in           4, 4, 16   N3 RGMII receive
+n3_txc, n3_tx_ctl, n3_txd           out          4, 4, 16   N3 RGMII transmit
+n6_mdc, n6_mdio                     out, inout   1, 1       N6 MDIO bus, clause 22
+n3_mdc, n3_mdio                     out, inout   1, 1       N3 MDIO bus, clause 22
+n6_phy_rst_n, n3_phy_rst_n          out          4, 4       PHY resets, low active
+sram_clk                            out          1          forwarded SRAM clock, 150 MHz
+sram_a                              out          20         SRAM word address
+sram_dq                             inout        36         SRAM data
+sram_bw_n                           out          4          SRAM byte writes, low active
+sram_we_n, sram_ce_n, sram_oe_n     out          1 each     SRAM write, chip enable, output enable
+sram_adv_ld, sram_cen_n, sram_zz    out          1 each     SRAM load, clock enable, sleep
+qspi_sclk, qspi_cs_n                in           1, 1       quad-SPI clock and select, select pulled up
+qspi_io                             inout        4          quad-SPI data
+irq_n                               out          1          interrupt, low active
+led                                 out          4          status LEDs, high active
+==================================  ===========  =========  ============================================
+
+The SRAM is driven as a pipelined no-bus-latency part (Specification
+section 12.3). sram_adv_ld, sram_cen_n and sram_zz are held low, so every
+cycle loads a new address, the clock is always enabled and the part never
+sleeps.
+
+======================================================================
+2 Host Port
+======================================================================
+
+2.1 Transactions
+================
+
+The register port is a mode-0 quad-SPI slave that uses all four lines from
+the command byte on. Every transaction starts with CS_N falling and ends
+with CS_N rising. The command byte and the 24-bit byte address are sent
+most significant nibble first, and address bits 1:0 are ignored. Data words
+are 32 bits, most significant nibble first, and a burst advances the
+address by 4 for each word until CS_N rises. The transactions are listed
+below.
+
+============  ========  ============================================================
+Transaction   Command   Cycles
+============  ========  ============================================================
+read          0x0B      command (2 cycles), address (6), 16 dummy cycles, then 8
+                        cycles per word
+write         0x02      command (2 cycles), address (6), then 8 cycles per word
+other         any       ignored until CS_N rises
+============  ========  ============================================================
+
+A read word that has not been fetched when its first nibble is due reads
+as 0xFFFFFFFF. The port fetches two words ahead of the one being shifted
+out, and since reads have no side effects, words fetched past the end of a
+burst are simply dropped. A write word is taken at its eighth rising edge,
+and a partial word at CS_N rising is dropped. Written words wait in an
+8-entry FIFO until the register bus has taken them, and CS_N rising does not
+clear them. A word that finds the FIFO full is lost and sets IRQ_STATUS
+bit 18. Timing is given in Specification section 12.4.
+
+2.2 Register Bus
+================
+
+Inside the card one register bus master in clk_core serves the host port,
+one access at a time, in the order the words arrive. Every slave
+acknowledges every access in its range, including unused offsets, which
+read 0 and ignore writes. Register reads have no side effects anywhere on
+the card. An access to a unit whose clock domain is in reset is held until
+the reset ends.
+
+======================================================================
+3 Register Map
+======================================================================
+
+3.1 Ranges
+==========
+
+Addresses are byte addresses of 32-bit registers. The ranges are listed
+below.
+
+===================  ====================================================================
+Address              Content
+===================  ====================================================================
+0x000000-0x0000FF    global registers (section 3.2)
+0x000100-0x0001FF    stream command registers (section 3.3)
+0x001000-0x0017FF    port blocks, 0x100 each, ports 0 to 3 N6, 4 to 7 N3 (section 3.4)
+0x010000-0x010FFF    peers, 256 x 16 bytes (section 3.5)
+0x020000-0x03FFFF    sessions, 4,096 x 32 bytes (section 3.5)
+0x040000-0x040FFF    meter profiles, 256 x 16 bytes (section 3.5)
+0x060000-0x07FFFF    meter state, 8,192 x 16 bytes (section 3.5)
+===================  ====================================================================
+
+The upgrade image adds its usage registers, among them the record FIFO and
+its acknowledge register, in a range of its own.
+
+3.2 Global Registers
+====================
+
+The global registers are listed below. RW1C bits are cleared by writing 1,
+and W1S bits are set by writing 1.
+
+======  ===============  ======  ==========  ====================================================
+Offset  Name             Access  Reset       Content
+======  ===============  ======  ==========  ====================================================
+0x000   ID               RO      0x55504643  ASCII UPFC
+0x004   VERSION          RO      0x00010000  [31:16] major 1, [15:0] minor 0
+0x008   SCRATCH          RW      0           free for the host
+0x00C   STATUS           RO                  [0] PLL A locked, [1] PLL B locked, [15:8] receive
+                                             clock of port n present
+0x010   IRQ_STATUS       RW1C    0           [7:0] core sources (section 6), [15:8] clock loss of
+                                             port n, [16] N6 MDIO done, [17] N3 MDIO done, [18]
+                                             host write word lost
+0x014   IRQ_ENABLE       RW      0           same bits as IRQ_STATUS
+0x018   IRQ_PENDING      RO                  IRQ_STATUS and IRQ_ENABLE
+0x020   RESET_REQUEST    W1S     0           [0] clk_core, [1] clk_sram, [2] clk_tx, [15:8]
+                                             receive domain of port n, read as 1 while pending
+0x024   PHY_RESET        RW      0           [3:0] hold N6 PHY n in reset, [7:4] N3 PHY n
+0x028   LED              RW      0           [3:0] value, [7:4] override of LED n
+0x030   DRAIN_BOUND      RW      150         [15:0] drain bound in us (Specification section 6.7)
+0x034   AGE_LIMIT        RW      100         [15:0] transmit age limit in us
+0x040   MDIO_N6_COMMAND  RW      0           write starts: [27] 1 read, 0 write, [25:21] PHY
+                                             address, [20:16] register, [15:0] write data, read
+                                             back with [31] busy
+0x044   MDIO_N6_DATA     RO      0           [15:0] read data, [31] busy
+0x048   MDIO_N3_COMMAND  RW      0           as MDIO_N6_COMMAND
+0x04C   MDIO_N3_DATA     RO      0           as MDIO_N6_DATA
+0x050   CLOCK_LOST       RO                  [7:0] receive domain of port n held for clock loss
+======  ===============  ======  ==========  ====================================================
+
+When no LED override is set, LED 0 shows the card running, LED 1 N6
+receive activity, LED 2 N3 receive activity and LED 3 the interrupt, the
+activity being stretched to about 47 ms.
+
+3.3 Stream Command Registers
+============================
+
+Stream commands are given through the registers below, at 0x000100 plus
+the offset. The parameter registers can be written only while no command
+is in progress.
+
+======  ==============  ======  ==============================================================
+Offset  Name            Access  Content
+======  ==============  ======  ==============================================================
+0x00    KEY_LOW         RW      key[31:0]
+0x04    KEY_HIGH        RW      [30:0] key[62:32]
+0x08    FIELDS          RW      [11:0] session, [13:12] qf, [15] blocked, [28:16] meter
+0x0C    HANDLE          RW      [14:0] counter handle
+0x10    COMMAND         RW      a write of [3:0] starts the command with that opcode
+0x14    STATUS          RO      [3:0] status, [7:4] opcode, [8] busy, [9] table ready, [20:16]
+                                moves made, [25:24] ways in which the key was found
+0x18    RESULT_FIELDS   RO      [11:0] session, [13:12] qf, [15] blocked, [28:16] meter of the
+                                entry found
+0x1C    RESULT_HANDLE   RO      [14:0] handle of the entry found
+0x20    FORWARDED_LOW   RO      forwarded count [31:0]
+0x24    FORWARDED_HIGH  RO      [3:0] forwarded count [35:32]
+0x28    DROPPED         RO      dropped count [31:0]
+0x2C    DROP_REASON     RO      [3:0] last drop reason
+0x30    REFUSED_COUNT   RO      insertions refused since the last clk_core reset
+0x34    REFUSED_IRQ     RW1C    [0] an insertion was refused
+0x38    CHAIN_MAX       RO      the chain bound of the image
+======  ==============  ======  ==============================================================
+
+The key is {da[47:0], vid[11:0], pcp[2:0]} as in Specification section
+6.2.
+
+3.4 Port Blocks
+===============
+
+Port p has the block at 0x001000 + 0x100 p. The registers of an N6 block
+(p = 0 to 3) are listed below.
+
+=========  ===========  ======  ==========  ================================================
+Offset     Name         Access  Reset       Content
+=========  ===========  ======  ==========  ================================================
+0x00       PCP_CLASS    RW      0x000005AF  [2c+1:2c] downlink egress class of PCP c
+0x0C       C0_LIMIT     RW      2000        [15:0] class 0 residence limit of the uplink
+                                            egress in ns, as in an N3 block
+0x10 + 8c  GREEN[c]     RW      1024        green fill threshold of uplink class c, as in an
+                                            N3 block
+0x14 + 8c  YELLOW[c]    RW      768         yellow fill threshold of uplink class c, as in
+                                            an N3 block
+0x38       TX_FRAMES    RW      0           frames sent
+0x3C       TX_BYTES     RW      0           bytes sent, destination address to FCS
+0x40 + 4r  DROP[r]      RW      0           frames dropped for reason r = 1 to 10 (downlink
+                                            of the lane)
+0xC0       RX_FRAMES    W0      0           good frames received
+0xC4       RX_BYTES     W0      0           bytes of good frames, destination address to FCS
+0xC8       RX_ERRORS    W0      0           FCS, rx_er and giant frames
+0xCC       RX_RUNTS     W0      0           frames under 64 bytes with FCS
+0xD0       RX_OVERFLOW  W0      0           spells of a full receive FIFO
+0xD4       CLOCK_LOSS   W0      0           receive clock losses
+0xD8       RX_STATUS    RO                  [0] receive clock lost now
+=========  ===========  ======  ==========  ================================================
+
+The registers of an N3 block (p = 4 to 7) are listed below. The receive
+counters at 0xC0 to 0xD8 are as in an N6 block.
+
+=========  ===========  ======  ==========  ================================================
+Offset     Name         Access  Reset       Content
+=========  ===========  ======  ==========  ================================================
+0x00       MAC_HI       RW      0           [15:0] port mac[47:32]
+0x04       MAC_LO       RW      0           port mac[31:0]
+0x08       IPV4         RW      0           port IPv4 address
+0x0C       C0_LIMIT     RW      2000        [15:0] class 0 residence limit in ns, used in
+                                            units of 8 ns, truncated
+0x10 + 8c  GREEN[c]     RW      1024        [10:0] green fill threshold of class c in words,
+                                            above 1,024 taken as 1,024
+0x14 + 8c  YELLOW[c]    RW      768         [10:0] yellow fill threshold of class c in words
+0x30       IDSEQ        RO      0           [31:16] sequence number, [15:0] identification
+                                            for the next frame (one counter, so both halves
+                                            are equal)
+0x38       TX_FRAMES    RW      0           frames sent
+0x3C       TX_BYTES     RW      0           bytes sent, destination address to FCS
+0x40 + 4r  DROP[r]      RW      0           frames dropped for reason r = 1 to 13 (uplink of
+                                            the lane)
+=========  ===========  ======  ==========  ================================================
+
+Drop reasons that cannot occur in a block read 0. Counters are 32 bits.
+The drop and transmit counters wrap, and the receive counters (0xC0 to
+0xD4) saturate. A write to a counter marked RW loads the written value, so
+writing 0 clears it, and a write made in the same cycle as an increment
+wins. Any write to a counter marked W0 clears it. A clk_core reset clears
+every counter and keeps the configuration registers, which only a card
+reset returns to their reset values.
+
+3.5 Tables
+==========
+
+Each entry of a table occupies 16 or 32 bytes. Word 0 of an entry commits
+(section 4), and unused bits read 0. The entries are laid out as follows.
+
+==========  ===============  =========  ======================================================
+Entry       Base             Offset     Content
+==========  ===============  =========  ======================================================
+peer p      0x010000 + 16p   0x0        [31:0] ipv4, commits
+peer p                       0x4        [15:0] mac[47:32]
+peer p                       0x8        mac[31:0]
+session s   0x020000 + 32s   0x00       [31] valid, [30] blocked, [19:0] teid_tag, commits
+session s                    0x04       remote_teid
+session s                    0x08       [23:16] peer, [12:0] ul_meter
+session s                    0x0C + 4k  flow k = 0 to 3: [24] valid, [21:16] qfi, [9:8] class,
+                                        [5:0] dscp
+profile p   0x040000 + 16p   0x0        [19:0] cir, commits
+profile p                    0x4        [19:0] pir
+profile p                    0x8        [15:0] cbs
+profile p                    0xC        [15:0] pbs
+meter m     0x060000 + 16m   0x0        [7:0] profile, commits
+meter m                      0x4        [23:0] tc
+meter m                      0x8        [23:0] tp
+meter m                      0xC        [15:0] last, read only
+==========  ===============  =========  ======================================================
+
+======================================================================
+4 Table Access
+======================================================================
+
+Sessions, peers, meter state and meter profiles are read and written
+directly. Each table has one shadow. A write of any word other than word 0
+is staged in the shadow, whatever entry it addresses, and a write of word 0
+commits word 0 and the staged words into the entry that word 0 addresses,
+as one operation. Words not staged since the last commit keep their stored
+values, and the commit clears the shadow. A read returns the stored entry,
+never the shadow.
+
+A meter state commit sets tc, tp and profile as staged and sets last to the
+current tick. A profile commit replaces cir, pir, cbs and pbs together. Both
+are operations of the meter pipeline (Specification section 7.2). A
+session or peer commit is one write of the table's block RAM, made in the
+register port's own time slot.
+
+======================================================================
+5 Stream Commands
+======================================================================
+
+5.1 Opcodes
+===========
+
+The host writes KEY_LOW, KEY_HIGH, FIELDS and HANDLE as the command needs
+and then writes the opcode to COMMAND. The opcodes are listed below.
+
+====  =============  ===================  ====================================================
+Code  Opcode         Uses                 Action
+====  =============  ===================  ====================================================
+1     INSERT         key, fields, handle  clears both counter words of the handle, then
+                                          installs the stream (Specification section 6.5)
+2     DELETE         key                  clears the stream in every way that holds it
+3     MODIFY         key, fields, handle  replaces session, qf, meter and handle in every way
+                                          that holds the key, keeping blocked
+4     BLOCK          key                  sets blocked in every way that holds the key
+5     UNBLOCK        key                  clears blocked in every way that holds the key
+6     READ           key                  returns the way 0 copy, or else the way 1 copy, in
+                                          RESULT_FIELDS and RESULT_HANDLE, and the ways
+                                          holding the key in STATUS[25:24]
+7     COUNTER_READ   handle               returns both counter words of the handle
+8     COUNTER_CLEAR  handle               sets both counter words of the handle to 0
+====  =============  ===================  ====================================================
+
+5.2 Status and Completion
+=========================
+
+STATUS[8] is 1 while a command is in progress, and STATUS[3:0] gives its
+outcome with the codes below.
+
+====  ===========  ======================================================================
+Code  Status       Meaning
+====  ===========  ======================================================================
+0     IDLE         no command since reset
+1     BUSY         command in progress
+2     OK           command done
+3     EXISTS       INSERT of a key already present, nothing written
+4     NOT_FOUND    key not present, nothing written
+5     REFUSED      INSERT with no chain within CHAIN_MAX, nothing written, REFUSED_IRQ
+                   set and REFUSED_COUNT incremented
+6     ABORTED      a clk_sram or clk_core reset came before the command ended, and READ
+                   tells whether the key is present
+7     BAD_OPCODE   opcode 0 or above 8, nothing done
+8     NOT_READY    table still being cleared after a card reset, or within three clk_core
+                   cycles of a crossing reset, nothing done
+====  ===========  ======================================================================
+
+An INSERT, READ, COUNTER_READ or COUNTER_CLEAR is done when its last SRAM
+access has been made. A DELETE, MODIFY, BLOCK or UNBLOCK that found its key
+is done DRAIN_BOUND microseconds after its last table write, so no frame
+looked up before the change is sent after done (Specification section
+6.7). One command runs at a time. While STATUS[8] is 1, writes of the
+parameter registers and of COMMAND are ignored, so the host must poll
+STATUS, or wait for the interrupt of a refused insertion, before the next
+command. A session index or counter handle may be used again only after the
+DELETE of the last stream that used it is done.
+
+======================================================================
+6 Interrupts
+======================================================================
+
+irq_n is low while any bit is set in both IRQ_STATUS and IRQ_ENABLE.
+Every source is sampled into IRQ_STATUS in every clk_core cycle, so a bit
+whose source is still active is set again at once after it is cleared. The
+sources are listed below.
+
+=====  ======================================  ====================================================
+Bit    Source                                  Set while
+=====  ======================================  ====================================================
+0      insertion refused                       REFUSED_IRQ of the stream commands, cleared there
+1      usage records pending (upgrade image)   record FIFO not empty
+7:2    unused                                  read 0
+15:8   receive clock of port n lost            active while the port's receive domain is held
+16     N6 MDIO transfer done                   pulse at the end of the transfer
+17     N3 MDIO transfer done                   pulse at the end of the transfer
+18     host write word lost                    pulse when the host write FIFO was full
+=====  ======================================  ====================================================
+
+======================================================================
+7 Counters
+======================================================================
+
+The card keeps per-port counters in the port blocks (section 3.4) and two
+words per stream counter handle in the SRAM, read through COUNTER_READ.
+The stream counter words saturate at all ones. The forwarded word of a
+handle counts frames sent to N3 (36 bits), and the dropped word counts
+frames dropped for reasons 5 to 9 (32 bits) and keeps the last of those
+reasons. A frame of an
+installed stream is counted in its handle exactly once, at its verdict, so
+a frame counted as forwarded can still be dropped later as AGED, which only
+the port's DROP[10] counts.
+
+======================================================================
+8 Requests That Meet
+======================================================================
+
+Wherever two requests can meet on one address or resource, the outcome is
+given below, or it is stated that the order is free.
+
+==================================  ================================================================
+Requests                            Outcome
+==================================  ================================================================
+Lookup against a relocation of the  The lookup hits and returns the entry's data. A move writes the
+same entry                          entry into its new slot as one burst before its old slot is
+                                    overwritten, and a six-word lookup burst is never split by a
+                                    write. If both ways hit, way 0 is used and the copies are equal.
+Lookup against DELETE, MODIFY,      A lookup burst made before the table write sees the old entry
+BLOCK or UNBLOCK                    and one made after sees the new one. Frames of the old entry may
+                                    still be sent until done is reported, never after.
+INSERT of a key under traffic       Frames of the key looked up before the insert's last write miss
+                                    (MISS), and those looked up after it hit.
+Host counter command against frame  The counter engine applies operations to a word in the order
+increments on one handle            they reach it, merging increments that are still in flight, so
+                                    no increment is lost or counted twice. Whether a frame whose
+                                    verdict falls close to the command is counted before or after it
+                                    is free. Increments made between a COUNTER_READ and a following
+                                    COUNTER_CLEAR are cleared uncounted.
+Host meter or profile commit        The commit is one pipeline operation. Frame operations granted
+against frames on the same meter    before it see the old state and those granted after it see the
+                                    new one, with forwarding, so no operation sees a half-written
+                                    meter. Which frames fall before the commit is free.
+Two lanes on one meter in one       The refresh goes first, then a host operation, then the lanes,
+cycle                               lower requester index first (downlink lanes 0 to 3, then uplink
+                                    lanes 4 to 7). Each result equals the sequential result in that
+                                    order.
+Refresh against a frame on the      Both are pipeline operations in grant order. A refresh changes
+same meter                          no color, because it only moves tokens forward to the current
+                                    tick.
+Session or peer commit against      A downlink frame uses the session, flow and peer data read when
+frames in flight                    its lookup returned, and an uplink frame the session read at its
+                                    TEID check. A frame read before the commit keeps the old data up
+                                    to transmission, and one read after uses the new data. A lane
+                                    read never returns a mix of one entry. The peer is read two
+                                    cycles after the session, so a frame can see a session and a
+                                    peer committed at about the same time from different sides of
+                                    the two commits.
+Staged words of two entries of one  The shadow is shared. The words staged before a word 0 commit go
+table                               to the entry that word 0 addresses, whichever entry they were
+                                    written for.
+Host read of a table entry against  The read returns the whole entry as it stood before the write,
+a commit or a pipeline write        or the whole entry after it. The order is free.
+Register write to a port drop       The write wins, and the increment of that cycle is lost.
+counter against an increment
+Stream command written while        The write is ignored, and the command in progress goes on.
+another is in progress
+Access to a unit whose clock        The register bus holds the access until the reset ends, and then
+domain is in reset                  completes it. A quad-SPI read whose word is not ready in time
+                                    reads 0xFFFFFFFF. A stream command in progress at a clk_sram
+                                    reset ends ABORTED.
+Access to a lane whose receive      Its counters and registers are in clk_core and answer at once.
+domain is in reset                  Frames are not taken from the port until the reset ends.
+Frames at a reset of their domain   As in Specification section 3.4. No port takes a transfer while
+                                    the logic behind it is in reset, and the first transfer after
+                                    the reset is taken in its first cycle.
+Two host transactions               The register port takes one transaction at a time in CS_N order.
+                                    Register reads have no side effects, so repeated or prefetched
+                                    reads change nothing.
+==================================  ================================================================

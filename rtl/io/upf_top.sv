@@ -330,6 +330,7 @@ module upf_top #(
   upf_core #(.SRAM_RD_LAT(SRAM_RD_LAT), .CLEAR_WORDS(CLEAR_WORDS)) core (
     .clk_core   (clk_core),
     .rst_core   (rst_core),
+    .rst_card_core (rst_card_core),
     .clk_sram   (clk_sram),
     .rst_sram   (rst_sram),
     .clk_sram_ph(clk_sram_ph),

@@ -6,7 +6,8 @@ module dl_commit
   import upf_pkg::*;
   import dl_lane_pkg::*;
 #(
-  parameter int FIXED_BT = 125
+  parameter int FIXED_BT   = 125,
+  parameter int RECEIVE_BT = 25
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -40,6 +41,7 @@ module dl_commit
   input  logic [10:0]        yellow_limit [4],
   input  logic [12:0]        limit_bt,
   input  logic [15:0]        now_bt,
+  input  logic [15:0]        wire_free,
   input  logic [10:0]        read_pointer [4],
 
   output logic               write_hold,
@@ -61,8 +63,8 @@ module dl_commit
 );
 
   typedef enum logic [3:0] {
-    IDLE, RESULT, DECIDE, METER_REQUEST, METER_WAIT, QUEUE_CHECK, ADMIT, MEASURE, ADMIT_CHECK,
-    SUM, FOLD, CHECKSUM, HEADER, RELEASE, COUNT
+    IDLE, RESULT, DECIDE, METER_REQUEST, METER_WAIT, QUEUE_CHECK, ADMIT, WIRE_WAIT, MEASURE,
+    ADMIT_CHECK, SUM, FOLD, CHECKSUM, HEADER, RELEASE, COUNT
   } state_t;
 
   state_t       state;
@@ -90,7 +92,10 @@ module dl_commit
   logic         desc_room;
   logic [3:0]   desc_space;
   logic         yellow_over;
+  logic [15:0]  t_pin;
   logic [15:0]  ready_time;
+  logic [15:0]  wire_start;
+  logic [15:0]  excuse_from;
   logic [15:0]  residence;
   logic [3:0]   final_reason;
   logic         release_done;
@@ -106,7 +111,8 @@ module dl_commit
   assign send         = final_reason == DROP_NONE;
   assign desc_room    = desc_space[frame.cls];
   assign release_done = frame.footprint == '0 || stale || desc_room;
-  assign ready_time   = frame.t_last + 16'(FIXED_BT);
+  assign t_pin        = frame.t_last - 16'(RECEIVE_BT);
+  assign ready_time   = t_pin + 16'(FIXED_BT);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -121,6 +127,8 @@ module dl_commit
       backlog_end <= '0;
       departure   <= '0;
       residence   <= '0;
+      wire_start  <= '0;
+      excuse_from <= '0;
     end else begin
       if ($signed(backlog_end - now_bt) < 0)
         backlog_end <= now_bt;
@@ -192,13 +200,24 @@ module dl_commit
         end
 
         // Class 0 departure prediction
+        // A lower-class frame on the wire delays this frame and every class 0
+        // frame queued behind it. The departure and the backlog take that
+        // delay, and the residence is counted from the end of that frame, as
+        // the wait behind a frame already on the wire is excused.
         ADMIT: begin
-          departure <= $signed(backlog_end - ready_time) > 0 ? backlog_end : ready_time;
-          state     <= MEASURE;
+          departure   <= $signed(backlog_end - ready_time) > 0 ? backlog_end : ready_time;
+          wire_start  <= wire_free + 16'd8;
+          excuse_from <= $signed(wire_free - t_pin) > 0 ? wire_free : t_pin;
+          state       <= WIRE_WAIT;
+        end
+
+        WIRE_WAIT: begin
+          if ($signed(wire_start - departure) > 0) departure <= wire_start;
+          state <= MEASURE;
         end
 
         MEASURE: begin
-          residence <= departure - frame.t_last;
+          residence <= departure - excuse_from;
           state     <= ADMIT_CHECK;
         end
 

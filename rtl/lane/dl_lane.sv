@@ -6,11 +6,17 @@ module dl_lane
   import upf_pkg::*;
   import dl_lane_pkg::*;
 #(
-  parameter int LANE     = 0,
-  parameter int FIXED_NS = 1000
+  parameter int LANE       = 0,
+
+  // Idle-port latency from the last FCS nibble on RXD to the first DA nibble
+  // on TXD, and the part of it before the lane takes the last word, both as
+  // measured on the card with margin
+  parameter int FIXED_NS   = 1000,
+  parameter int RECEIVE_NS = 112
 ) (
   input  logic        clk_core,
   input  logic        rst_core,
+  input  logic        rst_card,
   input  logic        clk_tx,
   input  logic        rst_tx,
 
@@ -177,6 +183,7 @@ module dl_lane
   dl_regs #(.LANE(LANE)) regs (
     .clk             (clk_core),
     .rst             (rst_core),
+    .rst_card        (rst_card),
     .rb_req          (rb_req),
     .rb_we           (rb_we),
     .rb_addr         (rb_addr),
@@ -352,8 +359,9 @@ module dl_lane
   logic [7:0]  desc_write_pointer [4];
   logic [7:0]  desc_read_pointer_core [4];
   logic        class0_done;
+  logic [15:0] wire_free;
 
-  dl_commit #(.FIXED_BT(FIXED_NS / 8)) commit (
+  dl_commit #(.FIXED_BT(FIXED_NS / 8), .RECEIVE_BT(RECEIVE_NS / 8)) commit (
     .clk                (clk_core),
     .rst                (rst_core),
     .egress_rst         (egress_rst_core),
@@ -382,6 +390,7 @@ module dl_lane
     .yellow_limit       (yellow_limit),
     .limit_bt           (limit_bt),
     .now_bt             (now_bt),
+    .wire_free          (wire_free),
     .read_pointer       (read_pointer_core),
     .write_hold         (write_hold),
     .ring_we            (commit_we),
@@ -469,6 +478,8 @@ module dl_lane
   logic [3:0]  aged_toggle;
   logic [3:0]  aged_toggle_core;
   logic [3:0]  aged_toggle_last;
+  logic        lower_report;
+  logic [10:0] lower_length;
 
   for (genvar c = 0; c < 4; c++) begin : g_cross
     always_ff @(posedge clk_core or posedge rst_core) begin
@@ -582,6 +593,54 @@ module dl_lane
     end
   end
 
+  // Wire occupancy of lower classes
+  // The transmitter reports the bytes left of each lower-class frame as the
+  // MAC starts it. wire_free is when that frame and its gap will have
+  // ended, in core byte times. WIRE_TAIL is the FCS and gap less the
+  // crossing delay, which is about 6 byte times at card clocks.
+  localparam int WIRE_TAIL = 4 + 12 - 6;
+
+  logic        wire_pending;
+  logic [10:0] wire_rest;
+  logic        wire_ready;
+  logic        wire_arrived;
+  logic [10:0] wire_rest_core;
+
+  always_ff @(posedge clk_tx or posedge egress_rst_tx) begin
+    if (egress_rst_tx) begin
+      wire_pending <= 1'b0;
+      wire_rest    <= '0;
+    end else if (lower_report) begin
+      wire_pending <= 1'b1;
+      wire_rest    <= lower_length;
+    end else if (wire_ready) begin
+      wire_pending <= 1'b0;
+    end
+  end
+
+  handshake_sync #(.WIDTH(11)) sync_wire (
+    .src_clk   (clk_tx),
+    .src_rst   (egress_rst_tx),
+    .src_valid (wire_pending),
+    .src_data  (wire_rest),
+    .src_ready (wire_ready),
+    .dst_clk   (clk_core),
+    .dst_rst   (rst_core),
+    .dst_valid (wire_arrived),
+    .dst_data  (wire_rest_core)
+  );
+
+  // An old end is kept well behind the clock, not pulled up to it, so that
+  // it never counts as a wait for a frame still in commit, and never looks
+  // ahead after the 16-bit count wraps.
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core)
+      wire_free <= '0;
+    else if (wire_arrived)
+      wire_free <= now_bt + {5'd0, wire_rest_core} + 16'(WIRE_TAIL);
+    else if ($signed(now_bt - wire_free) > 16'sd16384)
+      wire_free <= now_bt - 16'd16384;
+
   // --------------------------------------------------------------------------
   // Transmitter
   // --------------------------------------------------------------------------
@@ -601,6 +660,8 @@ module dl_lane
     .age_limit          (age_limit_tx),
     .class0_hold        (class0_hold_tx),
     .aged_toggle        (aged_toggle),
+    .lower_report       (lower_report),
+    .lower_length       (lower_length),
     .tx_valid           (tx_valid),
     .tx_data            (tx_data),
     .tx_last            (tx_last),

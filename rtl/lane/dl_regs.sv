@@ -9,6 +9,7 @@ module dl_regs
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_card,
 
   input  logic        rb_req,
   input  logic        rb_we,
@@ -121,8 +122,11 @@ module dl_regs
   // --------------------------------------------------------------------------
   // Configuration
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  // Only a card reset returns the port configuration to its defaults. A core
+  // reset alone keeps it, and no write can land while the core is in reset
+  // because the counter sweep holds the bus off.
+  always_ff @(posedge clk or posedge rst_card) begin
+    if (rst_card) begin
       pcp_class <= 16'h05AF;
       port_mac  <= '0;
       port_ipv4 <= '0;

@@ -23,6 +23,8 @@ module dl_tx
   input  logic [15:0]   age_limit,
   input  logic          class0_hold,
   output logic [3:0]    aged_toggle,
+  output logic          lower_report,
+  output logic [10:0]   lower_length,
 
   output logic          tx_valid,
   output logic [7:0]    tx_data,
@@ -76,6 +78,7 @@ module dl_tx
   logic        launch;
   logic [1:0]  launch_class;
   logic [3:0]  discard;
+  logic [3:0]  pickable;
   logic        skip_start;
   logic [1:0]  skip_class;
   logic        skip_add;
@@ -89,7 +92,10 @@ module dl_tx
                        (load_pending && load_class == 2'd0);
 
   // Eligibility is registered. A head consumed in one cycle is never picked
-  // in the next because the pick sets busy and a discard excludes a pick.
+  // in the next because the pick sets busy. An eligible head always has its
+  // send flag, so the only discard it can meet is its age, and the pick is
+  // masked by the current age. Without that mask a head aging in that cycle
+  // was sent, counted AGED and had its words released twice.
   // A class never discards while it sends, because released words are
   // counted, not addressed, and would free the tail of the frame on the wire.
   for (genvar c = 0; c < 4; c++) begin : g_select
@@ -97,19 +103,20 @@ module dl_tx
       if (rst) eligible[c] <= 1'b0;
       else     eligible[c] <= head_checked[c] && head_send[c] && !aged[c] &&
                               (c == 0 || !block_lower) && !(start && start_class == 2'(c));
-    assign discard[c] = head_checked[c] && (!head_send[c] || aged[c]) && !sending[c];
+    assign discard[c]  = head_checked[c] && (!head_send[c] || aged[c]) && !sending[c];
+    assign pickable[c] = eligible[c] && !aged[c];
   end
 
   always_comb begin
     start_class = 2'd0;
     for (int c = 3; c >= 0; c--)
-      if (eligible[c]) start_class = 2'(c);
+      if (pickable[c]) start_class = 2'(c);
     skip_class = 2'd0;
     for (int c = 3; c >= 0; c--)
       if (discard[c]) skip_class = 2'(c);
   end
 
-  assign start      = !busy && |eligible;
+  assign start      = !busy && |pickable;
   assign skip_start = |discard;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -210,6 +217,7 @@ module dl_tx
   logic        accept;
   logic        word_done;
   logic [31:0] current;
+  logic [1:0]  lead_bytes;
 
   assign ring_re    = fetch_more && !slots_used[2];
   assign ring_raddr = {tx_class, fetch_pointer};
@@ -246,6 +254,9 @@ module dl_tx
       started        <= 1'b0;
       final_byte     <= 1'b0;
       byte_index     <= '0;
+      lead_bytes     <= '0;
+      lower_report   <= 1'b0;
+      lower_length   <= '0;
     end else begin
       inflight   <= ring_re;
       slots_used <= slots_used + {2'd0, ring_re} - {2'd0, word_done};
@@ -268,6 +279,7 @@ module dl_tx
         launch_class <= start_class;
       end
       if (launch) begin
+        lead_bytes    <= '0;
         final_byte    <= 1'b0;
         bytes_left    <= head_length[launch_class];
         fetch_pointer <= head_start[launch_class];
@@ -278,6 +290,19 @@ module dl_tx
       if (busy && !started && (prefetch_count >= 3'd2 || (fetch_left == '0 && prefetch_count != '0))) begin
         started    <= 1'b1;
         byte_index <= 2'd2;
+      end
+
+      // Wire report of a lower-class frame
+      // The register slice before the MAC holds two bytes, so the third byte
+      // is taken as the MAC sends the first. The bytes left from there time
+      // the end of the frame for the class 0 admission.
+      lower_report <= 1'b0;
+      if (accept && lead_bytes != 2'd3) begin
+        lead_bytes <= lead_bytes + 1'b1;
+        if (lead_bytes == 2'd2 && tx_class != 2'd0) begin
+          lower_report <= 1'b1;
+          lower_length <= bytes_left;
+        end
       end
 
       if (accept) begin

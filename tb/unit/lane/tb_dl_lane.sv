@@ -22,6 +22,7 @@ module tb_dl_lane;
   logic clk_core = 1'b0;
   logic clk_tx   = 1'b0;
   logic rst_core = 1'b1;
+  logic rst_card = 1'b1;
   logic rst_tx   = 1'b1;
 
   always #(CORE_HALF) clk_core = ~clk_core;
@@ -81,7 +82,8 @@ module tb_dl_lane;
   logic        tx_last;
   logic        tx_ready = 1'b1;
 
-  dl_lane #(.LANE(LANE)) dut (.*);
+  // Frames enter at the lane here, so there is no receive share
+  dl_lane #(.LANE(LANE), .FIXED_NS(1000), .RECEIVE_NS(0)) dut (.*);
 
   // ==========================================================================
   // Score keeping
@@ -268,6 +270,8 @@ module tb_dl_lane;
   longint       core_cycle = 0;
   int           lookup_latency = 30;
   int           meter_busy = 0;
+  int           meter_requests = 0;
+  int           metered_frames = 0;
 
   always @(posedge clk_core) begin
     core_cycle <= core_cycle + 1;
@@ -313,6 +317,7 @@ module tb_dl_lane;
     meter_busy   <= (mt_req_valid && mt_req_ready) ? 1 : 0;
     mt_req_ready <= !(mt_req_valid && mt_req_ready);
     if (mt_req_valid && mt_req_ready) begin
+      meter_requests++;
       meter_jobs.push_back('{due: core_cycle + 4, meter: int'(mt_req_meter)});
       check(mt_req_bytes == 11'(counted_frames.size() != 0 ? counted_frames[0].length + 4 : 0),
             "meter bytes equal N6 length with FCS");
@@ -341,6 +346,7 @@ module tb_dl_lane;
     f = counted_frames.pop_front();
     check(int'(cnt_handle) == f.stream.handle, $sformatf("handle of frame %0d", f.id));
     f.verdict = cnt_drop ? int'(cnt_reason) : 0;
+    if (f.verdict inside {0, DROP_METER_RED, DROP_QUEUE, DROP_LATE}) metered_frames++;
     check(cnt_drop == (cnt_reason != 4'd0), "drop flag agrees with reason");
     if (!cnt_drop) begin
       encapsulate(f, forwarded_count, f.n3);
@@ -394,6 +400,12 @@ module tb_dl_lane;
       end
     end
   end
+
+  // A head is never sent and discarded in the same cycle
+  always @(posedge clk_tx)
+    if (dut.transmit.start && dut.transmit.skip_start &&
+        dut.transmit.start_class == dut.transmit.skip_class)
+      check(0, $sformatf("class %0d head sent and discarded at once", dut.transmit.skip_class));
 
   // A class 0 frame is excused the rest of a lower-class frame that was on
   // the wire at its last byte, or the excuse of the class 0 frame it queued
@@ -547,6 +559,13 @@ module tb_dl_lane;
             $sformatf("%s class %0d frames missing on N3: %0d", scenario, c, expected[c].size()));
     check(counted_frames.size() == 0,
           $sformatf("%s frames without a verdict: %0d", scenario, counted_frames.size()));
+
+    // Every frame past the session check is metered, cut frames included
+    check(meter_requests == metered_frames,
+          $sformatf("%s meter requests %0d, metered verdicts %0d", scenario, meter_requests,
+                    metered_frames));
+    meter_requests = 0;
+    metered_frames = 0;
   endtask
 
   // ==========================================================================
@@ -716,11 +735,20 @@ module tb_dl_lane;
       idle(30_000);
       backlog_end = 0;
       foreach (burst_frames[i]) begin
-        realtime ready = burst_frames[i].eop_time + 1000.0;
-        realtime departure = backlog_end > ready ? backlog_end : ready;
-        realtime residence = departure - burst_frames[i].eop_time;
-        bit      is_late = residence > 2000.0;
-        bit      borderline = residence > 1960.0 && residence < 2040.0;
+        realtime eop = burst_frames[i].eop_time;
+        realtime ready = eop + 1000.0;
+        realtime wire_end = 0;
+        realtime departure;
+        realtime residence;
+        bit      is_late;
+        bit      borderline;
+        foreach (lower_start[k])
+          if (lower_start[k] <= eop && eop < lower_end[k]) wire_end = lower_end[k];
+        departure = backlog_end > ready ? backlog_end : ready;
+        if (wire_end > departure) departure = wire_end;
+        residence = departure - (wire_end > eop ? wire_end : eop);
+        is_late    = residence > 2000.0;
+        borderline = residence > 1960.0 && residence < 2040.0;
         if (!is_late) backlog_end = departure + (60 + 82) * BYTE_NS;
         if (!borderline)
           check((burst_frames[i].verdict == DROP_LATE) == is_late,
@@ -784,6 +812,8 @@ module tb_dl_lane;
         rst_core = 1'b1;
         core_generation++;
         counted_frames.delete();
+        meter_requests = 0;
+        metered_frames = 0;
         for (int c = 0; c < 4; c++) expected[c].delete();
         lookup_jobs.delete();
         session_jobs.delete();
@@ -793,6 +823,7 @@ module tb_dl_lane;
         repeat (5) @(negedge clk_core);
         check(!rx_ready && !lk_req_valid && !cnt_valid && !mt_req_valid,
               "core ports closed in core reset");
+        check(n3_mac == PORT_MAC && n3_ipv4 == PORT_IPV4, "N3 address kept through a core reset");
         rst_core = 1'b0;
         configure();
         hold_traffic = 0;
@@ -862,6 +893,7 @@ module tb_dl_lane;
     #20;
     @(negedge clk_core);
     rst_core = 1'b0;
+    rst_card = 1'b0;
 
     // Register access from the first cycle after reset, held until the
     // counter clear sweep lets it through

@@ -23,7 +23,7 @@ module stream_hash #(
 
   localparam int STAGES = HASH_ROUNDS + 3;
 
-  localparam logic [63:0] ROUND_CONSTANT [5] = '{HASH_RC0, HASH_RC1, HASH_RC2, HASH_RC3, HASH_RC4};
+  localparam logic [319:0] ROUND_CONSTANT = {HASH_RC4, HASH_RC3, HASH_RC2, HASH_RC1, HASH_RC0};
 
   if (HASH_ROUNDS != 5) begin : g_rounds
     $error("stream_hash: the mixing rounds are laid out for five round constants");
@@ -77,14 +77,14 @@ module stream_hash #(
 
     // Input register, then one round per stage
     input_state    <= {1'b1, in_key};
-    round_state[0] <= mix_round(input_state, ROUND_CONSTANT[0]);
-    for (int r = 1; r < HASH_ROUNDS; r++) round_state[r] <= mix_round(round_state[r-1], ROUND_CONSTANT[r]);
+    round_state[0] <= mix_round(input_state, ROUND_CONSTANT[63:0]);
+    for (int r = 1; r < HASH_ROUNDS; r++) round_state[r] <= mix_round(round_state[r-1], ROUND_CONSTANT[64*r +: 64]);
 
     // Parity in two steps, four 16-bit groups then their sum
     for (int j = 0; j < 16; j++) begin
       for (int g = 0; g < 4; g++) begin
-        partial0[j][g] <= ^(round_state[HASH_ROUNDS-1][16*g +: 16] & HASH_M0[j][16*g +: 16]);
-        partial1[j][g] <= ^(round_state[HASH_ROUNDS-1][16*g +: 16] & HASH_M1[j][16*g +: 16]);
+        partial0[j][g] <= ^(round_state[HASH_ROUNDS-1][16*g +: 16] & HASH_M0[64*j + 16*g +: 16]);
+        partial1[j][g] <= ^(round_state[HASH_ROUNDS-1][16*g +: 16] & HASH_M1[64*j + 16*g +: 16]);
       end
       out_h0[j] <= ^partial0[j];
       out_h1[j] <= ^partial1[j];

@@ -376,7 +376,7 @@ module table_counter #(
             state <= S_MATCH;
           end else if (host_take) begin
             op_valid  <= 1'b1;
-            op_kind   <= host_read ? OP_READ : OP_CLEAR;
+            op_kind   <= op_t'(host_read ? OP_READ : OP_CLEAR);
             op_index  <= host_index;
             op_reason <= '0;
             state     <= S_MATCH;

@@ -488,7 +488,7 @@ module table_maint #(
         S_WRITE: begin
           if (write_go) begin
             group_index <= group_index + 1'b1;
-            if (group_index == group_last) state <= write_then_move ? S_MOVE : S_WRITE_DRAIN;
+            if (group_index == group_last) state <= state_t'(write_then_move ? S_MOVE : S_WRITE_DRAIN);
           end
         end
         S_WRITE_DRAIN: begin
@@ -586,7 +586,7 @@ module table_maint #(
             if (counter_word) count_dropped <= counter_data;
             else              count_forwarded <= counter_data;
             counter_word <= !counter_word;
-            state        <= !counter_word ? S_COUNTER : counter_then_move ? S_MOVE : S_DONE;
+            state        <= state_t'(!counter_word ? S_COUNTER : counter_then_move ? S_MOVE : S_DONE);
           end
         end
 

@@ -116,7 +116,7 @@ module tb_stream_table;
       for (int i = 0; i < 64; i++) y[(i == 63) ? 63 : (16 * i) % 63] = x[i];
       x = y;
     end
-    for (int j = 0; j < 16; j++) slot[j] = way ? ^(x & HASH_M1[j]) : ^(x & HASH_M0[j]);
+    for (int j = 0; j < 16; j++) slot[j] = way ? ^(x & HASH_M1[64*j +: 64]) : ^(x & HASH_M0[64*j +: 64]);
     return slot;
   endfunction
 

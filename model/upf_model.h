@@ -245,7 +245,7 @@ struct PortConfig {
   bool     enable = true;
   uint64_t mac    = 0;
   uint32_t ipv4   = 0;                                     // N3 ports
-  std::array<uint8_t, 8> pcp_to_class{{3, 3, 3, 3, 2, 2, 1, 0}};
+  std::array<uint8_t, 8> pcp_to_class{{3, 3, 2, 2, 1, 1, 0, 0}};
   std::array<uint32_t, kClasses> green_words{{kRingWords, kRingWords, kRingWords, kRingWords}};
   std::array<uint32_t, kClasses> yellow_words{{768, 768, 768, 768}};
   uint32_t residence_limit_ns = 2000;

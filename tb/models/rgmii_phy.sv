@@ -39,6 +39,11 @@ module rgmii_phy
   int      errors          = 0;
   tb_frame current;
 
+  // While set, a frame ended with the complement of its FCS is taken as cut
+  // by a reset of the card's transmit side and dropped without an error.
+  bit      accept_cut      = 0;
+  int      cut_frames      = 0;
+
   function automatic void set_ppm(real value);
     if (value > 100.0 || value < -100.0)
       $fatal(1, "%s: drift %f ppm outside +-100", NAME, value);
@@ -253,10 +258,16 @@ module rgmii_phy
       return;
     end
     if (frame_fault) report("TX_ER inside a frame");
-    if (length < 64) report($sformatf("runt frame of %0d bytes", length));
 
     for (int i = 8; i < tx_bytes.size() - 4; i++) frame.data.push_back(tx_bytes[i]);
     for (int i = 0; i < 4; i++) fcs[8*i +: 8] = tx_bytes[tx_bytes.size() - 4 + i];
+    if (accept_cut && length >= 4 && fcs == ~crc32(frame.data)) begin
+      cut_frames++;
+      $display("[%0t] %s dropped a cut frame of %0d bytes", $realtime, NAME, length);
+      return;
+    end
+
+    if (length < 64) report($sformatf("runt frame of %0d bytes", length));
     frame.fcs_ok  = (fcs == crc32(frame.data)) && !frame_fault;
     frame.t_first = tx_first;
     frame.t_last  = tx_final;

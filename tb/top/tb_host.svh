@@ -39,6 +39,7 @@
   stream_t streams[$];
 
   localparam logic [47:0] SOURCE_MAC = 48'h02_5E_00_00_00_01;
+  localparam int          PEERS_USED = 4;
 
   function automatic stream_t make_stream(int index, int sessions, int meters);
     stream_t stream;
@@ -81,16 +82,21 @@
     words.push_back(fields);
     words.push_back(32'(handle));
     words.push_back(32'(opcode));
-    host.write_burst(REG_CMD_KEY_LO, words);
 
+    // A command given just after a clk_core or clk_sram reset ends at once
+    // with NOT_READY and nothing done, so it is given again.
     do begin
-      reg_read(REG_CMD_STATUS, status);
-      if ($realtime > limit) begin
-        fail($sformatf("stream command %0d on key %016h not done after %0d us", opcode, key, timeout_us));
-        result = 4'hF;
-        return;
-      end
-    end while (status[CMD_BUSY] || status[3:0] == STATUS_BUSY);
+      host.write_burst(REG_CMD_KEY_LO, words);
+      do begin
+        reg_read(REG_CMD_STATUS, status);
+        if ($realtime > limit) begin
+          fail($sformatf("stream command %0d on key %016h not done after %0d us", opcode, key,
+                         timeout_us));
+          result = 4'hF;
+          return;
+        end
+      end while (status[CMD_BUSY] || status[3:0] == STATUS_BUSY);
+    end while (status[3:0] == STATUS_NOT_READY);
     result = status[3:0];
   endtask
 
@@ -99,16 +105,45 @@
            (32'(stream.meter) << FIELD_METER) | (32'(stream.blocked) << FIELD_BLOCKED);
   endfunction
 
-  task automatic install_stream(int index);
-    stream_t    stream = streams[index];
-    logic [3:0] result;
-    int         expected;
+  // An insertion cut by a clk_sram reset reads ABORTED where that is allowed,
+  // and the stream is then looked for in the table to learn whether it went in.
+  task automatic install_stream(int index, bit allow_abort = 0);
+    stream_t     stream = streams[index];
+    logic [3:0]  result;
+    int          expected;
+    bit          found;
+    logic [31:0] fields;
+    int          handle;
     stream_command(OP_INSERT, stream.key, stream_fields(stream), stream.handle, result);
     expected = tb_model_insert(longint'(stream.key), stream.session, stream.qf, stream.meter,
                                int'(stream.blocked), stream.handle);
+    if (allow_abort && result == STATUS_ABORTED) begin
+      read_stream(index, found, fields, handle);
+      note($sformatf("insert of %016h aborted, stream %s", stream.key,
+                     found ? "in the table" : "absent"));
+      if (!found && expected == 0) void'(tb_model_delete(longint'(stream.key)));
+      streams[index].installed = found;
+      return;
+    end
     if (result != insert_status(expected))
       fail($sformatf("insert of %016h gives status %0d, model %0d", stream.key, result, expected));
     streams[index].installed = (expected == 0);
+  endtask
+
+  task automatic read_stream(int index, output bit found, output logic [31:0] fields,
+                             output int handle);
+    logic [3:0]  result;
+    logic [31:0] words[$];
+    stream_command(OP_READ, streams[index].key, 0, 0, result);
+    found  = (result == STATUS_OK);
+    fields = 0;
+    handle = -1;
+    if (result != STATUS_OK && result != STATUS_NOT_FOUND)
+      fail($sformatf("read of stream %0d gives status %0d", index, result));
+    if (!found) return;
+    host.read_burst(REG_CMD_RESULT_FIELDS, 2, words);
+    fields = words[0];
+    handle = int'(words[1]);
   endtask
 
   task automatic delete_stream(int index, int timeout_us = 1000);
@@ -158,26 +193,48 @@
     tb_model_peer(index, int'(ipv4), longint'(mac));
   endtask
 
+  // Words 0 to 6 of a session entry; word 0 commits and is written last
+  function automatic void session_words(int index, bit valid, bit blocked, logic [19:0] teid_tag,
+                                        logic [31:0] remote_teid, int peer, int ul_meter,
+                                        logic [1:0] cls_base, ref logic [31:0] words[$]);
+    words.delete();
+    words.push_back(session_word0(valid, blocked, teid_tag));
+    words.push_back(remote_teid);
+    words.push_back(session_word2(8'(peer), 13'(ul_meter)));
+    for (int k = 0; k < 4; k++)
+      words.push_back(flow_word(1'b1, 6'(index * 4 + k + 1), cls_base + 2'(k), 6'(10 + k)));
+  endfunction
+
   task automatic set_session(int index, bit valid, bit blocked, logic [19:0] teid_tag,
                              logic [31:0] remote_teid, int peer, int ul_meter,
                              logic [1:0] cls_base);
     logic [31:0] words[$];
+    logic [31:0] word0;
     int          flows[4];
     logic [23:0] base = SESSION_BASE + SESSION_STRIDE * 24'(index);
-    words.push_back(remote_teid);
-    words.push_back(session_word2(8'(peer), 13'(ul_meter)));
-    for (int k = 0; k < 4; k++) begin
-      logic [5:0] qfi  = 6'(index * 4 + k + 1);
-      logic [1:0] cls  = cls_base + 2'(k);
-      logic [5:0] dscp = 6'(10 + k);
-      words.push_back(flow_word(1'b1, qfi, cls, dscp));
-      flows[k] = model_flow(1'b1, qfi, cls, dscp);
-    end
+    session_words(index, valid, blocked, teid_tag, remote_teid, peer, ul_meter, cls_base, words);
+    for (int k = 0; k < 4; k++)
+      flows[k] = model_flow(1'b1, 6'(index * 4 + k + 1), cls_base + 2'(k), 6'(10 + k));
+    word0 = words.pop_front();
     host.write_burst(base + 4, words);
-    reg_write(base, session_word0(valid, blocked, teid_tag));
+    reg_write(base, word0);
     tb_model_session(index, int'(valid), int'(blocked), int'(teid_tag), int'(remote_teid), peer,
                      ul_meter, flows[0], flows[1], flows[2], flows[3]);
   endtask
+
+  // Sessions, peers and profile 0 as the standard set-up writes them
+  function automatic void standard_session(int index, ref logic [31:0] words[$]);
+    session_words(index, 1, 0, 20'(index * 7 + 1), 32'h1000_0000 + 32'(index), index % PEERS_USED,
+                  index, 2'(index), words);
+  endfunction
+
+  function automatic logic [31:0] standard_peer_ipv4(int index);
+    return 32'h0AC8_0000 + 32'(index);
+  endfunction
+
+  function automatic logic [47:0] standard_peer_mac(int index);
+    return 48'h02_99_00_00_00_00 | 48'(index);
+  endfunction
 
   task automatic set_profile(int index, int cir, int pir, int cbs, int pbs);
     logic [31:0] words[$];
@@ -272,18 +329,18 @@
     sb_read_sequences();
   endtask
 
-  localparam int PEERS_USED = 4;
-
   // Streams installed already blocked, which avoids the drain bound of a
   // block command
   int install_blocked[$];
 
-  // Ports, peers, sessions, one generous profile and the given streams
-  task automatic setup_card(int stream_count, int session_count = 16, int meter_count = 16);
+  // Ports, peers, sessions, one generous profile and the given streams. Only
+  // streams whose PCP is set in pcp_mask are installed, which saves the time
+  // of streams that a test never sends.
+  task automatic setup_card(int stream_count, int session_count = 16, int meter_count = 16,
+                            logic [7:0] pcp_mask = 8'hFF);
     card_reset();
     set_ports();
-    for (int p = 0; p < PEERS_USED; p++)
-      set_peer(p, 32'h0AC8_0000 + 32'(p), 48'h02_99_00_00_00_00 | 48'(p));
+    for (int p = 0; p < PEERS_USED; p++) set_peer(p, standard_peer_ipv4(p), standard_peer_mac(p));
     for (int s = 0; s < session_count; s++)
       set_session(s, 1, 0, 20'(s * 7 + 1), 32'h1000_0000 + 32'(s), s % PEERS_USED, s, 2'(s));
     set_profile(0, 32000, 32000, 65535, 65535);
@@ -294,7 +351,7 @@
       streams.push_back(make_stream(i, session_count, meter_count));
       foreach (install_blocked[k])
         if (install_blocked[k] == i) streams[i].blocked = 1;
-      install_stream(i);
+      if (pcp_mask[streams[i].pcp]) install_stream(i);
     end
-    note($sformatf("%0d streams installed", stream_count));
+    note($sformatf("%0d streams installed", stream_count / 8 * $countones(pcp_mask)));
   endtask

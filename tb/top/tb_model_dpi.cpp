@@ -11,6 +11,10 @@
 
 #include "svdpi.h"
 #include "upf_model.h"
+#include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
 
 namespace {
 
@@ -58,7 +62,13 @@ upf::QosFlow unpack_flow(int word) {
 
 extern "C" {
 
+// std::exit skips the end of the generated main, which is where coverage is
+// normally written, so a coverage build writes it here first.
 void tb_exit(int code) {
+#if VM_COVERAGE
+  VerilatedContext* context = Verilated::threadContextp();
+  context->coveragep()->write(context->coverageFilename());
+#endif
   std::fflush(stdout);
   std::exit(code);
 }

@@ -15,6 +15,8 @@
   // without one; the meter sees every frame well inside this.
   localparam realtime VERDICT_NS = 20000.0;
 
+  localparam int LOST_IN_RESET = -3;
+
   tb_frame     sb_pending [4][$];
   tb_frame     sb_queued  [4][4][$];
   tb_frame     sb_frames  [int];
@@ -123,6 +125,30 @@
 
       if (frame.t_last == 0 && !frame.aborted) break;
       have_op = sb_taps[lane].size() > 0;
+
+      // A frame set aside in a reset takes the request that fits it, whose
+      // response is then not compared. Without one it is dropped as soon as
+      // a request for a later frame comes.
+      if (frame.reason == LOST_IN_RESET) begin
+        if (have_op && sb_op_fits(frame, sb_taps[lane][0])) begin
+          void'(sb_taps[lane].pop_front());
+          sb_colors[lane].push_back(-1);
+        end else if (!have_op && !force_all && $realtime < frame.t_last + VERDICT_NS) begin
+          break;
+        end
+        void'(sb_pending[lane].pop_front());
+        continue;
+      end
+
+      // Requests of frames lost in a reset can still arrive for a while. One
+      // that fits neither this frame nor the next is theirs and is skipped,
+      // and so is its response.
+      while (have_op && $realtime <= sb_loss_until && !frame.aborted &&
+             !sb_op_fits(frame, sb_taps[lane][0]) && !sb_next_matches(lane, sb_taps[lane][0])) begin
+        void'(sb_taps[lane].pop_front());
+        sb_colors[lane].push_back(-1);
+        have_op = sb_taps[lane].size() > 0;
+      end
       if (!have_op && !force_all && $realtime < frame.t_last + VERDICT_NS) break;
       void'(sb_pending[lane].pop_front());
 
@@ -145,9 +171,20 @@
       frame.cls    = cls;
       if (handle >= 0) frame.handle = handle;
 
+      // Every frame that passes SESSION is metered, a frame later cut by its
+      // class threshold too. A request that belongs to the next frame is left
+      // for it, so one missing request is reported once and not carried on.
+      // Around a reset a lookup can end as a miss that the model does not
+      // see, and such a frame is set aside as lost instead.
       if (color != COLOR_NONE) begin
         if (!have_op) begin
-          fail($sformatf("no meter request seen for %s", frame.describe()));
+          if ($realtime <= sb_loss_until) frame.reason = LOST_IN_RESET;
+          else fail($sformatf("no meter request seen for %s", frame.describe()));
+        end else if (sb_taps[lane][0].bytes != frame.wire_length() &&
+                     sb_next_matches(lane, sb_taps[lane][0])) begin
+          if ($realtime <= sb_loss_until) frame.reason = LOST_IN_RESET;
+          else fail($sformatf("no meter request seen for %s, the next request is for the frame after it",
+                              frame.describe()));
         end else begin
           meter_op_t op = sb_taps[lane].pop_front();
           if (op.meter != meter || op.bytes != frame.wire_length())
@@ -157,9 +194,32 @@
         end
       end
 
+      if (frame.reason == LOST_IN_RESET) continue;
       if (reason == DROP_NONE) sb_queued[lane][cls].push_back(frame);
       else sb_dropped[reason & 15]++;
     end
+  endfunction
+
+  // A request fits a complete frame of the same length whose stream uses
+  // its meter
+  function automatic bit sb_op_fits(tb_frame frame, meter_op_t op);
+    int index;
+    if (frame.t_last == 0 || frame.aborted || frame.wire_length() != op.bytes) return 0;
+    index = sb_stream_index(frame.key);
+    return index >= 0 && streams[index].meter == op.meter;
+  endfunction
+
+  // The frame after the head of the lane; the head is already taken off
+  // when a verdict is made, and is still there before
+  function automatic bit sb_next_matches(int lane, meter_op_t op);
+    if (sb_pending[lane].size() == 0) return 0;
+    return sb_op_fits(sb_pending[lane][0], op) ||
+           (sb_pending[lane].size() > 1 && sb_op_fits(sb_pending[lane][1], op));
+  endfunction
+
+  function automatic int sb_stream_index(logic [62:0] key);
+    foreach (streams[i]) if (streams[i].key == key) return i;
+    return -1;
   endfunction
 
   // Requests of downlink lanes are judged frame by frame; any other
@@ -207,7 +267,7 @@
                            response % 4, requester));
         end else begin
           expected = sb_colors[requester].pop_front();
-          if (response % 4 != expected)
+          if (expected >= 0 && response % 4 != expected)
             fail($sformatf("meter color %0d on requester %0d, model %0d", response % 4,
                            requester, expected));
         end
@@ -227,11 +287,10 @@
   // Every granted request and every host commit of a meter entry is replayed
   // on the model with the time stamp the pipeline held in that cycle.
 `ifndef TB_NO_TAP
-  // A host write takes the time stamp of the cycle its request is raised,
-  // which is when the meter pipeline takes it; the acknowledge can fall in
-  // the next tick.
+  // A host write takes the time stamp of the cycle in which the meter
+  // pipeline takes it (grant_host), which can lie a tick away from both its
+  // request and its acknowledge.
   int          tap_request_now;
-  bit          tap_request_seen = 0;
   logic [31:0] tap_stage [4];
   bit          tap_staged[4];
 
@@ -252,8 +311,7 @@
           ->sb_wake;
         end
       end
-      if (`TB_METER.rb_req && !tap_request_seen) tap_request_now = int'(`TB_METER.now);
-      tap_request_seen = `TB_METER.rb_req && !`TB_METER.rb_ack;
+      if (`TB_METER.grant_host) tap_request_now = int'(`TB_METER.now);
       if (`TB_METER.rb_req && `TB_METER.rb_ack && `TB_METER.rb_we)
         tap_host_write({`TB_METER.rb_addr, 2'b00}, `TB_METER.rb_wdata, tap_request_now);
     end
@@ -297,23 +355,27 @@
   // predicts. Frames that had started on the wire are set aside, and any of
   // them that still leaves is only checked for being a frame that was sent;
   // frames still waiting in the PHYs are judged as usual.
-  localparam int LOST_IN_RESET = -3;
 
-  // Responses to requests granted before the loss still arrive for a while
-  function automatic void sb_reset_loss();
+  // From the reset request to shortly after the reset ends
+  function automatic void sb_loss_begin();
+    sb_loss_until = 1.0e15;
+  endfunction
+
+  // Frames that had started stay in order, so that a late request of one of
+  // them is taken by it. Only a clk_core reset loses the meter operations in
+  // flight, and their responses with them.
+  function automatic void sb_reset_loss(bit meter_reset);
     sb_loss_until = $realtime + 5000.0;
     for (int lane = 0; lane < 4; lane++) begin
-      tb_frame waiting[$];
       foreach (sb_pending[lane][i])
-        if (sb_pending[lane][i].t_first == 0) waiting.push_back(sb_pending[lane][i]);
-        else sb_pending[lane][i].reason = LOST_IN_RESET;
-      sb_pending[lane] = waiting;
+        if (sb_pending[lane][i].t_first != 0) sb_pending[lane][i].reason = LOST_IN_RESET;
       for (int c = 0; c < 4; c++) begin
         foreach (sb_queued[lane][c][i]) sb_queued[lane][c][i].reason = LOST_IN_RESET;
         sb_queued[lane][c].delete();
       end
       sb_idents[lane].delete();
     end
+    if (!meter_reset) return;
     for (int r = 0; r < 8; r++) begin
       sb_taps[r].delete();
       sb_colors[r].delete();
@@ -468,8 +530,12 @@
     for (int r = 0; r < 8; r++) begin
       if (sb_taps[r].size() > 0)
         fail($sformatf("%0d meter requests on requester %0d matched no frame", sb_taps[r].size(), r));
-      if (sb_colors[r].size() > 0)
-        fail($sformatf("%0d meter verdicts on requester %0d had no response", sb_colors[r].size(), r));
+      begin
+        int unanswered = 0;
+        foreach (sb_colors[r][i]) if (sb_colors[r][i] >= 0) unanswered++;
+        if (unanswered > 0)
+          fail($sformatf("%0d meter verdicts on requester %0d had no response", unanswered, r));
+      end
     end
   endtask
 

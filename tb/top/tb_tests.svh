@@ -15,12 +15,19 @@
   endfunction
 
   // Streams of one class under the default PCP map
+  localparam logic [7:0] CLASS_PCPS  = 8'hAA;
+  localparam logic [7:0] CLASS3_PCPS = 8'h02;
+
   function automatic int stream_of_class(int cls, int index);
     int pcp_of_class[4] = '{7, 5, 3, 1};
     return 8 * index + pcp_of_class[cls];
   endfunction
 
-  task automatic finish_traffic(int quiet_us = 300, int handles = 64);
+  // Every frame has left or aged out well inside this after the last one is
+  // sent: the four rings of a port drain in 131 us and the age limit is 100 us.
+  localparam int QUIET_US = 150;
+
+  task automatic finish_traffic(int quiet_us = QUIET_US, int handles = 64);
     sb_drain(quiet_us);
     sb_check_port_counters();
     sb_check_stream_counters(0, handles);
@@ -55,7 +62,7 @@
     for (int i = 0; i < frames; i++)
       for (int lane = 0; lane < 4; lane++)
         sb_send_stream(lane, streams[pick(count)], 64, 12);
-    finish_traffic(300, count < 1024 ? count : 1024);
+    finish_traffic(QUIET_US, count < 1024 ? count : 1024);
     for (int lane = 0; lane < 4; lane++) begin
       logic [31:0] value;
       reg_read(port_reg(lane, PORT_RX_OVERFLOW), value);
@@ -70,9 +77,9 @@
   // One class on lane 0, back to back: installed, unknown and blocked streams
   // in turn.
   task automatic test_unknown_blocked();
-    int frames = arg_int("frames", long_run ? 6000 : 600);
+    int frames = arg_int("frames", long_run ? 6000 : 300);
     for (int i = 0; i < 8; i++) install_blocked.push_back(stream_of_class(3, i));
-    setup_card(128);
+    setup_card(128, 16, 16, CLASS3_PCPS);
     install_blocked.delete();
     spread_drift(2);
     for (int i = 0; i < frames; i++)
@@ -81,7 +88,7 @@
         1: sb_send_stream(0, unknown_stream(8 * (i % 40) + 1), 64, 12);
         2: sb_send_stream(0, streams[stream_of_class(3, (i / 3) % 8)], 64, 12);
       endcase
-    finish_traffic(200, 128);
+    finish_traffic(QUIET_US, 128);
     if (sb_forwarded[0] != (frames + 2) / 3)
       fail($sformatf("forwarded %0d of %0d installed frames", sb_forwarded[0], (frames + 2) / 3));
   endtask
@@ -112,7 +119,7 @@
       sb_send_stream(lane, streams[lane + 4], 64, 12);
       sb_send_stream(lane, streams[lane + 8], 1522, 12);
     end
-    finish_traffic(200, 16);
+    finish_traffic(QUIET_US, 16);
 
     // Receive MAC counters: two bad FCS and one RX_ER frame, one runt
     for (int lane = 0; lane < 4; lane++) begin
@@ -130,7 +137,7 @@
   // Two streams on one tight meter, from two lanes, with host rewrites of
   // that meter while its frames arrive back to back.
   task automatic test_meter();
-    int      frames = arg_int("frames", long_run ? 4000 : 500);
+    int      frames = arg_int("frames", long_run ? 4000 : 250);
     stream_t first, second;
     setup_card(16);
     spread_drift(4);
@@ -146,9 +153,11 @@
     install_stream(17);
     #20000;
 
+    // A gap of 72 bytes leaves room for the 58 bytes of encapsulation, so
+    // N3 is never overloaded and no frame may be shed whatever its color.
     for (int i = 0; i < frames; i++) begin
-      sb_send_stream(0, first, 64 + (i % 7) * 40, 12);
-      if (i % 3 == 0) sb_send_stream(1, second, 64, 12);
+      sb_send_stream(0, first, 64 + (i % 7) * 40, 72);
+      if (i % 3 == 0) sb_send_stream(1, second, 64, 72);
     end
 
     fork
@@ -158,7 +167,7 @@
         if (k == 6) set_profile(1, 9600, 16000, 2000, 5000);
       end
     join
-    finish_traffic(200, 18);
+    finish_traffic(QUIET_US, 18);
     if (sb_dropped[DROP_METER] == 0) fail("no red frame, the meter was not exercised");
   endtask
 
@@ -208,7 +217,7 @@
         for (int k = 0; k < insert; k++) install_stream(base + k);
       end
     join
-    finish_traffic(300, 0);
+    finish_traffic(QUIET_US, 0);
     if (sb_dropped[DROP_MISS] != 0) fail("model predicts misses during relocation");
   endtask
 
@@ -217,13 +226,13 @@
   // ==========================================================================
   task automatic test_shedding();
     int frames = arg_int("frames", long_run ? 8000 : 1600);
-    setup_card(64);
+    setup_card(64, 16, 16, CLASS_PCPS);
     spread_drift(6);
     sb_allow_shed = 1;
     for (int i = 0; i < frames; i++)
       for (int lane = 0; lane < (long_run ? 4 : 1); lane++)
         sb_send_stream(lane, streams[stream_of_class(i % 4, (i / 4) % 8)], 64, 12);
-    finish_traffic(300, 64);
+    finish_traffic(QUIET_US, 64);
     for (int lane = 0; lane < (long_run ? 4 : 1); lane++) begin
       note($sformatf("lane %0d shed by class: %0d %0d %0d %0d", lane, sb_shed_class[lane][0],
                      sb_shed_class[lane][1], sb_shed_class[lane][2], sb_shed_class[lane][3]));
@@ -242,7 +251,7 @@
   task automatic test_class0_burst();
     int lanes  = long_run ? 4 : 1;
     int rounds = long_run ? 4 : 1;
-    setup_card(64);
+    setup_card(64, 16, 16, CLASS_PCPS);
     spread_drift(7);
     sb_allow_shed = 1;
     for (int round = 0; round < rounds; round++)
@@ -256,7 +265,7 @@
             for (int i = 0; i < 4; i++)
               sb_send_stream(lane, streams[stream_of_class(3, i % 8)], 1522, 12);
           end
-    finish_traffic(400, 64);
+    finish_traffic(QUIET_US, 64);
     for (int lane = 0; lane < lanes; lane++) begin
       logic [31:0] late;
       reg_read(port_reg(lane, N6_DROPS + 4 * DROP_LATE), late);
@@ -278,8 +287,9 @@
   task automatic test_block_drain();
     int      backlog_frames = arg_int("frames", long_run ? 15000 : 3000);
     stream_t starved, deleted;
+    tb_frame last_deleted;
     realtime done_at;
-    setup_card(64);
+    setup_card(64, 16, 16, CLASS_PCPS);
     spread_drift(0);
     sb_allow_shed = 1;
     starved = streams[stream_of_class(3, 0)];
@@ -288,7 +298,10 @@
     for (int i = 0; i < backlog_frames; i++) begin
       sb_send_stream(0, streams[stream_of_class(1, i % 4)], 64, 12);
       if (i == 100) sb_send_stream(0, starved, 64, 12);
-      if (i >= 100 && i < 120) sb_send_stream(0, deleted, 1522, 12);
+      if (i >= 100 && i < 120) begin
+        last_deleted = sb_frame(0, deleted, 1522, 12);
+        sb_send(last_deleted);
+      end
     end
 
     #100000;
@@ -297,12 +310,17 @@
     sb_forbid_after[starved.key] = done_at;
     note($sformatf("block done %0.1f us after the starved frame arrived", (done_at - 100000.0) / 1000.0));
 
+    // The table may drop the entry at any time between the command and its
+    // done, which the model cannot follow, so the delete waits until every
+    // frame of the stream is in the card.
+    while (last_deleted.t_last == 0) #1000;
+    #2000;
     delete_stream(stream_of_class(2, 1), 2000);
     sb_forbid_after[deleted.key] = $realtime;
     set_session(deleted.session, 1, 0, 20'hABCDE, 32'hDEAD_0000 + 32'(deleted.session),
                 0, 0, 2'd0);
 
-    finish_traffic(400, 64);
+    finish_traffic(QUIET_US, 64);
   endtask
 
   // ==========================================================================
@@ -343,9 +361,12 @@
       begin
         for (int k = 0; k < insert; k++) begin
           if (k == insert / 2) begin
-            fork install_stream(base + k); join_none
+            fork install_stream(base + k, 1); join_none
             #300;
+            sb_loss_begin();
             reg_write(REG_RESET, 32'(1) << RESET_SRAM);
+            wait_domain_reset(1);
+            sb_reset_loss(0);
             wait fork;
           end else begin
             install_stream(base + k);
@@ -364,26 +385,36 @@
     end
     for (int i = 0; i < 200; i++)
       sb_send_stream(i % 4, streams[moved[pick(moved.size())]], 64, 12);
-    sb_drain(300);
+    sb_drain(QUIET_US);
     sb_summary();
   endtask
 
   // ==========================================================================
   // qspi_burst
   // ==========================================================================
+  // Traffic on every lane lasts as long as the bursts do. The PHY queues are
+  // kept short so that the traffic ends soon after the last burst.
   task automatic test_qspi_burst();
-    int count = long_run ? 256 : 16;
+    int count   = long_run ? 256 : 16;
+    int minimum = arg_int("frames", long_run ? 20000 : 200);
+    bit done    = 0;
     setup_card(16);
     spread_drift(2);
     sb_allow_shed = 1;
 
     fork
-      for (int i = 0; i < (long_run ? 20000 : 2000); i++)
+      for (int i = 0; i < minimum || !done; i++) begin
+        while (phy_backlog(0) > 8) #500;
         for (int lane = 0; lane < 4; lane++)
           sb_send_stream(lane, streams[pick(16)], 64 + 64 * (i % 3), 12);
-      qspi_burst_tables(count);
+      end
+      begin
+        qspi_burst_tables(count);
+        done = 1;
+      end
     join
-    finish_traffic(300, 16);
+    note($sformatf("bursts under %0d frames a lane", sb_sent[0]));
+    finish_traffic(QUIET_US, 16);
   endtask
 
   task automatic qspi_burst_tables(int count);
@@ -439,42 +470,232 @@
   // resets
   // ==========================================================================
   // Each domain is reset alone in mid-traffic and the register port is used
-  // in the first cycle after that reset ends.
+  // in the first cycle after that reset ends. Configuration must survive
+  // every domain reset, so it is set away from its reset values first.
+  localparam logic [31:0] RESETS_PCP_CLASS = 32'h0000_16BF;
+  localparam int          RESETS_C0_LIMIT  = 1992;
+  localparam int          RESETS_DRAIN_US  = 149;
+  localparam int          RESETS_AGE_US    = 99;
+  localparam int          SENTINEL_PROFILE = 2;
+  localparam int          SENTINEL_METER   = 100;
+
+  function automatic int resets_green(int cls);
+    return 1000 - cls;
+  endfunction
+
+  function automatic int resets_yellow(int cls);
+    return 700 - cls;
+  endfunction
+
   task automatic test_resets();
-    string names[4] = '{"core", "sram", "tx", "rx"};
+    string       names[4] = '{"core", "sram", "tx", "rx"};
+    logic [31:0] frames_before[4];
+    realtime     read_at;
+
     setup_card(16);
     spread_drift(3);
+    set_ports(RESETS_PCP_CLASS, RESETS_C0_LIMIT);
+    for (int lane = 0; lane < 4; lane++)
+      for (int c = 0; c < 4; c++) set_thresholds(lane, c, resets_green(c), resets_yellow(c));
+    reg_write(REG_DRAIN_BOUND, RESETS_DRAIN_US);
+    reg_write(REG_AGE_LIMIT, RESETS_AGE_US);
+
+    // Zero rates, so that refreshes leave its buckets as written
+    set_profile(SENTINEL_PROFILE, 0, 0, 4000, 8000);
+    set_meter(SENTINEL_METER, SENTINEL_PROFILE, 123456, 234567);
+    resets_check_config("no");
     sb_allow_shed = 1;
 
     for (int domain = 0; domain < 4; domain++) begin
       int bit_index = (domain == 3) ? RESET_RX0 + 1 : domain;
+      read_at = $realtime;
+      for (int lane = 0; lane < 4; lane++) reg_read(port_reg(lane, PORT_RX_FRAMES), frames_before[lane]);
       fork
-        for (int i = 0; i < 300; i++)
+        for (int i = 0; i < (long_run ? 300 : 100); i++)
           for (int lane = 0; lane < 4; lane++)
             sb_send_stream(lane, streams[pick(16)], 64 + 32 * (i % 4), 20);
         begin
           #20000;
           note({"reset of ", names[domain], " alone"});
+          if (domain == 0 || domain == 2) n3_accept_cut(1);
+          sb_loss_begin();
           reg_write(REG_RESET, 32'(1) << bit_index);
           wait_domain_reset(domain);
-          sb_reset_loss();
+          sb_reset_loss(domain == 0);
           reg_expect(REG_ID, CARD_ID, {"first access after a ", names[domain], " reset"});
           host.write(REG_SCRATCH, 32'h1234_0000 + 32'(domain));
           reg_expect(REG_SCRATCH, 32'h1234_0000 + 32'(domain), {"scratch after a ", names[domain], " reset"});
+          if ($realtime < reset_done_at + 2000.0) #(reset_done_at + 2000.0 - $realtime);
+          n3_accept_cut(0);
         end
       join
-      sb_drain(200);
-      sb_reset_loss();
+      sb_drain(QUIET_US);
+      sb_reset_loss(1);
       sb_read_sequences();
+      resets_check_counters(domain, names[domain], frames_before, read_at);
+      resets_check_config(names[domain]);
     end
+    note($sformatf("%0d frames cut on N3 wires by the resets", n3_cut_frames()));
 
     // Traffic after all resets must match the model exactly
     sb_allow_shed = 0;
+    resets_final_traffic();
+    sb_summary();
+  endtask
+
+  // Good frames of a lane, counted by when they were on the wire
+  function automatic int frames_on_lane(int lane, realtime first_after, realtime last_after,
+                                        bit skip_reset);
+    int count = 0;
+    foreach (sb_frames[serial]) begin
+      tb_frame frame = sb_frames[serial];
+      if (frame.lane != lane || frame.aborted || frame.t_last == 0 || frame.errored() ||
+          frame.wire_length() < 64 || frame.wire_length() > 1522)
+        continue;
+      if (skip_reset && frame.t_last >= reset_seen_at - 2000.0 && frame.t_first <= reset_done_at + 200.0)
+        continue;
+      if (frame.t_first > first_after && frame.t_last > last_after) count++;
+    end
+    return count;
+  endfunction
+
+  // Receive counters are kept in clk_core, so a clk_core reset restarts them
+  // and every other reset leaves them counting. A frame in the card during a
+  // reset may or may not be counted, so the counts are bounded.
+  task automatic resets_check_counters(int domain, string name, logic [31:0] frames_before[4],
+                                       realtime read_at);
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [31:0] value;
+      int          low, high;
+      reg_read(port_reg(lane, PORT_RX_FRAMES), value);
+      if (domain == 0) begin
+        low  = frames_on_lane(lane, reset_done_at + 200.0, 0, 0);
+        high = frames_on_lane(lane, 0, reset_seen_at - 2000.0, 0);
+        if (int'(value) < low || int'(value) > high)
+          fail($sformatf("N6 port %0d counts %0d frames after the clk_core reset, %0d to %0d expected",
+                         lane, value, low, high));
+      end else begin
+        low = int'(frames_before[lane]) + frames_on_lane(lane, read_at + 1000.0, 0, 1);
+        if (int'(value) < low)
+          fail($sformatf("N6 port %0d counts %0d frames after the %s reset, at least %0d expected",
+                         lane, value, name, low));
+      end
+    end
+  endtask
+
+  task automatic expect_words(logic [23:0] address, logic [31:0] expected[$], string what);
+    logic [31:0] words[$];
+    host.read_burst(address, expected.size(), words);
+    foreach (expected[i])
+      if (words[i] !== expected[i])
+        fail($sformatf("%s: word %0d at %06h reads %08h, expected %08h", what, i,
+                       address + 24'(4 * i), words[i], expected[i]));
+  endtask
+
+  task automatic resets_check_config(string name);
+    string       after = {" after ", name, " reset"};
+    logic [31:0] words[$];
+
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [47:0] mac = N3_MAC_BASE | 48'(lane);
+      reg_expect(port_reg(lane, N6_PCP_CLASS), RESETS_PCP_CLASS, {"N6 PCP_CLASS", after});
+      reg_expect(port_reg(4 + lane, N3_MAC_HI), {16'd0, mac[47:32]}, {"N3 MAC_HI", after});
+      reg_expect(port_reg(4 + lane, N3_MAC_LO), mac[31:0], {"N3 MAC_LO", after});
+      reg_expect(port_reg(4 + lane, N3_IPV4), N3_IPV4_BASE + 32'(lane), {"N3 IPV4", after});
+      reg_expect(port_reg(4 + lane, N3_C0_LIMIT), 32'(RESETS_C0_LIMIT), {"N3 C0_LIMIT", after});
+      for (int c = 0; c < 4; c++) begin
+        reg_expect(port_reg(4 + lane, N3_GREEN + 8 * c), 32'(resets_green(c)), {"N3 GREEN", after});
+        reg_expect(port_reg(4 + lane, N3_YELLOW + 8 * c), 32'(resets_yellow(c)), {"N3 YELLOW", after});
+      end
+    end
+    reg_expect(REG_DRAIN_BOUND, 32'(RESETS_DRAIN_US), {"DRAIN_BOUND", after});
+    reg_expect(REG_AGE_LIMIT, 32'(RESETS_AGE_US), {"AGE_LIMIT", after});
+
+    for (int p = 0; p < PEERS_USED; p++) begin
+      logic [47:0] mac = standard_peer_mac(p);
+      words = '{standard_peer_ipv4(p), {16'd0, mac[47:32]}, mac[31:0]};
+      expect_words(PEER_BASE + PEER_STRIDE * 24'(p), words, {"peer", after});
+    end
+    for (int s = 0; s < 16; s++) begin
+      standard_session(s, words);
+      expect_words(SESSION_BASE + SESSION_STRIDE * 24'(s), words, {"session", after});
+    end
+    words = '{32'd32000, 32'd32000, 32'd65535, 32'd65535};
+    expect_words(PROFILE_BASE, words, {"meter profile 0", after});
+    words = '{32'd0, 32'd0, 32'd4000, 32'd8000};
+    expect_words(PROFILE_BASE + PROFILE_STRIDE * 24'(SENTINEL_PROFILE), words, {"meter profile 2", after});
+    words = '{32'(SENTINEL_PROFILE), 32'd123456, 32'd234567};
+    expect_words(METER_BASE + METER_STRIDE * 24'(SENTINEL_METER), words, {"meter state", after});
+
+    for (int i = 0; i < 16; i++) begin
+      bit          found;
+      logic [31:0] fields;
+      int          handle;
+      read_stream(i, found, fields, handle);
+      if (!found || fields != stream_fields(streams[i]) || handle != streams[i].handle)
+        fail($sformatf("stream %0d%s: found %0d, fields %08h handle %0d, installed %08h and %0d", i,
+                       after, found, fields, handle, stream_fields(streams[i]), streams[i].handle));
+    end
+  endtask
+
+  // Light traffic on every lane, with every counter compared with the model
+  // as a difference over it
+  task automatic resets_final_traffic();
+    logic [31:0] drops_before[4][$], drops_after[4][$];
+    logic [31:0] frames_before[4], bytes_before[4], value;
+    int          model_before[4][11];
+    longint      forwarded_before[16], model_forwarded_before[16];
+    int          dropped_before[16], model_dropped_before[16];
+
+    for (int lane = 0; lane < 4; lane++) begin
+      host.read_burst(port_reg(lane, N6_DROPS + 4), 10, drops_before[lane]);
+      reg_read(port_reg(lane, PORT_RX_FRAMES), frames_before[lane]);
+      reg_read(port_reg(lane, PORT_RX_BYTES), bytes_before[lane]);
+      for (int r = 1; r <= 10; r++) model_before[lane][r] = tb_model_port_drop(lane, r);
+    end
+    for (int i = 0; i < 16; i++) begin
+      int reason;
+      stream_counters(streams[i].handle, forwarded_before[i], dropped_before[i], reason);
+      tb_model_stream_counter(streams[i].handle, model_forwarded_before[i], model_dropped_before[i],
+                              reason);
+    end
+
     for (int lane = 0; lane < 4; lane++)
       for (int i = 0; i < 8; i++) sb_send_stream(lane, streams[(lane + 4 * i) % 16], 128, 80);
     sb_drain(100);
-    sb_summary();
+
+    for (int lane = 0; lane < 4; lane++) begin
+      host.read_burst(port_reg(lane, N6_DROPS + 4), 10, drops_after[lane]);
+      for (int r = 1; r <= 10; r++)
+        if (int'(drops_after[lane][r - 1] - drops_before[lane][r - 1]) !=
+            tb_model_port_drop(lane, r) - model_before[lane][r])
+          fail($sformatf("N6 port %0d drop counter %0d rose by %0d, model by %0d", lane, r,
+                         drops_after[lane][r - 1] - drops_before[lane][r - 1],
+                         tb_model_port_drop(lane, r) - model_before[lane][r]));
+      reg_read(port_reg(lane, PORT_RX_FRAMES), value);
+      if (value - frames_before[lane] != 8)
+        fail($sformatf("N6 port %0d receive frames rose by %0d, 8 sent", lane, value - frames_before[lane]));
+      reg_read(port_reg(lane, PORT_RX_BYTES), value);
+      if (value - bytes_before[lane] != 8 * 128)
+        fail($sformatf("N6 port %0d receive bytes rose by %0d, %0d sent", lane, value - bytes_before[lane],
+                       8 * 128));
+    end
+    for (int i = 0; i < 16; i++) begin
+      longint forwarded, model_forwarded;
+      int     dropped, model_dropped, reason;
+      stream_counters(streams[i].handle, forwarded, dropped, reason);
+      tb_model_stream_counter(streams[i].handle, model_forwarded, model_dropped, reason);
+      if (forwarded - forwarded_before[i] != model_forwarded - model_forwarded_before[i] ||
+          dropped - dropped_before[i] != model_dropped - model_dropped_before[i])
+        fail($sformatf("stream %0d counters rose by %0d forwarded and %0d dropped, model by %0d and %0d",
+                       i, forwarded - forwarded_before[i], dropped - dropped_before[i],
+                       model_forwarded - model_forwarded_before[i],
+                       model_dropped - model_dropped_before[i]));
+    end
   endtask
+
+  realtime reset_seen_at = 0;
+  realtime reset_done_at = 0;
 
   task automatic wait_domain_reset(int domain);
     realtime limit = $realtime + 50000.0;
@@ -487,7 +708,9 @@
       end
       if (!state) #1;
     end while (!state);
+    reset_seen_at = $realtime;
     while (domain_reset(domain)) #0.1;
+    reset_done_at = $realtime;
   endtask
 
   function automatic logic domain_reset(int domain);

@@ -221,6 +221,18 @@ module tb_top;
     endcase
   endfunction
 
+  function automatic void n3_accept_cut(bit value);
+    g_n3[0].phy.accept_cut = value;
+    g_n3[1].phy.accept_cut = value;
+    g_n3[2].phy.accept_cut = value;
+    g_n3[3].phy.accept_cut = value;
+  endfunction
+
+  function automatic int n3_cut_frames();
+    return g_n3[0].phy.cut_frames + g_n3[1].phy.cut_frames + g_n3[2].phy.cut_frames +
+           g_n3[3].phy.cut_frames;
+  endfunction
+
   task automatic wait_sent(int timeout_us = 5000);
     realtime limit = $realtime + timeout_us * 1000.0;
     for (int p = 0; p < 8; p++)

@@ -29,9 +29,11 @@ table-unit: $(TABLE_BUILD)/main/tb_stream_table $(TABLE_BUILD)/refuse/tb_stream_
 	tail -n 1 $(TABLE_BUILD)/refuse.log | grep -q ' 0 failed$$'
 
 $(TABLE_BUILD)/main/tb_stream_table: $(TABLE_SOURCES)
+	mkdir -p $(TABLE_BUILD)/main
 	$(TABLE_VERILATOR) -Mdir $(TABLE_BUILD)/main -o tb_stream_table $(TABLE_SOURCES)
 
 $(TABLE_BUILD)/refuse/tb_stream_table: $(TABLE_SOURCES)
+	mkdir -p $(TABLE_BUILD)/refuse
 	$(TABLE_VERILATOR) -GCHAIN_MAX=1 -GCOMMANDS=60 -Mdir $(TABLE_BUILD)/refuse -o tb_stream_table $(TABLE_SOURCES)
 
 # The SRAM model is built one cycle slower than the controller, which must
@@ -41,6 +43,7 @@ table-unit-selfcheck: $(TABLE_BUILD)/skew/tb_stream_table
 	grep -q 'sram_nobl: \|FAIL' $(TABLE_BUILD)/skew.log
 
 $(TABLE_BUILD)/skew/tb_stream_table: $(TABLE_SOURCES)
+	mkdir -p $(TABLE_BUILD)/skew
 	$(TABLE_VERILATOR) -GMODEL_RD_LAT=4 -GCOMMANDS=20 -Mdir $(TABLE_BUILD)/skew -o tb_stream_table $(TABLE_SOURCES)
 
 table-lint:

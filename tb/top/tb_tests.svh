@@ -518,6 +518,7 @@
           #20000;
           note({"reset of ", names[domain], " alone"});
           if (domain == 0 || domain == 2) n3_accept_cut(1);
+          if (domain == 2) n3_accept_truncated(1);
           sb_loss_begin();
           reg_write(REG_RESET, 32'(1) << bit_index);
           wait_domain_reset(domain);
@@ -527,6 +528,7 @@
           reg_expect(REG_SCRATCH, 32'h1234_0000 + 32'(domain), {"scratch after a ", names[domain], " reset"});
           if ($realtime < reset_done_at + 2000.0) #(reset_done_at + 2000.0 - $realtime);
           n3_accept_cut(0);
+          n3_accept_truncated(0);
         end
       join
       sb_drain(QUIET_US);

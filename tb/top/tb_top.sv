@@ -221,6 +221,13 @@ module tb_top;
     endcase
   endfunction
 
+  function automatic void n3_accept_truncated(bit value);
+    g_n3[0].phy.accept_truncated = value;
+    g_n3[1].phy.accept_truncated = value;
+    g_n3[2].phy.accept_truncated = value;
+    g_n3[3].phy.accept_truncated = value;
+  endfunction
+
   function automatic void n3_accept_cut(bit value);
     g_n3[0].phy.accept_cut = value;
     g_n3[1].phy.accept_cut = value;

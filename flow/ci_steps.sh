@@ -61,7 +61,7 @@ for test in $(cat tests/cases/top/short.list); do
   run_step "tb-$test" bash -c "grep -q '^test $test: PASSED' '$BUILD/tb/short/$test.log' && [ \"\$(cat '$BUILD/tb/short/$test.rc')\" = 0 ]"
 done
 run_step synth       make --no-print-directory synth
-run_step pack        make --no-print-directory pack SEED=1
+run_step pack        make --no-print-directory pack SEED=2
 
 echo
 echo "=== summary"

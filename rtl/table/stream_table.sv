@@ -163,7 +163,7 @@ module stream_table #(
   logic [62:0] hash_key;
   logic [15:0] hash_h0, hash_h1;
 
-  logic        counter_read_valid, counter_read_take;
+  logic        counter_read_valid, counter_read_more, counter_read_take;
   logic [19:0] counter_read_addr;
   logic [2:0]  counter_read_entry;
   logic        counter_write_push, counter_write_issued;
@@ -192,6 +192,28 @@ module stream_table #(
   logic [4:0]  rsp_tag;
   logic [35:0] rsp_data;
 
+  // Read data is decoded by source and registered once more before it fans
+  // out, because the input registers sit at the pins, far from the units.
+  logic [2:0]  return_valid;
+  logic        lookup_last;
+  logic [2:0]  return_index;
+  logic [35:0] return_data;
+
+  always_ff @(posedge clk_sram or posedge rst_sram) begin
+    if (rst_sram) begin
+      return_valid <= '0;
+      lookup_last  <= 1'b0;
+    end else begin
+      return_valid <= {3{rsp_valid}} & (3'b001 << rsp_tag[4:3]);
+      lookup_last  <= rsp_valid && (rsp_tag == {2'd0, 3'd5});
+    end
+  end
+
+  always_ff @(posedge clk_sram) begin
+    return_index <= rsp_tag[2:0];
+    return_data  <= rsp_data;
+  end
+
   table_lookup lookup (
     .clk(clk_sram), .rst(rst_sram), .link_rst(link_rst_sram), .table_ready(ready_sram),
     .epoch,
@@ -200,21 +222,23 @@ module stream_table #(
     .maint_hash_valid(hash_valid), .maint_hash_key(hash_key), .maint_hash_take(hash_take),
     .maint_hash_done(hash_done), .maint_hash_h0(hash_h0), .maint_hash_h1(hash_h1),
     .lookup_valid, .lookup_h0, .lookup_h1, .lookup_take,
-    .read_valid(rsp_valid && rsp_tag[4:3] == 2'd0), .read_index(rsp_tag[2:0]), .read_data(rsp_data)
+    .read_valid(return_valid[0]), .read_index(return_index), .read_last(lookup_last),
+    .read_data(return_data)
   );
 
   table_counter counter (
     .clk(clk_sram), .rst(rst_sram), .hold(counter_hold), .idle(counter_idle),
-    .update_valid(update_valid && !link_rst_sram), .update_data(update_data_sram),
+    .update_valid, .update_data(update_data_sram),
     .update_pop,
     .host_valid, .host_read, .host_index, .host_take, .host_done, .host_data,
-    .read_request_valid(counter_read_valid), .read_request_addr(counter_read_addr),
+    .read_request_valid(counter_read_valid), .read_request_more(counter_read_more),
+    .read_request_addr(counter_read_addr),
     .read_request_entry(counter_read_entry), .read_request_take(counter_read_take),
     .write_push(counter_write_push), .write_addr(counter_write_addr),
     .write_data(counter_write_data), .write_entry(counter_write_entry),
     .write_free(counter_write_free), .write_issued(counter_write_issued),
     .write_issued_entry(counter_write_issued_entry),
-    .read_valid(rsp_valid && rsp_tag[4:3] == 2'd1), .read_entry(rsp_tag[2:0]), .read_data(rsp_data)
+    .read_valid(return_valid[1]), .read_entry(return_index), .read_data(return_data)
   );
 
   table_maint #(.CHAIN_MAX(CHAIN_MAX), .CLEAR_WORDS(CLEAR_WORDS)) maint (
@@ -228,7 +252,7 @@ module stream_table #(
     .read_addr_a(maint_read_addr_a), .read_addr_b(maint_read_addr_b), .read_take(maint_read_take),
     .write_push(maint_write_push), .write_addr(maint_write_addr), .write_data(maint_write_data),
     .write_last(maint_write_last), .write_room(maint_write_room), .write_idle(maint_write_idle),
-    .data_valid(rsp_valid && rsp_tag[4:3] == 2'd2), .data_index(rsp_tag[2:0]), .data(rsp_data),
+    .data_valid(return_valid[2]), .data_index(return_index), .data(return_data),
     .counter_hold, .counter_idle,
     .counter_valid(host_valid), .counter_read(host_read), .counter_index(host_index),
     .counter_take(host_take), .counter_done(host_done), .counter_data(host_data)
@@ -237,7 +261,8 @@ module stream_table #(
   table_sched #(.SRAM_RD_LAT(SRAM_RD_LAT)) sched (
     .clk(clk_sram), .rst(rst_sram),
     .lookup_valid, .lookup_h0, .lookup_h1, .lookup_take,
-    .counter_read_valid, .counter_read_addr, .counter_read_entry, .counter_read_take,
+    .counter_read_valid, .counter_read_more, .counter_read_addr, .counter_read_entry,
+    .counter_read_take,
     .maint_read_valid, .maint_read_two, .maint_read_addr_a,
     .maint_read_addr_b, .maint_read_take,
     .maint_write_push, .maint_write_addr, .maint_write_data, .maint_write_last,

@@ -36,6 +36,7 @@ module table_lookup (
   // Read data
   input  logic        read_valid,
   input  logic [2:0]  read_index,
+  input  logic        read_last,
   input  logic [35:0] read_data
 );
 
@@ -69,15 +70,25 @@ module table_lookup (
   logic [15:0] hash_out_h0, hash_out_h1;
 
   // Room is judged a cycle late, so it leaves one place for a request taken
-  // in the cycle before.
-  logic room;
+  // in the cycle before. The free count of the response crossing reaches the
+  // compare through a register and lags the in-flight count by up to two
+  // cycles, so two more places are held back.
+  logic       room;
+  logic [4:0] response_limit;
 
   always_ff @(posedge clk or posedge link_rst) begin
-    if (link_rst) room <= 1'b0;
-    else          room <= (in_flight < 4'(IN_FLIGHT_MAX - 1)) && ({1'b0, in_flight} + 5'd1 < response_free);
+    if (link_rst) begin
+      room           <= 1'b0;
+      response_limit <= '0;
+    end else begin
+      response_limit <= (response_free > 5'd3) ? response_free - 5'd3 : 5'd0;
+      room           <= (in_flight < 4'(IN_FLIGHT_MAX - 1)) && ({1'b0, in_flight} < response_limit);
+    end
   end
 
-  assign request_pop = request_valid && !link_rst && room;
+  // The crossing and room are both held clear while link_rst is asserted, so
+  // the pop needs no reset term of its own
+  assign request_pop = request_valid && room;
   assign maint_hash_take = maint_hash_valid && !request_pop;
 
   stream_hash #(.TAG_W(5)) hash (
@@ -93,16 +104,17 @@ module table_lookup (
   assign maint_hash_h0   = hash_out_h0;
   assign maint_hash_h1   = hash_out_h1;
 
+  // A response leaves the count when it enters the crossing
   always_ff @(posedge clk or posedge link_rst) begin
     if (link_rst) in_flight <= '0;
-    else          in_flight <= in_flight + 4'(request_pop) - 4'(response_done);
+    else          in_flight <= in_flight + 4'(request_pop) - 4'(response_push);
   end
 
   // --------------------------------------------------------------------------
   // Lookup queue and in-flight contexts
   // --------------------------------------------------------------------------
-  logic        hashed_lookup, bypass;
-  logic [98:0] queue_head;
+  logic        hashed_lookup, bypass, queued_valid;
+  logic [98:0] queued, queue_head;
   logic        queue_empty;
   logic [66:0] context_head;
   logic        context_empty;
@@ -110,12 +122,22 @@ module table_lookup (
   assign hashed_lookup = hash_out_valid && hash_out_tag[4] && (hash_out_tag[1:0] == epoch) && !link_rst;
   assign bypass        = hashed_lookup && !table_ready;
 
+  // A register in front of the queue keeps the epoch compare off its flags
+  always_ff @(posedge clk or posedge link_rst) begin
+    if (link_rst) queued_valid <= 1'b0;
+    else          queued_valid <= hashed_lookup && table_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    queued <= {hash_out_tag[3:0], hash_out_key, hash_out_h0, hash_out_h1};
+  end
+
   /* verilator lint_off PINCONNECTEMPTY */
   table_fifo #(.WIDTH(99), .DEPTH_LOG2(3)) queue (
     .clk, .rst(link_rst),
-    .push(hashed_lookup && table_ready),
-    .push_data({hash_out_tag[3:0], hash_out_key, hash_out_h0, hash_out_h1}),
-    .pop(lookup_take), .head(queue_head), .empty(queue_empty), .full(), .count()
+    .push(queued_valid),
+    .push_data(queued),
+    .pop(lookup_take), .head(queue_head), .empty(queue_empty), .more(), .full(), .count()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -127,8 +149,8 @@ module table_lookup (
   table_fifo #(.WIDTH(67), .DEPTH_LOG2(3)) contexts (
     .clk, .rst,
     .push(lookup_take), .push_data(queue_head[98:32]),
-    .pop(read_valid && read_index == 3'd5), .head(context_head), .empty(context_empty),
-    .full(), .count()
+    .pop(read_last), .head(context_head), .empty(context_empty),
+    .more(), .full(), .count()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -136,7 +158,8 @@ module table_lookup (
   // Slot compare
   // --------------------------------------------------------------------------
   logic [62:0] key;
-  logic        low_match;
+  logic [4:0]  low_equal, high_equal;
+  logic        hit_check, hit_way;
   logic [1:0]  way_hit;
   logic [7:0]  session_low [2];
   logic [35:0] fields [2];
@@ -145,28 +168,42 @@ module table_lookup (
 
   assign key = context_head[62:0];
 
+  // Each word is compared in chunks as it arrives, and a way's hit is formed
+  // in the cycle after its second word, still before the burst's last word.
+  function automatic logic [4:0] chunks_equal(input logic [35:0] a, input logic [35:0] b);
+    for (int j = 0; j < 4; j++) chunks_equal[j] = (a[8*j +: 8] == b[8*j +: 8]);
+    chunks_equal[4] = (a[35:32] == b[35:32]);
+  endfunction
+
   always_ff @(posedge clk) begin
     if (read_valid) begin
       case (read_index)
-        3'd0, 3'd3: low_match <= (read_data == key[35:0]);
+        3'd0, 3'd3: low_equal <= chunks_equal(read_data, key[35:0]);
         3'd1: begin
-          way_hit[0]     <= low_match && read_data[27] && (read_data[26:0] == key[62:36]);
+          high_equal     <= chunks_equal({8'd0, read_data[27:0]}, {9'd1, key[62:36]});
           session_low[0] <= read_data[35:28];
         end
         3'd4: begin
-          way_hit[1]     <= low_match && read_data[27] && (read_data[26:0] == key[62:36]);
+          high_equal     <= chunks_equal({8'd0, read_data[27:0]}, {9'd1, key[62:36]});
           session_low[1] <= read_data[35:28];
         end
         3'd2:    fields[0] <= read_data;
         default: fields[1] <= read_data;
       endcase
     end
+    hit_way   <= (read_index == 3'd4);
+    if (hit_check) way_hit[hit_way] <= (&low_equal) && (&high_equal);
     result_context <= context_head[66:63];
   end
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) result_valid <= 1'b0;
-    else     result_valid <= read_valid && (read_index == 3'd5) && !context_empty;
+    if (rst) begin
+      hit_check    <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      hit_check    <= read_valid && (read_index == 3'd1 || read_index == 3'd4);
+      result_valid <= read_last && !context_empty;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -180,16 +217,21 @@ module table_lookup (
   assign use_way        = !way_hit[0];
   assign hit_fields     = fields[use_way][34:0];
   assign response_done  = result_current || bypass;
-  assign response_push  = response_done;
 
-  always_comb begin
+  // The response is registered before it is written into the crossing
+  always_ff @(posedge clk or posedge link_rst) begin
+    if (link_rst) response_push <= 1'b0;
+    else          response_push <= response_done;
+  end
+
+  always_ff @(posedge clk) begin
     if (result_current) begin
-      response_data = {result_context[3:2], |way_hit, hit_fields[19],
-                       hit_fields[3:0], session_low[use_way],
-                       hit_fields[5:4], hit_fields[18:6], hit_fields[34:20]};
-      if (way_hit == 2'b00) response_data[43:0] = '0;
+      response_data <= {result_context[3:2], |way_hit, hit_fields[19],
+                        hit_fields[3:0], session_low[use_way],
+                        hit_fields[5:4], hit_fields[18:6], hit_fields[34:20]};
+      if (way_hit == 2'b00) response_data[43:0] <= '0;
     end else begin
-      response_data = {hash_out_tag[3:2], 44'd0};
+      response_data <= {hash_out_tag[3:2], 44'd0};
     end
   end
 

@@ -77,16 +77,17 @@ module table_maint #(
   localparam logic [3:0] STATUS_NOT_FOUND = 4'd4;
   localparam logic [3:0] STATUS_REFUSED   = 4'd5;
 
-  localparam int POSITIONS = CHAIN_MAX + 1;
+  localparam int POSITIONS       = CHAIN_MAX + 1;
+  localparam int POSITION_GROUPS = (POSITIONS + 7) / 8;
 
   typedef enum logic [4:0] {
     S_START, S_CLEAR, S_CLEAR_DRAIN, S_READY,
     S_HASH, S_HASH_WAIT, S_READ, S_READ_WAIT, S_DECIDE,
     S_WRITE, S_WRITE_DRAIN,
-    S_CHAIN_HASH, S_CHAIN_HASH_WAIT, S_CHAIN_CHECK, S_CHAIN_JUDGE, S_CHAIN_STEP,
+    S_CHAIN_HASH, S_CHAIN_HASH_WAIT, S_CHAIN_CHECK, S_CHAIN_MATCH, S_CHAIN_JUDGE, S_CHAIN_STEP,
     S_CHAIN_READ, S_CHAIN_READ_WAIT, S_CHAIN_NEXT,
     S_COUNTER, S_COUNTER_WAIT,
-    S_MOVE, S_MOVE_ADDRESS, S_MOVE_READ, S_MOVE_READ_WAIT,
+    S_MOVE, S_MOVE_ADDRESS, S_MOVE_BASE, S_MOVE_READ, S_MOVE_READ_WAIT,
     S_DONE
   } state_t;
 
@@ -129,15 +130,18 @@ module table_maint #(
   logic [1:0]   group_last, group_index;
   logic [1:0]   ways_left;
 
-  logic [15:0]  chain_pos [2][POSITIONS];
+  logic [15:0]  chain_pos [2][8 * POSITION_GROUPS];
+  logic [15:0]  position_group [POSITION_GROUPS];
   logic [62:0]  tail_key [2];
   logic [4:0]   chain_len [2];
   logic [1:0]   chain_live;
   logic         chain;
   logic [4:0]   move_index;
+  logic         move_first, tail_load;
+  logic         op_insert, op_delete, op_modify, op_block, op_read, op_change;
   logic         next_way;
   logic [15:0]  next_slot;
-  logic [POSITIONS-1:0] held_match, held_match_seen, held_mask;
+  logic [POSITIONS-1:0] held_match_seen, held_mask, slot_low_equal, slot_high_equal;
   logic [4:0]   next_index, step_index;
   logic         step_way, chain_full, abandon;
 
@@ -153,64 +157,116 @@ module table_maint #(
   assign new_word[1] = {session[7:0], 1'b1, key[62:36]};
   assign new_word[2] = {1'b0, handle, blocked, meter, qf, session[11:8]};
 
-  // The key compare is done as the words arrive, a half per cycle
-  logic low_match;
+  // The key is compared in chunks as the words arrive, and a way's match is
+  // formed in the cycle after its second word, before the burst ends.
+  function automatic logic [4:0] chunks_equal(input logic [35:0] a, input logic [35:0] b);
+    for (int j = 0; j < 4; j++) chunks_equal[j] = (a[8*j +: 8] == b[8*j +: 8]);
+    chunks_equal[4] = (a[35:32] == b[35:32]);
+  endfunction
+
+  logic [4:0] low_equal, high_equal;
+  logic       match_check, match_way;
 
   always_ff @(posedge clk) begin
     if (data_valid) begin
-      if (data_index == 3'd0 || data_index == 3'd3) low_match <= (data == key[35:0]);
-      if (data_index == 3'd1) match[0] <= low_match && data[27] && (data[26:0] == key[62:36]);
-      if (data_index == 3'd4) match[1] <= low_match && data[27] && (data[26:0] == key[62:36]);
+      if (data_index == 3'd0 || data_index == 3'd3) low_equal <= chunks_equal(data, key[35:0]);
+      if (data_index == 3'd1 || data_index == 3'd4) begin
+        high_equal <= chunks_equal({8'd0, data[27:0]}, {9'd1, key[62:36]});
+      end
     end
+    match_way <= (data_index == 3'd4);
+    if (match_check) match[match_way] <= (&low_equal) && (&high_equal);
   end
 
-  // Positions of the current chain that equal its next slot; a position in
-  // the other way or past the chain's end never matches
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) match_check <= 1'b0;
+    else     match_check <= data_valid && (data_index == 3'd1 || data_index == 3'd4);
+  end
+
+  // A position of the current chain that equals its next slot is a revisit.
+  // The mask keeps out positions in the other way or past the chain's end,
+  // and the compare is split over two steps.
   assign next_index = chain_len[chain] + 1'b1;
   assign next_way   = chain ^ next_index[0];
-
-  always_comb begin
-    for (int j = 0; j < POSITIONS; j++) begin
-      held_match[j] = held_mask[j] && (chain_pos[chain][j] == next_slot);
-    end
-  end
 
   // --------------------------------------------------------------------------
   // Outputs to the shared units
   // --------------------------------------------------------------------------
-  logic safe_point;
+  // Reads and writes leave through registers, so the scheduler sees only
+  // flip-flops. A write still in its output register counts as posted.
+  logic safe_point, write_go, writes_done;
 
-  assign safe_point   = state == S_READY || state == S_MOVE || state == S_CLEAR || state == S_START;
-  assign counter_hold = quiesce_req && safe_point;
+  assign safe_point  = state == S_READY || state == S_MOVE || state == S_CLEAR || state == S_START;
+  assign write_go    = write_room && ((state == S_WRITE) || ((state == S_CLEAR) && !quiesce_req));
+  assign writes_done = write_idle && !write_push;
 
   assign hash_valid  = (state == S_HASH) || (state == S_CHAIN_HASH);
   assign hash_key    = (state == S_HASH) ? key : tail_key[chain];
 
-  always_comb begin
-    read_valid  = 1'b0;
-    read_two    = 1'b0;
-    read_addr_a = {read_base, 2'b00};
-    read_addr_b = {2'b01, home[1]};
-    if (write_idle) begin
-      case (state)
-        S_READ: begin
-          read_valid = 1'b1;
-          read_two   = 1'b1;
-        end
-        S_CHAIN_READ, S_MOVE_READ: read_valid = 1'b1;
-        default: ;
-      endcase
+  assign read_addr_a = {read_base, 2'b00};
+  assign read_addr_b = {2'b01, home[1]};
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      counter_hold <= 1'b0;
+      read_valid   <= 1'b0;
+      read_two     <= 1'b0;
+      write_push   <= 1'b0;
+      write_last   <= 1'b0;
+    end else begin
+      counter_hold <= quiesce_req && safe_point;
+      read_valid   <= writes_done && !read_take &&
+                      (state == S_READ || state == S_CHAIN_READ || state == S_MOVE_READ);
+      read_two     <= (state == S_READ);
+      write_push   <= write_go;
+      write_last   <= (state == S_CLEAR) || (group_index == group_last);
     end
   end
 
-  assign write_push = write_room && ((state == S_WRITE) || ((state == S_CLEAR) && !quiesce_req));
-  assign write_addr = (state == S_CLEAR) ? clear_addr : {group_base, group_index};
-  assign write_data = (state == S_CLEAR) ? 36'd0 : group_word[group_index];
-  assign write_last = (state == S_CLEAR) || (group_index == group_last);
+  always_ff @(posedge clk) begin
+    write_addr <= (state == S_CLEAR) ? clear_addr : {group_base, group_index};
+    write_data <= (state == S_CLEAR) ? 36'd0 : group_word[group_index];
+  end
 
   assign counter_valid = (state == S_COUNTER);
   assign counter_read  = (opcode == OP_COUNTER_READ);
   assign counter_index = {handle, counter_word};
+
+  // --------------------------------------------------------------------------
+  // Group words
+  // --------------------------------------------------------------------------
+  // Each source has its own select, decoded from flags that are registered
+  // when the command starts.
+  logic        load_drain, load_new, drain_way;
+  logic [2:0]  load_data;
+  logic [35:0] drain_word [3];
+
+  assign drain_way  = !ways_left[0];
+  assign load_drain = (state == S_WRITE_DRAIN) && !op_insert && (ways_left != 2'b00);
+  assign load_new   = (state == S_MOVE) && !quiesce_req && move_first;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      load_data[k]  = (state == S_MOVE_READ_WAIT) && data_valid && (data_index[1:0] == 2'(k));
+      drain_word[k] = slot_word[drain_way][k];
+    end
+    if (op_delete) drain_word[1][27] = 1'b0;
+    if (op_modify) begin
+      drain_word[1][35:28] = session[7:0];
+      drain_word[2]        = {1'b0, handle, slot_word[drain_way][2][19], meter, qf, session[11:8]};
+    end else if (!op_delete) begin
+      drain_word[2][19] = op_block;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      if (load_drain || load_new || load_data[k]) begin
+        group_word[k] <= ({36{load_drain}} & drain_word[k]) | ({36{load_new}} & new_word[k]) |
+                         ({36{load_data[k]}} & data);
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Result fields
@@ -279,6 +335,14 @@ module table_maint #(
       chain_live      <= '0;
       chain           <= 1'b0;
       move_index      <= '0;
+      move_first      <= 1'b1;
+      tail_load       <= 1'b0;
+      op_insert       <= 1'b0;
+      op_delete       <= 1'b0;
+      op_modify       <= 1'b0;
+      op_block        <= 1'b0;
+      op_read         <= 1'b0;
+      op_change       <= 1'b0;
       next_slot       <= '0;
       chain_full      <= 1'b0;
       abandon         <= 1'b0;
@@ -292,7 +356,8 @@ module table_maint #(
       counter_word    <= 1'b0;
     end else begin
       result_valid <= 1'b0;
-      quiesce_gnt  <= quiesce_req && safe_point && write_idle && counter_idle;
+      tail_load    <= 1'b0;
+      quiesce_gnt  <= quiesce_req && safe_point && writes_done && counter_idle;
 
       if (command_valid) begin
         command_pending <= 1'b1;
@@ -314,13 +379,13 @@ module table_maint #(
           end
         end
         S_CLEAR: begin
-          if (write_push) begin
+          if (write_go) begin
             clear_addr <= clear_addr + 1'b1;
             if (clear_addr == 20'(CLEAR_WORDS - 1)) state <= S_CLEAR_DRAIN;
           end
         end
         S_CLEAR_DRAIN: begin
-          if (write_idle) begin
+          if (writes_done) begin
             table_ready <= 1'b1;
             state       <= S_READY;
           end
@@ -332,6 +397,13 @@ module table_maint #(
             command_pending <= command_valid;
             command_held    <= command_buffer;
             command_epoch   <= buffer_epoch;
+            op_insert       <= (command_buffer[109:106] == OP_INSERT);
+            op_delete       <= (command_buffer[109:106] == OP_DELETE);
+            op_modify       <= (command_buffer[109:106] == OP_MODIFY);
+            op_block        <= (command_buffer[109:106] == OP_BLOCK);
+            op_read         <= (command_buffer[109:106] == OP_READ);
+            op_change       <= (command_buffer[109:106] == OP_DELETE) || (command_buffer[109:106] == OP_MODIFY) ||
+                               (command_buffer[109:106] == OP_BLOCK)  || (command_buffer[109:106] == OP_UNBLOCK);
             present         <= '0;
             count_forwarded <= '0;
             count_dropped   <= '0;
@@ -373,7 +445,7 @@ module table_maint #(
         S_DECIDE: begin
           present   <= match;
           ways_left <= match;
-          if (opcode == OP_INSERT) begin
+          if (op_insert) begin
             chain_pos[0][0] <= home[0];
             chain_pos[1][0] <= home[1];
             tail_key[0]     <= {slot_word[0][1][26:0], slot_word[0][0]};
@@ -386,11 +458,13 @@ module table_maint #(
             end else if (!slot_word[0][1][27]) begin
               chain      <= 1'b0;
               move_index <= '0;
+              move_first <= 1'b1;
               state      <= S_COUNTER;
               counter_then_move <= 1'b1;
             end else if (!slot_word[1][1][27]) begin
               chain      <= 1'b1;
               move_index <= '0;
+              move_first <= 1'b1;
               state      <= S_COUNTER;
               counter_then_move <= 1'b1;
             end else begin
@@ -399,10 +473,9 @@ module table_maint #(
           end else if (match == 2'b00) begin
             status <= STATUS_NOT_FOUND;
             state  <= S_DONE;
-          end else if (opcode == OP_READ) begin
+          end else if (op_read) begin
             state <= S_DONE;
-          end else if (opcode == OP_DELETE || opcode == OP_MODIFY ||
-                       opcode == OP_BLOCK  || opcode == OP_UNBLOCK) begin
+          end else if (op_change) begin
             state <= S_WRITE_DRAIN;
             write_then_move <= 1'b0;
           end else begin
@@ -413,38 +486,19 @@ module table_maint #(
 
         // Group writes of delete, modify and block, one way at a time
         S_WRITE: begin
-          if (write_push) begin
+          if (write_go) begin
             group_index <= group_index + 1'b1;
             if (group_index == group_last) state <= state_t'(write_then_move ? S_MOVE : S_WRITE_DRAIN);
           end
         end
         S_WRITE_DRAIN: begin
-          if (opcode != OP_INSERT && ways_left != 2'b00) begin
-            logic way;
-            way = !ways_left[0];
-            ways_left[way] <= 1'b0;
-            group_base <= slot_base(way, home[way]);
-            for (int k = 0; k < 3; k++) group_word[k] <= slot_word[way][k];
-            case (opcode)
-              OP_DELETE: begin
-                group_word[1][27] <= 1'b0;
-                group_last  <= 2'd1;
-                group_index <= 2'd1;
-              end
-              OP_MODIFY: begin
-                group_word[1] <= {session[7:0], slot_word[way][1][27:0]};
-                group_word[2] <= {1'b0, handle, slot_word[way][2][19], meter, qf, session[11:8]};
-                group_last  <= 2'd2;
-                group_index <= 2'd1;
-              end
-              default: begin
-                group_word[2][19] <= (opcode == OP_BLOCK);
-                group_last  <= 2'd2;
-                group_index <= 2'd2;
-              end
-            endcase
-            state <= S_WRITE;
-          end else if (write_idle) begin
+          if (load_drain) begin
+            ways_left[drain_way] <= 1'b0;
+            group_base  <= slot_base(drain_way, home[drain_way]);
+            group_last  <= op_delete ? 2'd1 : 2'd2;
+            group_index <= (op_delete || op_modify) ? 2'd1 : 2'd2;
+            state       <= S_WRITE;
+          end else if (writes_done) begin
             state <= S_DONE;
           end
         end
@@ -466,7 +520,14 @@ module table_maint #(
           end
         end
         S_CHAIN_CHECK: begin
-          held_match_seen <= held_match;
+          for (int j = 0; j < POSITIONS; j++) begin
+            slot_low_equal[j]  <= (chain_pos[chain][j][7:0] == next_slot[7:0]);
+            slot_high_equal[j] <= (chain_pos[chain][j][15:8] == next_slot[15:8]);
+          end
+          state <= S_CHAIN_MATCH;
+        end
+        S_CHAIN_MATCH: begin
+          held_match_seen <= held_mask & slot_low_equal & slot_high_equal;
           state           <= S_CHAIN_JUDGE;
         end
         S_CHAIN_JUDGE: begin
@@ -493,16 +554,20 @@ module table_maint #(
             if (data_index == 3'd2) begin
               if (!slot_word[0][1][27]) begin
                 move_index    <= chain_len[chain];
+                move_first    <= (chain_len[chain] == '0);
                 state         <= S_COUNTER;
                 counter_then_move <= 1'b1;
               end else begin
-                tail_key[chain] <= {slot_word[0][1][26:0], slot_word[0][0]};
-                state           <= S_CHAIN_NEXT;
+                tail_load <= 1'b1;
+                state     <= S_CHAIN_NEXT;
               end
             end
           end
         end
+        // The occupied slot's key becomes the chain's tail here, a cycle
+        // after its last word, to keep the word decode off the key's enable
         S_CHAIN_NEXT: begin
+          if (tail_load) tail_key[chain] <= {slot_word[0][1][26:0], slot_word[0][0]};
           if (chain_live == 2'b00) begin
             status <= STATUS_REFUSED;
             state  <= S_DONE;
@@ -528,30 +593,38 @@ module table_maint #(
         // Moves from the far end, then the new entry into the first slot
         S_MOVE: begin
           if (!quiesce_req) begin
-            if (move_index == '0) begin
+            if (move_first) begin
               group_base  <= slot_base(chain, chain_pos[chain][0]);
-              for (int k = 0; k < 3; k++) group_word[k] <= new_word[k];
               group_last  <= 2'd2;
               group_index <= 2'd0;
               write_then_move <= 1'b0;
               state       <= S_WRITE;
             end else begin
               move_index <= move_index - 1'b1;
+              move_first <= (move_index == 5'd1);
               state      <= S_MOVE_ADDRESS;
             end
           end
         end
+        // A move writes to the slot read by the move before it, or for the
+        // first move to the free slot that ended the chain, so the target is
+        // the old read base. The position is picked in two steps.
         S_MOVE_ADDRESS: begin
-          read_base   <= slot_base(chain ^ move_index[0], chain_pos[chain][move_index]);
-          move_target <= slot_base(chain ^ !move_index[0], chain_pos[chain][move_index + 1'b1]);
-          state       <= S_MOVE_READ;
+          for (int g = 0; g < POSITION_GROUPS; g++) begin
+            position_group[g] <= chain_pos[chain][8 * g + 32'(move_index[2:0])];
+          end
+          move_target <= read_base;
+          state       <= S_MOVE_BASE;
+        end
+        S_MOVE_BASE: begin
+          read_base <= slot_base(chain ^ move_index[0], position_group[move_index[4:3]]);
+          state     <= S_MOVE_READ;
         end
         S_MOVE_READ: begin
           if (read_take) state <= S_MOVE_READ_WAIT;
         end
         S_MOVE_READ_WAIT: begin
           if (data_valid) begin
-            group_word[data_index[1:0]] <= data;
             if (data_index == 3'd2) begin
               group_base  <= move_target;
               group_last  <= 2'd2;

@@ -17,6 +17,7 @@ module table_sched #(
 
   // Counter reads, one word each
   input  logic        counter_read_valid,
+  input  logic        counter_read_more,
   input  logic [19:0] counter_read_addr,
   input  logic [2:0]  counter_read_entry,
   output logic        counter_read_take,
@@ -65,22 +66,24 @@ module table_sched #(
   // Posted write queues
   // --------------------------------------------------------------------------
   logic [56:0] maint_head;
-  logic        maint_empty, maint_pop;
+  logic        maint_empty, maint_pop, maint_last;
   logic [4:0]  maint_count;
-  logic [4:0]  maint_groups;
-  logic        group_end, groups_ready;
+  logic        grant_lookup, grant_counter_read, grant_maint_read;
+  logic        grant_counter_write, grant_maint_write;
 
   /* verilator lint_off PINCONNECTEMPTY */
   table_fifo #(.WIDTH(57), .DEPTH_LOG2(4)) maint_queue (
     .clk, .rst,
     .push(maint_write_push), .push_data({maint_write_last, maint_write_addr, maint_write_data}),
-    .pop(maint_pop), .head(maint_head), .empty(maint_empty), .full(),
+    .pop(maint_pop), .head(maint_head), .empty(maint_empty), .more(), .full(),
     .count(maint_count)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  assign maint_last = maint_head[56];
+
   logic [58:0] counter_head;
-  logic        counter_empty, counter_pop;
+  logic        counter_empty, counter_more, counter_pop;
   logic [4:0]  counter_count;
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -88,59 +91,96 @@ module table_sched #(
     .clk, .rst,
     .push(counter_write_push),
     .push_data({counter_write_entry, counter_write_addr, counter_write_data}),
-    .pop(counter_pop), .head(counter_head), .empty(counter_empty), .full(),
+    .pop(counter_pop), .head(counter_head), .empty(counter_empty), .more(counter_more), .full(),
     .count(counter_count)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign counter_write_free = 5'd16 - counter_count;
-
-  // Room is registered, so it lags a push by a cycle and keeps two places
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) maint_write_room <= 1'b0;
-    else     maint_write_room <= (maint_count < 5'd13);
-  end
-
-  // Whole groups only, so that a group never waits on its own tail. The count
-  // drops a cycle after a group ends, and group_end covers that cycle.
+  // Room is registered from a count that trails the engine's write decision
+  // by two cycles, so up to three more words can arrive once it is seen,
+  // which the 16 places cover. Free places of the counter queue move with its
+  // count.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      group_end    <= 1'b0;
-      maint_groups <= '0;
+      maint_write_room   <= 1'b0;
+      counter_write_free <= 5'd16;
     end else begin
-      group_end <= maint_pop && maint_head[56];
-      if ((maint_write_push && maint_write_last) && !group_end) begin
-        maint_groups <= maint_groups + 1'b1;
-      end else if (!(maint_write_push && maint_write_last) && group_end) begin
-        maint_groups <= maint_groups - 1'b1;
-      end
+      maint_write_room <= (maint_count < 5'd13);
+      if (counter_write_push && !counter_pop)      counter_write_free <= counter_write_free - 1'b1;
+      else if (!counter_write_push && counter_pop) counter_write_free <= counter_write_free + 1'b1;
+    end
+  end
+
+  // Whole groups only, so that a group never waits on its own tail. A group
+  // leaves the count when it is granted, so the flags a cycle later already
+  // exclude it.
+  logic [4:0] maint_groups;
+  logic       groups_one, groups_two, group_in, group_out;
+
+  assign group_in  = maint_write_push && maint_write_last;
+  assign group_out = grant_maint_write;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      maint_groups <= '0;
+      groups_one   <= 1'b0;
+      groups_two   <= 1'b0;
+    end else if (group_in && !group_out) begin
+      maint_groups <= maint_groups + 1'b1;
+      groups_one   <= 1'b1;
+      groups_two   <= (maint_groups != '0);
+    end else if (!group_in && group_out) begin
+      maint_groups <= maint_groups - 1'b1;
+      groups_one   <= (maint_groups > 5'd1);
+      groups_two   <= (maint_groups > 5'd2);
     end
   end
 
   // --------------------------------------------------------------------------
   // Arbitration
   // --------------------------------------------------------------------------
-  typedef enum logic [1:0] {IDLE, READ_BURST, WRITE_GROUP} mode_t;
-
-  mode_t       mode;
+  // The next burst is chosen in the last cycle of the one before and held in
+  // a grant register, so a command leaves from flip-flops only. Flags seen at
+  // that point still include the request being taken, which is why a single
+  // read or write of the same source needs the queue's second entry.
+  logic        in_read_burst, in_write_group, burst_final;
   logic [2:0]  burst_index, burst_last;
   logic [1:0]  burst_source;
   logic [19:2] burst_addr_a, burst_addr_b;
   logic [3:0]  since_read;
   logic        draining;
   logic [4:0]  drain_run;
+  logic        drain_full, drain_last;
   logic        prefer_counter;
+  logic        other_reads, queue_high;
 
-  logic        writes_ready, write_allowed, other_reads, queue_high;
-  logic        start_lookup, start_write, start_counter_read, start_maint_read;
-  logic        take_counter_write, issue_read, issue_write;
-  logic [19:0] read_addr;
-  logic [2:0]  read_index;
-  logic [1:0]  read_source;
+  logic        issue_read, issue_write, decide, any_grant, reading;
+  logic        counter_read_ready, counter_write_ready, maint_groups_ready, writes_ready;
+  logic        write_granted, drain_check, draining_now, drain_stop;
+  logic        want_write, write_ok, pick_counter_write;
 
-  assign groups_ready  = (maint_groups != '0) && !(group_end && maint_groups == 5'd1);
-  assign writes_ready  = groups_ready || !counter_empty;
-  assign write_allowed = (since_read >= 4'(TURNAROUND));
+  // Issue of the granted burst, cancelled if the lookup queue was reset
+  assign lookup_take       = grant_lookup && lookup_valid;
+  assign counter_read_take = grant_counter_read;
+  assign maint_read_take   = grant_maint_read;
+  assign counter_pop       = grant_counter_write;
+  assign maint_pop         = grant_maint_write || in_write_group;
+
+  assign issue_read  = lookup_take || grant_counter_read || grant_maint_read || in_read_burst;
+  assign issue_write = grant_counter_write || maint_pop;
+
+  // Next decision point
+  assign any_grant = grant_lookup || grant_counter_read || grant_maint_read ||
+                     grant_counter_write || grant_maint_write;
+  assign decide    = (!any_grant && !in_read_burst && !in_write_group) ||
+                     (in_read_burst && burst_final) || (maint_pop && maint_last) ||
+                     grant_counter_read || grant_counter_write || (grant_lookup && !lookup_valid);
+
+  // Requests left once this cycle's take is counted
+  assign counter_read_ready  = grant_counter_read ? counter_read_more : counter_read_valid;
+  assign counter_write_ready = grant_counter_write ? counter_more : !counter_empty;
+  assign maint_groups_ready  = grant_maint_write ? groups_two : groups_one;
+  assign writes_ready        = counter_write_ready || maint_groups_ready;
 
   // Drain policy inputs are a cycle old, which only shifts a drain decision
   always_ff @(posedge clk or posedge rst) begin
@@ -153,118 +193,118 @@ module table_sched #(
     end
   end
 
-  always_comb begin
-    start_lookup       = 1'b0;
-    start_write        = 1'b0;
-    start_counter_read = 1'b0;
-    start_maint_read   = 1'b0;
-    if (mode == IDLE) begin
-      if (lookup_valid) begin
-        start_lookup = 1'b1;
-      end else if (writes_ready && (draining || !other_reads || queue_high)) begin
-        start_write = write_allowed;
-      end else if (counter_read_valid) begin
-        start_counter_read = 1'b1;
-      end else if (maint_read_valid) begin
-        start_maint_read = 1'b1;
+  // The drain is kept up in the cycle after each decision, from the grant it
+  // made and a check registered with it, so the count is one grant behind.
+  assign write_granted = grant_counter_write || grant_maint_write;
+  assign draining_now  = write_granted || (draining && !drain_check);
+  assign drain_stop    = other_reads && (drain_full || (write_granted && drain_last));
+  assign want_write    = writes_ready && ((draining_now && !drain_stop) || !other_reads || queue_high);
+
+  // Turnaround as it will stand in the cycle of the granted command. A
+  // cancelled lookup counts as a read, which only delays a write.
+  assign reading  = grant_lookup || grant_counter_read || grant_maint_read || in_read_burst;
+  assign write_ok = reading ? (TURNAROUND <= 1) : (32'(since_read) >= TURNAROUND - 1);
+
+  assign pick_counter_write = counter_write_ready && (prefer_counter || !maint_groups_ready);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      grant_lookup        <= 1'b0;
+      grant_counter_read  <= 1'b0;
+      grant_maint_read    <= 1'b0;
+      grant_counter_write <= 1'b0;
+      grant_maint_write   <= 1'b0;
+      draining            <= 1'b0;
+      drain_check         <= 1'b0;
+      drain_run           <= '0;
+      drain_full          <= 1'b0;
+      drain_last          <= 1'b0;
+      prefer_counter      <= 1'b0;
+    end else begin
+      grant_lookup        <= 1'b0;
+      grant_counter_read  <= 1'b0;
+      grant_maint_read    <= 1'b0;
+      grant_counter_write <= 1'b0;
+      grant_maint_write   <= 1'b0;
+
+      if (decide) begin
+        if (lookup_valid) begin
+          grant_lookup <= 1'b1;
+        end else if (want_write) begin
+          if (write_ok) begin
+            grant_counter_write <= pick_counter_write;
+            grant_maint_write   <= !pick_counter_write;
+            prefer_counter      <= !pick_counter_write;
+          end
+        end else if (counter_read_ready) begin
+          grant_counter_read <= 1'b1;
+        end else if (maint_read_valid) begin
+          grant_maint_read <= 1'b1;
+        end
+      end
+
+      // Drain runs end when the queues are empty, or after enough writes
+      // when reads are waiting
+      drain_check <= decide && draining_now && (!writes_ready || drain_stop);
+      draining    <= draining_now;
+      // The limit compares are kept as flags beside the count
+      if (write_granted) begin
+        drain_run  <= (drain_run == 5'd31) ? drain_run : drain_run + 1'b1;
+        drain_full <= (drain_run >= 5'(BURST_MAX - 1));
+        drain_last <= (drain_run == 5'(BURST_MAX - 2));
+      end else if (draining && drain_check) begin
+        drain_run  <= '0;
+        drain_full <= 1'b0;
+        drain_last <= 1'b0;
       end
     end
   end
 
-  // Writes of a started group, or a single counter write
-  assign take_counter_write = start_write && !counter_empty && (prefer_counter || !groups_ready);
-  assign maint_pop          = (start_write && !take_counter_write) || (mode == WRITE_GROUP);
-  assign counter_pop        = take_counter_write;
-  assign issue_write        = start_write || (mode == WRITE_GROUP);
-
-  assign lookup_take       = start_lookup;
-  assign counter_read_take = start_counter_read;
-  assign maint_read_take   = start_maint_read;
-
-  // First read of a burst comes straight from the request
-  always_comb begin
-    issue_read  = 1'b0;
-    read_addr   = '0;
-    read_index  = '0;
-    read_source = SOURCE_LOOKUP;
-    if (start_lookup) begin
-      issue_read = 1'b1;
-      read_addr  = {2'b00, lookup_h0, 2'd0};
-    end else if (start_counter_read) begin
-      issue_read  = 1'b1;
-      read_addr   = counter_read_addr;
-      read_index  = counter_read_entry;
-      read_source = SOURCE_COUNTER;
-    end else if (start_maint_read) begin
-      issue_read  = 1'b1;
-      read_addr   = maint_read_addr_a;
-      read_source = SOURCE_MAINT;
-    end else if (mode == READ_BURST) begin
-      issue_read  = 1'b1;
-      read_index  = burst_index;
-      read_source = burst_source;
-      read_addr   = (burst_index < 3'd3) ? {burst_addr_a, 2'(burst_index)}
-                                         : {burst_addr_b, 2'(burst_index - 3'd3)};
-    end
-  end
-
+  // --------------------------------------------------------------------------
+  // Bursts
+  // --------------------------------------------------------------------------
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      mode           <= IDLE;
+      in_read_burst  <= 1'b0;
+      in_write_group <= 1'b0;
+      burst_final    <= 1'b0;
       burst_index    <= '0;
       burst_last     <= '0;
       burst_source   <= SOURCE_LOOKUP;
       burst_addr_a   <= '0;
       burst_addr_b   <= '0;
       since_read     <= 4'(TURNAROUND);
-      draining       <= 1'b0;
-      drain_run      <= '0;
-      prefer_counter <= 1'b0;
     end else begin
-      // Read bursts
-      if (start_lookup) begin
-        mode         <= READ_BURST;
-        burst_index  <= 3'd1;
-        burst_last   <= 3'd5;
-        burst_source <= SOURCE_LOOKUP;
-        burst_addr_a <= {2'b00, lookup_h0};
-        burst_addr_b <= {2'b01, lookup_h1};
-      end else if (start_maint_read) begin
-        mode         <= READ_BURST;
-        burst_index  <= 3'd1;
-        burst_last   <= maint_read_two ? 3'd5 : 3'd2;
-        burst_source <= SOURCE_MAINT;
-        burst_addr_a <= maint_read_addr_a[19:2];
-        burst_addr_b <= maint_read_addr_b;
-      end else if (mode == READ_BURST) begin
+      if (lookup_take) begin
+        in_read_burst <= 1'b1;
+        burst_final   <= 1'b0;
+        burst_index   <= 3'd1;
+        burst_last    <= 3'd5;
+        burst_source  <= SOURCE_LOOKUP;
+        burst_addr_a  <= {2'b00, lookup_h0};
+        burst_addr_b  <= {2'b01, lookup_h1};
+      end else if (grant_maint_read) begin
+        in_read_burst <= 1'b1;
+        burst_final   <= 1'b0;
+        burst_index   <= 3'd1;
+        burst_last    <= maint_read_two ? 3'd5 : 3'd2;
+        burst_source  <= SOURCE_MAINT;
+        burst_addr_a  <= maint_read_addr_a[19:2];
+        burst_addr_b  <= maint_read_addr_b;
+      end else if (in_read_burst) begin
         burst_index <= burst_index + 1'b1;
-        if (burst_index == burst_last) mode <= IDLE;
+        burst_final <= (burst_index + 1'b1 == burst_last);
+        if (burst_final) in_read_burst <= 1'b0;
       end
 
-      // Write groups
-      if (maint_pop) begin
-        mode <= mode_t'(maint_head[56] ? IDLE : WRITE_GROUP);
-      end
-      if (start_write) prefer_counter <= !take_counter_write;
-
-      // Drain runs end when the queues are empty, or after enough writes
-      // when reads are waiting
-      if (start_write) begin
-        draining  <= 1'b1;
-        drain_run <= (drain_run == 5'd31) ? drain_run : drain_run + 1'b1;
-      end
-      if (mode == IDLE && !start_write && draining &&
-          (!writes_ready || (other_reads && drain_run >= 5'(BURST_MAX)))) begin
-        draining  <= 1'b0;
-        drain_run <= '0;
-      end
+      in_write_group <= maint_pop && !maint_last;
 
       if (issue_read)              since_read <= 4'd1;
       else if (since_read != 4'hF) since_read <= since_read + 1'b1;
     end
   end
 
-  assign maint_write_idle = maint_empty && (mode != WRITE_GROUP);
+  assign maint_write_idle = maint_empty && !in_write_group;
 
   // --------------------------------------------------------------------------
   // Command register
@@ -283,16 +323,26 @@ module table_sched #(
     end
   end
 
+  // Every source has its own select, at most one of them set in a cycle, so
+  // the command is an AND-OR of registers rather than a priority chain.
+  logic burst_first_way, burst_second_way;
+
+  assign burst_first_way  = in_read_burst && (burst_index < 3'd3);
+  assign burst_second_way = in_read_burst && (burst_index >= 3'd3);
+
   always_ff @(posedge clk) begin
-    if (issue_write) begin
-      cmd_addr  <= counter_pop ? counter_head[55:36] : maint_head[55:36];
-      cmd_wdata <= counter_pop ? counter_head[35:0]  : maint_head[35:0];
-      cmd_tag   <= '0;
-    end else begin
-      cmd_addr  <= read_addr;
-      cmd_wdata <= '0;
-      cmd_tag   <= {read_source, read_index};
-    end
+    cmd_addr  <= ({20{grant_counter_write}} & counter_head[55:36]) |
+                 ({20{maint_pop}}           & maint_head[55:36]) |
+                 ({20{grant_lookup}}        & {2'b00, lookup_h0, 2'd0}) |
+                 ({20{grant_counter_read}}  & counter_read_addr) |
+                 ({20{grant_maint_read}}    & maint_read_addr_a) |
+                 ({20{burst_first_way}}     & {burst_addr_a, 2'(burst_index)}) |
+                 ({20{burst_second_way}}    & {burst_addr_b, 2'(burst_index - 3'd3)});
+    cmd_wdata <= ({36{grant_counter_write}} & counter_head[35:0]) |
+                 ({36{maint_pop}}           & maint_head[35:0]);
+    cmd_tag   <= ({5{grant_counter_read}}   & {SOURCE_COUNTER, counter_read_entry}) |
+                 ({5{grant_maint_read}}     & {SOURCE_MAINT, 3'd0}) |
+                 ({5{in_read_burst}}        & {burst_source, burst_index});
   end
 
 endmodule

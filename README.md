@@ -52,7 +52,7 @@ The table below gives the state of every target. Figures name the run or the com
 | Insertion of 32,768 streams within the chain bound | met | every insertion of 4,113 key sets succeeds at bound 16, longest chain 13 (runs/insertion-study.md) |
 | Reference model unit tests | pass | 642 passed, 0 failed (`make model-test`) |
 | Protocol models | pass | both Murphi models clean, five planted faults caught, 3 min (`make model`) |
-| Unit testbenches | pass | io 192, stream table 25,106 and 22,714, meters 6,658,985, sessions 242,167, lane 4,611 checks, 0 failed |
+| Unit testbenches | pass | io 192, stream table 25,095 and 22,697, meters 6,658,985, sessions 242,167, lane 4,611 checks, 0 failed |
 | Planted faults in CI | pass | 4 of 4 caught (`tests/mutations.tsv`) |
 | Four-state run after reset (Icarus) | pass | no unknown control output, table clear cut to 4,096 words (`make fourstate FOURSTATE_CLEAR_WORDS=4096`) |
 | Pin plan | met | 188 ports on CABGA554 pins, rules checked against the Trellis database |

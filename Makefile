@@ -80,3 +80,4 @@ clean:
 # Release checks
 # ----------------------------------------------------------------------------
 -include flow/release.mk
+-include flow/ooc/ooc.mk

@@ -5,5 +5,3 @@
 read_slang rtl/pkg/upf_pkg.sv rtl/lane/dl_lane_pkg.sv rtl/common/sync_2ff.sv rtl/common/reset_sync.sv rtl/common/handshake_sync.sv rtl/lane/dl_ram.sv rtl/lane/dl_fifo.sv rtl/lane/dl_ingress.sv rtl/lane/dl_commit.sv rtl/lane/dl_tx.sv rtl/lane/dl_regs.sv rtl/lane/dl_lane.sv --top dl_lane
 
 synth_ecp5 -nowidelut -top dl_lane
-tee -o build/lane/dl_lane_stat.txt stat
-write_json build/lane/dl_lane.json

@@ -4,4 +4,3 @@
 
 read_slang rtl/meter/meter_bank.sv --top meter_bank
 synth_ecp5 -nowidelut -top meter_bank
-tee -o /dev/stdout stat -width

@@ -4,4 +4,3 @@
 
 read_slang rtl/session/session_table.sv --top session_table
 synth_ecp5 -nowidelut -top session_table
-tee -o /dev/stdout stat -width

@@ -13,5 +13,3 @@ synth_ecp5 -nowidelut -top stream_table
 setattr -unset syn_useioff t:TRELLIS_FF
 techmap -map flow/ooc/tbuf_pass.v t:$_TBUF_
 opt_clean
-tee -o build/table/ooc/stream_table_stat.txt stat
-write_json build/table/ooc/stream_table.json

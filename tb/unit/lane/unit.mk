@@ -24,14 +24,7 @@ $(LANE_BUILD)/Vtb_dl_lane: $(LANE_RTL) $(LANE_TB)
 lane-unit: $(LANE_BUILD)/Vtb_dl_lane
 	$(LANE_BUILD)/Vtb_dl_lane
 
-LANE_SEED   ?= 1
-
 # Out-of-context timing, clocks a third above the card
 .PHONY: lane-ooc
 lane-ooc:
-	mkdir -p $(LANE_ROOT)/build/lane
-	cd $(LANE_ROOT) && yosys -q -l build/lane/yosys.log flow/ooc/dl_lane.ys
-	cd $(LANE_ROOT) && nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
-	  --placer static --seed $(LANE_SEED) --threads 2 --json build/lane/dl_lane.json \
-	  --pre-pack flow/ooc/dl_lane_clocks.py --report build/lane/dl_lane_report.json \
-	  -l build/lane/nextpnr.log
+	$(MAKE) --no-print-directory ooc OOC_UNITS=dl_lane

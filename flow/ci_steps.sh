@@ -15,6 +15,21 @@ failed=0
 expected=0
 summary=()
 
+judge() {
+  local name=$1 status=$2 seconds=$3
+  local listed=0
+  grep -q "^$name[[:space:]]" "$known" && listed=1
+  if [ "$status" = 0 ] && [ $listed -eq 0 ]; then
+    passed=$((passed + 1)); summary+=("PASS   $name ($seconds s)")
+  elif [ "$status" != 0 ] && [ $listed -eq 1 ]; then
+    expected=$((expected + 1)); summary+=("XFAIL  $name ($seconds s): $(grep "^$name[[:space:]]" "$known" | cut -f2-)")
+  elif [ "$status" = 0 ]; then
+    failed=$((failed + 1)); summary+=("XPASS  $name: passes but is listed as a known failure")
+  else
+    failed=$((failed + 1)); summary+=("FAIL   $name ($seconds s, exit $status)")
+  fi
+}
+
 run_step() {
   local name=$1
   shift
@@ -24,17 +39,26 @@ run_step() {
   "$@" >"$log" 2>&1
   local status=$?
   tail -n 25 "$log"
-  local listed=0
-  grep -q "^$name[[:space:]]" "$known" && listed=1
-  if [ $status -eq 0 ] && [ $listed -eq 0 ]; then
-    passed=$((passed + 1)); summary+=("PASS   $name ($((SECONDS - start)) s)")
-  elif [ $status -ne 0 ] && [ $listed -eq 1 ]; then
-    expected=$((expected + 1)); summary+=("XFAIL  $name ($((SECONDS - start)) s): $(grep "^$name[[:space:]]" "$known" | cut -f2-)")
-  elif [ $status -eq 0 ]; then
-    failed=$((failed + 1)); summary+=("XPASS  $name: passes but is listed as a known failure")
-  else
-    failed=$((failed + 1)); summary+=("FAIL   $name ($((SECONDS - start)) s, exit $status)")
-  fi
+  judge "$name" $status $((SECONDS - start))
+}
+
+# A background step writes its status when done; a step that never wrote
+# one is judged as failed.
+background() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  "$@" >"$BUILD/ci/$name.log" 2>&1
+  local status=$?
+  echo "$status $((SECONDS - start))" > "$BUILD/ci/$name.status"
+  return $status
+}
+
+collect() {
+  local name=$1
+  echo "=== $name (background)"
+  tail -n 25 "$BUILD/ci/$name.log" 2>/dev/null
+  judge "$name" $(cat "$BUILD/ci/$name.status" 2>/dev/null || echo "missing 0")
 }
 
 if [ ! -f "$known" ]; then
@@ -43,7 +67,20 @@ if [ ! -f "$known" ]; then
 fi
 
 run_step tools       bash flow/check_tools.sh
+
+# Long chains
+# Synthesis, place and route and the testbench build take most of the time,
+# so they start first and run beside the quick steps.
+rm -f "$BUILD"/ci/*.status
+( background synth make --no-print-directory synth &&
+  background pack make --no-print-directory pack SEED=2 ) &
+implementation=$!
+background tb-build make --no-print-directory tb-build &
+testbench=$!
+
+# Quick steps
 run_step pinplan     bash flow/check_pins.sh
+run_step pnr-cases   bash tests/cases/pnr/run_cases.sh
 run_step lint        make --no-print-directory lint
 run_step model-test  make --no-print-directory model-test
 run_step unit-io     make --no-print-directory unit-io
@@ -51,17 +88,21 @@ run_step unit-table  make --no-print-directory table-unit
 run_step unit-meter  make --no-print-directory unit-meter-session
 run_step unit-lane   make --no-print-directory lane-unit
 run_step mutants     python3 tools/mutate.py run --build "$BUILD"
-run_step tb-build    make --no-print-directory tb-build
 
-# The short tests run side by side in one call; each is then judged as a
-# step of its own against the known failures.
+# Short top-level tests
+# They run side by side in one call; each is then judged as a step of its
+# own against the known failures.
+wait $testbench
+collect tb-build
 make --no-print-directory tb-short > "$BUILD/ci/tb-short.log" 2>&1
 tail -n 12 "$BUILD/ci/tb-short.log"
 for test in $(cat tests/cases/top/short.list); do
   run_step "tb-$test" bash -c "grep -q '^test $test: PASSED' '$BUILD/tb/short/$test.log' && [ \"\$(cat '$BUILD/tb/short/$test.rc')\" = 0 ]"
 done
-run_step synth       make --no-print-directory synth
-run_step pack        make --no-print-directory pack SEED=2
+
+wait $implementation
+collect synth
+collect pack
 
 echo
 echo "=== summary"

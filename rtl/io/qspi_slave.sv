@@ -130,15 +130,35 @@ module qspi_slave #(
   // --------------------------------------------------------------------------
   // Read word selection
   // --------------------------------------------------------------------------
-  logic        head_current, load_edge;
+  // Words of a burst arrive in address order. missed counts the words sent as
+  // 0xFFFFFFFF whose fetch is still to come, and that many words of the burst
+  // are dropped at the head, so a late fetch never goes out in the place of a
+  // later word. At MISSED_STUCK the count stops and the rest of the burst
+  // reads 0xFFFFFFFF.
+  localparam logic [7:0] MISSED_STUCK = 8'hFF;
+
+  logic        head_current, head_usable, load_edge;
   logic [31:0] next_word;
+  logic [7:0]  missed;
 
   assign head_current = !resp_empty && (resp_head[33:32] == epoch);
+  assign head_usable  = head_current && missed == '0;
   assign load_edge    = dummy_done || (phase == READ_DATA && word_done);
-  assign next_word    = head_current ? resp_head[31:0] : 32'hFFFF_FFFF;
+  assign next_word    = head_usable ? resp_head[31:0] : 32'hFFFF_FFFF;
 
-  // Stale words are popped whenever they reach the head
-  assign resp_pop = !resp_empty && (!head_current || load_edge);
+  // Stale and late words are popped whenever they reach the head
+  assign resp_pop = !resp_empty && (!head_usable || load_edge);
+
+  always_ff @(posedge sclk or posedge rst_frame) begin
+    if (rst_frame)
+      missed <= '0;
+    else if (missed == MISSED_STUCK)
+      missed <= MISSED_STUCK;
+    else if (load_edge && !head_usable && !head_current)
+      missed <= missed + 1'b1;
+    else if (!load_edge && head_current && missed != '0)
+      missed <= missed - 1'b1;
+  end
 
   // --------------------------------------------------------------------------
   // Shift, phase and read data

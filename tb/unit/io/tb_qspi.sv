@@ -158,15 +158,24 @@ module tb_qspi;
   // Core slave: memory with a slow, varying acknowledge
   // --------------------------------------------------------------------------
   // Acknowledge 2 to 16 cycles after the request, up to the 178 ns that a
-  // read slave is allowed at 16 dummy cycles.
+  // read slave is allowed at 16 dummy cycles. A read of an address in
+  // slow_reads, or of any address while every_read_cycles is set, takes that
+  // many cycles instead.
   logic [31:0] memory [logic [21:0]];
+  int          slow_reads [logic [21:0]];
+  int          every_read_cycles = 0;
   int          wait_cycles = 0;
   int          core_writes = 0;
+  logic [31:0] expected_burst[$];
 
   always @(posedge clk_core) begin
     core_ack <= 1'b0;
     if (core_req && !core_ack) begin
-      if (wait_cycles == 0) wait_cycles = 1 + $urandom_range(0, 14);
+      if (wait_cycles == 0) begin
+        if (!bus_we && slow_reads.exists(bus_addr)) wait_cycles = slow_reads[bus_addr];
+        else if (!bus_we && every_read_cycles != 0) wait_cycles = every_read_cycles;
+        else                                        wait_cycles = 1 + $urandom_range(0, 14);
+      end
       wait_cycles--;
       if (wait_cycles == 0) begin
         core_ack <= 1'b1;
@@ -241,6 +250,81 @@ module tb_qspi;
   endtask
 
   // --------------------------------------------------------------------------
+  // Slow reads inside a burst
+  // --------------------------------------------------------------------------
+  // A word that is not at the head of the read FIFO at its load edge must
+  // read 0xFFFFFFFF, and every other word must read its own value.
+  function automatic logic [31:0] unwritten(input logic [23:0] address);
+    return ~{10'd0, address[23:2]};
+  endfunction
+
+  function automatic int misplaced(input logic [23:0] base, input logic [31:0] words[$]);
+    int count = 0;
+    foreach (words[i]) if (words[i] != unwritten(base + 24'(4 * i)) && words[i] != 32'hFFFF_FFFF) count++;
+    return count;
+  endfunction
+
+  function automatic string show(input logic [23:0] base, input logic [31:0] words[$]);
+    string text = "";
+    foreach (words[i])
+      text = {text, $sformatf(" %0d:%s", i,
+                              words[i] == unwritten(base + 24'(4 * i)) ? "own" :
+                              words[i] == 32'hFFFF_FFFF                ? "late" :
+                              $sformatf("%h", words[i]))};
+    return text;
+  endfunction
+
+  task automatic slow_burst_checks();
+    logic [31:0] words[$];
+    logic [23:0] base;
+    int          late;
+
+    // Word 2 of a 7-word burst answers 444 ns after its request, just past
+    // its load edge, and the other words in 4 cycles
+    base = 24'h050000;
+    for (int i = 0; i < 7; i++) slow_reads[base[23:2] + 22'(i)] = 4;
+    slow_reads[base[23:2] + 22'd2] = 40;
+    read_burst(base, 7, words);
+    slow_reads.delete();
+    $display("one slow word:%s", show(base, words));
+    check(words[0] == unwritten(base) && words[1] == unwritten(base + 24'd4),
+          "one slow word: words 0 and 1 read their own values");
+    check(words[2] == 32'hFFFF_FFFF, $sformatf("one slow word: word 2 reads %h, not late", words[2]));
+    check(misplaced(base, words) == 0,
+          $sformatf("one slow word: %0d words carry another word's value", misplaced(base, words)));
+    check(words[4] == unwritten(base + 24'd16) && words[5] == unwritten(base + 24'd20) &&
+          words[6] == unwritten(base + 24'd24), "one slow word: words 4 to 6 read their own values");
+
+    // The next burst must not see anything of the slow one
+    read_burst(24'h030000, 4, words);
+    check(words[0:3] == expected_burst[0:3], "burst after a slow burst reads back correctly");
+
+    // Every read takes 17 cycles (189 ns), so the port falls behind the host
+    // for good
+    base = 24'h058000;
+    every_read_cycles = 17;
+    read_burst(base, 16, words);
+    every_read_cycles = 0;
+    $display("every word slow:%s", show(base, words));
+    late = 0;
+    foreach (words[i]) if (words[i] == 32'hFFFF_FFFF) late++;
+    check(late != 0, "every word slow: some words are late");
+    check(misplaced(base, words) == 0,
+          $sformatf("every word slow: %0d words carry another word's value", misplaced(base, words)));
+
+    read_burst(24'h030000, 4, words);
+    check(words[0:3] == expected_burst[0:3], "burst after an every-word-slow burst reads back correctly");
+
+    // A burst long enough for the count of missed words to reach its limit
+    base = 24'h060000;
+    every_read_cycles = 17;
+    read_burst(base, 1200, words);
+    every_read_cycles = 0;
+    check(misplaced(base, words) == 0,
+          $sformatf("1,200-word slow burst: %0d words carry another word's value", misplaced(base, words)));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
   initial begin
@@ -271,6 +355,7 @@ module tb_qspi;
     // Bursts of 16 words each way
     expected = {};
     for (int i = 0; i < 16; i++) expected.push_back($urandom);
+    expected_burst = expected;
     write_burst(24'h030000, expected);
     read_burst(24'h030000, 16, words);
     check(words == expected, "16-word burst reads back the 16-word burst write");
@@ -294,6 +379,9 @@ module tb_qspi;
       read_word(24'h040000 + 24'(4 * i), value);
       check(value == 32'(i * 3 + 1), $sformatf("early-closed write %0d reads %h", i, value));
     end
+
+    // Slow reads inside a burst
+    slow_burst_checks();
 
     check(!overflow, "no write word lost");
     $display("%0d passed, %0d failed", passed, failed);

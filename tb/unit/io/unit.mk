@@ -2,7 +2,7 @@
 # unit.mk : io unit testbenches and lint
 # ============================================================================
 
-IO_UNIT_DIR ?= build/unit/io
+IO_UNIT_DIR ?= $(BUILD)/unit/io
 IO_VFLAGS   := --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Itb/unit/io
 
 IO_COMMON := rtl/pkg/upf_pkg.sv rtl/common/sync_2ff.sv rtl/common/reset_sync.sv \
@@ -18,16 +18,18 @@ IO_MODELS := tb/models/ecp5_sim.sv
 # ----------------------------------------------------------------------------
 # Testbenches
 # ----------------------------------------------------------------------------
-IO_TESTS := tb_rx_port tb_clock_loss tb_rgmii_tx tb_qspi tb_resets
+IO_TESTS := tb_rx_port tb_clock_loss tb_rgmii_tx tb_qspi tb_qspi_fetch tb_resets
 
 IO_SOURCES_tb_rx_port    := $(IO_MODELS) $(IO_COMMON) $(IO_RX) tb/unit/io/rgmii_source.sv
 IO_SOURCES_tb_clock_loss := $(IO_MODELS) $(IO_COMMON) $(IO_RX) tb/unit/io/rgmii_source.sv
 IO_SOURCES_tb_rgmii_tx   := $(IO_MODELS) $(IO_TX)
 IO_SOURCES_tb_qspi       := $(IO_COMMON) $(IO_REGS)
+IO_SOURCES_tb_qspi_fetch := $(IO_COMMON) $(IO_REGS) rtl/session/session_table.sv
 IO_SOURCES_tb_resets     := $(IO_COMMON) rtl/io/reset_ctrl.sv rtl/io/mdio_master.sv rtl/io/global_regs.sv
 
 $(IO_UNIT_DIR)/%/run: tb/unit/io/%.sv tb/unit/io/eth_frames.svh tb/unit/io/rgmii_source.sv \
-                      $(IO_MODELS) $(IO_COMMON) $(IO_RX) $(IO_TX) $(IO_REGS) $(IO_OTHER)
+                      $(IO_MODELS) $(IO_COMMON) $(IO_RX) $(IO_TX) $(IO_REGS) $(IO_OTHER) \
+                      rtl/session/session_table.sv
 	@mkdir -p $(@D)
 	verilator $(IO_VFLAGS) --Mdir $(@D) --top-module $* -o run $(IO_SOURCES_$*) $<
 

@@ -157,7 +157,7 @@ module table_sched #(
   logic        issue_read, issue_write, decide, any_grant, reading;
   logic        counter_read_ready, counter_write_ready, maint_groups_ready, writes_ready;
   logic        write_granted, drain_check, draining_now, drain_stop;
-  logic        want_write, write_ok, pick_counter_write;
+  logic        want_write, write_ok, read_ok, pick_counter_write;
 
   // Issue of the granted burst, cancelled if the lookup queue was reset
   assign lookup_take       = grant_lookup && lookup_valid;
@@ -201,9 +201,12 @@ module table_sched #(
   assign want_write    = writes_ready && ((draining_now && !drain_stop) || !other_reads || queue_high);
 
   // Turnaround as it will stand in the cycle of the granted command. A
-  // cancelled lookup counts as a read, which only delays a write.
+  // cancelled lookup counts as a read, which only delays a write. A read is
+  // not granted in a write's cycle, which leaves the deselect cycle that the
+  // late sram_clk needs between write data and the read data behind it.
   assign reading  = grant_lookup || grant_counter_read || grant_maint_read || in_read_burst;
   assign write_ok = reading ? (TURNAROUND <= 1) : (32'(since_read) >= TURNAROUND - 1);
+  assign read_ok  = !issue_write;
 
   assign pick_counter_write = counter_write_ready && (prefer_counter || !maint_groups_ready);
 
@@ -229,7 +232,7 @@ module table_sched #(
 
       if (decide) begin
         if (lookup_valid) begin
-          grant_lookup <= 1'b1;
+          grant_lookup <= read_ok;
         end else if (want_write) begin
           if (write_ok) begin
             grant_counter_write <= pick_counter_write;
@@ -237,9 +240,9 @@ module table_sched #(
             prefer_counter      <= !pick_counter_write;
           end
         end else if (counter_read_ready) begin
-          grant_counter_read <= 1'b1;
+          grant_counter_read <= read_ok;
         end else if (maint_read_valid) begin
-          grant_maint_read <= 1'b1;
+          grant_maint_read <= read_ok;
         end
       end
 

@@ -12,7 +12,14 @@ module sram_nobl #(
   parameter real         HOLD_NS     = 0.3,
   parameter bit          INIT        = 1'b0,
   parameter logic [35:0] INIT_VALUE  = '0,
-  parameter bit          STOP        = 1'b1
+  parameter bit          STOP        = 1'b1,
+  // Data bus drive windows at the SRAM pins, for the turnaround check. The
+  // SRAM figures count from the sram_clk edge at the ODDR, the card figures
+  // from the clk_sram edge that launches the write data.
+  parameter real         SRAM_ON_NS  = 3.36,
+  parameter real         SRAM_OFF_NS = 7.04,
+  parameter real         CARD_ON_NS  = 2.88,
+  parameter real         CARD_OFF_NS = 4.21
 ) (
   input  logic        sram_clk,
   input  logic [19:0] sram_a,
@@ -53,13 +60,17 @@ module sram_nobl #(
   int unsigned unwritten_reads;
   int unsigned contentions;
   int unsigned protocol_errors;
+  int unsigned write_turnarounds;
+  int unsigned read_turnarounds;
 
   initial begin
-    reads           = 0;
-    writes          = 0;
-    unwritten_reads = 0;
-    contentions     = 0;
-    protocol_errors = 0;
+    reads             = 0;
+    writes            = 0;
+    unwritten_reads   = 0;
+    contentions       = 0;
+    protocol_errors   = 0;
+    write_turnarounds = 0;
+    read_turnarounds  = 0;
     if (INIT) begin
       for (int i = 0; i < (1 << 20); i++) begin
         memory[i]  = INIT_VALUE;
@@ -72,6 +83,51 @@ module sram_nobl #(
     end
   end
 
+
+  // --------------------------------------------------------------------------
+  // Turnaround at the pins
+  // --------------------------------------------------------------------------
+  // The read data placement below folds every pin delay into the capture
+  // edge and so hides the half-cycle clock offset. Drive windows are worked
+  // out here in pin time instead. A read holds the bus from the edge after its
+  // address to the edge after that, and the card drives write data for one
+  // cycle from the second clk_sram edge after its address.
+  realtime sram_off_at = 0.0;
+  realtime card_off_at = 0.0;
+
+  task automatic check_turnaround(input bit read, input bit write);
+    realtime now, start;
+
+    now = $realtime;
+
+    if (read) begin
+      start = now + PERIOD_NS + SRAM_ON_NS;
+      if (start < card_off_at) begin
+        read_turnarounds = read_turnarounds + 1;
+        contentions      = contentions + 1;
+        complain($sformatf("read follows a write without a deselect cycle at %0t (%0.2f ns on both ends)",
+                           $time, card_off_at - start));
+      end
+      sram_off_at = now + 2.0 * PERIOD_NS + SRAM_OFF_NS;
+    end
+
+    if (write) begin
+      start = now + 2.0 * PERIOD_NS - PHASE_NS + CARD_ON_NS;
+      if (start < sram_off_at) begin
+        write_turnarounds = write_turnarounds + 1;
+        contentions       = contentions + 1;
+        complain($sformatf("write follows a read without a deselect cycle at %0t (%0.2f ns on both ends)",
+                           $time, sram_off_at - start));
+      end
+      card_off_at = now + 3.0 * PERIOD_NS - PHASE_NS + CARD_OFF_NS;
+    end
+  endtask
+
+  final begin
+    if (complaints != 0)
+      $display("sram_nobl: %0d contentions (%0d write and %0d read turnarounds), %0d protocol errors",
+               contentions, write_turnarounds, read_turnarounds, protocol_errors);
+  end
 
   // --------------------------------------------------------------------------
   // Bus driver
@@ -148,10 +204,11 @@ module sram_nobl #(
       now_read  = sram_we_n;
       now_write = !sram_we_n;
     end
+    check_turnaround(now_read, now_write);
 
     // Write data two edges behind its address
     if (past_write[1]) begin
-      if (drive || past_read[SRAM_RD_LAT - 2] || past_read[SRAM_RD_LAT - 1]) begin
+      if (drive) begin
         contentions = contentions + 1;
         complain($sformatf("write data slot at %0t overlaps read data", $time));
       end

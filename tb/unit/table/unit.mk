@@ -37,14 +37,22 @@ $(TABLE_BUILD)/refuse/tb_stream_table: $(TABLE_SOURCES)
 	$(TABLE_VERILATOR) -GCHAIN_MAX=1 -GCOMMANDS=60 -Mdir $(TABLE_BUILD)/refuse -o tb_stream_table $(TABLE_SOURCES)
 
 # The SRAM model is built one cycle slower than the controller, which must
-# make the testbench fail
-table-unit-selfcheck: $(TABLE_BUILD)/skew/tb_stream_table
+# make the testbench fail. A controller built for a capture latency of two
+# places writes directly behind reads, and the model must report the
+# missing deselect cycle.
+table-unit-selfcheck: $(TABLE_BUILD)/skew/tb_stream_table $(TABLE_BUILD)/turnaround/tb_stream_table
 	! $(TABLE_BUILD)/skew/tb_stream_table > $(TABLE_BUILD)/skew.log 2>&1
 	grep -q 'sram_nobl: \|FAIL' $(TABLE_BUILD)/skew.log
+	! $(TABLE_BUILD)/turnaround/tb_stream_table > $(TABLE_BUILD)/turnaround.log 2>&1
+	grep -q 'sram_nobl: write follows a read without a deselect cycle' $(TABLE_BUILD)/turnaround.log
 
 $(TABLE_BUILD)/skew/tb_stream_table: $(TABLE_SOURCES)
 	mkdir -p $(TABLE_BUILD)/skew
 	$(TABLE_VERILATOR) -GMODEL_RD_LAT=4 -GCOMMANDS=20 -Mdir $(TABLE_BUILD)/skew -o tb_stream_table $(TABLE_SOURCES)
+
+$(TABLE_BUILD)/turnaround/tb_stream_table: $(TABLE_SOURCES)
+	mkdir -p $(TABLE_BUILD)/turnaround
+	$(TABLE_VERILATOR) -GSRAM_RD_LAT=2 -GCOMMANDS=20 -Mdir $(TABLE_BUILD)/turnaround -o tb_stream_table $(TABLE_SOURCES)
 
 table-lint:
 	verilator --lint-only -Wall -I$(TABLE_ROOT)/rtl/table \

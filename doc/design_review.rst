@@ -98,11 +98,11 @@ DR-16   If reading pops the usage-record FIFO, the  medium    Reads have no side
         register port's prefetch removes words the            releases records through an           (upgrade, not built yet)
         host never receives, and later records are            acknowledge register.
         misaligned.
-DR-17   With sram_clk half a cycle late, a write    medium    One deselect cycle between a read     Specification section 12.3
-        right after a read, or a read right after             and a write in either order.          (the testbench SRAM model
-        a write, drives sram_dq from both ends for                                                  folds the pin delays and
-        up to 4 ns.                                                                                 sees only the read-to-write
-                                                                                                    case)
+DR-17   With sram_clk half a cycle late, a write    medium    One deselect cycle between a read     Specification section 12.3,
+        right after a read, or a read right after             and a write in either order.          unit targets table-unit and
+        a write, drives sram_dq from both ends for                                                  table-unit-selfcheck, top-level
+        up to 4 ns.                                                                                 tests line_rate and relocation
+                                                                                                    (the SRAM model flags both)
 DR-18   A controller that expects read data one     high      SRAM_RD_LAT of 3 at the 180-degree    Specification section 12.3,
         edge later than a real pipelined no-bus-              phase, derived from the part's        unit target table-unit-
         latency part drives it captures the wrong             timing, and a testbench SRAM model    selfcheck (a one-cycle

@@ -328,6 +328,29 @@ monitor in clk_core synchronizes. The sequence on a lost clock is:
 
 Transmission on the same port goes on throughout, because it runs on clk_tx.
 
+3.6 Timing Sign-off
+===================
+
+The card is signed off on the routed result of nextpnr-ecp5 at speed grade
+8, on the committed seed and on at least one of three others. Every clock
+of the table in 3.1 must meet its FREQUENCY, and the routed log must hold
+no hold violation. Every clock is placed on a primary global network and
+none is derived through fabric logic, because nextpnr treats global
+networks as free of skew and mistimes clocks that it relates to each
+other. A routed log that relates two clocks fails the check.
+
+The checks cover the paths listed below.
+
+==============================  ==========================================
+Paths                           Check
+==============================  ==========================================
+Register to register, setup     nextpnr, every clock
+Register to register, hold      nextpnr, inside each clock, one corner
+Clock crossings                 routed delay under the bound of 3.2
+Pins                            interface budgets of section 12 only
+Global network skew             none
+==============================  ==========================================
+
 ======================================================================
 4 Frame Formats
 ======================================================================
@@ -682,7 +705,9 @@ of the same engine, so none is lost or counted twice.
 clk_sram serves lookup bursts first, then counter read-modify-writes, then
 maintenance and host access, so relocation gets only the bandwidth that
 lookups leave. Writes are posted and drained in bursts to keep bus
-turnarounds few.
+turnarounds few. A deselect cycle is placed before every write burst and
+after it (section 12.3), so a lookup that arrives during a burst waits for
+the burst and one more cycle.
 
 6.10 Behaviour after Reset
 ==========================
@@ -953,7 +978,10 @@ Upgrade image                                                    95.24
 
 The shipping image uses 45.4 % of the usable 105 Mword/s and the upgrade
 image 90.7 %, which leaves 9.8 Mword/s for relocation, host access and
-reports in the worst case. The usage demand takes 1.488 Mframe/s on the N3
+reports in the worst case. The deselect cycles of section 12.3 come out of
+the 45 Mslot/s set aside. In the worst case every counter write is drained
+alone and costs two of them, 11.90 Mslot/s in the shipping image, and the
+upgrade image's usage writes add at most 16.86 Mslot/s in all. The usage demand takes 1.488 Mframe/s on the N3
 ports too, which bounds the uplink from above, since the shortest G-PDU (a
 14-byte inner frame) takes 96 byte times, or 1.302 Mframe/s.
 
@@ -1204,9 +1232,9 @@ With the SRAM clock half a cycle late, a write directly after a read would
 meet the SRAM still driving (until 3.70 ns after the edge at which the card
 turns its drivers on at 2.88 ns), and a read directly after a write would
 find the SRAM turning on 0.02 ns after the edge while the card turns off by
-4.20 ns. The controller therefore places one deselect cycle between a read
+4.21 ns. The controller therefore places one deselect cycle between a read
 and a following write and between a write and a following read, which leaves
-5.84 ns and 2.49 ns of margin. Posting writes and draining them in bursts
+5.84 ns and 2.48 ns of margin. Posting writes and draining them in bursts
 keeps this to two cycles per burst.
 
 12.4 Quad-SPI
@@ -1219,11 +1247,19 @@ cycles, and then 8 cycles per 32-bit word.
 
 The first word of a read must be at the head of the card's read FIFO at the
 last dummy rising edge, 16 cycles (320 ns at 50 MHz) after the rising edge
-that takes the last address nibble. The worst fetch of a word is 235 ns
-(synchronizing into clk_core, waiting for the register port's table slot,
-reading, synchronizing back), which leaves 85 ns. The port fetches two words
-ahead, so each later word of a burst has two word times (320 ns) for the
-same 235 ns.
+that takes the last address nibble. The worst fetch of a word is a session
+read of 282 ns, which leaves 38 ns. It is made of the command crossing into
+clk_core (3 cycles), the bus master's take and issue (2 cycles), the session
+access with its wait for slot 8 of 9 (up to 14 cycles), the response write
+(1 cycle) and the crossing back into SCLK (3 SCLK periods, 60 ns).
+
+Fetches are serial on the one register bus, so word k of a burst must be
+usable 320 + 160 k ns after the address edge. A register slave must
+therefore sustain one read every 12 clk_core cycles and answer the first
+within 14. A session burst locks to its slot period of 9 cycles (100 ns per
+word), which meets this with no cycle to spare, so nothing can be added to
+the session read path. A word that is still late reads 0xFFFFFFFF, its
+fetch is dropped on arrival, and every later word reads its own value.
 
 The card launches each read nibble on the rising SCLK edge at which the host
 samples the previous one, so a whole SCLK period covers the card's

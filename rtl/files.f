@@ -8,6 +8,7 @@ rtl/common/pulse_sync.sv
 rtl/common/handshake_sync.sv
 rtl/common/async_fifo.sv
 rtl/common/reg_slice.sv
+rtl/common/bus_slice.sv
 rtl/io/ecp5_blackbox.sv
 rtl/io/pll_tx.sv
 rtl/io/pll_core.sv

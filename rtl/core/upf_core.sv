@@ -178,6 +178,55 @@ module upf_core
   end
 
   // ==========================================================================
+  // Register slices
+  // ==========================================================================
+  // The table and each lane get their own registered copy of the bus, so no
+  // decode or read mux path crosses the die in one clk_core cycle. Slice 0
+  // serves the table and slices 1 to 4 the four lanes. The sessions and the
+  // meters stay on the bus itself, because their reads already wait for a
+  // pipeline slot and the two cycles of a slice would break the quad-SPI read
+  // budget.
+  localparam int SLICES = 5;
+
+  logic               near_req   [SLICES];
+  logic               near_we    [SLICES];
+  logic [23:2]        near_addr  [SLICES];
+  logic [31:0]        near_wdata [SLICES];
+  logic               near_ack   [SLICES];
+  logic [31:0]        near_rdata [SLICES];
+  logic [SLICES-1:0]  far_req;
+  logic               far_ack    [SLICES];
+  logic [31:0]        far_rdata  [SLICES];
+
+  assign far_req = {lane_req, slave_req[S_TABLE]};
+
+  for (genvar i = 0; i < SLICES; i++) begin : g_slice
+    bus_slice slice (
+      .clk        (clk_core),
+      .rst        (rst_core),
+      .up_req     (far_req[i]),
+      .up_we      (bus_we),
+      .up_addr    (bus_addr),
+      .up_wdata   (bus_wdata),
+      .up_ack     (far_ack[i]),
+      .up_rdata   (far_rdata[i]),
+      .down_req   (near_req[i]),
+      .down_we    (near_we[i]),
+      .down_addr  (near_addr[i]),
+      .down_wdata (near_wdata[i]),
+      .down_ack   (near_ack[i]),
+      .down_rdata (near_rdata[i])
+    );
+  end
+
+  assign slave_ack[S_TABLE]     = far_ack[0];
+  assign slave_rdata[S_TABLE]   = far_rdata[0];
+  for (genvar n = 0; n < 4; n++) begin : g_lane_slice
+    assign lane_ack[n]   = far_ack[1 + n];
+    assign lane_rdata[n] = far_rdata[1 + n];
+  end
+
+  // ==========================================================================
   // Core globals: drain bound and age limit
   // ==========================================================================
   logic [15:0] drain_bound_us;
@@ -248,10 +297,12 @@ module upf_core
     .lk_rsp_valid, .lk_rsp_hit, .lk_rsp_blocked, .lk_rsp_session, .lk_rsp_qf,
     .lk_rsp_meter, .lk_rsp_handle,
     .cnt_valid, .cnt_ready, .cnt_handle, .cnt_drop, .cnt_reason,
-    .rb_req   (slave_req[S_TABLE]),
-    .rb_we (bus_we), .rb_addr (bus_addr), .rb_wdata (bus_wdata),
-    .rb_ack   (slave_ack[S_TABLE]),
-    .rb_rdata (slave_rdata[S_TABLE]),
+    .rb_req   (near_req[0]),
+    .rb_we    (near_we[0]),
+    .rb_addr  (near_addr[0]),
+    .rb_wdata (near_wdata[0]),
+    .rb_ack   (near_ack[0]),
+    .rb_rdata (near_rdata[0]),
     .drain_bound_us,
     .irq_refused,
     .table_ready,
@@ -282,7 +333,9 @@ module upf_core
     .now  (meter_now),
     .tick (meter_tick),
     .rb_req   (slave_req[S_METER]),
-    .rb_we (bus_we), .rb_addr (bus_addr), .rb_wdata (bus_wdata),
+    .rb_we    (bus_we),
+    .rb_addr  (bus_addr),
+    .rb_wdata (bus_wdata),
     .rb_ack   (slave_ack[S_METER]),
     .rb_rdata (slave_rdata[S_METER])
   );
@@ -333,7 +386,9 @@ module upf_core
     .ul_rsp_valid, .ul_rsp_session_valid, .ul_rsp_blocked, .ul_rsp_teid_tag,
     .ul_rsp_meter, .ul_rsp_flow_valid, .ul_rsp_flow_qfi, .ul_rsp_flow_cls,
     .rb_req   (slave_req[S_SESSION]),
-    .rb_we (bus_we), .rb_addr (bus_addr), .rb_wdata (bus_wdata),
+    .rb_we    (bus_we),
+    .rb_addr  (bus_addr),
+    .rb_wdata (bus_wdata),
     .rb_ack   (slave_ack[S_SESSION]),
     .rb_rdata (slave_rdata[S_SESSION])
   );
@@ -389,10 +444,12 @@ module upf_core
       .cnt_drop   (cnt_drop[n]),
       .cnt_reason (cnt_reason[n]),
       .age_limit_us,
-      .rb_req   (lane_req[n]),
-      .rb_we (bus_we), .rb_addr (bus_addr), .rb_wdata (bus_wdata),
-      .rb_ack   (lane_ack[n]),
-      .rb_rdata (lane_rdata[n]),
+      .rb_req   (near_req[1 + n]),
+      .rb_we    (near_we[1 + n]),
+      .rb_addr  (near_addr[1 + n]),
+      .rb_wdata (near_wdata[1 + n]),
+      .rb_ack   (near_ack[1 + n]),
+      .rb_rdata (near_rdata[1 + n]),
       .n3_mac, .n3_ipv4,
       .tx_valid (tx_valid[4 + n]),
       .tx_data  (tx_data[4 + n]),

@@ -42,6 +42,7 @@ RTL_OPERATORS = [
     ("set-to-clear",  r"<= 1'b1;",           "<= 1'b0;"),
     ("clear-to-set",  r"<= 1'b0;",           "<= 1'b1;"),
     ("drop-not",      r"!(?=[a-z_(])",       ""),
+    ("drop-term",     r"\s*&&\s*[^;&|()]+(?=;)", ""),
 ]
 LPF_OPERATORS = [
     ("halve-frequency", r"(FREQUENCY\s+(?:PORT|NET)\s+\"[^\"]+\"\s+)(\d+(?:\.\d+)?)",

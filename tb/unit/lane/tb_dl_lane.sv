@@ -369,6 +369,7 @@ module tb_dl_lane;
   int           gap = 0;
   int           out_frames = 0;
   bit           in_frame = 0;
+  bit           mac_held = 0;
   realtime      residences [$];
 
   always @(posedge clk_tx) begin
@@ -400,6 +401,19 @@ module tb_dl_lane;
       end
     end
   end
+
+  // The MAC model can hold tx_ready low between frames, which keeps a picked
+  // frame unsent. Class 0 residence is not checked while it does, because a
+  // MAC that holds off is outside the residence budget.
+  task automatic hold_mac();
+    do @(negedge clk_tx); while (in_frame || gap != 0 || !tx_ready);
+    tx_ready = 1'b0;
+    mac_held = 1;
+  endtask
+
+  task automatic release_mac();
+    tx_ready = 1'b1;
+  endtask
 
   // A head is never sent and discarded in the same cycle
   always @(posedge clk_tx)
@@ -452,9 +466,10 @@ module tb_dl_lane;
       class0_last_departure = out_first;
       class0_last_excused   = f.excused;
       residences.push_back(residence - f.excused);
-      check(residence - f.excused <= 1900.0,
-            $sformatf("class 0 residence of frame %0d: %0.0f ns, %0.0f ns excused",
-                      f.id, residence, f.excused));
+      if (!mac_held)
+        check(residence - f.excused <= 1900.0,
+              $sformatf("class 0 residence of frame %0d: %0.0f ns, %0.0f ns excused",
+                        f.id, residence, f.excused));
     end
     out_bytes.delete();
   endfunction
@@ -884,6 +899,187 @@ module tb_dl_lane;
   endtask
 
   // ==========================================================================
+  // Head aging as the port frees
+  // ==========================================================================
+  localparam int AGED_SWEEP  = 5;
+  localparam int TICK_CYCLES = 125;
+  localparam int AGED_DELAY  = 2;
+  localparam int HELD_BYTES  = 58 + 60;
+
+  task automatic read_drop(int reason, output int count);
+    bit [31:0] value;
+    rb_access(0, n6_block() + 32'h40 + 4*reason, 0, value);
+    count = int'(value);
+  endtask
+
+  // A frame is held picked by the MAC while the next frame of its class waits
+  // at the head. The MAC is let go so that the held frame ends a set number
+  // of cycles before or after the cycle in which the waiting head ages.
+  // The step reads the transmitter's time base and head stamp, because the
+  // stamp is not visible at the ports.
+  task automatic aged_head_step(int cls, bit [47:0] da, int vid, int pcp, int offset,
+                                ref int reached [$]);
+    Frame        ahead;
+    Frame        head;
+    logic [15:0] age_tick;
+    int          cycle = 0;
+    int          aged_cycle = -1;
+    int          free_cycle = -1;
+    int          distance;
+    int          aged_before;
+    int          aged_after;
+    bit          released = 0;
+    bit          sent;
+    int          fill;
+
+    read_drop(DROP_AGED, aged_before);
+    hold_mac();
+    ahead = make_frame(da, vid, pcp, 60);
+    head  = make_frame(da, vid, pcp, 60);
+    send(ahead);
+    send(head);
+
+    // Head loaded behind the picked frame
+    do begin
+      @(negedge clk_tx);
+      cycle++;
+    end while (!(dut.transmit.busy && dut.transmit.head_checked[cls] &&
+                 dut.transmit.tx_class == 2'(cls)) && cycle < 2500);
+    if (cycle == 2500) begin
+      check(0, $sformatf("class %0d offset %0d: frames not queued, verdicts %0d and %0d",
+                         cls, offset, ahead.verdict, head.verdict));
+      release_mac();
+      drain();
+      mac_held = 0;
+      return;
+    end
+    cycle = 0;
+    age_tick = dut.transmit.head_stamp[cls] + dut.transmit.age_limit + 16'd1;
+    check(16'(age_tick - dut.transmit.now_us) inside {16'd2, 16'd3},
+          $sformatf("class %0d offset %0d: head loaded in time to sweep", cls, offset));
+
+    // The head ages two cycles after the time base reaches age_tick, about
+    // 125 cycles after the tick before it. The held frame frees the port
+    // one cycle per byte after the MAC lets it go.
+    while (dut.transmit.now_us != age_tick - 16'd1) @(negedge clk_tx);
+    while (free_cycle < 0 || aged_cycle < 0) begin
+      @(negedge clk_tx);
+      cycle++;
+      if (aged_cycle < 0 && dut.transmit.aged[cls]) aged_cycle = cycle;
+      if (free_cycle < 0 && !dut.transmit.busy) begin
+        free_cycle = cycle;
+        check(released, $sformatf("class %0d offset %0d: port freed while the MAC held it",
+                                  cls, offset));
+      end
+      if (cycle == TICK_CYCLES + AGED_DELAY - HELD_BYTES + offset) begin
+        release_mac();
+        released = 1;
+      end
+      if (cycle > 400) begin
+        check(0, $sformatf("class %0d offset %0d: head never aged", cls, offset));
+        break;
+      end
+    end
+    distance = free_cycle - aged_cycle;
+    reached.push_back(distance);
+
+    idle(3_000);
+    mac_held = 0;
+    read_drop(DROP_AGED, aged_after);
+    sent = !(expected[cls].size() != 0 && expected[cls][$] == head);
+    check(int'(sent) + aged_after - aged_before == 1,
+          $sformatf("class %0d, port free %0d cycles after the head aged: sent %0d, AGED %0d",
+                    cls, distance, sent, aged_after - aged_before));
+    // A head whose turn comes in the cycle it ages is discarded
+    check(sent == (distance < 0),
+          $sformatf("class %0d, port free %0d cycles after the head aged: sent %0d",
+                    cls, distance, sent));
+    if (!sent) void'(expected[cls].pop_back());
+    fill = 11'(dut.ingress.write_pointer[cls] - dut.read_pointer_core[cls]);
+    check(fill == 0,
+          $sformatf("class %0d, port free %0d cycles after the head aged: ring holds %0d words",
+                    cls, distance, fill));
+  endtask
+
+  // The ring must still hold exactly as many frames as its green threshold
+  // allows, which fails if a frame had its words released twice.
+  task automatic ring_capacity(int cls, bit [47:0] da, int vid, int pcp);
+    Frame      burst [$];
+    bit [31:0] threshold;
+    int        fits;
+    int        kept = 0;
+    int        queued = 0;
+
+    rb_access(0, n3_block() + 32'h10 + 8*cls, 0, threshold);
+    fits = int'(threshold > 1024 ? 1024 : threshold) / 30;
+    hold_mac();
+    for (int i = 0; i < fits + 2; i++) begin
+      Frame f = make_frame(da, vid, pcp, 60);
+      send(f);
+      burst.push_back(f);
+    end
+    idle(2_000);
+    foreach (burst[i]) begin
+      if (burst[i].verdict == 0) kept++;
+      if (burst[i].verdict == DROP_QUEUE) queued++;
+    end
+    check(kept == fits && queued == 2,
+          $sformatf("class %0d ring of %0d words takes %0d frames of 30 words, %0d queue drops",
+                    cls, threshold, kept, queued));
+    release_mac();
+    drain();
+    mac_held = 0;
+  endtask
+
+  task automatic aged_head_at_free();
+    int        counts [16];
+    int        aged_total;
+    bit [47:0] da [4];
+    int        pcp [4] = '{7, 4, 2, 0};
+    $display("--- head aging in the cycle the port frees");
+    age_limit_us = 16'd2;
+
+    // C0_LIMIT is opened up so that a class 0 burst can fill its ring
+    rb_write(n3_block() + 32'h0C, 32'hFFFF);
+    for (int c = 0; c < 4; c++) begin
+      da[c] = DA_BASE + 256 + c;
+      install(da[c], 1000, pcp[c], 100 + c, 100 + c, c, 100 + c, 0);
+    end
+    idle(2_000);
+
+    for (int c = 0; c < 4; c++) begin
+      int reached [$];
+      int nearest [3] = '{0, 0, 0};
+      int earliest = 1000;
+      int latest = -1000;
+      for (int offset = -AGED_SWEEP; offset <= AGED_SWEEP; offset++)
+        aged_head_step(c, da[c], 1000, pcp[c], offset, reached);
+      foreach (reached[i]) begin
+        if (reached[i] >= -1 && reached[i] <= 1) nearest[reached[i] + 1]++;
+        if (reached[i] < earliest) earliest = reached[i];
+        if (reached[i] > latest) latest = reached[i];
+      end
+      $display("    class %0d: port free from %0d to %0d cycles after the head aged, %0d steps",
+               c, earliest, latest, reached.size());
+      check(nearest[0] != 0 && nearest[1] != 0 && nearest[2] != 0,
+            $sformatf("class %0d sweep reaches the cycle in which the head ages", c));
+    end
+
+    read_drop(DROP_AGED, aged_total);
+    age_limit_us = 16'd100;
+    idle(2_000);
+    for (int c = 0; c < 4; c++) ring_capacity(c, da[c], 1000, pcp[c]);
+    rb_write(n3_block() + 32'h0C, 32'd2000);
+
+    check_empty("aged head");
+    counts = '{default: 0};
+    counts[DROP_AGED]  = aged_total;
+    counts[DROP_QUEUE] = 4 * 2;
+    check_drops("aged head", counts);
+    clear_drops();
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
   initial begin
@@ -908,6 +1104,7 @@ module tb_dl_lane;
     transmit_reset();
     core_reset();
     age_discard();
+    aged_head_at_free();
 
     $display("%0d passed, %0d failed", passed, failed);
     lane_exit(failed != 0 ? 1 : 0);

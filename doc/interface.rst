@@ -456,4 +456,9 @@ Frames at a reset of their domain   As in Specification section 3.4. No port tak
 Two host transactions               The register port takes one transaction at a time in CS_N order.
                                     Register reads have no side effects, so repeated or prefetched
                                     reads change nothing.
+A queued head reaching AGE_LIMIT    The head is discarded as AGED and not sent. It is counted once
+in the cycle its turn comes         and its ring words are released once.
+A late read word of a burst         The word reads 0xFFFFFFFF and its fetch is dropped when it
+                                    arrives. Every later word of the burst reads its own value, or
+                                    0xFFFFFFFF if it is late too.
 ==================================  ================================================================

@@ -11,6 +11,12 @@ set out      $::env(OUT)
 # ----------------------------------------------------------------------------
 yosys read_slang -D SYNTHESIS -f $rtl_list --top $top
 
+# Every reset synchronizer stays a cell of its own. Merged, the four lanes'
+# identical synchronizers became one pair of flip-flops whose reset crossed
+# the die into every lane's logic (5.1 ns of routing in one clk_core path).
+yosys select -assert-min 20 w:*stages %ci1 t:\$aldff %i
+yosys setattr -set keep 1 w:*stages %ci1 t:\$aldff %i
+
 # ----------------------------------------------------------------------------
 # Map
 # ----------------------------------------------------------------------------

@@ -81,20 +81,53 @@ module table_host #(
     end
   end
 
-  assign request_push = lookup_any && !request_full && !link_rst;
-  assign request_data = {lookup_lane, lookup_key[lookup_lane]};
   assign lk_req_ready = link_rst ? 4'b0000 : ~lookup_held;
 
-  always_ff @(posedge clk or posedge link_rst) begin
-    if (link_rst) begin
+  // --------------------------------------------------------------------------
+  // Lookups in flight
+  // --------------------------------------------------------------------------
+  // A lane pairs responses with its frames by order alone, and a clk_sram
+  // reset empties both crossings and the lookup pipeline. Every request is
+  // therefore kept here until its response is popped, and the unanswered ones
+  // are sent again from the oldest once the link is out of reset.
+  localparam int KEPT_LOG2 = 4;
+
+  logic [64:0]        kept [1 << KEPT_LOG2];
+  logic [KEPT_LOG2:0] kept_write, kept_send, kept_read;
+  logic               kept_room, take, resend;
+
+  assign kept_room    = (kept_write - kept_read) != (KEPT_LOG2 + 1)'(1 << KEPT_LOG2);
+  assign take         = lookup_any && kept_room;
+  assign resend       = kept_send != kept_write;
+  assign request_push = (resend || take) && !request_full && !link_rst;
+  assign request_data = resend ? kept[kept_send[KEPT_LOG2-1:0]] : {lookup_lane, lookup_key[lookup_lane]};
+
+  always_ff @(posedge clk) begin
+    if (take) kept[kept_write[KEPT_LOG2-1:0]] <= {lookup_lane, lookup_key[lookup_lane]};
+  end
+
+  // The send pointer goes back to the oldest unanswered request in every
+  // cycle of the link reset, not only the first, because the reset is
+  // asserted asynchronously.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
       lookup_held <= '0;
       lookup_turn <= '0;
+      kept_write  <= '0;
+      kept_send   <= '0;
+      kept_read   <= '0;
     end else begin
       for (int n = 0; n < 4; n++) begin
         if (lk_req_valid[n] && lk_req_ready[n]) lookup_held[n] <= 1'b1;
-        else if (request_push && lookup_lane == 2'(n)) lookup_held[n] <= 1'b0;
+        else if (take && lookup_lane == 2'(n)) lookup_held[n] <= 1'b0;
       end
-      if (request_push) lookup_turn <= lookup_lane + 1'b1;
+      if (take) begin
+        lookup_turn <= lookup_lane + 1'b1;
+        kept_write  <= kept_write + 1'b1;
+      end
+      if (response_pop) kept_read <= kept_read + 1'b1;
+      if (link_rst)          kept_send <= kept_read;
+      else if (request_push) kept_send <= kept_send + 1'b1;
     end
   end
 
@@ -109,9 +142,9 @@ module table_host #(
   // --------------------------------------------------------------------------
   assign response_pop = !response_empty && !link_rst;
 
-  always_ff @(posedge clk or posedge link_rst) begin
-    if (link_rst) lk_rsp_valid <= '0;
-    else          lk_rsp_valid <= response_pop ? (4'b0001 << response_data[45:44]) : 4'b0000;
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) lk_rsp_valid <= '0;
+    else     lk_rsp_valid <= response_pop ? (4'b0001 << response_data[45:44]) : 4'b0000;
   end
 
   always_ff @(posedge clk) begin

@@ -170,6 +170,7 @@ module tb_stream_table;
     entry_t      old_state;
     entry_t      new_state;
     time         issued;
+    bit          reset_seen;
   } pending_t;
 
   pending_t    pending [4][$];
@@ -177,6 +178,7 @@ module tb_stream_table;
   bit          lookups_on  = 1'b0;
   int          watch_share = 0;
   int unsigned lookups_done = 0;
+  int unsigned reset_kept   = 0;
   int unsigned stall_cycles = 0;
   bit          measuring    = 1'b0;
   time         worst_latency = 0;
@@ -192,12 +194,13 @@ module tb_stream_table;
 
   for (genvar n = 0; n < 4; n++) begin : g_lane
     always @(posedge clk_core) begin
-      if (lk_req_valid[n] && lk_req_ready[n] && !dut.link_rst_core) begin
+      if (lk_req_valid[n] && lk_req_ready[n]) begin
         pending_t p;
-        p.key    = lk_req_key[n];
-        p.old_state = state_of(lk_req_key[n]);
+        p.key        = lk_req_key[n];
+        p.old_state  = state_of(lk_req_key[n]);
         p.new_state  = next_of(lk_req_key[n]);
-        p.issued = $time;
+        p.issued     = $time;
+        p.reset_seen = 1'b0;
         pending[n].push_back(p);
         lk_req_valid[n] <= 1'b0;
         gap_left[n]     <= lookup_gap;
@@ -210,9 +213,13 @@ module tb_stream_table;
         lk_req_key[n]   <= pick_key();
       end
 
-      if (dut.link_rst_core) begin
+      // A lane is reset with clk_core only. Across a clk_sram reset it keeps
+      // its request and waits for the answer to every lookup it has made.
+      if (rst_core) begin
         pending[n].delete();
         lk_req_valid[n] <= 1'b0;
+      end else if (dut.link_rst_core) begin
+        foreach (pending[n][i]) pending[n][i].reset_seen = 1'b1;
       end
 
       if (lk_rsp_valid[n]) begin
@@ -230,6 +237,7 @@ module tb_stream_table;
           seen.handle  = lk_rsp_handle[n];
           now_state    = state_of(p.key);
           now_next     = next_of(p.key);
+          if (p.reset_seen) reset_kept++;
           check(same(seen, p.old_state) || same(seen, p.new_state) || same(seen, now_state) ||
                 same(seen, now_next),
                 $sformatf("lane %0d key %h: got hit %0d h %0d, expected hit %0d h %0d",
@@ -677,7 +685,10 @@ module tb_stream_table;
 
     // Resets of one domain in mid-traffic
     core_reset();
+    lookup_gap = 20;
     for (int i = 0; i < 10; i++) sram_reset(6 * i);
+    lookup_gap = 59;
+    check(reset_kept > 0, "lookups in flight at a clk_sram reset are answered");
     for (int i = 0; i < 20; i++) read_back(known_keys[$urandom_range(known_keys.size() - 1)]);
     lookups_on = 1'b0;
     repeat (400) @(posedge clk_core);
@@ -691,6 +702,7 @@ module tb_stream_table;
     status = 0;
     $display("lookups %0d, worst latency at minimum frames %0t, installed %0d",
              lookups_done, full_rate_latency, installed.num());
+    $display("lookups in flight at clk_sram resets %0d", reset_kept);
     $display("SRAM reads %0d, writes %0d", sram.reads, sram.writes);
     $display("%0d passed, %0d failed", passed, failed);
     $fflush;

@@ -285,11 +285,14 @@ rst_core        lanes, meter pipeline, session access, egress  Lookups, meter op
                                                                frame on an N3 or N6 wire is ended with an
                                                                inverted FCS. Host accesses wait for the
                                                                reset to end.
-rst_sram        SRAM controller, scheduler, maintenance        Lookups waiting in clk_core are kept, those
-                engine, counter engine                         already sent answer a miss, counter updates
-                                                               in the crossing are lost, and a command in
-                                                               progress ends ABORTED. SRAM contents are
-                                                               kept, so installed streams are found again.
+rst_sram        SRAM controller, scheduler, maintenance        Lookups waiting in clk_core are kept and
+                engine, counter engine                         those already sent are sent again after the
+                                                               reset, answered to each lane in request
+                                                               order, so no frame is dropped for the reset.
+                                                               Counter updates in the crossing are lost,
+                                                               and a command in progress ends ABORTED. SRAM
+                                                               contents are kept, so installed streams are
+                                                               found again.
 rst_tx          transmit MACs, egress read sides,              Egress rings are emptied on both sides. Frames
                 descriptor FIFOs                               being written are dropped as QUEUE, queued
                                                                frames are discarded uncounted, and a frame

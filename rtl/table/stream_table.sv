@@ -76,6 +76,20 @@ module stream_table #(
   reset_sync link_sram (.clk(clk_sram), .rst_in(rst_core || rst_sram), .rst_out(link_rst_sram));
 
   // --------------------------------------------------------------------------
+  // SRAM side reset
+  // --------------------------------------------------------------------------
+  // rst_sram also reaches the clk_core side of the table, so its source is
+  // placed between the two halves. The clk_sram logic takes it through one
+  // more flip-flop, which is placed among that logic, so that no reset route
+  // across the die starts a clk_sram path. Assertion stays asynchronous.
+  logic sram_side_rst;
+
+  always_ff @(posedge clk_sram or posedge rst_sram) begin
+    if (rst_sram) sram_side_rst <= 1'b1;
+    else          sram_side_rst <= 1'b0;
+  end
+
+  // --------------------------------------------------------------------------
   // Crossings
   // --------------------------------------------------------------------------
   logic         request_push, request_full, request_valid, request_pop;
@@ -131,8 +145,8 @@ module stream_table #(
   /* verilator lint_on PINCONNECTEMPTY */
 
   sync_2ff ready_to_core (.clk(clk_core), .rst(link_rst_core), .d(ready_sram), .q(table_ready));
-  sync_2ff quiesce_in    (.clk(clk_sram), .rst(rst_sram), .d(quiesce_req), .q(quiesce_sram));
-  sync_2ff clear_in      (.clk(clk_sram), .rst(rst_sram), .d(clear_on_start), .q(clear_sram));
+  sync_2ff quiesce_in    (.clk(clk_sram), .rst(sram_side_rst), .d(quiesce_req), .q(quiesce_sram));
+  sync_2ff clear_in      (.clk(clk_sram), .rst(sram_side_rst), .d(clear_on_start), .q(clear_sram));
 
   // --------------------------------------------------------------------------
   // clk_core side
@@ -199,8 +213,8 @@ module stream_table #(
   logic [2:0]  return_index;
   logic [35:0] return_data;
 
-  always_ff @(posedge clk_sram or posedge rst_sram) begin
-    if (rst_sram) begin
+  always_ff @(posedge clk_sram or posedge sram_side_rst) begin
+    if (sram_side_rst) begin
       return_valid <= '0;
       lookup_last  <= 1'b0;
     end else begin
@@ -215,7 +229,7 @@ module stream_table #(
   end
 
   table_lookup lookup (
-    .clk(clk_sram), .rst(rst_sram), .link_rst(link_rst_sram), .table_ready(ready_sram),
+    .clk(clk_sram), .rst(sram_side_rst), .link_rst(link_rst_sram), .table_ready(ready_sram),
     .epoch,
     .request_valid, .request_data(request_data_sram), .request_pop,
     .response_push, .response_data(response_data_sram), .response_free,
@@ -227,7 +241,7 @@ module stream_table #(
   );
 
   table_counter counter (
-    .clk(clk_sram), .rst(rst_sram), .hold(counter_hold), .idle(counter_idle),
+    .clk(clk_sram), .rst(sram_side_rst), .hold(counter_hold), .idle(counter_idle),
     .update_valid, .update_data(update_data_sram),
     .update_pop,
     .host_valid, .host_read, .host_index, .host_take, .host_done, .host_data,
@@ -242,7 +256,7 @@ module stream_table #(
   );
 
   table_maint #(.CHAIN_MAX(CHAIN_MAX), .CLEAR_WORDS(CLEAR_WORDS)) maint (
-    .clk(clk_sram), .rst(rst_sram), .epoch,
+    .clk(clk_sram), .rst(sram_side_rst), .epoch,
     .clear_on_start(clear_sram), .table_ready(ready_sram),
     .quiesce_req(quiesce_sram), .quiesce_gnt,
     .command_valid(command_valid_sram), .command_data(command_data_sram),
@@ -259,7 +273,7 @@ module stream_table #(
   );
 
   table_sched #(.SRAM_RD_LAT(SRAM_RD_LAT)) sched (
-    .clk(clk_sram), .rst(rst_sram),
+    .clk(clk_sram), .rst(sram_side_rst),
     .lookup_valid, .lookup_h0, .lookup_h1, .lookup_take,
     .counter_read_valid, .counter_read_more, .counter_read_addr, .counter_read_entry,
     .counter_read_take,
@@ -273,7 +287,7 @@ module stream_table #(
   );
 
   sram_phy #(.SRAM_RD_LAT(SRAM_RD_LAT), .TAG_W(5)) phy (
-    .clk_sram, .rst_sram, .clk_sram_ph,
+    .clk_sram, .rst_sram (sram_side_rst), .clk_sram_ph,
     .cmd_valid, .cmd_write, .cmd_addr, .cmd_wdata, .cmd_tag,
     .rsp_valid, .rsp_tag, .rsp_data,
     .sram_clk, .sram_a, .sram_dq, .sram_bw_n, .sram_we_n, .sram_ce_n, .sram_oe_n,

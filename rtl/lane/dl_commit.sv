@@ -7,7 +7,12 @@ module dl_commit
   import dl_lane_pkg::*;
 #(
   parameter int FIXED_BT   = 125,
-  parameter int RECEIVE_BT = 25
+  parameter int RECEIVE_BT = 25,
+
+  // Idle-port latency from ADMIT to the first DA byte on TXD. The lane takes
+  // 47 to 50 byte times to its first byte, and the register slice, preamble
+  // and output cells of the MAC take 12 more.
+  parameter int ADMIT_BT   = 64
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -76,6 +81,8 @@ module dl_commit
   logic [1:0]   color;
   logic [3:0]   word;
   logic [15:0]  backlog_end;
+  logic [15:0]  soonest;
+  logic [15:0]  backlog_floor;
   logic [15:0]  departure;
   logic [15:0]  total_length;
   logic [15:0]  udp_length;
@@ -113,6 +120,16 @@ module dl_commit
   assign release_done = frame.footprint == '0 || stale || desc_room;
   assign t_pin        = frame.t_last - 16'(RECEIVE_BT);
   assign ready_time   = t_pin + 16'(FIXED_BT);
+
+  // A frame whose verdict comes late cannot leave before ADMIT_BT from now.
+  // The floor is registered, so it takes the time base of the cycle before
+  // ADMIT and allows for a step of two byte times since then.
+  assign soonest = now_bt + 16'(ADMIT_BT + 2);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                                       backlog_floor <= '0;
+    else if ($signed(backlog_end - soonest) > 0)   backlog_floor <= backlog_end;
+    else                                           backlog_floor <= soonest;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -205,7 +222,7 @@ module dl_commit
         // delay, and the residence is counted from the end of that frame, as
         // the wait behind a frame already on the wire is excused.
         ADMIT: begin
-          departure   <= $signed(backlog_end - ready_time) > 0 ? backlog_end : ready_time;
+          departure   <= $signed(backlog_floor - ready_time) > 0 ? backlog_floor : ready_time;
           wire_start  <= wire_free + 16'd8;
           excuse_from <= $signed(wire_free - t_pin) > 0 ? wire_free : t_pin;
           state       <= WIRE_WAIT;

@@ -1080,6 +1080,106 @@ module tb_dl_lane;
   endtask
 
   // ==========================================================================
+  // Late verdict
+  // ==========================================================================
+  // C0_LIMIT is lowered to 1,600 ns for the sweep, because the admission
+  // latency counts the MAC, which the bench leaves out, and the admitted
+  // frames must stay clear of the 1,900 ns residence check above. An admitted
+  // frame that leaves more than LATE_MARGIN inside the limit means the
+  // admission latency is set too long.
+  localparam bit [47:0] LATE_DA       = DA_BASE + 320;
+  localparam int        LATE_LIMIT_NS = 1600;
+  localparam int        LATE_FIRST    = 70;
+  localparam int        LATE_LAST     = 100;
+  localparam realtime   LATE_MARGIN   = 200.0;
+
+  typedef struct {
+    realtime lateness;
+    int      verdict;
+    realtime residence;
+  } late_step_t;
+
+  realtime lookup_answered = 0;
+
+  always @(posedge clk_core)
+    if (lk_rsp_valid) lookup_answered = $realtime;
+
+  // A single class 0 frame on an idle port has its lookup answer held back by
+  // the given number of core cycles beyond the usual latency.
+  task automatic late_verdict_step(int delay, output late_step_t step);
+    Frame f;
+    int   measured;
+    idle(2_000);
+    f = make_frame(LATE_DA, 1200, 7, 60);
+    measured = residences.size();
+    lookup_latency = 30 + delay;
+    send(f);
+    lookup_latency = 30;
+    idle(3_000);
+
+    step.lateness  = lookup_answered - f.eop_time;
+    step.verdict   = f.verdict;
+    step.residence = residences.size() > measured ? residences[$] : -1.0;
+    check(f.verdict == 0 || f.verdict == DROP_LATE,
+          $sformatf("late verdict %0d cycles: verdict %0d", delay, f.verdict));
+    check((f.verdict == 0) == (residences.size() > measured),
+          $sformatf("late verdict %0d cycles: sent exactly when admitted", delay));
+    if (f.verdict == 0)
+      check(step.residence <= LATE_LIMIT_NS,
+            $sformatf("late verdict %0d cycles: residence %0.1f ns over %0d ns", delay,
+                      step.residence, LATE_LIMIT_NS));
+  endtask
+
+  task automatic late_verdict();
+    int         counts [16];
+    late_step_t steps [$];
+    int         admitted = 0;
+    int         refused = 0;
+    realtime    latest_admitted = -1.0e9;
+    realtime    earliest_refused = 1.0e9;
+    realtime    longest = 0;
+    $display("--- class 0 verdict held back past its departure");
+    install(LATE_DA, 1200, 7, 120, 120, 0, 120, 0);
+    rb_write(n3_block() + 32'h0C, LATE_LIMIT_NS);
+
+    for (int delay = LATE_FIRST; delay <= LATE_LAST; delay++) begin
+      late_step_t step;
+      late_verdict_step(delay, step);
+      steps.push_back(step);
+    end
+
+    foreach (steps[i])
+      if (steps[i].verdict == 0) begin
+        admitted++;
+        if (steps[i].lateness > latest_admitted) latest_admitted = steps[i].lateness;
+        if (steps[i].residence > longest) longest = steps[i].residence;
+      end else if (steps[i].verdict == DROP_LATE) begin
+        refused++;
+        if (steps[i].lateness < earliest_refused) earliest_refused = steps[i].lateness;
+      end
+    $display("    admitted %0d, refused %0d, latest admitted answer %0.1f ns, earliest refused %0.1f ns",
+             admitted, refused, latest_admitted, earliest_refused);
+    $display("    longest admitted residence %0.1f ns", longest);
+
+    // The sweep must cross the point at which the frame turns LATE
+    check(admitted >= 3 && refused >= 3,
+          $sformatf("late verdict sweep: %0d admitted and %0d refused", admitted, refused));
+    check(latest_admitted < earliest_refused + CORE_HALF * 2,
+          $sformatf("late verdict: admitted at %0.1f ns, refused at %0.1f ns", latest_admitted,
+                    earliest_refused));
+    check(longest >= LATE_LIMIT_NS - LATE_MARGIN,
+          $sformatf("late verdict: longest admitted residence %0.1f ns, limit %0d ns", longest,
+                    LATE_LIMIT_NS));
+
+    rb_write(n3_block() + 32'h0C, 32'd2000);
+    check_empty("late verdict");
+    counts = '{default: 0};
+    counts[DROP_LATE] = refused;
+    check_drops("late verdict", counts);
+    clear_drops();
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
   initial begin
@@ -1105,6 +1205,7 @@ module tb_dl_lane;
     core_reset();
     age_discard();
     aged_head_at_free();
+    late_verdict();
 
     $display("%0d passed, %0d failed", passed, failed);
     lane_exit(failed != 0 ? 1 : 0);

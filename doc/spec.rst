@@ -931,7 +931,7 @@ prediction is:
 
 ::
 
-   ready      = t_pin + F
+   ready      = max(t_pin + F, t_a + K)
    departure  = max(ready, backlog_end, wire_free + 8)
    residence  = departure - max(t_pin, wire_free)
    residence > C0_LIMIT / 8 (truncated)  : discard as LATE
@@ -953,6 +953,16 @@ the class 0 frame and, through backlog_end, of every class 0 frame behind
 it, while its wait is taken out of the residence. A frame of a lower class
 does not start on N3 while a class 0 frame is between its classification and
 the head of its ring.
+
+t_a is the time at which the frame's verdict reaches admission, after its
+lookup, session read and meter. K = 64 byte times (512 ns) is the latency
+from admission to the first destination address byte on TXD with the port
+idle: 47 to 50 byte times in the lane, 12 in the MAC's register slice,
+preamble and output cells, and 2 of margin. With a prompt verdict t_a + K is
+below t_pin + F and changes nothing. A frame whose verdict comes late, such
+as one whose lookup waited out a clk_sram reset, has its departure
+predicted from the time it can really leave and is discarded as LATE when
+that exceeds the limit. Like F, K must not be below the true latency.
 
 Residence is measured from the last FCS byte on RXD to the first destination
 address byte on TXD, less the time in that interval during which a frame of

@@ -11,12 +11,30 @@ limit=$4
 plusargs=$5
 shift 5
 
+# Tests are named on the command line, or read from a list file after
+# --list, one a line with its own plusargs after the name and # comments
+tests=()
+if [ "${1:-}" = "--list" ]; then
+  if [ ! -r "${2:-}" ]; then
+    echo "no test list at ${2:-(none given)}"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+  while IFS= read -r line; do
+    line=${line%%#*}
+    line=$(echo "$line" | xargs)
+    [ -n "$line" ] && tests+=("$line")
+  done < "$2"
+else
+  tests=("$@")
+fi
+
 if [ ! -x "$binary" ]; then
   echo "no testbench binary at $binary"
   echo "0 passed, 1 failed"
   exit 1
 fi
-if [ $# -eq 0 ]; then
+if [ ${#tests[@]} -eq 0 ]; then
   echo "no test given"
   echo "0 passed, 1 failed"
   exit 1
@@ -25,17 +43,21 @@ mkdir -p "$logs"
 
 # One process per test, so that a hang or crash costs only that test
 run_one() {
-  local name=$1
-  timeout "$limit" "$binary" "+test=$name" $plusargs > "$logs/$name.log" 2>&1
+  local name=${1%% *}
+  local extra=""
+  [ "$name" != "$1" ] && extra=${1#* }
+  # shellcheck disable=SC2086
+  timeout "$limit" "$binary" "+test=$name" $plusargs $extra > "$logs/$name.log" 2>&1
   echo "$?" > "$logs/$name.rc"
 }
 export -f run_one
 export binary logs limit plusargs
-printf '%s\n' "$@" | xargs -P "$jobs" -I{} bash -c 'run_one {}'
+printf '%s\n' "${tests[@]}" | xargs -P "$jobs" -I{} bash -c 'run_one "$1"' _ {}
 
 passed=0
 failed=0
-for name in "$@"; do
+for spec in "${tests[@]}"; do
+  name=${spec%% *}
   result=$(grep -E "^test $name: (PASSED|FAILED)" "$logs/$name.log" | tail -1)
   code=$(cat "$logs/$name.rc" 2>/dev/null || echo missing)
   if [ "$code" = "0" ] && [[ "$result" == *PASSED ]]; then

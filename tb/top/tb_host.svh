@@ -38,6 +38,12 @@
 
   stream_t streams[$];
 
+  // Streams of the last set-up placed by preload and through the host, and
+  // the host insertions by the number of entries they moved
+  int preloaded      = 0;
+  int host_installed = 0;
+  int insert_moves[32];
+
   localparam logic [47:0] SOURCE_MAC = 48'h02_5E_00_00_00_01;
   localparam int          PEERS_USED = 4;
 
@@ -71,6 +77,9 @@
   // ==========================================================================
   // Stream commands
   // ==========================================================================
+  // Status word of the last command, with the moves of an insertion in [20:16]
+  logic [31:0] command_status;
+
   task automatic stream_command(logic [3:0] opcode, logic [62:0] key, logic [31:0] fields,
                                 int handle, output logic [3:0] result, input int timeout_us = 1000);
     logic [31:0] words[$];
@@ -97,7 +106,8 @@
         end
       end while (status[CMD_BUSY] || status[3:0] == STATUS_BUSY);
     end while (status[3:0] == STATUS_NOT_READY);
-    result = status[3:0];
+    command_status = status;
+    result         = status[3:0];
   endtask
 
   function automatic logic [31:0] stream_fields(stream_t stream);
@@ -127,6 +137,13 @@
     end
     if (result != insert_status(expected))
       fail($sformatf("insert of %016h gives status %0d, model %0d", stream.key, result, expected));
+    if (result == STATUS_OK) begin
+      int moves = int'(command_status[20:16]);
+      if (moves != tb_model_last_moves())
+        fail($sformatf("insert of %016h moved %0d entries, model %0d", stream.key, moves,
+                       tb_model_last_moves()));
+      insert_moves[moves]++;
+    end
     streams[index].installed = (expected == 0);
   endtask
 
@@ -333,11 +350,118 @@
   // block command
   int install_blocked[$];
 
+  // ==========================================================================
+  // Table preload
+  // ==========================================================================
+  // With +preload=N the first N streams of a set-up are placed by the model
+  // alone and its table image is written into the SRAM model, because each
+  // host insertion costs about 2.4 us of simulated time. The model places
+  // every stream as the card does, so the card then holds what the same
+  // insertions through the host would have left.
+  localparam int TABLE_WORDS  = 'h80000;
+  localparam int COUNTER_BASE = 'h80000;
+
+  function automatic void preload_stream(int index);
+    stream_t stream = streams[index];
+    int      result = tb_model_insert(longint'(stream.key), stream.session, stream.qf,
+                                      stream.meter, int'(stream.blocked), stream.handle);
+    if (result != 0)
+      fail($sformatf("model refuses preloaded stream %0d (%016h) with status %0d", index,
+                     stream.key, result));
+    streams[index].installed = (result == 0);
+    preloaded++;
+  endfunction
+
+  // Every table word is written, the empty slots too, and both counter words
+  // of each preloaded handle are cleared as an INSERT clears them. No SRAM
+  // access is in flight, because nothing is sent before the table is set up.
+  function automatic void preload_table();
+`ifdef TB_NO_SRAM
+    fail("the table preload needs the SRAM model");
+`else
+    for (int address = 0; address < TABLE_WORDS; address++) begin
+      sram.memory[address]  = 36'(tb_model_sram_word(address));
+      sram.written[address] = 1'b1;
+    end
+    foreach (streams[i])
+      if (streams[i].installed)
+        for (int word = 0; word < 2; word++) begin
+          sram.memory[COUNTER_BASE + 2 * streams[i].handle + word]  = '0;
+          sram.written[COUNTER_BASE + 2 * streams[i].handle + word] = 1'b1;
+        end
+`endif
+  endfunction
+
+  // Slots are compared by valid bit, and a valid slot word by word. A delete
+  // clears only the valid bit of a slot, so the words of an empty slot are
+  // free.
+  function automatic void check_table_image();
+`ifndef TB_NO_SRAM
+    int differences = 0;
+    for (int way = 0; way < 2; way++)
+      for (int slot = 0; slot < 65536; slot++) begin
+        int          base = (way << 18) | (slot << 2);
+        logic [35:0] card_words[3], model_words[3];
+        bit          card_valid, model_valid, same;
+        for (int k = 0; k < 3; k++) begin
+          card_words[k]  = sram.memory[base + k];
+          model_words[k] = 36'(tb_model_sram_word(base + k));
+        end
+        card_valid  = (card_words[1][27] === 1'b1);
+        model_valid = model_words[1][27];
+        same        = (card_valid == model_valid);
+        if (same && model_valid)
+          for (int k = 0; k < 3; k++) same &= (card_words[k] === model_words[k]);
+        if (!same) begin
+          differences++;
+          if (differences <= 4)
+            fail($sformatf("table way %0d slot %0d holds %09h %09h %09h, model %09h %09h %09h", way,
+                           slot, card_words[2], card_words[1], card_words[0], model_words[2],
+                           model_words[1], model_words[0]));
+        end
+      end
+    if (differences > 0) fail($sformatf("%0d table slots differ from the model", differences));
+    else note($sformatf("table image matches the model, %0d streams", tb_model_table_size()));
+`endif
+  endfunction
+
+  // Streams spread evenly over a range of indices are read back by OP_READ
+  task automatic read_back_streams(int first, int count, int samples);
+    int checked = 0;
+    for (int n = 0; n < samples; n++) begin
+      int          index = first + int'((longint'(n) * count) / samples);
+      bit          found;
+      logic [31:0] fields;
+      int          handle;
+      if (!streams[index].installed) continue;
+      read_stream(index, found, fields, handle);
+      if (!found || fields != stream_fields(streams[index]) || handle != streams[index].handle)
+        fail($sformatf("stream %0d reads back found %0d, fields %08h handle %0d, installed %08h and %0d",
+                       index, found, fields, handle, stream_fields(streams[index]),
+                       streams[index].handle));
+      checked++;
+    end
+    note($sformatf("%0d of streams %0d to %0d read back through the host", checked, first,
+                   first + count - 1));
+  endtask
+
+  function automatic string moves_summary();
+    string text = "";
+    int    longest = 0;
+    foreach (insert_moves[m])
+      if (insert_moves[m] > 0) begin
+        text    = {text, $sformatf(" %0d:%0d", m, insert_moves[m])};
+        longest = m;
+      end
+    return $sformatf("host insertions by entries moved%s, longest chain %0d", text, longest);
+  endfunction
+
   // Ports, peers, sessions, one generous profile and the given streams. Only
   // streams whose PCP is set in pcp_mask are installed, which saves the time
   // of streams that a test never sends.
   task automatic setup_card(int stream_count, int session_count = 16, int meter_count = 16,
                             logic [7:0] pcp_mask = 8'hFF);
+    int preload;
     card_reset();
     set_ports();
     for (int p = 0; p < PEERS_USED; p++) set_peer(p, standard_peer_ipv4(p), standard_peer_mac(p));
@@ -346,12 +470,35 @@
     set_profile(0, 32000, 32000, 65535, 65535);
     for (int m = 0; m < meter_count; m++) set_meter(m, 0, 65535 << 8, 65535 << 8);
     note("ports, peers, sessions and meters set");
+
+    // Streams, the first ones preloaded when asked for
+    if (!$value$plusargs("preload=%d", preload)) preload = 0;
+    preloaded      = 0;
+    host_installed = 0;
+    foreach (insert_moves[m]) insert_moves[m] = 0;
     streams.delete();
     for (int i = 0; i < stream_count; i++) begin
       streams.push_back(make_stream(i, session_count, meter_count));
       foreach (install_blocked[k])
         if (install_blocked[k] == i) streams[i].blocked = 1;
-      if (pcp_mask[streams[i].pcp]) install_stream(i);
+      if (!pcp_mask[streams[i].pcp]) continue;
+      if (preloaded < preload) begin
+        preload_stream(i);
+        continue;
+      end
+      if (preloaded > 0 && host_installed == 0) preload_table();
+      install_stream(i);
+      host_installed++;
     end
+    if (preloaded > 0 && host_installed == 0) preload_table();
     note($sformatf("%0d streams installed", stream_count / 8 * $countones(pcp_mask)));
+
+    if (preloaded > 0) begin
+      note($sformatf("%0d streams preloaded into the SRAM model, %0d installed through the host",
+                     preloaded, host_installed));
+      note(moves_summary());
+      check_table_image();
+      read_back_streams(0, stream_count, 48);
+      if (host_installed > 0) read_back_streams(stream_count - host_installed, host_installed, 16);
+    end
   endtask

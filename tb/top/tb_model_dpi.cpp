@@ -144,10 +144,22 @@ static upf::StreamEntry make_entry(int session, int qf, int meter, int blocked, 
   return entry;
 }
 
+static upf::OpCost last_insert;
+
 int tb_model_insert(long long key, int session, int qf, int meter, int blocked, int handle) {
+  last_insert = upf::OpCost{};
   return int(card().table().insert(uint64_t(key) & upf::kKeyMask,
-                                   make_entry(session, qf, meter, blocked, handle)));
+                                   make_entry(session, qf, meter, blocked, handle), &last_insert));
 }
+
+int tb_model_last_moves() { return int(last_insert.moves); }
+
+// Table region word as the card would hold it after the same commands
+long long tb_model_sram_word(int address) {
+  return (long long)card().table().sram_word(uint32_t(address));
+}
+
+int tb_model_table_size() { return card().table().size(); }
 
 int tb_model_delete(long long key) {
   return int(card().table().remove(uint64_t(key) & upf::kKeyMask));

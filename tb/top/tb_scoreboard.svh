@@ -48,6 +48,15 @@
   // Streams whose frames must not leave after a given time
   realtime     sb_forbid_after[logic [62:0]];
 
+  // Lookups at the table port and N3 wire time of forwarded frames
+  int          sb_lookups        [4];
+  int          sb_lookup_answers [4];
+  realtime     sb_lookup_first   = 0;
+  realtime     sb_lookup_last    = 0;
+  realtime     sb_n3_first       [4];
+  realtime     sb_n3_last        [4];
+  realtime     sb_n3_busy        [4];
+
   function automatic void sb_reset();
     for (int lane = 0; lane < 4; lane++) begin
       sb_pending[lane].delete();
@@ -65,7 +74,14 @@
       sb_ident[lane]       = 0;
       sb_sequence[lane]    = 0;
       sb_idents[lane].delete();
+      sb_lookups[lane]        = 0;
+      sb_lookup_answers[lane] = 0;
+      sb_n3_first[lane]       = 0;
+      sb_n3_last[lane]        = 0;
+      sb_n3_busy[lane]        = 0;
     end
+    sb_lookup_first = 0;
+    sb_lookup_last  = 0;
     for (int r = 0; r < 8; r++) begin
       sb_taps[r].delete();
       sb_colors[r].delete();
@@ -351,6 +367,24 @@
   endfunction
 `endif
 
+  // ==========================================================================
+  // Lookup tap
+  // ==========================================================================
+`ifndef TB_NO_TAP
+  always @(posedge `TB_TABLE.clk_core) begin
+    if (!`TB_TABLE.rst_core) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (`TB_TABLE.lk_req_valid[lane] && `TB_TABLE.lk_req_ready[lane]) begin
+          sb_lookups[lane]++;
+          if (sb_lookup_first == 0) sb_lookup_first = $realtime;
+          sb_lookup_last = $realtime;
+        end
+        if (`TB_TABLE.lk_rsp_valid[lane]) sb_lookup_answers[lane]++;
+      end
+    end
+  end
+`endif
+
   // A reset of one domain loses the frames then in the card, which no rule
   // predicts. Frames that had started on the wire are set aside, and any of
   // them that still leaves is only checked for being a frame that was sent;
@@ -462,6 +496,9 @@
 
     if (source.cls == 0) sb_class0_residence(lane, source, out);
     sb_wire_busy(lane, out, source.cls);
+    if (sb_n3_first[lane] == 0) sb_n3_first[lane] = out.t_first - 64.0;
+    sb_n3_last[lane] = out.t_last + 4.0 + 96.0;
+    sb_n3_busy[lane] += out.t_last + 4.0 + 96.0 - (out.t_first - 64.0);
     if (sb_verbose)
       note($sformatf("N3 port %0d: %s class %0d color %0d in %0.1f out %0.1f ident %04h", lane,
                      source.describe(), source.cls, source.color, source.t_last, out.t_first, ident));

@@ -53,23 +53,80 @@
   // ==========================================================================
   // line_rate
   // ==========================================================================
+  // With a preload, every eighth frame of a lane goes to a stream installed
+  // through the host, so those insertions see traffic on every lane.
   task automatic test_line_rate();
     int count  = arg_int("streams", long_run ? 32768 : 256);
     int frames = arg_int("frames", long_run ? 20000 : 300);
+    int handles;
     setup_card(count, 64, 64);
     spread_drift(1);
     sb_allow_shed = 1;
     for (int i = 0; i < frames; i++)
-      for (int lane = 0; lane < 4; lane++)
-        sb_send_stream(lane, streams[pick(count)], 64, 12);
-    finish_traffic(QUIET_US, count < 1024 ? count : 1024);
+      for (int lane = 0; lane < 4; lane++) begin
+        int index = pick(count);
+        if (preloaded > 0 && host_installed > 0 && (i + lane) % 8 == 7)
+          index = count - host_installed + pick(host_installed);
+        sb_send_stream(lane, streams[index], 64, 12);
+      end
+
+    handles = count < 1024 ? count : 512;
+    finish_traffic(QUIET_US, handles);
+    if (preloaded > 0 && host_installed > 0)
+      sb_check_stream_counters(count - host_installed, host_installed < 512 ? host_installed : 512);
+
     for (int lane = 0; lane < 4; lane++) begin
       logic [31:0] value;
       reg_read(port_reg(lane, PORT_RX_OVERFLOW), value);
       if (value != 0) fail($sformatf("N6 port %0d receive overflow count %0d", lane, value));
     end
     if (sb_dropped[DROP_MISS] != 0) fail("model predicts misses for installed streams");
+    line_rate_figures();
   endtask
+
+  // Frame rate per N6 port from the start of its first frame to the start of
+  // its last, lookup rate over the same span at the table port, and the share
+  // of time each N3 wire was busy with forwarded frames
+  function automatic void line_rate_figures();
+    realtime first[4], last[4];
+    int      count[4];
+    int      lookups = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      first[lane] = 0;
+      last[lane]  = 0;
+      count[lane] = 0;
+    end
+    foreach (sb_frames[serial]) begin
+      tb_frame frame = sb_frames[serial];
+      int      lane  = frame.lane;
+      if (frame.t_first == 0) continue;
+      if (count[lane] == 0 || frame.t_first < first[lane]) first[lane] = frame.t_first;
+      if (frame.t_first > last[lane]) last[lane] = frame.t_first;
+      count[lane]++;
+    end
+
+    for (int lane = 0; lane < 4; lane++) begin
+      real rate  = (count[lane] > 1) ? (count[lane] - 1) * 1000.0 / (last[lane] - first[lane]) : 0.0;
+      real share = (sb_n3_last[lane] > sb_n3_first[lane]) ?
+                   100.0 * sb_n3_busy[lane] / (sb_n3_last[lane] - sb_n3_first[lane]) : 0.0;
+      note($sformatf("N6 port %0d: %0d frames at %0.4f Mframe/s, %0d lookups, %0d answered, %0d forwarded, N3 busy %0.2f %%",
+                     lane, count[lane], rate, sb_lookups[lane], sb_lookup_answers[lane],
+                     sb_forwarded[lane], share));
+      lookups += sb_lookups[lane];
+`ifndef TB_NO_TAP
+      if (sb_lookups[lane] != sb_sent_good[lane])
+        fail($sformatf("N6 port %0d issued %0d lookups for %0d frames", lane, sb_lookups[lane],
+                       sb_sent_good[lane]));
+      if (sb_lookup_answers[lane] != sb_lookups[lane])
+        fail($sformatf("N6 port %0d has %0d lookups answered of %0d", lane,
+                       sb_lookup_answers[lane], sb_lookups[lane]));
+`endif
+    end
+    if (sb_lookup_last > sb_lookup_first)
+      note($sformatf("%0d lookups at %0.4f M/s over %0.1f us", lookups,
+                     (lookups - 1) * 1000.0 / (sb_lookup_last - sb_lookup_first),
+                     (sb_lookup_last - sb_lookup_first) / 1000.0));
+  endfunction
 
   // ==========================================================================
   // unknown_blocked
@@ -374,6 +431,12 @@
         end
       end
     join
+
+    // The table blocks a stream from its write on, while the model changes
+    // it only at done, so every frame already sent must have arrived first.
+    for (int lane = 0; lane < 4; lane++)
+      while (phy_backlog(lane) > 0) #1000;
+    #2000;
 
     foreach (moved[i]) begin
       if (i % 2) begin
@@ -900,6 +963,14 @@
       "phy_loopback":    test_phy_loopback();
       "qspi_loopback":   test_qspi_loopback();
       "model_print":     test_model_print();
+      "register_map":     test_register_map();
+      "uplink_registers": test_uplink_registers();
+      "stream_commands":  test_stream_commands();
+      "errored_frames":   test_errored_frames();
+      "port_counters":    test_port_counters();
+      "mdio":             test_mdio();
+      "interrupts":       test_interrupts();
+      "clock_monitors":   test_clock_monitors();
       default:           fail({"no test named ", name});
     endcase
   endtask

@@ -8,6 +8,10 @@
 `define TB_METER dut.core.meters
 `endif
 
+`ifndef TB_TABLE
+`define TB_TABLE dut.core.table_unit
+`endif
+
 `ifndef TB_HOLD_LOG2
 `define TB_HOLD_LOG2 8
 `endif
@@ -240,16 +244,29 @@ module tb_top;
            g_n3[3].phy.cut_frames;
   endfunction
 
+  // The limit runs from the last frame a PHY sent, so that a long queue at
+  // line rate can drain however long it is
+  function automatic int total_backlog();
+    int total = 0;
+    for (int p = 0; p < 8; p++) total += phy_backlog(p);
+    return total;
+  endfunction
+
   task automatic wait_sent(int timeout_us = 5000);
+    int      left  = total_backlog();
     realtime limit = $realtime + timeout_us * 1000.0;
-    for (int p = 0; p < 8; p++)
-      while (phy_backlog(p) > 0) begin
-        if ($realtime > limit) begin
-          fail($sformatf("port %0d still has %0d frames to send", p, phy_backlog(p)));
-          return;
-        end
-        #1000;
+    while (left > 0) begin
+      #1000;
+      if (total_backlog() < left) begin
+        left  = total_backlog();
+        limit = $realtime + timeout_us * 1000.0;
+      end else if ($realtime > limit) begin
+        for (int p = 0; p < 8; p++)
+          if (phy_backlog(p) > 0)
+            fail($sformatf("port %0d still has %0d frames to send", p, phy_backlog(p)));
+        return;
       end
+    end
   endtask
 
   // Drift of every port, different per port and within +-100 ppm
@@ -261,6 +278,7 @@ module tb_top;
   `include "tb_host.svh"
   `include "tb_scoreboard.svh"
   `include "tb_tests.svh"
+  `include "tb_tests_more.svh"
 
   // ==========================================================================
   // Watchdog

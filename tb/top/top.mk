@@ -9,7 +9,7 @@ TB_TIMEOUT   ?= 900
 TB_PLUSARGS  ?=
 
 TB_SHORT     := $(shell cat tests/cases/top/short.list)
-TB_LONG      := $(shell cat tests/cases/top/long.list)
+TB_LONG_LIST ?= tests/cases/top/long.list
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -51,4 +51,4 @@ tb-short: tb-build
 
 tb-long: tb-build
 	bash tb/top/run_tests.sh $(TB_DIR)/obj/tb_top $(TB_DIR)/long $(TB_JOBS) 36000 \
-	    "+long +timeout_us=20000000 $(TB_PLUSARGS)" $(TB_LONG)
+	    "+long +timeout_us=20000000 $(TB_PLUSARGS)" --list $(TB_LONG_LIST)

@@ -60,12 +60,14 @@ gatesim: $(BUILD)/gatesim/$(TOP).v
 # ----------------------------------------------------------------------------
 # Line coverage
 # ----------------------------------------------------------------------------
-COVERAGE_TESTS    ?= $(TB_SHORT)
+COVERAGE_TESTS    ?= $(sort $(TB_SHORT) $(shell awk '!/^\#/ && NF { print $$1 }' $(TB_LONG_LIST)) \
+                       $(shell cat tests/cases/top/coverage.list))
 COVERAGE_MINIMUM  ?= 90
 COVERAGE_PLUSARGS ?=
 
 coverage:
-	$(MAKE) --no-print-directory tb-build BUILD=$(BUILD)/coverage TB_DEFINES="--coverage-line"
+	$(MAKE) --no-print-directory tb-build BUILD=$(BUILD)/coverage \
+	  TB_DEFINES="flow/coverage/bench_off.vlt --coverage-line $(TB_DEFINES)"
 	bash flow/coverage/run_coverage.sh $(BUILD)/coverage/tb/obj/tb_top $(BUILD)/coverage \
 	  $(TB_JOBS) $(TB_TIMEOUT) $(COVERAGE_MINIMUM) "$(COVERAGE_PLUSARGS)" $(COVERAGE_TESTS)
 

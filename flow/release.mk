@@ -67,7 +67,7 @@ COVERAGE_PLUSARGS ?=
 
 coverage:
 	$(MAKE) --no-print-directory tb-build BUILD=$(BUILD)/coverage \
-	  TB_DEFINES="flow/coverage/bench_off.vlt --coverage-line $(TB_DEFINES)"
+	  TB_DEFINES="flow/coverage/bench_off.vlt --coverage-line +define+TB_MORE_TESTS $(TB_DEFINES)"
 	bash flow/coverage/run_coverage.sh $(BUILD)/coverage/tb/obj/tb_top $(BUILD)/coverage \
 	  $(TB_JOBS) $(TB_TIMEOUT) $(COVERAGE_MINIMUM) "$(COVERAGE_PLUSARGS)" $(COVERAGE_TESTS)
 

@@ -963,6 +963,7 @@
       "phy_loopback":    test_phy_loopback();
       "qspi_loopback":   test_qspi_loopback();
       "model_print":     test_model_print();
+`ifdef TB_MORE_TESTS
       "register_map":     test_register_map();
       "uplink_registers": test_uplink_registers();
       "stream_commands":  test_stream_commands();
@@ -971,6 +972,7 @@
       "mdio":             test_mdio();
       "interrupts":       test_interrupts();
       "clock_monitors":   test_clock_monitors();
+`endif
       default:           fail({"no test named ", name});
     endcase
   endtask

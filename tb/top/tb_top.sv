@@ -278,7 +278,12 @@ module tb_top;
   `include "tb_host.svh"
   `include "tb_scoreboard.svh"
   `include "tb_tests.svh"
+
+  // The register, counter, MDIO and monitor tests make the bench's C++
+  // about five times larger, so they are built only where they run.
+`ifdef TB_MORE_TESTS
   `include "tb_tests_more.svh"
+`endif
 
   // ==========================================================================
   // Watchdog

@@ -37,7 +37,7 @@ TB_VFLAGS     = --binary --timing -j $(TB_JOBS) --top-module tb_top -o tb_top \
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: tb-build tb-short tb-long
+.PHONY: tb-build tb-short tb-long tb-more
 
 $(TB_DIR)/obj/tb_top: $(TB_DUT) $(TB_BENCH) $(TB_CXX) $(wildcard tb/top/*.svh) tb/top/top.mk
 	@mkdir -p $(TB_DIR)/obj
@@ -52,3 +52,11 @@ tb-short: tb-build
 tb-long: tb-build
 	bash tb/top/run_tests.sh $(TB_DIR)/obj/tb_top $(TB_DIR)/long $(TB_JOBS) 36000 \
 	    "+long +timeout_us=20000000 $(TB_PLUSARGS)" --list $(TB_LONG_LIST)
+
+# The register, command, error and management tests of
+# tests/cases/top/coverage.list, in a build of their own
+tb-more:
+	$(MAKE) --no-print-directory tb-build TB_DIR=$(BUILD)/tbmore \
+	    TB_DEFINES="+define+TB_MORE_TESTS $(TB_DEFINES)"
+	bash tb/top/run_tests.sh $(BUILD)/tbmore/obj/tb_top $(BUILD)/tbmore/run $(TB_JOBS) $(TB_TIMEOUT) \
+	    "$(TB_PLUSARGS)" $(shell cat tests/cases/top/coverage.list)

@@ -436,6 +436,11 @@
     bytes_t         expected_q;
     int             difference;
 
+`ifdef TB_NO_TAP
+    // Without a meter tap no frame waits for its request, so every frame
+    // whose last byte is in is judged before the one on N3 is matched.
+    sb_resolve(lane, 1);
+`endif
     serial = find_serial(out.data, INNER_OFFSET);
     if (serial < 0 || !sb_frames.exists(serial)) begin
       fail($sformatf("N3 port %0d sent a frame that no test sent: %s", lane,

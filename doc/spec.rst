@@ -150,28 +150,27 @@ The pins are the only placement constraints. Every unit is placed by
 nextpnr's static placer, and the arrangement below is the one the routed
 seeds have shown so far. The stream table fills a band along the top edge,
 under the SRAM pins of banks 0 and 1, because its clk_sram half talks to
-those I/O registers every cycle. Lane 2 sits below the table in the middle
-and lane 3 to its right, and lanes 0 and 1 fill the lower half, each with
-its ring EBRs. The meters take the left edge below the N6 ports, and the
+those I/O registers every cycle. Two lanes sit below the table and the
+other two fill the lower half, each with its ring EBRs. Which lane takes
+which place changes with the seed. The meters take the left edge below the N6 ports, and the
 sessions lie in the middle among the lanes. The receive MACs and their
 FIFOs take most of the right half, next to the N3 banks, and a strip at the
 left edge next to the N6 banks. The transmit MACs lie beside their pins.
 
-The cells of each unit, as placed in run pnr-07, and its region are given
+The cells of each unit, as placed in run pnr-08, and its region are given
 below.
 
-=====================  =============  ====================================
-Unit                   Cells          Region
-=====================  =============  ====================================
-Stream table           13,400         top band, under banks 0 and 1
-Lanes 2 and 3          6,700 each     below the table, middle and right
-Lanes 0 and 1          6,700 each     lower half
-Meters                 4,900          left edge
-Sessions               2,000          middle, among the lanes
-Receive MACs           13,200         right half and left edge
-Transmit MACs          2,000          beside their pins
-Other                  6,000          middle
-=====================  =============  ====================================
+=====================  ================  ====================================
+Unit                   Cells             Region
+=====================  ================  ====================================
+Stream table           13,680            top band, under banks 0 and 1
+Lanes 0 to 3           6,771 to 6,834    below the table and lower half
+Meters                 4,898             left edge
+Sessions               1,959             middle, among the lanes
+Receive MACs           13,200            right half and left edge
+Transmit MACs          1,984             beside their pins
+Other                  6,242             middle
+=====================  ================  ====================================
 
 A picture of the placement is kept with each run record in runs/. The EBRs
 used are 115 of 208, so the ring and table memories leave room for the

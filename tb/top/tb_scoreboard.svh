@@ -307,10 +307,13 @@
   // Every granted request and every host commit of a meter entry is replayed
   // on the model with the time stamp the pipeline held in that cycle.
 `ifndef TB_NO_TAP
-  // A host write takes the time stamp of the cycle in which the meter
-  // pipeline takes it (grant_host), which can lie a tick away from both its
-  // request and its acknowledge.
-  int          tap_request_now;
+  // A host commit is replayed in the cycle the pipeline grants it, with that
+  // cycle's time stamp. Its acknowledge comes one cycle after the first frame
+  // granted behind it, which must already see the new state. Shadow words
+  // only stage values and are replayed at their acknowledge.
+  localparam int TAP_STATE_WRITE   = 2;
+  localparam int TAP_PROFILE_WRITE = 4;
+
   logic [31:0] tap_stage [4];
   bit          tap_staged[4];
 
@@ -331,9 +334,14 @@
           ->sb_wake;
         end
       end
-      if (`TB_METER.grant_host) tap_request_now = int'(`TB_METER.now);
-      if (`TB_METER.rb_req && `TB_METER.rb_ack && `TB_METER.rb_we)
-        tap_host_write({`TB_METER.rb_addr, 2'b00}, `TB_METER.rb_wdata, tap_request_now);
+      if (`TB_METER.grant_host && int'(`TB_METER.host_kind) == TAP_STATE_WRITE)
+        tap_host_write(METER_BASE + METER_STRIDE * 24'(`TB_METER.host_index),
+                       32'(`TB_METER.host_word0), int'(`TB_METER.now));
+      if (`TB_METER.grant_host && int'(`TB_METER.host_kind) == TAP_PROFILE_WRITE)
+        tap_host_write(PROFILE_BASE + PROFILE_STRIDE * 24'(`TB_METER.host_index[7:0]),
+                       32'(`TB_METER.host_word0), int'(`TB_METER.now));
+      if (`TB_METER.rb_req && `TB_METER.rb_ack && `TB_METER.rb_we && `TB_METER.rb_addr[3:2] != 2'd0)
+        tap_host_write({`TB_METER.rb_addr, 2'b00}, `TB_METER.rb_wdata, 0);
     end
   end
 

@@ -73,7 +73,7 @@ run_step tools       bash flow/check_tools.sh
 # so they start first and run beside the quick steps.
 rm -f "$BUILD"/ci/*.status
 ( background synth make --no-print-directory synth &&
-  background pack make --no-print-directory pack SEED=2 ) &
+  background pack make --no-print-directory pack ) &
 implementation=$!
 background tb-build make --no-print-directory tb-build &
 testbench=$!

@@ -196,6 +196,11 @@ module rx_port #(
     .reg_rdata (reg_rdata)
   );
 
-  assign activity = take && rx_word.eop && !rx_word.err;
+  // The LED stretcher sits at the far edge of the die, so the strobe leaves
+  // the port from a flip-flop.
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) activity <= 1'b0;
+    else          activity <= take && rx_word.eop && !rx_word.err;
+  end
 
 endmodule

@@ -18,11 +18,12 @@ The test command, which CI runs through `.ci/run`, is:
 make test
 ```
 
-It runs `flow/ci_steps.sh`: the tool check, the pin plan against the committed LPF, Verilator lint of the whole
-design, the reference model's unit tests, the unit testbenches, the planted-fault run, the short top-level
-testbench, Yosys synthesis of the whole card and nextpnr-ecp5 place, route and pack of seed 2, the committed seed. Every step
-runs; a step listed in `tests/known_failures.txt` is reported as an expected failure, and the run fails on
-any other failure or on a listed step that passes.
+It runs `flow/ci_steps.sh`. Synthesis followed by place, route and pack of seed 4 (the committed seed), and
+the top-level testbench build, start first in the background. Beside them run the tool check, the pin plan
+against the committed LPF, the place-and-route check cases, Verilator lint of the whole design, the
+reference model's unit tests, the unit testbenches and the planted-fault run, and then the short top-level
+tests. Every step runs. A step listed in `tests/known_failures.txt` is reported as an expected failure, and
+the run fails on any other failure or on a listed step that passes.
 
 The targets are listed below.
 
@@ -33,41 +34,53 @@ The targets are listed below.
 | `make model-study` | insertion study, 32,768 streams in 4,113 key sets |
 | `make model` | both Murphi protocol models (installs rumur), outside CI |
 | `make unit-io`, `table-unit`, `unit-meter-session`, `lane-unit` | unit testbenches |
-| `make tb-short`, `make tb-long` | top-level testbench, CI set and full length |
+| `make tb-short`, `make tb-long` | top-level testbench, CI set and full length (`tests/cases/top/long.list`, about 1.5 h on 3 cores) |
 | `make synth` | Yosys `synth_ecp5 -nowidelut` with `read_slang` |
 | `make pnr SEED=n`, `make pack SEED=n` | nextpnr-ecp5 `--placer static` with its checks, then ecppack |
+| `make ooc` | the table, meters, lane and sessions placed and routed alone at clocks a third above the card's |
+| `make fourstate`, `gatesim`, `coverage`, `flash` | four-state run, netlist smoke test, line coverage, flash image |
 | `make release` | every full-size result from committed files, outside CI |
 
 `build/` holds every result and is never committed. Synthesis and place and route keep their outputs only
-when their checks pass, so a failed run is never taken for a finished one.
+when their checks pass, so a failed run is never taken for a finished one. The long top-level tests preload
+the stream table image, which the reference model places exactly as the card does, into the SRAM model
+(`+preload=N`), and install the last streams through the host.
 
 ## 2 Status
 
-The place-and-route figures below come from runs/pnr-05-table-restored.md, whose RTL, constraints and synthesis script are those of the commit that adds that record. Other figures name their run.
+The RTL was last changed in commit 8d8e395. The place-and-route figures come from run pnr-09 of that RTL
+(`runs/pnr-09-activity-strobe.md`), the unit figures out of context from run ooc-01 (commit 570105d, whose
+RTL differs only in the receive ports' activity flip-flops). Other figures name their run or commit.
 
-The table below gives the state of every target. Figures name the run or the commit they come from.
+The table below gives the state of every target.
 
 | Target | State | Figure |
 |---|---|---|
 | Insertion of 32,768 streams within the chain bound | met | every insertion of 4,113 key sets succeeds at bound 16, longest chain 13 (runs/insertion-study.md) |
 | Reference model unit tests | pass | 642 passed, 0 failed (`make model-test`) |
 | Protocol models | pass | both Murphi models clean, five planted faults caught, 3 min (`make model`) |
-| Unit testbenches | pass | io 192, stream table 25,095 and 22,697, meters 6,658,985, sessions 242,167, lane 4,611 checks, 0 failed |
-| Planted faults in CI | pass | 4 of 4 caught (`tests/mutations.tsv`) |
-| Four-state run after reset (Icarus) | pass | no unknown control output, table clear cut to 4,096 words (`make fourstate FOURSTATE_CLEAR_WORDS=4096`) |
+| Unit testbenches | pass | io 2,128, stream table 25,078 and 22,810, meters 851,112 and 5,841,996, sessions 242,875 and 4,225, lane 5,855 checks, 0 failed (CI run of commit 1d153a5) |
+| Planted faults in CI | pass | 5 of 5 caught (`tests/mutations.tsv`) |
+| Four-state run after reset (Icarus) | pass | no unknown control output, table clear cut to 4,096 words (commit 570105d) |
 | Pin plan | met | 188 ports on CABGA554 pins, rules checked against the Trellis database |
-| clk_core 90 MHz | met on seed 2 | 92.59 MHz (pnr-05) |
-| clk_sram 150 MHz | met on seed 2 | 152.16 MHz (pnr-05) |
-| clk_tx 125 MHz | met on seed 2 | 142.25 MHz (pnr-05) |
-| rx clocks 125 MHz, qspi_sclk 50 MHz, osc_25 | met on seed 2 | 143.84 MHz worst rx clock (pnr-05) |
-| Clock crossings bounded | met | 36 crossings found, each under its bound (pnr-05, `flow/crossings.tsv`) |
-| Bitstream | packs | seed 2, committed seed (`make pack`; not committed) |
-| Other seeds | open | seed 1 unfinished, seeds 3 and 4 not run |
-| Top-level testbench, short set | pass | smoke, unknown_blocked, sizes, meter, class0_burst, qspi_burst and resets pass (`make tb-short`, about 5 minutes on 3 cores) |
-| Top-level testbench, further tests | partly | line_rate, shedding, block_drain and clock_loss passed on earlier trees of this work and were not rerun on the final one; relocation passes at 512 streams and 10 insertions; sram_reset fails |
+| clk_core 90 MHz | met on seed 4 | 97.32 MHz (pnr-09) |
+| clk_sram 150 MHz | met on seed 4 | 178.92 MHz (pnr-09) |
+| clk_tx 125 MHz | met on seed 4 | 151.91 MHz (pnr-09) |
+| rx clocks 125 MHz, qspi_sclk 50 MHz, osc_25 | met on seed 4 | 136.24 MHz worst rx clock (pnr-09) |
+| Hold | met on every seed | no violation reported by nextpnr on any routed seed of pnr-08 and pnr-09 (scope in Specification section 3.6) |
+| Clock crossings bounded | met | 36 crossings found, each under its bound (pnr-09, `flow/crossings.tsv`) |
+| Bitstream | packs | seed 4, committed seed (`make pack`; not committed) |
+| Other seeds, one of three to meet every clock | missed | seeds 1 and 2 route and pass hold but miss clk_core at 87.95 and 88.81 MHz, seed 3 did not finish routing (pnr-09) |
+| Units out of context, a third above their clocks | partly | all met but the table's clk_sram, 187.79 MHz of 200 (ooc-01) |
+| Top-level testbench, short set | pass | 7 of 7 (`make tb-short`, RTL of 570105d and testbench of ce4b4e0) |
+| Long run, 32,768 streams at minimum frames on four lanes | pass | 80,000 lookups at 5.952 M/s all answered, no drop for want of a lookup, 44,020 frames byte-exact (long-01, RTL of 9e9aac4) |
+| Other long tests | partly | 9 of 12 pass (long-01, RTL of 9e9aac4); class0_burst fails one check, meter failed on the testbench's tap, sram_reset before its fixes; on the RTL of 570105d sram_reset passes at its default size (2,048 streams) |
+| Line coverage of the RTL, 90 % | met | 98.1 %, 2,802 of 2,855 lines, 21 tests (RTL of 9e9aac4) |
+| Netlist smoke test | fails | the netlist of 570105d sets up but sends none of 24 frames on N3; the RTL passes the same build |
+| CI time, aim of 20 minutes | missed | 31 minutes for commit 1d153a5 on a shared machine, 25 of them place and route of the committed seed |
 | Uplink, usage-reporting upgrade | not built | |
 
-Utilization of pnr-05: 40,268 TRELLIS_COMB of 83,640, 26,714 TRELLIS_FF, 115 DP16KD of 208, 4 MULT18X18D,
+Utilization of pnr-09 seed 4: 40,921 TRELLIS_COMB of 83,640, 27,251 TRELLIS_FF, 115 DP16KD of 208, 4 MULT18X18D,
 188 of 365 I/O, 14 primary clocks. The requirements' LUT and EBR counts are estimates and were not used as
 targets.
 
@@ -75,42 +88,72 @@ targets.
 
 Each missed target, failing test and part not yet built is listed here with its reason.
 
-1. **Timing is met on one seed only**, with thin margins: clk_sram 152.16 MHz (1.4 %) and clk_core
-   92.59 MHz (2.9 %) on seed 2 (pnr-05). Seed 1 had not finished routing and seeds 3 and 4 were not run, so
-   the release rule of the committed seed plus one of three others is not shown. The earlier table
-   (pnr-04, commit 38bf2f2) reached only 125.53 MHz; it had been restored for the sram_reset error of
-   item 6, which the same test then showed with it too.
-2. **Hold timing** is not reported by nextpnr-ecp5 and was not checked.
-3. **The uplink is not built**: decapsulator, TEID and QFI check, ARP and GTP-U echo replies, N6 egress
+1. **Timing on the other seeds**: the committed seed 4 meets every clock, but seeds 1 and 2 miss clk_core at
+   87.95 and 88.81 MHz (pnr-09), and seed 3 was stopped after 1,813 s of routing with 23,754 arcs still
+   overused. Each failing path starts at rst_core, or a receive FIFO reset
+   derived from it, whose one synchronizer drives logic over the whole die, so the worst path moves from one
+   of its loads to another with the seed. The fixes so far (the cycle-ahead scheduler of pnr-05, reset
+   synchronizers kept apart and a local reset for the table in pnr-08, a registered activity strobe in
+   pnr-09) took clk_sram from 1.4 % to at least 5 % of margin on every seed and removed the LED path. Local
+   reset flip-flops for the lanes and receive ports are the next fix.
+2. **The stream table out of context** reaches 187.79 MHz on clk_sram, 25 % above 150 MHz, not the third
+   (200 MHz) asked of each unit (ooc-01). No netlist of the table has reached 200 MHz. Attempts were the
+   cycle-ahead scheduler (194 to 196 MHz before the deselect cycle), registered queue flags and engine ports,
+   and a local reset flip-flop; the figure moves by about 20 MHz with seed and synthesis alone. On the card
+   clk_sram meets 150 MHz with 19 % to spare on seed 4 (pnr-09).
+3. **Hold** is checked only as nextpnr-ecp5 analyses it: register to register inside each clock, on global
+   networks taken as free of skew, at one corner. Global network skew, crossings (bounded by their routed
+   delay instead) and pin paths (budgets only) are not checked by any tool (Specification section 3.6).
+4. **The uplink is not built**: decapsulator, TEID and QFI check, ARP and GTP-U echo replies, N6 egress
    queues and uplink metering. N3 receive frames are drained and dropped, and the N6 transmitters stay
-   idle. The review cases that need it (DR-2 test uplink_max_burst) are not run.
-4. **The usage-reporting upgrade is not built.** The flash target places the shipping bitstream in both
+   idle. The uplink's registers (N6 C0_LIMIT, thresholds and transmit counters, N3 DROP[1..13]) read 0 and
+   ignore writes, so the top-level test uplink_registers fails (252 errors). DR-2 (uplink_max_burst) is not
+   run.
+5. **N3 TX_FRAMES and TX_BYTES are not built**: the lane's register decode has neither, so both read 0.
+   register_map (24 errors) and port_counters (8 errors) fail on them.
+6. **The usage-reporting upgrade is not built.** The flash target places the shipping bitstream in both
    slots, and the record acknowledge rule (DR-16) is specified only.
-5. **The long top-level run is not done**: minimum frames on four N6 ports with all 32,768 streams
-   (`make tb-long`) has not been run, so the line-rate target with the full table has no figure.
-6. **Top-level tests failing or not run**: the sram_reset test fails: after a clk_sram reset taken during moving insertions
-   under traffic, frames leave with another stream's meter, peer or TEID (967 errors at 512 streams and 6
-   insertions with this table, 731 with the earlier one, first near 1,440 us); relocation alone passes at 512 streams and 10 insertions, so the
-   reset path of the stream table is at fault, although its unit test takes ten such resets without a
-   torn entry. The full-size sram_reset and relocation runs (2,048 streams) were not made on the final
-   tree.
-7. **Line coverage** of the RTL by the testbench was 72.6 % on a partial run (two tests), against 90 %, and
-   has not been measured on the final tree.
-8. **Netlist smoke test**: the synthesized netlist simulated the smoke test in 14 minutes but failed as the
-   RTL then did (frames not forwarded); it has not been rerun since the RTL was fixed. Its Verilator build
-   takes 71 minutes.
-9. **Pin timing** (RGMII, SRAM, quad-SPI, MDIO) is budgeted in the specification with assumed data-sheet
-   figures and is not checked by any tool.
-10. **SRAM turnaround**: the specification requires a deselect cycle between a write and a following read
-   (DR-17); the stream table lets a read follow a write directly, and the SRAM model does not flag it.
-11. **CI takes about an hour**, against an aim of 20 minutes, because CI places and routes the whole card
-    (25 to 50 minutes) before it can pack.
-12. **Duplication**: rtl/table/table_afifo.sv repeats rtl/common/async_fifo.sv with registered flags and
-    output; the common cell was too slow for clk_sram.
-13. **Testbench shortcuts**: the top-level testbench holds the card reset for 2^8 oscillator cycles and
-    clears 4,096 table words instead of 524,288, and builds its C++ at -O1. The meter and session unit
-    testbenches read internal signals.
-14. **A clk_sram reset between two moves** of an insertion can leave one entry in both ways. Lookups,
+7. **Long test failing**: class0_burst with `+long` fails one check, a class 0 frame of N6 port 3 at
+   2,005.3 ns residence with nothing excused, on the RTL of 9e9aac4 and of 570105d alike. It is not analysed.
+   The long meter test failed on the testbench's meter tap, which replayed a host commit at its acknowledge,
+   one cycle after the first frame granted behind it. The tap replays commits at their grant since commit
+   ce4b4e0, and the long meter test passes on the RTL of 570105d (5,334 frames, 8.84 ms).
+8. **Long run on older RTL**: long-01 and the other long tests ran on the RTL of 9e9aac4. The table's
+   deselect cycle and lookup resend, the register slices, the lane's late-verdict admission and the local
+   resets came later. On the RTL of 570105d the short set, sram_reset, relocation, line_rate and block_drain
+   at 512 streams, sram_reset, relocation, clock_loss and shedding at their default sizes, and meter with
+   `+long` pass; the full-size line rate run was not repeated.
+9. **N3 carries less than it could under overload**: in long-01 each N3 wire was busy 92.5 % of the time
+   while frames were shed, about 140 ns per frame discarded as AGED at the transmitter. The cause is open.
+10. **Line coverage** (98.1 %) was measured on the RTL of 9e9aac4 and not on the final tree. The 53 lines
+   left are the uplink's (16), error paths no test reaches, such as a receive FIFO overflow (26), and
+   unreachable defaults (11).
+11. **The synthesized netlist forwards no frame.** In the netlist smoke test (`make gatesim`, the netlist of
+    commit 570105d, about an hour of simulation) the card leaves reset, clears the table, takes the host
+    set-up and 16 insertions, whose status and read-back agree with the model, and then sends none of the 24
+    frames it should forward on N3 (60 errors, "was not forwarded"). The RTL passes the smoke test in the
+    same build mode without the internal taps. So the netlist differs from the RTL, or a cell model of the
+    netlist simulation does, somewhere on the frame path from the RGMII receive cells to the transmit
+    cells. The cause is not found. Before commit 6bc2d13 the testbench could not pass this test whatever
+    the netlist did.
+12. **CI takes about half an hour**, against an aim of 20 minutes, because it must place and route the
+    card before it can pack. Three attempts: running synthesis, place and route and the testbench build
+    beside the other steps (from 72 to 31 minutes on a shared machine), router2 (222 s of routing instead
+    of 2,203 s, but clk_core fell to 65.59 MHz, run pnr-06), and removing the reset routes that made routing
+    hard (router1 607 s on seed 4, pnr-09).
+13. **A late quad-SPI read word** reads 0xFFFFFFFF, which a host cannot tell from a register that holds all
+    ones. A session read burst meets the fetch budget with no cycle to spare (Specification section 12.4),
+    so nothing can be added to that path.
+14. **Pin timing** (RGMII, SRAM, quad-SPI, MDIO) is budgeted in the specification with assumed data-sheet
+    figures and is not checked by any tool.
+15. **A clk_sram reset between two moves** of an insertion can leave one entry in both ways. Lookups,
     delete, modify and block handle both ways, but a later insertion that meets the copy can be refused.
-15. **Assumptions not checked on hardware**: the IDDRX1F nibble order and the DELAYG tap count of the RGMII
+16. **Testbench shortcuts**: the top-level testbench holds the card reset for 2^8 oscillator cycles, clears
+    4,096 table words instead of 524,288, builds its C++ at -O1, and in the long tests preloads the table
+    image. The meter, session and lane unit testbenches read internal signals, and the lane one holds its
+    MAC between frames, which the real MAC never does. tb/unit/io/tb_qspi_fetch.sv copies the register
+    bridge of upf_core and its harness repeats that of tb_qspi.sv.
+17. **Duplication**: rtl/table/table_afifo.sv repeats rtl/common/async_fifo.sv with registered flags and
+    output; the common cell was too slow for clk_sram.
+18. **Assumptions not checked on hardware**: the IDDRX1F nibble order and the DELAYG tap count of the RGMII
     receive path.

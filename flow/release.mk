@@ -8,7 +8,7 @@ UPGRADE_BIT    ?= $(SHIPPING_BIT)
 CROSSINGS_LOG  ?= $(BUILD)/pnr/seed$(SEED)/nextpnr.log
 RELEASE_BUILD  ?= $(BUILD)/release
 
-.PHONY: fourstate fourstate-build netlist gatesim gatesim-models gatesim-units coverage crossings flash release
+.PHONY: fourstate fourstate-build netlist gatesim gatesim-models gatesim-units coverage crossings flash startup usage release
 
 # ----------------------------------------------------------------------------
 # Four-state run after card reset
@@ -138,11 +138,30 @@ flash:
 	  upgrade=0x000000 fallback=$(FALLBACK_ADDR) refresh=$(SECOND_ADDR)
 
 # ----------------------------------------------------------------------------
+# Start-up with the card's own reset and table clear
+# ----------------------------------------------------------------------------
+# The card reset is held for its full 2^18 oscillator cycles and the stream
+# table clears all 524,288 words, which costs 14 ms of simulated time.
+STARTUP_TESTS ?= smoke uplink_smoke
+
+startup:
+	$(MAKE) --no-print-directory tb-short BUILD=$(BUILD)/startup TB_SHORT="$(STARTUP_TESTS)" \
+	  TB_TIMEOUT=$(GATESIM_TIMEOUT) TB_DEFINES="+define+TB_HOLD_LOG2=18"
+
+# ----------------------------------------------------------------------------
+# Cells per unit
+# ----------------------------------------------------------------------------
+usage: $(BUILD)/synth/$(TOP).json
+	$(PYTHON) tools/unit_usage.py $<
+
+# ----------------------------------------------------------------------------
 # Release
 # ----------------------------------------------------------------------------
 # Every step runs in a fresh build folder, even after an earlier failure, and
 # its log is kept. A step that cannot run counts as a failure. The figure of a
-# step is the last log line that matches its pattern.
+# step is the last log line that matches its pattern. After synthesis the
+# place-and-route seeds and the simulations run side by side in five groups,
+# each on one to four cores.
 RELEASE_LOGS := $(RELEASE_BUILD)/logs
 RELEASE_MAKE := $(MAKE) --no-print-directory BUILD=$(RELEASE_BUILD)
 
@@ -162,10 +181,19 @@ release:
 	mkdir -p $(RELEASE_LOGS)
 	@printf '%-16s %-6s %7s  %s\n' step result time figure > $(RELEASE_BUILD)/summary.txt
 	@$(RELEASE_STEP); step synth 'LUT4 +[0-9]+ of' $(RELEASE_MAKE) synth
-	@echo "=== pnr and pack, seeds $(SEEDS) side by side"
-	@printf '%s\n' $(SEEDS) | xargs -P 4 -I{} sh -c 'start=$$(date +%s); \
-	  $(RELEASE_MAKE) pack SEED={} > $(RELEASE_LOGS)/pnr-seed{}.log 2>&1; \
-	  echo $$? $$(( $$(date +%s) - start )) > $(RELEASE_LOGS)/pnr-seed{}.status'
+	@$(RELEASE_STEP); step usage '^unit_usage:' $(RELEASE_MAKE) usage
+	@$(RELEASE_STEP); \
+	( printf '%s\n' $(SEEDS) | xargs -P 4 -I{} sh -c 'start=$$(date +%s); \
+	    $(RELEASE_MAKE) pack SEED={} > $(RELEASE_LOGS)/pnr-seed{}.log 2>&1; \
+	    echo $$? $$(( $$(date +%s) - start )) > $(RELEASE_LOGS)/pnr-seed{}.status' ) & \
+	( step tb-long 'passed, [0-9]+ failed' $(RELEASE_MAKE) tb-long ) & \
+	( step gatesim '^gatesim:' $(RELEASE_MAKE) gatesim ) & \
+	( step coverage '^coverage: (PASS|FAIL)' $(RELEASE_MAKE) coverage ) & \
+	( step startup 'passed, [0-9]+ failed' $(RELEASE_MAKE) startup; \
+	  step fourstate '^fourstate: (PASS|FAIL)' $(RELEASE_MAKE) fourstate; \
+	  step model-study '.' $(RELEASE_MAKE) model-study; \
+	  step model '.' $(RELEASE_MAKE) model ) & \
+	wait
 	@for seed in $(SEEDS); do \
 	  set -- $$(cat $(RELEASE_LOGS)/pnr-seed$$seed.status 2>/dev/null || echo 1 0); \
 	  verdict=PASS; [ "$$1" = 0 ] || verdict=FAIL; \
@@ -177,12 +205,6 @@ release:
 	  step crossings-seed$$seed 'failing$$' \
 	    $(PYTHON) flow/check_crossings.py $(RELEASE_BUILD)/pnr/seed$$seed/nextpnr.log flow/crossings.tsv; \
 	done
-	@$(RELEASE_STEP); step fourstate '^fourstate: (PASS|FAIL)' $(RELEASE_MAKE) fourstate
-	@$(RELEASE_STEP); step gatesim '^gatesim:' $(RELEASE_MAKE) gatesim
-	@$(RELEASE_STEP); step coverage '^coverage: (PASS|FAIL)' $(RELEASE_MAKE) coverage
-	@$(RELEASE_STEP); step tb-long 'passed, [0-9]+ failed' $(RELEASE_MAKE) tb-long
-	@$(RELEASE_STEP); step model-study '.' $(RELEASE_MAKE) model-study
-	@$(RELEASE_STEP); step model '.' $(RELEASE_MAKE) model
 	@$(RELEASE_STEP); step flash '^flash:' $(RELEASE_MAKE) flash SEED=$(SEED)
 	@echo
 	@cat $(RELEASE_BUILD)/summary.txt

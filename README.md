@@ -40,7 +40,9 @@ The targets are listed below.
 | `make pnr SEED=n`, `make pack SEED=n` | nextpnr-ecp5 `--placer static` with its checks, then ecppack |
 | `make ooc` | the table, meters, sessions, downlink lane, uplink lane and N6 egress placed and routed alone at clocks a third above the card's |
 | `make fourstate`, `fourstate-build`, `gatesim`, `gatesim-units`, `gatesim-models`, `coverage`, `flash` | four-state run and its Icarus build alone, netlist smoke test (smoke and uplink_smoke), unit netlists beside their RTL, check that every netlist cell has a simulation model, line coverage, flash image |
-| `make release` | every full-size result from committed files, outside CI |
+| `make startup` | smoke and uplink_smoke with the card's full reset hold and the whole 524,288-word table clear |
+| `make usage` | cells of each unit in the synthesized netlist (`tools/unit_usage.py`) |
+| `make release` | every full-size result from committed files, outside CI, with the seeds and the simulations side by side |
 
 `build/` holds every result and is never committed. Synthesis and place and route keep their outputs only
 when their checks pass, so a failed run is never taken for a finished one. The long top-level tests preload

@@ -1032,6 +1032,11 @@ class sends are returned only after the frame on the wire has ended,
 because freed words are counted from the read pointer and would otherwise
 free that frame's tail.
 
+Heads are loaded from the descriptor queues one per cycle with class 0
+first. A class 0 head with no earlier class 0 descriptor queued is eligible
+to start 6 clk_tx cycles after its descriptor pointer reaches clk_tx,
+however many heads of the lower classes are being discarded.
+
 9.2 Fill Thresholds
 ===================
 

@@ -56,24 +56,33 @@ module dl_tx
   logic [3:0]  aged;
   logic [15:0] deadline;
   logic [3:0]  nonempty;
+  logic [3:0]  dropping;
   logic [3:0]  load_want;
+  logic [1:0]  load_next;
   logic        load_pending;
   logic [1:0]  load_class;
-  logic [1:0]  load_turn;
+  logic [1:0]  load_select;
 
-  // The registered queue state lags a head load by one cycle, which the
-  // two-cycle load cadence covers.
+  // The class to load is picked a cycle ahead from registered state, so
+  // that the RAM address and enable come from registers. A head discarded
+  // in this cycle counts as free, which keeps a run of discards at one load
+  // every four cycles. The classes loaded in this cycle and in the one
+  // before are left out until their pointer and head flag catch up.
   for (genvar c = 0; c < 4; c++) begin : g_queue
     always_ff @(posedge clk or posedge rst)
       if (rst) nonempty[c] <= 1'b0;
       else     nonempty[c] <= desc_read_pointer[c] != desc_write_pointer[c];
-    assign load_want[c] = nonempty[c] && !head_valid[c];
+
+    assign load_want[c] = nonempty[c] && (!head_valid[c] || dropping[c]) &&
+                          !(desc_re && load_select == 2'(c)) &&
+                          !(load_pending && load_class == 2'(c));
   end
 
-  // Heads load in turn, one class per cycle, to keep the RAM address on a
-  // registered select
-  assign desc_re    = !load_pending && load_want[load_turn];
-  assign desc_raddr = {load_turn, desc_read_pointer[load_turn][6:0]};
+  // Priority pick, class 0 first
+  assign load_next[1] = !load_want[0] && !load_want[1];
+  assign load_next[0] = !load_want[0] && (load_want[1] || !load_want[2]);
+
+  assign desc_raddr = {load_select, desc_read_pointer[load_select][6:0]};
 
   // --------------------------------------------------------------------------
   // Selection and discards
@@ -149,11 +158,16 @@ module dl_tx
   assign start       = !busy && |pickable && !reply_start;
   assign skip_start = |discard;
 
+  for (genvar c = 0; c < 4; c++) begin : g_dropping
+    assign dropping[c] = skip_start && skip_class == 2'(c);
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      desc_re      <= 1'b0;
+      load_select  <= '0;
       load_pending <= 1'b0;
       load_class   <= '0;
-      load_turn    <= '0;
       head_valid   <= '0;
       head_send    <= '0;
       head_checked <= '0;
@@ -175,12 +189,12 @@ module dl_tx
       end
     end else begin
       // Head loads
+      desc_re      <= |load_want;
+      load_select  <= load_next;
       load_pending <= desc_re;
-      load_turn    <= load_turn + 1'b1;
-      if (desc_re) begin
-        load_class                   <= load_turn;
-        desc_read_pointer[load_turn] <= desc_read_pointer[load_turn] + 1'b1;
-      end
+      load_class   <= load_select;
+      if (desc_re)
+        desc_read_pointer[load_select] <= desc_read_pointer[load_select] + 1'b1;
 
       // Ages are compared against a registered deadline, which is exact while
       // every head is examined within 32 ms of its stamp.

@@ -1104,6 +1104,51 @@ written starts no hold. The class of the shortest G-PDUs is known up to
 about 21 byte times after their last byte, and a lower-class frame that
 starts in between counts as one already on the wire.
 
+A frame or reply started on N3 inside a downlink hold would have to leave
+N3, with its preamble and gap, before the held frame can need the wire. It
+must also leave the held frame's predicted departure where it is, because
+backlog_end carries any move to the class 0 frames behind it and can make
+one of them LATE. Both conditions are taken from h, the clk_core edge at
+which the lane takes word 3 of the oldest held frame, with the figures
+below in byte times.
+
+====  ==============================================================  =================
+Name  Interval or length                                              Byte times
+====  ==============================================================  =================
+D     h to the held frame's first preamble byte on TXD, at least      125.9 (1,007 ns)
+X     h to the first pick that can see the hold, at most              5.4 (43.1 ns)
+S     pick to the first preamble byte on TXD with the MAC idle        9
+W     N3 wire time of a reply (preamble, frame, FCS and gap)          84
+W     N3 wire time of a downlink frame                                142 or more
+====  ==============================================================  =================
+
+D is the shortest path through the lookup, the session read, the meter, the
+admission steps, the header write, the descriptor crossing, the head load
+and the MAC. It takes 61 clk_core, 29 clk_sram and 17 clk_tx cycles with
+every queue and pipeline empty, and the shortest that the testbench
+measured is 1,014.7 ns. A lookup answered before the table is ready does
+not read the SRAM, but it is a miss and its frame never needs the wire. A
+frame of W byte times whose first preamble byte goes out at q leaves by
+q + W, and the wire_free that it reports is at most q + W + 2.6. The held
+frame's ready time t_pin + F is at least h + 123, because the lane takes
+its last word 11 cycles or more after word 3. The frame may therefore start
+only if
+
+::
+
+   q + W  <= h + D        : gone before the held frame needs the wire
+   q + W  <= h + 112.4    : wire_free + 8 <= t_pin + F
+
+In the worst phase of the crossing q is at least h + X + S = h + 14.4, so
+the first condition admits W up to 111.5 byte times and the second up to 98
+byte times. A downlink frame never fits. A reply fits when its preamble
+starts within 28.4 byte times of h. With the MAC idle that is a pick within
+19.4 byte times of h, which is within 14 clk_tx cycles after the
+transmitter sees class0_hold rise. A pick that follows the last byte of
+another frame waits up to 9 byte times more for that frame's FCS and gap.
+The transmitter does not use this window, and a reply waits out the hold
+like a lower-class frame (section 9.5).
+
 t_a is the time at which the frame's verdict reaches admission, after its
 lookup, session read and meter. K = 64 byte times (512 ns) is the latency
 from admission to the first destination address byte on TXD with the port

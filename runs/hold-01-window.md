@@ -33,9 +33,10 @@ are left out.
 | sizes | 6 | 1,106.2 | 1,128.7 | 1,151.1 | 752.4 | 782.9 | 813.3 |
 | smoke | 4 | 2,425.8 | 2,791.8 | 3,178.7 | 624.4 | 636.9 | 656.4 |
 
-The 920 frames fall into the ranges below. The long tails are frames that
-waited behind class 0 frames of a burst or behind a lower-class frame
-already on the wire.
+The 920 frames fall into the ranges below. The long tails from class0_start
+are longer frames, whose last bytes arrive well after word 3, and both
+tails hold frames that waited behind class 0 frames of a burst or behind a
+lower-class frame already on the wire.
 
 | class0_start to preamble (ns) | Frames | Last word to preamble (ns) | Frames |
 |---|---|---|---|
@@ -55,14 +56,14 @@ to the preamble.
 
 ## Transmitter and crossing
 
-After every pick, of class 0 and lower classes alike, the first byte reached
-the register slice before the MAC 48.0 ns (6 clk_tx cycles) later, and the
-first preamble byte followed 24.0 ns later when the MAC was idle, 96.0 ns when it was still
-sending the FCS and gap of the frame before. A lower-class start therefore
-takes 72 ns (9 byte times) from the pick to its preamble on an idle wire.
-The first clk_tx edge that reads class0_hold_tx high came 27.6 to 35.1 ns
-after class0_start in 840 holds, so the first pick that can see the hold is
-at most 43.1 ns after it.
+After every pick, of class 0 and lower classes alike, the first byte
+reached the register slice before the MAC 48.0 ns (6 clk_tx cycles) later,
+and the first preamble byte followed 24.0 ns later when the MAC was idle,
+96.0 ns when it was still sending the FCS and gap of the frame before. A
+lower-class start therefore takes 72 ns (9 byte times) from the pick to its
+preamble on an idle wire. The first clk_tx edge that reads class0_hold_tx
+high came 27.6 to 35.1 ns after class0_start in 840 holds, so the first
+pick that can see the hold is at most 43.1 ns after it.
 
 ## Downlink lane unit testbench
 

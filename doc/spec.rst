@@ -1152,7 +1152,12 @@ starts within 28.4 byte times of h. With the MAC idle that is a pick within
 transmitter sees class0_hold rise. A pick that follows the last byte of
 another frame waits up to 9 byte times more for that frame's FCS and gap.
 The transmitter does not use this window, and a reply waits out the hold
-like a lower-class frame (section 9.5).
+like a lower-class frame (section 9.5). Replies are paced at one per 8 us
+by their token bucket, and the window would tie the transmitter to the
+shortest path through the stream table, the sessions and the meters, which
+a later change there could shorten without a failing test. The N3 time
+that a downlink hold leaves idle is therefore the cost of never delaying a
+class 0 frame, and it is shed as lower-class excess.
 
 t_a is the time at which the frame's verdict reaches admission, after its
 lookup, session read and meter. K = 64 byte times (512 ns) is the latency

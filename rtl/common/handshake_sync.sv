@@ -31,16 +31,16 @@ module handshake_sync #(
   assign src_ready = !request && !acknowledge_sync;
 
   always_ff @(posedge src_clk or posedge src_rst) begin
-    if (src_rst) begin
-      request <= 1'b0;
-      held    <= '0;
-    end else if (src_valid && src_ready) begin
-      request <= 1'b1;
-      held    <= src_data;
-    end else if (acknowledge_sync) begin
-      request <= 1'b0;
-    end
+    if (src_rst)                     request <= 1'b0;
+    else if (src_valid && src_ready) request <= 1'b1;
+    else if (acknowledge_sync)       request <= 1'b0;
   end
+
+  // The held bus has no reset. A source reset can clear the request after
+  // the destination's synchronizer has caught it, and the destination then
+  // takes the bus, which must still hold the value that was sent.
+  always_ff @(posedge src_clk)
+    if (src_valid && src_ready) held <= src_data;
 
   // --------------------------------------------------------------------------
   // Destination side

@@ -66,6 +66,15 @@ module egress_port
     .clk (clk_tx), .rst_in (rst_tx || rst_core), .rst_out (egress_rst_tx)
   );
 
+  // The clk_tx side of the transmit reports takes only the core reset, so a
+  // report made before a transmit reset is still delivered, and both ends of
+  // its crossing are reset together.
+  logic report_rst_tx;
+
+  reset_sync reset_report (
+    .clk (clk_tx), .rst_in (rst_core), .rst_out (report_rst_tx)
+  );
+
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       egress_rst_core_last <= 1'b1;
@@ -265,34 +274,18 @@ module egress_port
 
   logic        lower_report;
   logic [10:0] lower_length;
-  logic        wire_pending;
-  logic [10:0] wire_rest;
-  logic        wire_ready;
   logic        wire_arrived;
   logic [10:0] wire_rest_core;
 
-  always_ff @(posedge clk_tx or posedge egress_rst_tx) begin
-    if (egress_rst_tx) begin
-      wire_pending <= 1'b0;
-      wire_rest    <= '0;
-    end else if (lower_report) begin
-      wire_pending <= 1'b1;
-      wire_rest    <= lower_length;
-    end else if (wire_ready) begin
-      wire_pending <= 1'b0;
-    end
-  end
-
-  handshake_sync #(.WIDTH(11)) sync_wire (
-    .src_clk   (clk_tx),
-    .src_rst   (egress_rst_tx),
-    .src_valid (wire_pending),
-    .src_data  (wire_rest),
-    .src_ready (wire_ready),
-    .dst_clk   (clk_core),
-    .dst_rst   (rst_core),
-    .dst_valid (wire_arrived),
-    .dst_data  (wire_rest_core)
+  report_sync #(.WIDTH(11)) sync_wire (
+    .src_clk    (clk_tx),
+    .src_rst    (report_rst_tx),
+    .src_report (lower_report),
+    .src_value  (lower_length),
+    .dst_clk    (clk_core),
+    .dst_rst    (rst_core),
+    .dst_valid  (wire_arrived),
+    .dst_value  (wire_rest_core)
   );
 
   // An old end is kept well behind the clock, not pulled up to it, so that
@@ -309,37 +302,21 @@ module egress_port
   // --------------------------------------------------------------------------
   // Transmit counting
   // --------------------------------------------------------------------------
-  // One report is held at a time. The MAC pads every frame to 64 bytes and
-  // adds preamble and gap, so frames end at least 84 clk_tx cycles apart,
-  // and the handshake returns in about ten.
+  // Each report crossing holds one report. Frames end at least 84 clk_tx
+  // cycles apart, also across a domain reset of 640 ns, and the handshake
+  // takes the next report at most 14 cycles after the last.
   logic        sent_done;
   logic [10:0] sent_length;
-  logic        sent_pending;
-  logic [10:0] sent_held;
-  logic        sent_ready;
 
-  always_ff @(posedge clk_tx or posedge egress_rst_tx) begin
-    if (egress_rst_tx) begin
-      sent_pending <= 1'b0;
-      sent_held    <= '0;
-    end else if (sent_done) begin
-      sent_pending <= 1'b1;
-      sent_held    <= sent_length;
-    end else if (sent_ready) begin
-      sent_pending <= 1'b0;
-    end
-  end
-
-  handshake_sync #(.WIDTH(11)) sync_sent (
-    .src_clk   (clk_tx),
-    .src_rst   (egress_rst_tx),
-    .src_valid (sent_pending),
-    .src_data  (sent_held),
-    .src_ready (sent_ready),
-    .dst_clk   (clk_core),
-    .dst_rst   (rst_core),
-    .dst_valid (sent_valid),
-    .dst_data  (sent_bytes)
+  report_sync #(.WIDTH(11)) sync_sent (
+    .src_clk    (clk_tx),
+    .src_rst    (report_rst_tx),
+    .src_report (sent_done),
+    .src_value  (sent_length),
+    .dst_clk    (clk_core),
+    .dst_rst    (rst_core),
+    .dst_valid  (sent_valid),
+    .dst_value  (sent_bytes)
   );
 
   // --------------------------------------------------------------------------

@@ -289,8 +289,6 @@ module dl_tx
       measure        <= 1'b0;
       tx_reply       <= 1'b0;
       frame_bytes    <= '0;
-      sent_done      <= 1'b0;
-      sent_length    <= '0;
       bytes_left     <= '0;
       fetch_pointer  <= '0;
       fetch_left     <= '0;
@@ -305,7 +303,6 @@ module dl_tx
       byte_index     <= '0;
       lead_bytes     <= '0;
       lower_report   <= 1'b0;
-      lower_length   <= '0;
     end else begin
       inflight   <= ring_re || reply_re;
       slots_used <= slots_used + {2'd0, ring_re || reply_re} - {2'd0, word_done};
@@ -370,15 +367,9 @@ module dl_tx
       lower_report <= 1'b0;
       if (accept && lead_bytes != 2'd3) begin
         lead_bytes <= lead_bytes + 1'b1;
-        if (lead_bytes == 2'd2 && (tx_class != 2'd0 || tx_reply)) begin
+        if (lead_bytes == 2'd2 && (tx_class != 2'd0 || tx_reply))
           lower_report <= 1'b1;
-          lower_length <= bytes_left > 11'd58 ? bytes_left : 11'd58;
-        end
       end
-
-      // Frames sent, with the padding and FCS that the MAC adds
-      sent_done   <= accept && tx_last;
-      sent_length <= frame_bytes;
 
       if (accept) begin
         bytes_left <= bytes_left - 1'b1;
@@ -391,6 +382,20 @@ module dl_tx
         end
       end
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Report lengths
+  // --------------------------------------------------------------------------
+  // A frame counts as sent in the cycle in which its last byte is taken.
+  // The lengths are valid with their report and have no reset, because the
+  // egress can take a report at the edge where a transmit reset starts, and
+  // a length cleared by that reset would cross with it.
+  assign sent_done = accept && tx_last;
+
+  always_ff @(posedge clk) begin
+    sent_length  <= frame_bytes;
+    lower_length <= bytes_left > 11'd58 ? bytes_left : 11'd58;
   end
 
   // Reply words have prefetch slots of their own, so that no select sits

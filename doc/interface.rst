@@ -250,7 +250,9 @@ Offset     Name         Access  Reset       Content
 
 N3 TX_FRAMES and TX_BYTES count the downlink frames and the ARP and echo
 replies sent on the port, and N6 TX_FRAMES and TX_BYTES the uplink frames,
-each with max(L, 60) + 4 bytes. Drop reasons that cannot occur in a block
+each with max(L, 60) + 4 bytes. A frame is counted once the MAC has taken
+its last byte, also when a transmit reset then cuts its padding or FCS
+(Specification section 3.4). Drop reasons that cannot occur in a block
 read 0 and ignore writes. These are reasons 11 to 13 in an N6 block and 3
 to 6 in an N3 block. After a clk_core reset the counters are cleared within
 32 clk_core cycles, during which the lane takes no frame, a counter read

@@ -216,7 +216,8 @@ derived in section 12.3. sclk runs only while qspi_cs_n is low.
 Every signal that passes between two of these clocks goes through one of
 four kinds of cell: an asynchronous FIFO with Gray-coded pointers, a
 two-stage synchronizer for a Gray counter or a level, a request/acknowledge
-handshake whose data bus is held from request to acknowledge, or a reset
+handshake whose data bus is held from request to acknowledge and has no
+reset, or a reset
 synchronizer that asserts at once and releases through two stages. nextpnr
 does not time paths between clocks, so each crossing carries a bound on its
 routed delay, which the release flow checks in the routed design against
@@ -254,7 +255,7 @@ Aged frames                           clk_tx, clk_core      pulse        11.1 ns
 Lower-class frame on the wire         clk_tx, clk_core      handshake    11.1 ns
 Frames sent                           clk_tx, clk_core      handshake    11.1 ns
 Reply slot counts                     clk_core, clk_tx      Gray, both   8.0 ns
-Egress resets                         clk_core, clk_tx      reset        period
+Egress and transmit report resets     clk_core, clk_tx      reset        period
 ====================================  ====================  ===========  =======
 
 Egress, lane and table crossings exist once per lane or once per table
@@ -301,12 +302,13 @@ No port accepts a transfer while the logic behind it is in reset. A receive
 MAC in reset ignores RX_CTL, a FIFO or handshake whose far side is in reset
 holds its ready low, and a register access to a unit in reset is held until
 the reset ends. When a reset ends, both sides of every crossing of that
-domain restart from the same empty state, and the first transfer after the
-reset is accepted in the first cycle after the unit's own reset ends. A
-stream command given within three
-clk_core cycles of the end of a clk_core or clk_sram reset ends at once with
-NOT_READY, and the host repeats it. What each reset alone clears, and what
-the other domains see, is listed below.
+domain restart from the same empty state, apart from the transmit report
+crossings, which only a clk_core reset empties (see below). The first
+transfer after the reset is accepted in the first cycle after the unit's
+own reset ends. A stream command given within three clk_core cycles of the
+end of a clk_core or clk_sram reset ends at once with NOT_READY, and the
+host repeats it. What each reset alone clears, and what the other domains
+see, is listed below.
 
 Inside clk_core, rst_core reaches each large unit through one flip-flop of
 that unit, which is placed among its logic: the core side of each receive
@@ -330,12 +332,13 @@ rst_rx[n]       receive MAC n and its FIFO, the frame being    The lane stream o
                 received                                       with an errored end (RX_ERROR) and then stays
                                                                idle.
 rst_core        lanes, meter pipeline, session access, egress  Lookups, meter operations and counter updates
-                write sides, every counter kept in clk_core,   in flight are lost. A stream command in
-                clock monitors, receive FIFO read sides        progress completes in clk_sram but reads
-                                                               ABORTED. Queued frames are discarded, and a
+                write sides, transmit report crossings, every  in flight are lost. A stream command in
+                counter kept in clk_core, clock monitors,      progress completes in clk_sram but reads
+                receive FIFO read sides                        ABORTED. Queued frames are discarded, and a
                                                                frame on an N3 or N6 wire is ended with an
-                                                               inverted FCS. Host accesses wait for the
-                                                               reset to end.
+                                                               inverted FCS. Transmit reports still in
+                                                               their crossing are lost. Host accesses wait
+                                                               for the reset to end.
 rst_sram        SRAM controller, scheduler, maintenance        Lookups waiting in clk_core are kept and
                 engine, counter engine                         those already sent are sent again after the
                                                                reset, answered to each lane in request
@@ -348,7 +351,8 @@ rst_tx          transmit MACs, egress read sides,              Egress rings are 
                 descriptor FIFOs                               being written are dropped as QUEUE, queued
                                                                frames are discarded uncounted, and a frame
                                                                on the wire is truncated, so it reaches the
-                                                               peer with a wrong FCS.
+                                                               peer with a wrong FCS. Transmit reports
+                                                               already made reach clk_core.
 card reset      everything above, registers, stream table      PHYs are held in reset.
                 region of the SRAM
 CS_N high       quad-SPI bit counter and command state         Nothing. Written words already taken are kept.
@@ -368,14 +372,15 @@ rst_rx      The open N3 frame ends with an errored end word and is dropped
 rst_core    The open frame, frame records, reply requests, the session read
             and the meter operation in flight are lost without a drop event.
             The N6 rings are emptied on both sides and a frame on the N6
-            wire is truncated. The class 0 backlog restarts from the time
-            base.
+            wire is truncated. Transmit reports still in their crossing are
+            lost. The class 0 backlog restarts from the time base.
 rst_sram    None. The uplink uses neither the SRAM nor the stream table.
 rst_tx      The N6 rings and descriptor queues are emptied on both sides.
             Frames being written or awaiting their verdict are dropped as
             QUEUE, queued frames are discarded uncounted, and a frame on the
-            N6 wire is truncated. A reply being written is finished in
-            clk_core, discarded by the reply queue and counted as QUEUE.
+            N6 wire is truncated. Transmit reports already made reach
+            clk_core. A reply being written is finished in clk_core,
+            discarded by the reply queue and counted as QUEUE.
 ==========  ================================================================
 
 A clk_core reset restarts every counter kept in clk_core from 0. Each lane
@@ -389,6 +394,60 @@ only a card reset returns to their reset values, and the sessions, peers,
 meter state, profiles and stream table. The register bus master, the
 quad-SPI write FIFO and the global registers are reset by a card reset only,
 so a write that asked for a clk_core reset is neither lost nor repeated.
+
+Each egress sends two kinds of report from clk_tx to clk_core, each by a
+handshake of its own. The wire report of a lower-class frame or reply is
+made as its first byte goes out and sets wire_free for class 0 admission
+(section 9.3). The sent report of every frame whose last byte the MAC has
+taken carries max(L, 60) + 4 bytes and is added to the port's TX_FRAMES
+and TX_BYTES counters (section 9.6). The clk_tx side of both handshakes,
+with the report that waits for each, takes only the clk_core reset of the
+lane, through a reset synchronizer of its own that asserts with rst_core
+and releases two clk_tx edges after it. A transmit reset does not reach
+it, and a clk_core reset resets both ends of the crossing together. The
+rules below hold for both egresses of a lane.
+
+====  ==========================================================================
+Rule  Transmit reports across resets
+====  ==========================================================================
+T1    A report reaches clk_core with exactly the value that the transmitter
+      reported. A report of 0 bytes, or of a value that the transmitter did
+      not report, is never delivered.
+T2    A reset of clk_tx alone (rst_tx), at any phase of the crossing, loses no
+      sent report of a frame whose last byte the MAC took before the reset,
+      and that report is counted exactly once. A frame cut by the reset is
+      not counted.
+T3    A clk_core reset of the lane drops the reports still in the crossing.
+      The transmit counters restart from 0 after their clear, and no frame
+      whose last byte the MAC took before the clk_core reset is counted after
+      it. rst_core also resets the transmit side of the egress, so no frame
+      starts while it is high.
+T4    No class 0 admission uses a wire_free earlier than the true end of a
+      lower-class frame or reply that is still on the wire, across resets of
+      either domain at any phase. The true end is the last FCS byte plus the
+      12-byte gap, in the core byte-time base, and a frame cut by rst_tx ends
+      when the MAC stops sending it.
+T5    Every report is delivered at most once.
+====  ==========================================================================
+
+The sent report is taken in the cycle in which the MAC takes the frame's
+last byte (section 9.6). A frame whose last byte was taken before a
+transmit reset is therefore counted even when the reset cuts its padding or
+FCS, and a frame that the reset cuts earlier is not. Only the pending flag
+of a report samples the transmitter at that edge. The report's length is
+copied from a transmitter register that has no reset, and the data bus of
+the handshake has no reset either, so a report taken as a reset starts
+keeps its value. A domain reset lasts 640 ns, so reports of one kind stay
+further apart than the round trip of their handshake across a reset too,
+and no waiting report is overwritten.
+
+rst_tx stops the MAC at once, so a cut frame leaves the wire within one
+clk_tx cycle, and a wire_free set for the whole frame is late but never
+early. A clk_core reset does not reach the MAC, which ends the frame on the
+wire with at most the two bytes in its register slice, the padding of a
+short frame, the FCS and the gap, about 64 byte times in all. That is
+shorter than the 640 ns (80 byte times) of a clk_core reset, so wire_free
+and the time base restart from 0 together.
 
 3.5 Receive Clock Loss
 ======================
@@ -1077,6 +1136,8 @@ transmitter has started will have left, with its FCS and gap, as the
 transmitter reports it when it starts the frame. The report is made as the
 first byte of the frame goes out and reaches clk_core 6.2 to 7.6 byte times
 later, and wire_free is set so that it is never earlier than the true end.
+A report already made reaches clk_core through a transmit reset (section
+3.4, rule T4).
 On N6 a frame under 60 bytes is counted with its padding. It delays the
 departure of
 the class 0 frame and, through backlog_end, of every class 0 frame behind
@@ -1145,11 +1206,14 @@ queue.
 
 Each egress reports every frame whose last byte the MAC has taken, with
 max(L, 60) + 4 bytes, where L is the frame length without FCS, so the count
-runs from the destination address to the FCS after padding. The report
-crosses to clk_core by a handshake, which returns in about ten clk_tx
-cycles, while frames end at least 84 byte times apart. The N3 block counts
-the downlink frames and the replies, and the N6 block the uplink frames. A
-frame cut by a reset is not counted.
+runs from the destination address to the FCS after padding. The MAC takes a
+byte when the register slice in front of it does, and the report is taken
+in that cycle. It crosses to clk_core by a handshake, which takes the next
+report at most 14 clk_tx cycles after the last, while frames end at least
+84 byte times apart. The N3 block counts the downlink frames and the
+replies, and the N6 block the uplink frames. A frame that a reset cuts
+before its last byte is taken is not counted, and section 3.4 gives the
+rules for reports across resets.
 
 ======================================================================
 10 Usage Reporting (Upgrade Image)

@@ -284,6 +284,9 @@ module tb_dl_lane;
   meter_job_t   meter_jobs [$];
   longint       core_cycle = 0;
   int           lookup_latency = 30;
+  bit           lookup_closed = 0;
+  bit           lookup_steady = 0;
+  int           meter_delay [int];
   int           meter_busy = 0;
   int           meter_requests = 0;
   int           metered_frames = 0;
@@ -292,7 +295,7 @@ module tb_dl_lane;
     core_cycle <= core_cycle + 1;
 
     // Lookup and counter ports stall at random
-    lk_req_ready <= $urandom_range(3) != 0;
+    lk_req_ready <= !lookup_closed && (lookup_steady || $urandom_range(3) != 0);
     cnt_ready    <= $urandom_range(2) != 0;
 
     if (lk_req_valid && lk_req_ready)
@@ -333,7 +336,9 @@ module tb_dl_lane;
     mt_req_ready <= !(mt_req_valid && mt_req_ready);
     if (mt_req_valid && mt_req_ready) begin
       meter_requests++;
-      meter_jobs.push_back('{due: core_cycle + 4, meter: int'(mt_req_meter)});
+      meter_jobs.push_back('{due: core_cycle + 4 + (meter_delay.exists(int'(mt_req_meter)) ?
+                                                    meter_delay[int'(mt_req_meter)] : 0),
+                             meter: int'(mt_req_meter)});
       check(mt_req_bytes == 11'(counted_frames.size() != 0 ? counted_frames[0].length + 4 : 0),
             "meter bytes equal N6 length with FCS");
     end
@@ -677,6 +682,18 @@ module tb_dl_lane;
     rx_valid = 1'b0;
   endtask
 
+  // Lane word k of a frame's N6 bytes
+  function automatic lane_word_t lane_word(Frame f, int k);
+    lane_word_t word = '0;
+    word.sop = k == 0;
+    word.eop = k == (f.length + 3) / 4 - 1;
+    word.err = word.eop && f.error;
+    word.mty = word.eop ? 2'((4 - f.length % 4) % 4) : 2'd0;
+    for (int b = 0; b < 4; b++)
+      if (4*k + b < f.length) word.data[31 - 8*b -: 8] = f.data[4*k + b];
+    return word;
+  endfunction
+
   task automatic send(Frame f);
     realtime start = wire_free > $realtime ? wire_free : $realtime;
     int      words = (f.length + 3) / 4;
@@ -686,13 +703,7 @@ module tb_dl_lane;
     for (int k = 0; k < words; k++) begin
       lane_word_t word;
       realtime    ready_at;
-      word      = '0;
-      word.sop  = k == 0;
-      word.eop  = k == words - 1;
-      word.err  = word.eop && f.error;
-      word.mty  = word.eop ? 2'((4 - f.length % 4) % 4) : 2'd0;
-      for (int b = 0; b < 4; b++)
-        if (4*k + b < f.length) word.data[31 - 8*b -: 8] = f.data[4*k + b];
+      word     = lane_word(f, k);
       ready_at = start + BYTE_NS * (word.eop ? 12 + f.length : 8 + 4*k + 4);
       while ($realtime < ready_at || hold_traffic) @(negedge clk_core);
       if (k == 0) generation = core_generation;
@@ -1718,6 +1729,337 @@ module tb_dl_lane;
   endtask
 
   // ==========================================================================
+  // N3 wire log of the hold sweeps
+  // ==========================================================================
+  // With the card's MAC model the preamble starts two byte times after the
+  // first byte is taken, the destination address two after the third, and
+  // the wire is free for the next preamble 18 byte times after the last
+  // byte. A 60-byte frame is a reply.
+  typedef struct {
+    int      cls;
+    int      length;
+    realtime first;
+    realtime preamble;
+    realtime departure;
+    realtime last;
+    realtime wire_end;
+  } wire_entry_t;
+
+  localparam realtime TX_CYCLE = 2 * TX_HALF;
+
+  wire_entry_t wire_log [$];
+  bit          wire_logging = 0;
+  int          wire_count = 0;
+  int          wire_pcp = 0;
+  realtime     wire_first;
+  realtime     wire_third;
+
+  always @(posedge clk_tx) begin
+    if (dut.egress.egress_rst_tx) begin
+      wire_count = 0;
+    end else if (tx_valid && tx_ready) begin
+      if (wire_count == 0) wire_first = $realtime;
+      if (wire_count == 2) wire_third = $realtime;
+      if (wire_count == 58 + 14) wire_pcp = int'(tx_data) >> 5;
+      wire_count++;
+      if (tx_last) begin
+        wire_entry_t entry;
+        entry.cls       = wire_count == 60 ? REPLY_ORDER : wire_count > 72 ? class_of(wire_pcp) : 3;
+        entry.length    = wire_count;
+        entry.first     = wire_first;
+        entry.preamble  = wire_first + 2 * TX_CYCLE;
+        entry.departure = wire_third + 2 * TX_CYCLE;
+        entry.last      = $realtime;
+        entry.wire_end  = $realtime + 18 * TX_CYCLE;
+        if (wire_logging) wire_log.push_back(entry);
+        wire_count = 0;
+      end
+    end
+  end
+
+  // Waits for every expected frame and verdict, without the long drain
+  task automatic settle_traffic();
+    int waited = 0;
+    idle(2_000);
+    while ((counted_frames.size() != 0 || expected[0].size() + expected[1].size() +
+            expected[2].size() + expected[3].size() + expected_replies.size() != 0) &&
+           waited < 200) begin
+      idle(1_000);
+      waited++;
+    end
+    idle(1_000);
+  endtask
+
+  // ==========================================================================
+  // Class 0 arrival against the pick of a long lower-class frame
+  // ==========================================================================
+  // Frame B (class 2, 1,518 bytes) is picked behind a class 1 frame of 300
+  // bytes, or with the port idle after its meter answer was held back. The
+  // reference is the last byte of the frame ahead plus one cycle, or the
+  // pick of B, both taken from a first pass without C. A 64-byte class 0
+  // frame C then ends from 100 byte times before the reference to 100 after.
+  // C follows a 60-byte frame D of an unknown stream, whose lookup request
+  // the bench holds back, so that the lane stalls at C's word 3 and takes it
+  // SWEEP_LAG byte times after it arrives. That is the largest lag from which
+  // a lane taking one word a cycle still reaches C's last word as it
+  // arrives, 48 byte times of wire less 12 cycles. No lower-class preamble
+  // may start on N3 after C's last FCS byte and before C leaves, and C's
+  // residence, less only the frame on TXD at its last byte, must stay under
+  // 2 us.
+  localparam int        SWEEP_SPAN  = 100;
+  localparam int        SWEEP_LAG   = 31;
+  localparam bit [47:0] SWEEP_DA    = DA_BASE + 512;
+  localparam int        IDLE_METER  = 163;
+  localparam int        IDLE_DELAY  = 250;
+
+  realtime lower_pick = 0;
+  realtime class0_word3 = 0;
+  int      sweep_late = 0;
+  realtime sweep_latest = -1.0e9;
+  realtime sweep_window = -1.0e9;
+  realtime sweep_residence = 0;
+  realtime sweep_lag_least = 1.0e9;
+  realtime sweep_lag_most = 0;
+  realtime sweep_catch_up = 0;
+  int      sweep_misses = 0;
+
+  always @(posedge clk_tx)
+    if (!dut.egress.egress_rst_tx && dut.egress.transmit.start &&
+        dut.egress.transmit.start_class != 2'd0)
+      lower_pick = $realtime;
+
+  always @(posedge clk_core)
+    if (dut.ingress.class0_start) class0_word3 = $realtime;
+
+  // As send, but the words that a stall has held back follow one a cycle,
+  // as from the receive FIFO of the card
+  task automatic send_backlogged(Frame f, realtime start);
+    int words = (f.length + 3) / 4;
+    bit taken;
+    wire_free = start + (f.length + 24) * BYTE_NS;
+    all_frames.push_back(f);
+    @(negedge clk_core);
+    for (int k = 0; k < words; k++) begin
+      realtime ready_at = start + BYTE_NS * (k == words - 1 ? 12 + f.length : 8 + 4*k + 4);
+      while ($realtime < ready_at) @(negedge clk_core);
+      rx_valid = 1'b1;
+      rx_word  = lane_word(f, k);
+      do begin
+        #0.5;
+        taken = rx_ready;
+        @(negedge clk_core);
+      end while (!taken);
+      rx_valid = 1'b0;
+    end
+    f.eop_time = $realtime - CORE_HALF;
+    if (f.counted) counted_frames.push_back(f);
+  endtask
+
+  task automatic sweep_setup(bit ahead, output realtime origin);
+    if (ahead) begin
+      hold_mac();
+      send(make_frame(SWEEP_DA + 1, 1500, 4, 300));
+      send(make_frame(SWEEP_DA + 3, 1500, 2, 1518));
+      while (counted_frames.size() != 0) @(negedge clk_core);
+      repeat (20) @(negedge clk_core);
+      @(negedge clk_tx);
+      origin = $realtime;
+      release_mac();
+    end else begin
+      @(negedge clk_core);
+      origin = $realtime;
+      send(make_frame(SWEEP_DA + 4, 1500, 2, 1518));
+    end
+  endtask
+
+  function automatic realtime sweep_reference(bit ahead);
+    if (!ahead) return lower_pick;
+    return wire_log.size() >= 2 ? wire_log[0].last + TX_CYCLE : -1.0;
+  endfunction
+
+  function automatic string sweep_name(bit ahead);
+    string name;
+    if (ahead) name = "behind a frame";
+    else       name = "port idle";
+    return name;
+  endfunction
+
+  task automatic sweep_step(bit ahead, int offset, realtime reference_delay);
+    Frame    c;
+    Frame    d;
+    realtime origin = 0;
+    realtime start;
+    realtime last_byte;
+    realtime departure;
+    realtime excused = 0;
+    realtime residence;
+    realtime lag;
+    int      k = -1;
+
+    wire_log.delete();
+    wire_logging = 1;
+    c = make_frame(SWEEP_DA, 1500, 7, 60);
+    d = make_frame(SWEEP_DA + 8, 1500, 0, 60);
+    fork
+      sweep_setup(ahead, origin);
+      begin
+        wait (origin > 0);
+        start = origin + reference_delay + offset * BYTE_NS - (12 + c.length) * BYTE_NS;
+        while ($realtime < start - (d.length + 24 + 2) * BYTE_NS) @(negedge clk_core);
+        lookup_closed = 1;
+        lookup_steady = 1;
+        wire_free = start - (d.length + 24) * BYTE_NS;
+        send(d);
+        fork
+          send_backlogged(c, start);
+          begin
+            while ($realtime < start + (24 + SWEEP_LAG) * BYTE_NS - 7 * CORE_HALF)
+              @(negedge clk_core);
+            lookup_closed = 0;
+          end
+        join
+        lookup_steady = 0;
+      end
+    join
+    settle_traffic();
+    wire_logging = 0;
+    mac_held = 0;
+    sweep_misses++;
+
+    last_byte = start + (12 + c.length) * BYTE_NS;
+    lag = class0_word3 - (start + 24 * BYTE_NS);
+    if (lag < sweep_lag_least) sweep_lag_least = lag;
+    if (lag > sweep_lag_most) sweep_lag_most = lag;
+    if (c.eop_time - last_byte > sweep_catch_up) sweep_catch_up = c.eop_time - last_byte;
+    foreach (wire_log[i])
+      if (wire_log[i].cls == 0 && wire_log[i].length == c.length + 58) k = i;
+    check(c.verdict == 0 && k >= 0,
+          $sformatf("class 0 frame %0d at offset %0d sent, verdict %0d", c.id, offset, c.verdict));
+    if (k < 0) return;
+    departure = wire_log[k].departure;
+    foreach (wire_log[i]) begin
+      if (wire_log[i].cls != 0 && wire_log[i].preamble < departure) begin
+        if (wire_log[i].preamble - last_byte > sweep_latest)
+          sweep_latest = wire_log[i].preamble - last_byte;
+        if (wire_log[i].preamble > class0_word3 &&
+            wire_log[i].preamble - class0_word3 > sweep_window)
+          sweep_window = wire_log[i].preamble - class0_word3;
+      end
+      if (wire_log[i].cls != 0 && wire_log[i].preamble > last_byte &&
+          wire_log[i].preamble < departure) begin
+        sweep_late++;
+        check(0, $sformatf("%s offset %0d: class %0d frame of %0d bytes starts %0.1f ns after the last byte of class 0 frame %0d, word 3 taken %0.1f ns late",
+                           sweep_name(ahead), offset, wire_log[i].cls,
+                           wire_log[i].length, wire_log[i].preamble - last_byte, c.id, lag));
+      end
+      if (wire_log[i].preamble <= last_byte && last_byte < wire_log[i].wire_end)
+        excused = wire_log[i].wire_end - last_byte;
+    end
+    residence = departure - last_byte - excused;
+    if (residence > sweep_residence) sweep_residence = residence;
+    check(residence < 2000.0,
+          $sformatf("%s offset %0d: class 0 frame %0d residence %0.1f ns, %0.1f ns excused",
+                    sweep_name(ahead), offset, c.id, residence, excused));
+  endtask
+
+  task automatic class0_arrival_sweep();
+    int counts [16];
+    $display("--- class 0 frame arriving around the pick of a long lower-class frame");
+    install(SWEEP_DA, 1500, 7, 160, 160, 0, 160, 0);
+    install(SWEEP_DA + 1, 1500, 4, 161, 161, 1, 161, 0);
+    install(SWEEP_DA + 3, 1500, 2, 162, 162, 2, 162, 0);
+    install(SWEEP_DA + 4, 1500, 2, 163, 163, 2, IDLE_METER, 0);
+    meter_delay[IDLE_METER] = IDLE_DELAY;
+    card_mac     = 1;
+    sweep_misses = 0;
+
+    for (int ahead = 1; ahead >= 0; ahead--) begin
+      realtime origin = 0;
+      realtime reference_delay;
+      int      late_before = sweep_late;
+
+      // First pass without the class 0 frame
+      wire_log.delete();
+      wire_logging = 1;
+      sweep_setup(ahead, origin);
+      settle_traffic();
+      wire_logging = 0;
+      mac_held = 0;
+      reference_delay = sweep_reference(ahead) - origin;
+      check(reference_delay > (SWEEP_SPAN + 200) * BYTE_NS,
+            $sformatf("sweep reference %0.1f ns after its origin", reference_delay));
+
+      sweep_latest    = -1.0e9;
+      sweep_window    = -1.0e9;
+      sweep_residence = 0;
+      sweep_lag_least = 1.0e9;
+      sweep_lag_most  = 0;
+      sweep_catch_up  = 0;
+      for (int offset = -SWEEP_SPAN; offset <= SWEEP_SPAN; offset++)
+        sweep_step(ahead, offset, reference_delay);
+      $display("    %s: word 3 taken %0.1f to %0.1f ns late, last word at most %0.1f ns late",
+               sweep_name(ahead), sweep_lag_least, sweep_lag_most,
+               sweep_catch_up);
+      $display("    latest lower-class preamble %0.1f ns from the class 0 last byte and %0.1f ns after word 3, %0d after the last byte, residence at most %0.1f ns",
+               sweep_latest, sweep_window, sweep_late - late_before, sweep_residence);
+    end
+
+    meter_delay.delete();
+    card_mac = 0;
+    check_empty("class 0 arrival sweep");
+    counts = '{default: 0};
+    counts[DROP_MISS] = sweep_misses;
+    check_drops("class 0 arrival sweep", counts);
+    clear_drops();
+  endtask
+
+  // ==========================================================================
+  // Line rate of the lower classes
+  // ==========================================================================
+  // A backlog of frames of every class and two replies leaves with the
+  // minimum gap, the next first byte taken 16 cycles after the last byte of
+  // the frame before.
+  task automatic lower_line_rate();
+    int lengths [$] = '{60, 64, 1518, 100, 60, 200, 300, 61, 300, 60, 1000, 70};
+    int pcp [4] = '{7, 4, 2, 0};
+    int short_gaps = 0;
+    int long_gaps = 0;
+    bit accepted;
+    $display("--- back-to-back frames of every class after a backlog");
+    for (int c = 0; c < 4; c++) install(SWEEP_DA + 16 + c, 1510, pcp[c], 170 + c, 170 + c, c, 170 + c, 0);
+    rb_write(n3_block() + 32'h0C, 32'hFFFF);
+    card_mac = 1;
+    hold_mac();
+    foreach (lengths[i]) send(make_frame(SWEEP_DA + 16 + i % 4, 1510, pcp[i % 4], lengths[i]));
+    for (int i = 0; i < 2; i++) begin
+      put_reply(make_reply(), accepted);
+      check(accepted, "backlog reply finds a free slot");
+    end
+    idle(2_000);
+    wire_log.delete();
+    wire_logging = 1;
+    release_mac();
+    settle_traffic();
+    wire_logging = 0;
+    mac_held = 0;
+    card_mac = 0;
+    check(wire_log.size() == lengths.size() + 2,
+          $sformatf("backlog frames on N3: %0d of %0d", wire_log.size(), lengths.size() + 2));
+    for (int i = 1; i < wire_log.size(); i++) begin
+      int cycles = int'((wire_log[i].first - wire_log[i - 1].last) / TX_CYCLE);
+      if (cycles < 16) short_gaps++;
+      if (cycles > 16) long_gaps++;
+      check(cycles == 16,
+            $sformatf("class %0d frame of %0d bytes starts %0d cycles after the class %0d frame of %0d bytes",
+                      wire_log[i].cls, wire_log[i].length, cycles, wire_log[i - 1].cls,
+                      wire_log[i - 1].length));
+    end
+    $display("    %0d gaps, %0d short and %0d long", wire_log.size() - 1, short_gaps, long_gaps);
+    rb_write(n3_block() + 32'h0C, 32'd2000);
+    check_empty("backlog");
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
   initial begin
@@ -1746,6 +2088,8 @@ module tb_dl_lane;
     aged_head_at_free();
     aged_overload();
     late_verdict();
+    class0_arrival_sweep();
+    lower_line_rate();
     reply_order();
     replies_under_load();
     reply_reset();

@@ -399,6 +399,8 @@ module tb_ul_lane;
   longint       core_cycle = 0;
   int           meter_requests = 0;
   bit           meter_stalls = 1;
+  bit           meter_steady = 0;
+  int           meter_delay [int];
   bit           session_slowest = 0;
 
   always @(posedge clk_core) begin
@@ -443,7 +445,9 @@ module tb_ul_lane;
               $sformatf("meter index of frame %0d: %0d", pending[0].id, mt_req_meter));
         pending[0].metered = 1;
       end
-      meter_jobs.push_back('{due: core_cycle + $urandom_range(4, 12), meter: int'(mt_req_meter)});
+      meter_jobs.push_back('{due: core_cycle + (meter_steady ? 8 : $urandom_range(4, 12)) +
+                                  (meter_delay.exists(int'(mt_req_meter)) ? meter_delay[int'(mt_req_meter)] : 0),
+                             meter: int'(mt_req_meter)});
     end
     mt_rsp_valid <= 1'b0;
     if (meter_jobs.size() != 0 && meter_jobs[0].due <= core_cycle) begin
@@ -743,6 +747,18 @@ module tb_ul_lane;
     rx_valid = 1'b0;
   endtask
 
+  // Lane word k of a frame's N3 bytes
+  function automatic lane_word_t n3_word(Frame f, int k);
+    lane_word_t word = '0;
+    int         length = f.n3.size();
+    word.sop = k == 0;
+    word.eop = k == (length + 3) / 4 - 1;
+    word.mty = word.eop ? 2'((4 - length % 4) % 4) : 2'd0;
+    for (int b = 0; b < 4; b++)
+      if (4*k + b < length) word.data[31 - 8*b -: 8] = f.n3[4*k + b];
+    return word;
+  endfunction
+
   // Words are offered RX_SHARE after the wire has delivered them, or at once
   // when not paced. The backlog counts words delivered but not yet taken,
   // which the receive FIFO of 512 words must hold.
@@ -762,13 +778,8 @@ module tb_ul_lane;
     f.fcs_bt   = bt_at(f.fcs_time);
 
     for (int k = 0; k < words; k++) begin
-      lane_word_t word = '0;
+      lane_word_t word = n3_word(f, k);
       realtime    due = start + RX_SHARE + BYTE_NS * (k == words - 1 ? 12 + length : 8 + 4*k + 4);
-      word.sop = k == 0;
-      word.eop = k == words - 1;
-      word.mty = word.eop ? 2'((4 - length % 4) % 4) : 2'd0;
-      for (int b = 0; b < 4; b++)
-        if (4*k + b < length) word.data[31 - 8*b -: 8] = f.n3[4*k + b];
       if (f.err_at == k) begin
         word.eop  = 1'b1;
         word.err  = 1'b1;
@@ -1397,6 +1408,356 @@ module tb_ul_lane;
   end
 
   // ==========================================================================
+  // N6 wire log of the hold sweeps
+  // ==========================================================================
+  // Times follow the MAC model above: the preamble starts two byte times
+  // after the first byte is taken, the destination address two after the
+  // third, and the wire is free for the next preamble PAD + 18 byte times
+  // after the last byte.
+  typedef struct {
+    int      id;
+    int      cls;
+    int      length;
+    realtime first;
+    realtime preamble;
+    realtime departure;
+    realtime last;
+    realtime wire_end;
+  } wire_entry_t;
+
+  localparam realtime TX_CYCLE = 2 * TX_HALF;
+
+  wire_entry_t  wire_log [$];
+  bit           wire_logging = 0;
+  int           wire_count = 0;
+  logic [31:0]  wire_id = '0;
+  realtime      wire_first;
+  realtime      wire_third;
+
+  always @(posedge clk_tx) begin
+    if (dut.egress.egress_rst_tx) begin
+      wire_count = 0;
+    end else if (tx_valid && tx_ready) begin
+      if (wire_count == 0) wire_first = $realtime;
+      if (wire_count == 2) wire_third = $realtime;
+      if (wire_count >= 6 && wire_count < 10) wire_id = {wire_id[23:0], tx_data};
+      wire_count++;
+      if (tx_last) begin
+        wire_entry_t entry;
+        int          pad;
+        pad             = wire_count < 60 ? 60 - wire_count : 0;
+        entry.id        = int'(wire_id);
+        entry.cls       = by_id.exists(entry.id) ? by_id[entry.id].cls : -1;
+        entry.length    = wire_count;
+        entry.first     = wire_first;
+        entry.preamble  = wire_first + 2 * TX_CYCLE;
+        entry.departure = wire_third + 2 * TX_CYCLE;
+        entry.last      = $realtime;
+        entry.wire_end  = $realtime + (pad + 18) * TX_CYCLE;
+        if (wire_logging) wire_log.push_back(entry);
+        wire_count = 0;
+      end
+    end
+  end
+
+  function automatic int wire_find(int id);
+    foreach (wire_log[i]) if (wire_log[i].id == id) return i;
+    return -1;
+  endfunction
+
+  // ==========================================================================
+  // Class 0 arrival against the pick of a long lower-class frame
+  // ==========================================================================
+  // Frame B (class 3, 1,518 inner bytes) is picked behind a padded 14-byte
+  // frame A of class 2, itself queued behind a class 1 frame, or with the
+  // port idle after its meter answer was held back. The reference is the
+  // last byte of A plus one cycle, or the pick of B, both taken from a first
+  // pass without C. The class 0 G-PDU C (14 inner bytes, 76 bytes on N3)
+  // then ends on RXD from 100 byte times before the reference to 100 after.
+  // No lower-class preamble may start on N6 after C's last FCS byte and
+  // before C leaves, and C's residence, less only the frame on TXD at its
+  // last byte, must stay under 2 us.
+  localparam int SWEEP_SPAN   = 100;
+  localparam int IDLE_METER   = 107;
+  localparam int IDLE_DELAY   = 200;
+
+  realtime lower_pick = 0;
+  int      sweep_late = 0;
+  realtime sweep_latest = -1.0e9;
+  realtime sweep_residence = 0;
+
+  always @(posedge clk_tx)
+    if (!dut.egress.egress_rst_tx && dut.egress.transmit.start &&
+        dut.egress.transmit.start_class != 2'd0)
+      lower_pick = $realtime;
+
+  // Queues the lower-class frames and returns the time from which the
+  // reference is counted
+  task automatic sweep_setup(bit ahead, output realtime origin, output Frame b);
+    Frame f;
+    paced = 0;
+    if (ahead) begin
+      hold_mac();
+      send(gpdu(10, 10, 300));
+      send(gpdu(10, 11, 14));
+      b = gpdu(10, 12, 1518);
+      send(b);
+      while (pending.size() != 0) @(negedge clk_core);
+      repeat (20) @(negedge clk_core);
+      @(negedge clk_tx);
+      origin = $realtime;
+      release_mac();
+    end else begin
+      @(negedge clk_core);
+      origin = $realtime;
+      b = gpdu(17, 12, 1518);
+      send(b);
+    end
+    paced = 1;
+  endtask
+
+  function automatic realtime sweep_reference(bit ahead, Frame b);
+    int k;
+    if (!ahead) return lower_pick;
+    k = wire_find(b.id) - 1;
+    return k >= 0 ? wire_log[k].last + TX_CYCLE : -1.0;
+  endfunction
+
+  function automatic string sweep_name(bit ahead);
+    string name;
+    if (ahead) name = "behind a padded frame";
+    else       name = "port idle";
+    return name;
+  endfunction
+
+  task automatic sweep_step(bit ahead, int offset, realtime reference_delay, ref int frames);
+    Frame    b;
+    Frame    c;
+    realtime origin;
+    realtime last_byte;
+    realtime departure;
+    realtime excused = 0;
+    realtime residence;
+    int      k;
+
+    wire_log.delete();
+    wire_logging = 1;
+    c = gpdu(10, 9, 14);
+    fork
+      sweep_setup(ahead, origin, b);
+      begin
+        realtime start;
+        wait (origin > 0);
+        start = origin + reference_delay + offset * BYTE_NS - (12 + c.n3.size()) * BYTE_NS;
+        while ($realtime < start - CORE_HALF * 2) @(negedge clk_core);
+        #(start - $realtime);
+        wire_free = 0;
+        send(c);
+      end
+    join
+    frames += ahead ? 4 : 2;
+    drain($sformatf("class 0 arrival %0d byte times from the pick", offset));
+    wire_logging = 0;
+
+    last_byte = c.fcs_time;
+    k = wire_find(c.id);
+    check(c.verdict == SEND && k >= 0,
+          $sformatf("class 0 frame %0d at offset %0d sent, verdict %0d", c.id, offset, c.verdict));
+    if (k < 0) return;
+    departure = wire_log[k].departure;
+    foreach (wire_log[i]) begin
+      if (wire_log[i].cls != 0 && wire_log[i].preamble < departure &&
+          wire_log[i].preamble - last_byte > sweep_latest)
+        sweep_latest = wire_log[i].preamble - last_byte;
+      if (wire_log[i].cls != 0 && wire_log[i].preamble > last_byte &&
+          wire_log[i].preamble < departure) begin
+        sweep_late++;
+        check(0, $sformatf("%s offset %0d: class %0d frame of %0d bytes starts %0.1f ns after the last byte of class 0 frame %0d",
+                           sweep_name(ahead), offset, wire_log[i].cls,
+                           wire_log[i].length, wire_log[i].preamble - last_byte, c.id));
+      end
+      if (wire_log[i].preamble <= last_byte && last_byte < wire_log[i].wire_end)
+        excused = wire_log[i].wire_end - last_byte;
+    end
+    residence = departure - last_byte - excused;
+    if (residence > sweep_residence) sweep_residence = residence;
+    check(residence < 2000.0,
+          $sformatf("%s offset %0d: class 0 frame %0d residence %0.1f ns, %0.1f ns excused",
+                    sweep_name(ahead), offset, c.id, residence, excused));
+  endtask
+
+  task automatic class0_arrival_sweep();
+    int frames = 0;
+    $display("--- class 0 G-PDU arriving around the pick of a long lower-class frame");
+    install(17, 20'h00007, IDLE_METER, 4'b1111, 9, 10, 11, 12);
+    meter_delay[IDLE_METER] = IDLE_DELAY;
+    meter_stalls    = 0;
+    meter_steady    = 1;
+    session_slowest = 1;
+
+    for (int ahead = 1; ahead >= 0; ahead--) begin
+      Frame    b;
+      realtime origin;
+      realtime reference_delay;
+      int      late_before = sweep_late;
+
+      // First pass without the class 0 frame
+      wire_log.delete();
+      wire_logging = 1;
+      sweep_setup(ahead, origin, b);
+      frames += ahead ? 3 : 1;
+      drain("sweep reference");
+      wire_logging = 0;
+      reference_delay = sweep_reference(ahead, b) - origin;
+      check(reference_delay > (SWEEP_SPAN + 100) * BYTE_NS,
+            $sformatf("sweep reference %0.1f ns after its origin", reference_delay));
+
+      sweep_latest    = -1.0e9;
+      sweep_residence = 0;
+      for (int offset = -SWEEP_SPAN; offset <= SWEEP_SPAN; offset++)
+        sweep_step(ahead, offset, reference_delay, frames);
+      $display("    %s: latest lower-class preamble %0.1f ns from the class 0 last byte, %0d after it, residence at most %0.1f ns",
+               sweep_name(ahead), sweep_latest,
+               sweep_late - late_before, sweep_residence);
+    end
+
+    meter_delay.delete();
+    meter_stalls    = 1;
+    meter_steady    = 0;
+    session_slowest = 0;
+    check_events("class 0 arrival sweep", frames);
+  endtask
+
+  // ==========================================================================
+  // Line rate of the lower classes
+  // ==========================================================================
+  // A backlog of frames of every class leaves with the minimum gap, the next
+  // first byte taken PAD + 16 cycles after the last byte of the frame before.
+  task automatic lower_line_rate();
+    int lengths [$] = '{14, 14, 30, 59, 60, 61, 64, 100, 1518, 14, 200, 1000, 59, 15, 300, 14};
+    int frames = 0;
+    int short_gaps = 0;
+    int long_gaps = 0;
+    $display("--- back-to-back frames of every class after a backlog");
+    paced = 0;
+    hold_mac();
+    foreach (lengths[i]) begin
+      send(gpdu(10, 9 + (i % 5 == 4 ? 0 : 1 + i % 3), lengths[i]));
+      frames++;
+    end
+    while (pending.size() != 0) @(negedge clk_core);
+    wire_log.delete();
+    wire_logging = 1;
+    release_mac();
+    drain("backlog");
+    wire_logging = 0;
+    check(wire_log.size() == frames, $sformatf("backlog frames on N6: %0d of %0d", wire_log.size(),
+                                               frames));
+    for (int i = 1; i < wire_log.size(); i++) begin
+      int pad = wire_log[i - 1].length < 60 ? 60 - wire_log[i - 1].length : 0;
+      int cycles = int'((wire_log[i].first - wire_log[i - 1].last) / TX_CYCLE);
+      if (cycles < pad + 16) short_gaps++;
+      if (cycles > pad + 16) long_gaps++;
+      check(cycles == pad + 16,
+            $sformatf("class %0d frame of %0d bytes starts %0d cycles after the class %0d frame of %0d bytes, expected %0d",
+                      wire_log[i].cls, wire_log[i].length, cycles, wire_log[i - 1].cls,
+                      wire_log[i - 1].length, pad + 16));
+    end
+    $display("    %0d gaps, %0d short and %0d long", wire_log.size() - 1, short_gaps, long_gaps);
+    check_events("backlog", frames);
+    paced = 1;
+  endtask
+
+  // ==========================================================================
+  // Lower classes beside a stream of minimum G-PDUs
+  // ==========================================================================
+  // A backlog of 120 class 3 minimum frames waits on N6 while 100 class 2
+  // minimum G-PDUs arrive back to back on N3, one every 96 byte times. Every
+  // G-PDU holds the lower classes from its word 10 until its class is known,
+  // so N6 starts at least one frame per G-PDU (84 of every 96 byte times).
+  // The hold seen by the transmitter must not outlast HOLD_MOST byte times.
+  localparam int HOLD_MOST = 44;
+
+  int      hold_run = 0;
+  int      hold_longest = 0;
+  bit      hold_measure = 0;
+
+  always @(posedge clk_tx)
+    if (dut.egress.class0_hold_tx) hold_run++;
+    else begin
+      if (hold_measure && hold_run > hold_longest) hold_longest = hold_run;
+      hold_run = 0;
+    end
+
+  // G-PDUs back to back on the wire, whatever the lane holds back, as the
+  // receive FIFO delivers them
+  task automatic send_train(Frame train [$]);
+    realtime start = wire_free > $realtime ? wire_free : $realtime;
+    foreach (train[n]) begin
+      Frame f = train[n];
+      int   length = f.n3.size();
+      int   words = (length + 3) / 4;
+      all_frames.push_back(f);
+      f.paced    = 1;
+      f.fcs_time = start + BYTE_NS * (12 + length);
+      f.fcs_bt   = bt_at(f.fcs_time);
+      for (int k = 0; k < words; k++) begin
+        realtime due = start + RX_SHARE + BYTE_NS * (k == words - 1 ? 12 + length : 8 + 4*k + 4);
+        while ($realtime < due) @(negedge clk_core);
+        put_word(n3_word(f, k));
+      end
+      f.eop_time = $realtime;
+      pending.push_back(f);
+      start += (length + 24) * BYTE_NS;
+    end
+    wire_free = start;
+  endtask
+
+  task automatic provisional_cost();
+    int      frames = 0;
+    Frame    train [$];
+    realtime window_start;
+    realtime window_end;
+    int      starts = 0;
+    int      arrivals;
+    real     occupancy;
+    $display("--- N6 backlog beside minimum G-PDUs at line rate");
+    age_limit_us = 16'd400;
+    paced = 0;
+    hold_mac();
+    for (int i = 0; i < 120; i++) begin send(gpdu(10, 12, 14)); frames++; end
+    while (pending.size() != 0) @(negedge clk_core);
+    paced = 1;
+    wire_log.delete();
+    wire_logging = 1;
+    hold_longest = 0;
+    hold_measure = 1;
+    wire_free = 0;
+    for (int i = 0; i < 100; i++) begin train.push_back(gpdu(10, 11, 14)); frames++; end
+    release_mac();
+    send_train(train);
+    drain("backlog beside minimum G-PDUs");
+    hold_measure = 0;
+    wire_logging = 0;
+
+    // Frames started on N6 while the G-PDUs arrive
+    window_start = train[0].fcs_time;
+    window_end   = train[$].fcs_time;
+    arrivals     = train.size() - 1;
+    foreach (wire_log[i])
+      if (wire_log[i].preamble >= window_start && wire_log[i].preamble < window_end) starts++;
+    occupancy = starts * 84 * BYTE_NS / (window_end - window_start);
+    $display("    N6 started %0d frames while %0d G-PDUs arrived, busy %0.1f %%, hold at most %0d byte times",
+             starts, arrivals, 100.0 * occupancy, hold_longest);
+    check(starts >= arrivals,
+          $sformatf("N6 started %0d frames while %0d G-PDUs arrived", starts, arrivals));
+    check(hold_longest <= HOLD_MOST,
+          $sformatf("lower classes held %0d byte times for a minimum G-PDU", hold_longest));
+    age_limit_us = 16'd100;
+    check_events("backlog beside minimum G-PDUs", frames);
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
   initial begin
@@ -1426,6 +1787,9 @@ module tb_ul_lane;
     class0_admission();
     receive_path();
     class0_hold_start();
+    class0_arrival_sweep();
+    lower_line_rate();
+    provisional_cost();
     reply_flood();
     aging();
     lane_hold();

@@ -1718,6 +1718,583 @@ module tb_dl_lane;
   endtask
 
   // ==========================================================================
+  // Egress probes
+  // ==========================================================================
+  // The head load and transmit report checks read the egress through these
+  // names only, so a rebuilt crossing is followed here and nowhere else.
+  logic        probe_tx_reset;
+  logic        probe_sent_valid;
+  logic [10:0] probe_sent_bytes;
+  logic        probe_wire_made;
+  logic [10:0] probe_wire_made_bytes;
+  logic        probe_wire_taken;
+  logic [10:0] probe_wire_taken_bytes;
+  logic        probe_admission;
+  logic [15:0] probe_wire_free;
+  logic [7:0]  probe_class0_pointer;
+  logic        probe_class0_eligible;
+  logic        probe_class0_discard;
+  logic        probe_class3_discard;
+
+  assign probe_tx_reset         = dut.egress.egress_rst_tx;
+  assign probe_sent_valid       = dut.sent_valid;
+  assign probe_sent_bytes       = dut.sent_bytes;
+  assign probe_wire_made        = dut.egress.lower_report;
+  assign probe_wire_made_bytes  = dut.egress.lower_length;
+  assign probe_wire_taken       = dut.egress.wire_arrived;
+  assign probe_wire_taken_bytes = dut.egress.wire_rest_core;
+  assign probe_admission        = dut.commit.state.name() == "ADMIT";
+  assign probe_wire_free        = dut.commit.wire_free;
+  assign probe_class0_pointer   = dut.egress.transmit.desc_write_pointer[0];
+  assign probe_class0_eligible  = dut.egress.transmit.eligible[0];
+  assign probe_class0_discard   = dut.egress.transmit.skip_start &&
+                                  dut.egress.transmit.skip_class == 2'd0;
+  assign probe_class3_discard   = dut.egress.transmit.skip_start &&
+                                  dut.egress.transmit.skip_class == 2'd3;
+
+  // ==========================================================================
+  // Wire record and transmit reports
+  // ==========================================================================
+  // Each frame on N3 is followed from its first byte taken to its end, which
+  // is its last FCS byte and gap, or its last byte taken when a reset cuts
+  // it. A frame that starts with the peer MAC in class0_peer is class 0.
+  typedef struct {
+    realtime     at;
+    logic [15:0] now;
+    logic [15:0] wire_free;
+  } admission_t;
+
+  logic [47:0] class0_peer = '0;
+  int          span_bytes = 0;
+  int          span_padded = 0;
+  logic [47:0] span_head = '0;
+  realtime     span_first = 0;
+  realtime     span_last = 0;
+  int          frames_started = 0;
+  int          frames_ended = 0;
+  realtime     class0_departures [$];
+
+  // Reports owed to clk_core. A sent report made before a core reset must be
+  // dropped. A wire report made before a transmit reset belongs to the frame
+  // that the reset cut, so it may arrive or not, but only once.
+  bit          reports_on = 0;
+  string       report_step = "";
+  int          sent_due [$];
+  int          sent_void [$];
+  int          wire_due [$];
+  int          wire_optional [$];
+  int          wire_void [$];
+  admission_t  admissions [$];
+  int          sent_reports = 0;
+  int          wire_reports = 0;
+  int          wire_checked = 0;
+  int          wire_margin = 1 << 20;
+
+  function automatic string listed(int values [$]);
+    string text = "";
+    foreach (values[i]) text = {text, i == 0 ? "" : ", ", $sformatf("%0d", values[i])};
+    return values.size() == 0 ? "none" : text;
+  endfunction
+
+  function automatic void take_sent_report(int bytes);
+    int due [$]       = sent_due.find_first_index(x) with (x == bytes);
+    int void_ones [$] = sent_void.find_first_index(x) with (x == bytes);
+    sent_reports++;
+    check(bytes != 0, $sformatf("%s: sent report of 0 bytes reached clk_core", report_step));
+    if (due.size() != 0)
+      sent_due.delete(due[0]);
+    else if (void_ones.size() != 0)
+      check(0, $sformatf("%s: sent report of %0d bytes, made before the core reset, reached clk_core after it",
+                         report_step, bytes));
+    else if (bytes != 0)
+      check(0, $sformatf("%s: sent report of %0d bytes matches no frame whose last byte the MAC took (owed: %0s)",
+                         report_step, bytes, listed(sent_due)));
+  endfunction
+
+  function automatic void take_wire_report(int bytes);
+    int due [$]       = wire_due.find_first_index(x) with (x == bytes);
+    int optional [$]  = wire_optional.find_first_index(x) with (x == bytes);
+    int void_ones [$] = wire_void.find_first_index(x) with (x == bytes);
+    wire_reports++;
+    check(bytes != 0, $sformatf("%s: wire report of 0 bytes reached clk_core", report_step));
+    if (due.size() != 0)
+      wire_due.delete(due[0]);
+    else if (optional.size() != 0)
+      wire_optional.delete(optional[0]);
+    else if (void_ones.size() != 0)
+      check(0, $sformatf("%s: wire report of %0d bytes, made before the core reset, reached clk_core after it",
+                         report_step, bytes));
+    else if (bytes != 0)
+      check(0, $sformatf("%s: wire report of %0d bytes that the transmitter did not make, or made once",
+                         report_step, bytes));
+  endfunction
+
+  // Every class 0 admission made while a lower-class frame or reply was on
+  // the wire must have read a wire_free no earlier than that frame's end.
+  // The end is taken to the time base through the admission's own sample of
+  // now_bt, which lags the wire by one to two byte times.
+  function automatic void close_span(realtime finish);
+    if (!reports_on || span_bytes < 6 || span_head == class0_peer) return;
+    foreach (admissions[i])
+      if (admissions[i].at > span_first && admissions[i].at < finish) begin
+        logic [15:0] end_bt;
+        int          margin;
+        end_bt = admissions[i].now + 16'(longint'($floor((finish - admissions[i].at) / BYTE_NS)));
+        margin = int'($signed(admissions[i].wire_free - end_bt));
+        wire_checked++;
+        if (margin < wire_margin) wire_margin = margin;
+        check(margin >= 0,
+              $sformatf("%s: class 0 admission at %0.1f ns read wire_free %0d, %0d byte times before the end (%0d) of a lower-class frame of %0d bytes on the wire since %0.1f ns",
+                        report_step, admissions[i].at, admissions[i].wire_free, -margin, end_bt,
+                        span_bytes, span_first));
+      end
+  endfunction
+
+  always @(posedge clk_tx) begin
+    if (probe_tx_reset) begin
+      if (span_bytes != 0) close_span(span_last + BYTE_NS);
+      span_bytes = 0;
+    end else if (tx_valid && tx_ready) begin
+      if (span_bytes == 0) begin
+        span_first = $realtime;
+        frames_started++;
+      end
+      if (span_bytes < 6) span_head = {span_head[39:0], tx_data};
+      span_bytes++;
+      span_last = $realtime;
+      if (span_bytes == 6 && span_head == class0_peer) class0_departures.push_back(span_first);
+      if (tx_last) begin
+        span_padded = span_bytes < 60 ? 60 : span_bytes;
+        frames_ended++;
+        if (reports_on) sent_due.push_back(span_padded + 4);
+        close_span(span_last + BYTE_NS * (1 + span_padded - span_bytes + 16));
+        span_bytes = 0;
+      end
+    end
+
+    if (reports_on && !probe_tx_reset && probe_wire_made)
+      wire_due.push_back(int'(probe_wire_made_bytes));
+  end
+
+  always @(posedge clk_core) begin
+    if (reports_on && probe_sent_valid) take_sent_report(int'(probe_sent_bytes));
+    if (reports_on && probe_wire_taken) take_wire_report(int'(probe_wire_taken_bytes));
+    if (reports_on && probe_admission) begin
+      while (admissions.size() != 0 && admissions[0].at < $realtime - 40_000.0)
+        void'(admissions.pop_front());
+      admissions.push_back('{at: $realtime, now: now_bt, wire_free: probe_wire_free});
+    end
+  end
+
+  // ==========================================================================
+  // Class 0 head loads behind discarded heads
+  // ==========================================================================
+  // A backlog of class 3 minimum frames fills its ring behind a frame that
+  // the MAC holds. Lowering AGE_LIMIT then ages every queued head at once, so
+  // they are discarded one after another, and a burst of three class 0
+  // frames is timed so that its first descriptor reaches the transmitter a
+  // set number of cycles (the phase) after the first discard.
+  localparam bit [47:0] DISCARD_DA      = DA_BASE + 512;
+  localparam int        DISCARD_VID     = 1700;
+  localparam int        DISCARD_SESSION = 181;
+  localparam int        DISCARD_FRAMES  = 36;
+  localparam realtime   TX_PERIOD       = 2 * TX_HALF;
+
+  // An age limit of 2 us ages the whole backlog at once and still leaves the
+  // last frame of the burst, sent about 1.2 us after its lookup, in time.
+  localparam int        DISCARD_AGE_US  = 2;
+  localparam int        AGE_CROSSING    = 8;
+
+  // Residence is taken at the lane's byte stream, ahead of the MAC, so the
+  // bound is the 1,900 ns that every class 0 frame of this bench is held to.
+  // A head may wait one round of the four load turns longer than on an idle
+  // port.
+  localparam realtime   DISCARD_BOUND   = 1900.0;
+  localparam int        HEAD_TOLERANCE  = 4;
+
+  // The held frame is 118 bytes on N3. It must end after the first class 0
+  // frame has raised its hold, or the next class 3 head would be sent, and
+  // its gap must be over before that frame's last byte, or the wait behind
+  // the run would be excused as a wait behind it.
+  localparam realtime   HELD_LAST_NS    = 118 * TX_PERIOD - 4.0;
+  localparam realtime   HELD_LEAD_NS    = 240.0;
+  localparam realtime   CLASS0_LAST_NS  = BYTE_NS * (12 + 60);
+
+  bit         head_watch = 0;
+  int         head_wait = -1;
+  int         head_latency = -1;
+  bit         head_dropped = 0;
+  realtime    head_arrival = 0;
+  logic [7:0] head_pointer = '0;
+  bit         run_watch = 0;
+  int         run_discards = 0;
+  realtime    run_first = 0;
+  realtime    run_last = 0;
+
+  // Cycles from the class 0 descriptor pointer reaching the transmitter to
+  // the class 0 head being eligible, or discarded
+  always @(posedge clk_tx) begin
+    if (head_watch) begin
+      if (head_wait < 0 && probe_class0_pointer != head_pointer) begin
+        head_wait    = 0;
+        head_arrival = $realtime;
+      end else if (head_wait >= 0) begin
+        head_wait++;
+        if (probe_class0_eligible || probe_class0_discard) begin
+          head_latency = head_wait;
+          head_dropped = !probe_class0_eligible;
+          head_watch   = 0;
+        end
+      end
+    end
+    head_pointer = probe_class0_pointer;
+
+    if (run_watch && probe_class3_discard) begin
+      if (run_discards == 0) run_first = $realtime;
+      run_last = $realtime;
+      run_discards++;
+    end
+  end
+
+  task automatic watch_head();
+    head_wait    = -1;
+    head_latency = -1;
+    head_dropped = 0;
+    head_watch   = 1;
+  endtask
+
+  function automatic bit waiting(Frame f, int cls);
+    foreach (expected[cls][i]) if (expected[cls][i] == f) return 1;
+    return 0;
+  endfunction
+
+  function automatic int class3_sent(int from);
+    int count = 0;
+    for (int i = from; i < out_order.size(); i++) if (out_order[i] == 3) count++;
+    return count;
+  endfunction
+
+  task automatic discard_run(int phase, int idle_latency, realtime to_pointer, ref realtime worst,
+                             ref int slowest);
+    Frame    backlog [$];
+    Frame    burst [3];
+    int      kept = 0;
+    int      class0_aged = 0;
+    int      aged_before;
+    int      aged_after;
+    int      out_before;
+    int      departure;
+    realtime release_time;
+    realtime age_time;
+    realtime earliest;
+    realtime lowered_at = 0;
+    realtime released_at = 0;
+
+    // Backlog behind the held frame, younger than the age limit
+    hold_mac();
+    for (int i = 0; i < DISCARD_FRAMES; i++) begin
+      Frame f = make_frame(DISCARD_DA, DISCARD_VID, 0, 60);
+      send(f);
+      backlog.push_back(f);
+    end
+    idle(4_000);
+    foreach (backlog[i]) if (backlog[i].verdict == 0) kept++;
+    read_drop(DROP_AGED, aged_before);
+    out_before = out_order.size();
+    departure  = class0_departures.size();
+
+    // Release, age limit and burst, timed from the burst's first byte in
+    foreach (burst[k]) burst[k] = make_frame(DISCARD_DA + 1, DISCARD_VID, 7, 60);
+    release_time = CLASS0_LAST_NS - HELD_LEAD_NS - HELD_LAST_NS;
+    age_time     = to_pointer - TX_PERIOD * (phase + AGE_CROSSING);
+    earliest     = release_time < age_time ? release_time : age_time;
+    if (earliest > 0) earliest = 0;
+    run_discards = 0;
+    run_watch    = 1;
+    fork
+      begin
+        #(release_time - earliest);
+        @(negedge clk_tx);
+        release_mac();
+        released_at = $realtime;
+      end
+      begin
+        #(age_time - earliest);
+        @(negedge clk_core);
+        age_limit_us = 16'(DISCARD_AGE_US);
+        lowered_at   = $realtime;
+      end
+      begin
+        #(-earliest);
+        watch_head();
+        foreach (burst[k]) send(burst[k]);
+      end
+    join
+    idle(6_000);
+    run_watch    = 0;
+    head_watch   = 0;
+    age_limit_us = 16'd100;
+    $display("    phase %0d: %0d class 3 heads discarded in %0.0f ns, the first %0.0f ns after the age limit fell; class 0 pointer %0.0f ns after the first discard, head %0s after %0d cycles",
+             phase, run_discards, run_last - run_first, run_first - lowered_at,
+             head_arrival - run_first, head_dropped ? "discarded" : "eligible", head_latency);
+
+    // Class 0 residence, from the last byte in to the first byte out
+    foreach (burst[k]) begin
+      realtime residence;
+      if (burst[k].verdict == 0 && waiting(burst[k], 0)) class0_aged++;
+      check(burst[k].verdict == 0 && !waiting(burst[k], 0),
+            $sformatf("phase %0d: class 0 frame %0d of the burst %0s (verdict %0d)", phase, k,
+                      burst[k].verdict == 0 ? "admitted and never sent" : "not admitted",
+                      burst[k].verdict));
+      if (burst[k].verdict != 0 || waiting(burst[k], 0) || departure >= class0_departures.size())
+        continue;
+      residence = class0_departures[departure++] - burst[k].eop_time - burst[k].excused;
+      $display("      class 0 frame %0d: residence %0.1f ns, %0.1f ns of it excused", k, residence,
+               burst[k].excused);
+      if (burst[k].eop_time < released_at) continue;
+      if (residence > worst) worst = residence;
+      check(residence <= DISCARD_BOUND,
+            $sformatf("phase %0d: class 0 frame %0d residence %0.1f ns (%0.1f ns excused) over %0.0f ns behind discarded class 3 heads",
+                      phase, k, residence, burst[k].excused, DISCARD_BOUND));
+    end
+
+    // Head load of the first class 0 frame against the idle port
+    if (head_latency > slowest) slowest = head_latency;
+    check(head_latency >= 0 && !head_dropped && head_latency <= idle_latency + HEAD_TOLERANCE,
+          $sformatf("phase %0d: class 0 head %0s %0d clk_tx cycles after its descriptor pointer, %0d on an idle port",
+                    phase, head_dropped ? "discarded" : "eligible", head_latency, idle_latency));
+
+    // Every queued class 3 frame aged, and only the held one left
+    read_drop(DROP_AGED, aged_after);
+    check(aged_after - aged_before == kept - 1 + class0_aged && run_discards == kept - 1,
+          $sformatf("phase %0d: %0d class 3 frames behind the held one, AGED rose by %0d, %0d discarded in the run",
+                    phase, kept - 1, aged_after - aged_before, run_discards));
+    check(class3_sent(out_before) == 1,
+          $sformatf("phase %0d: %0d class 3 frames sent where only the held one may go", phase,
+                    class3_sent(out_before)));
+    expected[0].delete();
+    expected[3].delete();
+  endtask
+
+  task automatic class0_behind_discards();
+    int      counts [16];
+    int      checks = passed + failed;
+    int      idle_latency = 0;
+    realtime to_pointer = 0;
+    realtime idle_residence = 0;
+    realtime worst = 0;
+    int      slowest = 0;
+    int      run_cycles;
+    int      phases [5];
+    $display("--- class 0 head loads behind discarded class 3 heads");
+    install(DISCARD_DA, DISCARD_VID, 0, 180, 180, 3, 180, 0);
+    install(DISCARD_DA + 1, DISCARD_VID, 7, DISCARD_SESSION, DISCARD_SESSION, 0, DISCARD_SESSION,
+            0);
+    class0_peer = peer_mac_of(DISCARD_SESSION);
+    rb_write(n3_block() + 32'h10 + 8*3, 32'd1024);
+
+    // Idle-port reference of the class 0 path
+    for (int i = 0; i < 4; i++) begin
+      Frame    f = make_frame(DISCARD_DA + 1, DISCARD_VID, 7, 60);
+      realtime start;
+      idle(2_000 + 37 * i);
+      start = $realtime;
+      watch_head();
+      send(f);
+      idle(3_000);
+      to_pointer += (head_arrival - start) / 4;
+      if (head_latency > idle_latency) idle_latency = head_latency;
+      idle_residence = class0_departures[$] - f.eop_time;
+    end
+    $display("    idle port: class 0 pointer at the transmitter %0.0f ns after the first byte in, head eligible after up to %0d cycles, residence %0.1f ns",
+             to_pointer, idle_latency, idle_residence);
+
+    // A full ring is 34 frames, the held one and 33 to discard
+    aged_allowed = 1;
+    run_cycles   = 4 * (1024 / 30 - 1);
+    phases       = '{-24, 0, run_cycles / 4, run_cycles / 2, 3 * run_cycles / 4};
+    foreach (phases[i]) discard_run(phases[i], idle_latency, to_pointer, worst, slowest);
+    aged_allowed = 0;
+    mac_held     = 0;
+    rb_write(n3_block() + 32'h10 + 8*3, 32'd200);
+    $display("    largest class 0 residence %0.1f ns, slowest class 0 head %0d cycles (idle port %0d)",
+             worst, slowest, idle_latency);
+
+    check_empty("discard runs");
+    counts = '{default: 0};
+    counts[DROP_AGED]  = -1;
+    counts[DROP_QUEUE] = reason_tally[DROP_QUEUE];
+    check_drops("discard runs", counts);
+    clear_drops();
+    $display("    %0d checks", passed + failed - checks);
+  endtask
+
+  // ==========================================================================
+  // Transmit reports across resets
+  // ==========================================================================
+  // A transmit or core reset is asserted 0 to REPORT_OFFSETS clk_tx cycles
+  // after the MAC takes the last byte of a frame (sent report) or the first
+  // byte of a lower-class frame or reply (wire report), at four points of
+  // the cycle. The two clocks drift against each other, so these points meet
+  // clk_core at changing phases. After the reset a class 1 frame is sent and
+  // a class 0 frame is admitted while it is on the wire.
+  localparam bit [47:0] REPORT_DA         = DA_BASE + 544;
+  localparam int        REPORT_VID        = 1800;
+  localparam int        REPORT_SESSION    = 192;
+  localparam int        REPORT_OFFSETS    = 32;
+  localparam int        REPORT_PHASES     = 4;
+  localparam int        RESET_TX_CYCLES   = 80;
+  localparam int        RESET_CORE_CYCLES = 58;
+
+  // Both resets last 640 ns, as the reset controller issues them
+  task automatic report_reset(bit core);
+    if (core) begin
+      rst_core = 1'b1;
+      core_generation++;
+      counted_frames.delete();
+      lookup_jobs.delete();
+      session_jobs.delete();
+      meter_jobs.delete();
+      meter_requests  = 0;
+      metered_frames  = 0;
+      forwarded_count = 0;
+      for (int r = 0; r < 16; r++) reason_tally[r] = 0;
+      wire_frames = 0;
+      wire_total  = 0;
+      sent_void   = {sent_void, sent_due};
+      wire_void   = {wire_void, wire_due, wire_optional};
+      sent_due.delete();
+      wire_due.delete();
+      wire_optional.delete();
+    end else begin
+      rst_tx = 1'b1;
+      wire_optional = {wire_optional, wire_due};
+      wire_due.delete();
+    end
+    for (int c = 0; c < 4; c++) expected[c].delete();
+    expected_replies.delete();
+
+    if (core) repeat (RESET_CORE_CYCLES) @(negedge clk_core);
+    else      repeat (RESET_TX_CYCLES) @(negedge clk_tx);
+    rst_core = 1'b0;
+    rst_tx   = 1'b0;
+  endtask
+
+  // Returns 0.1 ns after the clk_tx edge at which the MAC takes the first
+  // (last = 0) or last byte of a frame
+  function automatic int wire_count(bit last);
+    return last ? frames_ended : frames_started;
+  endfunction
+
+  task automatic wait_wire(bit last, int from, output bit seen);
+    int cycles = 0;
+    do begin
+      @(posedge clk_tx);
+      #0.1;
+      cycles++;
+    end while (wire_count(last) == from && cycles < 5_000);
+    seen = wire_count(last) != from;
+  endtask
+
+  task automatic report_traffic(string step);
+    Frame longer = make_frame(REPORT_DA, REPORT_VID, 4, 200);
+    Frame class0 = make_frame(REPORT_DA + 2, REPORT_VID, 7, 64);
+    int   started;
+    bit   seen;
+    idle(300);
+    started = frames_started;
+    send(longer);
+    wait_wire(0, started, seen);
+    send(class0);
+    idle(4_000);
+    check(longer.verdict == 0 && class0.verdict == 0 && expected[0].size() + expected[1].size() == 0,
+          $sformatf("%s: frames after the reset, verdicts %0d and %0d, %0d not sent", step,
+                    longer.verdict, class0.verdict, expected[0].size() + expected[1].size()));
+
+    // Counters against the wire, and no report lost
+    check_sent(step);
+    check(sent_due.size() == 0,
+          $sformatf("%s: sent reports lost (bytes: %0s)", step, listed(sent_due)));
+    check(wire_due.size() == 0,
+          $sformatf("%s: wire reports lost (bytes: %0s)", step, listed(wire_due)));
+    sent_due.delete();
+    wire_due.delete();
+    sent_void.delete();
+    wire_void.delete();
+    wire_optional.delete();
+  endtask
+
+  task automatic sent_step(bit core, int offset, realtime phase);
+    Frame  ahead  = make_frame(REPORT_DA, REPORT_VID, 4, 160);
+    Frame  behind = make_frame(REPORT_DA, REPORT_VID, 4, 100);
+    string step   = $sformatf("%0s reset %0d cycles and %0.0f ns after a last byte",
+                              core ? "core" : "transmit", offset, phase);
+    int    ended  = frames_ended;
+    bit    seen;
+    report_step = step;
+    send(ahead);
+    fork
+      send(behind);
+    join_none
+    wait_wire(1, ended, seen);
+    check(seen, $sformatf("%s: no frame ended", step));
+    #(TX_PERIOD * offset + phase - 0.1);
+    report_reset(core);
+    report_traffic(step);
+  endtask
+
+  task automatic wire_step(bit core, int offset, realtime phase, bit reply);
+    string step    = $sformatf("%0s reset %0d cycles and %0.0f ns after the first byte of a %0s",
+                               core ? "core" : "transmit", offset, phase, reply ? "reply" : "frame");
+    int    started = frames_started;
+    bit    accepted;
+    bit    seen;
+    report_step = step;
+    if (reply) begin
+      put_reply(make_reply(), accepted);
+      check(accepted, $sformatf("%s: reply finds a free slot", step));
+    end else begin
+      send(make_frame(REPORT_DA + 1, REPORT_VID, 2, 240));
+    end
+    wait_wire(0, started, seen);
+    check(seen, $sformatf("%s: no frame started", step));
+    #(TX_PERIOD * offset + phase - 0.1);
+    report_reset(core);
+    report_traffic(step);
+  endtask
+
+  task automatic transmit_reports();
+    int checks = passed + failed;
+    int steps = 0;
+    $display("--- transmit reports across transmit and core resets");
+    install(REPORT_DA, REPORT_VID, 4, 190, 190, 1, 190, 0);
+    install(REPORT_DA + 1, REPORT_VID, 2, 191, 191, 2, 191, 0);
+    install(REPORT_DA + 2, REPORT_VID, 7, REPORT_SESSION, REPORT_SESSION, 0, REPORT_SESSION, 0);
+    class0_peer = peer_mac_of(REPORT_SESSION);
+    idle(2_000);
+    reports_on = 1;
+
+    for (int core = 0; core < 2; core++)
+      for (int offset = 0; offset <= REPORT_OFFSETS; offset++)
+        for (int phase = 0; phase < REPORT_PHASES; phase++) begin
+          sent_step(core, offset, 1.0 + 2.0 * phase);
+          steps++;
+        end
+    for (int core = 0; core < 2; core++)
+      for (int offset = 0; offset <= REPORT_OFFSETS; offset++)
+        for (int phase = 0; phase < REPORT_PHASES; phase++) begin
+          wire_step(core, offset, 1.0 + 2.0 * phase, phase % 2);
+          steps++;
+        end
+
+    reports_on = 0;
+    $display("    %0d resets, %0d sent and %0d wire reports taken, %0d class 0 admissions behind lower-class frames, least wire_free margin %0d byte times",
+             steps, sent_reports, wire_reports, wire_checked, wire_margin);
+    close_queue_drops("transmit reports");
+    $display("    %0d checks", passed + failed - checks);
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
   initial begin
@@ -1749,6 +2326,8 @@ module tb_dl_lane;
     reply_order();
     replies_under_load();
     reply_reset();
+    class0_behind_discards();
+    transmit_reports();
 
     $display("%0d passed, %0d failed", passed, failed);
     lane_exit(failed != 0 ? 1 : 0);

@@ -72,6 +72,15 @@
   realtime     sb_hold_from      [4][$];
   realtime     sb_hold_until     [4][$];
 
+  // Class and N3 wire time of each waiting frame, the clk_core edge that
+  // starts each hold, and the lanes' class0_start edges and reply waits
+  int          sb_wait_class     [4][$];
+  realtime     sb_wait_wire      [4][$];
+  realtime     sb_hold_edge      [4][$];
+  realtime     sb_class0_edges   [4][$];
+  realtime     sb_reply_from     [4][$];
+  realtime     sb_reply_until    [4][$];
+
   function automatic void sb_reset();
     for (int lane = 0; lane < 4; lane++) begin
       sb_pending[lane].delete();
@@ -98,6 +107,12 @@
       sb_wait_until[lane].delete();
       sb_hold_from[lane].delete();
       sb_hold_until[lane].delete();
+      sb_wait_class[lane].delete();
+      sb_wait_wire[lane].delete();
+      sb_hold_edge[lane].delete();
+      sb_class0_edges[lane].delete();
+      sb_reply_from[lane].delete();
+      sb_reply_until[lane].delete();
     end
     sb_lookup_first = 0;
     sb_lookup_last  = 0;
@@ -609,12 +624,27 @@
   // ==========================================================================
   // N3 gaps
   // ==========================================================================
+  // Hold rule figures in byte times
+  localparam realtime BYTE_NS    = 8.0;
+  localparam realtime HOLD_D     = 125.9;
+  localparam realtime HOLD_X     = 5.4;
+  localparam realtime HOLD_S     = 9.0;
+  localparam realtime HOLD_READY = 112.4;
+  localparam realtime REPLY_W    = 84.0;
+
   // The hold starts when the class is known, 16 bytes into the frame and R
   // later. A refused class 0 frame releases it at its descriptor, which is
   // never later than the time it would have started on an idle port.
   function automatic void sb_hold(int lane, tb_frame frame, realtime ending);
+    realtime found = -1.0;
     sb_hold_from[lane].push_back(frame.t_first + 16 * 8.0 + RECEIVE_PATH_NS);
     sb_hold_until[lane].push_back(ending);
+
+    // The frame's own class0_start is the first one from its first byte to
+    // R after its last, since the next frame's word 3 comes later still.
+    for (int k = sb_class0_edges[lane].size() - 1; k >= 0 && sb_class0_edges[lane][k] >= frame.t_first; k--)
+      if (sb_class0_edges[lane][k] <= frame.t_last + RECEIVE_PATH_NS) found = sb_class0_edges[lane][k];
+    sb_hold_edge[lane].push_back(found);
   endfunction
 
   // A frame waits from the time it would have started on an idle port. A
@@ -627,13 +657,51 @@
     if (ending <= ready) return;
     sb_wait_from[lane].push_back(ready);
     sb_wait_until[lane].push_back(ending);
+    sb_wait_class[lane].push_back(frame.cls);
+    sb_wait_wire[lane].push_back((frame.wire_length() + INNER_OFFSET + 20) * BYTE_NS);
+  endfunction
+
+  // Hold edges and reply waits
+  // Both reply slots make one wait from the first rise of reply_pending,
+  // which can only make a reply ready earlier than it was.
+`ifndef TB_NO_TAP
+`ifndef TB_LANE
+`define TB_LANE(n) dut.core.g_lane[n].downlink
+`endif
+  for (genvar n = 0; n < 4; n++) begin : g_hold_probe
+    bit reply_waiting = 0;
+
+    always @(posedge dut.clk_core)
+      if (`TB_LANE(n).class0_start) sb_class0_edges[n].push_back($realtime);
+
+    always @(posedge dut.clk_tx) begin
+      if (`TB_LANE(n).egress.reply_pending && !reply_waiting) begin
+        sb_reply_from[n].push_back($realtime);
+        sb_reply_until[n].push_back(1.0e15);
+      end
+      if (!`TB_LANE(n).egress.reply_pending && reply_waiting && sb_reply_until[n].size() > 0)
+        sb_reply_until[n][sb_reply_until[n].size() - 1] = $realtime;
+      reply_waiting = `TB_LANE(n).egress.reply_pending;
+    end
+  end
+`endif
+
+  // Amount by which a frame of the given wire time, its preamble starting
+  // at q, misses the rule of the hold from hold_start. It fits at 0 or less.
+  function automatic realtime sb_hold_miss(realtime hold_start, realtime q, realtime wire_time);
+    realtime over_wire  = q + wire_time - (hold_start + HOLD_D * BYTE_NS);
+    realtime over_ready = q + wire_time - (hold_start + HOLD_READY * BYTE_NS);
+    return (over_wire > over_ready) ? over_wire : over_ready;
   endfunction
 
   // Every stretch of idle wire beyond the IFG in which a frame waited must
-  // lie within the hold of one class 0 frame.
+  // lie within the hold of one class 0 frame, and no lower-class head or
+  // reply then waiting may fit that hold.
   function automatic void sb_check_n3_gaps(int lane);
     int      count = sb_n3_starts[lane].size();
     int      gaps = 0, held = 0, idle = 0, unexplained = 0;
+    int      examined = 0, in_hold = 0, fitted = 0;
+    realtime closest = 1.0e15;
 
     if (count < 2) begin
       fail($sformatf("N3 port %0d sent %0d frames, too few to check its gaps", lane, count));
@@ -666,9 +734,67 @@
         fail($sformatf("N3 port %0d idle for %0.1f ns beyond the IFG from %0.1f ns while a frame waited, with no class 0 frame held",
                        lane, upto - start, start));
       end
+
+      // Hold of the oldest class 0 frame held over the gap
+      examined++;
+      begin
+        int      oldest, head[4];
+        realtime hold_start, earliest, q, miss, best;
+
+        oldest = -1;
+        for (int k = 0; k < sb_hold_edge[lane].size(); k++)
+          if (sb_hold_edge[lane][k] >= 0 && sb_hold_edge[lane][k] <= from && sb_hold_until[lane][k] >= upto &&
+              (oldest < 0 || sb_hold_edge[lane][k] < sb_hold_edge[lane][oldest]))
+            oldest = k;
+        if (oldest < 0) begin
+          fail($sformatf("N3 port %0d idle from %0.1f to %0.1f ns while a frame waited, in no hold from a class0_start edge",
+                         lane, start, upto));
+          continue;
+        end
+        in_hold++;
+        hold_start = sb_hold_edge[lane][oldest];
+        earliest   = hold_start + (HOLD_X + HOLD_S) * BYTE_NS;
+        if (start > earliest) earliest = start;
+
+        // Lower-class heads
+        head = '{-1, -1, -1, -1};
+        best = 1.0e15;
+        for (int w = 0; w < sb_wait_from[lane].size(); w++) begin
+          int c = sb_wait_class[lane][w];
+          if (c > 0 && c < 4 && sb_wait_from[lane][w] < upto && sb_wait_until[lane][w] > start &&
+              (head[c] < 0 || sb_wait_from[lane][w] < sb_wait_from[lane][head[c]]))
+            head[c] = w;
+        end
+        for (int c = 1; c < 4; c++) begin
+          if (head[c] < 0) continue;
+          q    = (sb_wait_from[lane][head[c]] > earliest) ? sb_wait_from[lane][head[c]] : earliest;
+          miss = sb_hold_miss(hold_start, q, sb_wait_wire[lane][head[c]]);
+          if (miss < best) best = miss;
+        end
+
+        // Replies
+        for (int r = 0; r < sb_reply_from[lane].size(); r++) begin
+          if (sb_reply_from[lane][r] >= upto || sb_reply_until[lane][r] <= start) continue;
+          q    = sb_reply_from[lane][r] + HOLD_S * BYTE_NS;
+          if (earliest > q) q = earliest;
+          miss = sb_hold_miss(hold_start, q, REPLY_W * BYTE_NS);
+          if (miss < best) best = miss;
+        end
+
+        if (best <= 0) begin
+          fitted++;
+          fail($sformatf("N3 port %0d idle from %0.1f to %0.1f ns in the hold from %0.1f ns, in which a waiting head fits by %0.1f byte times",
+                         lane, start, upto, hold_start, -best / BYTE_NS));
+        end
+        if (best < closest) closest = best;
+      end
     end
     note($sformatf("N3 port %0d: %0d frames, %0d gaps beyond the IFG, %0d in a class 0 hold, %0d with no frame ready, %0d unexplained",
                    lane, count, gaps, held, idle, unexplained));
+    note($sformatf("N3 port %0d hold rule: %0d gaps examined, %0d in a hold from class0_start, %0d in which a waiting head fits, %s",
+                   lane, examined, in_hold, fitted,
+                   (closest < 1.0e14) ? $sformatf("closest head missed by %0.1f byte times", closest / BYTE_NS) :
+                                        "no lower-class head waited"));
   endfunction
 
   // ==========================================================================

@@ -111,6 +111,11 @@ module dl_tx
   logic        reply_pickable;
   logic        reply_start;
   logic        tx_reply;
+  logic        lower_free;
+  logic        lower_open;
+  logic        last_taken;
+  logic [3:0]  age_kept;
+  logic [3:0]  aged_now;
 
   // Lower classes wait while a class 0 frame is anywhere between its class
   // decision and its queue head, so they never start ahead of it.
@@ -123,14 +128,21 @@ module dl_tx
   // masked by the current age. Without that mask a head aging in that cycle
   // was sent, counted AGED and had its words released twice.
   // A class also discards while it sends, so that a sendable head is ready
-  // when the frame on the wire ends.
+  // when the frame on the wire ends. A lower class also waits for
+  // lower_free, so it never commits a frame that would then wait for the MAC.
+  // A head that is ready as the last byte is taken is not judged for age
+  // again until that wait is over, so that it is still sent if it ages
+  // meanwhile and the load of the head behind it opens no gap on the wire.
   for (genvar c = 0; c < 4; c++) begin : g_select
+    assign aged_now[c] = aged[c] && !age_kept[c];
+
     always_ff @(posedge clk or posedge rst)
       if (rst) eligible[c] <= 1'b0;
-      else     eligible[c] <= head_checked[c] && head_send[c] && !aged[c] &&
-                              (c == 0 || !block_lower) && !(start && start_class == 2'(c));
-    assign discard[c]  = head_checked[c] && (!head_send[c] || aged[c]);
-    assign pickable[c] = eligible[c] && !aged[c];
+      else     eligible[c] <= head_checked[c] && head_send[c] && !aged_now[c] &&
+                              (c == 0 || (!block_lower && lower_free)) &&
+                              !(start && start_class == 2'(c));
+    assign discard[c]  = head_checked[c] && (!head_send[c] || aged_now[c]);
+    assign pickable[c] = eligible[c] && !aged_now[c];
   end
 
   // A reply goes after class 0 and ahead of class 1. Its slot is freed as
@@ -272,6 +284,10 @@ module dl_tx
   logic        launch_reply;
   logic        measure;
   logic [10:0] frame_bytes;
+  logic [6:0]  settle_load;
+  logic [6:0]  settle;
+
+  localparam int SETTLE_CYCLES = 16 - 6 - 3;
 
   assign ring_re     = fetch_more && !slots_used[2] && !tx_reply;
   assign ring_raddr  = {tx_class, fetch_pointer};
@@ -303,6 +319,12 @@ module dl_tx
       measure        <= 1'b0;
       tx_reply       <= 1'b0;
       frame_bytes    <= '0;
+      settle_load    <= '0;
+      settle         <= '0;
+      lower_free     <= 1'b0;
+      lower_open     <= 1'b0;
+      last_taken     <= 1'b0;
+      age_kept       <= '0;
       bytes_left     <= '0;
       fetch_pointer  <= '0;
       fetch_left     <= '0;
@@ -365,8 +387,27 @@ module dl_tx
       // Bytes on the wire, taken from the length in the cycle after launch,
       // which is before the first byte is sent
       measure <= launch || launch_reply;
-      if (measure)
+      if (measure) begin
         frame_bytes <= (bytes_left < 11'(MIN_LENGTH) ? 11'(MIN_LENGTH) : bytes_left) + 11'd4;
+        settle_load <= (bytes_left < 11'(MIN_LENGTH) ? 7'(11'(MIN_LENGTH) - bytes_left) : 7'd0) +
+                       7'(SETTLE_CYCLES);
+      end
+
+      // Lower-class start window
+      // A lower-class frame is picked no earlier than it can go straight on
+      // to the wire, so that a class 0 hold arriving while the MAC pads, sends
+      // the FCS and waits out the gap still stops it. The MAC wants the next
+      // first byte in its register slice 16 cycles after the last byte and
+      // its padding. A pick puts it there 6 cycles later, and the count,
+      // lower_free and eligible take three more.
+      if (accept && tx_last) settle <= settle_load;
+      else if (settle != '0) settle <= settle - 1'b1;
+      lower_free <= !busy && settle == '0;
+      lower_open <= lower_free;
+      last_taken <= accept && tx_last;
+      for (int c = 1; c < 4; c++)
+        age_kept[c] <= (last_taken ? !aged[c] : age_kept[c]) && head_checked[c] &&
+                       !lower_open && !start && !reply_start;
 
       if (busy && !started && (prefetch_count >= 3'd2 || (fetch_left == '0 && prefetch_count != '0))) begin
         started    <= 1'b1;

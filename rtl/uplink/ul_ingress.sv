@@ -48,7 +48,8 @@ module ul_ingress
   output ul_frame_t   frame,
   output logic        reply_push,
   output ul_reply_t   reply,
-  output logic        class0_start
+  output logic        class0_start,
+  output logic        class0_provisional
 );
 
   // --------------------------------------------------------------------------
@@ -113,6 +114,9 @@ module ul_ingress
   logic        next_ok;
   logic [47:0] peer;
   logic [31:0] peer_address;
+  logic        gpdu_word;
+
+  assign gpdu_word = data[15:13] == 3'd1 && data[12] && data[10] && data[7:0] == GTPU_GPDU;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -202,7 +206,7 @@ module ul_ingress
         end
         9'd10: begin
           arp_target_ok <= arp_target_high_ok && data[31:16] == port_ipv4[15:0];
-          gpdu_ok       <= data[15:13] == 3'd1 && data[12] && data[10] && data[7:0] == GTPU_GPDU;
+          gpdu_ok       <= gpdu_word;
           echo_ok       <= data[15:13] == 3'd1 && data[12] && data[9] && data[7:0] == 8'h01;
         end
         9'd11: teid_high <= data[15:0];
@@ -488,8 +492,7 @@ module ul_ingress
   // word 12 is taken, because the lane then runs close behind the wire,
   // while after the session read it can be several words behind. The lead
   // covers that lag (about 14 byte times), the crossing of the hold to
-  // clk_tx and the transmitter, which picks a frame up to 62 byte times
-  // before its preamble (padding, FCS and gap of a minimum frame ahead).
+  // clk_tx and the pick of the transmitter.
   logic [15:0] hold_at;
   logic        hold_due;
   logic        hold_armed;
@@ -514,6 +517,50 @@ module ul_ingress
         class0_start <= 1'b1;
         hold_armed   <= 1'b0;
       end
+    end
+  end
+
+  // Provisional hold
+  // The class of a G-PDU is known only after word 14 and its session read,
+  // so every G-PDU whose hold would start before then holds the lower
+  // classes until its write decision. One that would already be due at word
+  // 12 is held from word 10, where it is first known to be a G-PDU, because
+  // from word 12 the hold of the shortest G-PDUs reaches the transmitter too
+  // close to their last byte. The decision hands a written class 0 frame on
+  // to class0_start in the same cycle.
+  logic gpdu_opening;
+  logic class_closing;
+  logic class_open;
+  logic hold_early;
+  logic hold_fresh;
+  logic hold_timed;
+
+  assign gpdu_opening  = data_take && index == 9'd10 && !rx_word.eop && ipv4_base && gpdu_length &&
+                         gpdu_word;
+  assign class_closing = deciding || (take && rx_word.eop);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      class_open         <= 1'b0;
+      hold_early         <= 1'b0;
+      hold_fresh         <= 1'b0;
+      hold_timed         <= 1'b0;
+      class0_provisional <= 1'b0;
+    end else begin
+      if (gpdu_opening) begin
+        class_open <= 1'b1;
+        hold_early <= total_length <= 16'(34 + HOLD_LEAD_BT);
+      end else if (class_closing) begin
+        class_open <= 1'b0;
+      end
+
+      // hold_due follows the hold_at of word 12 from two cycles on
+      hold_fresh <= data_take && index == 9'd12;
+      if (take && index == 9'd0) hold_timed <= 1'b0;
+      else if (hold_fresh)       hold_timed <= 1'b1;
+
+      class0_provisional <= gpdu_opening ? total_length <= 16'(34 + HOLD_LEAD_BT) :
+                            class_open && !class_closing && (hold_early || (hold_timed && hold_due));
     end
   end
 

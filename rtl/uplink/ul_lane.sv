@@ -111,6 +111,7 @@ module ul_lane
   logic        request_push;
   ul_reply_t   request;
   logic        class0_start;
+  logic        class0_provisional;
   logic [7:0]  desc_write_pointer [4];
   logic [7:0]  desc_read_pointer [4];
   logic        released;
@@ -151,7 +152,8 @@ module ul_lane
     .frame                (frame_in),
     .reply_push           (request_push),
     .reply                (request),
-    .class0_start         (class0_start)
+    .class0_start         (class0_start),
+    .class0_provisional   (class0_provisional)
   );
 
   // No frame is taken while the lane counters clear after reset
@@ -256,7 +258,9 @@ module ul_lane
   // Class 0 hold
   // Lower classes wait from shortly before the last byte of a written class 0
   // frame until four cycles after its descriptor, so that clk_tx sees the
-  // descriptor before the hold falls.
+  // descriptor before the hold falls, and while a short G-PDU awaits its
+  // class. class0_start covers the cycle in which a provisional hold turns
+  // into a counted one.
   logic [4:0] class0_pending;
   logic [3:0] class0_recent;
   logic       class0_hold;
@@ -269,7 +273,8 @@ module ul_lane
     end else begin
       class0_pending <= class0_pending + 5'(class0_start) - 5'(class0_done);
       class0_recent  <= {class0_recent[2:0], class0_done};
-      class0_hold    <= class0_pending != '0 || class0_recent != '0;
+      class0_hold    <= class0_pending != '0 || class0_recent != '0 || class0_start ||
+                        class0_provisional;
     end
   end
 

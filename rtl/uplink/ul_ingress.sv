@@ -528,6 +528,8 @@ module ul_ingress
   // from word 12 the hold of the shortest G-PDUs reaches the transmitter too
   // close to their last byte. The decision hands a written class 0 frame on
   // to class0_start in the same cycle.
+  logic gpdu_so_far;
+  logic total_short;
   logic gpdu_opening;
   logic class_closing;
   logic class_open;
@@ -535,21 +537,28 @@ module ul_ingress
   logic hold_fresh;
   logic hold_timed;
 
-  assign gpdu_opening  = data_take && index == 9'd10 && !rx_word.eop && ipv4_base && gpdu_length &&
-                         gpdu_word;
+  assign gpdu_opening  = data_take && index == 9'd10 && !rx_word.eop && gpdu_so_far && gpdu_word;
   assign class_closing = deciding || (take && rx_word.eop);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      gpdu_so_far        <= 1'b0;
+      total_short        <= 1'b0;
       class_open         <= 1'b0;
       hold_early         <= 1'b0;
       hold_fresh         <= 1'b0;
       hold_timed         <= 1'b0;
       class0_provisional <= 1'b0;
     end else begin
+      // Checks up to word 9, ready for word 10
+      if (data_take && index == 9'd9)
+        gpdu_so_far <= ether_ipv4 && da_mine && version_ok && fragment_ok && udp_protocol &&
+                       target_ok && gpdu_length && data[31:16] == GTPU_PORT;
+      total_short <= total_length <= 16'(34 + HOLD_LEAD_BT);
+
       if (gpdu_opening) begin
         class_open <= 1'b1;
-        hold_early <= total_length <= 16'(34 + HOLD_LEAD_BT);
+        hold_early <= total_short;
       end else if (class_closing) begin
         class_open <= 1'b0;
       end
@@ -559,7 +568,7 @@ module ul_ingress
       if (take && index == 9'd0) hold_timed <= 1'b0;
       else if (hold_fresh)       hold_timed <= 1'b1;
 
-      class0_provisional <= gpdu_opening ? total_length <= 16'(34 + HOLD_LEAD_BT) :
+      class0_provisional <= gpdu_opening ? total_short :
                             class_open && !class_closing && (hold_early || (hold_timed && hold_due));
     end
   end

@@ -285,7 +285,7 @@ module upf_core
     .CHAIN_MAX   (CHAIN_MAX),
     .CLEAR_WORDS (CLEAR_WORDS)
   ) table_unit (
-    .clk_core, .rst_core, .clk_sram, .rst_sram, .clk_sram_ph,
+    .clk_core, .rst_core, .rst_card_core, .clk_sram, .rst_sram, .clk_sram_ph,
     .lk_req_valid, .lk_req_ready, .lk_req_key,
     .lk_rsp_valid, .lk_rsp_hit, .lk_rsp_blocked, .lk_rsp_session, .lk_rsp_qf,
     .lk_rsp_meter, .lk_rsp_handle,

@@ -9,6 +9,9 @@ module stream_table #(
 ) (
   input  logic         clk_core,
   input  logic         rst_core,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         rst_card_core,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         clk_sram,
   input  logic         rst_sram,
   input  logic         clk_sram_ph,

@@ -27,6 +27,7 @@ module tb_stream_table;
   logic clk_sram_ph;
   logic rst_core = 1'b1;
   logic rst_sram = 1'b1;
+  logic rst_card = 1'b1;
 
   always #(CORE_HALF_NS) clk_core = !clk_core;
   always #(SRAM_HALF_NS) clk_sram = !clk_sram;
@@ -66,7 +67,7 @@ module tb_stream_table;
   stream_table #(
     .SRAM_RD_LAT(SRAM_RD_LAT), .CHAIN_MAX(CHAIN_MAX), .CLEAR_WORDS(CLEAR_WORDS)
   ) dut (
-    .clk_core, .rst_core, .clk_sram, .rst_sram, .clk_sram_ph,
+    .clk_core, .rst_core, .rst_card_core(rst_card), .clk_sram, .rst_sram, .clk_sram_ph,
     .lk_req_valid, .lk_req_ready, .lk_req_key,
     .lk_rsp_valid, .lk_rsp_hit, .lk_rsp_blocked, .lk_rsp_session, .lk_rsp_qf, .lk_rsp_meter,
     .lk_rsp_handle,
@@ -327,7 +328,8 @@ module tb_stream_table;
 
   localparam int OP_INSERT = 1, OP_DELETE = 2, OP_MODIFY = 3, OP_BLOCK = 4, OP_UNBLOCK = 5,
                  OP_READ = 6, OP_COUNTER_READ = 7, OP_COUNTER_CLEAR = 8;
-  localparam int ST_OK = 2, ST_EXISTS = 3, ST_NOT_FOUND = 4, ST_REFUSED = 5;
+  localparam int ST_BUSY = 1, ST_OK = 2, ST_EXISTS = 3, ST_NOT_FOUND = 4, ST_REFUSED = 5,
+                 ST_ABORTED = 6;
 
   task automatic rb_access(input bit write, input logic [7:0] offset, input logic [31:0] data,
                            output logic [31:0] value);
@@ -350,7 +352,8 @@ module tb_stream_table;
     rb_access(1'b0, offset, '0, value);
   endtask
 
-  int last_moves;
+  int          last_moves;
+  logic [31:0] last_status;
 
   task automatic write_fields(input logic [62:0] key, input entry_t fields);
     rb_write(KEY_LOW, key[31:0]);
@@ -367,9 +370,10 @@ module tb_stream_table;
     start = $time;
     rb_write(COMMAND, 32'(opcode));
     do rb_read(STATUS, value); while (value[8]);
-    took       = $time - start;
-    status     = int'(value[3:0]);
-    last_moves = int'(value[20:16]);
+    took        = $time - start;
+    status      = int'(value[3:0]);
+    last_moves  = int'(value[20:16]);
+    last_status = value;
   endtask
 
   function automatic entry_t random_fields(input int handle);
@@ -380,6 +384,37 @@ module tb_stream_table;
     e.qf      = 2'($urandom);
     e.meter   = 13'($urandom);
     e.handle  = 15'(handle);
+    return e;
+  endfunction
+
+  function automatic entry_t entry_from(input logic [31:0] fields, input logic [31:0] handle);
+    entry_t e;
+    e.present = 1'b1;
+    e.blocked = fields[15];
+    e.session = fields[11:0];
+    e.qf      = fields[13:12];
+    e.meter   = fields[28:16];
+    e.handle  = handle[14:0];
+    return e;
+  endfunction
+
+  // Entry that a command leaves in place of the one it finds
+  function automatic entry_t applied(input int opcode, input entry_t found, input entry_t fields);
+    entry_t e;
+    e = found;
+    case (opcode)
+      OP_INSERT:  e = fields;
+      OP_DELETE:  e = '0;
+      OP_MODIFY:  begin
+        e.session = fields.session;
+        e.qf      = fields.qf;
+        e.meter   = fields.meter;
+        e.handle  = fields.handle;
+      end
+      OP_BLOCK:   e.blocked = 1'b1;
+      OP_UNBLOCK: e.blocked = 1'b0;
+      default: ;
+    endcase
     return e;
   endfunction
 
@@ -437,20 +472,10 @@ module tb_stream_table;
     was   = installed.exists(key);
     e     = random_fields(0);
     if (model_on && opcode == OP_DELETE) void'(table_model_remove(key));
+    if (opcode == OP_MODIFY) e.handle = state_of(key).handle;
     changed = state_of(key);
     if (was) begin
-      case (opcode)
-        OP_DELETE:  changed = '0;
-        OP_MODIFY:  begin
-          changed.session = e.session;
-          changed.qf      = e.qf;
-          changed.meter   = e.meter;
-          e.handle      = changed.handle;
-        end
-        OP_BLOCK:   changed.blocked = 1'b1;
-        OP_UNBLOCK: changed.blocked = 1'b0;
-        default: ;
-      endcase
+      changed       = applied(opcode, changed, e);
       changing[key] = changed;
     end
     command(opcode, key, e, status, took);
@@ -475,12 +500,7 @@ module tb_stream_table;
     rb_read(RESULT_FIELDS, fields);
     rb_read(RESULT_HANDLE, handle);
     if (installed.exists(key)) begin
-      seen.present = 1'b1;
-      seen.blocked = fields[15];
-      seen.session = fields[11:0];
-      seen.qf      = fields[13:12];
-      seen.meter   = fields[28:16];
-      seen.handle  = handle[14:0];
+      seen = entry_from(fields, handle);
       check(status == ST_OK && seen == installed[key], $sformatf("read %h mismatch", key));
     end else begin
       check(status == ST_NOT_FOUND, $sformatf("read %h status %0d", key, status));
@@ -592,16 +612,24 @@ module tb_stream_table;
   endtask
 
   // The reset waits for the engine to reach a safe point
-  task automatic quiesced_sram_reset(output int status);
-    logic [31:0] value;
+  task automatic quiesce_table();
     clear_on_start <= 1'b0;
     quiesce_req    <= 1'b1;
     wait (quiesce_gnt);
+  endtask
+
+  task automatic pulse_sram_reset();
     @(posedge clk_sram);
     rst_sram <= 1'b1;
     repeat (6) @(posedge clk_sram);
     rst_sram <= 1'b0;
     quiesce_req <= 1'b0;
+  endtask
+
+  task automatic quiesced_sram_reset(output int status);
+    logic [31:0] value;
+    quiesce_table();
+    pulse_sram_reset();
 
     do rb_read(STATUS, value); while (value[8] || !value[9]);
     status = int'(value[3:0]);
@@ -627,12 +655,7 @@ module tb_stream_table;
     if (status == ST_OK) begin
       rb_read(RESULT_FIELDS, fields);
       rb_read(RESULT_HANDLE, handle);
-      seen.present = 1'b1;
-      seen.blocked = fields[15];
-      seen.session = fields[11:0];
-      seen.qf      = fields[13:12];
-      seen.meter   = fields[28:16];
-      seen.handle  = handle[14:0];
+      seen = entry_from(fields, handle);
       check(seen == e, "entry written across the reset is whole");
       installed[key] = e;
       known_keys.push_back(key);
@@ -749,6 +772,324 @@ module tb_stream_table;
   endtask
 
   // --------------------------------------------------------------------------
+  // Commands cut by a domain reset
+  // --------------------------------------------------------------------------
+  // 16 osc_25 cycles of the reset controller, in clk_core cycles
+  localparam int RESET_CYCLES = 58;
+
+  localparam int AT_ISSUE = 0, AT_READ = 1, AT_WRITE = 2, AT_DRAIN = 3;
+
+  function automatic string point_name(input int point);
+    case (point)
+      AT_ISSUE: return "issue";
+      AT_READ:  return "home read";
+      AT_WRITE: return "first write";
+      default:  return "drain";
+    endcase
+  endfunction
+
+  function automatic string op_name(input int opcode);
+    case (opcode)
+      OP_INSERT: return "INSERT";
+      OP_DELETE: return "DELETE";
+      OP_MODIFY: return "MODIFY";
+      OP_BLOCK:  return "BLOCK";
+      default:   return $sformatf("opcode %0d", opcode);
+    endcase
+  endfunction
+
+  // Last SRAM write, to show that the writes of a cut command end inside the reset
+  time last_sram_write = 0;
+  int unsigned sram_writes_seen = 0;
+
+  always @(posedge clk_sram) begin
+    if (sram.writes != sram_writes_seen) begin
+      sram_writes_seen = sram.writes;
+      last_sram_write  = $time;
+    end
+  end
+
+  // A key whose way 0 slot is free, so that its insertion moves nothing
+  function automatic logic [62:0] free_key();
+    logic [62:0] key;
+    do key = random_key();
+    while (installed.exists(key) || sram.memory[slot_address(1'b0, slot_of(key, 1'b0)) + 20'd1][27]);
+    return key;
+  endfunction
+
+  // The bus is released as soon as the write is taken, so that a reset in
+  // the next cycle does not find it still asserted.
+  task automatic start_command(input int opcode, input logic [62:0] key, input entry_t fields);
+    write_fields(key, fields);
+    @(posedge clk_core);
+    rb_req   <= 1'b1;
+    rb_we    <= 1'b1;
+    rb_addr  <= 22'((32'h100 + 32'(COMMAND)) >> 2);
+    rb_wdata <= 32'(opcode);
+    wait (dut.host.phase != 2'd0);
+    rb_req <= 1'b0;
+  endtask
+
+  task automatic wait_point(input int point);
+    case (point)
+      AT_ISSUE: ;
+      AT_READ: begin
+        wait (dut.command_valid_sram);
+        wait (dut.maint_read_valid);
+      end
+      AT_WRITE: begin
+        wait (dut.command_valid_sram);
+        wait (dut.maint_write_push);
+      end
+      default: wait (dut.host.phase == 2'd3);
+    endcase
+  endtask
+
+  task automatic read_entry(input logic [62:0] key, output int status, output entry_t seen);
+    logic [31:0] fields, handle;
+    time         took;
+    command(OP_READ, key, '0, status, took);
+    seen = '0;
+    if (status == ST_OK) begin
+      rb_read(RESULT_FIELDS, fields);
+      rb_read(RESULT_HANDLE, handle);
+      seen = entry_from(fields, handle);
+    end
+  endtask
+
+  task automatic wait_table_ready();
+    logic [31:0] value;
+    do rb_read(STATUS, value); while (!value[9]);
+  endtask
+
+  // A fresh key, installed unless the command is an INSERT, and the entry
+  // that the command leaves
+  task automatic prepare_cut(input int opcode, output logic [62:0] key, output entry_t fields,
+                             output entry_t prior, output entry_t later);
+    key = free_key();
+    if (opcode != OP_INSERT) insert(key, ST_OK, 0);
+    prior  = state_of(key);
+    fields = random_fields(next_handle);
+    later  = applied(opcode, prior, fields);
+    changing[key] = later;
+  endtask
+
+  // The command is given once more, as a host does after ABORTED, and its
+  // outcome follows from what READ found
+  task automatic repeat_cut(input int opcode, input logic [62:0] key, input entry_t fields,
+                            input entry_t later, input string what);
+    int  status;
+    time took;
+    if (opcode != OP_INSERT || !installed.exists(key)) changing[key] = later;
+    command(opcode, key, fields, status, took);
+    changing.delete(key);
+    case (opcode)
+      OP_INSERT: check(status == (installed.exists(key) ? ST_EXISTS : ST_OK),
+                       $sformatf("%s: repeated INSERT ends with %0d", what, status));
+      OP_DELETE: check(status == (installed.exists(key) ? ST_OK : ST_NOT_FOUND),
+                       $sformatf("%s: repeated DELETE ends with %0d", what, status));
+      default:   check(status == ST_OK, $sformatf("%s: repeated %s ends with %0d", what,
+                                                  op_name(opcode), status));
+    endcase
+    if (opcode != OP_INSERT && installed.exists(key))
+      check(took >= time'(drain_bound_us) * 1000,
+            $sformatf("%s: repeated command done after %0t, before the drain bound", what, took));
+    if (status == ST_OK) begin
+      if (later.present) installed[key] = later;
+      else               installed.delete(key);
+      if (opcode == OP_INSERT) begin
+        known_keys.push_back(key);
+        next_handle++;
+      end
+    end
+    read_back(key);
+  endtask
+
+  // READ must find the entry expected, which the bench then takes as
+  // installed, and the command is given again
+  task automatic settle_cut(input int opcode, input logic [62:0] key, input entry_t fields,
+                            input entry_t expected, input entry_t later, input string what);
+    entry_t seen;
+    int     status;
+    wait_table_ready();
+    read_entry(key, status, seen);
+    check(same(seen, expected), $sformatf("%s: READ finds hit %0d handle %0d, expected hit %0d handle %0d",
+                                          what, seen.present, seen.handle, expected.present,
+                                          expected.handle));
+    if (seen.present)
+      check(status == ST_OK && last_status[25:24] != 2'b00,
+            $sformatf("%s: READ STATUS %08h does not show the ways that hold the key", what, last_status));
+    else
+      check(status == ST_NOT_FOUND, $sformatf("%s: READ of an absent key ends with %0d", what, status));
+
+    if (seen.present && !installed.exists(key)) begin
+      known_keys.push_back(key);
+      next_handle++;
+    end
+    if (seen.present) installed[key] = seen;
+    else              installed.delete(key);
+    changing.delete(key);
+    repeat_cut(opcode, key, fields, later, what);
+  endtask
+
+  // A clk_core reset at one point of a command. The command reads ABORTED,
+  // and READ finds the key as it was before the command if the engine had
+  // not begun writing, and as the command leaves it otherwise.
+  task automatic core_reset_cut(input int opcode, input int point, input int cycles);
+    logic [62:0] key;
+    entry_t      fields, prior, later;
+    logic [31:0] value;
+    time         cut_at, released;
+    string       what;
+
+    what = $sformatf("%s cut at its %s by a %0d-cycle clk_core reset", op_name(opcode),
+                     point_name(point), cycles);
+    prepare_cut(opcode, key, fields, prior, later);
+    if (opcode != OP_INSERT && !prior.present) return;
+
+    start_command(opcode, key, fields);
+    wait_point(point);
+    cut_at = $time;
+    rst_core <= 1'b1;
+    repeat (cycles) @(posedge clk_core);
+    rst_core <= 1'b0;
+    wait (!dut.link_rst_sram);
+    released = $time;
+
+    // First access after the reset, then every read until the table is ready
+    rb_read(STATUS, value);
+    check(!value[8] && value[7:0] == 8'(ST_ABORTED),
+          $sformatf("%s: STATUS %08h in the first access after it", what, value));
+    do begin
+      rb_read(STATUS, value);
+      check(value[3:0] == 4'(ST_ABORTED), $sformatf("%s: STATUS %08h before the next command", what, value));
+    end while (!value[9]);
+
+    if (point == AT_WRITE && cycles >= RESET_CYCLES) begin
+      repeat (100) @(posedge clk_sram);
+      check(last_sram_write < released,
+            $sformatf("%s: SRAM written at %0t, after the reset ended at %0t", what, last_sram_write,
+                      released));
+      $display("%s: last SRAM write %0t into the reset, which ends after %0t", what,
+               last_sram_write - cut_at, released - cut_at);
+    end
+    settle_cut(opcode, key, fields, (point == AT_ISSUE || point == AT_READ) ? prior : later, later, what);
+  endtask
+
+  // Four clk_core resets while an insertion is held between its steps bring
+  // the two-bit epoch of the engine back to the value that the insertion
+  // carries. A READ given then must get its own result. The quiesce request
+  // holds the engine at its move, standing in for a long chain.
+  task automatic epoch_wrap();
+    logic [62:0] key;
+    entry_t      fields, prior, later;
+    logic [31:0] value;
+    string       what;
+
+    what = "insertion held over four clk_core resets";
+    prepare_cut(OP_INSERT, key, fields, prior, later);
+    start_command(OP_INSERT, key, fields);
+    wait_point(AT_READ);
+    quiesce_req <= 1'b1;
+    wait (quiesce_gnt);
+    for (int i = 0; i < 4; i++) begin
+      repeat (10) @(posedge clk_core);
+      rst_core <= 1'b1;
+      repeat (5) @(posedge clk_core);
+      rst_core <= 1'b0;
+      wait (!dut.link_rst_sram);
+    end
+    wait_table_ready();
+    rb_read(STATUS, value);
+    check(value[3:0] == 4'(ST_ABORTED), $sformatf("%s: STATUS %08h", what, value));
+
+    write_fields(key, '0);
+    rb_write(COMMAND, 32'(OP_READ));
+    repeat (20) @(posedge clk_sram);
+    quiesce_req <= 1'b0;
+    do rb_read(STATUS, value); while (value[8]);
+    check(value[7:0] == {4'(OP_READ), 4'(ST_NOT_FOUND)},
+          $sformatf("%s: READ given after them ends with STATUS %08h", what, value));
+    settle_cut(OP_INSERT, key, fields, prior, later, what);
+  endtask
+
+  // A clk_sram reset in the drain of a command. The drain runs in clk_core
+  // alone, so it goes on to its end and the command ends OK.
+  task automatic sram_reset_in_drain(input int opcode);
+    logic [62:0] key;
+    entry_t      fields, prior, later;
+    logic [31:0] value;
+    time         drain_from, reset_at, took;
+    string       what;
+
+    what = $sformatf("%s with a clk_sram reset in its drain", op_name(opcode));
+    prepare_cut(opcode, key, fields, prior, later);
+    if (!prior.present) return;
+
+    start_command(opcode, key, fields);
+    wait_point(AT_DRAIN);
+    drain_from = $time;
+    quiesce_table();
+    reset_at = $time;
+    pulse_sram_reset();
+
+    rb_read(STATUS, value);
+    check(value[8] && value[3:0] == 4'(ST_BUSY), $sformatf("%s: STATUS %08h after the reset", what, value));
+    do rb_read(STATUS, value); while (value[8]);
+    took = $time - drain_from;
+    check(value[3:0] == 4'(ST_OK), $sformatf("%s: ends with STATUS %08h", what, value));
+    check(took >= time'(drain_bound_us) * 1000,
+          $sformatf("%s: done %0t into the drain, before the drain bound", what, took));
+    check(reset_at - drain_from < time'(drain_bound_us) * 1000,
+          $sformatf("%s: reset only %0t into the drain", what, reset_at - drain_from));
+    settle_cut(opcode, key, fields, later, later, what);
+  endtask
+
+  // A clk_sram reset of a command that waits behind the quiesce in the
+  // engine. It ends ABORTED and has changed nothing.
+  task automatic sram_reset_in_wait(input int opcode);
+    logic [62:0] key;
+    entry_t      fields, prior, later;
+    logic [31:0] value;
+    string       what;
+
+    what = $sformatf("%s waiting at a clk_sram reset", op_name(opcode));
+    prepare_cut(opcode, key, fields, prior, later);
+    if (!prior.present) return;
+
+    quiesce_table();
+    start_command(opcode, key, fields);
+    wait (dut.command_valid_sram);
+    repeat (20) @(posedge clk_sram);
+    pulse_sram_reset();
+
+    rb_read(STATUS, value);
+    check(!value[8] && value[3:0] == 4'(ST_ABORTED), $sformatf("%s: STATUS %08h after the reset", what, value));
+    settle_cut(opcode, key, fields, prior, later, what);
+  endtask
+
+  task automatic reset_cuts();
+    int opcodes [3] = '{OP_INSERT, OP_DELETE, OP_MODIFY};
+    foreach (opcodes[i]) begin
+      for (int point = AT_ISSUE; point <= AT_DRAIN; point++) begin
+        if (opcodes[i] == OP_INSERT && point == AT_DRAIN) continue;
+        core_reset_cut(opcodes[i], point, RESET_CYCLES);
+      end
+    end
+
+    // Short resets, which the engine outlasts
+    core_reset_cut(OP_INSERT, AT_WRITE, 5);
+    core_reset_cut(OP_DELETE, AT_WRITE, 5);
+    core_reset_cut(OP_MODIFY, AT_READ, 5);
+    epoch_wrap();
+
+    sram_reset_in_drain(OP_DELETE);
+    sram_reset_in_drain(OP_MODIFY);
+    sram_reset_in_drain(OP_BLOCK);
+    sram_reset_in_wait(OP_DELETE);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Maintenance under traffic, and domain resets
   // --------------------------------------------------------------------------
   int unsigned full_rate_stalls  = 0;
@@ -828,6 +1169,7 @@ module tb_stream_table;
     for (int i = 0; i < 10; i++) sram_reset(6 * i);
     lookup_gap = 59;
     check(reset_kept > 0, "lookups in flight at a clk_sram reset are answered");
+    reset_cuts();
     for (int i = 0; i < 20; i++) read_back(known_keys[$urandom_range(known_keys.size() - 1)]);
   endtask
 
@@ -842,6 +1184,7 @@ module tb_stream_table;
     rst_sram = 1'b0;
     #50;
     rst_core = 1'b0;
+    rst_card = 1'b0;
 
     // Lookups answer as misses while the table is cleared
     lookups_on = 1'b1;

@@ -9,9 +9,7 @@ module stream_table #(
 ) (
   input  logic         clk_core,
   input  logic         rst_core,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         rst_card_core,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         clk_sram,
   input  logic         rst_sram,
   input  logic         clk_sram_ph,
@@ -167,7 +165,8 @@ module stream_table #(
   reset_local host_reset (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_host));
 
   table_host #(.CHAIN_MAX(CHAIN_MAX)) host (
-    .clk(clk_core), .rst(rst_host), .link_rst(link_rst_core), .table_ready,
+    .clk(clk_core), .rst(rst_host), .card_rst(rst_card_core), .link_rst(link_rst_core),
+    .table_ready,
     .lk_req_valid, .lk_req_ready, .lk_req_key,
     .lk_rsp_valid, .lk_rsp_hit, .lk_rsp_blocked, .lk_rsp_session, .lk_rsp_qf, .lk_rsp_meter,
     .lk_rsp_handle,

@@ -7,6 +7,7 @@ module table_host #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         card_rst,
   input  logic         link_rst,
   input  logic         table_ready,
 
@@ -233,12 +234,14 @@ module table_host #(
   logic [6:0]  prescale;
   logic [15:0] drain_left;
 
-  logic        write_access, command_write;
+  logic        write_access, command_write, command_start;
   logic [5:0]  offset;
 
   assign offset        = rb_addr[7:2];
   assign write_access  = rb_req && rb_we && !rb_ack;
   assign command_write = write_access && offset == 6'h04;
+  assign command_start = command_write && phase == C_IDLE && rb_wdata[3:0] != 4'd0 &&
+                         rb_wdata[3:0] <= 4'd8 && table_ready;
 
   assign command_valid = (phase == C_ISSUE);
   assign command_data  = {opcode, key, session, qf, meter, blocked, handle};
@@ -336,13 +339,32 @@ module table_host #(
         default: phase <= C_IDLE;
       endcase
 
-      // The clk_sram side went through reset, so the command cannot finish
-      if (link_rst && phase != C_IDLE) begin
+      // The clk_sram side went through reset, so the command cannot finish.
+      // A drain needs only this clock and runs on to its end.
+      if (link_rst && (phase == C_ISSUE || phase == C_WAIT)) begin
         status <= STATUS_ABORTED;
         phase  <= C_IDLE;
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Command cut by a clk_core reset
+  // --------------------------------------------------------------------------
+  // Only a card reset clears this flag, so a command cut by a clk_core reset
+  // leaves it set beside the IDLE status, and STATUS reads ABORTED until the
+  // next command is written. It is cleared only from a final status, never
+  // from IDLE or BUSY, so it holds in whatever order the asserting reset
+  // reaches phase and status.
+  logic command_open, command_cut;
+
+  always_ff @(posedge clk or posedge card_rst) begin
+    if (card_rst)                                             command_open <= 1'b0;
+    else if (phase != C_IDLE || command_start)                command_open <= 1'b1;
+    else if (status != STATUS_IDLE && status != STATUS_BUSY)  command_open <= 1'b0;
+  end
+
+  assign command_cut = command_open && status == STATUS_IDLE;
 
   // --------------------------------------------------------------------------
   // Register reads
@@ -357,7 +379,7 @@ module table_host #(
       6'h03:   read_value = {17'b0, handle};
       6'h04:   read_value = {28'b0, opcode};
       6'h05:   read_value = {6'b0, present, 3'b0, moves, 6'b0, table_ready, phase != C_IDLE,
-                             opcode, status};
+                             opcode, command_cut ? STATUS_ABORTED : status};
       6'h06:   read_value = {3'b0, result_fields[27:15], result_fields[42], 1'b0,
                              result_fields[29:28], result_fields[41:30]};
       6'h07:   read_value = {17'b0, result_fields[14:0]};

@@ -109,6 +109,7 @@ module table_maint #(
   logic         blocked;
   logic [14:0]  handle;
   logic [1:0]   command_epoch;
+  logic         buffer_cut, command_cut;
 
   assign {opcode, key, session, qf, meter, blocked, handle} = command_held;
 
@@ -371,6 +372,8 @@ module table_maint #(
       command_buffer  <= '0;
       command_epoch   <= '0;
       buffer_epoch    <= '0;
+      buffer_cut      <= 1'b0;
+      command_cut     <= 1'b0;
       table_ready     <= 1'b0;
       quiesce_gnt     <= 1'b0;
       result_valid    <= 1'b0;
@@ -424,11 +427,18 @@ module table_maint #(
       tail_load    <= 1'b0;
       quiesce_gnt  <= quiet_seen && (quiet_cycles == 3'(WRITE_TAIL));
 
+      // A command is cut once the epoch has moved since it arrived. The flags
+      // hold that past a wrap of the two-bit epoch, which four clk_core
+      // resets during one long insertion would bring about.
       if (command_valid) begin
         command_pending <= 1'b1;
         command_buffer  <= command_data;
         buffer_epoch    <= epoch;
+        buffer_cut      <= 1'b0;
+      end else if (buffer_epoch != epoch) begin
+        buffer_cut      <= 1'b1;
       end
+      if (command_epoch != epoch) command_cut <= 1'b1;
 
       case (state)
         // Start-up clear
@@ -456,10 +466,14 @@ module table_maint #(
           end
         end
 
-        // Command start
+        // Command start. A command cut by a clk_core reset before it started
+        // is dropped here.
         S_READY: begin
-          if (command_pending && !quiesce) begin
+          if (command_pending && !quiesce && buffer_cut) begin
             command_pending <= command_valid;
+          end else if (command_pending && !quiesce) begin
+            command_pending <= command_valid;
+            command_cut     <= 1'b0;
             command_held    <= command_buffer;
             command_epoch   <= buffer_epoch;
             op_insert       <= (command_buffer[109:106] == OP_INSERT);
@@ -506,11 +520,14 @@ module table_maint #(
           end
         end
 
-        // Outcome of the two home slots
+        // Outcome of the two home slots. A command cut by a clk_core reset
+        // ends here, before its first write.
         S_DECIDE: begin
           present   <= match;
           ways_left <= match;
-          if (op_insert) begin
+          if (command_cut) begin
+            state <= S_DONE;
+          end else if (op_insert) begin
             chain_pos[0][0] <= home[0];
             chain_pos[1][0] <= home[1];
             tail_key[0]     <= {slot_word[0][1][26:0], slot_word[0][0]};
@@ -662,7 +679,9 @@ module table_maint #(
         // Moves from the far end, then the new entry into the first slot
         S_MOVE: begin
           if (!quiesce) begin
-            if (move_first) begin
+            if (command_cut) begin
+              state <= S_DONE;
+            end else if (move_first) begin
               group_base  <= slot_base(chain, chain_pos[chain][0]);
               group_last  <= 2'd2;
               group_index <= 2'd0;
@@ -705,7 +724,7 @@ module table_maint #(
         end
 
         S_DONE: begin
-          if (command_epoch == epoch) begin
+          if (!command_cut && command_epoch == epoch) begin
             result_valid <= 1'b1;
           end
           result_data <= {status, moves_taken, present, result_fields, count_forwarded, count_dropped};

@@ -16,7 +16,9 @@ budgets of the Specification. The uplink departs from the plan in its reply
 queue, its echo identification, its hold of the receive lane during the
 session read, its ring test before writing and its unit-local resets, so the
 changed plan was reviewed again, by a reviewer given only the requirements
-and that plan. DR-20 to DR-30 come from that review. Severity is high where a requirement fails in
+and that plan. DR-20 to DR-30 come from that review. DR-31 to DR-33 come from
+directed simulations of stream commands across domain resets, run against
+the Specification on the RTL. Severity is high where a requirement fails in
 normal operation and medium where it fails at a limit or in a corner.
 
 ======================================================================
@@ -159,6 +161,26 @@ DR-29   wire_free must include the FCS and the      low       It does (WIRE_TAIL
 DR-30   A class 0 frame refused before writing      low       Only a written class 0 frame starts   unit target uplink-unit
         never reaches a ring head and could hold              a hold.
         lower classes for ever.
+DR-31   A clk_core reset during an INSERT leaves    medium    A flag that only a card reset clears  unit target table-unit
+        STATUS at IDLE, although the insert runs              marks a command in progress, and      (INSERT, DELETE and MODIFY
+        on in clk_sram and a later READ finds the             STATUS reads ABORTED after a          cut at issue, home read,
+        key, so the host cannot tell whether its              clk_core reset that cut one, until    first write and drain)
+        command ran.                                          the next command is written. The
+                                                              engine stops the cut command before
+                                                              any write it had not begun (section
+                                                              6.10).
+DR-32   A clk_sram reset is granted while a DELETE  medium    The drain is counted in clk_core and  unit target table-unit
+        waits out its drain, because the engine is            goes on through a clk_sram reset, so  (clk_sram reset in the drain
+        idle by then. The DELETE ends ABORTED 3 us            the command ends OK at the drain      of DELETE, MODIFY and BLOCK)
+        before its drain bound, and the repeated              bound. The grant needs no change,
+        DELETE ends NOT_FOUND at once, so a host              because a command not yet in its
+        can reuse the session or handle while                 drain has written nothing for its
+        frames of the stream are still queued.                key (section 6.10).
+DR-33   Four clk_core resets during one long        medium    A command is marked as cut by a flag  unit target table-unit
+        insertion bring the engine's two-bit epoch            that no later epoch clears, and its   (insertion held over four
+        back to the insertion's value, and a READ             result is dropped.                    clk_core resets)
+        given then takes the insertion's result
+        (OK with no way marked).
 ======  ==========================================  ========  ====================================  ============================
 
 ======================================================================

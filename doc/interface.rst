@@ -344,15 +344,15 @@ outcome with the codes below.
 ====  ===========  ======================================================================
 Code  Status       Meaning
 ====  ===========  ======================================================================
-0     IDLE         no command since reset
+0     IDLE         no command since the last card or clk_core reset
 1     BUSY         command in progress
 2     OK           command done
 3     EXISTS       INSERT of a key already present, nothing written
 4     NOT_FOUND    key not present, nothing written
 5     REFUSED      INSERT with no chain within CHAIN_MAX, nothing written, REFUSED_IRQ
                    set and REFUSED_COUNT incremented
-6     ABORTED      a clk_sram or clk_core reset came before the command ended, and READ
-                   tells whether the key is present
+6     ABORTED      a clk_sram reset came before the command's result reached clk_core, or
+                   a clk_core reset came before the command ended
 7     BAD_OPCODE   opcode 0 or above 8, nothing done
 8     NOT_READY    table still being cleared after a card reset, or within three clk_core
                    cycles of a crossing reset, nothing done
@@ -367,6 +367,14 @@ parameter registers and of COMMAND are ignored, so the host must poll
 STATUS, or wait for the interrupt of a refused insertion, before the next
 command. A session index or counter handle may be used again only after the
 DELETE of the last stream that used it is done.
+
+A clk_sram reset during the drain does not end the command, which is done
+with OK at the drain bound. After ABORTED the host reads the key with READ
+and gives the command again. READ finds the key as it was before the command
+or as the command leaves it, never between, and a repeated DELETE that ends
+NOT_FOUND needs no further wait (Specification section 6.10). After a
+clk_core reset that cut a command, STATUS reads ABORTED from the first
+access until the next command is written, with the opcode field reading 0.
 
 ======================================================================
 6 Interrupts
@@ -465,9 +473,13 @@ Stream command written while        The write is ignored, and the command in pro
 another is in progress
 Access to a unit whose clock        The register bus holds the access until the reset ends, and then
 domain is in reset                  completes it. A quad-SPI read whose word is not ready in time
-                                    reads 0xFFFFFFFF and sets IRQ_STATUS bit 19. A stream command
-                                    in progress at a clk_sram
-                                    reset ends ABORTED.
+                                    reads 0xFFFFFFFF and sets IRQ_STATUS bit 19.
+Stream command against a clk_sram   The command ends ABORTED, unless it is in its drain, which goes
+or clk_core reset                   on through a clk_sram reset and ends OK. A command cut by a
+                                    clk_sram reset has not changed its key, though an INSERT may
+                                    have moved other entries. One cut by a clk_core reset has made
+                                    only the writes that it had begun when the reset started, and
+                                    its result is never taken for a later command.
 Access to a lane whose receive      Its counters and registers are in clk_core and answer at once.
 domain is in reset                  Frames are not taken from the port until the reset ends.
 Frames at a reset of their domain   As in Specification section 3.4. No port takes a transfer while

@@ -331,19 +331,21 @@ rst_rx[n]       receive MAC n and its FIFO, the frame being    The lane stream o
                                                                idle.
 rst_core        lanes, meter pipeline, session access, egress  Lookups, meter operations and counter updates
                 write sides, every counter kept in clk_core,   in flight are lost. A stream command in
-                clock monitors, receive FIFO read sides        progress completes in clk_sram but reads
-                                                               ABORTED. Queued frames are discarded, and a
-                                                               frame on an N3 or N6 wire is ended with an
-                                                               inverted FCS. Host accesses wait for the
-                                                               reset to end.
+                clock monitors, receive FIFO read sides,       progress reads ABORTED, and the engine makes
+                stream command registers                       only the table writes that it had begun
+                                                               (section 6.10). Queued frames are discarded,
+                                                               and a frame on an N3 or N6 wire is ended
+                                                               with an inverted FCS. Host accesses wait for
+                                                               the reset to end.
 rst_sram        SRAM controller, scheduler, maintenance        Lookups waiting in clk_core are kept and
                 engine, counter engine                         those already sent are sent again after the
                                                                reset, answered to each lane in request
                                                                order, so no frame is dropped for the reset.
-                                                               Counter updates in the crossing are lost,
-                                                               and a command in progress ends ABORTED. SRAM
-                                                               contents are kept, so installed streams are
-                                                               found again.
+                                                               Counter updates in the crossing are lost. A
+                                                               command in progress ends ABORTED, unless it
+                                                               is in its drain, which goes on to its end
+                                                               (section 6.10). SRAM contents are kept, so
+                                                               installed streams are found again.
 rst_tx          transmit MACs, egress read sides,              Egress rings are emptied on both sides. Frames
                 descriptor FIFOs                               being written are dropped as QUEUE, queued
                                                                frames are discarded uncounted, and a frame
@@ -388,7 +390,9 @@ PCP_CLASS, thresholds, class 0 limit) and DRAIN_BOUND and AGE_LIMIT, which
 only a card reset returns to their reset values, and the sessions, peers,
 meter state, profiles and stream table. The register bus master, the
 quad-SPI write FIFO and the global registers are reset by a card reset only,
-so a write that asked for a clk_core reset is neither lost nor repeated.
+so a write that asked for a clk_core reset is neither lost nor repeated. The
+flag that marks a stream command in progress is also cleared by a card reset
+only, so that STATUS shows a command cut by a clk_core reset (section 6.10).
 
 3.5 Receive Clock Loss
 ======================
@@ -818,9 +822,10 @@ which the key is present. Delete writes word 1 with valid cleared, modify
 writes words 1 and 2 as one burst with the new session, qf, meter and handle
 (blocked is kept), and block and unblock write word 2. A lookup burst is
 never split by these writes, so it sees the old or the new entry. Their done
-is reported only after the drain bound (section 6.7), counted from the last
-table write. A session index or counter handle may be reused only after the
-delete of the last stream that used it is done.
+is reported only after the drain bound (section 6.7), counted in clk_core
+from the arrival of the engine's result, which follows the last table write.
+A session index or counter handle may be reused only after the delete of the
+last stream that used it is done.
 
 6.7 Drain Bound and Age Limit
 =============================
@@ -871,11 +876,37 @@ one at its next step and ends there (section 6.5), and its moves overwrite
 the first copy. A copy therefore never makes a chain come back to a slot it
 holds, and it costs a chain at most the one step to the other copy, so
 insertions are refused only by CHAIN_MAX or by a revisit among other
-entries. The command that was cut ends ABORTED, and
-the host repeats it, or learns with READ whether an aborted insert installed
-its key. Modify, block and unblock write absolute values, so a repeated
-command leaves both copies equal. A clk_core reset alone leaves the SRAM as
-it is and ends a command in progress the same way.
+entries.
+
+A stream command cut by a clk_sram or clk_core reset ends ABORTED. The host
+then learns with READ whether the key holds the old or the new entry and
+gives the command again. Modify, block and unblock write absolute values, so
+a repeated command leaves both copies equal.
+
+A clk_sram reset ends ABORTED a command whose result has not reached
+clk_core, and such a command has written nothing for its key. The engine
+takes the reset only before a command starts or between the moves of an
+insertion. A command that has ended in the engine is in its drain in
+clk_core at most 51 ns later (one clk_sram and four clk_core cycles of the
+result crossing), while rst_sram follows the end of the command by at least
+120 ns (six clk_sram cycles to the grant and two osc_25 cycles in the reset
+controller). The drain of a delete, modify, block or unblock is counted in
+clk_core and needs nothing from clk_sram, so a clk_sram reset during it does
+not end the command, which is done with OK at the drain bound.
+
+A clk_core reset clears the stream command registers but not the flag that
+marks a command in progress, which only a card reset clears. STATUS therefore
+reads ABORTED from the first access after the reset until the next command
+is written. A command still in the command crossing is lost in the reset.
+The engine drops the result of every command that was in progress in it at
+the reset, however many clk_core resets follow, and it stops such a command
+before its first table write, or before the next move of an insertion,
+which can leave a copy as above. A delete, modify, block or unblock that has
+begun writing makes the rest of its writes in both ways. They end inside the
+reset, which lasts 96 clk_sram cycles, so every lookup after the reset sees
+them, and every frame looked up before them is discarded with the queues. READ therefore finds the key as it was before the command or as the
+command leaves it, and a DELETE repeated after ABORTED that ends NOT_FOUND
+needs no drain.
 
 ======================================================================
 7 Meters
@@ -1647,7 +1678,9 @@ Writing and running the model settled these rules:
    bursts of a command, with the posted writes made, never while the engine
    waits for its last write or for the drain. The command ends ABORTED and
    the host repeats it. Lookups waiting in clk_core are kept and served
-   after the reset.
+   after the reset. In the card the drain is counted in clk_core, which a
+   clk_sram reset does not reach, so the reset can come during a drain, and
+   the command still ends OK at the drain bound (section 6.10).
 5. A card reset may tear a slot, so lookups and commands are refused until
    the table region is cleared (section 3.3).
 6. An insertion chain that reads the key of the slot before it has met the
@@ -1659,7 +1692,10 @@ Writing and running the model settled these rules:
 The model leaves out the hash functions, chain search reads interleaved with
 lookups, more lanes, the timing of the drain bound and the age limit (it
 only requires that every frame looked up before the last write has left
-before done), the counters, sessions and meters.
+before done), the counters, sessions and meters. It holds a clk_sram reset
+until the drain has ended, which gives the host the same outcome as the
+card, and it has no clk_core reset, whose effect on commands is covered by
+the stream table unit testbench.
 
 13.2 Read-Modify-Write Pipelines
 ================================

@@ -25,7 +25,11 @@ module dl_fifo #(
   logic             read;
   logic [AW:0]      count_next;
 
-  assign write      = push && !full;
+  // The write is not gated by full, since every user stops on a registered
+  // room flag with margin. A gated write needs a LUT beside the RAM, which
+  // may be placed far from both the push and the flags, and the push then
+  // goes out to it and back within one cycle.
+  assign write      = push;
   assign read       = pop && !empty;
   assign count_next = count + {{AW{1'b0}}, write} - {{AW{1'b0}}, read};
 
@@ -47,6 +51,12 @@ module dl_fifo #(
       count <= count_next;
       empty <= count_next == '0;
       full  <= count_next == (AW+1)'(DEPTH);
+
+      // Margins and pops, simulation only
+`ifndef SYNTHESIS
+      if (push && full && !read) $error("push into a full queue");
+      if (pop && empty)          $error("pop from an empty queue");
+`endif
     end
   end
 

@@ -32,16 +32,33 @@ module ul_reply
   // --------------------------------------------------------------------------
   // Request queue
   // --------------------------------------------------------------------------
-  ul_reply_t head;
-  ul_reply_t request;
+  // The request is registered before the queue, whose LUT RAM is placed
+  // beside the reply words at the lane's N3 egress, far from the frame
+  // decision. The held request counts as queued, so the lane's room flag
+  // keeps the margin it had.
+  ul_reply_t  head;
+  ul_reply_t  request;
+  ul_reply_t  held;
+  logic       held_valid;
+  logic [3:0] queued;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) held_valid <= 1'b0;
+    else     held_valid <= push;
+
+  // Loaded in every cycle, so the push drives one flip-flop and no enable
+  always_ff @(posedge clk)
+    held <= push_data;
 
   /* verilator lint_off PINCONNECTEMPTY */
   dl_fifo #(.WIDTH($bits(ul_reply_t)), .DEPTH(8)) request_fifo (
     .clk (clk), .rst (rst),
-    .push (push), .push_data (push_data), .pop (start || discard),
-    .head (head), .empty (), .full (), .count (count)
+    .push (held_valid), .push_data (held), .pop (start || discard),
+    .head (head), .empty (), .full (), .count (queued)
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  assign count = queued + 4'(held_valid);
 
   // --------------------------------------------------------------------------
   // Reply tokens

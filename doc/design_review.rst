@@ -116,7 +116,7 @@ DR-18   A controller that expects read data one     high      SRAM_RD_LAT of 3 a
 DR-19   A read nibble launched on the falling SCLK  medium    Read nibbles are launched on the      Specification section 12.4
         edge reaches the host 7.26 ns later, while            rising edge at which the host takes   only, since no simulation
         a 45 % duty host samples after 9.0 ns and             the previous one, which gives         carries the clock tree
-        needs 2.0 ns of setup.                                10.7 ns of setup and 4.7 ns of hold.
+        needs 2.0 ns of setup.                                10.4 ns of setup and 4.7 ns of hold.
 DR-20   A class 0 maximum G-PDU is classified       high      The hold of an uplink class 0 frame   unit target uplink-unit, top-
         about 1,486 byte times before its last                starts at its predicted last byte     level test uplink_class0
         byte, and lower classes were held from                less 96 byte times, from the IPv4
@@ -181,6 +181,37 @@ DR-33   Four clk_core resets during one long        medium    A command is marke
         back to the insertion's value, and a READ             result is dropped.                    clk_core resets)
         given then takes the insertion's result
         (OK with no way marked).
+DR-34   A lower-class frame or reply that starts    low       Section 9.3 gives the rule and its    top-level tests line_rate
+        inside a downlink class 0 hold would use              figures. A downlink frame holds N3    and shedding (N3 gap check:
+        N3 time that the hold leaves idle, if it              for 142 byte times or more and never  no waiting head fits in a
+        left N3 before the held frame could need              fits. A reply fits only within 28.4   hold), run hold-01
+        the wire.                                             byte times of the hold start, and
+                                                              the transmitter leaves that window
+                                                              unused.
+DR-35   A wire_free or backlog_end left behind for  medium    None needed. backlog_end is moved up  not tested
+        262 us reads as a future time in the                  to the current time in every
+        signed 16-bit compare, and every class 0              clk_core cycle, and wire_free is
+        frame after it is refused as LATE.                    kept within 16,384 byte times of it.
+                                                              Section 9.3 states the width and
+                                                              both rules.
+DR-36   The downlink hold closes N3 to lower        medium    None. The length of a downlink frame  top-level tests line_rate
+        classes for about 2L + 167 byte times per             is known only at its end, and no      and shedding at long size
+        class 0 frame of L bytes. Alternating                 lower-class frame fits in a hold      (N3 busy under overload)
+        1,518-byte class 0 and class 3 frames                 (DR-34). The lost N3 time is listed
+        leave N3 idle 48 % of the time.                       as a known issue of the README.
+DR-37   A verdict more than 32,767 byte times (262  low       None. A verdict is late only by a     not tested
+        us) late wraps in the compare and is                  lookup that waits out clk_sram
+        admitted with a short residence.                      resets, and only a host that keeps
+                                                              clk_sram in reset for 262 us by
+                                                              repeated requests reaches it.
+                                                              Section 9.3 states the limit.
+DR-38   Section 9.3 left out figures that a         low       Section 9.3 now gives the width and   document only
+        verifier needs: the time base and its                 step of the time base, the aging of
+        compare, the aging of wire_free and                   both ends, the class at word 3, the
+        backlog_end, the class at word 3, the                 end of the hold at the frame's
+        release of a hold for a discarded frame,              release, sent or discarded, and the
+        the G-PDU sizes behind the uplink hold and            sizes and bounds behind the uplink
+        the bound on a prompt verdict.                        hold and a prompt verdict.
 ======  ==========================================  ========  ====================================  ============================
 
 ======================================================================

@@ -1266,6 +1266,33 @@ address byte on TXD, less the time in that interval during which a frame of
 a lower class held the wire. Every class 0 frame that leaves must have a
 residence under 2 us.
 
+Each lane keeps its own time base now_bt, a 16-bit count of byte times in
+clk_core that advances by 125/90 per cycle through a remainder, so it steps
+by 1 or 2. A word is stamped with now_bt at the clk_core edge at which the
+lane takes it, so t is never earlier than the true arrival. Times are
+compared by their signed 16-bit difference, which is right while they lie
+within 32,767 byte times (262 us) of each other. backlog_end is moved up to
+now_bt in every clk_core cycle in which it has fallen behind, and wire_free
+is kept no more than 16,384 byte times behind now_bt, so neither can wrap
+into the future. A verdict is late only when its lookup waits out clk_sram
+resets, and a class 0 frame whose verdict comes more than 262 us late would
+be admitted with a wrong residence. Only a host that keeps clk_sram in reset
+that long by repeated requests can cause it. C0_LIMIT is given in ns (0 to
+65,535) and used in byte times, truncated.
+
+A verdict is prompt, so that t_a + K changes nothing, when t_a is at most
+t_pin + F - K, which is t + 45 byte times on the downlink and t + 25 on the
+uplink. On the downlink the class is taken from the PCP through PCP_CLASS
+when the lane takes word 3, ahead of the lookup, and an untagged frame is
+class 3. A hold ends four clk_core cycles after its frame is released by
+the commit, whether the frame is sent or discarded (a miss, a blocked
+stream, a red meter, LATE or a receive error), so a discarded frame never
+holds the lower classes. The shortest G-PDU carries a 14-byte inner frame
+and has 76 bytes with its FCS, and the longest has 1,580. wire_free lies 1.2
+to 2.6 byte times after the true end, because the report reaches clk_core
+6.2 to 7.6 byte times after the frame's first byte and WIRE_TAIL takes 5
+byte times off.
+
 9.4 Age Discard
 ===============
 

@@ -333,20 +333,22 @@ rst_rx[n]       receive MAC n and its FIFO, the frame being    The lane stream o
                                                                idle.
 rst_core        lanes, meter pipeline, session access, egress  Lookups, meter operations and counter updates
                 write sides, transmit report crossings, every  in flight are lost. A stream command in
-                counter kept in clk_core, clock monitors,      progress completes in clk_sram but reads
-                receive FIFO read sides                        ABORTED. Queued frames are discarded, and a
-                                                               frame on an N3 or N6 wire is ended with an
-                                                               inverted FCS. Transmit reports still in
-                                                               their crossing are lost. Host accesses wait
-                                                               for the reset to end.
+                counter kept in clk_core, clock monitors,      progress reads ABORTED, and the engine makes
+                receive FIFO read sides, stream command        only the table writes that it had begun
+                registers                                      (section 6.10). Queued frames are discarded,
+                                                               and a frame on an N3 or N6 wire is ended
+                                                               with an inverted FCS. Transmit reports still
+                                                               in their crossing are lost. Host accesses
+                                                               wait for the reset to end.
 rst_sram        SRAM controller, scheduler, maintenance        Lookups waiting in clk_core are kept and
                 engine, counter engine                         those already sent are sent again after the
                                                                reset, answered to each lane in request
                                                                order, so no frame is dropped for the reset.
-                                                               Counter updates in the crossing are lost,
-                                                               and a command in progress ends ABORTED. SRAM
-                                                               contents are kept, so installed streams are
-                                                               found again.
+                                                               Counter updates in the crossing are lost. A
+                                                               command in progress ends ABORTED, unless it
+                                                               is in its drain, which goes on to its end
+                                                               (section 6.10). SRAM contents are kept, so
+                                                               installed streams are found again.
 rst_tx          transmit MACs, egress read sides,              Egress rings are emptied on both sides. Frames
                 descriptor FIFOs                               being written are dropped as QUEUE, queued
                                                                frames are discarded uncounted, and a frame
@@ -393,7 +395,9 @@ PCP_CLASS, thresholds, class 0 limit) and DRAIN_BOUND and AGE_LIMIT, which
 only a card reset returns to their reset values, and the sessions, peers,
 meter state, profiles and stream table. The register bus master, the
 quad-SPI write FIFO and the global registers are reset by a card reset only,
-so a write that asked for a clk_core reset is neither lost nor repeated.
+so a write that asked for a clk_core reset is neither lost nor repeated. The
+flag that marks a stream command in progress is also cleared by a card reset
+only, so that STATUS shows a command cut by a clk_core reset (section 6.10).
 
 Each egress sends two kinds of report from clk_tx to clk_core, each by a
 handshake of its own. The wire report of a lower-class frame or reply is
@@ -877,9 +881,10 @@ which the key is present. Delete writes word 1 with valid cleared, modify
 writes words 1 and 2 as one burst with the new session, qf, meter and handle
 (blocked is kept), and block and unblock write word 2. A lookup burst is
 never split by these writes, so it sees the old or the new entry. Their done
-is reported only after the drain bound (section 6.7), counted from the last
-table write. A session index or counter handle may be reused only after the
-delete of the last stream that used it is done.
+is reported only after the drain bound (section 6.7), counted in clk_core
+from the arrival of the engine's result, which follows the last table write.
+A session index or counter handle may be reused only after the delete of the
+last stream that used it is done.
 
 6.7 Drain Bound and Age Limit
 =============================
@@ -930,11 +935,37 @@ one at its next step and ends there (section 6.5), and its moves overwrite
 the first copy. A copy therefore never makes a chain come back to a slot it
 holds, and it costs a chain at most the one step to the other copy, so
 insertions are refused only by CHAIN_MAX or by a revisit among other
-entries. The command that was cut ends ABORTED, and
-the host repeats it, or learns with READ whether an aborted insert installed
-its key. Modify, block and unblock write absolute values, so a repeated
-command leaves both copies equal. A clk_core reset alone leaves the SRAM as
-it is and ends a command in progress the same way.
+entries.
+
+A stream command cut by a clk_sram or clk_core reset ends ABORTED. The host
+then learns with READ whether the key holds the old or the new entry and
+gives the command again. Modify, block and unblock write absolute values, so
+a repeated command leaves both copies equal.
+
+A clk_sram reset ends ABORTED a command whose result has not reached
+clk_core, and such a command has written nothing for its key. The engine
+takes the reset only before a command starts or between the moves of an
+insertion. A command that has ended in the engine is in its drain in
+clk_core at most 51 ns later (one clk_sram and four clk_core cycles of the
+result crossing), while rst_sram follows the end of the command by at least
+120 ns (six clk_sram cycles to the grant and two osc_25 cycles in the reset
+controller). The drain of a delete, modify, block or unblock is counted in
+clk_core and needs nothing from clk_sram, so a clk_sram reset during it does
+not end the command, which is done with OK at the drain bound.
+
+A clk_core reset clears the stream command registers but not the flag that
+marks a command in progress, which only a card reset clears. STATUS therefore
+reads ABORTED from the first access after the reset until the next command
+is written. A command still in the command crossing is lost in the reset.
+The engine drops the result of every command that was in progress in it at
+the reset, however many clk_core resets follow, and it stops such a command
+before its first table write, or before the next move of an insertion,
+which can leave a copy as above. A delete, modify, block or unblock that has
+begun writing makes the rest of its writes in both ways. They end inside the
+reset, which lasts 96 clk_sram cycles, so every lookup after the reset sees
+them, and every frame looked up before them is discarded with the queues. READ therefore finds the key as it was before the command or as the
+command leaves it, and a DELETE repeated after ABORTED that ends NOT_FOUND
+needs no drain.
 
 ======================================================================
 7 Meters
@@ -1234,6 +1265,33 @@ Residence is measured from the last FCS byte on RXD to the first destination
 address byte on TXD, less the time in that interval during which a frame of
 a lower class held the wire. Every class 0 frame that leaves must have a
 residence under 2 us.
+
+Each lane keeps its own time base now_bt, a 16-bit count of byte times in
+clk_core that advances by 125/90 per cycle through a remainder, so it steps
+by 1 or 2. A word is stamped with now_bt at the clk_core edge at which the
+lane takes it, so t is never earlier than the true arrival. Times are
+compared by their signed 16-bit difference, which is right while they lie
+within 32,767 byte times (262 us) of each other. backlog_end is moved up to
+now_bt in every clk_core cycle in which it has fallen behind, and wire_free
+is kept no more than 16,384 byte times behind now_bt, so neither can wrap
+into the future. A verdict is late only when its lookup waits out clk_sram
+resets, and a class 0 frame whose verdict comes more than 262 us late would
+be admitted with a wrong residence. Only a host that keeps clk_sram in reset
+that long by repeated requests can cause it. C0_LIMIT is given in ns (0 to
+65,535) and used in byte times, truncated.
+
+A verdict is prompt, so that t_a + K changes nothing, when t_a is at most
+t_pin + F - K, which is t + 45 byte times on the downlink and t + 25 on the
+uplink. On the downlink the class is taken from the PCP through PCP_CLASS
+when the lane takes word 3, ahead of the lookup, and an untagged frame is
+class 3. A hold ends four clk_core cycles after its frame is released by
+the commit, whether the frame is sent or discarded (a miss, a blocked
+stream, a red meter, LATE or a receive error), so a discarded frame never
+holds the lower classes. The shortest G-PDU carries a 14-byte inner frame
+and has 76 bytes with its FCS, and the longest has 1,580. wire_free lies 1.2
+to 2.6 byte times after the true end, because the report reaches clk_core
+6.2 to 7.6 byte times after the frame's first byte and WIRE_TAIL takes 5
+byte times off.
 
 9.4 Age Discard
 ===============
@@ -1711,7 +1769,9 @@ Writing and running the model settled these rules:
    bursts of a command, with the posted writes made, never while the engine
    waits for its last write or for the drain. The command ends ABORTED and
    the host repeats it. Lookups waiting in clk_core are kept and served
-   after the reset.
+   after the reset. In the card the drain is counted in clk_core, which a
+   clk_sram reset does not reach, so the reset can come during a drain, and
+   the command still ends OK at the drain bound (section 6.10).
 5. A card reset may tear a slot, so lookups and commands are refused until
    the table region is cleared (section 3.3).
 6. An insertion chain that reads the key of the slot before it has met the
@@ -1723,7 +1783,10 @@ Writing and running the model settled these rules:
 The model leaves out the hash functions, chain search reads interleaved with
 lookups, more lanes, the timing of the drain bound and the age limit (it
 only requires that every frame looked up before the last write has left
-before done), the counters, sessions and meters.
+before done), the counters, sessions and meters. It holds a clk_sram reset
+until the drain has ended, which gives the host the same outcome as the
+card, and it has no clk_core reset, whose effect on commands is covered by
+the stream table unit testbench.
 
 13.2 Read-Modify-Write Pipelines
 ================================

@@ -18,8 +18,10 @@ session read, its ring test before writing and its unit-local resets, so the
 changed plan was reviewed again, by a reviewer given only the requirements
 and that plan. DR-20 to DR-30 come from that review. DR-31 to DR-33 come from
 directed simulations of stream commands across domain resets, run against
-the Specification on the RTL. Severity is high where a requirement fails in
-normal operation and medium where it fails at a limit or in a corner.
+the Specification on the RTL, and DR-34 to DR-40 from a review of the class
+0 holds and admission of section 9.3 of the Specification. Severity is high
+where a requirement fails in normal operation and medium where it fails at a
+limit or in a corner.
 
 ======================================================================
 1 Findings
@@ -123,12 +125,10 @@ DR-20   A class 0 maximum G-PDU is classified       high      The hold of an upl
         then on, so with class 0 maximum and class            total length. Lower frames that
         1 minimum G-PDUs at 74 % load on N6, 9 of             start earlier are on the wire when
         every 10 class 1 frames aged.                         the class 0 frame becomes ready.
-DR-21   The class of a minimum G-PDU is known up    high      None. The wait is behind a frame      top-level test uplink_class0
-        to 21 byte times after its last byte, so a            already on the wire when the class 0  (every class 0 frame measured as
-        lower-class frame can start in between and            frame becomes ready, which the        in section 9.3)
-        delay it by up to 12.5 us.                            requirement exempts, and the
-                                                              measurement of section 9.3 takes
-                                                              that wait out.
+DR-21   The class of a minimum G-PDU is known up    high      None at first, the wait being taken   top-level test uplink_class0,
+        to 21 byte times after its last byte, so a            as one behind a frame already on the  unit target uplink-unit (class
+        lower-class frame can start in between and            wire. That breaks the requirement     0 arrival sweep)
+        delay it by up to 12.5 us.                            (DR-39), whose fix covers this case.
 DR-22   The admission's receive figure R of 112 ns  high      The uplink takes R = 256 ns, above    unit target uplink-unit (a check
         ignores the hold of the lane during the               the 223 ns measured for a minimum     that fails with R = 112 ns),
         session read, so a minimum class 0 G-PDU              G-PDU held for the slowest session    top-level test uplink_class0
@@ -212,6 +212,24 @@ DR-38   Section 9.3 left out figures that a         low       Section 9.3 now gi
         release of a hold for a discarded frame,              release, sent or discarded, and the
         the G-PDU sizes behind the uplink hold and            sizes and bounds behind the uplink
         the bound on a prompt verdict.                        hold and a prompt verdict.
+DR-39   A padded 14-byte lower-class frame is on    high      A G-PDU whose hold would start        unit target uplink-unit (a
+        N6 and a 1,522-byte one waits when the                before its class is known holds the   76-byte class 0 G-PDU swept 100
+        shortest class 0 G-PDU ends on RXD at T.              lower classes provisionally, from     byte times either side of the
+        The transmitter picks the long frame at               word 10 or its hold start until its   pick, behind a padded frame and
+        T + 20, before the class is known, and it             write decision. A lower-class frame   on an idle port, a backlog at
+        starts at T + 82, so the class 0 frame                is picked only when the MAC can       line rate, and minimum G-PDUs
+        leaves after T + 1,632 byte times, 12.4               start it at once (sections 9.1 and    beside a backlog)
+        us of residence against 2 us. G-PDUs up               9.3).
+        to about 100 bytes longer are exposed.
+DR-40   The downlink hold starts at word 3, and a   medium    Lower-class picks wait for the wire   unit target lane-unit (a
+        lower-class frame picked just before it               as in DR-39, which shortens the       64-byte class 0 frame swept
+        reaches clk_tx starts up to 23.4 byte                 window to 14.4 byte times and allows  100 byte times either side
+        times later behind another frame. The last            a lag of 33.6. The design does not    of the pick with word 3
+        FCS byte of a 64-byte class 0 frame comes             bound the lag (section 9.3). A lane   taken 31 byte times late,
+        48 byte times after word 3 on RXD, so a               stalled at word 3 behind the stream   and a backlog at line rate)
+        lane more than 24.6 byte times behind the             table can back up its receive FIFO
+        wire at word 3 lets a lower-class frame               to about 2,060 byte times. No fix
+        start after it.                                       yet, listed among the known issues.
 ======  ==========================================  ========  ====================================  ============================
 
 ======================================================================

@@ -1127,6 +1127,20 @@ first. A class 0 head with no earlier class 0 descriptor queued is eligible
 to start 6 clk_tx cycles after its descriptor pointer reaches clk_tx,
 however many heads of the lower classes are being discarded.
 
+A class 0 frame or a reply is picked as soon as the frame on the wire has
+given its last byte to the MAC, and it then waits in the register slice in
+front of the MAC while the MAC pads that frame, sends its FCS and waits out
+the gap. A frame of a lower class is picked no earlier than PAD + 10 clk_tx
+cycles after that last byte, with PAD the bytes of padding that the MAC
+adds to the frame (60 less its length, or none). Its first byte then
+reaches the register slice PAD + 16 cycles after the last byte, which is
+when the MAC needs it to keep the gap at 12 bytes, so frames of one class
+still leave back to back. A class 0 hold that reaches the transmitter
+while the MAC finishes the frame before still stops the lower-class frame
+(section 9.3). The head of a lower class is judged for age (section 9.4)
+when the last byte is taken and not again until its pick, so a head that
+ages in between is sent and no head has to be loaded in its place.
+
 9.2 Fill Thresholds
 ===================
 
@@ -1194,12 +1208,66 @@ takes word 12:
 
 t12 + total length - 34 predicts the last FCS byte. The lead of 96 byte
 times covers the lag of the lane behind the wire at word 12 (about 14 byte
-times), the crossing of the hold to clk_tx and the transmitter, which picks
-a frame up to 62 byte times before its preamble starts when a padded
-minimum frame is ahead of it. A class 0 frame that is refused before it is
-written starts no hold. The class of the shortest G-PDUs is known up to
-about 21 byte times after their last byte, and a lower-class frame that
-starts in between counts as one already on the wire.
+times), the crossing of the hold to clk_tx and the pick of a lower-class
+frame (X and S in the table below). A class 0 frame that is refused before
+it is written starts no hold.
+
+The class of a G-PDU is known only at its write decision, after word 14
+and the session read, up to about 40 byte times after word 10 (two words at
+the pace of the wire, a session read of 20 clk_core cycles and two cycles
+more). For the shortest G-PDU (76 bytes on N3) that is about 21 byte times
+after its last byte. A frame is taken as a G-PDU from word 10, where the
+checks of section 4.3 have passed so far and the GTP-U message type is
+G-PDU. A G-PDU whose hold would start before its write decision therefore
+holds the lower classes provisionally until the decision, from the time
+given below.
+
+==========================  ================================================
+IPv4 total length           Provisional hold from
+==========================  ================================================
+up to 130 bytes             word 10
+over 130 bytes              its hold start, if its class is not yet known
+==========================  ================================================
+
+A frame written in class 0 holds on from its write decision as above, and
+any other frame releases the lower classes there. A frame that ends before
+its decision releases them as it ends. A total length of at most 130 bytes
+(34 + 96) puts the hold start at word 12 or earlier, and such a G-PDU is
+held from word 10 because word 12 of the shortest G-PDU comes only 24 byte
+times before its last FCS byte. Word 10 holds bytes 40 to 43, 32 byte times
+before that last byte. A lower-class frame picked just before the hold
+reaches the transmitter starts at most 13.4 byte times after the lane takes
+word 10, one clk_core and three clk_tx cycles for the crossing and S for
+the pick. No lower-class frame therefore starts after the last byte of a
+class 0 G-PDU while the lane takes word 10 within 18.6 byte times of its
+last byte on RXD. The receive path takes up to 16 of these (section 11.4),
+and the lane brings no backlog into a frame, because it takes a minimum
+G-PDU in at most 40 of its 69 cycles (section 4.6).
+
+Every G-PDU with a total length up to about 162 bytes (inner frames up to
+about 118 bytes) gets a provisional hold, whatever its class. The
+transmitter sees it for at most 44 byte times, so it can keep a
+lower-class frame from starting for that long once per such G-PDU. Under
+an overload of minimum G-PDUs, one every 96 byte times on N3, a lower-class
+frame can start on N6 only between two holds, so a backlog of minimum
+frames leaves at one frame per G-PDU, 84 of every 96 byte times (87.5 %),
+instead of back to back. A backlog of maximum frames loses at most one
+hold per frame, 44 of 1,542 byte times.
+
+On the downlink the hold starts when the lane takes word 3 (h below). A
+lower-class frame picked just before the hold reaches the transmitter
+starts at most X + S = 14.4 byte times after h, and the last FCS byte of a
+64-byte frame comes 48 byte times after word 3 on RXD. No lower-class frame
+therefore starts after the last byte of a class 0 frame while the lane
+takes word 3 within 33.6 byte times of its last byte on RXD. The receive
+path takes up to 16 of these (section 11.4). The design does not keep the
+lag within that bound. The lane stalls at word 3 while its previous lookup
+request waits for the stream table, which takes none during a clk_sram
+reset or while 16 requests are unanswered, and while its stage or tag queue
+is full. The receive FIFO takes the backlog, up to 512 words, so the lag at
+word 3 can reach about 2,060 byte times, and a lower-class frame can then
+start after the last byte of a class 0 frame. Such a lag also exceeds R at
+the frame's last word, so its residence is predicted short as well.
 
 A frame or reply started on N3 inside a downlink hold would have to leave
 N3, with its preamble and gap, before the held frame can need the wire. It
@@ -1214,7 +1282,7 @@ Name  Interval or length                                              Byte times
 ====  ==============================================================  =================
 D     h to the held frame's first preamble byte on TXD, at least      125.9 (1,007 ns)
 X     h to the first pick that can see the hold, at most              5.4 (43.1 ns)
-S     pick to the first preamble byte on TXD with the MAC idle        9
+S     pick to first preamble byte on TXD (lower class or MAC idle)    9
 W     N3 wire time of a reply (preamble, frame, FCS and gap)          84
 W     N3 wire time of a downlink frame                                142 or more
 ====  ==============================================================  =================
@@ -1241,7 +1309,7 @@ the first condition admits W up to 111.5 byte times and the second up to 98
 byte times. A downlink frame never fits. A reply fits when its preamble
 starts within 28.4 byte times of h. With the MAC idle that is a pick within
 19.4 byte times of h, which is within 14 clk_tx cycles after the
-transmitter sees class0_hold rise. A pick that follows the last byte of
+transmitter sees class0_hold rise. A reply picked at the last byte of
 another frame waits up to 9 byte times more for that frame's FCS and gap.
 The transmitter does not use this window, and a reply waits out the hold
 like a lower-class frame (section 9.5). Replies are paced at one per 8 us

@@ -154,3 +154,10 @@ by reasoning follow them.
     library.
 17. **Assumptions not checked on hardware**: the IDDRX1F nibble order and the DELAYG tap count of the RGMII
     receive path.
+18. **Downlink class 0 frames behind a lagging lane**: no lower-class frame starts on N3 after the last byte
+    of a class 0 frame while the lane takes the frame's word 3 within 33.6 byte times of its last byte on RXD
+    (Specification section 9.3, DR-40). A lane stalled at word 3 behind the stream table, as in a clk_sram
+    reset, can lag by up to about 2,060 byte times, the depth of its receive FIFO, and a lower-class frame
+    can then start after the class 0 frame's last byte. Flagging class 0 frames by their PCP as they enter
+    the receive FIFO and holding the lower classes from there until the lane takes their word 3 would close
+    this, and is not built. The lane unit test sweeps a lag of 31 byte times only.

@@ -410,75 +410,337 @@ the port's DROP[10] counts.
 ======================================================================
 
 Wherever two requests can meet on one address or resource, the outcome is
-given below, or it is stated that the order is free.
+given below, or it is stated that the order is free and what either order
+gives. Each row names the section of the Specification that rules the case
+and the test that makes it. Top-level tests are named as given to +test=
+and unit testbenches by their module. A case that no test makes is marked
+as not tested.
 
-==================================  ================================================================
-Requests                            Outcome
-==================================  ================================================================
-Lookup against a relocation of the  The lookup hits and returns the entry's data. A move writes the
-same entry                          entry into its new slot as one burst before its old slot is
-                                    overwritten, and a six-word lookup burst is never split by a
-                                    write. If both ways hit, way 0 is used and the copies are equal.
-Lookup against DELETE, MODIFY,      A lookup burst made before the table write sees the old entry
-BLOCK or UNBLOCK                    and one made after sees the new one. Frames of the old entry may
-                                    still be sent until done is reported, never after.
-INSERT of a key under traffic       Frames of the key looked up before the insert's last write miss
-                                    (MISS), and those looked up after it hit.
-Host counter command against frame  The counter engine applies operations to a word in the order
-increments on one handle            they reach it, merging increments that are still in flight, so
-                                    no increment is lost or counted twice. Whether a frame whose
-                                    verdict falls close to the command is counted before or after it
-                                    is free. Increments made between a COUNTER_READ and a following
-                                    COUNTER_CLEAR are cleared uncounted.
-Host meter or profile commit        The commit is one pipeline operation. Frame operations granted
-against frames on the same meter    before it see the old state and those granted after it see the
-                                    new one, with forwarding, so no operation sees a half-written
-                                    meter. Which frames fall before the commit is free.
-Two lanes on one meter in one       The refresh goes first, then a host operation, then the lanes,
-cycle                               lower requester index first (downlink lanes 0 to 3, then uplink
-                                    lanes 4 to 7). Each result equals the sequential result in that
-                                    order.
-Refresh against a frame on the      Both are pipeline operations in grant order. A refresh changes
-same meter                          no color, because it only moves tokens forward to the current
-                                    tick.
-Session or peer commit against      A downlink frame uses the session, flow and peer data read when
-frames in flight                    its lookup returned, and an uplink frame the session read at its
-                                    TEID check. A frame read before the commit keeps the old data up
-                                    to transmission, and one read after uses the new data. A lane
-                                    read never returns a mix of one entry. The peer is read two
-                                    cycles after the session, so a frame can see a session and a
-                                    peer committed at about the same time from different sides of
-                                    the two commits.
-Staged words of two entries of one  The shadow is shared. The words staged before a word 0 commit go
-table                               to the entry that word 0 addresses, whichever entry they were
-                                    written for.
-Host read of a table entry against  The read returns the whole entry as it stood before the write,
-a commit or a pipeline write        or the whole entry after it. The order is free.
-Register write to a port counter    The write wins. Increments of that counter that arrive in the
-against an increment                cycle of the write, or that are still waiting to be added, are
-                                    lost.
-INSERT whose chain meets an entry   The chain ends at the second copy it reads. The entry is moved
-left in both ways by a clk_sram     over that copy and the first copy is overwritten by the next
-reset                               move, and lookups of the entry hit throughout. The insert is
-                                    refused only by CHAIN_MAX or a revisit, never because of a copy.
-Stream command written while        The write is ignored, and the command in progress goes on.
-another is in progress
-Access to a unit whose clock        The register bus holds the access until the reset ends, and then
-domain is in reset                  completes it. A quad-SPI read whose word is not ready in time
-                                    reads 0xFFFFFFFF and sets IRQ_STATUS bit 19. A stream command
-                                    in progress at a clk_sram
-                                    reset ends ABORTED.
-Access to a lane whose receive      Its counters and registers are in clk_core and answer at once.
-domain is in reset                  Frames are not taken from the port until the reset ends.
-Frames at a reset of their domain   As in Specification section 3.4. No port takes a transfer while
-                                    the logic behind it is in reset, and the first transfer after
-                                    the reset is taken in its first cycle.
-Two host transactions               The register port takes one transaction at a time in CS_N order.
-                                    Register reads have no side effects, so repeated or prefetched
-                                    reads change nothing.
-A queued head reaching AGE_LIMIT    The head is discarded as AGED and not sent. It is counted once
-in the cycle its turn comes         and its ring words are released once.
-A late read word of a burst         The word reads 0xFFFFFFFF, sets IRQ_STATUS bit 19, and its
-                                    fetch is dropped when it arrives. Every later word of the burst
-                                    reads its own value, or 0xFFFFFFFF if it is late too.
-==================================  ================================================================
+8.1 Register Port and Bus
+=========================
+
+Host accesses meet each other and the domain resets as listed below.
+
+==============================  ==================================================  ========  ==================
+Requests                        Outcome                                             Spec.     Test
+==============================  ==================================================  ========  ==================
+Write, then read of an address  Written words and read commands wait in one FIFO    12.4      qspi_burst,
+                                and are served in the order they arrived, so the              tb_qspi
+                                read returns the value written.
+Read-ahead past a burst         The words fetched ahead of a read (section 2.1)     10, 14    tb_qspi,
+                                can lie past its last word, in any unit. Reads                qspi_burst
+                                have no side effects, so these words are dropped
+                                and nothing changes. A fetch still in progress
+                                when the next command arrives ends first, and its
+                                word is dropped.
+Late read word of a burst       The word reads 0xFFFFFFFF, sets IRQ_STATUS bit 19,  12.4      tb_qspi,
+                                and its fetch is dropped when it arrives. Every               interrupts
+                                later word of the burst reads its own value, or
+                                0xFFFFFFFF if it is late too.
+Write word at a full FIFO       The word is lost and IRQ_STATUS bit 18 is set.      14        interrupts
+                                Words already in the FIFO are kept and written.
+CS_N rising inside a word       A partial write word is dropped, and the words      3.4, 14   tb_qspi
+                                taken before it are kept and written. Words
+                                fetched ahead for a read are dropped.
+Access in a clk_core reset      Every access, to the global registers as well,      3.4       resets
+                                waits while rst_core is high and is then made. A
+                                clk_core unit first samples it at the second
+                                clk_core edge after rst_core falls. A read word
+                                that is not ready in time reads 0xFFFFFFFF and
+                                sets IRQ_STATUS bit 19.
+Access in another reset         Every register is kept in clk_core and answers at   3.4, 3.5  resets, clock_loss
+                                once, the counters of a port whose receive domain
+                                is in reset or whose clock is lost included.
+                                Frames are not taken from that port until its
+                                reset ends.
+Access cut by rst_core          An access still in progress behind the core         3.4       not tested
+                                register slice (every register but the global
+                                registers and the receive counters) when rst_core
+                                rises is made again when the reset ends. A write
+                                can then take effect twice, and a word 0 commit
+                                made again commits as a word 0 with nothing
+                                staged, because the reset has emptied the shadow.
+Accesses after RESET_REQUEST    The reset starts 8 to 10 osc_25 cycles after the    3.4       not tested
+                                reset controller takes the request, some 0.3 to
+                                0.4 us after the request write completes. Accesses
+                                that reach the register bus in that time are made
+                                before the reset, and a clk_core reset then clears
+                                the counters, staged words and stream command
+                                registers that they set. Later ones wait for the
+                                end of a clk_core reset. Which accesses fall
+                                before the reset is free, so the host reads
+                                RESET_REQUEST until the bits it wrote read 0
+                                before its next access.
+==============================  ==================================================  ========  ==================
+
+8.2 Resets
+==========
+
+Resets meet requests and each other as listed below.
+
+==============================  ==================================================  ========  ==================
+Requests                        Outcome                                             Spec.     Test
+==============================  ==================================================  ========  ==================
+RESET_REQUEST in a reset        The write completes once the reset controller       3.4       not tested
+                                holds the request, after any earlier request has
+                                been handed over. Bits written while a reset runs
+                                are gathered and issued together as one further
+                                reset, with its own 320 ns delay and 640 ns pulse,
+                                after the running one ends. Each bit reads 1 from
+                                the time it is held. A write made in a clk_core
+                                reset waits for its end.
+Host reset and clock loss       A receive domain is held while either the host's    3.4, 3.5  not tested
+                                reset or the clock monitor holds it, and it is
+                                released when both have ended.
+Command and rst_core            The command goes on in clk_sram to its end, and     3.4,      not tested
+                                STATUS reads ABORTED after the reset. The           6.10
+                                parameter and result registers and REFUSED_COUNT
+                                read 0 after the reset. A command given after the
+                                reset starts in clk_sram once the cut one has
+                                ended.
+Command and rst_sram            The reset is granted only between two bursts of     3.4,      sram_reset,
+                                the command, after its posted writes have left the  6.10      tb_stream_table
+                                pads, so no entry is torn. The command ends
+                                ABORTED, and READ tells whether its key is
+                                present. A command given while the reset waits for
+                                its grant is not started and ends ABORTED.
+rst_sram during a drain         A clk_sram reset asked for while a DELETE, MODIFY,  13.1      not tested
+                                BLOCK or UNBLOCK waits out its drain is taken only
+                                after done is reported, so the command ends OK.
+Command just after a reset      A command given within three clk_core cycles of     3.3, 3.4  not tested
+                                the end of a clk_core or clk_sram reset, or while
+                                the table is cleared after a card reset, ends at
+                                once with NOT_READY and does nothing. The host
+                                gives it again.
+Lookup and a table reset        While the table is cleared after a card reset       3.3, 3.4  tb_stream_table,
+                                every lookup answers MISS without reading the                 sram_reset
+                                SRAM. Lookups waiting or in flight at a clk_sram
+                                reset are kept, sent again after it and answered
+                                to each lane in request order. Counter updates in
+                                the crossing are lost.
+Staged words and rst_core       A clk_core reset empties the session, peer, meter   3.4, 8.4  not tested
+                                state and profile shadows. Words staged before it
+                                are dropped, and a word 0 written after it commits
+                                as a word 0 with nothing staged.
+Counter access in the clear     In the 32 clk_core cycles in which the lanes clear  3.4       not tested
+                                their counters after a clk_core reset, a counter
+                                read answers 0 and a counter write waits for the
+                                clear to end. Every other register access is made
+                                at once.
+Frames and a reset              As in Specification section 3.4. No port takes a    3.4       resets,
+                                transfer while the logic behind it is in reset,               clock_loss,
+                                and the first transfer after the reset is taken in            tb_resets
+                                its first cycle.
+==============================  ==================================================  ========  ==================
+
+8.3 Configuration under Traffic
+===============================
+
+The configuration registers have no shadow. A running unit reads each of
+them where it is used, and a write takes effect there a few clk_core cycles
+after its bus access, AGE_LIMIT after its crossing to clk_tx. The
+outcomes of a change under traffic are listed below.
+
+==============================  ==================================================  ========  ==================
+Requests                        Outcome                                             Spec.     Test
+==============================  ==================================================  ========  ==================
+PCP_CLASS and frames            A frame takes its class from the value in force     8.3       not tested
+                                when its tag is parsed.
+GREEN, YELLOW and frames        Each check uses the threshold in force when it is   9.2       not tested
+                                made. A downlink frame is checked against its
+                                green threshold as it is written, so a change in
+                                the middle of the frame can apply to part of it,
+                                and the frame is still kept or discarded whole
+                                (QUEUE). An uplink frame is checked against green
+                                once before it is written. Yellow is checked once,
+                                after the meter.
+C0_LIMIT and frames             Each class 0 frame is compared once, at admission,  9.3       not tested
+                                with the value in force. Frames already admitted
+                                are not judged again.
+MAC_HI, MAC_LO, IPV4            Uplink frames are checked against these registers,  4.2,      not tested
+                                and outer headers and replies are built from them,  4.4, 8.3
+                                as the words pass. A frame or reply handled while
+                                one of them changes can carry, or be checked
+                                against, the old value, the new value or part of
+                                each, and an echo reply can carry a header
+                                checksum formed from the other IPV4 value. They
+                                are therefore changed only while the port carries
+                                no traffic.
+AGE_LIMIT, DRAIN_BOUND          A new AGE_LIMIT reaches the transmitters of every   6.7       not tested
+                                port through a handshake within 0.2 us, and heads
+                                examined before it arrives use the old limit. A
+                                drain takes DRAIN_BOUND when it starts and keeps
+                                it, so frames looked up before AGE_LIMIT is raised
+                                can outlast a drain already running. DRAIN_BOUND
+                                is therefore raised first, and AGE_LIMIT is raised
+                                only while no command drains.
+==============================  ==================================================  ========  ==================
+
+8.4 Port Counters
+=================
+
+Host accesses meet counter increments as listed below.
+
+==============================  ==================================================  ========  ==================
+Requests                        Outcome                                             Spec.     Test
+==============================  ==================================================  ========  ==================
+RW counter write, increment     The write wins. Increments of that counter that     5         port_counters,
+                                reach it in the cycle of the write, or that wait              uplink_registers
+                                for their turn at the counter RAM, are lost, and
+                                later ones count from the written value.
+W0 counter write, increment     The counter is cleared. An increment that reaches   5         not tested
+                                it in the cycle of the clear is lost with the rest
+                                of the count, and later ones count from 0.
+Counter read, increment         The read returns the count with every increment     5         port_counters,
+                                added before its turn. An increment still waiting             qspi_burst
+                                is added after it and shows in the next read, so
+                                none is lost or counted twice.
+==============================  ==================================================  ========  ==================
+
+8.5 Interrupts and MDIO
+=======================
+
+Interrupt clears and MDIO commands meet their sources as listed below.
+
+==============================  ==================================================  ========  ==================
+Requests                        Outcome                                             Spec.     Test
+==============================  ==================================================  ========  ==================
+IRQ_STATUS clear and a source   A source active in the cycle of the clear keeps     1.3       tb_resets,
+                                its bit set. A bit whose source is still active is            interrupts (held
+                                set again at once after it is cleared.                        source)
+REFUSED_IRQ clear, refusal      A refusal in the cycle of the clear leaves          6.5       stream_commands
+                                REFUSED_IRQ set and is counted in REFUSED_COUNT.              (held source)
+                                IRQ_STATUS bit 0 cannot be cleared while
+                                REFUSED_IRQ is set.
+MDIO command while busy         A write of MDIO_N6_COMMAND or MDIO_N3_COMMAND       12.5      mdio
+                                while its bus is busy is ignored, and the register
+                                keeps the command in progress. The two buses run
+                                independently.
+MDIO data during a transfer     MDIO_N6_DATA and MDIO_N3_DATA read [31] as 1 while  12.5      mdio, tb_resets
+                                the transfer runs, and [15:0] is valid only once
+                                [31] reads 0.
+==============================  ==================================================  ========  ==================
+
+8.6 Stream Table and Stream Counters
+====================================
+
+Lookups, frame counts and stream commands meet as listed below.
+
+==============================  ==================================================  ========  ==================
+Requests                        Outcome                                             Spec.     Test
+==============================  ==================================================  ========  ==================
+Lookups of several lanes        Lookups are taken one per cycle, in turn from the   6.4       line_rate,
+                                lane after the one served last, and each lane's               tb_stream_table
+                                responses return in its request order.
+Lookup and a relocation         The lookup hits and returns the entry's data. A     6.4, 6.5  relocation,
+                                move writes the entry into its new slot as one                tb_stream_table
+                                burst before its old slot is overwritten, and a
+                                six-word lookup burst is never split by a write.
+                                If both ways hit, way 0 is used and the copies are
+                                equal.
+Lookup and a change command     A lookup burst made before the table write of a     6.6, 6.7  block_drain,
+                                DELETE, MODIFY, BLOCK or UNBLOCK sees the old                 tb_stream_table
+                                entry and one made after it sees the new one. A
+                                key held in both ways is written in way 0 first,
+                                so between the two writes a lookup sees the new
+                                entry, except after DELETE, where it finds the old
+                                copy in way 1. Frames of the old entry may still
+                                be sent until done is reported, never after.
+Lookup and INSERT of its key    Frames of the key looked up before the insert's     6.5       tb_stream_table
+                                last write miss (MISS), and those looked up after
+                                it hit.
+Counter command, increments     COUNTER_READ, COUNTER_CLEAR and the clear made by   6.8       stream_commands
+                                INSERT are operations of the counter engine, which
+                                applies operations to a word in the order they
+                                reach it, so no increment is lost or counted
+                                twice. Whether a frame whose verdict falls close
+                                to the command is counted before or after it is
+                                free. Increments made between a COUNTER_READ and a
+                                following COUNTER_CLEAR are cleared uncounted.
+Increments of one handle        Updates of one counter word from several lanes are  6.8       tb_stream_table
+                                each applied once. An update of a word whose write
+                                is still in flight is merged into it.
+INSERT chain and a copy         A chain that meets an entry left in both ways by a  6.5,      tb_stream_table
+                                clk_sram reset ends at the second copy it reads.    6.10
+                                The entry is moved over that copy and the first
+                                copy is overwritten by the next move, and lookups
+                                of the entry hit throughout. The insert is refused
+                                only by CHAIN_MAX or a revisit, never because of a
+                                copy.
+Command while one runs          A write of COMMAND or of a parameter register       1.3       stream_commands
+                                while STATUS[8] is 1 is ignored, and the command
+                                in progress goes on.
+==============================  ==================================================  ========  ==================
+
+8.7 Meters
+==========
+
+Frame, refresh and host operations on the meters meet as listed below.
+
+==============================  ==================================================  ========  ==================
+Requests                        Outcome                                             Spec.     Test
+==============================  ==================================================  ========  ==================
+Commit and frames               A meter state or profile commit is one pipeline     7.2       meter,
+                                operation. Frame operations granted before it see             tb_meter_bank
+                                the old state and those granted after it see the
+                                new one, with forwarding, so no operation sees a
+                                half-written meter. Which frames fall before the
+                                commit is free. A state commit first brings an
+                                unstaged tc or tp up to the commit tick at the
+                                rates of the meter's old profile, as a refresh
+                                would. Grants stop for eight clk_core cycles after
+                                a commit, until it has been written.
+Requests on one meter           In one cycle the refresh goes first, then a host    7.2       tb_meter_bank,
+                                operation, then the lanes, lower requester index              meter
+                                first (downlink lanes 0 to 3, then uplink lanes 4
+                                to 7). Each result equals the sequential result in
+                                that order.
+Refresh and a frame             Both are pipeline operations in grant order. A      7.2       tb_meter_bank
+                                refresh changes no color, because it only moves
+                                tokens forward to the current tick.
+Host read and frames            Each read is one pipeline operation and returns     7.2       tb_meter_bank
+                                the word as left by every operation granted before
+                                it. Words of one meter read one after another can
+                                fall on either side of a frame.
+==============================  ==================================================  ========  ==================
+
+8.8 Sessions and Peers
+======================
+
+Host access to the sessions and peers meets the lanes as listed below.
+
+==============================  ==================================================  ========  ==================
+Requests                        Outcome                                             Spec.     Test
+==============================  ==================================================  ========  ==================
+Commit and frames in flight     A downlink frame uses the session, flow and peer    1.1, 8.4  tb_session_table,
+                                data read when its lookup returned, and an uplink             block_drain,
+                                frame the session read at its TEID check. Data                uplink_sessions
+                                read before a commit stays with the frame up to
+                                transmission. The session and peer reads of a
+                                downlink frame fall between two host slots, so a
+                                frame sees every commit made before its session
+                                read and none made after it, and a lane read never
+                                returns a mix of one entry. When a session and its
+                                peer are changed by two commits, a frame between
+                                them sees the first change only.
+Staged words of two entries     The shadow is shared. The words staged before a     8.4       register_map
+                                word 0 commit go to the entry that word 0
+                                addresses, whichever entry they were written for.
+Host read and a commit          Both are host accesses and are made one at a time,  8.4       tb_session_table,
+                                so a read returns each word as it stood before or             register_map
+                                after a whole commit.
+==============================  ==================================================  ========  ==================
+
+8.9 Egress
+==========
+
+The transmitter's own requests meet as listed below.
+
+==============================  ==================================================  ========  ==================
+Requests                        Outcome                                             Spec.     Test
+==============================  ==================================================  ========  ==================
+Aged head at its turn           A head that reaches AGE_LIMIT in the cycle its      9.1, 9.4  tb_dl_lane
+                                turn comes is discarded as AGED and not sent. It
+                                is counted once and its ring words are released
+                                once.
+==============================  ==================================================  ========  ==================

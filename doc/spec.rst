@@ -1427,7 +1427,8 @@ by an ODDRX1F on clk_sram_ph, which lags clk_sram by phi. The SRAM registers
 the address at the sram_clk edge E0, drives read data tCO after the next
 edge E1 and holds it until tDOH after E2, and it takes write data at E2, so
 read and write data use the same bus cycle (A). The figures used are listed
-below.
+below. The (T, A) delays are those of the I/O register and the LVCMOS33
+buffer, widened by 0.3 ns either way.
 
 ============================================  ===============
 Item                                          Value
@@ -1445,31 +1446,63 @@ SRAM tCO max, tDOH min (A)                    3.00, 1.30 ns
 SRAM tCLZ min, tCHZ max (A)                   1.00, 3.00 ns
 ============================================  ===============
 
-Address setup at the SRAM needs phi >= 2.85 ns and address hold needs phi <=
-5.37 ns. Read data reaches the input register 15.57 + phi ns after the edge
-that launched the address at the latest and leaves it 17.91 + phi ns after
-at the earliest, so capture at the third edge (20.0 ns) needs phi between
-2.55 and 3.91 ns. The phase is set to 180 degrees (phi = 3.333 ns) and the
-read capture latency SRAM_RD_LAT to 3 cycles, which gives the margins below.
-Write data follows the address path, two cycles later.
+sram_clk leaves from a cell on clk_sram_ph and every other SRAM pin from a
+cell on clk_sram, so the two skews add up to +-0.40 ns between sram_clk and
+any other pin. The clock, address and data traces are matched, so the board
+delay cancels where the card's own outputs meet at the SRAM, and it counts
+both ways on the read path. Read data reaches the input register at most
+3.24 + 0.60 + 6.67 + 3.00 + 0.60 + 1.27 = 15.38 ns plus phi after the edge
+that launched the address, and leaves it at least 2.26 + 0.30 + 13.33 +
+1.30 + 0.30 + 0.62 = 18.11 ns plus phi after that edge. Write data leaves
+two edges after its address and is taken at E2, so it is checked as the
+address is, except that the drivers of the first word of a burst turn on
+at the same edge as its data, through the tristate register. The limits on
+phi are derived below (all figures in ns, one clk_sram cycle 6.67 ns).
 
-=====================  ======
-Check                  Margin
-=====================  ======
-Address setup          0.48 ns
-Address hold           2.03 ns
-Read data setup        0.58 ns
-Read data hold         0.79 ns
-=====================  ======
+============================  ==========================================  ============
+Check                         Condition                                   Limit on phi
+============================  ==========================================  ============
+Address setup                 phi + 2.26 - 0.40 - 3.51 >= 1.40            >= 3.05
+Write data setup, first word  phi + 2.26 - 0.40 - 3.61 >= 1.40            >= 3.15
+Address and write data hold   6.67 + 2.54 - (phi + 3.24 + 0.40) >= 0.40   <= 5.17
+Read data setup, third edge   phi + 15.38 + 0.40 + 0.32 <= 20.00          <= 3.90
+Read data hold, third edge    phi + 18.11 - 0.40 >= 20.00 + 0.26          >= 2.55
+============================  ==========================================  ============
+
+phi must therefore lie between 3.15 and 3.90 ns. The phase is set to 180
+degrees (phi = 3.333 ns) and the read capture latency SRAM_RD_LAT to 3
+cycles, which gives the margins below.
+
+============================  =======
+Check                         Margin
+============================  =======
+Address setup                 0.28 ns
+Write data setup, first word  0.18 ns
+Address and write data hold   1.83 ns
+Read data setup               0.57 ns
+Read data hold                0.79 ns
+============================  =======
 
 With the SRAM clock half a cycle late, a write directly after a read would
-meet the SRAM still driving (until 3.70 ns after the edge at which the card
-turns its drivers on at 2.88 ns), and a read directly after a write would
-find the SRAM turning on 0.02 ns after the edge while the card turns off by
-4.21 ns. The controller therefore places one deselect cycle between a read
-and a following write and between a write and a following read, which leaves
-5.84 ns and 2.48 ns of margin. Posting writes and draining them in bursts
-keeps this to two cycles per burst.
+meet the SRAM still driving the bus. The SRAM releases it at most
+phi + 3.24 + 0.60 + 0.40 + 3.00 - 6.67 = 3.91 ns after the card edge at
+which the write's drivers would turn on, and those reach the SRAM at least
+2.58 + 0.30 = 2.88 ns after their edge. A read directly after a write would
+find the SRAM driving from phi + 2.26 + 0.30 - 0.40 + 1.00 - 6.67 = -0.17 ns,
+before the card edge that turns the card's drivers off, and those release
+the bus at the SRAM at most 3.61 + 0.60 = 4.21 ns after it. The controller
+therefore places one deselect cycle between a read and a following write
+and between a write and a following read. The deselect cycle moves the
+driving side 6.67 ns later, which gives the margins below, in time after
+the card edge. Posting writes and draining them in bursts keeps this to two
+cycles per burst.
+
+=====================  ===============  ===============  =======
+Turnaround             Bus released by  Bus driven from  Margin
+=====================  ===============  ===============  =======
+Read, deselect, write  3.91 ns, SRAM    9.55 ns, card    5.64 ns
+Write, deselect, read  4.21 ns, card    6.49 ns, SRAM    2.28 ns
+=====================  ===============  ===============  =======
 
 12.4 Quad-SPI
 =============
@@ -1482,57 +1515,102 @@ cycles, and then 8 cycles per 32-bit word.
 The first word of a read must be at the head of the card's read FIFO at the
 last dummy rising edge, 16 cycles (320 ns at 50 MHz) after the rising edge
 that takes the last address nibble. The worst fetch of a word is a session
-read of 282 ns, which leaves 38 ns. It is made of the command crossing into
-clk_core (3 cycles), the bus master's take and issue (2 cycles), the session
-access with its wait for slot 8 of 9 (up to 14 cycles), the response write
-(1 cycle) and the crossing back into SCLK (3 SCLK periods, 60 ns).
+read, budgeted below. Its cycle counts come from the RTL.
+
+=============================================  ============  ========
+Step                                           Cycles        ns
+=============================================  ============  ========
+Command crossing into clk_core                 3 clk_core    33.3
+Bus master take and issue                      2 clk_core    22.2
+Session access, waiting for slot 8 of 9        14 clk_core   155.6
+Response write                                 1 clk_core    11.1
+Crossing back into SCLK                        3 SCLK        60.0
+Total                                                        282.2
+Available, 16 dummy cycles at 50 MHz                         320.0
+Margin                                                       37.8
+=============================================  ============  ========
 
 Fetches are serial on the one register bus, so word k of a burst must be
 usable 320 + 160 k ns after the address edge. A register slave must
 therefore sustain one read every 12 clk_core cycles and answer the first
 within 14. A session burst locks to its slot period of 9 cycles (100 ns per
-word), which meets this with no cycle to spare, so nothing can be added to
-the session read path. A word that is still late reads 0xFFFFFFFF, its
-fetch is dropped on arrival, every later word reads its own value, and
-IRQ_STATUS bit 19 is set (Interface, section 6).
+word), and the loop from one host slot to the next read fills that period
+with no cycle to spare, so nothing can be added to the session read path.
+A word that is still late reads 0xFFFFFFFF, its fetch is dropped on
+arrival, every later word reads its own value, and IRQ_STATUS bit 19 is set
+(Interface, section 6).
 
 The card launches each read nibble on the rising SCLK edge at which the host
 samples the previous one, so a whole SCLK period covers the card's
-clock-to-out. The read budget at 50 MHz is given below.
+clock-to-out. The clock-to-out runs from the SCLK pin through its input
+buffer and the primary clock tree from GR_PCLK3_0, which nextpnr does not
+report, to the output register and the LVCMOS25 output. It is made up as
+below, in ns, the (T) cells widened by 0.3 ns either way.
 
-==================================================  =======
-Item                                                Value
-==================================================  =======
-SCLK period at the host                             20.00 ns
-Board, SCLK to card and data back (A)               0.60 ns
-Card clock-to-out, SCLK pin to qspi_io pin, max     6.66 ns
-Host input setup (A)                                2.00 ns
-Setup margin                                        10.74 ns
-Card clock-to-out, min                              5.08 ns
-Host input hold (A)                                 1.00 ns
-Hold margin                                         4.68 ns
-==================================================  =======
+=============================================  =======  =======
+Item                                           Max      Min
+=============================================  =======  =======
+SCLK input buffer, LVCMOS25 (T)                0.876    0.826
+Primary clock tree from GR_PCLK3_0 (A)         3.000    1.800
+Output register (T)                            1.018    1.018
+LVCMOS25 output (T)                            1.766    1.736
+Process spread of the (T) cells (A)            0.300    -0.300
+Clock-to-out, SCLK pin to qspi_io pin          6.960    5.080
+=============================================  =======  =======
 
-The card clock-to-out is the input buffer (0.88 ns, T), the primary clock
-tree from GR_PCLK3_0 (3.0 ns, A, not reported by nextpnr), the output
-register (1.02 ns, T) and the LVCMOS25 output (1.77 ns, T). The hold margin
-relies on the minimum clock-to-out, so it holds for any SCLK duty cycle.
+The read budget at 50 MHz is given below, in ns.
+
+==================================================  =======  =======
+Item                                                Setup    Hold
+==================================================  =======  =======
+SCLK period at the host                             20.00
+Board, SCLK to card and data back (A)               -0.60    0.60
+Card clock-to-out, max and min                      -6.96    5.08
+Host input setup, hold (A)                          -2.00    -1.00
+Margin                                              10.44    4.68
+==================================================  =======  =======
+
+The hold margin relies on the minimum clock-to-out, so it holds for any
+SCLK duty cycle.
 
 Write data from the host is valid from 6.0 ns before to 9.0 ns after each
-rising SCLK edge at the card's pins, for a host clock-to-out of 0 to 3 ns
-and 45 % duty (A). With the clock tree above, the card's input registers
-need no setup and at most 3.3 ns of hold at the pins, which leaves 6.0 ns
-and 5.7 ns.
+rising SCLK edge at the card's pins, for a host clock-to-out of 0 to 3 ns,
+a duty cycle of 45 to 55 % and equal board delays of SCLK and data (A).
+The card's input registers see the data through an input buffer and SCLK
+through the clock path above, which gives the budget below, in ns.
+
+==================================================  =======  =======
+Item                                                Setup    Hold
+==================================================  =======  =======
+Host data valid before and after the edge (A)       6.000    9.000
+Input register setup, hold (T)                      -0.317   -0.258
+Data input buffer, max and min, widened (T, A)      -1.176   0.526
+SCLK input buffer and clock tree, min and max       2.326    -4.176
+Margin                                              6.833    5.092
+==================================================  =======  =======
 
 12.5 MDIO
 =========
 
 MDC is clk_core divided by 36 (2.5 MHz, 400 ns), the fastest clock that IEEE
-802.3 clause 22 allows. The card drives MDIO after the falling edge of MDC,
-which gives 188 ns of setup and 189 ns of hold against the 10 ns that the
-PHY needs. The PHY drives read data 0 to 300 ns after the rising edge (A),
-and the card samples it at the next rising edge through a two-stage
-synchronizer, at least 67 ns after it is valid.
+802.3 clause 22 allows. MDC and MDIO leave fabric registers that change at
+the same clk_core edge, so MDIO changes as MDC falls and stays for the
+18 cycles (200.0 ns) before and after each rising edge. Their routes to the
+pins are not timed, and one clk_core period (11.1 ns) is allowed for their
+skew and for the routes and board of the read loop (A). Read data is sampled
+at the edge that raises MDC, through a two-stage synchronizer, so it must
+have been on the pin up to three clk_core cycles (33.3 ns) before. The
+budgets are given below, in ns.
+
+==================================================  ======  ======  ======
+Item                                                Setup   Hold    Read
+==================================================  ======  ======  ======
+MDC high or low time, or period for the read        200.0   200.0   400.0
+Routes and board, skew or loop (A)                  -11.1   -11.1   -11.1
+PHY setup or hold, or drive after MDC rises (A)     -10.0   -10.0   -300.0
+Synchronizer, three clk_core cycles                                 -33.3
+Margin                                              178.9   178.9   55.6
+==================================================  ======  ======  ======
 
 ======================================================================
 13 Protocol Models

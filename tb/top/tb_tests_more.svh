@@ -1013,8 +1013,8 @@
   // ==========================================================================
   // errored_frames
   // ==========================================================================
-  // The frames sent on N3 are not G-PDUs, and only the receive counters of
-  // their ports are checked.
+  // The frames sent on N3 are not G-PDUs. The uplink drops the one with a bad
+  // FCS as RX_ERROR, the runt as LENGTH and the tagged frames as HEADER.
   localparam int ERRORS_SENT = 7;
   localparam int RUNTS_SENT  = 3;
 
@@ -1121,6 +1121,21 @@
       field_expect(port_reg(4 + lane, PORT_RX_BYTES), '1, 600, $sformatf("N3 port %0d RX_BYTES", lane));
       field_expect(port_reg(4 + lane, PORT_RX_ERRORS), '1, 1, $sformatf("N3 port %0d RX_ERRORS", lane));
       field_expect(port_reg(4 + lane, PORT_RX_RUNTS), '1, 1, $sformatf("N3 port %0d RX_RUNTS", lane));
+      field_expect(port_reg(4 + lane, PORT_RX_OVERFLOW), '1, 0, $sformatf("N3 port %0d RX_OVERFLOW", lane));
+      field_expect(port_reg(4 + lane, PORT_CLOCK_LOSS), '1, 0, $sformatf("N3 port %0d CLOCK_LOSS", lane));
+    end
+
+    // Uplink drops of the N3 frames
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [31:0] drops[$];
+      host.read_burst(port_reg(4 + lane, N3_DROPS + 4), N3_REASONS, drops);
+      for (int r = 1; r <= N3_REASONS; r++) begin
+        int expected = (r == DROP_RX_ERROR || r == DROP_LENGTH) ? 1 : (r == DROP_HEADER) ? 3 : 0;
+        checks++;
+        if (drops[r - 1] !== 32'(expected))
+          fail($sformatf("N3 port %0d DROP[%0d] reads %0d, %0d frames sent for it", lane, r,
+                         drops[r - 1], expected));
+      end
     end
     if (led[1] !== 1'b1 || led[2] !== 1'b1) fail($sformatf("activity LEDs %b after traffic on both sides", led));
 

@@ -1037,6 +1037,7 @@
       "mdio":             test_mdio();
       "interrupts":       test_interrupts();
       "clock_monitors":   test_clock_monitors();
+      "counter_clear":    test_counter_clear();
 `endif
       default:           fail({"no test named ", name});
     endcase

@@ -1522,3 +1522,5 @@
     for (int lane = 0; lane < 4; lane++)
       if (sb_forwarded[lane] != 10) fail($sformatf("lane %0d forwarded %0d of 10", lane, sb_forwarded[lane]));
   endtask
+
+`include "tb_tests_clear.svh"

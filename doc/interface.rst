@@ -256,7 +256,7 @@ its last byte, also when a transmit reset then cuts its padding or FCS
 read 0 and ignore writes. These are reasons 11 to 13 in an N6 block and 3
 to 6 in an N3 block. After a clk_core reset the counters are cleared within
 32 clk_core cycles, during which the lane takes no frame, a read of a
-drop or transmit counter (0x38 to 0x7C) answers 0 and a write to one waits
+drop or transmit counter (0x38 to 0x74) answers 0 and a write to one waits
 for the clear to end. The receive counters (0xC0 to 0xD4) are already
 cleared by the reset and answer reads and writes at once, as does every
 other register. Counters are 32 bits.

@@ -18,8 +18,9 @@ session read, its ring test before writing and its unit-local resets, so the
 changed plan was reviewed again, by a reviewer given only the requirements
 and that plan. DR-20 to DR-30 come from that review. DR-31 to DR-33 come from
 directed simulations of stream commands across domain resets, run against
-the Specification on the RTL, and DR-34 to DR-40 from a review of the class
-0 holds and admission of section 9.3 of the Specification. Severity is high
+the Specification on the RTL, and DR-34 to DR-43 from a review of the class
+0 holds and admission of section 9.3 of the Specification, by a reviewer given
+only the requirements and that section. Severity is high
 where a requirement fails in normal operation and medium where it fails at a
 limit or in a corner.
 
@@ -230,6 +231,26 @@ DR-40   The downlink hold starts at word 3, and a   medium    Lower-class picks 
         lane more than 24.6 byte times behind the             table can back up its receive FIFO
         wire at word 3 lets a lower-class frame               to about 2,060 byte times. No fix
         start after it.                                       yet, listed among the known issues.
+DR-41   A 60-byte class 0 frame whose last byte     high      Not fixed. The residence should be    not tested
+        comes 200 byte times after that of a                  counted from the end of the frame,
+        1,518-byte class 0 frame waits only behind            of any class, that is on the wire at
+        that frame, which is on the wire, yet its             t_pin, with the predicted span of
+        residence is counted as 1,525 byte times              each admitted class 0 frame. README
+        and it is refused as LATE. Every class 0              known issue 8.
+        frame ending between about 117 and 1,475
+        byte times after the long one is lost.
+DR-42   The residence that section 9.3 defines and  high      Not fixed. The definition and every   not tested
+        the testbenches measure subtracts every               residence monitor should subtract
+        interval in which a lower-class frame held            only the rest of the frame on TXD at
+        the wire, while the requirement excuses               the last byte in, up to its gap.
+        only the frame on the wire at the last                README known issue 8.
+        byte in, so a wait behind a later lower-
+        class frame passes unseen.
+DR-43   A residence of exactly C0_LIMIT (2,000 ns)  medium    Not fixed. Discard when the           not tested
+        is admitted, which is not under 2 us, and             residence is at least C0_LIMIT / 8,
+        the excuse counted from wire_free, up to              and count the excuse from wire_free
+        2.6 byte times late, can lengthen a true              - 3. README known issue 8.
+        residence by that much.
 ======  ==========================================  ========  ====================================  ============================
 
 ======================================================================

@@ -51,12 +51,11 @@ the stream table image, which the reference model places exactly as the card doe
 
 ## 2 Status
 
-The RTL was last changed in commit a5cd33f. The place-and-route figures of the whole image come from run
-pnr-17 of that RTL (`runs/pnr-17-final-rtl.md`), the long tests from run long-03
-(`runs/long-03-both-directions.md`), the netlist simulation from gatesim-02
-(`runs/gatesim-02-uplink-netlist.md`) and the start-up from startup-02 (`runs/startup-02-both-directions.md`).
-Other figures name their run or commit. The uplink is built at full size in all four lanes, runs in CI's
-short set (uplink_smoke) and in the long run of both directions.
+The RTL was last changed in commit ec9a089. Its place-and-route figures come from run pnr-20
+(`runs/pnr-20-design-fixes.md`), and its short top-level set, line_rate, shedding, uplink_class0 and
+uplink_replies were run at short size on it. The long tests (long-03), the netlist simulation (gatesim-02),
+the start-up (startup-02) and the line coverage come from earlier RTL, named in each row, and are to be
+repeated on the release RTL. Other figures name their run or commit.
 
 The table below gives the state of every target.
 
@@ -66,27 +65,27 @@ The table below gives the state of every target.
 | Insertion after a clk_sram reset between two moves | met | table filled to 32,768 streams after the cut, none refused (table-unit fill configuration) |
 | Reference model unit tests | pass | 760 passed, 0 failed (`make model-test`, CI run of f37f3b7) |
 | Protocol models | pass | both Murphi models clean, six planted faults caught, 3 min 11 s (`make model`, two threads) |
-| Unit testbenches | pass | io 114, 16, 20, 36, 1,928 and 47 checks, stream table 25,084, 22,825 and 251,169 (fill to 32,768 after a cut insertion), meters 838,892 and 5,847,863, sessions 242,319 and 4,226, downlink lane 20,321, uplink lane 21,119 (with the reply token bucket), unit netlists 34 of 34 frames and 60,000 block RAM reads equal to the RTL, 0 failed (CI runs of f37f3b7 and fcfe08f, final RTL) |
+| Unit testbenches | pass | io 114, 16, 20, 36, 1,928 and 47 checks, stream table 25,751, 23,488 and 251,169 (with commands cut by clk_core and clk_sram resets), meters 838,892 and 5,847,863, sessions 242,319 and 4,226, downlink lane 97,510 and uplink lane 114,598 (with class 0 behind discarded heads, transmit reports across resets at every phase, and class 0 arrival swept against the lower-class pick), unit netlists 34 of 34 frames and 60,000 block RAM reads equal to the RTL, 0 failed (RTL of ec9a089) |
 | Planted faults in CI | pass | 6 rows in `tests/mutations.tsv`, 6 caught, one of them in the uplink (M006, caught by `make uplink-unit`; CI run of f37f3b7) |
-| Four-state run after reset (Icarus) | pass | no unknown control output in 30,042 pin changes, table clear cut to 4,096 words (commit a5cd33f) |
+| Four-state run after reset (Icarus) | pass on earlier RTL | no unknown control output in 30,042 pin changes, table clear cut to 4,096 words (commit a5cd33f, and again with the transmit report crossing of 86f5d0d); CI builds it on every change |
 | Pin plan | met | 188 ports on CABGA554 pins, rules checked against the Trellis database |
-| Every clock on the committed seed 3 | met | clk_core 99.89, clk_sram 160.23, clk_tx 142.37 MHz, worst receive clock 153.23 MHz (pnr-17) |
-| One of three other seeds meeting every clock | met | seed 1: clk_core 101.06, clk_sram 163.56, clk_tx 145.88 MHz; seed 2: 97.79, 160.93 and 144.84 MHz; every receive clock met on both; seed 4 misses clk_core at 80.96 MHz (pnr-17, known issue 1) |
-| Hold | met on every routed seed | no violation reported by nextpnr (pnr-17; scope in Specification section 3.6) |
-| Clock crossings bounded | met | all 36 listed crossings under their bounds on every routed seed (pnr-17) |
-| Bitstream | met | seeds 1, 2 and 3 pack (pnr-17), and CI packs seed 3 |
-| Units out of context, a third above their clocks | partly | uplink lane clk_core 122.49 to 126.49 MHz on seeds 1 to 3 (target 120), clk_tx 137.53 to 147.95 (target 167, missed in the shared transmitter); N6 egress 197.55 and 176.74 MHz (met); downlink lane 137.82 and 171.20 MHz (met); stream table clk_sram 194.55 MHz of 200 (ooc-02) |
-| Top-level testbench, short set | pass | 8 of 8 in the CI runs of f37f3b7 and fcfe08f, resets among them |
+| Every clock on the committed seed 3 | met | clk_core 103.07, clk_sram 153.14, clk_tx 132.52 MHz, worst receive clock 154.56 MHz (pnr-20) |
+| One of three other seeds meeting every clock | met | seed 4: clk_core 98.74, clk_sram 150.29, clk_tx 140.25 MHz, every receive clock met; seeds 1 and 2 had not routed after an hour of router1 (pnr-20, known issue 1) |
+| Hold | met on every routed seed | no violation reported by nextpnr on seeds 3 and 4 (pnr-20; scope in Specification section 3.6) |
+| Clock crossings bounded | met | all 36 listed crossings under their bounds on seeds 3 and 4 (pnr-20) |
+| Bitstream | met | seeds 3 and 4 pack (pnr-20), and CI packs seed 3 |
+| Units out of context, a third above their clocks | partly | uplink lane clk_core 123.05 to 130.48 and clk_tx 172.68 to 186.57 MHz on seeds 1 to 3 (targets 120 and 167, met, ooc-04); N6 egress 196.31 and 189.43 MHz (met, ooc-04); downlink lane clk_core 87.05 and 103.00 MHz (missed, ooc-03 of the lane queues, known issue 2); stream table clk_sram 194.55 MHz of 200 before the command status fix (ooc-02) |
+| Top-level testbench, short set | pass | 8 of 8 on the RTL of ec9a089, resets among them, and line_rate, shedding, uplink_class0 and uplink_replies at short size |
 | Uplink top-level tests | pass | uplink_smoke, uplink_drops, uplink_max_burst, uplink_class0 (largest uplink class 0 residence 1,408.0 ns), uplink_replies (a flood of requests answered at the token bucket's rate), uplink_sessions, clock_loss and bidirectional pass at short size on f17f8d3 and at long size on 07f0a8b (long-03) |
-| Register, counter and management tests (`make tb-more`) | pass | all eight pass on f17f8d3, built at -O0 (known issue 8); register_map makes 1,235 register comparisons and reads every register of the Interface document |
+| Register, counter and management tests (`make tb-more`) | pass on earlier RTL | all nine pass on the RTL of bf70164, built at -O0 (known issue 6), counter_clear among them with 343 register comparisons inside the counter clear after eight clk_core resets; register_map makes 1,235 register comparisons and reads every register of the Interface document |
 | Long run, both directions at minimum frames, 32,768 streams | pass | 80,000 frames each way, 80,000 lookups at 5.9525 M/s all answered, 43,754 downlink and 80,000 uplink frames compared with the model, 160,000 meter operations (long-03) |
 | Long set | pass | 18 of 19 on 07f0a8b (long-03), shedding failing only its old 90 % bound; on the testbench of f37f3b7 shedding and line_rate with the gap check and clock_loss with the receive error counts pass at long size (long-03) |
 | Start-up with the real reset length and the full table clear | pass | smoke and uplink_smoke with a reset hold of 2^18 oscillator cycles and the full 524,288-word clear on the RTL of 16a9144: card running at 10.488 ms, table ready at 13.99 ms, 24 of 28 downlink and 24 of 41 uplink frames forwarded as in the short runs (startup-02) |
-| Class 0 residence under 2 us | met in every test run | largest 1,975.5 ns in qspi_burst `+long`, 1,972.3 ns in bidirectional `+long` (long-03) |
-| N3 wire under overload | met | discarded heads open no gap: every N3 gap beyond the inter-frame gap while a frame waits lies inside a class 0 hold of Specification section 9.3, 1,999 gaps on each port in shedding `+long` with N3 busy 84.70 to 84.72 % against a ceiling of 84.52 % for that traffic in steady state, and 2,509 to 2,560 gaps on each port in line_rate `+long` with N3 busy 92.18 to 92.41 % (long-03); one class under overload keeps N3 busy 99.99 % (lane unit test) |
+| Class 0 residence under 2 us | met in every test run | largest 1,919.5 ns in line_rate and class0_burst and 1,499.9 ns on the uplink at short size (ec9a089); 1,975.5 ns in qspi_burst `+long` (long-03, earlier RTL). The testbench subtracts every lower-class frame on the wire, which is looser than the requirement (known issue 8) |
+| N3 wire under overload | met | every N3 gap beyond the inter-frame gap while a frame waits lies inside a class 0 hold in which no waiting head fits by the rule of Specification section 9.3: at short size on ec9a089, 174 gaps in line_rate (N3 busy 91.23 to 95.18 %, closest head 44.0 byte times from fitting) and 399 in shedding (85.38 %); at long size on earlier RTL with the older check, N3 busy 84.70 to 84.72 % in shedding and 92.18 to 92.41 % in line_rate (long-03) |
 | Line coverage of the RTL, 90 % | not measured on the final RTL | 98.1 % on the RTL of 9e9aac4, before the uplink (known issue 3) |
 | Netlist smoke test | pass on an earlier netlist | smoke and uplink_smoke on the netlist of f17f8d3, output equal to the RTL run (gatesim-02, known issue 4) |
-| CI time, aim of 20 minutes | missed | 44 minutes for `.ci/run` on a clean clone of fcfe08f, 25 steps passed: synthesis 7 minutes, then place, route and pack of seed 3 32 minutes, the testbench build 38 minutes beside them (known issue 7) |
+| CI time, aim of 20 minutes | missed | 44 minutes for `.ci/run` on a clean clone of fcfe08f, 25 steps passed: synthesis 7 minutes, then place, route and pack of seed 3 32 minutes, the testbench build 38 minutes beside them (known issue 5) |
 | Usage-reporting upgrade | not built | |
 
 Utilization of the whole image (pnr-17, the same on every seed): 64,810 TRELLIS_COMB of 83,640 (77 %), 41,576
@@ -98,44 +97,55 @@ requirements' LUT and EBR counts are estimates and were not used as targets.
 Each missed target, failing test and part not yet built is listed here with its reason, and weaknesses found
 by reasoning follow them.
 
-1. **Routing margin**: the image takes 77 % of the logic cells. Of four seeds on the final RTL, seeds 1, 2
-   and 3 meet every clock with 8 to 12 % of margin on clk_core, and seed 4 misses clk_core at 80.96 MHz
-   (pnr-17). Its worst path takes uplink 3's frame decision to the write of the reply request queue, whose
-   LUT RAM was placed 50 columns away, and back to the frame FIFO's write in one cycle. Registering the
-   reply request would end that round trip and was not done in this release. On the RTL of 16a9144 seed 4
-   missed a receive clock instead, because a receive MAC was spread into the die (pnr-16), and no region
-   keeps the receive MACs beside their pins. The register bus into the sessions' host shadow has no register
-   slice, because the session read budget of Specification section 12.4 has no cycle to spare, and it was
-   the worst clk_core path of seed 1 in pnr-16.
-2. **Units out of context**: the uplink lane misses clk_tx at 137.53 to 147.95 MHz against 167 MHz in its
-   egress transmitter, which meets 176.74 MHz alone (egress_n6), and the stream table reaches 194.55 MHz on
-   clk_sram against 200 MHz (ooc-02). Both meet the card's clocks in pnr-17.
+1. **Routing margin**: the image takes 77 % of the logic cells. On the RTL of ec9a089 seeds 3 and 4 meet
+   every clock (pnr-20), while seeds 1 and 2 still had about 230,000 and 108,000 overused wires after an
+   hour of router1. Seed 4 meets clk_sram by 0.28 MHz on the path from the synchronized quiesce request to
+   the enable of the maintenance engine's dropped-command counter, which the command status fix added; that
+   enable should take a registered copy. The worst clk_core path of seed 3 runs from the sessions' slot
+   counter into the session RAM, and the register bus into the sessions' host shadow has no register slice,
+   because the session read budget of Specification section 12.4 has no cycle to spare. Placement regions
+   for nextpnr were tried on the netlist of a5cd33f and are not applied in this tree.
+2. **Units out of context**: the downlink lane misses clk_core alone (87.05 and 103.00 MHz against 120),
+   because Yosys builds the counter-sum select of the lane registers with a multiplier when the lane is
+   synthesized alone, which the whole image does not. The stream table reached 194.55 MHz on clk_sram
+   against 200 MHz (ooc-02) before the command status fix and was not run again.
 3. **Line coverage** was not measured again after the uplink was built (98.1 % on the RTL of 9e9aac4). The
-   coverage build includes the management tests and did not finish compiling at -O1 (known issue 8), and
+   coverage build includes the management tests and did not finish compiling at -O1 (known issue 6), and
    at -O0 the full list would take several hours.
 4. **Netlist smoke test** ran on the netlist of f17f8d3 (gatesim-02). The later RTL changes were simulated
    as RTL only, since a netlist run takes about 2 h 40 min.
-5. **Transmit reports across resets**: the handshakes that carry the sent-frame and wire reports from
-   clk_tx to clk_core are reset on one side at a time, so a transmit or core reset during a transfer can
-   give a report of 0 bytes or lose one. The counters and the class 0 admission can be off by that one
-   frame after such a reset.
-6. **Class 0 head loads**: the transmitter loads one class head per cycle in turn, and a run of discarded
-   class 3 heads could take every class 0 turn. This was found by reading the code and not seen in a run.
-7. **CI time**: CI places and routes the committed seed before it packs, which took 32 minutes in a CI run
-   beside other jobs, and the testbench build took 38 minutes beside it, so `.ci/run` took 44 minutes on
-   fcfe08f. CI gives place and route 60 minutes. Earlier attempts to shorten it are in pnr-06 and pnr-09.
-8. **Testbench build with the management tests**: `make tb-more` and `make coverage` build the bench with
+5. **CI time**: CI places and routes the committed seed before it packs, and builds the top-level testbench
+   beside it. `.ci/run` took 44 minutes on fcfe08f, and CI gives place and route 60 minutes. Earlier attempts
+   to shorten it are in pnr-06 and pnr-09.
+6. **Testbench build with the management tests**: `make tb-more` and `make coverage` build the bench with
    its management tests, whose largest C++ file did not compile at -O1 in 2 h 13 min on a loaded machine.
    The tb-more results above come from a build at -O0 (`TB_OPT=-O0`, tests limited to 3,200 s each).
-9. **Lower classes held behind downlink class 0 frames**: a downlink class 0 frame holds the lower classes
-    from its classification (byte 16) until it starts on N3 (Specification section 9.3), so under overload
-    N3 idles about 8 % of the time in line_rate and up to 15.3 % in shedding, whose traffic caps the
-    occupancy at 84.52 %. Starting the hold at the predicted last byte, as the uplink does, needs the frame
-    length, which an N6 frame does not carry, and a change of section 9.3 with its review.
-10. **Counter clear not timed by a test**: no test makes a register access inside the 32-cycle counter
-    clear after a clk_core reset, so a counter read answering 0 there and a held counter write are shown
-    by reading the RTL only. The resets test makes its first access at once after the reset, and
-    errored_frames does not read the N3 drop counters of the frames it sends on N3.
+7. **N3 idle under downlink class 0 holds**: a downlink class 0 frame holds the lower classes from its
+   word 3 until it starts on N3, so under overload N3 idles about 8 % of the time in line_rate and up to
+   15.3 % in shedding (long-03). Section 9.3 of the Specification shows that no lower-class frame can start
+   inside a hold without delaying the class 0 frame: the held frame can need the wire 125.9 byte times
+   after its word 3, and the shortest downlink frame holds N3 for 142 (DR-34, run hold-01). A reply would
+   fit within 28.4 byte times of the hold start, and the transmitter leaves that window unused. The lost
+   time is the cost of never delaying a class 0 frame (DR-36).
+8. **Class 0 admission against the requirement's exception** (DR-41 to DR-43): a class 0 frame that waits
+   only behind another class 0 frame already on the wire is refused as LATE, where the requirement excuses
+   that wait; the testbenches subtract every interval in which a lower-class frame held the wire, which is
+   looser than the requirement's exception for the one frame on the wire at the last byte in; and a
+   residence of exactly C0_LIMIT is admitted. None of the three is fixed in this tree. The fix touches the admission of
+   both lanes, the reference model and every residence measurement of the testbenches.
+9. **Downlink class 0 frames behind a lagging lane**: no lower-class frame starts on N3 after the last byte
+   of a class 0 frame while the lane takes the frame's word 3 within 33.6 byte times of its last byte on RXD
+   (Specification section 9.3, DR-40). A lane stalled at word 3 behind the stream table, as in a clk_sram
+   reset, can lag by up to about 2,060 byte times, the depth of its receive FIFO, and a lower-class frame
+   can then start after the class 0 frame's last byte. Flagging class 0 frames by their PCP as they enter
+   the receive FIFO and holding the lower classes from there until the lane takes their word 3 would close
+   this, and is not built. The lane unit test sweeps a lag of 31 byte times only.
+10. **Found by reading and not run**: a session commit cut by a clk_core reset is repeated with an empty
+    shadow and can leave a session valid with stale flows, if the host writes within about 0.35 us after a
+    RESET_REQUEST; a bus write whose acknowledge is lost in a clk_core reset might be repeated by the bus
+    master; the register bus master may hold three words in its read FIFO where the Interface document,
+    section 2.1, says two; and the uplink reply builder takes the N6 egress reset rather than the reset of
+    the N3 egress that its replies go to.
 11. **Hold** is checked only as nextpnr-ecp5 analyses it: register to register inside each clock, on global
     networks taken as free of skew, at one corner. Global network skew, crossings (bounded by their routed
     delay instead) and pin paths (budgets only) are not checked by any tool (Specification section 3.6).
@@ -154,10 +164,3 @@ by reasoning follow them.
     library.
 17. **Assumptions not checked on hardware**: the IDDRX1F nibble order and the DELAYG tap count of the RGMII
     receive path.
-18. **Downlink class 0 frames behind a lagging lane**: no lower-class frame starts on N3 after the last byte
-    of a class 0 frame while the lane takes the frame's word 3 within 33.6 byte times of its last byte on RXD
-    (Specification section 9.3, DR-40). A lane stalled at word 3 behind the stream table, as in a clk_sram
-    reset, can lag by up to about 2,060 byte times, the depth of its receive FIFO, and a lower-class frame
-    can then start after the class 0 frame's last byte. Flagging class 0 frames by their PCP as they enter
-    the receive FIFO and holding the lower classes from there until the lane takes their word 3 would close
-    this, and is not built. The lane unit test sweeps a lag of 31 byte times only.

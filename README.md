@@ -70,7 +70,7 @@ The table below gives the state of every target.
 | Four-state run after reset (Icarus) | pass on earlier RTL | no unknown control output in 30,042 pin changes, table clear cut to 4,096 words (commit a5cd33f, and again with the transmit report crossing of 86f5d0d); CI builds it on every change |
 | Pin plan | met | 188 ports on CABGA554 pins, rules checked against the Trellis database |
 | Every clock on the committed seed 3 | met | clk_core 103.07, clk_sram 153.14, clk_tx 132.52 MHz, worst receive clock 154.56 MHz (pnr-20) |
-| One of three other seeds meeting every clock | met | seed 4: clk_core 98.74, clk_sram 150.29, clk_tx 140.25 MHz, every receive clock met; seeds 1 and 2 had not routed after an hour of router1 (pnr-20, known issue 1) |
+| One of three other seeds meeting every clock | met | seed 4: clk_core 98.74, clk_sram 150.29, clk_tx 140.25 MHz, every receive clock met; seeds 1 and 2 did not route (pnr-20, known issue 1) |
 | Hold | met on every routed seed | no violation reported by nextpnr on seeds 3 and 4 (pnr-20; scope in Specification section 3.6) |
 | Clock crossings bounded | met | all 36 listed crossings under their bounds on seeds 3 and 4 (pnr-20) |
 | Bitstream | met | seeds 3 and 4 pack (pnr-20), and CI packs seed 3 |
@@ -98,8 +98,8 @@ Each missed target, failing test and part not yet built is listed here with its 
 by reasoning follow them.
 
 1. **Routing margin**: the image takes 77 % of the logic cells. On the RTL of ec9a089 seeds 3 and 4 meet
-   every clock (pnr-20), while seeds 1 and 2 still had about 230,000 and 108,000 overused wires after an
-   hour of router1. Seed 4 meets clk_sram by 0.28 MHz on the path from the synchronized quiesce request to
+   every clock (pnr-20), while seeds 1 and 2 still had 230,720 and 107,887 overused wires when they were
+   stopped after about 40 minutes of router1. Seed 4 meets clk_sram by 0.28 MHz on the path from the synchronized quiesce request to
    the enable of the maintenance engine's dropped-command counter, which the command status fix added; that
    enable should take a registered copy. The worst clk_core path of seed 3 runs from the sessions' slot
    counter into the session RAM, and the register bus into the sessions' host shadow has no register slice,

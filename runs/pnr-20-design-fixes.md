@@ -14,14 +14,15 @@ three other place-and-route jobs.
 
 Seeds 3 (the committed seed) and 4 meet every clock, report no hold
 violation, keep all 36 listed crossings under their routed bounds, and pack.
-Seeds 1 and 2 had not finished routing when this record was written: after
-about 60 minutes of router1, seed 1 still had about 230,000 overused wires
-and seed 2 about 108,000, with no fall in the last 10,000 iterations.
+Seeds 1 and 2 did not route. They were stopped after 2,247 s and 2,571 s of
+router1, with 230,720 and 107,887 overused wires and no fall over the last
+several thousand iterations, so that the CI run of the same tree could have
+the machine.
 
 | Seed | clk_core | clk_sram | clk_tx | Worst receive clock | Router1 | Result |
 |---|---|---|---|---|---|---|
-| 1 | | | | | over 3,600 s | not routed |
-| 2 | | | | | over 3,600 s | not routed |
+| 1 | | | | | stopped at 2,247 s | not routed |
+| 2 | | | | | stopped at 2,571 s | not routed |
 | 3 | 103.07 | 153.14 | 132.52 | 154.56 (n6_rxc[2]) | 1,520 s | met, packed |
 | 4 | 98.74 | 150.29 | 140.25 | 152.58 (n6_rxc[2]) | 2,471 s | met, packed |
 

@@ -69,10 +69,11 @@ fi
 run_step tools       bash flow/check_tools.sh
 
 # Long chains
-# Synthesis, place and route and the testbench build take most of the time,
-# so they start first and run beside the quick steps. Place and route of the
-# committed seed took 41 minutes beside other runs (pnr-16) and gets 60,
-# because router1 can run on for hours on an image that it cannot route.
+# Synthesis with place and route takes most of the time, so it starts first
+# and runs beside the quick steps. Place and route of the committed seed took
+# 41 minutes beside other runs (pnr-16) and gets 60, because router1 can run
+# on for hours on an image that it cannot route. The testbench build, about
+# 4 minutes on three jobs, starts here too.
 rm -f "$BUILD"/ci/*.status
 ( background synth make --no-print-directory synth &&
   { background gatesim-models make --no-print-directory gatesim-models &

@@ -1007,36 +1007,39 @@
   // ==========================================================================
   // Dispatch
   // ==========================================================================
+  // Every test is called inside a fork of its own, which Verilator emits as
+  // a C++ function of its own. Called directly, all the tests were inlined
+  // into one coroutine that took the C++ compiler most of an hour at -O1.
   task automatic run_test(string name);
     case (name)
-      "smoke":           test_smoke();
-      "line_rate":       test_line_rate();
-      "unknown_blocked": test_unknown_blocked();
-      "sizes":           test_sizes();
-      "meter":           test_meter();
-      "relocation":      test_relocation();
-      "shedding":        test_shedding();
-      "class0_burst":    test_class0_burst();
-      "block_drain":     test_block_drain();
-      "sram_reset":      test_sram_reset();
-      "qspi_burst":      test_qspi_burst();
-      "resets":          test_resets();
-      "clock_loss":      test_clock_loss();
-      "phy_loopback":    test_phy_loopback();
-      "qspi_loopback":   test_qspi_loopback();
-      "model_print":     test_model_print();
+      "smoke":           fork test_smoke(); join
+      "line_rate":       fork test_line_rate(); join
+      "unknown_blocked": fork test_unknown_blocked(); join
+      "sizes":           fork test_sizes(); join
+      "meter":           fork test_meter(); join
+      "relocation":      fork test_relocation(); join
+      "shedding":        fork test_shedding(); join
+      "class0_burst":    fork test_class0_burst(); join
+      "block_drain":     fork test_block_drain(); join
+      "sram_reset":      fork test_sram_reset(); join
+      "qspi_burst":      fork test_qspi_burst(); join
+      "resets":          fork test_resets(); join
+      "clock_loss":      fork test_clock_loss(); join
+      "phy_loopback":    fork test_phy_loopback(); join
+      "qspi_loopback":   fork test_qspi_loopback(); join
+      "model_print":     fork test_model_print(); join
       "uplink_smoke", "uplink_drops", "uplink_max_burst", "uplink_class0", "uplink_replies",
       "uplink_sessions", "bidirectional":
-                         run_uplink(name);
+                         fork run_uplink(name); join
 `ifdef TB_MORE_TESTS
-      "register_map":     test_register_map();
-      "uplink_registers": test_uplink_registers();
-      "stream_commands":  test_stream_commands();
-      "errored_frames":   test_errored_frames();
-      "port_counters":    test_port_counters();
-      "mdio":             test_mdio();
-      "interrupts":       test_interrupts();
-      "clock_monitors":   test_clock_monitors();
+      "register_map":     fork test_register_map(); join
+      "uplink_registers": fork test_uplink_registers(); join
+      "stream_commands":  fork test_stream_commands(); join
+      "errored_frames":   fork test_errored_frames(); join
+      "port_counters":    fork test_port_counters(); join
+      "mdio":             fork test_mdio(); join
+      "interrupts":       fork test_interrupts(); join
+      "clock_monitors":   fork test_clock_monitors(); join
 `endif
       default:           fail({"no test named ", name});
     endcase

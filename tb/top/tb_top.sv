@@ -295,8 +295,8 @@ module tb_top;
   `include "tb_tests.svh"
   `include "tb_tests_uplink.svh"
 
-  // The register, counter, MDIO and monitor tests make the bench's C++
-  // about five times larger, so they are built only where they run.
+  // The register, counter, MDIO and monitor tests add half again to the
+  // bench's C++, so they are built only where they run.
 `ifdef TB_MORE_TESTS
   `include "tb_tests_more.svh"
 `endif

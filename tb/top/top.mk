@@ -24,11 +24,11 @@ TB_CXX       ?= $(sort $(wildcard model/*.cpp)) tb/top/tb_model_dpi.cpp
 # passes CLEAR_WORDS down; the full clear costs 3.5 ms of simulated time.
 TB_DEFINES   ?= $(if $(shell grep -l CLEAR_WORDS rtl/io/upf_top.sv),+define+TB_CLEAR_WORDS=4096)
 
-# The bench's own code inlines into a few very large functions, which the C++
-# compiler takes far too long to optimize, so it is built at a low level.
+# Each test is a C++ function of its own (run_test forks it), so the files
+# are compiled one by one, not in TB_JOBS groups, to keep every job busy.
 TB_OPT       ?= -O1
 
-TB_VFLAGS     = --binary --timing -j $(TB_JOBS) --top-module tb_top -o tb_top \
+TB_VFLAGS     = --binary --timing -j $(TB_JOBS) --output-groups 0 --top-module tb_top -o tb_top \
                 --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
                 -Irtl/table -Itb/top $(TB_DEFINES) \
                 -CFLAGS "-std=c++17 -I$(abspath model)" \

@@ -95,16 +95,23 @@ gatesim-units:
 # ----------------------------------------------------------------------------
 # Line coverage
 # ----------------------------------------------------------------------------
-COVERAGE_TESTS    ?= $(sort $(TB_SHORT) $(shell awk '!/^\#/ && NF { print $$1 }' $(TB_LONG_LIST)) \
-                       $(shell cat tests/cases/top/coverage.list))
+# The long list comes first, in the order of its full-length run times, so
+# that the slowest tests start first. run_coverage.sh drops repeated names.
+COVERAGE_TESTS    ?= $(shell awk '!/^\#/ && NF { print $$1 }' $(TB_LONG_LIST)) $(TB_SHORT) \
+                     $(shell cat tests/cases/top/coverage.list)
 COVERAGE_MINIMUM  ?= 90
 COVERAGE_PLUSARGS ?=
+
+# With the coverage counters on, some long tests at short size take far more
+# than the 900 s of a short test. sram_reset took 75 minutes with five tests
+# side by side on a loaded machine, so each test gets two hours.
+COVERAGE_TIMEOUT  ?= 7200
 
 coverage:
 	$(MAKE) --no-print-directory tb-build BUILD=$(BUILD)/coverage \
 	  TB_DEFINES="flow/coverage/bench_off.vlt --coverage-line +define+TB_MORE_TESTS $(TB_DEFINES)"
 	bash flow/coverage/run_coverage.sh $(BUILD)/coverage/tb/obj/tb_top $(BUILD)/coverage \
-	  $(TB_JOBS) $(TB_TIMEOUT) $(COVERAGE_MINIMUM) "$(COVERAGE_PLUSARGS)" $(COVERAGE_TESTS)
+	  $(TB_JOBS) $(COVERAGE_TIMEOUT) $(COVERAGE_MINIMUM) "$(COVERAGE_PLUSARGS)" $(COVERAGE_TESTS)
 
 # ----------------------------------------------------------------------------
 # Clock crossings of a routed run

@@ -76,13 +76,13 @@ The table below gives the state of every target.
 | Units out of context, a third above their clocks | partly | uplink lane clk_core 122.49 to 126.49 MHz on seeds 1 to 3 (target 120), clk_tx 137.53 to 147.95 (target 167, missed in the shared transmitter); N6 egress 197.55 and 176.74 MHz (met); downlink lane 137.82 and 171.20 MHz (met); stream table clk_sram 194.55 MHz of 200 (ooc-02) |
 | Top-level testbench, short set | pass | 8 of 8 in the CI runs of f37f3b7 and fcfe08f, resets among them |
 | Uplink top-level tests | pass | uplink_smoke, uplink_drops, uplink_max_burst, uplink_class0 (largest uplink class 0 residence 1,408.0 ns), uplink_replies (a flood of requests answered at the token bucket's rate), uplink_sessions, clock_loss and bidirectional pass at short size on f17f8d3 and at long size on 07f0a8b (long-03) |
-| Register, counter and management tests (`make tb-more`) | pass | all eight pass on f17f8d3, built at -O0 (known issue 8); register_map makes 1,235 register comparisons and reads every register of the Interface document |
+| Register, counter and management tests (`make tb-more`) | pass | all eight pass on bf70164 built at -O1, their logs equal to those of the former -O0 build (tbbuild-01); register_map makes 1,235 register comparisons and reads every register of the Interface document |
 | Long run, both directions at minimum frames, 32,768 streams | pass | 80,000 frames each way, 80,000 lookups at 5.9525 M/s all answered, 43,754 downlink and 80,000 uplink frames compared with the model, 160,000 meter operations (long-03) |
 | Long set | pass | 18 of 19 on 07f0a8b (long-03), shedding failing only its old 90 % bound; on the testbench of f37f3b7 shedding and line_rate with the gap check and clock_loss with the receive error counts pass at long size (long-03) |
 | Start-up with the real reset length and the full table clear | pass | smoke and uplink_smoke with a reset hold of 2^18 oscillator cycles and the full 524,288-word clear on the RTL of 16a9144: card running at 10.488 ms, table ready at 13.99 ms, 24 of 28 downlink and 24 of 41 uplink frames forwarded as in the short runs (startup-02) |
 | Class 0 residence under 2 us | met in every test run | largest 1,975.5 ns in qspi_burst `+long`, 1,972.3 ns in bidirectional `+long` (long-03) |
 | N3 wire under overload | met | discarded heads open no gap: every N3 gap beyond the inter-frame gap while a frame waits lies inside a class 0 hold of Specification section 9.3, 1,999 gaps on each port in shedding `+long` with N3 busy 84.70 to 84.72 % against a ceiling of 84.52 % for that traffic in steady state, and 2,509 to 2,560 gaps on each port in line_rate `+long` with N3 busy 92.18 to 92.41 % (long-03); one class under overload keeps N3 busy 99.99 % (lane unit test) |
-| Line coverage of the RTL, 90 % | not measured on the final RTL | 98.1 % on the RTL of 9e9aac4, before the uplink (known issue 3) |
+| Line coverage of the RTL, 90 % | met in a rehearsal | 98.6 % (3,545 of 3,594 lines) on the RTL of bf70164 with all 28 top-level tests, every unit at 97.2 % or more (tbbuild-01, known issue 3) |
 | Netlist smoke test | pass on an earlier netlist | smoke and uplink_smoke on the netlist of f17f8d3, output equal to the RTL run (gatesim-02, known issue 4) |
 | CI time, aim of 20 minutes | missed | 44 minutes for `.ci/run` on a clean clone of fcfe08f, 25 steps passed: synthesis 7 minutes, then place, route and pack of seed 3 32 minutes, the testbench build 38 minutes beside them (known issue 7) |
 | Usage-reporting upgrade | not built | |
@@ -108,9 +108,10 @@ by reasoning follow them.
 2. **Units out of context**: the uplink lane misses clk_tx at 137.53 to 147.95 MHz against 167 MHz in its
    egress transmitter, which meets 176.74 MHz alone (egress_n6), and the stream table reaches 194.55 MHz on
    clk_sram against 200 MHz (ooc-02). Both meet the card's clocks in pnr-17.
-3. **Line coverage** was not measured again after the uplink was built (98.1 % on the RTL of 9e9aac4). The
-   coverage build includes the management tests and did not finish compiling at -O1 (known issue 8), and
-   at -O0 the full list would take several hours.
+3. **Line coverage** of 98.6 % is a rehearsal on the RTL of bf70164 (tbbuild-01), and the release figure
+   is to be measured again with `make coverage`. Of the 49 lines missed, 13 can be reached by tests not
+   yet written: a counter read or clear meeting the counter read of a frame in flight, a command during the
+   table clear, a clk_sram reset during a command's drain wait and a lane cut against a stalled ingress.
 4. **Netlist smoke test** ran on the netlist of f17f8d3 (gatesim-02). The later RTL changes were simulated
    as RTL only, since a netlist run takes about 2 h 40 min.
 5. **Transmit reports across resets**: the handshakes that carry the sent-frame and wire reports from
@@ -122,9 +123,11 @@ by reasoning follow them.
 7. **CI time**: CI places and routes the committed seed before it packs, which took 32 minutes in a CI run
    beside other jobs, and the testbench build took 38 minutes beside it, so `.ci/run` took 44 minutes on
    fcfe08f. CI gives place and route 60 minutes. Earlier attempts to shorten it are in pnr-06 and pnr-09.
-8. **Testbench build with the management tests**: `make tb-more` and `make coverage` build the bench with
-   its management tests, whose largest C++ file did not compile at -O1 in 2 h 13 min on a loaded machine.
-   The tb-more results above come from a build at -O0 (`TB_OPT=-O0`, tests limited to 3,200 s each).
+   The testbench build now takes about 3 minutes (tbbuild-01), so place and route alone sets the CI time.
+   CI has not been run again since.
+8. **Test dispatch**: the bench builds in minutes only because `run_test` calls every test inside a fork of
+   its own. A test called there directly is inlined into the test selection process, and the build slows
+   again as it did before tbbuild-01, where one C++ function of all the tests took 40 minutes at -O1.
 9. **Lower classes held behind downlink class 0 frames**: a downlink class 0 frame holds the lower classes
     from its classification (byte 16) until it starts on N3 (Specification section 9.3), so under overload
     N3 idles about 8 % of the time in line_rate and up to 15.3 % in shedding, whose traffic caps the

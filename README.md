@@ -77,13 +77,13 @@ The table below gives the state of every target.
 | Units out of context, a third above their clocks | partly | uplink lane clk_core 123.05 to 130.48 and clk_tx 172.68 to 186.57 MHz on seeds 1 to 3 (targets 120 and 167, met, ooc-04); N6 egress 196.31 and 189.43 MHz (met, ooc-04); downlink lane clk_core 87.05 and 103.00 MHz (missed, ooc-03 of the lane queues, known issue 2); stream table clk_sram 194.55 MHz of 200 before the command status fix (ooc-02) |
 | Top-level testbench, short set | pass | 8 of 8 on the RTL of ec9a089, resets among them, and line_rate, shedding, uplink_class0 and uplink_replies at short size |
 | Uplink top-level tests | pass | uplink_smoke, uplink_drops, uplink_max_burst, uplink_class0 (largest uplink class 0 residence 1,408.0 ns), uplink_replies (a flood of requests answered at the token bucket's rate), uplink_sessions, clock_loss and bidirectional pass at short size on f17f8d3 and at long size on 07f0a8b (long-03) |
-| Register, counter and management tests (`make tb-more`) | pass on earlier RTL | all nine pass on the RTL of bf70164, built at -O0 (known issue 6), counter_clear among them with 343 register comparisons inside the counter clear after eight clk_core resets; register_map makes 1,235 register comparisons and reads every register of the Interface document |
+| Register, counter and management tests (`make tb-more`) | pass | all nine pass on the RTL of ec9a089, built at -O1, counter_clear among them with 343 register comparisons inside the counter clear after eight clk_core resets; register_map makes 1,235 register comparisons and reads every register of the Interface document |
 | Long run, both directions at minimum frames, 32,768 streams | pass | 80,000 frames each way, 80,000 lookups at 5.9525 M/s all answered, 43,754 downlink and 80,000 uplink frames compared with the model, 160,000 meter operations (long-03) |
 | Long set | pass | 18 of 19 on 07f0a8b (long-03), shedding failing only its old 90 % bound; on the testbench of f37f3b7 shedding and line_rate with the gap check and clock_loss with the receive error counts pass at long size (long-03) |
 | Start-up with the real reset length and the full table clear | pass | smoke and uplink_smoke with a reset hold of 2^18 oscillator cycles and the full 524,288-word clear on the RTL of 16a9144: card running at 10.488 ms, table ready at 13.99 ms, 24 of 28 downlink and 24 of 41 uplink frames forwarded as in the short runs (startup-02) |
 | Class 0 residence under 2 us | met in every test run | largest 1,919.5 ns in line_rate and class0_burst and 1,499.9 ns on the uplink at short size (ec9a089); 1,975.5 ns in qspi_burst `+long` (long-03, earlier RTL). The testbench subtracts every lower-class frame on the wire, which is looser than the requirement (known issue 8) |
 | N3 wire under overload | met | every N3 gap beyond the inter-frame gap while a frame waits lies inside a class 0 hold in which no waiting head fits by the rule of Specification section 9.3: at short size on ec9a089, 174 gaps in line_rate (N3 busy 91.23 to 95.18 %, closest head 44.0 byte times from fitting) and 399 in shedding (85.38 %); at long size on earlier RTL with the older check, N3 busy 84.70 to 84.72 % in shedding and 92.18 to 92.41 % in line_rate (long-03) |
-| Line coverage of the RTL, 90 % | not measured on the final RTL | 98.1 % on the RTL of 9e9aac4, before the uplink (known issue 3) |
+| Line coverage of the RTL, 90 % | met in a rehearsal on earlier RTL | 98.6 % (3,545 of 3,594 lines) on the RTL of bf70164 with all 28 top-level tests, every unit at 97.2 % or more (tbbuild-01, known issue 3) |
 | Netlist smoke test | pass on an earlier netlist | smoke and uplink_smoke on the netlist of f17f8d3, output equal to the RTL run (gatesim-02, known issue 4) |
 | CI time, aim of 20 minutes | missed | 44 minutes for `.ci/run` on a clean clone of fcfe08f, 25 steps passed: synthesis 7 minutes, then place, route and pack of seed 3 32 minutes, the testbench build 38 minutes beside them (known issue 5) |
 | Usage-reporting upgrade | not built | |
@@ -109,17 +109,19 @@ by reasoning follow them.
    because Yosys builds the counter-sum select of the lane registers with a multiplier when the lane is
    synthesized alone, which the whole image does not. The stream table reached 194.55 MHz on clk_sram
    against 200 MHz (ooc-02) before the command status fix and was not run again.
-3. **Line coverage** was not measured again after the uplink was built (98.1 % on the RTL of 9e9aac4). The
-   coverage build includes the management tests and did not finish compiling at -O1 (known issue 6), and
-   at -O0 the full list would take several hours.
+3. **Line coverage** of 98.6 % is a rehearsal on the RTL of bf70164 (tbbuild-01) and is to be measured
+   again on the release RTL with `make coverage`. Of the 49 lines missed, 13 can be reached by tests not
+   yet written: a counter read or clear meeting the counter read of a frame in flight, a command during the
+   table clear, a clk_sram reset during a command's drain wait and a lane cut against a stalled ingress.
 4. **Netlist smoke test** ran on the netlist of f17f8d3 (gatesim-02). The later RTL changes were simulated
    as RTL only, since a netlist run takes about 2 h 40 min.
-5. **CI time**: CI places and routes the committed seed before it packs, and builds the top-level testbench
-   beside it. `.ci/run` took 44 minutes on fcfe08f, and CI gives place and route 60 minutes. Earlier attempts
-   to shorten it are in pnr-06 and pnr-09.
-6. **Testbench build with the management tests**: `make tb-more` and `make coverage` build the bench with
-   its management tests, whose largest C++ file did not compile at -O1 in 2 h 13 min on a loaded machine.
-   The tb-more results above come from a build at -O0 (`TB_OPT=-O0`, tests limited to 3,200 s each).
+5. **CI time**: CI synthesizes, places and routes the committed seed before it packs, which alone takes
+   about 40 minutes, and CI gives place and route 60 minutes. `.ci/run` took 44 minutes on fcfe08f. The
+   testbench build now takes about 3 minutes beside it (tbbuild-01), so place and route alone sets the CI
+   time. Earlier attempts to shorten place and route are in pnr-06 and pnr-09.
+6. **Test dispatch**: the bench builds in minutes only because `run_test` calls every test inside a fork of
+   its own. A test called there directly is inlined into the test selection process, and the build slows
+   again as before tbbuild-01, where one C++ function holding all the tests took 40 minutes at -O1.
 7. **N3 idle under downlink class 0 holds**: a downlink class 0 frame holds the lower classes from its
    word 3 until it starts on N3, so under overload N3 idles about 8 % of the time in line_rate and up to
    15.3 % in shedding (long-03). Section 9.3 of the Specification shows that no lower-class frame can start

@@ -1023,13 +1023,15 @@
       "block_drain":     fork test_block_drain(); join
       "sram_reset":      fork test_sram_reset(); join
       "qspi_burst":      fork test_qspi_burst(); join
+      "class0_behind":   fork test_class0_behind(); join
+      "class0_lag":      fork test_class0_lag(); join
       "resets":          fork test_resets(); join
       "clock_loss":      fork test_clock_loss(); join
       "phy_loopback":    fork test_phy_loopback(); join
       "qspi_loopback":   fork test_qspi_loopback(); join
       "model_print":     fork test_model_print(); join
       "uplink_smoke", "uplink_drops", "uplink_max_burst", "uplink_class0", "uplink_replies",
-      "uplink_sessions", "bidirectional":
+      "uplink_sessions", "bidirectional", "uplink_class0_behind":
                          fork run_uplink(name); join
 `ifdef TB_MORE_TESTS
       "register_map":     fork test_register_map(); join

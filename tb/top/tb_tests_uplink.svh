@@ -116,6 +116,7 @@
       "uplink_replies":   test_uplink_replies();
       "uplink_sessions":  test_uplink_sessions();
       "bidirectional":    test_bidirectional();
+      "uplink_class0_behind": test_uplink_class0_behind();
       default:            fail({"no uplink test named ", name});
     endcase
 

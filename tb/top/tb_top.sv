@@ -99,6 +99,7 @@ module tb_top;
     tb_frame frame;
     wait (arrivals.size() > 0);
     frame = arrivals.pop_front();
+    pin_frame_out(frame);
     if (loopback) begin
       loopback_frame(frame.port, frame);
     end else begin
@@ -294,6 +295,7 @@ module tb_top;
   `include "tb_scoreboard_uplink.svh"
   `include "tb_tests.svh"
   `include "tb_tests_uplink.svh"
+  `include "tb_tests_class0.svh"
 
   // The register, counter, MDIO and monitor tests add half again to the
   // bench's C++, so they are built only where they run.

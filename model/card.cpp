@@ -135,16 +135,27 @@ uint64_t Card::wire_ns(bool uplink, size_t length) {
   return 8 * (uint64_t(length) + 82);
 }
 
+uint64_t Card::class0_excuse(const EgressView& egress) {
+  uint64_t from = egress.last_byte_ns;
+  if (egress.wire_free_ns > kWireLateNs)
+    from = std::max(from, egress.wire_free_ns - kWireLateNs);
+  for (const WireSpan& span : egress.class0_spans) {
+    uint64_t end = span.end_ns > kSpanEarlyNs ? span.end_ns - kSpanEarlyNs : 0;
+    if (span.start_ns <= egress.last_byte_ns && end > egress.last_byte_ns) from = std::max(from, end);
+  }
+  return from;
+}
+
 // Departure is the latest of the ready time, the end of the class 0 backlog
-// and the end of a lower-class frame on the wire, whose wait is excused.
+// and the end of a lower-class frame on the wire.
 bool Card::class0_admit(const PortConfig& port, const EgressView& egress, uint64_t wire_ns,
                         uint64_t* departure_ns, uint64_t* backlog_end_ns) {
   uint64_t ready = std::max(egress.last_byte_ns + port.fixed_latency_ns,
                             egress.verdict_ns + kVerdictLatencyNs);
   uint64_t departure = std::max({ready, egress.backlog_end_ns, egress.wire_free_ns + kWireFreeNs});
-  uint64_t residence = departure - std::max(egress.last_byte_ns, egress.wire_free_ns);
+  uint64_t residence = departure - class0_excuse(egress);
   if (departure_ns) *departure_ns = departure;
-  if (residence > port.residence_limit_ns / 8 * 8) return false;
+  if (residence >= port.residence_limit_ns / 8 * 8) return false;
   if (backlog_end_ns) *backlog_end_ns = departure + wire_ns;
   return true;
 }

@@ -34,10 +34,13 @@ constexpr uint8_t  kReplyQueue = 4;     // class field of an ARP or echo reply
 constexpr int      kReplySlots = 2;     // reply frames an N3 egress holds
 constexpr uint32_t kCounterBase = 0x80000;
 
-// Class 0 admission: latency from the verdict to the first TXD byte (K), and
-// the wait after a lower-class frame ends, in ns
+// Class 0 admission in ns: latency from the verdict to the first TXD byte
+// (K), the wait after a lower-class frame ends, the most by which wire_free
+// is reported late, and how early a predicted class 0 span is taken to end
 constexpr uint64_t kVerdictLatencyNs = 512;
 constexpr uint64_t kWireFreeNs       = 64;
+constexpr uint64_t kWireLateNs       = 24;
+constexpr uint64_t kSpanEarlyNs      = 320;
 
 // Ports 0..3 are the N6 side of lanes 0..3, ports 4..7 the N3 side
 constexpr int n6_port(int lane) { return lane; }
@@ -293,6 +296,13 @@ uint16_t ipv4_checksum(const uint8_t* header, size_t length);
 // Frame-level model
 // ============================================================================
 
+// Predicted wire time of an admitted class 0 frame, from its first preamble
+// byte to the end of its gap
+struct WireSpan {
+  uint64_t start_ns = 0;
+  uint64_t end_ns   = 0;
+};
+
 // Egress state seen by one frame, from the RTL view
 struct EgressView {
   uint32_t ring_fill_words  = 0;   // words already in the frame's class ring
@@ -301,6 +311,7 @@ struct EgressView {
   uint64_t backlog_end_ns   = 0;   // departure of the class 0 bytes queued ahead
   uint64_t wire_free_ns     = 0;   // end of a lower-class frame on the wire, 0 for none
   int      reply_slots_free = kReplySlots;
+  std::vector<WireSpan> class0_spans;   // admitted class 0 frames, oldest first
 };
 
 // Steps of the uplink checks up to the inner length, without side effects
@@ -375,6 +386,15 @@ class Card {
   static bool class0_admit(const PortConfig& port, const EgressView& egress,
                            uint64_t wire_ns, uint64_t* departure_ns,
                            uint64_t* backlog_end_ns);
+
+  // Time from which the residence is counted: t_pin, or the end of the frame
+  // on the wire at t_pin, by a bound that is never late
+  static uint64_t class0_excuse(const EgressView& egress);
+
+  // Span of an admitted class 0 frame
+  static WireSpan class0_span(uint64_t departure_ns, uint64_t wire_ns) {
+    return {departure_ns - kWireFreeNs, departure_ns + wire_ns - kWireFreeNs};
+  }
 
   // Wire time of a frame of L bytes without FCS, with preamble and gap: on
   // N3 after encapsulation (downlink), or on N6 after padding (uplink)

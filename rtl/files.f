@@ -42,6 +42,7 @@ rtl/lane/dl_ram.sv
 rtl/lane/dl_fifo.sv
 rtl/lane/dl_regs.sv
 rtl/lane/dl_ingress.sv
+rtl/lane/class0_excuse.sv
 rtl/lane/dl_commit.sv
 rtl/lane/dl_tx.sv
 rtl/egress/egress_port.sv

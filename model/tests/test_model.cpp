@@ -442,54 +442,61 @@ void test_frames(const std::string& directory) {
 // Class 0 admission
 // ============================================================================
 
-// Back-to-back class 0 bursts on an idle port, as in the burst table of the
-// specification: which frames of a burst of eight are carried
-std::string burst(bool uplink, size_t length) {
+// Frames offered in order to one port, each admitted one queued behind the
+// ones before it, against the oracle's verdicts and departures
+void test_admission(const std::string& directory) {
   PortConfig port;
-  uint64_t arrival = 8 * (uplink ? length + 58 + 4 + 20 : length + 4 + 20);
+  bool uplink = false;
   uint64_t backlog = 0;
-  std::string carried;
-  for (int k = 0; k < 8; ++k) {
+  std::vector<WireSpan> spans;
+  std::string name;
+  int cases = 0;
+
+  for (const auto& line : read_vectors(directory + "/admission.txt")) {
+    std::istringstream fields(line);
+    std::string kind;
+    fields >> kind;
+    if (kind == "case") {
+      std::string direction;
+      uint32_t limit = 0;
+      if (!(fields >> name >> direction >> limit)) check(false, "admission parse", line);
+      port = PortConfig();
+      port.residence_limit_ns = limit;
+      uplink = direction == "uplink";
+      backlog = 0;
+      spans.clear();
+      ++cases;
+      continue;
+    }
+
+    size_t length = 0;
+    uint64_t last_byte = 0, verdict = 0, wire_free = 0, expected_departure = 0;
+    std::string reason;
+    if (kind != "frame" || !(fields >> length >> last_byte >> verdict >> wire_free >> reason >>
+                             expected_departure)) {
+      check(false, "admission parse", line);
+      continue;
+    }
     EgressView egress;
-    egress.last_byte_ns = 1000000 + k * arrival;
-    egress.verdict_ns = egress.last_byte_ns + 300;
+    egress.last_byte_ns = last_byte;
+    egress.verdict_ns = verdict;
+    egress.wire_free_ns = wire_free;
     egress.backlog_end_ns = backlog;
+    egress.class0_spans = spans;
     uint64_t departure = 0, backlog_end = 0;
-    bool admitted = Card::class0_admit(port, egress, Card::wire_ns(uplink, length), &departure,
-                                       &backlog_end);
-    carried += admitted ? '1' : '0';
-    if (admitted) backlog = backlog_end;
+    uint64_t wire = Card::wire_ns(uplink, length);
+    bool admitted = Card::class0_admit(port, egress, wire, &departure, &backlog_end);
+    check(admitted == (reason == "NONE"), name + " verdict at " + std::to_string(last_byte),
+          admitted ? "admitted" : "LATE");
+    check(departure == expected_departure, name + " departure at " + std::to_string(last_byte),
+          std::to_string(departure));
+    if (admitted) {
+      check(backlog_end == departure + wire, name + " backlog end");
+      backlog = backlog_end;
+      spans.push_back(Card::class0_span(departure, wire));
+    }
   }
-  return carried;
-}
-
-void test_admission() {
-  check(burst(false, 60) == "11101011", "downlink 64-byte burst", burst(false, 60));
-  check(burst(false, 1518) == "11101110", "downlink 1,522-byte burst", burst(false, 1518));
-  check(burst(true, 14) == "11111111", "uplink 14-byte burst", burst(true, 14));
-  check(burst(true, 60) == "11111111", "uplink 60-byte burst", burst(true, 60));
-  check(burst(true, 1518) == "11111111", "uplink 1,518-byte burst", burst(true, 1518));
-
-  // A lower-class frame on the wire delays the departure, and its wait is
-  // excused. A late verdict leaves later than the fixed latency.
-  PortConfig port;
-  EgressView egress;
-  uint64_t departure = 0, backlog_end = 0;
-  egress.last_byte_ns = 5000;
-  egress.wire_free_ns = 17000;
-  check(Card::class0_admit(port, egress, Card::wire_ns(true, 14), &departure, &backlog_end) &&
-            departure == 17064 && backlog_end == 17064 + 672,
-        "wait behind a lower-class frame", std::to_string(departure));
-  egress.wire_free_ns = 0;
-  egress.verdict_ns = 5000 + 1488;
-  check(Card::class0_admit(port, egress, 0, &departure, nullptr) && departure == 7000,
-        "late verdict at the limit", std::to_string(departure));
-  egress.verdict_ns = 5000 + 1496;
-  check(!Card::class0_admit(port, egress, 0, &departure, nullptr), "late verdict past the limit");
-  port.residence_limit_ns = 2007;
-  egress.verdict_ns = 5000 + 1495;
-  check(!Card::class0_admit(port, egress, 0, &departure, nullptr),
-        "limit truncated to byte times", std::to_string(departure));
+  check(cases > 0, "admission cases");
 }
 
 }  // namespace
@@ -501,7 +508,7 @@ int main(int argc, char** argv) {
   test_meter(directory);
   test_table(directory);
   test_frames(directory);
-  test_admission();
+  test_admission(directory);
 
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed == 0 && passed > 0 ? 0 : 1;

@@ -20,7 +20,7 @@ $(MODEL_TEST_BUILD)/test_model: model/tests/test_model.cpp $(MODEL_LIB) $(MODEL_
 model-vectors:
 	mkdir -p $(MODEL_TEST_BUILD)/vectors
 	python3 $(MODEL_VECTORS)/oracle.py $(MODEL_TEST_BUILD)/vectors
-	for file in hash meter table frames; do \
+	for file in hash meter table frames admission; do \
 	  cmp $(MODEL_VECTORS)/$$file.txt $(MODEL_TEST_BUILD)/vectors/$$file.txt || exit 1; \
 	done
 

@@ -6,8 +6,9 @@ module dl_commit
   import upf_pkg::*;
   import dl_lane_pkg::*;
 #(
-  parameter int FIXED_BT   = 125,
-  parameter int RECEIVE_BT = 25,
+  parameter int FIXED_BT      = 125,
+  parameter int RECEIVE_BT    = 25,
+  parameter int SPAN_EARLY_BT = 40,
 
   // Idle-port latency from ADMIT to the first DA byte on TXD. The lane takes
   // 47 to 50 byte times to its first byte, and the register slice, preamble
@@ -103,6 +104,7 @@ module dl_commit
   logic [15:0]  ready_time;
   logic [15:0]  wire_start;
   logic [15:0]  excuse_from;
+  logic [15:0]  excuse;
   logic [15:0]  residence;
   logic [3:0]   final_reason;
   logic         release_done;
@@ -217,14 +219,10 @@ module dl_commit
         end
 
         // Class 0 departure prediction
-        // A lower-class frame on the wire delays this frame and every class 0
-        // frame queued behind it. The departure and the backlog take that
-        // delay, and the residence is counted from the end of that frame, as
-        // the wait behind a frame already on the wire is excused.
         ADMIT: begin
           departure   <= $signed(backlog_floor - ready_time) > 0 ? backlog_floor : ready_time;
           wire_start  <= wire_free + 16'd8;
-          excuse_from <= $signed(wire_free - t_pin) > 0 ? wire_free : t_pin;
+          excuse_from <= excuse;
           state       <= WIRE_WAIT;
         end
 
@@ -239,7 +237,7 @@ module dl_commit
         end
 
         ADMIT_CHECK:
-          if (residence > {3'b000, limit_bt}) begin
+          if (residence >= {3'b000, limit_bt}) begin
             reason <= DROP_LATE;
             state  <= RELEASE;
           end else begin
@@ -269,6 +267,20 @@ module dl_commit
       endcase
     end
   end
+
+  // Wait behind the frame on the wire at t_pin
+  class0_excuse #(.SPAN_EARLY_BT(SPAN_EARLY_BT)) class0_excuse (
+    .clk,
+    .rst,
+    .clear       (egress_rst),
+    .now_bt,
+    .t_pin,
+    .wire_free,
+    .admit       (state == ADMIT_CHECK && residence < {3'b000, limit_bt}),
+    .departure,
+    .wire_time   ({5'd0, frame.length} + 16'(WIRE_EXTRA)),
+    .excuse_from (excuse)
+  );
 
   // Descriptor space, registered with one entry of margin
   for (genvar c = 0; c < 4; c++) begin : g_desc_space

@@ -7,8 +7,9 @@ module ul_commit
   import dl_lane_pkg::*;
   import ul_lane_pkg::*;
 #(
-  parameter int FIXED_BT   = 125,
-  parameter int RECEIVE_BT = 32,
+  parameter int FIXED_BT      = 125,
+  parameter int RECEIVE_BT    = 32,
+  parameter int SPAN_EARLY_BT = 40,
 
   // Idle-port latency from the admission step to the first DA byte on TXD,
   // as on the downlink, whose egress is the same
@@ -83,6 +84,7 @@ module ul_commit
   logic [15:0] backlog_floor;
   logic [15:0] departure;
   logic [15:0] excuse_from;
+  logic [15:0] excuse;
   logic [15:0] residence;
   logic [15:0] limit_bt;
 
@@ -181,7 +183,7 @@ module ul_commit
         RESIDENCE: state <= LIMIT;
         LIMIT: begin
           state <= RELEASE;
-          if (residence > limit_bt)
+          if (residence >= limit_bt)
             reason <= DROP_LATE;
         end
 
@@ -219,20 +221,32 @@ module ul_commit
       if ($signed(now_bt - backlog_end) > 0 || !backlog_known)
         backlog_end <= now_bt;
 
-      // The wait behind a lower-class frame on the wire is excused, so the
-      // residence counts from its end when that is after the last byte in.
       if (state == ADMIT) begin
         departure   <= later(backlog_floor, t_pin + 16'(FIXED_BT));
-        excuse_from <= later(wire_free, t_pin);
+        excuse_from <= excuse;
       end
       if (state == DEPART)
         departure <= later(departure, wire_free + 16'd8);
       if (state == RESIDENCE)
         residence <= departure - excuse_from;
-      if (state == LIMIT && residence <= limit_bt)
+      if (state == LIMIT && residence < limit_bt)
         backlog_end <= departure + wire_time;
     end
   end
+
+  // Wait behind the frame on the wire at t_pin
+  class0_excuse #(.SPAN_EARLY_BT(SPAN_EARLY_BT)) class0_excuse (
+    .clk,
+    .rst,
+    .clear       (egress_rst),
+    .now_bt,
+    .t_pin,
+    .wire_free,
+    .admit       (state == LIMIT && residence < limit_bt),
+    .departure,
+    .wire_time,
+    .excuse_from (excuse)
+  );
 
   // --------------------------------------------------------------------------
   // Ring and descriptor space

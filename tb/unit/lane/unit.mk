@@ -8,7 +8,7 @@ LANE_RTL     = $(LANE_ROOT)/rtl/pkg/upf_pkg.sv \
                $(addprefix $(LANE_ROOT)/rtl/common/, sync_2ff.sv reset_sync.sv reset_local.sv handshake_sync.sv \
                  report_sync.sv) \
                $(addprefix $(LANE_ROOT)/rtl/lane/, dl_lane_pkg.sv dl_ram.sv dl_fifo.sv dl_ingress.sv \
-                 dl_commit.sv dl_tx.sv dl_regs.sv) \
+                 class0_excuse.sv dl_commit.sv dl_tx.sv dl_regs.sv) \
                $(LANE_ROOT)/rtl/egress/egress_port.sv $(LANE_ROOT)/rtl/lane/dl_lane.sv
 LANE_TB      = $(LANE_ROOT)/tb/unit/lane/tb_dl_lane.sv $(LANE_ROOT)/tb/unit/lane/lane_exit.cpp
 LANE_VLT     = $(LANE_ROOT)/tb/unit/lane/lint.vlt

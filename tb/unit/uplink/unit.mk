@@ -8,7 +8,7 @@ UPLINK_RTL    = $(UPLINK_ROOT)/rtl/pkg/upf_pkg.sv $(UPLINK_ROOT)/rtl/lane/dl_lan
                 $(UPLINK_ROOT)/rtl/uplink/ul_lane_pkg.sv \
                 $(addprefix $(UPLINK_ROOT)/rtl/common/, sync_2ff.sv reset_sync.sv reset_local.sv \
                   handshake_sync.sv report_sync.sv) \
-                $(addprefix $(UPLINK_ROOT)/rtl/lane/, dl_ram.sv dl_fifo.sv dl_tx.sv) \
+                $(addprefix $(UPLINK_ROOT)/rtl/lane/, dl_ram.sv dl_fifo.sv dl_tx.sv class0_excuse.sv) \
                 $(UPLINK_ROOT)/rtl/egress/egress_port.sv \
                 $(addprefix $(UPLINK_ROOT)/rtl/uplink/, ul_ingress.sv ul_reply.sv ul_commit.sv \
                   ul_lane.sv)

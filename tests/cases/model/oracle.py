@@ -2,8 +2,8 @@
 # ============================================================================
 # oracle.py : expected values for the reference model tests
 # ============================================================================
-"""Writes hash.txt, meter.txt, table.txt and frames.txt next to this file,
-or into the directory given as the only argument."""
+"""Writes hash.txt, meter.txt, table.txt, frames.txt and admission.txt next
+to this file, or into the directory given as the only argument."""
 import pathlib
 import struct
 import sys
@@ -115,6 +115,90 @@ def n6_frame(mac, vid, pcp, length, seed=0, tpid=0x8100):
     head = mac_bytes(mac) + mac_bytes(N6_HOST_MAC) + struct.pack("!HH", tpid, (pcp << 13) | vid)
     body = head + struct.pack("!H", 0x0800) + payload(length - 4 - 18, seed)
     return with_fcs(body, pad=False)
+
+
+# ============================================================================
+# Class 0 admission
+# ============================================================================
+VERDICT_LATENCY_NS = 512
+WIRE_FREE_NS = 64
+WIRE_LATE_NS = 24
+SPAN_EARLY_NS = 320
+
+
+def wire_time(uplink, length):
+    if uplink:
+        return 8 * (max(length + 4, 64) + 20)
+    return 8 * (length + 58 + 4 + 8 + 12)
+
+
+class Port:
+    """One egress port as class 0 admission sees it, in ns."""
+
+    def __init__(self, uplink, limit):
+        self.uplink = uplink
+        self.limit = limit // 8 * 8
+        self.backlog = 0
+        self.spans = []
+
+    def offer(self, length, last_byte, verdict, wire_free):
+        departure = max(last_byte + FIXED_LATENCY_NS, verdict + VERDICT_LATENCY_NS, self.backlog)
+        excused_to = last_byte
+        if wire_free:
+            departure = max(departure, wire_free + WIRE_FREE_NS)
+            excused_to = max(excused_to, wire_free - WIRE_LATE_NS)
+        for start, end in self.spans:
+            if start <= last_byte < end - SPAN_EARLY_NS:
+                excused_to = max(excused_to, end - SPAN_EARLY_NS)
+        if departure - excused_to >= self.limit:
+            return "LATE", departure
+        wire = wire_time(self.uplink, length)
+        self.backlog = departure + wire
+        self.spans.append((departure - 64, departure + wire - 64))
+        return "NONE", departure
+
+
+def write_admission(path):
+    lines = [ADMISSION_HEADER, GENERATED]
+
+    def run(name, uplink, frames, limit=RESIDENCE_NS):
+        port = Port(uplink, limit)
+        lines.append(f"case {name} {'uplink' if uplink else 'downlink'} {limit}")
+        for length, last_byte, verdict, wire_free in frames:
+            reason, departure = port.offer(length, last_byte, verdict, wire_free)
+            lines.append(f"frame {length} {last_byte} {verdict} {wire_free} {reason} {departure}")
+
+    # Back-to-back bursts on an idle port, with a prompt verdict
+    for uplink, length in ((False, 60), (False, 1518), (True, 14), (True, 60), (True, 1518)):
+        gap = 8 * (length + (58 + 4 + 20 if uplink else 4 + 20))
+        run(f"burst-{length}", uplink,
+            [(length, 100000 + k * gap, 100000 + k * gap + 300, 0) for k in range(12)])
+
+    # A short frame behind a long class 0 frame on the wire. The long frame
+    # starts about 1 us after its last byte and holds the wire for 12.6 us.
+    for offset in (2600, 4000, 6000, 8700, 12000, 13700):
+        run(f"pair-{offset}", False,
+            [(1518, 100000, 100300, 0), (60, 100000 + offset, 100300 + offset, 0)])
+    run("pair-uplink", True, [(1518, 100000, 100300, 0), (14, 104000, 104300, 0)])
+
+    # One frame queued between the frame on the wire and the new one. The
+    # span end is taken 320 ns early, so 119 bytes fit and 120 do not.
+    for length in (119, 120):
+        run(f"queued-{length}", False,
+            [(1518, 100000, 100300, 0), (length, 110000, 110300, 0), (60, 110800, 111100, 0)])
+
+    # A lower-class frame on the wire, reported up to 2.6 byte times late
+    run("lower-on-wire", False,
+        [(60, 100000, 100300, 112000), (60, 100672, 100972, 112000), (60, 101344, 101644, 112000)])
+    run("lower-ended", False, [(60, 100000, 100300, 99000)])
+
+    # Late verdicts at the limit, which is refused, and the limit truncated
+    # to byte times
+    run("verdict-1992", False, [(60, 100000, 100000 + 1480, 0)])
+    run("verdict-2000", False, [(60, 100000, 100000 + 1488, 0)])
+    run("limit-2007", False, [(60, 100000, 100000 + 1487, 0)], limit=2007)
+    run("limit-1000", False, [(60, 100000, 100300, 0)], limit=1000)
+    path.write_text("\n".join(lines) + "\n")
 
 
 # ============================================================================
@@ -515,8 +599,8 @@ def write_frames(path):
     downlink("meter-red", "S6", 100, 1100, "METER_RED")
     downlink("queue", "S7", 100, 1100, "QUEUE", fill=GREEN_WORDS - 15 - 24 + 1)
     downlink("queue-fits", "S7", 100, 1101, "NONE", fill=GREEN_WORDS - 15 - 24, out=False)
-    downlink("late", "S8", 100, 1102, "LATE", backlog=FIXED_LATENCY_NS + RESIDENCE_NS + 1)
-    downlink("late-edge", "S8", 100, 1103, "NONE", backlog=RESIDENCE_NS, out=False)
+    downlink("late", "S8", 100, 1102, "LATE", backlog=RESIDENCE_NS)
+    downlink("late-edge", "S8", 100, 1103, "NONE", backlog=RESIDENCE_NS - 8, out=False)
 
     # uplink forwarded
     for number, length in enumerate((14, 60, 100, 1518)):
@@ -577,8 +661,8 @@ def write_frames(path):
            fill=YELLOW_WORDS - 20 + 1)
     uplink("up-yellow-fits", gpdu(inner, teid(104), 9), 1227, "NONE", cls=2, meter=22,
            fill=YELLOW_WORDS - 20, expected=with_fcs(inner))
-    uplink("up-late", gpdu(inner, teid(100), 5), 1228, "LATE", backlog=RESIDENCE_NS + 1)
-    uplink("up-late-edge", gpdu(inner, teid(100), 5), 1229, "NONE", backlog=RESIDENCE_NS,
+    uplink("up-late", gpdu(inner, teid(100), 5), 1228, "LATE", backlog=RESIDENCE_NS)
+    uplink("up-late-edge", gpdu(inner, teid(100), 5), 1229, "NONE", backlog=RESIDENCE_NS - 8,
            expected=with_fcs(inner))
 
     # ARP and echo replies
@@ -682,12 +766,21 @@ FRAMES_HEADER = """# frames.txt : downlink and uplink frames through lane 0
 # 84 (0x0054), GTP-U 8 + 60 = 68 (0x0044), N3 frame 58 + 60 + 4 = 122 bytes."""
 
 
+ADMISSION_HEADER = """# admission.txt : class 0 admission on one egress port
+# case name direction limit_ns: a new idle port
+# frame length last_byte_ns verdict_ns wire_free_ns reason departure_ns
+# length is the N6 frame without FCS, or the inner frame of a G-PDU.
+# wire_free_ns is 0 when no lower-class frame is on the wire. Every frame
+# that is not LATE is admitted and queued behind the ones before it."""
+
+
 def main():
     out = pathlib.Path(sys.argv[1]) if len(sys.argv) > 1 else HERE
     write_hash(out / "hash.txt")
     write_meter(out / "meter.txt")
     write_table(out / "table.txt")
     write_frames(out / "frames.txt")
+    write_admission(out / "admission.txt")
 
 
 if __name__ == "__main__":

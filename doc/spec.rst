@@ -1157,7 +1157,14 @@ known from the outer header (section 4.6). The defaults are derived in section 1
 9.3 Class 0 Admission
 =====================
 
-A class 0 frame is admitted only if its predicted residence stays within the
+The residence of a class 0 frame runs from its last FCS byte on RXD (t_pin)
+to its first destination address byte on TXD, less the wait behind the
+frame of any class that was on the wire at t_pin, up to the end of that
+frame and its gap. Every class 0 frame that leaves must have a residence
+under 2 us. A wait behind any other frame counts, whether it is a class 0
+frame queued ahead or a lower-class frame.
+
+A class 0 frame is admitted only if its predicted residence is below the
 port's limit (C0_LIMIT, 2,000 ns by default). Time is counted in byte times
 of 8 ns. With t the time at which the lane takes the frame's last word, the
 time of its last FCS byte on RXD is estimated as t_pin = t - R, and the
@@ -1167,9 +1174,18 @@ prediction is:
 
    ready      = max(t_pin + F, t_a + K)
    departure  = max(ready, backlog_end, wire_free + 8)
-   residence  = departure - max(t_pin, wire_free)
-   residence > C0_LIMIT / 8 (truncated)  : discard as LATE
-   otherwise  : backlog_end = departure + L + 82
+   excuse     = max(t_pin, wire_free - 3, span_end - M)
+   residence  = departure - excuse
+   residence >= C0_LIMIT / 8 (truncated)  : discard as LATE
+   otherwise  : backlog_end = departure + L + 82, and the frame's span is kept
+
+The span of an admitted class 0 frame runs from departure - 8 (its first
+preamble byte) to departure + L + 74 (the end of its gap), which is
+span_end. span_end - M enters the excuse only for the span that starts at
+or before t_pin and whose span_end - M lies after t_pin. Every term of the
+excuse is a time by which a frame that started before t_pin has truly
+ended, so the excuse is never larger than the true wait behind the frame
+on the wire, and a residence below the limit is below it on the wire too.
 
 F = 125 byte times (1,000 ns) is the fixed latency from RXD to TXD and R
 the receive path, 16 byte times (128 ns) on the downlink and 36 byte times
@@ -1187,11 +1203,39 @@ transmitter reports it when it starts the frame. The report is made as the
 first byte of the frame goes out and reaches clk_core 6.2 to 7.6 byte times
 later, and wire_free is set so that it is never earlier than the true end.
 A report already made reaches clk_core through a transmit reset (section
-3.4, rule T4).
-On N6 a frame under 60 bytes is counted with its padding. It delays the
-departure of
-the class 0 frame and, through backlog_end, of every class 0 frame behind
-it, while its wait is taken out of the residence.
+3.4, rule T4). A lower-class frame delays the departure of the class 0
+frame and, through backlog_end, of every class 0 frame behind it. Its wait
+is taken out of the residence only for a frame whose t_pin falls inside it.
+On N6 a frame under 60 bytes is counted with its padding.
+
+The constants of the excuse are derived below, with d the shortest time
+from the lane taking the last word to the first destination address byte,
+as the unit testbench of each lane measured it with its table and sessions
+answering at once.
+
+=========  ============  ============  ==========================================
+Constant   Downlink      Uplink        Derivation
+=========  ============  ============  ==========================================
+3          3             3             wire_free lies at most 2.6 byte times late
+d          65 (521 ns)   38 (309 ns)   measured
+M          48            56            F - R - d, rounded up to a multiple of 8
+=========  ============  ============  ==========================================
+
+A predicted departure is never earlier than the true one, because F, K and
+wire_free + 8 are bounds that are never early and backlog_end carries them
+to the frames behind. It is later by at most F - R - d, because t_pin + F
+is t + F - R and the frame cannot leave before t + d. A predicted span
+therefore ends at most 44 byte times (downlink) or 51 byte times (uplink)
+after the true one, and M takes it early by more. The paths of K are
+covered as well, because the verdict comes after the meter's answer and K
+exceeds the time from the verdict to the first byte by less than M.
+
+The excuse costs a frame that waits behind the frame on the wire and behind
+class 0 frames queued after it 8 + M byte times beyond their wire time. On
+the downlink one queued class 0 frame of up to 111 bytes (W = 193 byte
+times) still admits the frame behind it, and one of 112 bytes does not. On
+the uplink the limit is an inner frame of 161 bytes. These cases are among
+the reference model's vectors.
 
 On the downlink a frame of a lower class does not start on N3 while a class
 0 frame is between its classification and the head of its ring. The class
@@ -1329,11 +1373,6 @@ as one whose lookup waited out a clk_sram reset, has its departure
 predicted from the time it can really leave and is discarded as LATE when
 that exceeds the limit. Like F, K must not be below the true latency.
 
-Residence is measured from the last FCS byte on RXD to the first destination
-address byte on TXD, less the time in that interval during which a frame of
-a lower class held the wire. Every class 0 frame that leaves must have a
-residence under 2 us.
-
 Each lane keeps its own time base now_bt, a 16-bit count of byte times in
 clk_core that advances by 125/90 per cycle through a remainder, so it steps
 by 1 or 2. A word is stamped with now_bt at the clk_core edge at which the
@@ -1347,6 +1386,20 @@ resets, and a class 0 frame whose verdict comes more than 262 us late would
 be admitted with a wrong residence. Only a host that keeps clk_sram in reset
 that long by repeated requests can cause it. C0_LIMIT is given in ns (0 to
 65,535) and used in byte times, truncated.
+
+Each lane keeps the spans of its admitted class 0 frames in a queue of four
+(class0_excuse). Spans end in the order of admission and t_pin never moves
+back, so the head span is dropped once its span_end - M is not after the
+t_pin of the frame in the commit, one span per clk_core cycle, and only the
+head can then hold t_pin. A span that falls more than 16,384 byte times
+behind now_bt is dropped too, before the wrapping compare could place it in
+the future. At most three spans are live at a new t_pin on the downlink
+(the frame on the wire, one queued 64-byte frame and the last admitted),
+and four on the uplink, whose shortest frames take 84 byte times on N6. A
+span pushed into a full queue drops the oldest, which can only shorten an
+excuse. The queue is emptied by a transmit reset, and the excuse is
+registered twice and sampled at the admission step, which comes after the
+meter's answer and therefore many cycles after t_pin changes.
 
 A verdict is prompt, so that t_a + K changes nothing, when t_a is at most
 t_pin + F - K, which is t + 45 byte times on the downlink and t + 25 on the
@@ -1564,18 +1617,22 @@ predicted one.
 On the downlink a frame of L bytes (without FCS) arrives every L + 24 byte
 times on N6 and leaves every L + 82 byte times on N3, so each frame of a
 back-to-back burst on an idle port waits 58 byte times (464 ns) longer than
-the one before, whatever its size. Frame k of the burst (k = 0, 1, ...) has
-residence 1,000 + 464k ns, which is within 2,000 ns for k = 0, 1 and 2.
-Three back-to-back class 0 frames are carried, of any one size from 64 to
-1,522 bytes, and the fourth is refused as LATE. The cases below are computed
-with the admission arithmetic of section 9.3.
+the one before, whatever its size. The residence of frame k excludes only
+the rest of the frame on the wire at its last byte, which for long frames
+is frame k - 1 until the lag has grown to nearly a frame's wire time. A
+burst of 64-byte frames therefore has frame 3 refused as LATE, and a burst
+of 1,522-byte frames frame 26. Every burst carries at least its first three
+frames, of any one size from 64 to 1,522 bytes. A longer burst goes on with
+frames admitted and refused in turn, and (L + 24) / (L + 82) of its frames
+are carried, which is the rate of N3. The cases below are computed with the
+admission arithmetic of section 9.3.
 
 =================================  =========  =========  ======================
 Burst on an idle port              Arrives    Leaves     Carried
                                    every      every
 =================================  =========  =========  ======================
 Downlink, 64-byte frames           672 ns     1,136 ns   3, then about 3 in 5
-Downlink, 1,522-byte frames        12,336 ns  12,800 ns  3, then 3 in 4
+Downlink, 1,522-byte frames        12,336 ns  12,800 ns  26, then 26 in 27
 Uplink, 14-byte inner frames       768 ns     672 ns     every frame
 Uplink, 60-byte inner frames       1,136 ns   672 ns     every frame
 Uplink, 1,518-byte inner frames    12,800 ns  12,336 ns  every frame
@@ -1583,9 +1640,7 @@ Uplink, 1,518-byte inner frames    12,800 ns  12,336 ns  every frame
 
 On the uplink the outer headers make every frame longer on N3 than on N6, so
 the N6 port drains a class 0 burst faster than it arrives, and every frame
-of a burst of any length leaves with the fixed latency. A longer downlink
-burst goes on with frames admitted and refused in turn as the backlog
-allows, as given in the last column.
+of a burst of any length leaves with the fixed latency.
 
 11.5 Queue Thresholds
 =====================
@@ -1595,9 +1650,13 @@ of payload), so two of them take 790 words, and back-to-back maximum frames
 of one class on an uncongested port need a green threshold of at least 790
 words. The default green threshold is the whole ring (1,024 words), and the
 default yellow threshold is 768 words, which keeps at least 256 words for
-green frames. The class 0 backlog allowed by admission is at most the 1,000
-ns between F and the limit plus one frame, 125 + 1,580 bytes or 427 words,
-so the default thresholds never cut an admitted class 0 frame. A full ring
+green frames. The class 0 ring holds at most the frame on the wire, the
+class 0 frames queued behind it, whose wire time admission keeps below 250
+- 8 - M = 194 byte times (one frame of up to 111 bytes), and the new frame,
+or 395 + 43 + 395 = 833 words. The default green threshold therefore never
+cuts an admitted class 0 frame. A yellow class 0 frame near the end of a
+long burst of maximum frames can reach the yellow threshold and is then
+discarded as QUEUE. A full ring
 of 1,024 words drains in 33 us at 1 Gb/s, well within the age limit when its
 class is served.
 

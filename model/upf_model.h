@@ -37,10 +37,12 @@ constexpr uint32_t kCounterBase = 0x80000;
 // Class 0 admission in ns: latency from the verdict to the first TXD byte
 // (K), the wait after a lower-class frame ends, the most by which wire_free
 // is reported late, and how early a predicted class 0 span is taken to end
-constexpr uint64_t kVerdictLatencyNs = 512;
-constexpr uint64_t kWireFreeNs       = 64;
-constexpr uint64_t kWireLateNs       = 24;
-constexpr uint64_t kSpanEarlyNs      = 320;
+// on N3 (downlink) and N6 (uplink)
+constexpr uint64_t kVerdictLatencyNs  = 512;
+constexpr uint64_t kWireFreeNs        = 64;
+constexpr uint64_t kWireLateNs        = 24;
+constexpr uint32_t kSpanEarlyN3Ns     = 384;
+constexpr uint32_t kSpanEarlyN6Ns     = 448;
 
 // Ports 0..3 are the N6 side of lanes 0..3, ports 4..7 the N3 side
 constexpr int n6_port(int lane) { return lane; }
@@ -273,6 +275,7 @@ struct PortConfig {
   std::array<uint32_t, kClasses> yellow_words{{768, 768, 768, 768}};
   uint32_t residence_limit_ns = 2000;
   uint32_t fixed_latency_ns   = 1000;   // class 0 admission, set from the RTL
+  uint32_t span_early_ns      = kSpanEarlyN3Ns;
 };
 
 struct PortCounters {
@@ -389,7 +392,7 @@ class Card {
 
   // Time from which the residence is counted: t_pin, or the end of the frame
   // on the wire at t_pin, by a bound that is never late
-  static uint64_t class0_excuse(const EgressView& egress);
+  static uint64_t class0_excuse(const PortConfig& port, const EgressView& egress);
 
   // Span of an admitted class 0 frame
   static WireSpan class0_span(uint64_t departure_ns, uint64_t wire_ns) {

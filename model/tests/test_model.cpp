@@ -460,9 +460,10 @@ void test_admission(const std::string& directory) {
       std::string direction;
       uint32_t limit = 0;
       if (!(fields >> name >> direction >> limit)) check(false, "admission parse", line);
+      uplink = direction == "uplink";
       port = PortConfig();
       port.residence_limit_ns = limit;
-      uplink = direction == "uplink";
+      port.span_early_ns = uplink ? kSpanEarlyN6Ns : kSpanEarlyN3Ns;
       backlog = 0;
       spans.clear();
       ++cases;

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module class0_excuse #(
-  parameter int SPAN_EARLY_BT = 40,
+  parameter int SPAN_EARLY_BT = 48,
   parameter int WIRE_LATE_BT  = 3,
   parameter int DEPTH         = 4
 ) (

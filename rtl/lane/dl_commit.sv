@@ -8,7 +8,7 @@ module dl_commit
 #(
   parameter int FIXED_BT      = 125,
   parameter int RECEIVE_BT    = 25,
-  parameter int SPAN_EARLY_BT = 40,
+  parameter int SPAN_EARLY_BT = 48,
 
   // Idle-port latency from ADMIT to the first DA byte on TXD. The lane takes
   // 47 to 50 byte times to its first byte, and the register slice, preamble

@@ -9,7 +9,7 @@ module ul_commit
 #(
   parameter int FIXED_BT      = 125,
   parameter int RECEIVE_BT    = 32,
-  parameter int SPAN_EARLY_BT = 40,
+  parameter int SPAN_EARLY_BT = 56,
 
   // Idle-port latency from the admission step to the first DA byte on TXD,
   // as on the downlink, whose egress is the same

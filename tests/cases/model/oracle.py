@@ -123,7 +123,7 @@ def n6_frame(mac, vid, pcp, length, seed=0, tpid=0x8100):
 VERDICT_LATENCY_NS = 512
 WIRE_FREE_NS = 64
 WIRE_LATE_NS = 24
-SPAN_EARLY_NS = 320
+SPAN_EARLY_NS = {False: 384, True: 448}
 
 
 def wire_time(uplink, length):
@@ -138,6 +138,7 @@ class Port:
     def __init__(self, uplink, limit):
         self.uplink = uplink
         self.limit = limit // 8 * 8
+        self.early = SPAN_EARLY_NS[uplink]
         self.backlog = 0
         self.spans = []
 
@@ -148,8 +149,8 @@ class Port:
             departure = max(departure, wire_free + WIRE_FREE_NS)
             excused_to = max(excused_to, wire_free - WIRE_LATE_NS)
         for start, end in self.spans:
-            if start <= last_byte < end - SPAN_EARLY_NS:
-                excused_to = max(excused_to, end - SPAN_EARLY_NS)
+            if start <= last_byte < end - self.early:
+                excused_to = max(excused_to, end - self.early)
         if departure - excused_to >= self.limit:
             return "LATE", departure
         wire = wire_time(self.uplink, length)
@@ -180,10 +181,14 @@ def write_admission(path):
         run(f"pair-{offset}", False,
             [(1518, 100000, 100300, 0), (60, 100000 + offset, 100300 + offset, 0)])
     run("pair-uplink", True, [(1518, 100000, 100300, 0), (14, 104000, 104300, 0)])
+    for length in (161, 162):
+        run(f"queued-uplink-{length}", True,
+            [(1518, 100000, 100300, 0), (length, 110000, 110300, 0), (14, 110800, 111100, 0)])
 
     # One frame queued between the frame on the wire and the new one. The
-    # span end is taken 320 ns early, so 119 bytes fit and 120 do not.
-    for length in (119, 120):
+    # span end is taken 384 ns early on N3, so 111 bytes fit and 112 do
+    # not, and 448 ns early on N6, so 161 bytes fit and 162 do not.
+    for length in (111, 112):
         run(f"queued-{length}", False,
             [(1518, 100000, 100300, 0), (length, 110000, 110300, 0), (60, 110800, 111100, 0)])
 

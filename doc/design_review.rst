@@ -231,25 +231,25 @@ DR-40   The downlink hold starts at word 3, and a   medium    Lower-class picks 
         lane more than 24.6 byte times behind the             table can back up its receive FIFO
         wire at word 3 lets a lower-class frame               to about 2,060 byte times. No fix
         start after it.                                       yet, listed among the known issues.
-DR-41   A 60-byte class 0 frame whose last byte     high      Not fixed. The residence should be    not tested
-        comes 200 byte times after that of a                  counted from the end of the frame,
-        1,518-byte class 0 frame waits only behind            of any class, that is on the wire at
-        that frame, which is on the wire, yet its             t_pin, with the predicted span of
-        residence is counted as 1,525 byte times              each admitted class 0 frame. README
-        and it is refused as LATE. Every class 0              known issue 8.
-        frame ending between about 117 and 1,475
+DR-41   A 60-byte class 0 frame whose last byte     high      The admission keeps the predicted     model vectors pair-*,
+        comes 200 byte times after that of a                  span of each admitted class 0 frame   queued-* (make model-test),
+        1,518-byte class 0 frame waits only behind            and counts the residence from the     unit targets lane-unit
+        that frame, which is on the wire, yet its             end of the frame of any class on the  (class 0 frame behind a long
+        residence is counted as 1,525 byte times              wire at t_pin (section 9.3), in a     class 0 frame) and
+        and it is refused as LATE. Every class 0              cell shared by both lanes.            uplink-unit (class 0
+        frame ending between about 117 and 1,475                                                    admission)
         byte times after the long one is lost.
-DR-42   The residence that section 9.3 defines and  high      Not fixed. The definition and every   not tested
-        the testbenches measure subtracts every               residence monitor should subtract
-        interval in which a lower-class frame held            only the rest of the frame on TXD at
-        the wire, while the requirement excuses               the last byte in, up to its gap.
-        only the frame on the wire at the last                README known issue 8.
-        byte in, so a wait behind a later lower-
+DR-42   The residence that section 9.3 defines and  high      Section 9.3 and every residence       unit targets lane-unit and
+        the testbenches measure subtracts every               check of the unit and top-level       uplink-unit, top-level
+        interval in which a lower-class frame held            testbenches subtract only the rest    class0_burst and
+        the wire, while the requirement excuses               of the frame, of any class, on the    uplink_class0
+        only the frame on the wire at the last                wire at the last byte in, up to the
+        byte in, so a wait behind a later lower-              end of its gap.
         class frame passes unseen.
-DR-43   A residence of exactly C0_LIMIT (2,000 ns)  medium    Not fixed. Discard when the           not tested
-        is admitted, which is not under 2 us, and             residence is at least C0_LIMIT / 8,
-        the excuse counted from wire_free, up to              and count the excuse from wire_free
-        2.6 byte times late, can lengthen a true              - 3. README known issue 8.
+DR-43   A residence of exactly C0_LIMIT (2,000 ns)  medium    A residence of C0_LIMIT / 8 or more   model vectors verdict-2000,
+        is admitted, which is not under 2 us, and             is refused, and the excuse counts     limit-1000, lower-on-wire
+        the excuse counted from wire_free, up to              from wire_free - 3, which is never
+        2.6 byte times late, can lengthen a true              after the true end.
         residence by that much.
 ======  ==========================================  ========  ====================================  ============================
 

@@ -1217,7 +1217,7 @@ answering at once.
 Constant   Downlink      Uplink        Derivation
 =========  ============  ============  ==========================================
 3          3             3             wire_free lies at most 2.6 byte times late
-d          65 (521 ns)   38 (309 ns)   measured
+d          65 (520 ns)   38 (309 ns)   measured
 M          48            56            F - R - d, rounded up to a multiple of 8
 =========  ============  ============  ==========================================
 

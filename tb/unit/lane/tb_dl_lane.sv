@@ -384,8 +384,9 @@ module tb_dl_lane;
   realtime      out_first;
   realtime      lower_start [$];
   realtime      lower_end [$];
-  realtime      class0_last_departure = 0;
-  realtime      class0_last_excused = 0;
+  realtime      class0_start [$];
+  realtime      class0_end [$];
+  realtime      latency_least = 1.0e9;
   int           gap = 0;
   int           out_frames = 0;
   bit           card_mac = 0;
@@ -524,16 +525,16 @@ module tb_dl_lane;
         dut.egress.transmit.start_class == dut.egress.transmit.skip_class)
       check(0, $sformatf("class %0d head sent and discarded at once", dut.egress.transmit.skip_class));
 
-  // A class 0 frame is excused the rest of a lower-class frame that was on
-  // the wire at its last byte, or the excuse of the class 0 frame it queued
-  // behind.
+  // A class 0 frame is excused only the rest of the frame, of any class,
+  // that was on the wire at its last byte
   function automatic realtime excuse(Frame f);
     realtime own = 0;
     foreach (lower_start[i])
       if (lower_start[i] <= f.eop_time && f.eop_time < lower_end[i])
         own = lower_end[i] - f.eop_time;
-    if (class0_last_departure > f.eop_time && class0_last_excused > own)
-      own = class0_last_excused;
+    foreach (class0_start[i])
+      if (class0_start[i] <= f.eop_time && f.eop_time < class0_end[i])
+        own = class0_end[i] - f.eop_time;
     return own;
   endfunction
 
@@ -586,8 +587,13 @@ module tb_dl_lane;
     end else begin
       realtime residence = out_first - f.eop_time;
       f.excused = excuse(f);
-      class0_last_departure = out_first;
-      class0_last_excused   = f.excused;
+      class0_start.push_back(out_first);
+      class0_end.push_back(busy_until);
+      if (class0_start.size() > 8) begin
+        void'(class0_start.pop_front());
+        void'(class0_end.pop_front());
+      end
+      if (!mac_held && residence < latency_least) latency_least = residence;
       residences.push_back(residence - f.excused);
       if (!mac_held)
         check(residence - f.excused <= 1900.0,
@@ -955,10 +961,15 @@ module tb_dl_lane;
     close_queue_drops("mixed overload");
   endtask
 
+  // Class 0 admission of section 9.3 with this testbench's R of 0
+  localparam realtime SPAN_EARLY_NS = 384.0;
+
   task automatic class0_bursts();
     int counts [16];
     int late = 0;
     realtime backlog_end = 0;
+    realtime span_start [$];
+    realtime span_end [$];
     $display("--- class 0 bursts against a loaded port");
     install(DA_BASE + 96, 500, 7, 60, 60, 0, 60, 0);
     install(DA_BASE + 97, 500, 2, 61, 61, 3, 61, 0);
@@ -973,22 +984,33 @@ module tb_dl_lane;
       end
       idle(30_000);
       backlog_end = 0;
+      span_start.delete();
+      span_end.delete();
       foreach (burst_frames[i]) begin
         realtime eop = burst_frames[i].eop_time;
         realtime ready = eop + 1000.0;
         realtime wire_end = 0;
+        realtime excused_to = eop;
         realtime departure;
         realtime residence;
         bit      is_late;
         bit      borderline;
         foreach (lower_start[k])
           if (lower_start[k] <= eop && eop < lower_end[k]) wire_end = lower_end[k];
+        foreach (span_start[k])
+          if (span_start[k] <= eop && eop < span_end[k] - SPAN_EARLY_NS)
+            excused_to = span_end[k] - SPAN_EARLY_NS;
+        if (wire_end > excused_to) excused_to = wire_end;
         departure = backlog_end > ready ? backlog_end : ready;
         if (wire_end > departure) departure = wire_end;
-        residence = departure - (wire_end > eop ? wire_end : eop);
-        is_late    = residence > 2000.0;
+        residence  = departure - excused_to;
+        is_late    = residence >= 2000.0;
         borderline = residence > 1960.0 && residence < 2040.0;
-        if (!is_late) backlog_end = departure + (60 + 82) * BYTE_NS;
+        if (!is_late) begin
+          backlog_end = departure + (60 + 82) * BYTE_NS;
+          span_start.push_back(departure - 8 * BYTE_NS);
+          span_end.push_back(backlog_end - 8 * BYTE_NS);
+        end
         if (!borderline)
           check((burst_frames[i].verdict == DROP_LATE) == is_late,
                 $sformatf("burst %0d frame %0d admission: verdict %0d, predicted residence %0.0f ns",
@@ -1007,6 +1029,39 @@ module tb_dl_lane;
     counts = '{default: 0};
     counts[DROP_LATE] = late;
     check_drops("class 0", counts);
+    clear_drops();
+  endtask
+
+  // A 64-byte class 0 frame ends on RXD while a 1,522-byte class 0 frame of
+  // the same stream is on N3. It waits only behind the frame on the wire, so
+  // it must be carried, whatever the offset.
+  task automatic class0_behind_class0();
+    int      counts [16];
+    int      carried = 0;
+    realtime longest = 0;
+    $display("--- class 0 frame behind a long class 0 frame on the wire");
+    install(DA_BASE + 98, 510, 7, 62, 62, 0, 62, 0);
+    for (int pair = 0; pair < 8; pair++) begin
+      Frame    long_frame = make_frame(DA_BASE + 98, 510, 7, 1518);
+      Frame    short_frame = make_frame(DA_BASE + 98, 510, 7, 60);
+      realtime offset = 2600.0 + pair * 870.0;
+      send(long_frame);
+      idle(offset - (60 + 24) * BYTE_NS);
+      send(short_frame);
+      idle(24_000 - offset);
+      check(short_frame.verdict == 0,
+            $sformatf("pair %0d: short frame %0.0f ns after the long one gets verdict %0d", pair,
+                      offset, short_frame.verdict));
+      if (short_frame.verdict == 0) carried++;
+      if (short_frame.excused > 0 && residences[$] > longest) longest = residences[$];
+    end
+    drain();
+    check_empty("class 0 pairs");
+    $display("    short frames carried %0d of 8, residence less the wait at most %0.0f ns", carried,
+             longest);
+    counts = '{default: 0};
+    counts[DROP_LATE] = 8 - carried;
+    check_drops("class 0 pairs", counts);
     clear_drops();
   endtask
 
@@ -2659,6 +2714,7 @@ module tb_dl_lane;
     shedding();
     mixed_overload();
     class0_bursts();
+    class0_behind_class0();
     transmit_reset();
     core_reset();
     age_discard();
@@ -2673,6 +2729,7 @@ module tb_dl_lane;
     class0_behind_discards();
     transmit_reports();
 
+    $display("class 0 last word to first byte: at least %0.1f ns", latency_least);
     $display("%0d passed, %0d failed", passed, failed);
     lane_exit(failed != 0 ? 1 : 0);
   end

@@ -574,6 +574,8 @@ module tb_ul_lane;
   realtime      residence_worst = 0;
   realtime      lower_on = -1.0e9;
   realtime      lower_off = -1.0e9;
+  realtime      wire_on [$];
+  realtime      wire_off [$];
   int           lower_late = 0;
   int           wire_shortfall = 0;
   int           sent_class [4] = '{default: 0};
@@ -664,22 +666,24 @@ module tb_ul_lane;
     if (f.cls == 0 && !mac_held) residences.push_back(out_first - f.eop_time);
     if (f.cls == 0) class0_residence(f);
 
-    // Wire time of a lower-class frame on TXD, from its preamble to the end
-    // of its gap
+    // Wire time of the frame on TXD, from its preamble to the end of its gap
+    wire_on.push_back(out_first + 2 * BYTE_NS);
+    wire_off.push_back($realtime + BYTE_NS * ((f.inner.size() < 60 ? 60 - f.inner.size() : 0) + 20));
     if (f.cls != 0) begin
-      lower_on  = out_first + 2 * BYTE_NS;
-      lower_off = $realtime + BYTE_NS * ((f.inner.size() < 60 ? 60 - f.inner.size() : 0) + 20);
+      lower_on  = wire_on[$];
+      lower_off = wire_off[$];
+    end
+    if (wire_on.size() > 8) begin
+      void'(wire_on.pop_front());
+      void'(wire_off.pop_front());
     end
     out_bytes.delete();
   endfunction
 
   // Residence from the last FCS byte on RXD to the first destination byte on
-  // TXD, less the wait behind a lower-class frame already on the wire. A
-  // frame of 64 inner bytes or more is classified well before its last
-  // byte, so no lower-class frame may start behind it. Shorter frames are
-  // classified up to about 21 byte times after their last byte, and a
-  // lower-class frame that starts in between is excused like one already
-  // on the wire.
+  // TXD, less the rest of the frame of any class on the wire at that last
+  // byte. A frame of 64 inner bytes or more is classified well before its
+  // last byte, so no lower-class frame may start behind it.
   function automatic void class0_residence(Frame f);
     realtime departure = out_third + 2 * BYTE_NS;
     realtime excused = 0;
@@ -691,12 +695,12 @@ module tb_ul_lane;
       check(0, $sformatf("a lower-class frame starts %0.0f ns after the last byte of class 0 frame %0d",
                          lower_on - f.fcs_time, f.id));
     end
-    if (lower_off > f.fcs_time && lower_on < departure)
-      excused = (lower_off < departure ? lower_off : departure) -
-                (lower_on > f.fcs_time ? lower_on : f.fcs_time);
+    foreach (wire_on[i])
+      if (wire_on[i] <= f.fcs_time && wire_off[i] > f.fcs_time)
+        excused = (wire_off[i] < departure ? wire_off[i] : departure) - f.fcs_time;
     residence = departure - f.fcs_time - excused;
     if (residence > residence_worst) residence_worst = residence;
-    check(residence <= real'(limit_ns), $sformatf("class 0 frame %0d residence %0.0f ns", f.id,
+    check(residence < real'(limit_ns), $sformatf("class 0 frame %0d residence %0.0f ns", f.id,
                                                   residence));
 
     // The admission predicts a departure no earlier than the true one. Behind
@@ -1145,6 +1149,16 @@ module tb_ul_lane;
     idle(500);
     send(gpdu(10, 9, 60)); frames++;
     drain("class 0 behind a lower class");
+
+    // A short class 0 frame behind a long class 0 frame on the wire waits
+    // only for that frame
+    for (int i = 0; i < 4; i++) begin
+      send(gpdu(10, 9, 1518)); frames++;
+      idle(2_600 + i * 2_000);
+      send(gpdu(10, 9, 14)); frames++;
+      idle(14_000);
+    end
+    drain("class 0 behind class 0");
 
     // A class 0 frame refused before it is written holds no lower class
     green_limit[0] = 11'd0;

@@ -276,15 +276,20 @@
   endfunction
 
   task automatic test_class0_lag();
-    int      seed   = arg_int("seed", 1);
-    int      lanes  = arg_int("lanes", long_run ? 4 : 2);
+    int first = arg_int("seed", 1);
+    int seeds = arg_int("seeds", long_run ? 4 : 1);
+    for (int seed = first; seed < first + seeds; seed++) lag_round(seed);
+  endtask
+
+  task automatic lag_round(int seed);
+    int      lanes  = arg_int("lanes", 4);
     int      fill   = arg_int("fill", 50);
-    int      frames = arg_int("frames", long_run ? 160 : 96);
+    int      frames = arg_int("frames", 160);
     int      state  = seed;
-    int      burst  = arg_int("burst", 2);
     int      resets = 0;
-    tb_frame class0_frames[$], last_frame[4];
+    tb_frame first_runt, last_frame[4];
     bit      done = 0;
+    note($sformatf("seed %0d", seed));
     setup_card(64, 16, 16, CLASS_PCPS);
     spread_drift(seed);
     sb_allow_shed = 1;
@@ -307,20 +312,20 @@
           frame = sb_frame(lane, streams[stream_of_class(3, (i + lane) % 8)], 24 + lag_draw(state, 4));
           pin_sent(frame, 3);
         end
-        if (i % 8 == 7 && lane == 0) class0_frames.push_back(frame);
+        if (i == 0 && lane == 0) first_runt = frame;
         last_frame[lane] = frame;
         sb_send(frame);
       end
 
-    // One clk_sram reset request after the last byte of each class 0 frame
-    // of lane 0, its delay stepped by 200 ns through one spacing of class 0
-    // frames, so that the resets meet the next class 0 frame at every phase
+    // clk_sram resets requested back to back from the first runt on, each
+    // write 0 to 200 ns after the one before, and the resets as the domain
+    // sees them
+    while (first_runt.t_first == 0) #100;
     fork
-      foreach (class0_frames[k]) begin
-        while (class0_frames[k].t_last == 0) #100;
-        #(200.0 * ((7 * k + 3 * seed) % 16));
-        repeat (burst) reg_write(REG_RESET, 32'(1) << RESET_SRAM);
-        resets += burst;
+      while (!done) begin
+        reg_write(REG_RESET, 32'(1) << RESET_SRAM);
+        resets++;
+        #(100.0 * lag_draw(state, 3));
       end
       while (!done || domain_reset(1)) begin
         if (!domain_reset(1)) begin
@@ -337,7 +342,8 @@
         done = 1;
       end
     join
-    note($sformatf("%0d clk_sram reset requests during the runts, %0d resets seen", resets, pin_reset_from.size()));
+    note($sformatf("%0d clk_sram reset requests during the runts, %0d resets seen", resets,
+                   pin_reset_from.size()));
 
     sb_drain(QUIET_US);
     sb_summary();

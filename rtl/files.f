@@ -9,6 +9,7 @@ rtl/common/reset_local.sv
 rtl/common/pulse_sync.sv
 rtl/common/handshake_sync.sv
 rtl/common/report_sync.sv
+rtl/common/receive_lag.sv
 rtl/common/async_fifo.sv
 rtl/common/reg_slice.sv
 rtl/common/bus_slice.sv

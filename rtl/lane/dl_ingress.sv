@@ -16,7 +16,7 @@ module dl_ingress
   output logic               rx_ready,
 
   input  logic [15:0]        pcp_class,
-  input  logic [15:0]        now_bt,
+  input  logic [15:0]        arrival_bt,
 
   output logic               lk_req_valid,
   input  logic               lk_req_ready,
@@ -146,7 +146,7 @@ module dl_ingress
     .clk       (clk),
     .rst       (rst),
     .push      (take),
-    .push_data ({rx_word.eop, rx_word.err, rx_word.mty, rx_word.data, now_bt}),
+    .push_data ({rx_word.eop, rx_word.err, rx_word.mty, rx_word.data, arrival_bt}),
     .pop       (stage_pop),
     .head      (stage_head),
     .empty     (stage_empty),

@@ -224,6 +224,24 @@ module dl_lane
   assign egress_clear = egress_rst_core || egress_settle;
 
   // --------------------------------------------------------------------------
+  // Receive lag
+  // --------------------------------------------------------------------------
+  // A class 0 frame can end while the lane is behind the wire, so the lower
+  // classes are held until the lane has caught up.
+  logic        behind;
+  logic [15:0] arrival_bt;
+
+  receive_lag lag (
+    .clk        (clk_core),
+    .rst        (rst_lane),
+    .rx_valid   (rx_valid),
+    .refused    (rx_valid && !rx_ready),
+    .now_bt     (now_bt),
+    .behind     (behind),
+    .arrival_bt (arrival_bt)
+  );
+
+  // --------------------------------------------------------------------------
   // Parser and ring writer
   // --------------------------------------------------------------------------
   logic        lookup_room;
@@ -247,7 +265,7 @@ module dl_lane
     .rx_word      (rx_word),
     .rx_ready     (ingress_ready),
     .pcp_class    (pcp_class),
-    .now_bt       (now_bt),
+    .arrival_bt   (arrival_bt),
     .lk_req_valid (lk_req_valid),
     .lk_req_ready (lk_req_ready),
     .lk_req_key   (lk_req_key),
@@ -428,7 +446,8 @@ module dl_lane
 
   // Class 0 hold
   // The hold falls four cycles after the descriptor write so that clk_tx
-  // sees the new descriptor pointer before the hold is gone.
+  // sees the new descriptor pointer before the hold is gone, and it is also
+  // raised while the lane is behind the wire.
   logic [4:0] class0_count;
   logic [3:0] class0_done_delay;
   logic       class0_hold;
@@ -441,7 +460,7 @@ module dl_lane
     end else begin
       class0_done_delay <= {class0_done_delay[2:0], class0_done};
       class0_count      <= class0_count + {4'd0, class0_start} - {4'd0, class0_done_delay[3]};
-      class0_hold       <= class0_count != '0;
+      class0_hold       <= class0_count != '0 || behind;
     end
   end
 

@@ -1822,6 +1822,7 @@ module tb_dl_lane;
   realtime sweep_lag_most = 0;
   realtime sweep_catch_up = 0;
   int      sweep_misses = 0;
+  int      sweep_refused = 0;
 
   always @(posedge clk_tx)
     if (!dut.egress.egress_rst_tx && dut.egress.transmit.start &&
@@ -1884,7 +1885,8 @@ module tb_dl_lane;
     return name;
   endfunction
 
-  task automatic sweep_step(bit ahead, int offset, realtime reference_delay);
+  task automatic sweep_step(bit ahead, int offset, realtime reference_delay, int lag_bt = SWEEP_LAG,
+                            bit may_refuse = 0);
     Frame    c;
     Frame    d;
     realtime origin = 0;
@@ -1913,7 +1915,7 @@ module tb_dl_lane;
         fork
           send_backlogged(c, start);
           begin
-            while ($realtime < start + (24 + SWEEP_LAG) * BYTE_NS - 7 * CORE_HALF)
+            while ($realtime < start + (24 + lag_bt) * BYTE_NS - 7 * CORE_HALF)
               @(negedge clk_core);
             lookup_closed = 0;
           end
@@ -1933,6 +1935,11 @@ module tb_dl_lane;
     if (c.eop_time - last_byte > sweep_catch_up) sweep_catch_up = c.eop_time - last_byte;
     foreach (wire_log[i])
       if (wire_log[i].cls == 0 && wire_log[i].length == c.length + 58) k = i;
+    if (may_refuse && c.verdict == DROP_LATE) begin
+      sweep_refused++;
+      check(k < 0, $sformatf("class 0 frame %0d at offset %0d refused and sent", c.id, offset));
+      return;
+    end
     check(c.verdict == 0 && k >= 0,
           $sformatf("class 0 frame %0d at offset %0d sent, verdict %0d", c.id, offset, c.verdict));
     if (k < 0) return;
@@ -1962,32 +1969,53 @@ module tb_dl_lane;
                     sweep_name(ahead), offset, c.id, residence, excused));
   endtask
 
-  task automatic class0_arrival_sweep();
-    int counts [16];
-    $display("--- class 0 frame arriving around the pick of a long lower-class frame");
+  // Streams of the sweeps and their drop count
+  task automatic sweep_open();
     install(SWEEP_DA, 1500, 7, 160, 160, 0, 160, 0);
     install(SWEEP_DA + 1, 1500, 4, 161, 161, 1, 161, 0);
     install(SWEEP_DA + 3, 1500, 2, 162, 162, 2, 162, 0);
     install(SWEEP_DA + 4, 1500, 2, 163, 163, 2, IDLE_METER, 0);
     meter_delay[IDLE_METER] = IDLE_DELAY;
-    card_mac     = 1;
-    sweep_misses = 0;
+    card_mac      = 1;
+    sweep_misses  = 0;
+    sweep_refused = 0;
+  endtask
+
+  task automatic sweep_close(string scenario);
+    int counts [16];
+    meter_delay.delete();
+    card_mac = 0;
+    check_empty(scenario);
+    counts = '{default: 0};
+    counts[DROP_MISS] = sweep_misses;
+    counts[DROP_LATE] = sweep_refused;
+    check_drops(scenario, counts);
+    clear_drops();
+  endtask
+
+  // First pass without the class 0 frame
+  task automatic sweep_first_pass(bit ahead, output realtime reference_delay);
+    realtime origin = 0;
+    wire_log.delete();
+    wire_logging = 1;
+    sweep_setup(ahead, origin);
+    settle_traffic();
+    wire_logging = 0;
+    mac_held = 0;
+    reference_delay = sweep_reference(ahead) - origin;
+    check(reference_delay > (SWEEP_SPAN + 200) * BYTE_NS,
+          $sformatf("sweep reference %0.1f ns after its origin", reference_delay));
+  endtask
+
+  task automatic class0_arrival_sweep();
+    $display("--- class 0 frame arriving around the pick of a long lower-class frame");
+    sweep_open();
 
     for (int ahead = 1; ahead >= 0; ahead--) begin
-      realtime origin = 0;
       realtime reference_delay;
       int      late_before = sweep_late;
 
-      // First pass without the class 0 frame
-      wire_log.delete();
-      wire_logging = 1;
-      sweep_setup(ahead, origin);
-      settle_traffic();
-      wire_logging = 0;
-      mac_held = 0;
-      reference_delay = sweep_reference(ahead) - origin;
-      check(reference_delay > (SWEEP_SPAN + 200) * BYTE_NS,
-            $sformatf("sweep reference %0.1f ns after its origin", reference_delay));
+      sweep_first_pass(ahead, reference_delay);
 
       sweep_latest    = -1.0e9;
       sweep_window    = -1.0e9;
@@ -2004,13 +2032,46 @@ module tb_dl_lane;
                sweep_latest, sweep_window, sweep_late - late_before, sweep_residence);
     end
 
-    meter_delay.delete();
-    card_mac = 0;
-    check_empty("class 0 arrival sweep");
-    counts = '{default: 0};
-    counts[DROP_MISS] = sweep_misses;
-    check_drops("class 0 arrival sweep", counts);
-    clear_drops();
+    sweep_close("class 0 arrival sweep");
+  endtask
+
+  // ==========================================================================
+  // Class 0 arrival behind a lagging lane
+  // ==========================================================================
+  // The sweep above again, with C's word 3 taken LAG_STEPS byte times after
+  // it arrives, as behind a lookup that waits out a clk_sram reset. C has
+  // then ended in the receive backlog before the lane sees its class. It must
+  // either leave with no lower-class preamble after its last byte and a
+  // residence under 2 us, or be refused as LATE.
+  localparam int LAG_STEPS [2] = '{100, 200};
+  localparam int LAG_STRIDE    = 4;
+
+  task automatic class0_lag_sweep();
+    $display("--- class 0 frame ending in the receive backlog of a stalled lane");
+    sweep_open();
+
+    for (int ahead = 1; ahead >= 0; ahead--) begin
+      realtime reference_delay;
+      sweep_first_pass(ahead, reference_delay);
+
+      foreach (LAG_STEPS[j]) begin
+        int late_before    = sweep_late;
+        int refused_before = sweep_refused;
+        int steps          = 0;
+        sweep_latest    = -1.0e9;
+        sweep_residence = 0;
+        for (int offset = -SWEEP_SPAN; offset <= SWEEP_SPAN; offset += LAG_STRIDE) begin
+          sweep_step(ahead, offset, reference_delay, LAG_STEPS[j], 1);
+          steps++;
+        end
+        $display("    %s, lag %0d byte times: %0d sent, %0d refused, latest lower-class preamble %0.1f ns from the class 0 last byte, %0d after it, residence at most %0.1f ns",
+                 sweep_name(ahead), LAG_STEPS[j], steps - sweep_refused + refused_before,
+                 sweep_refused - refused_before, sweep_latest, sweep_late - late_before,
+                 sweep_residence);
+      end
+    end
+
+    sweep_close("class 0 lag sweep");
   endtask
 
   // ==========================================================================
@@ -2666,6 +2727,7 @@ module tb_dl_lane;
     aged_overload();
     late_verdict();
     class0_arrival_sweep();
+    class0_lag_sweep();
     lower_line_rate();
     reply_order();
     replies_under_load();

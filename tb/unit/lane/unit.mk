@@ -6,7 +6,7 @@ LANE_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 LANE_BUILD  ?= $(LANE_ROOT)/build/lane/unit
 LANE_RTL     = $(LANE_ROOT)/rtl/pkg/upf_pkg.sv \
                $(addprefix $(LANE_ROOT)/rtl/common/, sync_2ff.sv reset_sync.sv reset_local.sv handshake_sync.sv \
-                 report_sync.sv) \
+                 report_sync.sv receive_lag.sv) \
                $(addprefix $(LANE_ROOT)/rtl/lane/, dl_lane_pkg.sv dl_ram.sv dl_fifo.sv dl_ingress.sv \
                  dl_commit.sv dl_tx.sv dl_regs.sv) \
                $(LANE_ROOT)/rtl/egress/egress_port.sv $(LANE_ROOT)/rtl/lane/dl_lane.sv

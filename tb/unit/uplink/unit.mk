@@ -7,7 +7,7 @@ UPLINK_BUILD ?= $(UPLINK_ROOT)/build/uplink/unit
 UPLINK_RTL    = $(UPLINK_ROOT)/rtl/pkg/upf_pkg.sv $(UPLINK_ROOT)/rtl/lane/dl_lane_pkg.sv \
                 $(UPLINK_ROOT)/rtl/uplink/ul_lane_pkg.sv \
                 $(addprefix $(UPLINK_ROOT)/rtl/common/, sync_2ff.sv reset_sync.sv reset_local.sv \
-                  handshake_sync.sv report_sync.sv) \
+                  handshake_sync.sv report_sync.sv receive_lag.sv) \
                 $(addprefix $(UPLINK_ROOT)/rtl/lane/, dl_ram.sv dl_fifo.sv dl_tx.sv) \
                 $(UPLINK_ROOT)/rtl/egress/egress_port.sv \
                 $(addprefix $(UPLINK_ROOT)/rtl/uplink/, ul_ingress.sv ul_reply.sv ul_commit.sv \

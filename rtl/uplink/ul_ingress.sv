@@ -21,6 +21,7 @@ module ul_ingress
   input  logic [47:0] port_mac,
   input  logic [31:0] port_ipv4,
   input  logic [15:0] now_bt,
+  input  logic [15:0] arrival_bt,
 
   output logic        ss_req_valid,
   output logic [11:0] ss_req_session,
@@ -505,7 +506,7 @@ module ul_ingress
       class0_start <= 1'b0;
     end else begin
       if (data_take && index == 9'd12)
-        hold_at <= now_bt + total_length - 16'(34 + HOLD_LEAD_BT);
+        hold_at <= arrival_bt + total_length - 16'(34 + HOLD_LEAD_BT);
       hold_due <= $signed(now_bt - hold_at) >= 0;
 
       class0_start <= 1'b0;
@@ -596,7 +597,7 @@ module ul_ingress
         frame_bytes <= {1'b0, index, 2'b00} + 12'd4 - {10'd0, rx_word.mty};
         err         <= rx_word.err;
         err_reason  <= data[3:0];
-        t_last      <= now_bt;
+        t_last      <= arrival_bt;
       end
     end
   end

@@ -117,6 +117,23 @@ module ul_lane
   logic        released;
   logic [1:0]  released_cls;
 
+  // Receive lag
+  // The session read holds the lane by a bounded time that the receive
+  // allowance covers, so only the counter clear and a full record queue
+  // count as falling behind the wire.
+  logic        behind;
+  logic [15:0] arrival_bt;
+
+  receive_lag lag (
+    .clk        (clk_core),
+    .rst        (rst),
+    .rx_valid   (rx_valid),
+    .refused    (rx_valid && (hold || !room)),
+    .now_bt     (now_bt),
+    .behind     (behind),
+    .arrival_bt (arrival_bt)
+  );
+
   ul_ingress ingress (
     .clk                  (clk_core),
     .rst                  (rst),
@@ -128,6 +145,7 @@ module ul_lane
     .port_mac             (port_mac),
     .port_ipv4            (port_ipv4),
     .now_bt               (now_bt),
+    .arrival_bt           (arrival_bt),
     .ss_req_valid         (ss_req_valid),
     .ss_req_session       (ss_req_session),
     .ss_rsp_valid         (ss_rsp_valid),
@@ -260,7 +278,7 @@ module ul_lane
   // frame until four cycles after its descriptor, so that clk_tx sees the
   // descriptor before the hold falls, and while a short G-PDU awaits its
   // class. class0_start covers the cycle in which a provisional hold turns
-  // into a counted one.
+  // into a counted one. The lane holds them too while it is behind the wire.
   logic [4:0] class0_pending;
   logic [3:0] class0_recent;
   logic       class0_hold;
@@ -274,7 +292,7 @@ module ul_lane
       class0_pending <= class0_pending + 5'(class0_start) - 5'(class0_done);
       class0_recent  <= {class0_recent[2:0], class0_done};
       class0_hold    <= class0_pending != '0 || class0_recent != '0 || class0_start ||
-                        class0_provisional;
+                        class0_provisional || behind;
     end
   end
 

@@ -1628,6 +1628,57 @@ module tb_ul_lane;
     check_events("class 0 arrival sweep", frames);
   endtask
 
+  // Class 0 G-PDUs whose last byte arrives while the lane is held, as by
+  // the counter clear, with class 3 frames waiting for N6. Each is either
+  // refused as LATE or leaves within the limit, its t_pin is never after its
+  // last FCS byte, and no class 3 frame starts behind that byte.
+  localparam int HELD_LENGTHS [3] = '{14, 100, 400};
+  localparam int HELD_CYCLES  [3] = '{20, 60, 150};
+
+  task automatic held_class0();
+    int frames = 0;
+    int held = 0;
+    int refused = tally[DROP_LATE];
+    $display("--- class 0 G-PDUs ending while the lane is held");
+    lower_late      = 0;
+    residence_worst = 0;
+    foreach (HELD_LENGTHS[i])
+      foreach (HELD_CYCLES[j])
+        for (int lead = 0; lead < 3; lead++) begin
+          Frame    f = gpdu(10, 9, HELD_LENGTHS[i]);
+          realtime ends;
+          f.allowed = (1 << SEND) | (1 << DROP_LATE);
+
+          // Class 3 backlog
+          paced = 0;
+          hold_mac();
+          for (int k = 0; k < 4; k++) begin send(gpdu(10, 12, 14)); frames++; end
+          release_mac();
+          paced = 1;
+
+          // The hold starts 8, 40 or 72 byte times before the last FCS byte
+          ends = (wire_free > $realtime ? wire_free : $realtime) + (12 + f.n3.size()) * BYTE_NS;
+          fork
+            send(f);
+            begin
+              while ($realtime < ends - (8 + 32 * lead) * BYTE_NS) @(negedge clk_core);
+              hold = 1'b1;
+              repeat (HELD_CYCLES[j]) @(negedge clk_core);
+              hold = 1'b0;
+            end
+          join
+          frames++;
+          held++;
+          idle(3_000);
+        end
+    drain("class 0 in a held lane");
+    $display("    %0d class 0 frames, %0d refused as LATE, residence at most %0.0f ns, %0d class 3 frames behind a class 0 last byte",
+             held, tally[DROP_LATE] - refused,
+             residence_worst, lower_late);
+    check(lower_late == 0, "no class 3 frame starts behind the last byte of a held class 0 frame");
+    check_events("class 0 in a held lane", frames);
+  endtask
+
   // ==========================================================================
   // Line rate of the lower classes
   // ==========================================================================
@@ -2329,6 +2380,7 @@ module tb_ul_lane;
     class0_admission();
     receive_path();
     class0_hold_start();
+    held_class0();
     class0_arrival_sweep();
     lower_line_rate();
     provisional_cost();

@@ -222,15 +222,20 @@ DR-39   A padded 14-byte lower-class frame is on    high      A G-PDU whose hold
         leaves after T + 1,632 byte times, 12.4               start it at once (sections 9.1 and    beside a backlog)
         us of residence against 2 us. G-PDUs up               9.3).
         to about 100 bytes longer are exposed.
-DR-40   The downlink hold starts at word 3, and a   medium    Lower-class picks wait for the wire   unit target lane-unit (a
+DR-40   The downlink hold starts at word 3, and a   medium    Lower-class picks wait for the wire   unit targets lane-unit (a
         lower-class frame picked just before it               as in DR-39, which shortens the       64-byte class 0 frame swept
         reaches clk_tx starts up to 23.4 byte                 window to 14.4 byte times and allows  100 byte times either side
-        times later behind another frame. The last            a lag of 33.6. The design does not    of the pick with word 3
-        FCS byte of a 64-byte class 0 frame comes             bound the lag (section 9.3). A lane   taken 31 byte times late,
-        48 byte times after word 3 on RXD, so a               stalled at word 3 behind the stream   and a backlog at line rate)
-        lane more than 24.6 byte times behind the             table can back up its receive FIFO
-        wire at word 3 lets a lower-class frame               to about 2,060 byte times. No fix
-        start after it.                                       yet, listed among the known issues.
+        times later behind another frame. The last            a lag of 33.6. A lane that refuses a  of the pick with word 3
+        FCS byte of a 64-byte class 0 frame comes             waiting word is behind the wire       taken 31, 100 and 200 byte
+        48 byte times after word 3 on RXD, so a               until its input is empty, and         times late, and a backlog at
+        lane more than 24.6 byte times behind the             meanwhile holds the lower classes     line rate) and uplink-unit
+        wire at word 3 lets a lower-class frame               and stamps the words it takes with    (class 0 G-PDUs of 14 to 400
+        start after it. A lane stalled at word 3              the last time its input was empty,    inner bytes ending while the
+        behind the stream table can lag by about              so a frame that ended in the backlog  lane is held 20 to 150
+        2,060 byte times, and its t_pin is then               is held and its t_pin is never late   cycles)
+        late by as much.                                      (section 9.3). The uplink lane does
+                                                              the same for the counter clear and
+                                                              its full queues.
 DR-41   A 60-byte class 0 frame whose last byte     high      Not fixed. The residence should be    not tested
         comes 200 byte times after that of a                  counted from the end of the frame,
         1,518-byte class 0 frame waits only behind            of any class, that is on the wire at

@@ -1159,9 +1159,8 @@ known from the outer header (section 4.6). The defaults are derived in section 1
 
 A class 0 frame is admitted only if its predicted residence stays within the
 port's limit (C0_LIMIT, 2,000 ns by default). Time is counted in byte times
-of 8 ns. With t the time at which the lane takes the frame's last word, the
-time of its last FCS byte on RXD is estimated as t_pin = t - R, and the
-prediction is:
+of 8 ns. With t the time stamp of the frame's last word, the time of its
+last FCS byte on RXD is estimated as t_pin = t - R, and the prediction is:
 
 ::
 
@@ -1260,14 +1259,36 @@ starts at most X + S = 14.4 byte times after h, and the last FCS byte of a
 64-byte frame comes 48 byte times after word 3 on RXD. No lower-class frame
 therefore starts after the last byte of a class 0 frame while the lane
 takes word 3 within 33.6 byte times of its last byte on RXD. The receive
-path takes up to 16 of these (section 11.4). The design does not keep the
-lag within that bound. The lane stalls at word 3 while its previous lookup
-request waits for the stream table, which takes none during a clk_sram
-reset or while 16 requests are unanswered, and while its stage or tag queue
-is full. The receive FIFO takes the backlog, up to 512 words, so the lag at
-word 3 can reach about 2,060 byte times, and a lower-class frame can then
-start after the last byte of a class 0 frame. Such a lag also exceeds R at
-the frame's last word, so its residence is predicted short as well.
+path takes up to 16 of these (section 11.4).
+
+A lane can fall further behind the wire. The downlink lane stalls at word 3
+while its previous lookup request waits for the stream table, which takes
+none during a clk_sram reset or while 16 requests are unanswered, and both
+lanes stall while a queue of theirs is full and while the counters clear
+after a reset. The receive FIFO then takes the backlog, up to 512 words
+(about 2,060 byte times), and a class 0 frame can end in it before the lane
+has seen its class. A lane is therefore behind the wire from the first
+cycle in which it refuses a waiting word until the next cycle in which its
+input is empty. While it is behind, the lower classes are held as by a
+class 0 frame between its classification and the head of its ring, and
+each word taken is stamped with now_bt of the last cycle in which the input
+was empty instead of the current now_bt.
+
+The lane was not behind before the word it first refuses, so that word
+reached it on time, and every frame that ends behind that word is held no
+later than if the lane had taken it. The bound above therefore holds for
+every class 0 frame. Every word taken while the lane is behind reached its
+input after the stamp, because the input was empty then, so t - R is never
+later than the frame's last FCS byte. The stamp is kept within 16,384 byte
+times of now_bt. A class 0 frame stamped this way is charged the whole
+stall, and it is refused as LATE unless the stall was short. The port idles
+while the lane is behind, which happens only after a reset, during a
+clk_sram reset and while the stream table or a queue of the lane is full.
+
+On the uplink the session read holds the lane for a time that R covers, so
+only the counter clear and a full frame or reply request queue put the
+uplink lane behind. Its hold start is computed from the stamp of word 12 and
+is therefore never later than without the stall.
 
 A frame or reply started on N3 inside a downlink hold would have to leave
 N3, with its preamble and gap, before the held frame can need the wire. It
@@ -1337,16 +1358,16 @@ residence under 2 us.
 Each lane keeps its own time base now_bt, a 16-bit count of byte times in
 clk_core that advances by 125/90 per cycle through a remainder, so it steps
 by 1 or 2. A word is stamped with now_bt at the clk_core edge at which the
-lane takes it, so t is never earlier than the true arrival. Times are
-compared by their signed 16-bit difference, which is right while they lie
-within 32,767 byte times (262 us) of each other. backlog_end is moved up to
-now_bt in every clk_core cycle in which it has fallen behind, and wire_free
-is kept no more than 16,384 byte times behind now_bt, so neither can wrap
-into the future. A verdict is late only when its lookup waits out clk_sram
-resets, and a class 0 frame whose verdict comes more than 262 us late would
-be admitted with a wrong residence. Only a host that keeps clk_sram in reset
-that long by repeated requests can cause it. C0_LIMIT is given in ns (0 to
-65,535) and used in byte times, truncated.
+lane takes it, or with the earlier stamp given above while the lane is
+behind the wire. Times are compared by their signed 16-bit difference, which
+is right while they lie within 32,767 byte times (262 us) of each other.
+backlog_end is moved up to now_bt in every clk_core cycle in which it has
+fallen behind, and wire_free is kept no more than 16,384 byte times behind
+now_bt, so neither can wrap into the future. A verdict is late only when its
+lookup waits out clk_sram resets, and a class 0 frame whose verdict comes
+more than 262 us late would be admitted with a wrong residence. Only a host
+that keeps clk_sram in reset that long by repeated requests can cause it.
+C0_LIMIT is given in ns (0 to 65,535) and used in byte times, truncated.
 
 A verdict is prompt, so that t_a + K changes nothing, when t_a is at most
 t_pin + F - K, which is t + 45 byte times on the downlink and t + 25 on the

@@ -135,13 +135,11 @@ by reasoning follow them.
    looser than the requirement's exception for the one frame on the wire at the last byte in; and a
    residence of exactly C0_LIMIT is admitted. None of the three is fixed in this tree. The fix touches the admission of
    both lanes, the reference model and every residence measurement of the testbenches.
-9. **Downlink class 0 frames behind a lagging lane**: no lower-class frame starts on N3 after the last byte
-   of a class 0 frame while the lane takes the frame's word 3 within 33.6 byte times of its last byte on RXD
-   (Specification section 9.3, DR-40). A lane stalled at word 3 behind the stream table, as in a clk_sram
-   reset, can lag by up to about 2,060 byte times, the depth of its receive FIFO, and a lower-class frame
-   can then start after the class 0 frame's last byte. Flagging class 0 frames by their PCP as they enter
-   the receive FIFO and holding the lower classes from there until the lane takes their word 3 would close
-   this, and is not built. The lane unit test sweeps a lag of 31 byte times only.
+9. **Class 0 frames behind a lagging lane**: a lane that refuses a waiting word, as during a clk_sram
+   reset, holds the lower classes until its input is empty and stamps the words it takes meanwhile with the
+   last time its input was empty (Specification section 9.3, DR-40). A class 0 frame that ends in such a
+   backlog is therefore charged the whole stall and is refused as LATE unless the stall was short, even
+   where it could have left within 2 us, and the port of the lower classes idles while the lane is behind.
 10. **Found by reading and not run**: a session commit cut by a clk_core reset is repeated with an empty
     shadow and can leave a session valid with stale flows, if the host writes within about 0.35 us after a
     RESET_REQUEST; a bus write whose acknowledge is lost in a clk_core reset might be repeated by the bus

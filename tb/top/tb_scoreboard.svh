@@ -560,7 +560,7 @@
       sb_class0[lane]++;
       if (residence > sb_residence_max) sb_residence_max = residence;
     end
-    sb_wire_busy(4 + lane, out, source.cls);
+    sb_wire_busy(4 + lane, out);
     if (sb_n3_first[lane] == 0) sb_n3_first[lane] = out.t_first - 64.0;
     sb_n3_last[lane] = out.t_last + 4.0 + 96.0;
     sb_n3_busy[lane] += out.t_last + 4.0 + 96.0 - (out.t_first - 64.0);
@@ -590,14 +590,13 @@
   endfunction
 
   // Residence runs from the last FCS nibble on RXD to the first DA nibble on
-  // TXD of the transmit port. Time in which a lower-class frame or a reply
-  // held that wire (from its preamble to the end of the gap after it) is
-  // excused; class 0 frames ahead in a burst are not.
+  // TXD of the transmit port, less the rest of the frame of any class, or
+  // the reply, that held that wire at the last FCS nibble, up to the end of
+  // its gap. A wait behind any later frame counts.
   realtime sb_wire_start[8][$];
   realtime sb_wire_end  [8][$];
 
-  function automatic void sb_wire_busy(int port, tb_frame out, int cls);
-    if (cls == 0) return;
+  function automatic void sb_wire_busy(int port, tb_frame out);
     sb_wire_start[port].push_back(out.t_first - 64.0);
     sb_wire_end[port].push_back(out.t_last + 4.0 + 96.0);
     if (sb_wire_start[port].size() > 32) begin
@@ -609,11 +608,10 @@
   function automatic realtime sb_residence(int port, tb_frame source, tb_frame out);
     realtime excused = 0;
     realtime residence;
-    foreach (sb_wire_start[port][i]) begin
-      realtime from = (sb_wire_start[port][i] > source.t_last) ? sb_wire_start[port][i] : source.t_last;
-      realtime upto = (sb_wire_end[port][i] < out.t_first) ? sb_wire_end[port][i] : out.t_first;
-      if (upto > from) excused += upto - from;
-    end
+    foreach (sb_wire_start[port][i])
+      if (sb_wire_start[port][i] <= source.t_last && source.t_last < sb_wire_end[port][i])
+        excused = ((sb_wire_end[port][i] < out.t_first) ? sb_wire_end[port][i] : out.t_first) -
+                  source.t_last;
     residence = out.t_first - source.t_last - excused;
     if (residence >= sb_residence_limit)
       fail($sformatf("class 0 %s residence %0.1f ns on port %0d (excused %0.1f ns)",

@@ -417,7 +417,7 @@
     end
     if (!ul_take(lane, source, source.cls)) return;
     ul_compare(source, out, reply ? "N3" : "N6");
-    sb_wire_busy(port, out, source.cls);
+    sb_wire_busy(port, out);
     if (reply) begin
       ul_replies[lane]++;
       return;

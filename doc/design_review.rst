@@ -232,8 +232,8 @@ DR-40   The downlink hold starts at word 3, and a   medium    Lower-class picks 
         wire at word 3 lets a lower-class frame               and stamps the words it takes with    (class 0 G-PDUs of 14 to 400
         start after it. A lane stalled at word 3              the last time its input was empty,    inner bytes ending while the
         behind the stream table can lag by about              so a frame that ended in the backlog  lane is held 20 to 150
-        2,060 byte times, and its t_pin is then               is held and its t_pin is never late   cycles)
-        late by as much.                                      (section 9.3). The uplink lane does
+        2,060 byte times, and its t_pin is then               is held and its t_pin is never late   cycles), top-level
+        late by as much.                                      (section 9.3). The uplink lane does   class0_lag
                                                               the same for the counter clear and
                                                               its full queues.
 DR-41   A 60-byte class 0 frame whose last byte     high      The admission keeps the predicted     model vectors pair-*,
@@ -242,8 +242,9 @@ DR-41   A 60-byte class 0 frame whose last byte     high      The admission keep
         that frame, which is on the wire, yet its             end of the frame of any class on the  (class 0 frame behind a long
         residence is counted as 1,525 byte times              wire at t_pin (section 9.3), in a     class 0 frame) and
         and it is refused as LATE. Every class 0              cell shared by both lanes.            uplink-unit (class 0
-        frame ending between about 117 and 1,475                                                    admission)
-        byte times after the long one is lost.
+        frame ending between about 117 and 1,475                                                    admission), top-level
+        byte times after the long one is lost.                                                      class0_behind and
+                                                                                                    uplink_class0_behind
 DR-42   The residence that section 9.3 defines and  high      Section 9.3 and every residence       unit targets lane-unit and
         the testbenches measure subtracts every               check of the unit and top-level       uplink-unit, top-level
         interval in which a lower-class frame held            testbenches subtract only the rest    class0_burst and

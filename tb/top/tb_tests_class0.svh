@@ -266,8 +266,10 @@
   // back, while the host requests clk_sram resets one after another. A lane
   // stalled behind the table lags the wire, and no lower-class frame may
   // start on N3 once a class 0 frame's last byte is in. The lag is bounded
-  // by the receive FIFO, 2,060 byte times, which also bounds how far back a
-  // reset can reach to make a class 0 frame late.
+  // by the receive FIFO, 2,060 byte times, so a class 0 frame may be refused
+  // as LATE only within that reach of a reset. A tail of the same traffic
+  // follows once every lane is past that reach, and all of its class 0
+  // frames must be carried.
   localparam realtime LAG_LIMIT_NS = 2060 * 8.0;
 
   function automatic int lag_draw(ref int state, input int count);
@@ -276,10 +278,29 @@
   endfunction
 
   task automatic test_class0_lag();
-    int first = arg_int("seed", 1);
-    int seeds = arg_int("seeds", long_run ? 4 : 1);
+    int first = arg_int("seed", 2);
+    int seeds = arg_int("seeds", long_run ? 6 : 1);
     for (int seed = first; seed < first + seeds; seed++) lag_round(seed);
   endtask
+
+  // Runts with a class 0 frame after every seventh, on every lane
+  function automatic void lag_runts(int lanes, int frames, ref int state, ref tb_frame first_runt,
+                                    ref tb_frame last_frame[4]);
+    for (int i = 0; i < frames; i++)
+      for (int lane = 0; lane < lanes; lane++) begin
+        tb_frame frame;
+        if (i % 8 == 7) begin
+          frame = sb_frame(lane, streams[stream_of_class(0, (i / 8 + lane) % 8)], 64);
+          pin_sent(frame, 0);
+        end else begin
+          frame = sb_frame(lane, streams[stream_of_class(3, (i + lane) % 8)], 24 + lag_draw(state, 4));
+          pin_sent(frame, 3);
+        end
+        if (i == 0 && lane == 0) first_runt = frame;
+        last_frame[lane] = frame;
+        sb_send(frame);
+      end
+  endfunction
 
   task automatic lag_round(int seed);
     int      lanes  = arg_int("lanes", 4);
@@ -287,6 +308,7 @@
     int      frames = arg_int("frames", 160);
     int      state  = seed;
     int      resets = 0;
+    realtime last_write = 0;
     tb_frame first_runt, last_frame[4];
     bit      done = 0;
     note($sformatf("seed %0d", seed));
@@ -302,20 +324,7 @@
         pin_sent(frame, 2);
         sb_send(frame);
       end
-    for (int i = 0; i < frames; i++)
-      for (int lane = 0; lane < lanes; lane++) begin
-        tb_frame frame;
-        if (i % 8 == 7) begin
-          frame = sb_frame(lane, streams[stream_of_class(0, (i / 8 + lane) % 8)], 64);
-          pin_sent(frame, 0);
-        end else begin
-          frame = sb_frame(lane, streams[stream_of_class(3, (i + lane) % 8)], 24 + lag_draw(state, 4));
-          pin_sent(frame, 3);
-        end
-        if (i == 0 && lane == 0) first_runt = frame;
-        last_frame[lane] = frame;
-        sb_send(frame);
-      end
+    lag_runts(lanes, frames, state, first_runt, last_frame);
 
     // clk_sram resets requested back to back from the first runt on, each
     // write 0 to 200 ns after the one before, and the resets as the domain
@@ -324,10 +333,11 @@
     fork
       while (!done) begin
         reg_write(REG_RESET, 32'(1) << RESET_SRAM);
+        last_write = $realtime;
         resets++;
         #(100.0 * lag_draw(state, 3));
       end
-      while (!done || domain_reset(1)) begin
+      while (!done || $realtime < last_write + 3000.0) begin
         if (!domain_reset(1)) begin
           #10;
           continue;
@@ -344,6 +354,11 @@
     join
     note($sformatf("%0d clk_sram reset requests during the runts, %0d resets seen", resets,
                    pin_reset_from.size()));
+
+    // The same traffic once the lane is well past the last reset, where
+    // every class 0 frame must be carried
+    #(LAG_LIMIT_NS + 4000.0);
+    lag_runts(lanes, 40, state, first_runt, last_frame);
 
     sb_drain(QUIET_US);
     sb_summary();

@@ -312,6 +312,12 @@
     tb_frame first_runt, last_frame[4];
     bit      done = 0;
     note($sformatf("seed %0d", seed));
+
+    // The table clear after a card reset is cut short in simulation, so the
+    // streams of a round before are wiped from the SRAM model.
+`ifndef TB_NO_SRAM
+    for (int address = 0; address < TABLE_WORDS; address++) sram.memory[address] = '0;
+`endif
     setup_card(64, 16, 16, CLASS_PCPS);
     spread_drift(seed);
     sb_allow_shed = 1;

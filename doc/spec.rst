@@ -1217,7 +1217,7 @@ answering at once.
 Constant   Downlink      Uplink        Derivation
 =========  ============  ============  ==========================================
 3          3             3             wire_free lies at most 2.6 byte times late
-d          65 (520 ns)   38 (309 ns)   measured
+d          65 (520 ns)   37 (298 ns)   measured
 M          48            56            F - R - d, rounded up to a multiple of 8
 =========  ============  ============  ==========================================
 
@@ -1225,10 +1225,11 @@ A predicted departure is never earlier than the true one, because F, K and
 wire_free + 8 are bounds that are never early and backlog_end carries them
 to the frames behind. It is later by at most F - R - d, because t_pin + F
 is t + F - R and the frame cannot leave before t + d. A predicted span
-therefore ends at most 44 byte times (downlink) or 51 byte times (uplink)
-after the true one, and M takes it early by more. The paths of K are
-covered as well, because the verdict comes after the meter's answer and K
-exceeds the time from the verdict to the first byte by less than M.
+therefore ends at most 44 byte times (downlink) or 52 byte times (uplink)
+after the true one, and M takes it early by more. A departure set by
+t_a + K is late by K + 2 less the time from the admission step to the
+first byte, at most 7 byte times on the downlink and about 40 on the
+uplink, whose commit writes no header, so M covers it as well.
 
 The excuse costs a frame that waits behind the frame on the wire and behind
 class 0 frames queued after it 8 + M byte times beyond their wire time. On
@@ -1397,9 +1398,11 @@ the future. At most three spans are live at a new t_pin on the downlink
 (the frame on the wire, one queued 64-byte frame and the last admitted),
 and four on the uplink, whose shortest frames take 84 byte times on N6. A
 span pushed into a full queue drops the oldest, which can only shorten an
-excuse. The queue is emptied by a transmit reset, and the excuse is
-registered twice and sampled at the admission step, which comes after the
-meter's answer and therefore many cycles after t_pin changes.
+excuse. The queue is emptied by a transmit reset. The head settles within
+four clk_core cycles of a new t_pin and the excuse three cycles later. The
+admission step samples it after the meter's answer, which comes out of a
+pipeline of nine stages, so more than ten cycles after the frame enters
+the commit.
 
 A verdict is prompt, so that t_a + K changes nothing, when t_a is at most
 t_pin + F - K, which is t + 45 byte times on the downlink and t + 25 on the

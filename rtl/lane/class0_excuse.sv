@@ -21,65 +21,68 @@ module class0_excuse #(
   output logic [15:0] excuse_from
 );
 
-  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   // Later of two times on the wrapping byte-time count
   function automatic logic [15:0] later(input logic [15:0] a, input logic [15:0] b);
     return $signed(a - b) > 0 ? a : b;
   endfunction
 
-  logic [15:0]             span_start [DEPTH];
-  logic [15:0]             span_end   [DEPTH];
-  logic [POINTER_BITS:0]   write_pointer;
-  logic [POINTER_BITS:0]   read_pointer;
-  logic [POINTER_BITS-1:0] head;
-  logic                    empty;
-  logic                    full;
-  logic                    retire;
-  logic                    covered;
-  logic [15:0]             span_excuse;
-  logic [15:0]             wire_excuse;
+  logic [15:0]           pin;
+  logic [15:0]           span_start [DEPTH];
+  logic [15:0]           span_end   [DEPTH];
+  logic [COUNT_BITS-1:0] count;
+  logic                  retire;
+  logic                  shift;
+  logic [COUNT_BITS-1:0] slot;
+  logic                  covered;
+  logic [15:0]           span_excuse;
+  logic [15:0]           wire_excuse;
 
-  assign head  = read_pointer[POINTER_BITS-1:0];
-  assign empty = write_pointer == read_pointer;
-  assign full  = write_pointer == {~read_pointer[POINTER_BITS], read_pointer[POINTER_BITS-1:0]};
-
-  // Spans of admitted class 0 frames
+  // Spans of admitted class 0 frames, oldest in entry 0
   // A span runs from the first preamble byte to the end of the gap, with the
   // end taken SPAN_EARLY_BT early because the true departure can precede the
   // predicted one by that much. Spans end in admission order and t_pin never
   // moves back, so a span that has ended by the current t_pin is retired for
   // good. A span that falls 16,384 byte times behind now_bt is retired as
   // well, before the wrapping compare can place it in the future.
-  assign retire = !empty && ($signed(span_end[head] - t_pin) <= 0 ||
-                             $signed(now_bt - span_end[head]) > 16'sd16384);
+  always_ff @(posedge clk or posedge rst)
+    if (rst) pin <= '0;
+    else     pin <= t_pin;
+
+  assign retire = count != '0 && ($signed(span_end[0] - pin) <= 0 ||
+                                  $signed(now_bt - span_end[0]) > 16'sd16384);
+  assign shift  = retire || (admit && count == COUNT_BITS'(DEPTH));
+  assign slot   = shift ? count - 1'b1 : count;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-    end else if (clear) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-    end else begin
-      if (retire || (admit && full))
-        read_pointer <= read_pointer + 1'b1;
-      if (admit)
-        write_pointer <= write_pointer + 1'b1;
+    if (rst)
+      count <= '0;
+    else if (clear)
+      count <= '0;
+    else if (shift && !admit)
+      count <= count - 1'b1;
+    else if (admit && !shift)
+      count <= count + 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (admit && slot == COUNT_BITS'(i)) begin
+        span_start[i] <= departure - 16'd8;
+        span_end[i]   <= departure + wire_time - 16'(8 + SPAN_EARLY_BT);
+      end else if (shift && i < DEPTH - 1) begin
+        span_start[i] <= span_start[i + 1];
+        span_end[i]   <= span_end[i + 1];
+      end
     end
   end
 
-  always_ff @(posedge clk)
-    if (admit) begin
-      span_start[write_pointer[POINTER_BITS-1:0]] <= departure - 16'd8;
-      span_end[write_pointer[POINTER_BITS-1:0]]   <= departure + wire_time - 16'(8 + SPAN_EARLY_BT);
-    end
-
-  // Excuse, two register stages
-  // The head settles one retirement per cycle after t_pin moves. A frame
+  // Excuse, three register stages from t_pin
+  // Entry 0 settles one retirement per cycle after t_pin moves. A frame
   // reaches admission only after its meter answer, many cycles later.
-  assign covered = !empty && $signed(span_start[head] - t_pin) <= 0 &&
-                   $signed(span_end[head] - t_pin) > 0;
+  assign covered = count != '0 && $signed(span_start[0] - pin) <= 0 &&
+                   $signed(span_end[0] - pin) > 0;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -87,8 +90,8 @@ module class0_excuse #(
       wire_excuse <= '0;
       excuse_from <= '0;
     end else begin
-      span_excuse <= covered ? span_end[head] : t_pin;
-      wire_excuse <= later(wire_free - 16'(WIRE_LATE_BT), t_pin);
+      span_excuse <= covered ? span_end[0] : pin;
+      wire_excuse <= later(wire_free - 16'(WIRE_LATE_BT), pin);
       excuse_from <= later(span_excuse, wire_excuse);
     end
   end

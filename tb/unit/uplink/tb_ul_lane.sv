@@ -576,6 +576,7 @@ module tb_ul_lane;
   realtime      lower_off = -1.0e9;
   realtime      wire_on [$];
   realtime      wire_off [$];
+  realtime      latency_least = 1.0e9;
   int           lower_late = 0;
   int           wire_shortfall = 0;
   int           sent_class [4] = '{default: 0};
@@ -664,6 +665,8 @@ module tb_ul_lane;
     sent_lengths.push_back((f.inner.size() < 60 ? 60 : f.inner.size()) + 4);
     sent_class[f.cls]++;
     if (f.cls == 0 && !mac_held) residences.push_back(out_first - f.eop_time);
+    if (f.cls == 0 && !mac_held && out_first - f.eop_time < latency_least)
+      latency_least = out_first - f.eop_time;
     if (f.cls == 0) class0_residence(f);
 
     // Wire time of the frame on TXD, from its preamble to the end of its gap
@@ -2357,6 +2360,7 @@ module tb_ul_lane;
 
     $display("class 0 departure behind a lower-class frame: up to %0d byte times after the prediction",
              wire_shortfall);
+    $display("class 0 last word to first byte: at least %0.1f ns", latency_least);
     foreach (failed_kinds[kind]) $display("%6d failed: %s", failed_kinds[kind], kind);
     if (failed != 0)
       $fatal(1, "tb_ul_lane: %0d checks, %0d failed", passed + failed, failed);

@@ -177,6 +177,7 @@ module dl_regs
   logic [SUMS-1:0] sum_clear;
   logic            sum_turn;
   int              sum_pick;
+  logic [4:0]      sum_address;
 
   assign sum_add[0] = 16'(aged_count);
   assign sum_add[1] = 16'(ul_aged_count);
@@ -187,10 +188,16 @@ module dl_regs
 
   // The RAM turn goes to the host, then a waiting drop, then the sums in
   // order. A sum is flagged as waiting one cycle after it first counts.
+  // The address is picked beside the index, because an indexed part-select
+  // of SUM_ADDRESS maps to a multiplier in front of the RAM address.
   always_comb begin
-    sum_pick = 0;
+    sum_pick    = 0;
+    sum_address = SUM_ADDRESS[4:0];
     for (int k = SUMS - 1; k >= 0; k--)
-      if (sum_waiting[k]) sum_pick = k;
+      if (sum_waiting[k]) begin
+        sum_pick    = k;
+        sum_address = SUM_ADDRESS[5*k +: 5];
+      end
   end
 
   assign dl_take  = !clearing && !host && dl_pending;
@@ -269,7 +276,7 @@ module dl_regs
     select_address = host_address;
     if (dl_take)       select_address = {1'b0, dl_slot};
     else if (ul_take)  select_address = {1'b1, ul_slot};
-    else if (sum_turn) select_address = SUM_ADDRESS[5*sum_pick +: 5];
+    else if (sum_turn) select_address = sum_address;
   end
 
   assign update_word = update_load ? update_value : update_value + 32'(update_step);

@@ -1398,11 +1398,11 @@ the future. At most three spans are live at a new t_pin on the downlink
 (the frame on the wire, one queued 64-byte frame and the last admitted),
 and four on the uplink, whose shortest frames take 84 byte times on N6. A
 span pushed into a full queue drops the oldest, which can only shorten an
-excuse. The queue is emptied by a transmit reset. The head settles within
-four clk_core cycles of a new t_pin and the excuse three cycles later. The
-admission step samples it after the meter's answer, which comes out of a
-pipeline of nine stages, so more than ten cycles after the frame enters
-the commit.
+excuse. The queue is emptied by a transmit reset. The cell registers t_pin
+and the ended flag of the head, so the head settles within six clk_core
+cycles of a new t_pin and the excuse two cycles later. The admission step
+samples it after the meter's answer, which comes out of a pipeline of nine
+stages, so more than ten cycles after the frame enters the commit.
 
 A verdict is prompt, so that t_a + K changes nothing, when t_a is at most
 t_pin + F - K, which is t + 45 byte times on the downlink and t + 25 on the

@@ -1186,6 +1186,9 @@ or before t_pin and whose span_end - M lies after t_pin. Every term of the
 excuse is a time by which a frame that started before t_pin has truly
 ended, so the excuse is never larger than the true wait behind the frame
 on the wire, and a residence below the limit is below it on the wire too.
+For wire_free this rests on the holds below, which keep a lower-class
+frame from starting after the last byte of a class 0 frame, except behind
+a downlink lane that lags at word 3.
 
 F = 125 byte times (1,000 ns) is the fixed latency from RXD to TXD and R
 the receive path, 16 byte times (128 ns) on the downlink and 36 byte times

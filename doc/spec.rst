@@ -1185,6 +1185,9 @@ or before t_pin and whose span_end - M lies after t_pin. Every term of the
 excuse is a time by which a frame that started before t_pin has truly
 ended, so the excuse is never larger than the true wait behind the frame
 on the wire, and a residence below the limit is below it on the wire too.
+For wire_free this rests on the holds below, which keep a lower-class
+frame from starting after the last byte of a class 0 frame, except behind
+a downlink lane that lags at word 3.
 
 F = 125 byte times (1,000 ns) is the fixed latency from RXD to TXD and R
 the receive path, 16 byte times (128 ns) on the downlink and 36 byte times
@@ -1216,7 +1219,7 @@ answering at once.
 Constant   Downlink      Uplink        Derivation
 =========  ============  ============  ==========================================
 3          3             3             wire_free lies at most 2.6 byte times late
-d          65 (520 ns)   38 (309 ns)   measured
+d          65 (520 ns)   37 (298 ns)   measured
 M          48            56            F - R - d, rounded up to a multiple of 8
 =========  ============  ============  ==========================================
 
@@ -1224,10 +1227,11 @@ A predicted departure is never earlier than the true one, because F, K and
 wire_free + 8 are bounds that are never early and backlog_end carries them
 to the frames behind. It is later by at most F - R - d, because t_pin + F
 is t + F - R and the frame cannot leave before t + d. A predicted span
-therefore ends at most 44 byte times (downlink) or 51 byte times (uplink)
-after the true one, and M takes it early by more. The paths of K are
-covered as well, because the verdict comes after the meter's answer and K
-exceeds the time from the verdict to the first byte by less than M.
+therefore ends at most 44 byte times (downlink) or 52 byte times (uplink)
+after the true one, and M takes it early by more. A departure set by
+t_a + K is late by K + 2 less the time from the admission step to the
+first byte, at most 7 byte times on the downlink and about 40 on the
+uplink, whose commit writes no header, so M covers it as well.
 
 The excuse costs a frame that waits behind the frame on the wire and behind
 class 0 frames queued after it 8 + M byte times beyond their wire time. On
@@ -1421,9 +1425,11 @@ on N6. A span pushed into a full queue drops the oldest, which can only
 shorten an excuse. A frame stamped while its lane is behind the wire can
 have a t_pin before that of the frame ahead, and the spans retired meanwhile
 can likewise only shorten its excuse. The queue is emptied by a transmit
-reset, and the excuse is registered twice and sampled at the admission step,
-which comes after the meter's answer and therefore many cycles after t_pin
-changes.
+reset. The cell registers t_pin and the ended flag of the head, so the head
+settles within six clk_core cycles of a new t_pin and the excuse two cycles
+later. The admission step samples it after the meter's answer, which comes
+out of a pipeline of nine stages, so more than ten cycles after the frame
+enters the commit.
 
 A verdict is prompt, so that t_a + K changes nothing, when t_a is at most
 t_pin + F - K, which is t + 45 byte times on the downlink and t + 25 on the

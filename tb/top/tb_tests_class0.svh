@@ -150,7 +150,7 @@
       if (pin_out_first[port][out] - leave > 8.0 || leave - pin_out_first[port][out] > 8.0)
         fail($sformatf("class 0 %s: DA decoded at %0.1f ns, TX_CTL rose at %0.1f ns", frame.describe(),
                        pin_out_first[port][out], pin_rise[port][span]));
-      start  = frame.t_last;
+      start = frame.t_last;
       ahead = pin_span(port, frame.t_last, 1);
       if (ahead >= 0 && ahead != span) start = pin_fall[port][ahead] + PIN_GAP_NS;
       residence = leave - start;

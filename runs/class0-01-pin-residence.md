@@ -25,8 +25,10 @@ seed sets the drift of the ports, the runt lengths and the pauses of 0 to
 ## Before and after
 
 The RTL before the repair is that of cdd681e. The repaired RTL adds the
-admission change (cce4003, with the scoreboard change 2d793c3) and the
-receive-lag change (9a6bdd2, de30c1a). Each test gave the results below.
+admission change (cce4003 to 645b607, with the scoreboard change 2d793c3)
+and the receive-lag change (9a6bdd2, de30c1a). The figures below were the
+same before and after the registered excuse cell of 6146edd and 645b607.
+Each test gave the results below.
 
 | Test | RTL | Result | Figures |
 |---|---|---|---|
@@ -52,8 +54,8 @@ uplink), which then excused only lower-class frames. The scoreboard change
 ## Seeds of class0_lag
 
 Each seed of the `+long` run is given below, 100 class 0 frames per seed
-(25 per lane, 5 of them in the tail). A run of all six seeds took 335 s on
-the repaired RTL and 329 s on cdd681e.
+(25 per lane, 5 of them in the tail). A run of all six seeds took 310 to
+335 s on the repaired RTL and 329 s on cdd681e.
 
 | Seed | cdd681e refused | cdd681e largest residence (ns) | cdd681e lower-class starts | repaired refused | repaired largest residence (ns) |
 |---|---|---|---|---|---|
@@ -70,6 +72,9 @@ lanes and 96 frames failed on cdd681e on one seed of three at most, with
 the resets requested back to back or once or twice after each class 0
 frame. Two lanes of runts probably ask for fewer lookups than the table
 answers between resets, so the lanes lag the wire too little.
+
+The CI list of `tests/cases/top/short.list`, eight tests and the three
+above, passed 11 of 11 on the repaired RTL.
 
 ## Not checked
 

@@ -76,6 +76,18 @@ answers between resets, so the lanes lag the wire too little.
 The CI list of `tests/cases/top/short.list`, eight tests and the three
 above, passed 11 of 11 on the repaired RTL.
 
+## Checks seen to fail
+
+Each check of the pin monitor was seen to fail once, as listed below.
+
+| Check | Bad input | Seen |
+|---|---|---|
+| refused class 0 frame | cdd681e, class0_behind | 8 frames "did not leave" |
+| residence under 2,000 ns | cdd681e, class0_lag seed 2 | residence 2,256.0 ns |
+| lower class started after a class 0 last byte | cdd681e, class0_lag seed 2 | class 2 frame 27 ns after the last byte |
+| TX_CTL spans against decoded frames | a first monitor without the zero-time pulse filter | 24 spans and 8 decoded frames |
+| DA byte at TX_CTL rise plus 64 ns | a copy with 80 ns in place of 64 ns | 16 frames, DA decoded 64 ns after the TX_CTL rise |
+
 ## Not checked
 
 The refusal check of class0_lag judges only the tail frames, because the

@@ -1342,9 +1342,10 @@ compared by their signed 16-bit difference, which is right while they lie
 within 32,767 byte times (262 us) of each other. backlog_end is moved up to
 now_bt in every clk_core cycle in which it has fallen behind, and wire_free
 is kept no more than 16,384 byte times behind now_bt, so neither can wrap
-into the future. A verdict is late only when its lookup waits out clk_sram
-resets, and a class 0 frame whose verdict comes more than 262 us late would
-be admitted with a wrong residence. Only a host that keeps clk_sram in reset
+into the future. A verdict can be late without any reset, even on an idle
+port, so a C0_LIMIT close to F can refuse a lone frame, and a class 0 frame
+whose verdict comes more than 262 us late would be admitted with a wrong
+residence. Only a host that keeps clk_sram in reset
 that long by repeated requests can cause it. C0_LIMIT is given in ns (0 to
 65,535) and used in byte times, truncated.
 

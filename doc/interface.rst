@@ -143,7 +143,7 @@ Offset  Name             Access  Reset       Content
                                              port n, [16] N6 MDIO done, [17] N3 MDIO done, [18]
                                              host write word lost, [19] host read word
                                              late
-0x014   IRQ_ENABLE       RW      0           same bits as IRQ_STATUS
+0x014   IRQ_ENABLE       RW      0           [19:0] every bit kept as written, [31:20] read 0
 0x018   IRQ_PENDING      RO                  IRQ_STATUS and IRQ_ENABLE
 0x020   RESET_REQUEST    W1S     0           [0] clk_core, [1] clk_sram, [2] clk_tx, [15:8]
                                              receive domain of port n, read as 1 while pending

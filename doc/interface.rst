@@ -216,8 +216,12 @@ Offset     Name         Access  Reset       Content
 0x3C       TX_BYTES     RW      0           bytes sent, destination address to FCS
 0x40 + 4r  DROP[r]      RW      0           frames dropped for reason r = 1 to 10 (downlink
                                             of the lane)
-0xC0       RX_FRAMES    W0      0           good frames received
-0xC4       RX_BYTES     W0      0           bytes of good frames, destination address to FCS
+0xC0       RX_FRAMES    W0      0           frames of 64 to 1,600 bytes with a good FCS and
+                                            no rx_er, also those dropped later (an N6 frame
+                                            over 1,522 bytes is counted and dropped as
+                                            LENGTH)
+0xC4       RX_BYTES     W0      0           bytes of the frames in RX_FRAMES, destination
+                                            address to FCS
 0xC8       RX_ERRORS    W0      0           FCS, rx_er and giant frames
 0xCC       RX_RUNTS     W0      0           frames under 64 bytes with FCS
 0xD0       RX_OVERFLOW  W0      0           spells of a full receive FIFO

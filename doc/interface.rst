@@ -222,8 +222,11 @@ Offset     Name         Access  Reset       Content
                                             LENGTH)
 0xC4       RX_BYTES     W0      0           bytes of the frames in RX_FRAMES, destination
                                             address to FCS
-0xC8       RX_ERRORS    W0      0           FCS, rx_er and giant frames
-0xCC       RX_RUNTS     W0      0           frames under 64 bytes with FCS
+0xC8       RX_ERRORS    W0      0           frames of any length with a bad FCS or rx_er, a
+                                            frame cut by RX_DV falling included, and giant
+                                            frames
+0xCC       RX_RUNTS     W0      0           frames under 64 bytes with a good FCS and no
+                                            rx_er
 0xD0       RX_OVERFLOW  W0      0           spells of a full receive FIFO
 0xD4       CLOCK_LOSS   W0      0           receive clock losses
 0xD8       RX_STATUS    RO                  [0] receive clock lost now
@@ -256,7 +259,8 @@ N3 TX_FRAMES and TX_BYTES count the downlink frames and the ARP and echo
 replies sent on the port, and N6 TX_FRAMES and TX_BYTES the uplink frames,
 each with max(L, 60) + 4 bytes. A frame is counted once the MAC has taken
 its last byte, also when a transmit reset then cuts its padding or FCS
-(Specification section 3.4). Drop reasons that cannot occur in a block
+(Specification section 3.4). A preamble with no SFD is ignored and not
+counted. Drop reasons that cannot occur in a block
 read 0 and ignore writes. These are reasons 11 to 13 in an N6 block and 3
 to 6 in an N3 block. After a clk_core reset the counters are cleared within
 32 clk_core cycles, during which the lane takes no frame, a read of a

@@ -716,7 +716,8 @@ ARP and echo requests are answered there in the same order (section 4.4).
 5 Drop Reasons and Counters
 ======================================================================
 
-Every discarded frame has one 4-bit drop reason. Each port has one 32-bit
+Every discarded frame has one 4-bit drop reason. A downlink frame takes the
+first failing reason in the order of the codes 1 to 9. Each port has one 32-bit
 counter per reason that can occur on it, and a frame of an installed stream
 dropped for reasons 5 to 9 is also counted in the stream's dropped-frame
 word, which keeps the last reason (section 6.8). The reasons and the

@@ -361,8 +361,9 @@ Code  Status       Meaning
 2     OK           command done
 3     EXISTS       INSERT of a key already present, nothing written
 4     NOT_FOUND    key not present, nothing written
-5     REFUSED      INSERT with no chain within CHAIN_MAX, nothing written, REFUSED_IRQ
-                   set and REFUSED_COUNT incremented
+5     REFUSED      INSERT with no chain within CHAIN_MAX, nothing written, the counter
+                   words of the handle included, REFUSED_IRQ set and REFUSED_COUNT
+                   incremented
 6     ABORTED      a clk_sram reset came before the command's result reached clk_core, or
                    a clk_core reset came before the command ended
 7     BAD_OPCODE   opcode 0 or above 8, nothing done

@@ -180,7 +180,7 @@ Offset  Name            Access  Content
 0x0C    HANDLE          RW      [14:0] counter handle
 0x10    COMMAND         RW      a write of [3:0] starts the command with that opcode
 0x14    STATUS          RO      [3:0] status, [7:4] opcode, [8] busy, [9] table ready, [20:16]
-                                moves made, [25:24] ways in which the key was found
+                                moves made, key found in [24] way 0 and [25] way 1
 0x18    RESULT_FIELDS   RO      [11:0] session, [13:12] qf, [15] blocked, [28:16] meter of the
                                 entry found
 0x1C    RESULT_HANDLE   RO      [14:0] handle of the entry found

@@ -631,7 +631,8 @@ which the transmitter serves after class 0 and ahead of the class 1 ring. A
 reply also takes a token from a bucket of two, which gains one token every
 8 us (at each change of bit 3 of the microsecond count), so that a flood
 of requests takes at most 84 byte times in 8 us of the N3 wire from the
-lower downlink classes. A request that finds both reply slots taken, or no
+lower downlink classes. The bucket is full after a card or clk_core reset.
+A request that finds both reply slots taken, or no
 token, is dropped and counted as QUEUE in the N3 port block. An echo reply
 carries identification 0, because a datagram sent with DF set and no
 fragments has no use for it (IETF RFC 6864, section 4.1), so the port's

@@ -448,7 +448,7 @@ and no waiting report is overwritten.
 rst_tx stops the MAC at once, so a cut frame leaves the wire within one
 clk_tx cycle, and a wire_free set for the whole frame is late but never
 early. A clk_core reset does not reach the MAC, which ends the frame on the
-wire with at most the two bytes in its register slice, the padding of a
+wire with at most two further bytes of any value, the padding of a
 short frame, the FCS and the gap, about 64 byte times in all. That is
 shorter than the 640 ns (80 byte times) of a clk_core reset, so wire_free
 and the time base restart from 0 together.

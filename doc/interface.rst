@@ -87,7 +87,8 @@ out, and since reads have no side effects, words fetched past the end of a
 burst are simply dropped. A write word is taken at its eighth rising edge,
 and a partial word at CS_N rising is dropped. Written words wait in an
 8-entry FIFO until the register bus has taken them, and CS_N rising does not
-clear them. A word that finds the FIFO full is lost and sets IRQ_STATUS
+clear them. A read that follows writes still waiting in the FIFO is fetched
+after them and can be late. A word that finds the FIFO full is lost and sets IRQ_STATUS
 bit 18. Timing is given in Specification section 12.4.
 
 2.2 Register Bus

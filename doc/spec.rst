@@ -32,7 +32,11 @@ placed at 0x400000 as the golden image.
 
 The N6 receive MAC of port n checks preamble, SFD, FCS and length, strips
 preamble, SFD and FCS, and writes the frame into a receive FIFO that crosses
-from the port's receive clock to clk_core. The parser takes the stream key
+from the port's receive clock to clk_core. A frame is taken after any
+number of preamble bytes before its SFD, none included, and after a gap of
+any length, but an SFD straight after a gap of one byte time is missed when
+the frame before it was good and its length is not a multiple of four bytes.
+The parser takes the stream key
 (destination MAC, VLAN ID and PCP, 63 bits) from the first 16 bytes and
 issues a lookup to the stream table. VLAN IDs 0 and 4095 are ordinary key
 values, and DEI is ignored. The egress class is taken from PCP through the

@@ -591,10 +591,11 @@ Step   Condition for the frame to go on                            Reason
 2      at least 64 bytes with FCS                                  LENGTH
 3      EtherType 0x0800 and destination MAC equal to the port's    HEADER
        mac
-4      IPv4 version 4, IHL 5, header checksum good, destination    HEADER
-       the port's ipv4, MF clear and fragment offset 0 (DF
-       ignored), protocol 17, total length at least 44 and
-       14 + total length within the frame without FCS
+4      IPv4 version 4, IHL 5, ones' complement sum over the        HEADER
+       header 0xFFFF (IETF RFC 1071, section 1), destination the
+       port's ipv4, MF clear and fragment offset 0 (DF ignored),
+       protocol 17, total length at least 44 and 14 + total
+       length within the frame without FCS
 5      UDP destination port 2152 (source port, UDP length and      HEADER
        checksum not checked)
 6      GTP-U version 1, PT 1, message type 0xFF, E set (S and PN   HEADER
@@ -2012,6 +2013,7 @@ A Comparison of ZBT SRAMs and Late Write SRAMs (IDT AN-204)        Comparison
 IEEE 802.3                                                         clause 22.3.4, MDIO timing
 3GPP TS 29.281 (GTP-U)                                             5.1 header, 7.2 echo messages
 3GPP TS 38.415 (PDU session user plane protocol)                   5.5.2 PDU session container
+IETF RFC 1071 (Computing the Internet Checksum)                    1 checking a checksum
 IETF RFC 6864 (IPv4 ID field)                                      4.1 atomic datagrams
 =================================================================  ==========================================
 

@@ -97,9 +97,10 @@ bit 18. Timing is given in Specification section 12.4.
 Inside the card one register bus master in clk_core serves the host port,
 one access at a time, in the order the words arrive. Every slave
 acknowledges every access in its range, including unused offsets, which
-read 0 and ignore writes. Register reads have no side effects anywhere on
-the card. An access to a unit whose clock domain is in reset is held until
-the reset ends.
+read 0 and ignore writes. Addresses outside the ranges of section 3.1 are
+acknowledged, read 0 and ignore writes as well. Register reads have no side
+effects anywhere on the card. An access to a unit whose clock domain is in
+reset is held until the reset ends.
 
 ======================================================================
 3 Register Map

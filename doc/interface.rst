@@ -407,6 +407,7 @@ Bit    Source                                  Set while
 1      usage records pending (upgrade image)   record FIFO not empty
 7:2    unused                                  read 0
 15:8   receive clock of port n lost            active while the port's receive domain is held
+                                               for clock loss (CLOCK_LOST)
 16     N6 MDIO transfer done                   pulse at the end of the transfer
 17     N3 MDIO transfer done                   pulse at the end of the transfer
 18     host write word lost                    pulse when the host write FIFO was full

@@ -532,11 +532,11 @@ Command and rst_sram            The reset is granted only between two bursts of 
 rst_sram during a drain         A DELETE, MODIFY, BLOCK or UNBLOCK in its drain     6.10,     tb_stream_table
                                 goes on counting the drain in clk_core through a    13.1
                                 clk_sram reset and ends OK at the drain bound.
-Command just after a reset      A command given within three clk_core cycles of     3.3, 3.4  not tested
-                                the end of a clk_core or clk_sram reset, or while
-                                the table is cleared after a card reset, ends at
-                                once with NOT_READY and does nothing. The host
-                                gives it again.
+Command just after a reset      A command given while rst_sram is high, within      3.3, 3.4  not tested
+                                three clk_core cycles of the end of a clk_core or
+                                clk_sram reset, or while the table is cleared
+                                after a card reset, ends at once with NOT_READY
+                                and does nothing. The host gives it again.
 Lookup and a table reset        While the table is cleared after a card reset       3.3, 3.4  tb_stream_table,
                                 every lookup answers MISS without reading the                 sram_reset
                                 SRAM. Lookups waiting or in flight at a clk_sram

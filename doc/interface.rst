@@ -231,7 +231,9 @@ Offset     Name         Access  Reset       Content
                                             rx_er
 0xD0       RX_OVERFLOW  W0      0           spells of a full receive FIFO
 0xD4       CLOCK_LOSS   W0      0           receive clock losses
-0xD8       RX_STATUS    RO                  [0] receive clock lost now
+0xD8       RX_STATUS    RO                  [0] 1 from the loss of the receive clock until
+                                            the clock monitor releases the port, also while
+                                            STATUS[8 + n] shows the clock present again
 =========  ===========  ======  ==========  ================================================
 
 The registers of an N3 block (p = 4 to 7) are listed below. The receive

@@ -467,7 +467,7 @@ monitor in clk_core synchronizes. The sequence on a lost clock is:
    rst_rx[n] is asserted, the frame in progress is ended with an errored
    end and its buffer space returned, CLOCK_LOSS of the port counts the
    event, and the port's bit of IRQ_STATUS is set.
-2. While the clock is lost, RX_STATUS[0] of the port reads 1 and the
+2. Until the monitor releases the port, its RX_STATUS[0] reads 1 and the
    port's receive counters stay readable, because they are kept in
    clk_core.
 3. When toggle edges have been seen for 9,000 cycles (100 us) with no gap

@@ -72,6 +72,7 @@ module rgmii_rx #(
   logic        pending_valid;
   logic        first;
   logic        overflow_owed;
+  logic        cut_error;
 
   logic        room;
   logic        sfd_now;
@@ -91,7 +92,7 @@ module rgmii_rx #(
 
   always_ff @(posedge rx_clk or posedge rst_rx) begin
     if (rst_rx) begin
-      state         <= IDLE;
+      state         <= DISCARD;
       crc           <= CRC_INIT;
       count         <= '0;
       bad           <= 1'b0;
@@ -103,6 +104,7 @@ module rgmii_rx #(
       pending_valid <= 1'b0;
       first         <= 1'b1;
       overflow_owed <= 1'b0;
+      cut_error     <= 1'b0;
       fifo_wr       <= 1'b0;
       fifo_data     <= '0;
     end else begin
@@ -121,14 +123,15 @@ module rgmii_rx #(
               state         <= DISCARD;
               overflow_owed <= 1'b1;
             end
-          end else if (rx_byte == 8'h55) begin
+          end else if (rx_byte == 8'h55 || er) begin
             state <= PREAMBLE;
           end else begin
-            state <= DISCARD;
+            state     <= DISCARD;
+            cut_error <= bad;
           end
           crc           <= CRC_INIT;
           count         <= '0;
-          bad           <= 1'b0;
+          bad           <= dv && (bad || er);
           held          <= '0;
           fill          <= '0;
           pending_valid <= 1'b0;
@@ -175,6 +178,7 @@ module rgmii_rx #(
             end
           end else begin
             // End of frame
+            bad <= 1'b0;
             if (bad || crc != CRC_RESIDUE) begin
               fifo_wr   <= 1'b1;
               fifo_data <= error_word(REASON_RX_ERROR);
@@ -209,7 +213,17 @@ module rgmii_rx #(
 
         // Ignore the rest of the carrier
         default: begin
-          if (!dv) state <= IDLE;
+          bad <= 1'b0;
+          if (!dv) begin
+            state     <= IDLE;
+            cut_error <= 1'b0;
+            if (cut_error && fifo_free != '0) begin
+              fifo_wr   <= 1'b1;
+              fifo_data <= error_word(REASON_RX_ERROR);
+            end else if (cut_error) begin
+              overflow_owed <= 1'b1;
+            end
+          end
         end
 
       endcase

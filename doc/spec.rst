@@ -329,8 +329,9 @@ flip-flop.
 Reset           Clears                                         Seen by the other domains
 ==============  =============================================  =============================================
 rst_rx[n]       receive MAC n and its FIFO, the frame being    The lane stream of port n ends the open frame
-                received                                       with an errored end (RX_ERROR) and then stays
-                                                               idle.
+                received. The MAC ignores the rest of that     with an errored end (RX_ERROR) and then stays
+                frame and takes the next frame that starts     idle.
+                after RX_DV has been low.
 rst_core        lanes, meter pipeline, session access, egress  Lookups, meter operations and counter updates
                 write sides, transmit report crossings, every  in flight are lost. A stream command in
                 counter kept in clk_core, clock monitors,      progress reads ABORTED, and the engine makes
@@ -469,7 +470,8 @@ monitor in clk_core synchronizes. The sequence on a lost clock is:
 3. When toggle edges have been seen for 9,000 cycles (100 us) with no gap
    of 2 us, rst_rx[n] is released through the receive domain's
    synchronizer, the FIFO pointers restart from zero on both sides, and
-   reception resumes at the next SFD.
+   reception resumes with the next frame that starts after RX_DV has been
+   low.
 
 Transmission on the same port goes on throughout, because it runs on clk_tx.
 
@@ -582,8 +584,8 @@ echo requests leave this sequence at step 3 (section 4.4).
 =====  ==========================================================  ==========
 Step   Condition for the frame to go on                            Reason
 =====  ==========================================================  ==========
-1      FCS good, no rx_er or alignment error, at most 1,600        RX_ERROR
-       bytes with FCS
+1      FCS good, no rx_er from the first preamble byte on, no      RX_ERROR
+       alignment error, at most 1,600 bytes with FCS
 2      at least 64 bytes with FCS                                  LENGTH
 3      EtherType 0x0800 and destination MAC equal to the port's    HEADER
        mac

@@ -46,6 +46,14 @@ module regbus_master (
 
   sync_2ff select_sync (.clk(clk_core), .rst(rst_card_core), .d(!qspi_cs_n), .q(selected));
 
+  // rst_core is asserted at once by its reset synchronizer, so it is taken
+  // through a synchronizer of its own before state, bus_req and cmd_take see it
+  logic core_held;
+
+  sync_2ff #(.RESET_VALUE(1'b1)) core_sync (
+    .clk(clk_core), .rst(rst_card_core), .d(rst_core), .q(core_held)
+  );
+
   // The master sees only the card reset. While rst_core is asserted it holds
   // its access, so a host write of the core reset is never replayed or lost.
   always_ff @(posedge clk_core or posedge rst_card_core) begin
@@ -68,7 +76,7 @@ module regbus_master (
       unique case (state)
 
         IDLE: begin
-          if (cmd_valid && !cmd_take && !rst_core) begin
+          if (cmd_valid && !cmd_take && !core_held) begin
             bus_addr   <= cmd_address;
             bus_wdata  <= cmd_wdata;
             bus_we     <= cmd_write;
@@ -95,7 +103,7 @@ module regbus_master (
         READ_NEXT: begin
           if ((cmd_valid && !cmd_take) || burst_over) begin
             state <= IDLE;
-          end else if (resp_free > PREFETCH_FREE - 3'd1 && !resp_write && !rst_core) begin
+          end else if (resp_free > PREFETCH_FREE - 3'd1 && !resp_write && !core_held) begin
             bus_req <= 1'b1;
             state   <= READ_WAIT;
           end

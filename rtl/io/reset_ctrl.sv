@@ -75,10 +75,12 @@ module reset_ctrl #(
   sync_2ff quiesce_stage (.clk(osc_25), .rst(rst_card), .d(sram_quiesce_ack), .q(quiesce_ack_sync));
 
   state_t                             state;
-  logic [DOMAINS-1:0]                 pending, active;
+  logic [DOMAINS-1:0]                 pending, active, taken;
   logic [$clog2(PULSE_CYCLES + 1):0]  timer;
 
   // The held bus is stable while the synchronized request is high
+  assign taken = (request_sync && !request_ack) ? request_bits : '0;
+
   always_ff @(posedge osc_25 or posedge rst_card) begin
     if (rst_card) begin
       request_ack         <= 1'b0;
@@ -89,23 +91,30 @@ module reset_ctrl #(
       state               <= IDLE;
       sram_quiesce_req    <= 1'b0;
       sram_clear_on_start <= 1'b1;
+      waiting             <= '0;
     end else begin
+      // Read-back as a register equal to pending | active after the edge, so
+      // the clk_core synchronizer never takes a gap while a bit moves from
+      // pending to active
+      if (state == ASSERT && timer == $bits(timer)'(PULSE_CYCLES - 1)) waiting <= pending | taken;
+      else                                                                waiting <= pending | active | taken;
+
       if (request_sync && !request_ack) request_ack <= 1'b1;
       else if (!request_sync)           request_ack <= 1'b0;
 
       unique case (state)
         IDLE: begin
           pulse   <= '0;
-          pending <= pending | ((request_sync && !request_ack) ? request_bits : '0);
+          pending <= pending | taken;
           if (pending != '0) begin
             active  <= pending;
-            pending <= (request_sync && !request_ack) ? request_bits : '0;
+            pending <= taken;
             timer   <= '0;
             state   <= DELAY;
           end
         end
         DELAY: begin
-          pending <= pending | ((request_sync && !request_ack) ? request_bits : '0);
+          pending <= pending | taken;
           timer   <= timer + 1'b1;
           if (timer == $bits(timer)'(DELAY_CYCLES - 1)) begin
             timer            <= '0;
@@ -117,7 +126,7 @@ module reset_ctrl #(
         // The table grants the clk_sram reset between moves, after its
         // posted writes, so no entry is left torn
         QUIESCE: begin
-          pending <= pending | ((request_sync && !request_ack) ? request_bits : '0);
+          pending <= pending | taken;
           if (!active[SRAM] || quiesce_ack_sync) begin
             pulse <= active;
             state <= ASSERT;
@@ -126,7 +135,7 @@ module reset_ctrl #(
         end
 
         default: begin
-          pending <= pending | ((request_sync && !request_ack) ? request_bits : '0);
+          pending <= pending | taken;
           timer   <= timer + 1'b1;
           if (timer == $bits(timer)'(PULSE_CYCLES - 1)) begin
             pulse            <= '0;
@@ -139,6 +148,5 @@ module reset_ctrl #(
     end
   end
 
-  assign waiting = pending | active;
 
 endmodule

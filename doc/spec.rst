@@ -246,7 +246,8 @@ Lookup responses                      clk_sram, clk_core    Gray         6.7 ns
 Stream commands                       clk_core, clk_sram    handshake    6.7 ns
 Stream command results                clk_sram, clk_core    handshake    11.1 ns
 Table ready                           clk_sram, clk_core    level        11.1 ns
-Table link resets                     clk_core, clk_sram    reset        period
+Table link reset, clk_core half       clk_sram, clk_core    level        11.1 ns
+Table link reset, clk_sram half       clk_core, clk_sram    reset        period
 Descriptor write pointer, time base   clk_core, clk_tx      Gray         8.0 ns
 Class 0 hold                          clk_core, clk_tx      level        8.0 ns
 Age limit                             clk_core, clk_tx      handshake    8.0 ns
@@ -321,8 +322,9 @@ every ready it drives is low and its receive lane stream offers no word.
 Session requests carry no ready, and none is given in that cycle, because a
 lane asks for a session only after its receive port, held until the same
 edge, has delivered the first words of a frame. A register access is first
-sampled by a unit at the second edge after rst_core falls, because the
-register bus master holds it while rst_core is high and issues it from a
+sampled by a unit at the fourth edge after rst_core falls, because the
+register bus master takes rst_core through a two-stage synchronizer of its
+own, holds the access while that copy is high and issues it from a
 flip-flop.
 
 ==============  =============================================  =============================================

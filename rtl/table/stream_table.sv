@@ -66,15 +66,26 @@ module stream_table #(
   // --------------------------------------------------------------------------
   // Crossing resets
   // --------------------------------------------------------------------------
-  // Both halves of every crossing are reset when either domain is, so that
-  // neither side ever sees the other's pointers jump.
-  // They are also sampled as plain signals, which is safe after the synchronizer.
+  // Both halves of every crossing are reset when either domain is, the
+  // clk_core half first, so that neither side ever sees the other's pointers
+  // jump. The clk_core half is also sampled as a plain signal by logic that
+  // rst_sram does not clear, so a clk_sram reset reaches it through a
+  // synchronizer and a flip-flop and changes it only at a clk_core edge.
   /* verilator lint_off SYNCASYNCNET */
   logic link_rst_core, link_rst_sram;
   /* verilator lint_on SYNCASYNCNET */
+  logic sram_reset_core;
 
-  reset_sync link_core (.clk(clk_core), .rst_in(rst_core || rst_sram), .rst_out(link_rst_core));
-  reset_sync link_sram (.clk(clk_sram), .rst_in(rst_core || rst_sram), .rst_out(link_rst_sram));
+  sync_2ff #(.RESET_VALUE(1'b1)) sram_reset_seen (
+    .clk(clk_core), .rst(rst_core), .d(rst_sram), .q(sram_reset_core)
+  );
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) link_rst_core <= 1'b1;
+    else          link_rst_core <= sram_reset_core;
+  end
+
+  reset_sync link_sram (.clk(clk_sram), .rst_in(link_rst_core), .rst_out(link_rst_sram));
 
   // --------------------------------------------------------------------------
   // SRAM side reset

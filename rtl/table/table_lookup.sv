@@ -45,15 +45,19 @@ module table_lookup (
   // --------------------------------------------------------------------------
   // Work in flight when the clk_core side resets is marked with the old epoch
   // and dropped, because the hash pipeline and the SRAM reads run on.
-  logic link_rst_seen;
+  // The epoch outlives the link reset, which is asserted at once, so it
+  // counts the reset's synchronized copy.
+  logic link_rst_held, link_rst_seen;
+
+  sync_2ff link_stage (.clk, .rst, .d(link_rst), .q(link_rst_held));
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       epoch         <= '0;
       link_rst_seen <= 1'b0;
     end else begin
-      link_rst_seen <= link_rst;
-      if (link_rst && !link_rst_seen) epoch <= epoch + 1'b1;
+      link_rst_seen <= link_rst_held;
+      if (link_rst_held && !link_rst_seen) epoch <= epoch + 1'b1;
     end
   end
 

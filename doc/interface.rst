@@ -88,8 +88,8 @@ burst are simply dropped. A write word is taken at its eighth rising edge,
 and a partial word at CS_N rising is dropped. Written words wait in an
 8-entry FIFO until the register bus has taken them, and CS_N rising does not
 clear them. A read that follows writes still waiting in the FIFO is fetched
-after them and can be late. A word that finds the FIFO full is lost and sets IRQ_STATUS
-bit 18. Timing is given in Specification section 12.4.
+after them and can be late. A word that finds the FIFO full is lost and
+sets IRQ_STATUS bit 18. Timing is given in Specification section 12.4.
 
 2.2 Register Bus
 ================
@@ -224,9 +224,9 @@ Offset     Name         Access  Reset       Content
                                             LENGTH)
 0xC4       RX_BYTES     W0      0           bytes of the frames in RX_FRAMES, destination
                                             address to FCS
-0xC8       RX_ERRORS    W0      0           frames of any length with a bad FCS or rx_er, a
-                                            frame cut by RX_DV falling included, and giant
-                                            frames
+0xC8       RX_ERRORS    W0      0           frames of any length with a bad FCS or with
+                                            rx_er from the first preamble byte on, a frame
+                                            cut by RX_DV falling included, and giant frames
 0xCC       RX_RUNTS     W0      0           frames under 64 bytes with a good FCS and no
                                             rx_er
 0xD0       RX_OVERFLOW  W0      0           spells of a full receive FIFO
@@ -264,9 +264,9 @@ replies sent on the port, and N6 TX_FRAMES and TX_BYTES the uplink frames,
 each with max(L, 60) + 4 bytes. A frame is counted once the MAC has taken
 its last byte, also when a transmit reset then cuts its padding or FCS
 (Specification section 3.4). A preamble with no SFD is ignored and not
-counted. Drop reasons that cannot occur in a block
-read 0 and ignore writes. These are reasons 11 to 13 in an N6 block and 3
-to 6 in an N3 block. After a clk_core reset the counters are cleared within
+counted, unless rx_er was asserted in it, which counts one RX_ERRORS. Drop
+reasons that cannot occur in a block read 0 and ignore writes. These are
+reasons 11 to 13 in an N6 block and 3 to 6 in an N3 block. After a clk_core reset the counters are cleared within
 32 clk_core cycles, during which the lane takes no frame, a read of a
 drop or transmit counter (0x38 to 0x74) answers 0 and a write to one waits
 for the clear to end. The receive counters (0xC0 to 0xD4) are already

@@ -68,8 +68,7 @@
   int            clear_arrived     [5];
   bit            clear_arrived_in  [5];
 
-  // Messages count cycles from the first edge that samples rst_core low, at
-  // which the master issues an access it held through the reset
+  // Messages count cycles from the first edge that samples rst_core low
   always @(posedge dut.clk_core) begin
     clear_port_t ports [4];
     bit          clearing;
@@ -175,14 +174,17 @@
       fail($sformatf("%s: %s, expected to arrive inside the clear", what, clear_where(found)));
   endfunction
 
-  // An access held through the reset is issued by the master at the first
-  // edge after rst_core falls, and seen by the bus from the next cycle
+  // An access held through the reset is issued by the master at the third
+  // edge after rst_core falls, once its own synchronizer has seen the fall,
+  // and seen by the bus from the next cycle
+  localparam int CLEAR_FIRST_ISSUE = 3;
+
   function automatic void clear_first(logic [23:0] address, bit write, string what);
     clear_access_t found;
     if (!clear_find(-1, address, write, what, found)) return;
-    if (found.arrived != clear_release + 1)
-      fail($sformatf("%s: %s, expected to be issued in the first cycle after the reset", what,
-                     clear_where(found)));
+    if (found.arrived != clear_release + CLEAR_FIRST_ISSUE)
+      fail($sformatf("%s: %s, expected to be issued in cycle %0d after the reset", what,
+                     clear_where(found), CLEAR_FIRST_ISSUE));
   endfunction
 
   // ==========================================================================

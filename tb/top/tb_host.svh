@@ -460,10 +460,7 @@
   // Ports, peers, sessions, one generous profile and the given streams. Only
   // streams whose PCP is set in pcp_mask are installed, which saves the time
   // of streams that a test never sends.
-  task automatic setup_card(int stream_count, int session_count = 16, int meter_count = 16,
-                            logic [7:0] pcp_mask = 8'hFF);
-    int preload;
-    card_reset();
+  task automatic configure_card(int session_count = 16, int meter_count = 16);
     set_ports();
     for (int p = 0; p < PEERS_USED; p++) set_peer(p, standard_peer_ipv4(p), standard_peer_mac(p));
     for (int s = 0; s < session_count; s++)
@@ -471,6 +468,13 @@
     set_profile(0, 32000, 32000, 65535, 65535);
     for (int m = 0; m < meter_count; m++) set_meter(m, 0, 65535 << 8, 65535 << 8);
     note("ports, peers, sessions and meters set");
+  endtask
+
+  task automatic setup_card(int stream_count, int session_count = 16, int meter_count = 16,
+                            logic [7:0] pcp_mask = 8'hFF);
+    int preload;
+    card_reset();
+    configure_card(session_count, meter_count);
 
     // Streams, the first ones preloaded when asked for
     if (!$value$plusargs("preload=%d", preload)) preload = 0;

@@ -234,6 +234,10 @@ long long tb_model_find_moving_key(int seed) {
   return -1;
 }
 
+int tb_model_slot(long long key, int way) {
+  return int(upf::hash_slot(way, uint64_t(key) & upf::kKeyMask));
+}
+
 long long tb_model_occupant(long long key, int way) {
   const upf::Slot& slot = card().table().slot(way, upf::hash_slot(way, uint64_t(key) & upf::kKeyMask));
   return slot.valid ? (long long)slot.key : -1;

@@ -31,6 +31,7 @@ package tb_model_pkg;
   import "DPI-C" function int tb_model_delete(input longint key);
   import "DPI-C" function int tb_model_block(input longint key, input int blocked);
   import "DPI-C" function longint tb_model_find_moving_key(input int seed);
+  import "DPI-C" function int tb_model_slot(input longint key, input int way);
   import "DPI-C" function longint tb_model_occupant(input longint key, input int way);
   import "DPI-C" function int tb_model_last_moves();
   import "DPI-C" function longint tb_model_sram_word(input int address);

@@ -43,6 +43,10 @@ package tb_regs_pkg;
 
   localparam int IRQ_REFUSED    = 0;
   localparam int IRQ_CLOCK_LOSS = 8;
+  localparam int IRQ_MDIO_N6    = 16;
+  localparam int IRQ_MDIO_N3    = 17;
+  localparam int IRQ_WORD_LOST  = 18;
+  localparam int IRQ_READ_LATE  = 19;
 
   // --------------------------------------------------------------------------
   // Stream commands

@@ -545,6 +545,8 @@
   endtask
 
   `include "tb_tests_control.svh"
+  `include "tb_tests_table_clear.svh"
+  `include "tb_tests_reads.svh"
 
   // ==========================================================================
   // resets
@@ -1025,6 +1027,8 @@
       "qspi_burst":      fork test_qspi_burst(); join
       "resets":          fork test_resets(); join
       "clock_loss":      fork test_clock_loss(); join
+      "clear_sram_reset": fork test_clear_sram_reset(); join
+      "read_budget":     fork test_read_budget(); join
       "phy_loopback":    fork test_phy_loopback(); join
       "qspi_loopback":   fork test_qspi_loopback(); join
       "model_print":     fork test_model_print(); join

@@ -16,11 +16,6 @@
   localparam logic [23:0] REG_CMD_IRQ       = 24'h000134;
   localparam logic [23:0] REG_CMD_CHAIN_MAX = 24'h000138;
 
-  localparam int IRQ_MDIO_N6   = 16;
-  localparam int IRQ_MDIO_N3   = 17;
-  localparam int IRQ_WORD_LOST = 18;
-  localparam int IRQ_READ_LATE = 19;
-
   localparam int STATUS_BAD_OPCODE = 7;
 
   // ==========================================================================

@@ -8,11 +8,12 @@ VERILATOR  ?= verilator
 UNIT_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3
 
 METER_SOURCES   := rtl/common/reset_local.sv rtl/meter/meter_bank.sv tb/unit/meter/tb_meter_bank.sv
+READS_SOURCES   := rtl/common/reset_local.sv rtl/meter/meter_bank.sv tb/unit/meter/tb_meter_reads.sv
 SESSION_SOURCES := rtl/common/reset_local.sv rtl/session/session_table.sv tb/unit/session/tb_session_table.sv
 
-.PHONY: unit-meter-session unit-meter unit-session unit-four-state
+.PHONY: unit-meter-session unit-meter unit-meter-reads unit-session unit-four-state
 
-unit-meter-session: unit-meter unit-session unit-four-state
+unit-meter-session: unit-meter unit-meter-reads unit-session unit-four-state
 
 # Short ticks with now near its wrap, then the shipping tick of 90 cycles.
 unit-meter: $(METER_SOURCES)
@@ -23,6 +24,13 @@ unit-meter: $(METER_SOURCES)
 	$(VERILATOR) $(UNIT_FLAGS) --top-module tb_meter_bank -GCYCLES_PER_TICK=90 -GNOW_RESET=16\'hE000 \
 	    -Mdir $(UNIT_BUILD)/meter_ship -o tb_meter_bank $(METER_SOURCES)
 	$(UNIT_BUILD)/meter_ship/tb_meter_bank +seed=$(SEED) +verilator+quiet
+
+# Host read bursts at the shipping tick, timed against the read budget
+unit-meter-reads: $(READS_SOURCES)
+	mkdir -p $(UNIT_BUILD)
+	$(VERILATOR) $(UNIT_FLAGS) --top-module tb_meter_reads -Mdir $(UNIT_BUILD)/meter_reads \
+	    -o tb_meter_reads $(READS_SOURCES)
+	$(UNIT_BUILD)/meter_reads/tb_meter_reads +verilator+quiet
 
 unit-session: $(SESSION_SOURCES)
 	mkdir -p $(UNIT_BUILD)

@@ -13,6 +13,7 @@ module tb_stream_table;
   parameter int  SEED        = 1;
   parameter int  MODEL_RD_LAT = SRAM_RD_LAT;
   parameter int  FILL_STREAMS = 0;
+  parameter bit  CLEAR_CUTS   = 1'b0;
 
   `include "hash_consts.svh"
 
@@ -1174,6 +1175,58 @@ module tb_stream_table;
   endtask
 
   // --------------------------------------------------------------------------
+  // clk_sram reset inside the start-up clear
+  // --------------------------------------------------------------------------
+  // The table is restarted as a card reset restarts it, with the clear
+  // requested, and a clk_sram reset is then asked for inside the clear. The
+  // testbench answers the grant as the reset controller does, dropping the
+  // clear request once the grant is seen. Every word of the region must be
+  // written by the time the table reports ready.
+  localparam logic [35:0] CLEAR_MARK = 36'h0_0000_0A5A;
+
+  task automatic clear_cut(int delay);
+    int  left = 0;
+    int  first_left = -1;
+    time released, granted, ready;
+
+    @(posedge clk_sram);
+    rst_sram       <= 1'b1;
+    clear_on_start <= 1'b1;
+    for (int address = 0; address < CLEAR_WORDS; address++) begin
+      sram.memory[address]  = CLEAR_MARK;
+      sram.written[address] = 1'b1;
+    end
+    repeat (8) @(posedge clk_sram);
+    rst_sram <= 1'b0;
+    released = $time;
+
+    repeat (delay) @(posedge clk_sram);
+    check(!table_ready, $sformatf("table not ready %0d cycles into the clear", delay));
+    quiesce_req <= 1'b1;
+    wait (quiesce_gnt);
+    granted        = $time;
+    clear_on_start <= 1'b0;
+    pulse_sram_reset();
+
+    wait (table_ready);
+    ready = $time;
+    for (int address = 0; address < CLEAR_WORDS; address++)
+      if (sram.memory[address] !== '0) begin
+        if (first_left < 0) first_left = address;
+        left++;
+      end
+    check(left == 0, $sformatf("%0d of %0d words not cleared when the table is ready, from word %0d",
+                               left, CLEAR_WORDS, first_left));
+    $display("clk_sram reset asked %0d cycles into the clear: granted at %0.2f us, ready at %0.2f us, %0d words left",
+             delay, (granted - released) / 1.0e6, (ready - released) / 1.0e6, left);
+  endtask
+
+  task automatic clear_cut_sequence();
+    int delays[3] = '{CLEAR_WORDS / 10, CLEAR_WORDS / 2, CLEAR_WORDS * 9 / 10};
+    foreach (delays[i]) clear_cut(delays[i]);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
   initial begin
@@ -1193,8 +1246,9 @@ module tb_stream_table;
     check(ready_at >= time'(CLEAR_WORDS) * 6666 / 1000, "clear takes one write per word");
     $display("table ready at %0t after clearing %0d words", ready_at, CLEAR_WORDS);
 
-    if (FILL_STREAMS > 0) fill_sequence();
-    else                  maintenance_sequence();
+    if (CLEAR_CUTS)            clear_cut_sequence();
+    else if (FILL_STREAMS > 0) fill_sequence();
+    else                       maintenance_sequence();
     lookups_on = 1'b0;
     repeat (400) @(posedge clk_core);
 

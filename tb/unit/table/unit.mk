@@ -33,15 +33,18 @@ TABLE_VERILATOR := verilator --binary --timing -j $(TABLE_JOBS) --timescale 1ns/
 
 # Full configuration, then one that allows a single move so that the
 # two-move insertion is refused, then a fill of the whole table against the
-# model with a copy left by a clk_sram reset on the way
+# model with a copy left by a clk_sram reset on the way, and clk_sram resets
+# inside a start-up clear cut to 4,096 words
 table-unit: $(TABLE_BUILD)/main/tb_stream_table $(TABLE_BUILD)/refuse/tb_stream_table \
-            $(TABLE_BUILD)/fill/tb_stream_table
+            $(TABLE_BUILD)/fill/tb_stream_table $(TABLE_BUILD)/clearcut/tb_stream_table
 	$(TABLE_BUILD)/main/tb_stream_table | tee $(TABLE_BUILD)/main.log
 	tail -n 1 $(TABLE_BUILD)/main.log | grep -q ' 0 failed$$'
 	$(TABLE_BUILD)/refuse/tb_stream_table | tee $(TABLE_BUILD)/refuse.log
 	tail -n 1 $(TABLE_BUILD)/refuse.log | grep -q ' 0 failed$$'
 	$(TABLE_BUILD)/fill/tb_stream_table | tee $(TABLE_BUILD)/fill.log
 	tail -n 1 $(TABLE_BUILD)/fill.log | grep -q ' 0 failed$$'
+	$(TABLE_BUILD)/clearcut/tb_stream_table | tee $(TABLE_BUILD)/clearcut.log
+	tail -n 1 $(TABLE_BUILD)/clearcut.log | grep -q ' 0 failed$$'
 
 $(TABLE_BUILD)/main/tb_stream_table: $(TABLE_DEPENDS)
 	mkdir -p $(TABLE_BUILD)/main
@@ -55,6 +58,11 @@ $(TABLE_BUILD)/refuse/tb_stream_table: $(TABLE_DEPENDS)
 $(TABLE_BUILD)/fill/tb_stream_table: $(TABLE_DEPENDS)
 	mkdir -p $(TABLE_BUILD)/fill
 	$(TABLE_VERILATOR) -GFILL_STREAMS=32768 -Mdir $(TABLE_BUILD)/fill -o tb_stream_table \
+	  $(TABLE_SOURCES) $(TABLE_MODEL)
+
+$(TABLE_BUILD)/clearcut/tb_stream_table: $(TABLE_DEPENDS)
+	mkdir -p $(TABLE_BUILD)/clearcut
+	$(TABLE_VERILATOR) -GCLEAR_WORDS=4096 -GCLEAR_CUTS=1 -Mdir $(TABLE_BUILD)/clearcut -o tb_stream_table \
 	  $(TABLE_SOURCES) $(TABLE_MODEL)
 
 # The SRAM model is built one cycle slower than the controller, which must

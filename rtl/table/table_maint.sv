@@ -215,17 +215,29 @@ module table_maint #(
   // --------------------------------------------------------------------------
   // Reads and writes leave through registers, so the scheduler sees only
   // flip-flops. A write still in its output register counts as posted.
-  logic safe_point, write_go, writes_done, quiesce;
+  logic safe_point, write_go, writes_done, quiesce, go;
 
-  // The request is registered next to the engine, because it reaches most
-  // of the state decode
   always_ff @(posedge clk or posedge rst) begin
     if (rst) quiesce <= 1'b0;
     else     quiesce <= quiesce_req;
   end
 
-  assign safe_point  = state == S_READY || state == S_MOVE || state == S_CLEAR || state == S_START;
-  assign write_go    = write_room && ((state == S_WRITE) || ((state == S_CLEAR) && !quiesce));
+  // A command start and a move act on go, one cycle after the request is
+  // sampled, so the request's route ends at this flip-flop and not at the
+  // wide enables of the command registers. A start or move taken in the
+  // cycle in which the request rises ends the quiet run before the grant
+  // counts out, so it is harmless.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) go <= 1'b0;
+    else     go <= !quiesce && !go && ((state == S_READY && command_pending) || state == S_MOVE);
+  end
+
+  // The grant is never given before or during the start-up clear, and the
+  // clear runs on under a held request. A clk_sram reset therefore waits for
+  // the clear, which the reset would otherwise end with the table reported
+  // ready.
+  assign safe_point  = state == S_READY || state == S_MOVE;
+  assign write_go    = write_room && ((state == S_WRITE) || (state == S_CLEAR));
   assign writes_done = write_idle && !write_push;
 
   // The last write is still in the scheduler's command register and the pad
@@ -236,9 +248,9 @@ module table_maint #(
   // The quiet condition is registered beside the engine and counted from
   // there, so the grant flip-flop, which the reset controller reads in
   // another clock, sees only flip-flops wherever it is placed. The grant
-  // then comes one cycle later than the count alone would give; once the
-  // engine is quiet under a held request it stays quiet, because nothing
-  // starts while the request is high.
+  // then comes one cycle later than the count alone would give. From its
+  // second quiet cycle under a held request the engine stays quiet, because
+  // go stays low while the request is high.
   logic       quiet, quiet_seen;
   logic [2:0] quiet_cycles;
 
@@ -298,7 +310,7 @@ module table_maint #(
 
   assign drain_way  = !ways_left[0];
   assign load_drain = (state == S_WRITE_DRAIN) && !op_insert && (ways_left != 2'b00);
-  assign load_new   = (state == S_MOVE) && !quiesce && move_first;
+  assign load_new   = (state == S_MOVE) && go && move_first;
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
@@ -469,9 +481,9 @@ module table_maint #(
         // Command start. A command cut by a clk_core reset before it started
         // is dropped here.
         S_READY: begin
-          if (command_pending && !quiesce && buffer_cut) begin
+          if (go && buffer_cut) begin
             command_pending <= command_valid;
-          end else if (command_pending && !quiesce) begin
+          end else if (go) begin
             command_pending <= command_valid;
             command_cut     <= 1'b0;
             command_held    <= command_buffer;
@@ -678,7 +690,7 @@ module table_maint #(
 
         // Moves from the far end, then the new entry into the first slot
         S_MOVE: begin
-          if (!quiesce) begin
+          if (go) begin
             if (command_cut) begin
               state <= S_DONE;
             end else if (move_first) begin

@@ -529,10 +529,9 @@ module meter_bank #(
     if (staged_pbs) next_profile.pbs = shadow_pbs;
   end
 
-  // A read returns the state left by every operation granted before it.
   always_ff @(posedge clk_core) begin
-    result_state   <= stage[8].kind == OP_STATE_READ ? current : next_state;
-    result_profile <= stage[8].kind == OP_PROFILE_READ ? profile[8] : next_profile;
+    result_state   <= next_state;
+    result_profile <= next_profile;
     result_color   <= next_color;
   end
 
@@ -550,23 +549,54 @@ module meter_bank #(
       mt_rsp_color[i] <= result_color;
   end
 
-  assign host_done = stage[DEPTH].valid && stage[DEPTH].kind != OP_METER && stage[DEPTH].kind != OP_REFRESH;
+  // --------------------------------------------------------------------------
+  // Host answers
+  // --------------------------------------------------------------------------
+  // Reads are answered early to keep the register read rate, a state read
+  // from stage 3 and a profile read from the profile EBR at stage 4. A
+  // state read takes the EBR word with the writes that landed after its
+  // read and the result about to be written, so it sees every operation
+  // granted six or more cycles before it. The five granted after those are
+  // still in flight and fall after the read. Profiles change only by host
+  // commits, which are written before their acknowledge.
+  logic   state_answer, profile_answer, write_done;
+  logic   recent_result, recent_first, recent_second;
+  state_t host_state;
+
+  always_ff @(posedge clk_core) begin
+    recent_result <= writes_state(stage[8].valid, stage[8].kind) && stage[8].meter == stage[2].meter;
+    recent_first  <= writes_state(stage[9].valid, stage[9].kind) && stage[9].meter == stage[2].meter;
+    recent_second <= history_write[1] && history_meter[1] == stage[2].meter;
+  end
+
+  always_comb begin
+    host_state = ebr_state[3];
+    if (recent_second) host_state = history_state[2];
+    if (recent_first)  host_state = history_state[1];
+    if (recent_result) host_state = result_state;
+  end
+
+  assign state_answer   = stage[3].valid && stage[3].kind == OP_STATE_READ;
+  assign profile_answer = stage[4].valid && stage[4].kind == OP_PROFILE_READ;
+  assign write_done     = stage[DEPTH].valid && (stage[DEPTH].kind == OP_STATE_WRITE ||
+                                                 stage[DEPTH].kind == OP_PROFILE_WRITE);
+  assign host_done      = state_answer || profile_answer || write_done;
 
   always_comb begin
     host_result = '0;
-    if (stage[DEPTH].kind == OP_STATE_READ)
+    if (state_answer)
       case (host_word)
-        2'd0: host_result[7:0]  = result_state.profile;
-        2'd1: host_result[23:0] = result_state.tc;
-        2'd2: host_result[23:0] = result_state.tp;
-        2'd3: host_result[15:0] = result_state.last;
+        2'd0: host_result[7:0]  = host_state.profile;
+        2'd1: host_result[23:0] = host_state.tc;
+        2'd2: host_result[23:0] = host_state.tp;
+        2'd3: host_result[15:0] = host_state.last;
       endcase
-    else if (stage[DEPTH].kind == OP_PROFILE_READ)
+    else if (profile_answer)
       case (host_word)
-        2'd0: host_result[19:0] = result_profile.cir;
-        2'd1: host_result[19:0] = result_profile.pir;
-        2'd2: host_result[15:0] = result_profile.cbs;
-        2'd3: host_result[15:0] = result_profile.pbs;
+        2'd0: host_result[19:0] = profile_read.cir;
+        2'd1: host_result[19:0] = profile_read.pir;
+        2'd2: host_result[15:0] = profile_read.cbs;
+        2'd3: host_result[15:0] = profile_read.pbs;
       endcase
   end
 

@@ -157,15 +157,6 @@ module tb_meter_bank #(
         staged_tc = 0;
         staged_tp = 0;
       end
-      3: begin
-        case (int'(dut.host_word))
-          0: host_expect = model_prof[m];
-          1: host_expect = int'(model_tc[m]);
-          2: host_expect = int'(model_tp[m]);
-          default: host_expect = model_last[m];
-        endcase
-        host_expect_set = 1;
-      end
       4: begin
         model_cir[m] = longint'(host_word0 & 20'hFFFFF);
         if (staged_pir) model_pir[m] = longint'(shadow_pir);
@@ -175,16 +166,28 @@ module tb_meter_bank #(
         staged_cbs = 0;
         staged_pbs = 0;
       end
-      default: begin
-        case (int'(dut.host_word))
-          0: host_expect = int'(model_cir[m]);
-          1: host_expect = int'(model_pir[m]);
-          2: host_expect = int'(model_cbs[m]);
-          default: host_expect = int'(model_pbs[m]);
-        endcase
-        host_expect_set = 1;
-      end
+      default: ;
     endcase
+  endtask
+
+  // A state read is answered from stage 3, with every operation that has
+  // reached the last stage by then, and a profile read from stage 4.
+  task automatic answer(int kind, int m);
+    if (kind == 3)
+      case (int'(dut.host_word))
+        0: host_expect = model_prof[m];
+        1: host_expect = int'(model_tc[m]);
+        2: host_expect = int'(model_tp[m]);
+        default: host_expect = model_last[m];
+      endcase
+    else
+      case (int'(dut.host_word))
+        0: host_expect = int'(model_cir[m]);
+        1: host_expect = int'(model_pir[m]);
+        2: host_expect = int'(model_cbs[m]);
+        default: host_expect = int'(model_pbs[m]);
+      endcase
+    host_expect_set = 1;
   endtask
 
   bit was_reset = 1;
@@ -244,6 +247,10 @@ module tb_meter_bank #(
       if (dut.stage[9].valid)
         complete(int'(dut.stage[9].kind), int'(dut.stage[9].meter), int'(dut.stage[9].bytes),
                  int'(dut.stage[9].requester), int'(dut.stage[9].now));
+      if (dut.stage[3].valid && dut.stage[3].kind == 3'd3)
+        answer(3, int'(dut.stage[3].meter));
+      if (dut.stage[4].valid && dut.stage[4].kind == 3'd5)
+        answer(5, int'(dut.stage[4].meter));
 
       // responses
       for (int i = 0; i < 8; i++)
@@ -299,16 +306,37 @@ module tb_meter_bank #(
   // --------------------------------------------------------------------------
   // Register bus host
   // --------------------------------------------------------------------------
+  // Cycles from the request to the acknowledge, as the tap presents them.
+  // A refresh granted first adds one.
+  localparam int STATE_READ_CYCLES   = 7;
+  localparam int PROFILE_READ_CYCLES = 8;
+
+  int slowest_state_read   = 0;
+  int slowest_profile_read = 0;
+
   task automatic bus(bit write, int address, int data, output int result);
+    int cycles;
     @(negedge clk);
     rb_req   = 1'b1;
     rb_we    = write;
     rb_addr  = address[23:2];
     rb_wdata = data;
-    do @(posedge clk); while (!rb_ack);
+    cycles   = 0;
+    do begin
+      @(posedge clk);
+      cycles++;
+    end while (!rb_ack);
     result = int'(rb_rdata);
     @(negedge clk);
     rb_req = 1'b0;
+    if (!write && address >= 32'h060000 && address < 32'h080000) begin
+      check(cycles <= STATE_READ_CYCLES, $sformatf("state read %06x took %0d cycles", address, cycles));
+      if (cycles > slowest_state_read) slowest_state_read = cycles;
+    end
+    if (!write && address >= 32'h040000 && address < 32'h041000) begin
+      check(cycles <= PROFILE_READ_CYCLES, $sformatf("profile read %06x took %0d cycles", address, cycles));
+      if (cycles > slowest_profile_read) slowest_profile_read = cycles;
+    end
   endtask
 
   task automatic stage_word(int address, int data);
@@ -450,6 +478,8 @@ module tb_meter_bank #(
     $display("green %0d, yellow %0d, red %0d, writes within 9 cycles of the last on one meter %0d",
              colors[0], colors[1], colors[2], close_pairs);
     $display("worst refresh gap %0d ticks, %0d ticks, %0d cycles, %0d resets", worst_gap, ticks, cycle, resets);
+    $display("slowest state read %0d cycles, slowest profile read %0d cycles", slowest_state_read,
+             slowest_profile_read);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       exit(1);

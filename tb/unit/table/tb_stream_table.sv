@@ -1218,7 +1218,7 @@ module tb_stream_table;
     check(left == 0, $sformatf("%0d of %0d words not cleared when the table is ready, from word %0d",
                                left, CLEAR_WORDS, first_left));
     $display("clk_sram reset asked %0d cycles into the clear: granted at %0.2f us, ready at %0.2f us, %0d words left",
-             delay, (granted - released) / 1.0e6, (ready - released) / 1.0e6, left);
+             delay, (granted - released) / 1000.0, (ready - released) / 1000.0, left);
   endtask
 
   task automatic clear_cut_sequence();

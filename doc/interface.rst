@@ -474,7 +474,8 @@ Access cut by rst_core          An access still in progress behind the core     
                                 staged, because the reset has emptied the shadow.
 Accesses after RESET_REQUEST    The reset starts 8 to 10 osc_25 cycles after the    3.4       not tested
                                 reset controller takes the request, some 0.3 to
-                                0.4 us after the request write completes. Accesses
+                                0.4 us after the request write completes, or for
+                                clk_sram once the table has acknowledged. Accesses
                                 that reach the register bus in that time are made
                                 before the reset, and a clk_core reset then clears
                                 the counters, staged words and stream command
@@ -525,6 +526,13 @@ Command just after a reset      A command given within three clk_core cycles of 
                                 the table is cleared after a card reset, ends at
                                 once with NOT_READY and does nothing. The host
                                 gives it again.
+clk_sram reset in the clear     A clk_sram reset requested while the table is       3.3, 3.4  not tested
+                                cleared after a card reset waits for the end of
+                                the clear, up to 3.5 ms, with every reset issued
+                                with it. RESET_REQUEST reads its bits as 1 until
+                                then, and table ready (STATUS[9]) reads 1 only
+                                after the whole clear. A clk_core reset leaves the
+                                clear running, and a card reset starts it again.
 Lookup and a table reset        While the table is cleared after a card reset       3.3, 3.4  tb_stream_table,
                                 every lookup answers MISS without reading the                 sram_reset
                                 SRAM. Lookups waiting or in flight at a clk_sram
@@ -711,10 +719,13 @@ Requests on one meter           In one cycle the refresh goes first, then a host
 Refresh and a frame             Both are pipeline operations in grant order. A      7.2       tb_meter_bank
                                 refresh changes no color, because it only moves
                                 tokens forward to the current tick.
-Host read and frames            Each read is one pipeline operation and returns     7.2       tb_meter_bank
-                                the word as left by every operation granted before
-                                it. Words of one meter read one after another can
-                                fall on either side of a frame.
+Host read and frames            Each read is one pipeline operation. A state read   7.2       tb_meter_bank
+                                returns the word as left by every operation granted
+                                six or more cycles before it, and the operations of
+                                the five cycles after those fall after it. A
+                                profile read returns the last commit. Words of one
+                                meter read one after another can fall on either
+                                side of a frame.
 ==============================  ==================================================  ========  ==================
 
 8.8 Sessions and Peers

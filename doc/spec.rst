@@ -278,11 +278,14 @@ After a card reset every register holds its reset value, every port is empty
 and every counter is zero. The stream table region of the SRAM (524,288
 words) is cleared before the first lookup, which takes 3.5 ms at one write
 per clk_sram cycle. Until the clear ends every lookup answers a miss without
-reading the SRAM, and stream commands end at once with NOT_READY. The stream
-counter region is not cleared, and an INSERT clears its handle's two counter
-words before it writes the entry. Sessions, peers, meters and profiles are
-not cleared by hardware, so the host must write every entry it uses after a
-card reset, and every session it does not use with valid = 0.
+reading the SRAM, and stream commands end at once with NOT_READY. Only a
+further card reset stops the clear, and it starts again from word 0. A
+clk_core reset does not reach it, and a clk_sram reset requested during it
+waits for its end (section 3.4). The stream counter region is not cleared,
+and an INSERT clears its handle's two counter words before it writes the
+entry. Sessions, peers, meters and profiles are not cleared by hardware, so
+the host must write every entry it uses after a card reset, and every
+session it does not use with valid = 0.
 
 3.4 Domain Resets
 =================
@@ -295,8 +298,14 @@ has completed before the reset starts. A clk_sram request first asks the
 stream table to quiesce. The table finishes its current move, makes its
 posted writes, waits four clk_sram cycles for the last of them to leave the
 pads, holds every further table write and acknowledges, and only
-then is rst_sram issued, so no entry is torn. The receive clock monitor also
-resets a receive domain (section 3.5).
+then is rst_sram issued, so no entry is torn. The table never acknowledges
+before or during its clear after a card reset, because a clk_sram reset
+would end the clear with the table reported ready. A clk_sram request made
+during the clear therefore waits up to 3.5 ms, together with every domain
+reset issued with it, and its bit of RESET_REQUEST reads 1 until the reset
+has run. The reset controller stops asking for the clear when it issues the
+first clk_sram reset, which the acknowledge places after the clear. The
+receive clock monitor also resets a receive domain (section 3.5).
 
 No port accepts a transfer while the logic behind it is in reset. A receive
 MAC in reset ignores RX_CTL, a FIFO or handshake whose far side is in reset
@@ -1045,7 +1054,26 @@ A host write of a meter's state sets tc, tp and profile, and sets last to
 the tick of the cycle in which the commit is granted. A host write of a
 profile replaces its four fields at once. Both enter the pipeline as one
 operation from the shadow of section 8.4, so no frame sees a half-written
-meter or profile. Meter state and profiles are kept by a clk_core reset, but
+meter or profile. Writes are acknowledged when they leave the last stage.
+
+Host reads are answered before the last stage, so that a burst keeps the
+register read rate of section 12.4. A state read is answered from stage 3
+with the EBR word, over which the result about to be written and the two
+results written since its EBR read are forwarded. It returns the state left
+by every operation granted six or more cycles before it, and the five
+operations granted after those are ordered after the read. A profile read
+is answered from the profile EBR at stage 4, since profiles change only by
+host commits, which hold the issue until they are written. The cycles from
+request to acknowledge are listed below.
+
+=============  ======================  ==============================
+Read           Request to acknowledge  With the refresh granted first
+=============  ======================  ==============================
+Meter state    5 clk_core cycles       6 clk_core cycles
+Profile        6 clk_core cycles       7 clk_core cycles
+=============  ======================  ==============================
+
+Meter state and profiles are kept by a clk_core reset, but
 the time base restarts at 0, so the first operation on a meter after the
 reset may fill its token counts up to cbs and pbs.
 
@@ -1773,9 +1801,12 @@ Margin                                                       37.8
 Fetches are serial on the one register bus, so word k of a burst must be
 usable 320 + 160 k ns after the address edge. A register slave must
 therefore sustain one read every 12 clk_core cycles and answer the first
-within 14. A session burst locks to its slot period of 9 cycles (100 ns per
-word), and the loop from one host slot to the next read fills that period
-with no cycle to spare, so nothing can be added to the session read path.
+within 14. The bus master and the bridge slice add 5 cycles between a
+slave's acknowledge and its next request. A session burst locks to its slot
+period of 9 cycles (100 ns per word), and the loop from one host slot to the
+next read fills that period with no cycle to spare, so nothing can be added
+to the session read path. A meter state burst takes 10 cycles a word and a
+profile burst 11, one more when the refresh is granted first (section 7.2).
 A word that is still late reads 0xFFFFFFFF, its fetch is dropped on
 arrival, every later word reads its own value, and IRQ_STATUS bit 19 is set
 (Interface, section 6).
@@ -1866,13 +1897,15 @@ min 3 s in all, every run well under the 300 s limit.
 ==============================  ====================  ==============================  ===========  ========
 Run                             Planted fault         Result                          States       Time
 ==============================  ====================  ==============================  ===========  ========
-stream_table                    none                  no error                        2,645,008    51-57 s
+stream_table                    none                  no error                        2,665,721    41 s
 rmw_meters                      none                  no error                        2,636,400    71-85 s
 rmw_counters                    none                  no error                        23,856       1 s
-stream_table_nonatomic          lookup burst split    torn entry hit                  78           0 s
-stream_table_nodrain            done without drain    blocked stream left after done  2,115        0 s
-stream_table_nocopy             copy not taken as     chain abandoned at a copy       67,031       2 s
+stream_table_nonatomic          lookup burst split    torn entry hit                  79           0 s
+stream_table_nodrain            done without drain    blocked stream left after done  2,164        0 s
+stream_table_nocopy             copy not taken as     chain abandoned at a copy       67,776       1 s
                                 free
+stream_table_clearcut           clk_sram reset        torn entry hit                  220          0 s
+                                granted in the clear
 rmw_noforward                   no write-back         meter update lost or doubled    25,479       0 s
                                 forward
 rmw_noshadow                    no host shadow        meter update lost or doubled    9,640        0 s
@@ -1882,8 +1915,8 @@ rmw_nomerge                     no pending merge      report differs from sequen
 Each counterexample, and each cover trace worth keeping, is kept as a test
 case in tests/cases/murphi/ (torn_burst, block_drain, modify_retry,
 two_moves, copy_reclaim, meter_forward_back, meter_host_write,
-counter_merge and report_order). The stream_table rows were run again on two
-threads after the copy rule of section 6.5 was added.
+counter_merge, report_order and clear_cut). The stream_table rows were run
+again on two threads after the clear rule (rule 5 below) was added.
 
 13.1 Stream Table
 =================
@@ -1919,7 +1952,10 @@ Writing and running the model settled these rules:
    clk_sram reset does not reach, so the reset can come during a drain, and
    the command still ends OK at the drain bound (section 6.10).
 5. A card reset may tear a slot, so lookups and commands are refused until
-   the table region is cleared (section 3.3).
+   the table region is cleared (section 3.3). A host clk_sram reset may be
+   requested during the clear but is taken only after it. Taken during it,
+   the reset ends the clear and a lookup hits the torn slot (case
+   clear_cut).
 6. An insertion chain that reads the key of the slot before it has met the
    second copy of an entry left by a clk_sram reset, and ends there with the
    entry moved over its own copy. Without this rule the chain comes back to
@@ -1960,7 +1996,9 @@ read data is answered with the data and the increments before it, one report
 per word at a time. The model leaves out the meter arithmetic itself
 (checked bit for bit by the reference model's unit tests), arbitration among
 several requesters in one cycle, a full pending-write table, counter
-saturation, and resets during the pipelines.
+saturation, resets during the pipelines, and host reads of meter state and
+profiles, which write nothing and are checked against the sequential model
+by tb_meter_bank.
 
 ======================================================================
 14 Rules from the Further Review

@@ -24,6 +24,7 @@ rmw_counters           | rmw_pipeline | CHECK_METERS=false                     |
 stream_table_nonatomic | stream_table | BURST_ATOMIC=false                     | torn entry hit
 stream_table_nodrain   | stream_table | DRAIN_ON_DONE=false                    | left after done
 stream_table_nocopy    | stream_table | COPY_FREE=false                        | chain abandoned at a copy
+stream_table_clearcut  | stream_table | CLEAR_HOLDS=false                      | torn entry hit|absent stream hit
 rmw_noforward          | rmw_pipeline | FORWARD_BACK=false                     | meter update lost or doubled
 rmw_noshadow           | rmw_pipeline | SHADOW_WRITES=false                    | meter update lost or doubled
 rmw_nomerge            | rmw_pipeline | CHECK_METERS=false MERGE_PENDING=false | differs from sequential|no waiting entry

@@ -12,6 +12,7 @@ const
   BURST_ATOMIC   : true;
   DRAIN_ON_DONE  : true;
   COPY_FREE      : true;
+  CLEAR_HOLDS    : true;
 
 type
   key_t     : 0..NUM_KEYS;
@@ -426,7 +427,7 @@ begin
 end;
 
 rule "host requests clk_sram reset"
-  !reset_request & !clearing & !sram_reset_used
+  !reset_request & !sram_reset_used
 ==>
 begin
   reset_request := true;
@@ -610,13 +611,16 @@ end;
 -- ============================================================================
 
 -- A host reset of clk_sram is taken only between moves with the posted writes
--- drained. Lookups waiting in the clk_core request FIFO are kept.
+-- drained, and never during the clear after a card reset. Lookups waiting in
+-- the clk_core request FIFO are kept. Taken during the clear, the reset
+-- restarts the engine without it and the table is reported ready.
 rule "clk_sram reset taken"
   reset_request & !writing & queue_count = 0 & !ack_full
-  & (engine = ENG_IDLE | engine = ENG_POST)
+  & (engine = ENG_IDLE | engine = ENG_POST) & (!clearing | !CLEAR_HOLDS)
 ==>
 begin
   reset_request := false;
+  clearing := false;
   if host_busy & !status_full then
     send_status(ST_ABORTED);
   endif;

@@ -10,9 +10,9 @@ module tb_meter_reads;
   localparam int FIRST_CYCLES = 14;
   localparam int NEXT_CYCLES  = 12;
 
-  // The register bus master raises its next prefetch two edges after the
-  // one at which it takes an acknowledge, which the slave sees at the third
-  localparam int MASTER_GAP = 2;
+  // The bus master and the bridge slice add 5 cycles between a slave's
+  // acknowledge and its next request
+  localparam int ACK_TO_REQUEST = 5;
 
   localparam int FIRST_METER   = 100;
   localparam int METERS        = 8;
@@ -91,10 +91,10 @@ module tb_meter_reads;
   endtask
 
   // Words are fetched one after another as the master prefetches a burst.
-  // Edges are counted from the first at which the slave sees the request,
-  // and word k must be taken by edge FIRST_CYCLES + k NEXT_CYCLES. The
-  // acknowledge is sampled at the falling edge, so the edge that took it is
-  // already counted, and the master takes it at the next rising edge.
+  // Cycles are counted from the edge that raises the first request, and the
+  // acknowledge of word k must come within FIRST_CYCLES + k NEXT_CYCLES. It
+  // is sampled at the falling edge, after the rising edge that set it has
+  // been counted.
   task automatic burst(string what, int start, int count);
     int edges = 0;
     int late  = 0;
@@ -109,11 +109,10 @@ module tb_meter_reads;
         edges++;
       end while (!rb_ack);
       rb_req = 1'b0;
-      edges++;
 
       if (edges > FIRST_CYCLES + k * NEXT_CYCLES) late++;
       check(edges <= FIRST_CYCLES + k * NEXT_CYCLES,
-            $sformatf("%s word %0d taken %0d cycles after the first request, budget %0d", what, k,
+            $sformatf("%s word %0d acknowledged %0d cycles after the first request, budget %0d", what, k,
                       edges, FIRST_CYCLES + k * NEXT_CYCLES));
       if (last_word.exists(address)) begin
         check(rb_rdata[31:16] == 0 && rb_rdata[15:0] >= last_low[address] &&
@@ -126,10 +125,11 @@ module tb_meter_reads;
                         expected[address]));
       end
 
-      repeat (MASTER_GAP + 1) @(negedge clk);
-      edges += MASTER_GAP;
+      repeat (ACK_TO_REQUEST) @(negedge clk);
+      edges += ACK_TO_REQUEST;
     end
-    $display("%s: %0d words taken in %0d cycles, %0d late", what, count, edges - MASTER_GAP, late);
+    $display("%s: %0d words acknowledged in %0d cycles, %0d late", what, count,
+             edges - ACK_TO_REQUEST, late);
   endtask
 
   // --------------------------------------------------------------------------

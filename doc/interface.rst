@@ -526,10 +526,10 @@ Command just after a reset      A command given within three clk_core cycles of 
                                 the table is cleared after a card reset, ends at
                                 once with NOT_READY and does nothing. The host
                                 gives it again.
-clk_sram reset in the clear     A clk_sram reset requested while the table is       3.3, 3.4  not tested
-                                cleared after a card reset waits for the end of
-                                the clear, up to 3.5 ms, with every reset issued
-                                with it. RESET_REQUEST reads its bits as 1 until
+clk_sram reset in the clear     A clk_sram reset requested while the table is       3.3, 3.4  clear_sram_reset,
+                                cleared after a card reset waits for the end of               tb_stream_table
+                                the clear, up to 3.5 ms, with every reset issued              (clk_sram reset
+                                with it. RESET_REQUEST reads its bits as 1 until              alone)
                                 then, and table ready (STATUS[9]) reads 1 only
                                 after the whole clear. A clk_core reset leaves the
                                 clear running, and a card reset starts it again.

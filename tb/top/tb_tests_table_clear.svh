@@ -131,11 +131,17 @@
     reg_write(REG_RESET, 32'(1) << RESET_SRAM);
     requested_at    = $realtime;
     reach_requested = clear_first_left();
+    field_expect(REG_RESET, 32'(1) << RESET_SRAM, 32'(1) << RESET_SRAM,
+                 {placement, ": RESET_REQUEST bit 1 after the write"});
     if (reach_requested >= lowest_stream)
       fail($sformatf("%s: the clear reached word %0d before the request, past the first old stream at %0d",
                      placement, reach_requested, lowest_stream));
 
     while (!domain_reset(1) && $realtime < requested_at + 1.0e6) #1;
+    if (!domain_reset(1)) begin
+      fail($sformatf("%s: no clk_sram reset within 1 ms of the request", placement));
+      return;
+    end
     reset_at    = $realtime;
     reach_reset = clear_first_left();
     while (domain_reset(1)) #1;

@@ -3,7 +3,9 @@
 This run gives the tests for two faults of the RTL of cdd681e and runs
 each of them on that RTL and on the repair of commits 82b2614 (table_maint)
 and 00b9028 (meter_bank). The top-level testbench is built as in CI, with
-the table clear cut to 4,096 words.
+the table clear cut to 4,096 words. The top-level tests were also built
+with the RTL of main at 428c793, which has neither repair, and gave the
+same figures as on cdd681e.
 
 ## Table clear cut by a clk_sram reset
 
@@ -20,8 +22,8 @@ The top-level test clear_sram_reset installs eight streams in way 0 slots
 896 to 1,023, the last that the cut clear reaches, and forwards their
 frames. It marks every other word of the region, pulses card_rst_n and
 writes RESET_REQUEST bit 1 2, 10 and 18 us after rst_sram falls, while
-STATUS[9] reads 0. When STATUS[9] reads 1 every word of the region must
-be zero. The host then sets up ports and sessions again, installs no
+STATUS[9] reads 0, and reads the bit back as 1. When STATUS[9] reads 1
+every word of the region must be zero. The host then sets up ports and sessions again, installs no
 stream and sends 12 frames of the old streams on each N6 port, which must
 all be dropped as MISS. The clearcut configuration of the stream table
 unit testbench does the same at the table's own ports, answering the grant
@@ -70,8 +72,9 @@ and with the commit tick for word 3 of a meter, and IRQ_STATUS bit 19 is
 read after each burst. Bursts of 16 words from session 0 and from the N6
 and N3 port blocks of lane 0 are the controls. The unit testbench
 tb_meter_reads fetches 16-word bursts as the register bus master does,
-with its gap of two edges between an acknowledge and the next request, and
-word k must be taken within 14 + 12 k cycles.
+with the 5 cycles that the master and the bridge slice add between an
+acknowledge and the next request, and word k must be acknowledged within
+14 + 12 k cycles of the first request.
 
 On cdd681e:
 
@@ -80,8 +83,8 @@ On cdd681e:
     test read_budget: FAILED (90 errors)
 
 The results are given below, as late bursts of the 13 lengths for each
-start and as the cycles in which the unit testbench took 16 words (budget
-194).
+start and as the cycles in which the unit testbench had 16 words
+acknowledged (budget 194).
 
 ===========================  ====================  ===================  ===================
 Test                         Start                 cdd681e              Repair
@@ -91,15 +94,18 @@ read_budget                  meter 101 word 2      11 of 13 late        0 late
 read_budget                  profile 10 word 0     12 of 13 late        0 late
 read_budget                  profile 11 word 1     11 of 13 late        0 late
 read_budget                  session and ports     0 late               0 late
-tb_meter_reads               meter state           222 cycles, 14 late  126 to 127 cycles
-tb_meter_reads               profiles              222 cycles, 14 late  142 cycles
+tb_meter_reads               meter state           251 cycles, 15 late  155 cycles
+tb_meter_reads               profiles              251 cycles, 15 late  172 cycles
 ===========================  ====================  ===================  ===================
 
 ## Other runs and what was not run
 
 On the merged tree the short top-level set passes, 10 of 10, with both new
-tests in it. On a shared machine read_budget takes about 40 s and
-clear_sram_reset about 55 s of wall time, so both are in the short set.
-The long list was not run. The clear test places the clk_sram reset only
-in the cut clear of 4,096 words, and no clk_core reset or second card
-reset is placed inside the clear.
+tests in it, and the nine tests of `make tb-more` pass, as do `make
+table-unit` (25,836, 23,569, 251,025 and 667 checks) and `make
+unit-meter-session`. With a load average of 14 on the 15 cores,
+read_budget took 36 s and clear_sram_reset 65 s of wall time on the merged
+tree, so both are in the short set. The long list was not run. The clear test
+places the clk_sram reset only in the cut clear of 4,096 words, and no
+clk_core reset or second card reset is placed inside the clear, so those
+parts of the Interface 8.2 row are not tested.

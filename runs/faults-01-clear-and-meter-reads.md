@@ -23,16 +23,17 @@ The top-level test clear_sram_reset installs eight streams in way 0 slots
 frames. It marks every other word of the region, pulses card_rst_n and
 writes RESET_REQUEST bit 1 2, 10 and 18 us after rst_sram falls, while
 STATUS[9] reads 0, and reads the bit back as 1. When STATUS[9] reads 1
-every word of the region must be zero. The host then sets up ports and sessions again, installs no
-stream and sends 12 frames of the old streams on each N6 port, which must
-all be dropped as MISS. The clearcut configuration of the stream table
-unit testbench does the same at the table's own ports, answering the grant
-as the reset controller does.
+every word of the region must be zero. The host then sets up ports and
+sessions again, installs no stream and sends 12 frames of the old streams
+on each N6 port, which must all be dropped as MISS. The clearcut
+configuration of the stream table unit testbench does the same at the
+table's own ports, answering the grant as the reset controller does.
 
 On cdd681e:
 
     early: request at 3.00 us, clear at word 434, clk_sram reset at 3.71 us with the clear at word 520, STATUS[9] 1 at 6.00 us, 3567 words left
     ERROR clear_sram_reset: frame 32 port 0 len 64 key 0118000000a50332 left, model drops it with reason 4
+    ERROR clear_sram_reset: early: lane 0 counts 0 MISS of 12 frames and sends 12 on N3
     test clear_sram_reset: FAILED (389 errors)
 
 After the repair:
@@ -43,16 +44,14 @@ After the repair:
 
 The results of both tests are given below.
 
-===========================  =============  ==============================  ====================
-Test                         Placement      cdd681e                         Repair
-===========================  =============  ==============================  ====================
-clear_sram_reset             2 us           3,567 words left, frames leave  0 left, 48 MISS
-clear_sram_reset             10 us          2,367 words left                0 left, 48 MISS
-clear_sram_reset             18 us          1,167 words left                0 left, 48 MISS
-tb_stream_table clearcut     409 cycles     3,693 words left                0 left
-tb_stream_table clearcut     2,048 cycles   2,054 words left                0 left
-tb_stream_table clearcut     3,686 cycles   416 words left                  0 left
-===========================  =============  ==============================  ====================
+| Test | Placement | cdd681e | Repair |
+|---|---|---|---|
+| clear_sram_reset | 2 us | 3,567 words left, 48 of 48 on N3 | 0 left, 48 MISS |
+| clear_sram_reset | 10 us | 2,367 words left, 48 of 48 on N3 | 0 left, 48 MISS |
+| clear_sram_reset | 18 us | 1,167 words left, 48 of 48 on N3 | 0 left, 48 MISS |
+| tb_stream_table clearcut | 409 cycles | 3,693 words left | 0 left |
+| tb_stream_table clearcut | 2,048 cycles | 2,054 words left | 0 left |
+| tb_stream_table clearcut | 3,686 cycles | 416 words left | 0 left |
 
 ## Meter state and profile read bursts
 
@@ -86,17 +85,15 @@ The results are given below, as late bursts of the 13 lengths for each
 start and as the cycles in which the unit testbench had 16 words
 acknowledged (budget 194).
 
-===========================  ====================  ===================  ===================
-Test                         Start                 cdd681e              Repair
-===========================  ====================  ===================  ===================
-read_budget                  meter 100 word 0      11 of 13 late        0 late
-read_budget                  meter 101 word 2      11 of 13 late        0 late
-read_budget                  profile 10 word 0     12 of 13 late        0 late
-read_budget                  profile 11 word 1     11 of 13 late        0 late
-read_budget                  session and ports     0 late               0 late
-tb_meter_reads               meter state           251 cycles, 15 late  155 cycles
-tb_meter_reads               profiles              251 cycles, 15 late  172 cycles
-===========================  ====================  ===================  ===================
+| Test | Start | cdd681e | Repair |
+|---|---|---|---|
+| read_budget | meter 100 word 0 | 11 of 13 late | 0 late |
+| read_budget | meter 101 word 2 | 11 of 13 late | 0 late |
+| read_budget | profile 10 word 0 | 12 of 13 late | 0 late |
+| read_budget | profile 11 word 1 | 11 of 13 late | 0 late |
+| read_budget | session and ports | 0 late | 0 late |
+| tb_meter_reads | meter state | 251 cycles, 15 late | 155 cycles |
+| tb_meter_reads | profiles | 251 cycles, 15 late | 172 cycles |
 
 ## Other runs and what was not run
 

@@ -20,7 +20,9 @@ and that plan. DR-20 to DR-30 come from that review. DR-31 to DR-33 come from
 directed simulations of stream commands across domain resets, run against
 the Specification on the RTL, and DR-34 to DR-43 from a review of the class
 0 holds and admission of section 9.3 of the Specification, by a reviewer given
-only the requirements and that section. Severity is high
+only the requirements and that section. DR-44 and DR-45 come from directed
+simulations of resets during the table clear and of the quad-SPI read
+budget, run against the Specification on the RTL. Severity is high
 where a requirement fails in normal operation and medium where it fails at a
 limit or in a corner.
 
@@ -251,6 +253,21 @@ DR-43   A residence of exactly C0_LIMIT (2,000 ns)  medium    Not fixed. Discard
         the excuse counted from wire_free, up to              and count the excuse from wire_free
         2.6 byte times late, can lengthen a true              - 3. README known issue 8.
         residence by that much.
+DR-44   A clk_sram reset written 2 us after a card  high      The table grants a clk_sram reset     top-level test
+        reset, inside the table clear, is granted             only in S_READY and S_MOVE, and the   clear_sram_reset, unit
+        at once. The engine restarts without the              clear runs on under the request, so   target table-unit
+        clear and reports the table ready, and                the reset waits for the clear's end   (clearcut) and
+        frames of streams installed before the                (Specification 3.3 and 3.4). A grant  formal/stream_table.m
+        card reset leave on N3 with their old                 therefore proves the clear ended      (clear_cut)
+        sessions.                                             before the clear request is dropped.
+DR-45   A 16-word burst of meter state read at 50   medium    State reads are answered from stage   top-level test
+        MHz takes 16 clk_core cycles a word                   3 with the newest results forwarded,  read_budget, unit targets
+        against the 12 of Specification 12.4,                 and profile reads from stage 4        unit-meter and
+        because the meters answer at the last of              (Specification 7.2), so a meter       unit-meter-reads
+        nine stages, and words from the fifth on              burst takes 10 or 11 cycles a word.
+        read 0xFFFFFFFF.                                      A state read no longer sees the
+                                                              operations of the five cycles before
+                                                              it.
 ======  ==========================================  ========  ====================================  ============================
 
 ======================================================================

@@ -526,10 +526,10 @@ Command just after a reset      A command given within three clk_core cycles of 
                                 the table is cleared after a card reset, ends at
                                 once with NOT_READY and does nothing. The host
                                 gives it again.
-clk_sram reset in the clear     A clk_sram reset requested while the table is       3.3, 3.4  not tested
+clk_sram reset in the clear     A clk_sram reset requested while the table is       3.3, 3.4  clear_sram_reset,
                                 cleared after a card reset waits for the end of
                                 the clear, up to 3.5 ms, with every reset issued
-                                with it. RESET_REQUEST reads its bits as 1 until
+                                with it. RESET_REQUEST reads its bits as 1 until              tb_stream_table
                                 then, and table ready (STATUS[9]) reads 1 only
                                 after the whole clear. A clk_core reset leaves the
                                 clear running, and a card reset starts it again.
@@ -719,13 +719,13 @@ Requests on one meter           In one cycle the refresh goes first, then a host
 Refresh and a frame             Both are pipeline operations in grant order. A      7.2       tb_meter_bank
                                 refresh changes no color, because it only moves
                                 tokens forward to the current tick.
-Host read and frames            Each read is one pipeline operation. A state read   7.2       tb_meter_bank
-                                returns the word as left by every operation granted
-                                six or more cycles before it, and the operations of
-                                the five cycles after those fall after it. A
-                                profile read returns the last commit. Words of one
-                                meter read one after another can fall on either
-                                side of a frame.
+Host read and frames            Each read is one pipeline operation. A state read   7.2       tb_meter_bank,
+                                returns the word as left by every operation                   tb_meter_reads,
+                                granted six or more cycles before it, and the                 read_budget
+                                operations of the five cycles after those fall
+                                after it. A profile read returns the last commit.
+                                Words of one meter read one after another can fall
+                                on either side of a frame.
 ==============================  ==================================================  ========  ==================
 
 8.8 Sessions and Peers

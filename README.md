@@ -64,8 +64,8 @@ The table below gives the state of every target.
 | Insertion of 32,768 streams within the chain bound | met | every insertion of 4,113 key sets succeeds at bound 16, longest chain 13 (runs/insertion-study.md) |
 | Insertion after a clk_sram reset between two moves | met | table filled to 32,768 streams after the cut, none refused (table-unit fill configuration) |
 | Reference model unit tests | pass | 760 passed, 0 failed (`make model-test`, CI run of f37f3b7) |
-| Protocol models | pass | both Murphi models clean, six planted faults caught, 3 min 11 s (`make model`, two threads) |
-| Unit testbenches | pass | io 114, 16, 20, 36, 1,928 and 47 checks, stream table 25,751, 23,488 and 251,169 (with commands cut by clk_core and clk_sram resets), meters 838,892 and 5,847,863, sessions 242,319 and 4,226, downlink lane 97,510 and uplink lane 114,598 (with class 0 behind discarded heads, transmit reports across resets at every phase, and class 0 arrival swept against the lower-class pick), unit netlists 34 of 34 frames and 60,000 block RAM reads equal to the RTL, 0 failed (RTL of ec9a089) |
+| Protocol models | pass | both Murphi models clean, seven planted faults caught, 117 s of checking (`make model`, two threads, with the clear rule of Specification 13.1) |
+| Unit testbenches | pass | io 114, 16, 20, 36, 1,928 and 47 checks, stream table 25,836, 23,569, 251,025 and 667 (with commands cut by clk_core and clk_sram resets, and clk_sram resets inside the start-up clear), meters 780,319 and 5,448,356 with every host read timed, meter read bursts 256, sessions 242,319 and 4,181, downlink lane 97,510 and uplink lane 114,598 (with class 0 behind discarded heads, transmit reports across resets at every phase, and class 0 arrival swept against the lower-class pick), unit netlists 34 of 34 frames and 60,000 block RAM reads equal to the RTL, 0 failed (RTL of ec9a089, the stream table and meters on 00b9028) |
 | Planted faults in CI | pass | 6 rows in `tests/mutations.tsv`, 6 caught, one of them in the uplink (M006, caught by `make uplink-unit`; CI run of f37f3b7) |
 | Four-state run after reset (Icarus) | pass on earlier RTL | no unknown control output in 30,042 pin changes, table clear cut to 4,096 words (commit a5cd33f, and again with the transmit report crossing of 86f5d0d); CI builds it on every change |
 | Pin plan | met | 188 ports on CABGA554 pins, rules checked against the Trellis database |

@@ -51,9 +51,11 @@ the stream table image, which the reference model places exactly as the card doe
 
 ## 2 Status
 
-The RTL was last changed in commit ec9a089. Its place-and-route figures come from run pnr-20
-(`runs/pnr-20-design-fixes.md`), and its short top-level set, line_rate, shedding, uplink_class0 and
-uplink_replies were run at short size on it. The long tests (long-03), the netlist simulation (gatesim-02),
+The RTL was last changed in commit 00b9028, in the table maintenance engine and the meter bank, and
+before that in ec9a089. The place-and-route figures come from run pnr-20 on ec9a089
+(`runs/pnr-20-design-fixes.md`), and the short top-level set, line_rate, shedding, uplink_class0 and
+uplink_replies were run at short size on ec9a089. The short set, with read_budget and clear_sram_reset,
+passed again on 00b9028 (ooc-05). The long tests (long-03), the netlist simulation (gatesim-02),
 the start-up (startup-02) and the line coverage come from earlier RTL, named in each row, and are to be
 repeated on the release RTL. Other figures name their run or commit.
 
@@ -74,8 +76,8 @@ The table below gives the state of every target.
 | Hold | met on every routed seed | no violation reported by nextpnr on seeds 3 and 4 (pnr-20; scope in Specification section 3.6) |
 | Clock crossings bounded | met | all 36 listed crossings under their bounds on seeds 3 and 4 (pnr-20) |
 | Bitstream | met | seeds 3 and 4 pack (pnr-20), and CI packs seed 3 |
-| Units out of context, a third above their clocks | partly | uplink lane clk_core 123.05 to 130.48 and clk_tx 172.68 to 186.57 MHz on seeds 1 to 3 (targets 120 and 167, met, ooc-04); N6 egress 196.31 and 189.43 MHz (met, ooc-04); downlink lane clk_core 87.05 and 103.00 MHz (missed, ooc-03 of the lane queues, known issue 2); stream table clk_sram 194.55 MHz of 200 before the command status fix (ooc-02) |
-| Top-level testbench, short set | pass | 8 of 8 on the RTL of ec9a089, resets among them, and line_rate, shedding, uplink_class0 and uplink_replies at short size |
+| Units out of context, a third above their clocks | partly | uplink lane clk_core 123.05 to 130.48 and clk_tx 172.68 to 186.57 MHz on seeds 1 to 3 (targets 120 and 167, met, ooc-04); N6 egress 196.31 and 189.43 MHz (met, ooc-04); downlink lane clk_core 87.05 and 103.00 MHz (missed, ooc-03 of the lane queues, known issue 2); meter bank clk_core 126.52 MHz (met, ooc-05); stream table clk_core 144.76 to 159.31 MHz (met) and clk_sram 189.72 to 197.51 MHz on seeds 1 to 3 (missed, ooc-05, known issue 2) |
+| Top-level testbench, short set | pass | 10 of 10 on the RTL of 00b9028, read_budget and clear_sram_reset among them; 8 of 8 on ec9a089, with line_rate, shedding, uplink_class0 and uplink_replies at short size |
 | Uplink top-level tests | pass | uplink_smoke, uplink_drops, uplink_max_burst, uplink_class0 (largest uplink class 0 residence 1,408.0 ns), uplink_replies (a flood of requests answered at the token bucket's rate), uplink_sessions, clock_loss and bidirectional pass at short size on f17f8d3 and at long size on 07f0a8b (long-03) |
 | Register, counter and management tests (`make tb-more`) | pass | all nine pass on the RTL of ec9a089, built at -O1, counter_clear among them with 343 register comparisons inside the counter clear after eight clk_core resets; register_map makes 1,235 register comparisons and reads every register of the Interface document |
 | Long run, both directions at minimum frames, 32,768 streams | pass | 80,000 frames each way, 80,000 lookups at 5.9525 M/s all answered, 43,754 downlink and 80,000 uplink frames compared with the model, 160,000 meter operations (long-03) |
@@ -100,15 +102,17 @@ by reasoning follow them.
 1. **Routing margin**: the image takes 77 % of the logic cells. On the RTL of ec9a089 seeds 3 and 4 meet
    every clock (pnr-20), while seeds 1 and 2 still had 230,720 and 107,887 overused wires when they were
    stopped after about 40 minutes of router1. Seed 4 meets clk_sram by 0.28 MHz on the path from the synchronized quiesce request to
-   the enable of the maintenance engine's dropped-command counter, which the command status fix added; that
-   enable should take a registered copy. The worst clk_core path of seed 3 runs from the sessions' slot
+   the enable of the maintenance engine's dropped-command counter. The engine now starts commands and moves
+   from a registered copy of the request (00b9028), and the card has not been placed and routed since. The worst clk_core path of seed 3 runs from the sessions' slot
    counter into the session RAM, and the register bus into the sessions' host shadow has no register slice,
    because the session read budget of Specification section 12.4 has no cycle to spare. Placement regions
    for nextpnr were tried on the netlist of a5cd33f and are not applied in this tree.
 2. **Units out of context**: the downlink lane misses clk_core alone (87.05 and 103.00 MHz against 120),
    because Yosys builds the counter-sum select of the lane registers with a multiplier when the lane is
-   synthesized alone, which the whole image does not. The stream table reached 194.55 MHz on clk_sram
-   against 200 MHz (ooc-02) before the command status fix and was not run again.
+   synthesized alone, which the whole image does not. The stream table misses clk_sram alone on seeds 1
+   to 3 (193.57, 189.72 and 197.51 MHz against 200 on 00b9028, and 178.28 to 196.19 MHz before the quiesce
+   change, ooc-05), with its worst path in the scheduler, the group word load or the counter engine
+   depending on the seed.
 3. **Line coverage** of 98.6 % is a rehearsal on the RTL of bf70164 (tbbuild-01) and is to be measured
    again on the release RTL with `make coverage`. Of the 49 lines missed, 13 can be reached by tests not
    yet written: a counter read or clear meeting the counter read of a frame in flight, a command during the

@@ -62,6 +62,17 @@ The other runs on 00b9028 were `make table-unit` (25,836, 23,569, 251,025 and 66
 (10 of 10), `make model` (two threads, every run as expected, stream_table 2,665,721 states in 41 s),
 `make lint` (no warning) and the planted fault M003 (still caught by unit-meter).
 
+The branch was then merged with main at 428c793 (fc8e772). On the merged tree `make table-unit` passed
+26,099, 23,435, 251,169 and 667 checks and `make unit-meter-session` gave the figures above. `make tb-short`
+passed 9 of 10. The test resets failed with 7 errors, among them the lines below, and it fails the same way
+on main at e5d6fe1 without this branch, where the receive MACs leave reset waiting for RX_DV low.
+
+```
+ERROR resets:        frame 136 port 0 len 68 key 0108000000000320   at the end of the clk_core reset was not forwarded
+ERROR resets: uplink frame 137 port 4 len 82 key 0000000000000000   lost in the clk_core reset
+resets: preambles at the end of the clk_core reset start -16.4 to -8.1 ns after their receive domains leave reset
+```
+
 ## Not checked
 
 The stream table misses clk_sram alone on every seed, before and after the change, by 2.5 to 10.3 MHz on the

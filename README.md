@@ -78,7 +78,7 @@ The table below gives the state of every target.
 | Clock crossings bounded | met | all 36 listed crossings under their bounds on seeds 3 and 4 (pnr-20) |
 | Bitstream | met | seeds 3 and 4 pack (pnr-20), and CI packs seed 3 |
 | Units out of context, a third above their clocks | partly | uplink lane clk_core 123.05 to 130.48 and clk_tx 172.68 to 186.57 MHz on seeds 1 to 3 (targets 120 and 167, met, ooc-04); N6 egress 196.31 and 189.43 MHz (met, ooc-04); downlink lane clk_core 87.05 and 103.00 MHz (missed, ooc-03 of the lane queues, known issue 2); meter bank clk_core 126.52 MHz (met, ooc-05); stream table clk_core 144.76 to 159.31 MHz (met) and clk_sram 189.72 to 197.51 MHz on seeds 1 to 3 (missed, ooc-05, known issue 2) |
-| Top-level testbench, short set | fail | 9 of 10 on fc8e772, resets failing as on main at e5d6fe1, where frames that begin just before a clk_core reset ends are no longer taken; 10 of 10 on 00b9028, read_budget and clear_sram_reset among them; 8 of 8 on ec9a089, with line_rate, shedding, uplink_class0 and uplink_replies at short size |
+| Top-level testbench, short set | fail | 9 of 10 on fc8e772, resets failing as on main at e5d6fe1, with its frames whose preamble starts 8 to 16 ns before their receive domain leaves a clk_core reset not forwarded; 10 of 10 on 00b9028, read_budget and clear_sram_reset among them; 8 of 8 on ec9a089, with line_rate, shedding, uplink_class0 and uplink_replies at short size |
 | Uplink top-level tests | pass | uplink_smoke, uplink_drops, uplink_max_burst, uplink_class0 (largest uplink class 0 residence 1,408.0 ns), uplink_replies (a flood of requests answered at the token bucket's rate), uplink_sessions, clock_loss and bidirectional pass at short size on f17f8d3 and at long size on 07f0a8b (long-03) |
 | Register, counter and management tests (`make tb-more`) | pass | all nine pass on the RTL of ec9a089, built at -O1, counter_clear among them with 343 register comparisons inside the counter clear after eight clk_core resets; register_map makes 1,235 register comparisons and reads every register of the Interface document |
 | Long run, both directions at minimum frames, 32,768 streams | pass | 80,000 frames each way, 80,000 lookups at 5.9525 M/s all answered, 43,754 downlink and 80,000 uplink frames compared with the model, 160,000 meter operations (long-03) |

@@ -552,17 +552,15 @@ module meter_bank #(
   // --------------------------------------------------------------------------
   // Host answers
   // --------------------------------------------------------------------------
-  // Reads are answered early to keep the register read rate, a state read
-  // from stage 3 and a profile read from the profile EBR at stage 4. A
-  // state read takes the EBR word with the writes that landed after its
-  // read and the result about to be written, so it sees every operation
-  // granted six or more cycles before it. The five granted after those are
-  // still in flight and fall after the read. Profiles change only by host
-  // commits, which are written before their acknowledge.
+  // A state read is answered from stage 3, so it sees only the operations
+  // granted six or more cycles before it, and the five after those fall
+  // after the read. Profiles change only by host commits, which are written
+  // before their acknowledge, so a profile read needs no forwarding.
   logic   state_answer, profile_answer, write_done;
   logic   recent_result, recent_first, recent_second;
   state_t host_state;
 
+  // Results newer than the EBR word
   always_ff @(posedge clk_core) begin
     recent_result <= writes_state(stage[8].valid, stage[8].kind) && stage[8].meter == stage[2].meter;
     recent_first  <= writes_state(stage[9].valid, stage[9].kind) && stage[9].meter == stage[2].meter;

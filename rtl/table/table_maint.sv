@@ -222,20 +222,17 @@ module table_maint #(
     else     quiesce <= quiesce_req;
   end
 
-  // A command start and a move act on go, one cycle after the request is
-  // sampled, so the request's route ends at this flip-flop and not at the
-  // wide enables of the command registers. A start or move taken in the
-  // cycle in which the request rises ends the quiet run before the grant
-  // counts out, so it is harmless.
+  // Starts and moves act on go, a cycle after the request is sampled, to
+  // keep the request's route off the wide command enables. One taken as the
+  // request rises breaks the quiet run, so no grant counts out under it.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) go <= 1'b0;
     else     go <= !quiesce && !go && ((state == S_READY && command_pending) || state == S_MOVE);
   end
 
-  // The grant is never given before or during the start-up clear, and the
-  // clear runs on under a held request. A clk_sram reset therefore waits for
-  // the clear, which the reset would otherwise end with the table reported
-  // ready.
+  // No grant before or during the start-up clear, which runs on under a
+  // held request. A clk_sram reset there would end the clear with the table
+  // reported ready.
   assign safe_point  = state == S_READY || state == S_MOVE;
   assign write_go    = write_room && ((state == S_WRITE) || (state == S_CLEAR));
   assign writes_done = write_idle && !write_push;

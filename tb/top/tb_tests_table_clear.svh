@@ -196,6 +196,10 @@
     fail("the test places its streams inside the cut table clear of TB_CLEAR_WORDS");
     return;
 `endif
+`ifdef TB_NO_SRAM
+    fail("the test reads the table words from the SRAM model");
+    return;
+`endif
     clear_pick_keys();
     setup_card(0, CLEAR_SESSIONS, CLEAR_SESSIONS);
     spread_drift(6);

@@ -62,9 +62,11 @@ The other runs on 00b9028 were `make table-unit` (25,836, 23,569, 251,025 and 66
 (10 of 10), `make model` (two threads, every run as expected, stream_table 2,665,721 states in 41 s),
 `make lint` (no warning) and the planted fault M003 (still caught by unit-meter).
 
-The branch was then merged with main at 428c793 (fc8e772). On the merged tree `make table-unit` passed
-26,099, 23,435, 251,169 and 667 checks and `make unit-meter-session` gave the figures above. `make tb-short`
-passed 9 of 10. The test resets failed with 7 errors, among them the lines below, and it fails the same way
+The branch was then merged with main at 428c793 (fc8e772) and with the later tests of e36f10d. On both
+trees `make table-unit` passed 26,099, 23,435, 251,169 and 667 checks, `make unit-meter-session` gave the
+figures above (16-word bursts acknowledged in 155 cycles with the bus master's 5-cycle gap), and
+`make tb-short` passed 9 of 10. On fc8e772 the stream table reached clk_core 146.48 and clk_sram
+188.82 MHz out of context on seed 1, with the new clk_core link reset of main in it. The test resets failed with 7 errors, among them the lines below, and it fails the same way
 on main at e5d6fe1 without this branch, where the receive MACs leave reset waiting for RX_DV low.
 
 ```

@@ -97,18 +97,20 @@ acknowledged (budget 194).
 
 ## Other runs and what was not run
 
-On the merged tree the short top-level set passes, 10 of 10, with both new
-tests in it, and the nine tests of `make tb-more` pass, as do `make
-table-unit` (25,836, 23,569, 251,025 and 667 checks) and `make
-unit-meter-session`. With a load average of 14 on the 15 cores,
-read_budget took 36 s and clear_sram_reset 65 s of wall time on the merged
-tree, so both are in the short set.
+On cdd681e with the repair merged (commits 779660d to 16b9488 of this
+branch) the short top-level set passes, 10 of 10, with both new tests in
+it, and the nine tests of `make tb-more` pass, as do `make table-unit`
+(25,836, 23,569, 251,025 and 667 checks) and `make unit-meter-session`.
+With a load average of 14 on the 15 cores, read_budget took 36 s and
+clear_sram_reset 65 s of wall time, so both are in the short set.
 
 After the repair was merged with main (fc8e772, here ae0693f), both tests
 pass again with the same figures, and so do tb_meter_reads and the
 clearcut configuration. The short set then passes 9 of 10, resets failing
 as it does on main at e5d6fe1 without either repair. That failure was not
-looked into here. The long list was not run. The clear test
-places the clk_sram reset only in the cut clear of 4,096 words, and no
-clk_core reset or second card reset is placed inside the clear, so those
-parts of the Interface 8.2 row are not tested.
+looked into here.
+
+The long list was not run. The clear test places the clk_sram reset only
+in the cut clear of 4,096 words, and no clk_core reset or second card
+reset is placed inside the clear, so those parts of the Interface 8.2 row
+are not tested.

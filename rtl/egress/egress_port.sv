@@ -54,12 +54,15 @@ module egress_port
   // --------------------------------------------------------------------------
   // The buffer is shared by both clocks, so a reset of either domain clears
   // the pointers on both sides. Frames in flight at that moment are marked
-  // stale by the epoch and dropped as queue drops.
+  // stale by the epoch and dropped as queue drops. The clk_core side takes
+  // this reset only as data, so rst_tx reaches it through a synchronizer and
+  // changes it at a clk_core edge, while rst_core, which clears every sampler
+  // as well, sets it at once.
   logic egress_rst_tx;
   logic egress_rst_core_last;
 
-  reset_sync reset_core (
-    .clk (clk_core), .rst_in (rst_core || rst_tx), .rst_out (egress_rst_core)
+  sync_2ff #(.RESET_VALUE(1'b1)) reset_core (
+    .clk (clk_core), .rst (rst_core), .d (rst_tx), .q (egress_rst_core)
   );
 
   reset_sync reset_tx (
@@ -238,25 +241,32 @@ module egress_port
   // --------------------------------------------------------------------------
   logic [3:0] aged_toggle;
   logic [3:0] aged_toggle_core;
+  logic [3:0] aged_toggle_late;
   logic [3:0] aged_toggle_last;
 
   sync_2ff #(.WIDTH(4)) sync_aged (
     .clk (clk_core), .rst (rst_core), .d (aged_toggle), .q (aged_toggle_core)
   );
 
+  // The toggles are compared one stage after the synchronizer, so the
+  // clearing of a toggle by rst_tx is never counted before egress_rst_core,
+  // which crosses the same two stages, has stopped the count.
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
+      aged_toggle_late <= '0;
       aged_toggle_last <= '0;
       aged_count       <= '0;
     end else if (egress_rst_core) begin
+      aged_toggle_late <= aged_toggle_core;
       aged_toggle_last <= '0;
       aged_count       <= '0;
     end else begin
-      aged_toggle_last <= aged_toggle_core;
-      aged_count       <= 3'(aged_toggle_core[0] ^ aged_toggle_last[0]) +
-                          3'(aged_toggle_core[1] ^ aged_toggle_last[1]) +
-                          3'(aged_toggle_core[2] ^ aged_toggle_last[2]) +
-                          3'(aged_toggle_core[3] ^ aged_toggle_last[3]);
+      aged_toggle_late <= aged_toggle_core;
+      aged_toggle_last <= aged_toggle_late;
+      aged_count       <= 3'(aged_toggle_late[0] ^ aged_toggle_last[0]) +
+                          3'(aged_toggle_late[1] ^ aged_toggle_last[1]) +
+                          3'(aged_toggle_late[2] ^ aged_toggle_last[2]) +
+                          3'(aged_toggle_late[3] ^ aged_toggle_last[3]);
     end
   end
 

@@ -4,7 +4,10 @@
 
 module rgmii_tx (
   input  logic       clk_tx,
+  // The egress also synchronizes rst_tx into clk_core as a level
+  /* verilator lint_off SYNCASYNCNET */
   input  logic       rst_tx,
+  /* verilator lint_on SYNCASYNCNET */
 
   input  logic       tx_valid,
   input  logic [7:0] tx_data,

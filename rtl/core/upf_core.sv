@@ -69,9 +69,17 @@ module upf_core
   logic        bus_ack;
   logic [31:0] bus_rdata;
 
+  // The bus stages reset synchronously, so they take rst_core through a
+  // synchronizer of their own, in step with the bus master's
+  logic rst_bus;
+
+  sync_2ff #(.RESET_VALUE(1'b1)) bus_reset (
+    .clk(clk_core), .rst(rst_card_core), .d(rst_core), .q(rst_bus)
+  );
+
   bus_slice bridge (
     .clk        (clk_core),
-    .rst        (rst_core),
+    .rst        (rst_bus),
     .up_req     (rb_req),
     .up_we      (rb_we),
     .up_addr    (rb_addr),
@@ -149,7 +157,7 @@ module upf_core
   // Unmapped addresses are acknowledged, read 0 and ignore writes.
   logic none_ack;
   always_ff @(posedge clk_core) begin
-    if (rst_core) none_ack <= 1'b0;
+    if (rst_bus) none_ack <= 1'b0;
     else          none_ack <= bus_req && select_none && !none_ack;
   end
 
@@ -196,7 +204,7 @@ module upf_core
   for (genvar i = 0; i < SLICES; i++) begin : g_slice
     bus_slice slice (
       .clk        (clk_core),
-      .rst        (rst_core),
+      .rst        (rst_bus),
       .up_req     (far_req[i]),
       .up_we      (bus_we),
       .up_addr    (bus_addr),
@@ -242,7 +250,7 @@ module upf_core
   end
 
   always_ff @(posedge clk_core) begin
-    if (rst_core) begin
+    if (rst_bus) begin
       global_ack   <= 1'b0;
       global_rdata <= '0;
     end else begin
@@ -351,7 +359,7 @@ module upf_core
 
   bus_tap meter_tap (
     .clk        (clk_core),
-    .rst        (rst_core),
+    .rst        (rst_bus),
     .up_req     (rb_req),
     .up_we      (rb_we),
     .up_addr    (rb_addr),
@@ -368,7 +376,7 @@ module upf_core
 `ifndef SYNTHESIS
   // The tap gives the meters the access that the decode would give them
   always_ff @(posedge clk_core)
-    if (!rst_core && (meter_req != slave_req[S_METER] ||
+    if (!rst_bus && (meter_req != slave_req[S_METER] ||
                       (meter_req && (meter_we != bus_we || meter_addr != bus_addr ||
                                      meter_wdata != bus_wdata))))
       $error("meter tap differs from the bridge's access");

@@ -261,6 +261,7 @@ Lower-class frame on the wire         clk_tx, clk_core      handshake    11.1 ns
 Frames sent                           clk_tx, clk_core      handshake    11.1 ns
 Reply slot counts                     clk_core, clk_tx      Gray, both   8.0 ns
 Egress and transmit report resets     clk_core, clk_tx      reset        period
+Egress reset, clk_core half           clk_tx, clk_core      level        11.1 ns
 ====================================  ====================  ===========  =======
 
 Egress, lane and table crossings exist once per lane or once per table

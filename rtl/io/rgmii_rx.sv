@@ -46,13 +46,14 @@ module rgmii_rx #(
     );
   end
 
-  logic       dv, er;
+  logic       dv, er, dv_last;
   logic [7:0] rx_byte;
 
   always_ff @(posedge rx_clk) begin
     rx_byte <= {fall[3:0], rise[3:0]};
     dv      <= rise[4];
     er      <= rise[4] ^ fall[4];
+    dv_last <= dv;
   end
 
   // --------------------------------------------------------------------------
@@ -110,7 +111,9 @@ module rgmii_rx #(
     end else begin
       fifo_wr <= 1'b0;
 
-      unique case (state)
+      // A MAC leaves reset ignoring the carrier, apart from one that rises
+      // in its first cycle, which the unreset dv_last shows
+      unique case ((state == DISCARD && !dv_last) ? IDLE : state)
 
         // Wait for carrier
         IDLE, PREAMBLE: begin

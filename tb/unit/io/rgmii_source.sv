@@ -14,6 +14,7 @@ module rgmii_source #(
 
   real period = PERIOD_NS;
   bit  running = 1'b1;
+  int  bytes_put = 0;
 
   initial begin
     rxc    = 1'b0;
@@ -36,16 +37,19 @@ module rgmii_source #(
     #(period / 4.0);
     rxd    = value[7:4];
     rx_ctl = dv ^ er;
+    bytes_put++;
   endtask
 
   task automatic idle(input int count);
     repeat (count) put(8'h00, 1'b0, 1'b0);
   endtask
 
-  // Preamble, SFD and the given bytes; the caller appends any FCS
-  task automatic send(input byte unsigned bytes[$], input int error_at = -1);
-    repeat (7) put(8'h55, 1'b1, 1'b0);
-    put(8'hD5, 1'b1, 1'b0);
+  // Preamble, SFD and the given bytes; the caller appends any FCS. A lead
+  // error counts from the first preamble byte, so the SFD is at preamble.
+  task automatic send(input byte unsigned bytes[$], input int error_at = -1,
+                      input int preamble = 7, input int lead_error_at = -1);
+    for (int i = 0; i < preamble; i++) put(8'h55, 1'b1, i == lead_error_at);
+    put(8'hD5, 1'b1, preamble == lead_error_at);
     foreach (bytes[i]) put(bytes[i], 1'b1, i == error_at);
     idle(12);
   endtask

@@ -7,6 +7,7 @@
 module tb_rx_port;
 
   `include "eth_frames.svh"
+  `include "fcs_forge.svh"
 
   typedef struct {
     frame_t     bytes;
@@ -44,6 +45,13 @@ module tb_rx_port;
   upf_pkg::lane_word_t rx_word [2];
   logic [2:0]          reg_index = '0;
   logic [31:0]         reg_rdata [2];
+  logic [1:0]          rx_reset = '0;
+  logic [1:0]          flush_meta = '0;
+  logic [1:0]          flush = '0;
+
+  // The host's receive reset reaches the read side through two flip-flops
+  // on clk_core, as in the card
+  always @(posedge clk_core) {flush, flush_meta} <= {flush_meta, rx_reset};
 
   rgmii_source #(.PERIOD_NS(FAST_NS)) fast (.rxc(rxc[0]), .rx_ctl(rx_ctl[0]), .rxd(rxd[0]));
   rgmii_source #(.PERIOD_NS(SLOW_NS)) slow (.rxc(rxc[1]), .rx_ctl(rx_ctl[1]), .rxd(rxd[1]));
@@ -54,10 +62,10 @@ module tb_rx_port;
       .rx_ctl        (rx_ctl[p]),
       .rxd           (rxd[p]),
       .rst_card      (rst_card),
-      .rst_rx_request(rst_card),
+      .rst_rx_request(rst_card | rx_reset[p]),
       .clk_core      (clk_core),
       .rst_core      (rst_core),
-      .flush_request (1'b0),
+      .flush_request (flush[p]),
       .rx_valid      (rx_valid[p]),
       .rx_word       (rx_word[p]),
       .rx_ready      (rx_ready[p]),
@@ -123,9 +131,19 @@ module tb_rx_port;
                     got.err, got.reason, reason));
   endtask
 
-  task automatic send(input int p, input frame_t bytes, input int error_at = -1);
-    if (p == 0) fast.send(bytes, error_at);
-    else        slow.send(bytes, error_at);
+  task automatic send(input int p, input frame_t bytes, input int error_at = -1,
+                      input int preamble = 7, input int lead_error_at = -1);
+    if (p == 0) fast.send(bytes, error_at, preamble, lead_error_at);
+    else        slow.send(bytes, error_at, preamble, lead_error_at);
+  endtask
+
+  function automatic int bytes_put(input int p);
+    return (p == 0) ? fast.bytes_put : slow.bytes_put;
+  endfunction
+
+  task automatic wait_bytes(input int p, input int count);
+    if (p == 0) wait (fast.bytes_put >= count);
+    else        wait (slow.bytes_put >= count);
   endtask
 
   task automatic read_counter(input int p, input int index, output logic [31:0] value);
@@ -192,6 +210,121 @@ module tb_rx_port;
     check(value == 32'd1, $sformatf("RX_RUNTS %0d, expected 1", value));
   endtask
 
+  // --------------------------------------------------------------------------
+  // RX_ER in the preamble or on the SFD
+  // --------------------------------------------------------------------------
+  task automatic lead_errors(input int p);
+    int          preambles[3] = '{7, 3, 7};
+    int          error_at[3]  = '{3, 1, 7};
+    logic [31:0] frames_before, errors_before, value;
+    frame_t      frame;
+
+    read_counter(p, 0, frames_before);
+    read_counter(p, 2, errors_before);
+    foreach (preambles[i]) begin
+      send(p, with_fcs(make_frame(70, 20 + i)), -1, preambles[i], error_at[i]);
+      expect_error(p, 4'd1, $sformatf("rx_er on lead byte %0d of %0d", error_at[i] + 1,
+                                      preambles[i] + 1));
+    end
+    frame = make_frame(64, 23);
+    send(p, with_fcs(frame));
+    expect_frame(p, frame, "good frame after the lead errors");
+
+    repeat (20) @(posedge clk_core);
+    read_counter(p, 0, value);
+    check(value == frames_before + 1,
+          $sformatf("RX_FRAMES rose by %0d over the lead errors, 1 good frame sent", value - frames_before));
+    read_counter(p, 2, value);
+    check(value == errors_before + 3,
+          $sformatf("RX_ERRORS rose by %0d over the lead errors, 3 expected", value - errors_before));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Receive reset ending inside a frame
+  // --------------------------------------------------------------------------
+  // The outer frame holds seven 0x55 bytes, an SFD and a whole inner frame up
+  // to its own end, and four bytes ahead of them are chosen so that the outer
+  // FCS is also the FCS of the inner frame. A MAC that leaves reset on the
+  // run and takes it as a preamble delivers the inner frame as good.
+  localparam int CUT_HEAD     = 120;
+  localparam int CUT_RUN_AT   = CUT_HEAD + 4;
+  localparam int CUT_ATTEMPTS = 20;
+  localparam int RESET_BYTES  = 80;
+
+  // The MAC's first byte after its reset is the one put two bytes before the
+  // release, held in the input cell and the byte register
+  localparam int INPUT_BYTES  = 2;
+
+  int release_at [2] = '{-1, -1};
+
+  for (genvar p = 0; p < 2; p++) begin : g_release
+    always @(negedge g_port[p].dut.rst_rx) release_at[p] = bytes_put(p);
+  end
+
+  task automatic reset_inside(input int p);
+    frame_t      inner, outer, good;
+    logic [31:0] frames_before, errors_before, value;
+    int          on_run = 0, earliest = 1 << 30, latest = -1;
+
+    inner = make_frame(60, 40);
+    outer = make_frame(CUT_HEAD + 4, 41);
+    repeat (7) outer.push_back(8'h55);
+    outer.push_back(8'hD5);
+    foreach (inner[i]) outer.push_back(inner[i]);
+    forge_fcs(outer, CUT_HEAD, reference_fcs(inner));
+    check(reference_fcs(outer) == reference_fcs(inner), "outer FCS forged to the inner frame's");
+    outer = with_fcs(outer);
+
+    read_counter(p, 0, frames_before);
+    read_counter(p, 2, errors_before);
+    for (int k = 0; k < CUT_ATTEMPTS; k++) begin
+      int base = bytes_put(p) + 8;
+      int cut_errors = 0;
+      int position;
+      result_t got;
+
+      // Releases swept from ahead of the run to past the inner SFD
+      fork
+        send(p, outer);
+        begin
+          wait_bytes(p, base + CUT_RUN_AT - 6 + k - RESET_BYTES);
+          rx_reset[p] = 1'b1;
+          wait_bytes(p, base + CUT_RUN_AT - 6 + k);
+          rx_reset[p] = 1'b0;
+        end
+      join
+      position = release_at[p] - base - INPUT_BYTES;
+      if (position >= CUT_RUN_AT && position < CUT_RUN_AT + 8) on_run++;
+      if (position < earliest) earliest = position;
+      if (position > latest) latest = position;
+
+      good = make_frame(64, 60 + k);
+      send(p, with_fcs(good));
+      forever begin
+        wait (received[p].size() > 0);
+        got = received[p].pop_front();
+        if (got.err) cut_errors++;
+        else if (got.bytes == good) break;
+        else check(1'b0, $sformatf("port %0d resuming at byte %0d gave a frame of %0d bytes that was not sent",
+                                   p, position, got.bytes.size()));
+      end
+      check(cut_errors <= 1, $sformatf("port %0d resuming at byte %0d gave %0d errored ends", p,
+                                       position, cut_errors));
+    end
+
+    $display("port %0d: first byte after the receive reset from %0d to %0d, %0d times on the run at %0d to %0d",
+             p, earliest, latest, on_run, CUT_RUN_AT, CUT_RUN_AT + 7);
+    check(on_run == 8, $sformatf("port %0d resumed on %0d of the 8 run bytes", p, on_run));
+    repeat (20) @(posedge clk_core);
+    read_counter(p, 0, value);
+    check(value == frames_before + CUT_ATTEMPTS,
+          $sformatf("RX_FRAMES rose by %0d over the cut frames, %0d good frames sent",
+                    value - frames_before, CUT_ATTEMPTS));
+    read_counter(p, 2, value);
+    check(value <= errors_before + CUT_ATTEMPTS,
+          $sformatf("RX_ERRORS rose by %0d over %0d cut frames", value - errors_before, CUT_ATTEMPTS));
+  endtask
+
   initial begin
     repeat (10) @(posedge clk_core);
     rst_card = 1'b0;
@@ -202,6 +335,8 @@ module tb_rx_port;
     // Counter reads share one index, so the ports run one after the other
     run_port(0);
     run_port(1);
+    for (int p = 0; p < 2; p++) lead_errors(p);
+    for (int p = 0; p < 2; p++) reset_inside(p);
 
     check(received[0].size() == 0 && received[1].size() == 0, "no stray frames");
     check(lost == 2'b00, "no clock loss reported");

@@ -3,7 +3,7 @@
 # ============================================================================
 
 IO_UNIT_DIR ?= $(BUILD)/unit/io
-IO_VFLAGS   := --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Itb/unit/io
+IO_VFLAGS   := --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Itb/unit/io -Itb/models
 
 IO_COMMON := rtl/pkg/upf_pkg.sv rtl/common/sync_2ff.sv rtl/common/reset_sync.sv \
              rtl/common/reset_local.sv rtl/common/pulse_sync.sv rtl/common/handshake_sync.sv \
@@ -31,7 +31,7 @@ IO_SOURCES_tb_resets     := $(IO_MODELS) $(IO_COMMON) $(IO_RX) rtl/io/reset_ctrl
                             tb/unit/io/rgmii_source.sv
 
 $(IO_UNIT_DIR)/%/run: tb/unit/io/%.sv tb/unit/io/eth_frames.svh tb/unit/io/rgmii_source.sv \
-                      tb/unit/io/qspi_harness.svh $(IO_MODELS) $(IO_COMMON) $(IO_RX) $(IO_TX) \
+                      tb/unit/io/qspi_harness.svh tb/models/fcs_forge.svh $(IO_MODELS) $(IO_COMMON) $(IO_RX) $(IO_TX) \
                       $(IO_REGS) $(IO_OTHER) rtl/common/bus_slice.sv rtl/meter/meter_bank.sv \
                       rtl/session/session_table.sv
 	@mkdir -p $(@D)

@@ -137,7 +137,8 @@ module rgmii_phy
         first_data = current.preamble + 1;
         value = wire_bytes[wire_index];
         valid = 1;
-        fault = (current.rx_er_at >= 0) && (wire_index - first_data == current.rx_er_at);
+        fault = ((current.rx_er_at >= 0) && (wire_index - first_data == current.rx_er_at)) ||
+                wire_index == current.lead_er_at;
         if (wire_index == first_data) current.t_first = $realtime + data_lead_ns;
       end else begin
         value = {IDLE_NIBBLE, IDLE_NIBBLE};

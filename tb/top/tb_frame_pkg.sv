@@ -24,6 +24,7 @@ package tb_frame_pkg;
     int          port      = -1;
     bit          bad_fcs   = 0;
     int          rx_er_at  = -1; // byte index after the SFD, or -1
+    int          lead_er_at = -1; // byte index from the first preamble byte, or -1
     int          gap       = 12; // idle bytes ahead of the preamble
     int          preamble  = 7;
     bit          aborted   = 0;
@@ -48,14 +49,18 @@ package tb_frame_pkg;
       return data.size() + 4;
     endfunction
 
+    function bit rx_error();
+      return rx_er_at >= 0 || lead_er_at >= 0;
+    endfunction
+
     function bit errored();
-      return bad_fcs || rx_er_at >= 0 || aborted;
+      return bad_fcs || rx_error() || aborted;
     endfunction
 
     function string describe();
       return $sformatf("frame %0d port %0d len %0d key %016h%s%s%s", serial, port,
                        wire_length(), key, bad_fcs ? " bad_fcs" : "",
-                       rx_er_at >= 0 ? " rx_er" : "", aborted ? " aborted" : "");
+                       rx_error() ? " rx_er" : "", aborted ? " aborted" : "");
     endfunction
   endclass
 
@@ -249,6 +254,8 @@ package tb_frame_pkg;
       return (actual.size() == expected.size()) ? -1 : count;
     endfunction
   endclass
+
+  `include "fcs_forge.svh"
 
   function automatic logic [31:0] crc32(input bytes_t data, int first = 0, int count = -1);
     return frame_util::crc32(data, first, count);

@@ -219,7 +219,7 @@
 
       now = have_op ? sb_taps[lane][0].now : 0;
       model_frame(frame.data);
-      reason = tb_model_downlink(lane, frame.serial, int'(frame.rx_er_at >= 0),
+      reason = tb_model_downlink(lane, frame.serial, int'(frame.rx_error()),
                                  int'(frame.bad_fcs), now, color, cls, meter, handle, session);
       frame.reason = reason;
       frame.color  = color;

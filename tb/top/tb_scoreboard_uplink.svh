@@ -289,7 +289,7 @@
       previous = ul_version(lane, frame, have_op, op);
       ul_previous += previous;
       model_frame(frame.data);
-      reason = tb_model_uplink(lane, frame.serial, int'(frame.rx_er_at >= 0), int'(frame.bad_fcs),
+      reason = tb_model_uplink(lane, frame.serial, int'(frame.rx_error()), int'(frame.bad_fcs),
                                have_op ? op.now : 0, previous, color, cls, meter, bytes, reply);
       frame.reason = reason;
       frame.color  = color;

@@ -1025,6 +1025,8 @@
       "qspi_burst":      fork test_qspi_burst(); join
       "resets":          fork test_resets(); join
       "clock_loss":      fork test_clock_loss(); join
+      "rx_reset_cut":    fork test_rx_reset_cut(); join
+      "rx_lead_error":   fork test_rx_lead_error(); join
       "phy_loopback":    fork test_phy_loopback(); join
       "qspi_loopback":   fork test_qspi_loopback(); join
       "model_print":     fork test_model_print(); join

@@ -500,3 +500,154 @@
     end
 `endif
   endtask
+
+  // ==========================================================================
+  // rx_reset_cut
+  // ==========================================================================
+  // A 512-byte frame of a key that is not installed carries, from byte 404,
+  // seven 0x55 bytes, an SFD and a 100-byte frame of an installed stream, and
+  // four payload bytes are chosen so that the outer FCS is also the inner
+  // frame's. The receive reset of N6 port 0 is written while it arrives. The
+  // inner frame carries a serial number that was never sent, so the
+  // scoreboard fails on it if it leaves.
+  localparam int CUT_LENGTH = 512;
+  localparam int CUT_RUN_AT = 404;
+  localparam int CUT_FORGED = 24;
+
+  // The byte on RXD when rst_rx falls reaches the MAC's state two clocks
+  // later, through the input cell and the byte register
+  localparam int CUT_INPUT_BYTES = 2;
+
+  function automatic tb_frame rx_cut_frame(int attempt);
+    tb_frame outer = sb_frame(0, unknown_stream(attempt), CUT_LENGTH, 12);
+    stream_t stream = streams[attempt % 16];
+    tb_frame inner = make_tagged(stream.da, SOURCE_MAC, stream.vid, stream.pcp,
+                                 CUT_LENGTH - CUT_RUN_AT - 8, 32'h00C0_0000 + attempt, 0);
+    bytes_t  data  = outer.data;
+    for (int i = 0; i < 7; i++) data[CUT_RUN_AT + i] = 8'h55;
+    data[CUT_RUN_AT + 7] = 8'hD5;
+    foreach (inner.data[i]) data[CUT_RUN_AT + 8 + i] = inner.data[i];
+    forge_fcs(data, CUT_FORGED, crc32(inner.data));
+    if (crc32(data) != crc32(inner.data)) fail("outer FCS not forged to the inner frame's");
+    outer.data = data;
+    return outer;
+  endfunction
+
+  // Writes from bytes 138, 141 and 144 end the reset near byte 330 in this
+  // testbench, in plain payload. The later ones end it on the run.
+  task automatic test_rx_reset_cut();
+    int writes[8] = '{138, 141, 144, 214, 217, 220, 223, 226};
+    int on_run    = 0;
+    setup_card(16);
+    spread_drift(0);
+
+    foreach (writes[k]) begin
+      int          ports[4]   = '{0, 0, 0, 4};
+      logic [23:0] offsets[4] = '{PORT_RX_FRAMES, PORT_RX_ERRORS, N6_DROPS + 4 * DROP_RX_ERROR,
+                                  PORT_TX_FRAMES};
+      logic [31:0] earlier[4], later[4];
+      tb_frame     outer = rx_cut_frame(k);
+      int          resumed_at;
+
+      foreach (ports[i]) reg_read(port_reg(ports[i], offsets[i]), earlier[i]);
+      sb_send(outer);
+      while (outer.t_first == 0) #1;
+      #(outer.t_first + 8.0 * writes[k] - $realtime);
+      reg_write(REG_RESET, 32'(1) << RESET_RX0);
+      wait_domain_reset(3);
+      resumed_at = int'((reset_done_at - outer.t_first) / 8.0) - CUT_INPUT_BYTES;
+      if (resumed_at >= CUT_RUN_AT && resumed_at < CUT_RUN_AT + 8) on_run++;
+      note($sformatf("RESET_REQUEST written from frame byte %0d, MAC out of reset at byte %0d",
+                     writes[k], resumed_at));
+      control_lose(0, reset_seen_at - 2000.0, reset_done_at);
+
+      // Reception goes on with the next frame
+      sb_send_stream(0, streams[k], 128, 12);
+      sb_drain(15);
+
+      foreach (ports[i]) reg_read(port_reg(ports[i], offsets[i]), later[i]);
+      if (later[0] - earlier[0] != 1)
+        fail($sformatf("N6 port 0 RX_FRAMES rose by %0d, 1 good frame sent", later[0] - earlier[0]));
+      if (later[1] - earlier[1] > 1)
+        fail($sformatf("N6 port 0 RX_ERRORS rose by %0d over one cut frame", later[1] - earlier[1]));
+      if (later[2] - earlier[2] > 1)
+        fail($sformatf("N6 port 0 DROP[1] rose by %0d over one cut frame", later[2] - earlier[2]));
+      if (later[3] - earlier[3] != 1)
+        fail($sformatf("N3 port 0 TX_FRAMES rose by %0d, 1 frame forwarded", later[3] - earlier[3]));
+    end
+
+    if (on_run < 3)
+      fail($sformatf("the MAC left reset on the run at bytes %0d to %0d only %0d times", CUT_RUN_AT,
+                     CUT_RUN_AT + 7, on_run));
+    if (sb_forwarded[0] != $size(writes))
+      fail($sformatf("%0d of %0d frames after the cuts forwarded", sb_forwarded[0], $size(writes)));
+    sb_summary();
+  endtask
+
+  // ==========================================================================
+  // rx_lead_error
+  // ==========================================================================
+  // An otherwise good frame on every port, with RX_ER asserted with RX_DV on
+  // the fourth of seven preamble bytes, on the second of three, and on the
+  // SFD. Each must count one RX_ERRORS and one DROP[1] and leave nothing.
+  task automatic test_rx_lead_error();
+    int preambles[3] = '{7, 3, 7};
+    int error_at[3]  = '{3, 1, 7};
+
+    setup_card(16);
+    setup_uplink(4);
+    spread_drift(1);
+
+    foreach (preambles[k]) begin
+      logic [31:0] earlier[8][$], later[8][$];
+      for (int port = 0; port < 8; port++) host.read_burst(port_reg(port, PORT_RX_FRAMES), 3, earlier[port]);
+      for (int port = 0; port < 8; port++) begin
+        logic [31:0] drops;
+        reg_read(port_reg(port, PORT_DROPS + 4 * DROP_RX_ERROR), drops);
+        earlier[port].push_back(drops);
+      end
+
+      for (int lane = 0; lane < 4; lane++) begin
+        tb_frame frame = sb_frame(lane, streams[lane + 4 * k], 128, 12);
+        frame.preamble   = preambles[k];
+        frame.lead_er_at = error_at[k];
+        sb_send(frame);
+        frame = ul_gpdu(lane, lane, 1, 64, 12);
+        frame.preamble   = preambles[k];
+        frame.lead_er_at = error_at[k];
+        ul_send(frame);
+      end
+      wait_sent();
+      #5000;
+
+      for (int port = 0; port < 8; port++) host.read_burst(port_reg(port, PORT_RX_FRAMES), 3, later[port]);
+      for (int port = 0; port < 8; port++) begin
+        logic [31:0] drops;
+        string       where = $sformatf("%s port %0d, RX_ER on lead byte %0d of %0d", port < 4 ? "N6" : "N3",
+                                       port % 4, error_at[k] + 1, preambles[k] + 1);
+        reg_read(port_reg(port, PORT_DROPS + 4 * DROP_RX_ERROR), drops);
+        if (later[port][0] != earlier[port][0])
+          fail($sformatf("%s: RX_FRAMES rose by %0d", where, later[port][0] - earlier[port][0]));
+        if (later[port][2] - earlier[port][2] != 1)
+          fail($sformatf("%s: RX_ERRORS rose by %0d", where, later[port][2] - earlier[port][2]));
+        if (drops - earlier[port][3] != 1)
+          fail($sformatf("%s: DROP[1] rose by %0d", where, drops - earlier[port][3]));
+      end
+    end
+
+    // A good frame on every port behind them
+    for (int lane = 0; lane < 4; lane++) begin
+      sb_send_stream(lane, streams[lane], 128, 12);
+      ul_send(ul_gpdu(lane, lane, 1, 64, 12));
+    end
+    sb_drain(40);
+    sb_check_port_counters();
+    for (int lane = 0; lane < 4; lane++) begin
+      ul_check_lane(lane);
+      if (sb_forwarded[lane] != 1 || ul_forwarded[lane] != 1)
+        fail($sformatf("lane %0d forwarded %0d downlink and %0d uplink frames, 1 good frame each sent",
+                       lane, sb_forwarded[lane], ul_forwarded[lane]));
+    end
+    sb_summary();
+    ul_summary();
+  endtask

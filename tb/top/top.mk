@@ -30,7 +30,7 @@ TB_OPT       ?= -O1
 
 TB_VFLAGS     = --binary --timing -j $(TB_JOBS) --output-groups 0 --top-module tb_top -o tb_top \
                 --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-                -Irtl/table -Itb/top $(TB_DEFINES) \
+                -Irtl/table -Itb/top -Itb/models $(TB_DEFINES) \
                 -CFLAGS "-std=c++17 -I$(abspath model)" \
                 -MAKEFLAGS "OPT_FAST=$(TB_OPT) OPT_SLOW=-O0 OPT_GLOBAL=-O1"
 
@@ -39,7 +39,8 @@ TB_VFLAGS     = --binary --timing -j $(TB_JOBS) --output-groups 0 --top-module t
 # ----------------------------------------------------------------------------
 .PHONY: tb-build tb-short tb-long tb-more
 
-$(TB_DIR)/obj/tb_top: $(TB_DUT) $(TB_BENCH) $(TB_CXX) $(wildcard tb/top/*.svh) tb/top/top.mk
+$(TB_DIR)/obj/tb_top: $(TB_DUT) $(TB_BENCH) $(TB_CXX) $(wildcard tb/top/*.svh) tb/models/fcs_forge.svh \
+                      tb/top/top.mk
 	@mkdir -p $(TB_DIR)/obj
 	verilator $(TB_VFLAGS) --Mdir $(TB_DIR)/obj $(TB_DUT) $(TB_BENCH) $(TB_CXX)
 

@@ -549,10 +549,10 @@
   // ==========================================================================
   // resets
   // ==========================================================================
-  // Each domain is reset alone in mid-traffic. A register write issued in the
-  // reset and a frame on every port follow its end at once. Configuration
-  // must survive every domain reset, so it is set away from its reset values
-  // first.
+  // Each domain is reset alone while every port carries traffic through the
+  // reset and past its end. A register write issued in the reset and a read
+  // follow its end at once. Configuration must survive every domain reset,
+  // so it is set away from its reset values first.
   localparam logic [31:0] RESETS_PCP_CLASS = 32'h0000_16BF;
   localparam int          RESETS_C0_LIMIT  = 1992;
   localparam int          RESETS_UL_LIMIT  = 1984;

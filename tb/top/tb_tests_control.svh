@@ -173,28 +173,100 @@
   // One domain reset in mid-traffic
   // ==========================================================================
   logic [31:0] resets_probe;
-  bit          resets_paused   = 0;
   bit          resets_stopped  = 0;
-  int          resets_quiet    = -1;
   int          resets_sessions = 4;
 
-  // Short frames in both directions, one at a time on each port and one
-  // every 1.3 us at most: 64 bytes on N6 and G-PDUs of 76 bytes on N3, which
-  // N3 and N6 carry in full. A frame starts within 96 ns of being queued, so
-  // once the traffic pauses at the start of a reset, no SFD comes near its
-  // end and every frame is plainly inside the reset or after it.
-  localparam realtime RESETS_SPACING_NS = 1300.0;
+  // Every port sends one frame every 320 byte times, back to back with its
+  // gap, so traffic runs through each reset and past its end. Each payload
+  // holds a run of 0x55 bytes ending in 0xD5 and then a whole inner frame,
+  // whose FCS is also the outer FCS and whose serial number is never sent.
+  // A MAC that leaves reset on the run delivers that inner frame, and the
+  // scoreboard fails on it.
+  localparam int RESETS_PERIOD = 320;
+  localparam int RESETS_RUN    = 92;
 
+  // Outer frames of a port take four lengths in turn, so that a meter
+  // request is never taken for the frame ahead of its own. The N6 frame
+  // starts with 24 bytes of header and carries a 64-byte inner frame, and
+  // the N3 frame starts with 72 bytes of G-PDU and inner header and carries
+  // a G-PDU of 76 bytes.
+  localparam int RESETS_N6_WIRE  = 28 + RESETS_RUN + 64;
+  localparam int RESETS_N3_INNER = 14 + 4 + RESETS_RUN + 72;
+
+  // The ports start 40 byte times apart, N6 and N3 in turn, so the end of
+  // a clk_core reset meets each port at another phase of its frame. The run
+  // of one direction's four ports is longer than their spacing of 80 by more
+  // than the three bytes that the lengths move it, so at least one port of
+  // each direction leaves that reset on its run.
+  localparam int RESETS_SPACING = RESETS_PERIOD / 8;
+
+  // The byte on RXD when rst_rx falls reaches the MAC's state two clocks
+  // later, through the input cell and the byte register
+  localparam int RX_INPUT_BYTES = 2;
+
+  // A frame whose preamble starts before the MAC leaves reset is lost: the
+  // MAC waits for RX_DV low first. Its first DA byte comes up to this long
+  // after the reset ends, through the port reset flip-flop, the receive
+  // synchronizer and the input registers.
+  localparam realtime RESETS_RELEASE_NS = 120.0;
+
+  tb_frame resets_sent[8][$];
+  realtime resets_latency = 1500.0;
+
+  function automatic int resets_run_at(tb_frame frame);
+    return frame.data.size() - ((frame.port < 4) ? 60 : 72) - RESETS_RUN;
+  endfunction
+
+  // Run and inner frame at the end of the outer frame's bytes, and four
+  // bytes ahead of the run forged so that the outer FCS checks the inner one
+  function automatic void embed_frame(tb_frame outer, int run_at, bytes_t inner);
+    bytes_t data = outer.data;
+    int     run  = data.size() - inner.size() - run_at;
+    for (int i = 0; i < run - 1; i++) data[run_at + i] = 8'h55;
+    data[run_at + run - 1] = 8'hD5;
+    foreach (inner[i]) data[run_at + run + i] = inner[i];
+    forge_fcs(data, run_at - 4, crc32(inner));
+    if (crc32(data) != crc32(inner)) fail($sformatf("FCS of frame %0d not forged", outer.serial));
+    outer.data = data;
+  endfunction
+
+  // The inner frames are built like sent frames but never sent, so their
+  // serial numbers are unknown to the scoreboard
+  function automatic tb_frame resets_frame(int port);
+    int      lane  = port % 4;
+    int      extra = resets_sent[port].size() % 4;
+    tb_frame frame, inner;
+    if (port < 4) begin
+      frame = sb_frame(lane, streams[pick(16)], RESETS_N6_WIRE + extra);
+      inner = sb_frame(lane, streams[pick(16)], 64);
+    end else begin
+      frame = ul_gpdu(lane, pick(resets_sessions), pick(4), RESETS_N3_INNER + extra);
+      inner = ul_gpdu(lane, pick(resets_sessions), pick(4), 14);
+    end
+    embed_frame(frame, resets_run_at(frame), inner.data);
+    frame.gap = RESETS_PERIOD - frame.wire_length() - 8;
+    return frame;
+  endfunction
+
+  function automatic void resets_send(int port);
+    tb_frame frame = resets_frame(port);
+    if (port < 4) sb_send(frame);
+    else ul_send(frame);
+    resets_sent[port].push_back(frame);
+  endfunction
+
+  // First frames at their phases, then a frame queued whenever a port has
+  // only its current one
   task automatic resets_traffic();
-    realtime next[8];
+    int order[8] = '{0, 4, 1, 5, 2, 6, 3, 7};
+    foreach (resets_sent[port]) resets_sent[port].delete();
+    foreach (order[k]) begin
+      resets_send(order[k]);
+      #(RESETS_SPACING * 8.0);
+    end
     while (!resets_stopped) begin
-      if (!resets_paused)
-        for (int port = 0; port < 8; port++)
-          if (port != resets_quiet && phy_backlog(port) == 0 && $realtime >= next[port]) begin
-            if (port < 4) sb_send_stream(port, streams[pick(16)], 64, 12);
-            else ul_send(ul_gpdu(port - 4, pick(resets_sessions), pick(4), 14, 12));
-            next[port] = $realtime + RESETS_SPACING_NS;
-          end
+      for (int port = 0; port < 8; port++)
+        if (phy_backlog(port) <= 1) resets_send(port);
       #100;
     end
   endtask
@@ -224,14 +296,16 @@
   endfunction
 
   // Frames that the model forwards must all leave, except those that the
-  // reset may take: any frame in the card at a clk_core or clk_tx reset, a
+  // reset may take: any frame in the card at a clk_core or clk_tx reset or
+  // whose preamble began before the receive MACs left a clk_core reset, a
   // downlink class 0 frame whose lookup waited out a clk_sram reset (LATE),
   // and a frame on the wire of a port at its receive reset.
   function automatic bit resets_may_lose(tb_frame frame, int port, int domain);
     case (domain)
-      0, 2:    return frame.t_first <= reset_done_at;
+      0:       return frame.t_first <= reset_done_at + RESETS_RELEASE_NS;
       1:       return port < 4 && frame.cls == 0;
-      default: return port == domain - 3 && frame.t_first <= reset_done_at &&
+      2:       return frame.t_first <= reset_done_at;
+      default: return port == domain - 3 && frame.t_first <= reset_done_at + RESETS_RELEASE_NS &&
                       frame.t_last >= reset_seen_at - 2000.0;
     endcase
   endfunction
@@ -268,11 +342,8 @@
       reg_expect(port_reg(0, N6_GREEN + 8), resets_probe, {"lane register read in a ", name, " reset"});
   endtask
 
-  // A frame wholly inside a receive domain reset, which the MAC must ignore.
-  // An N3 port gets a frame that would be dropped as HEADER if taken.
-  task automatic resets_window(int domain, string name, output tb_frame enclosed);
+  task automatic resets_window(int domain, string name);
     realtime limit = $realtime + 50000.0;
-    enclosed = null;
     while (!domain_reset(domain)) begin
       if ($realtime > limit) begin
         fail({"reset of ", name, " not seen"});
@@ -281,15 +352,6 @@
       #1;
     end
     reset_seen_at = $realtime;
-    resets_paused = 1;
-
-    if (resets_quiet >= 4) begin
-      phy_send(resets_quiet, make_tagged(n3_mac(resets_quiet - 4), SOURCE_MAC, 12'd5, 3'd0, 64,
-                                         4000000 + int'(domain), resets_quiet));
-    end else if (resets_quiet >= 0) begin
-      enclosed = sb_frame(resets_quiet, streams[resets_quiet + 8], 64, 0);
-      sb_send(enclosed);
-    end
     fork
       resets_probe_access(domain, name);
     join_none
@@ -311,6 +373,50 @@
     end
   endtask
 
+  // A receive reset is written so that it ends in the middle of the run of
+  // the port's next frame, from the time that the clk_core reset took
+  task automatic resets_aim(int port);
+    tb_frame last = resets_sent[port][$];
+    realtime target;
+    while (last.t_first == 0) #20;
+    target = last.t_first + 8.0 * (RESETS_PERIOD + resets_run_at(last) + RESETS_RUN / 2 + RX_INPUT_BYTES);
+    while (target - resets_latency < $realtime) target += 8.0 * RESETS_PERIOD;
+    #(target - resets_latency - $realtime);
+  endtask
+
+  // Byte of its frame at which each port's MAC left the reset, from the
+  // start of the frame, or -1 when the MAC left in a gap
+  function automatic void resets_resumed_at(int port, output int at, output int run_at);
+    at     = -1;
+    run_at = 0;
+    foreach (resets_sent[port][i]) begin
+      tb_frame frame = resets_sent[port][i];
+      if (frame.t_first != 0 && frame.t_first - 64.0 <= release_at[port] &&
+          (frame.t_last == 0 || frame.t_last >= release_at[port])) begin
+        at     = int'((release_at[port] - frame.t_first) / 8.0) - RX_INPUT_BYTES;
+        run_at = resets_run_at(frame);
+      end
+    end
+  endfunction
+
+  function automatic void resets_phases(int domain, string name);
+    string text = "";
+    int    on_run[2];
+    for (int port = 0; port < 8; port++) begin
+      int at, run_at;
+      if (domain != 0 && domain != 3 + port) continue;
+      resets_resumed_at(port, at, run_at);
+      text = {text, $sformatf(" %0d", at)};
+      if (at >= run_at && at < run_at + RESETS_RUN) on_run[port / 4]++;
+    end
+    note($sformatf("frame byte of the MACs leaving the %s reset:%s, %0d N6 and %0d N3 on the run",
+                   name, text, on_run[0], on_run[1]));
+    if (domain == 0 && (on_run[0] == 0 || on_run[1] == 0))
+      fail($sformatf("no N6 or no N3 port left the %s reset on the run", name));
+    if (domain >= 3 && on_run[0] + on_run[1] == 0)
+      fail($sformatf("the port did not leave the %s reset on the run", name));
+  endfunction
+
   task automatic resets_one(string name, int bit_index, int domain);
     logic [31:0] frames_before[4], counters_before[8][$];
     int          wire_before[8], cut_before[2], late_before[4];
@@ -319,7 +425,6 @@
     bit          core         = (domain == 0);
     bit          transmit     = (domain == 2);
     int          rx_port      = domain - 3;
-    tb_frame     first[$], enclosed;
 
     for (int lane = 0; lane < 4; lane++) reg_read(port_reg(lane, PORT_RX_FRAMES), frames_before[lane]);
     control_read_counters(counters_before);
@@ -328,12 +433,11 @@
     cut_before[1] = n3_cut_frames();
     for (int lane = 0; lane < 4; lane++) late_before[lane] = sb_shed_class[lane][0];
 
-    resets_paused  = 0;
     resets_stopped = 0;
-    resets_quiet   = -1;
     fork
       resets_traffic();
       begin
+        realtime written_at;
         #20000;
         note({"reset of ", name, " alone"});
         if (core || transmit) begin
@@ -342,34 +446,24 @@
           n6_accept_cut(transmit, 1);
           sb_loss_begin();
         end
-        if (rx_port >= 0) begin
-          resets_quiet = rx_port;
-          while (phy_backlog(rx_port) > 0) #100;
-        end
+        if (rx_port >= 0) resets_aim(rx_port);
         control_ready_clear();
+        written_at = $realtime;
         reg_write(REG_RESET, 32'(1) << bit_index);
-        resets_window(domain, name, enclosed);
-
-        // Frames on every port at once, then the register port. They are
-        // longer than the traffic, so that no meter request of theirs can be
-        // taken for a frame lost in the reset.
-        if (core || transmit) sb_reset_loss(core);
-        if (core) for (int port = 4; port < 8; port++) control_lose(port, 0, reset_done_at);
-        if (rx_port >= 0) control_lose(rx_port, reset_seen_at - 2000.0, reset_done_at);
-        for (int lane = 0; lane < 4; lane++) begin
-          tb_frame frame = sb_frame(lane, streams[lane], 68, 6);
-          sb_send(frame);
-          first.push_back(frame);
-          frame = ul_gpdu(lane, lane % resets_sessions, 1, 20, 6);
-          ul_send(frame);
-          first.push_back(frame);
-        end
-        if (enclosed != null) enclosed.reason = LOST_IN_RESET;
+        resets_window(domain, name);
+        if (core) resets_latency = reset_done_at - written_at;
         fork
           resets_release_times();
         join_none
-        resets_quiet  = -1;
-        resets_paused = 0;
+
+        // Frames cut at either end of the reset
+        if (transmit) sb_reset_loss(0);
+        #(RESETS_RELEASE_NS);
+        if (core) begin
+          sb_reset_loss(1);
+          for (int port = 0; port < 8; port++) control_lose(port, 0, reset_done_at + RESETS_RELEASE_NS);
+        end
+        if (rx_port >= 0) control_lose(rx_port, reset_seen_at - 2000.0, reset_done_at + RESETS_RELEASE_NS);
 
         // The first access follows the end of the reset at once. The lanes
         // clear their counters then, and only a counter write waits for it
@@ -390,23 +484,23 @@
     sb_reset_loss(1);
     sb_read_sequences();
 
-    // Frames after the reset, and losses
-    begin
+    // First frames after the reset on the ports that it released
+    if (core || rx_port >= 0) begin
       realtime earliest = 1.0e9, latest = -1.0e9;
-      foreach (first[i]) begin
-        int      port = (i % 2) ? 4 + first[i].lane : first[i].lane;
-        realtime lead = first[i].t_first - 64.0 - release_at[port];
-        if (lead < earliest) earliest = lead;
-        if (lead > latest) latest = lead;
-        if (!first[i].seen)
-          fail($sformatf("%s%s at the end of the %s reset was not forwarded", (i % 2) ? "uplink " : "",
-                         first[i].describe(), name));
+      for (int port = 0; port < 8; port++) begin
+        if (!core && port != rx_port) continue;
+        foreach (resets_sent[port][i]) begin
+          realtime lead = resets_sent[port][i].t_first - 64.0 - release_at[port];
+          if (lead < 0) continue;
+          if (lead < earliest) earliest = lead;
+          if (lead > latest) latest = lead;
+          break;
+        end
       end
-      note($sformatf("preambles at the end of the %s reset start %0.1f to %0.1f ns after their receive domains leave reset",
+      note($sformatf("first preambles after the %s reset start %0.1f to %0.1f ns after their receive domains leave reset",
                      name, earliest, latest));
+      resets_phases(domain, name);
     end
-    if (enclosed != null && enclosed.seen)
-      fail($sformatf("%s inside the %s reset was forwarded", enclosed.describe(), name));
     resets_check_losses(domain, name, first_serial);
 
     resets_check_counters(domain, name, frames_before, read_at);
@@ -512,24 +606,13 @@
   // scoreboard fails on it if it leaves.
   localparam int CUT_LENGTH = 512;
   localparam int CUT_RUN_AT = 404;
-  localparam int CUT_FORGED = 24;
-
-  // The byte on RXD when rst_rx falls reaches the MAC's state two clocks
-  // later, through the input cell and the byte register
-  localparam int CUT_INPUT_BYTES = 2;
 
   function automatic tb_frame rx_cut_frame(int attempt);
-    tb_frame outer = sb_frame(0, unknown_stream(attempt), CUT_LENGTH, 12);
+    tb_frame outer  = sb_frame(0, unknown_stream(attempt), CUT_LENGTH, 12);
     stream_t stream = streams[attempt % 16];
-    tb_frame inner = make_tagged(stream.da, SOURCE_MAC, stream.vid, stream.pcp,
-                                 CUT_LENGTH - CUT_RUN_AT - 8, 32'h00C0_0000 + attempt, 0);
-    bytes_t  data  = outer.data;
-    for (int i = 0; i < 7; i++) data[CUT_RUN_AT + i] = 8'h55;
-    data[CUT_RUN_AT + 7] = 8'hD5;
-    foreach (inner.data[i]) data[CUT_RUN_AT + 8 + i] = inner.data[i];
-    forge_fcs(data, CUT_FORGED, crc32(inner.data));
-    if (crc32(data) != crc32(inner.data)) fail("outer FCS not forged to the inner frame's");
-    outer.data = data;
+    tb_frame inner  = make_tagged(stream.da, SOURCE_MAC, stream.vid, stream.pcp,
+                                  CUT_LENGTH - CUT_RUN_AT - 8, 32'h00C0_0000 + attempt, 0);
+    embed_frame(outer, CUT_RUN_AT, inner.data);
     return outer;
   endfunction
 
@@ -555,7 +638,7 @@
       #(outer.t_first + 8.0 * writes[k] - $realtime);
       reg_write(REG_RESET, 32'(1) << RESET_RX0);
       wait_domain_reset(3);
-      resumed_at = int'((reset_done_at - outer.t_first) / 8.0) - CUT_INPUT_BYTES;
+      resumed_at = int'((reset_done_at - outer.t_first) / 8.0) - RX_INPUT_BYTES;
       if (resumed_at >= CUT_RUN_AT && resumed_at < CUT_RUN_AT + 8) on_run++;
       note($sformatf("RESET_REQUEST written from frame byte %0d, MAC out of reset at byte %0d",
                      writes[k], resumed_at));

@@ -32,7 +32,11 @@ placed at 0x400000 as the golden image.
 
 The N6 receive MAC of port n checks preamble, SFD, FCS and length, strips
 preamble, SFD and FCS, and writes the frame into a receive FIFO that crosses
-from the port's receive clock to clk_core. The parser takes the stream key
+from the port's receive clock to clk_core. A frame is taken after any
+number of preamble bytes before its SFD, none included, and after a gap of
+any length, but an SFD straight after a gap of one byte time is missed when
+the frame before it was good and its length is not a multiple of four bytes.
+The parser takes the stream key
 (destination MAC, VLAN ID and PCP, 63 bits) from the first 16 bytes and
 issues a lookup to the stream table. VLAN IDs 0 and 4095 are ordinary key
 values, and DEI is ignored. The egress class is taken from PCP through the
@@ -246,7 +250,8 @@ Lookup responses                      clk_sram, clk_core    Gray         6.7 ns
 Stream commands                       clk_core, clk_sram    handshake    6.7 ns
 Stream command results                clk_sram, clk_core    handshake    11.1 ns
 Table ready                           clk_sram, clk_core    level        11.1 ns
-Table link resets                     clk_core, clk_sram    reset        period
+Table link reset, clk_core half       clk_sram, clk_core    level        11.1 ns
+Table link reset, clk_sram half       clk_core, clk_sram    reset        period
 Descriptor write pointer, time base   clk_core, clk_tx      Gray         8.0 ns
 Class 0 hold                          clk_core, clk_tx      level        8.0 ns
 Age limit                             clk_core, clk_tx      handshake    8.0 ns
@@ -321,8 +326,9 @@ every ready it drives is low and its receive lane stream offers no word.
 Session requests carry no ready, and none is given in that cycle, because a
 lane asks for a session only after its receive port, held until the same
 edge, has delivered the first words of a frame. A register access is first
-sampled by a unit at the second edge after rst_core falls, because the
-register bus master holds it while rst_core is high and issues it from a
+sampled by a unit at the fourth edge after rst_core falls, because the
+register bus master takes rst_core through a two-stage synchronizer of its
+own, holds the access while that copy is high and issues it from a
 flip-flop.
 
 ==============  =============================================  =============================================
@@ -449,7 +455,7 @@ and no waiting report is overwritten.
 rst_tx stops the MAC at once, so a cut frame leaves the wire within one
 clk_tx cycle, and a wire_free set for the whole frame is late but never
 early. A clk_core reset does not reach the MAC, which ends the frame on the
-wire with at most the two bytes in its register slice, the padding of a
+wire with at most two further bytes of any value, the padding of a
 short frame, the FCS and the gap, about 64 byte times in all. That is
 shorter than the 640 ns (80 byte times) of a clk_core reset, so wire_free
 and the time base restart from 0 together.
@@ -464,7 +470,7 @@ monitor in clk_core synchronizes. The sequence on a lost clock is:
    rst_rx[n] is asserted, the frame in progress is ended with an errored
    end and its buffer space returned, CLOCK_LOSS of the port counts the
    event, and the port's bit of IRQ_STATUS is set.
-2. While the clock is lost, RX_STATUS[0] of the port reads 1 and the
+2. Until the monitor releases the port, its RX_STATUS[0] reads 1 and the
    port's receive counters stay readable, because they are kept in
    clk_core.
 3. When toggle edges have been seen for 9,000 cycles (100 us) with no gap
@@ -589,10 +595,11 @@ Step   Condition for the frame to go on                            Reason
 2      at least 64 bytes with FCS                                  LENGTH
 3      EtherType 0x0800 and destination MAC equal to the port's    HEADER
        mac
-4      IPv4 version 4, IHL 5, header checksum good, destination    HEADER
-       the port's ipv4, MF clear and fragment offset 0 (DF
-       ignored), protocol 17, total length at least 44 and
-       14 + total length within the frame without FCS
+4      IPv4 version 4, IHL 5, ones' complement sum over the        HEADER
+       header 0xFFFF (IETF RFC 1071, section 1), destination the
+       port's ipv4, MF clear and fragment offset 0 (DF ignored),
+       protocol 17, total length at least 44 and 14 + total
+       length within the frame without FCS
 5      UDP destination port 2152 (source port, UDP length and      HEADER
        checksum not checked)
 6      GTP-U version 1, PT 1, message type 0xFF, E set (S and PN   HEADER
@@ -633,7 +640,8 @@ which the transmitter serves after class 0 and ahead of the class 1 ring. A
 reply also takes a token from a bucket of two, which gains one token every
 8 us (at each change of bit 3 of the microsecond count), so that a flood
 of requests takes at most 84 byte times in 8 us of the N3 wire from the
-lower downlink classes. A request that finds both reply slots taken, or no
+lower downlink classes. The bucket is full after a card or clk_core reset.
+A request that finds both reply slots taken, or no
 token, is dropped and counted as QUEUE in the N3 port block. An echo reply
 carries identification 0, because a datagram sent with DF set and no
 fragments has no use for it (IETF RFC 6864, section 4.1), so the port's
@@ -718,7 +726,8 @@ ARP and echo requests are answered there in the same order (section 4.4).
 5 Drop Reasons and Counters
 ======================================================================
 
-Every discarded frame has one 4-bit drop reason. Each port has one 32-bit
+Every discarded frame has one 4-bit drop reason. A downlink frame takes the
+first failing reason in the order of the codes 1 to 9. Each port has one 32-bit
 counter per reason that can occur on it, and a frame of an installed stream
 dropped for reasons 5 to 9 is also counted in the stream's dropped-frame
 word, which keeps the last reason (section 6.8). The reasons and the
@@ -1344,9 +1353,10 @@ compared by their signed 16-bit difference, which is right while they lie
 within 32,767 byte times (262 us) of each other. backlog_end is moved up to
 now_bt in every clk_core cycle in which it has fallen behind, and wire_free
 is kept no more than 16,384 byte times behind now_bt, so neither can wrap
-into the future. A verdict is late only when its lookup waits out clk_sram
-resets, and a class 0 frame whose verdict comes more than 262 us late would
-be admitted with a wrong residence. Only a host that keeps clk_sram in reset
+into the future. A verdict can be late without any reset, even on an idle
+port, so a C0_LIMIT close to F can refuse a lone frame, and a class 0 frame
+whose verdict comes more than 262 us late would be admitted with a wrong
+residence. Only a host that keeps clk_sram in reset
 that long by repeated requests can cause it. C0_LIMIT is given in ns (0 to
 65,535) and used in byte times, truncated.
 
@@ -2007,6 +2017,7 @@ A Comparison of ZBT SRAMs and Late Write SRAMs (IDT AN-204)        Comparison
 IEEE 802.3                                                         clause 22.3.4, MDIO timing
 3GPP TS 29.281 (GTP-U)                                             5.1 header, 7.2 echo messages
 3GPP TS 38.415 (PDU session user plane protocol)                   5.5.2 PDU session container
+IETF RFC 1071 (Computing the Internet Checksum)                    1 checking a checksum
 IETF RFC 6864 (IPv4 ID field)                                      4.1 atomic datagrams
 =================================================================  ==========================================
 

@@ -204,13 +204,16 @@
   // later, through the input cell and the byte register
   localparam int RX_INPUT_BYTES = 2;
 
-  // A frame whose preamble starts before the MAC leaves reset is lost: the
-  // MAC waits for RX_DV low first. Its first DA byte comes up to this long
-  // after the reset ends, through the port reset flip-flop, the receive
-  // synchronizer and the input registers.
+  // A frame whose preamble starts before the MAC leaves reset is lost,
+  // because the MAC waits for RX_DV low first. The port reset flip-flop,
+  // the receive synchronizer and the input registers put the first DA byte
+  // of such a frame up to 120 ns after the end of the reset.
   localparam realtime RESETS_RELEASE_NS = 120.0;
 
   tb_frame resets_sent[8][$];
+
+  // From the RESET_REQUEST write to the end of the reset, as measured at
+  // the clk_core reset
   realtime resets_latency = 1500.0;
 
   function automatic int resets_run_at(tb_frame frame);
@@ -255,8 +258,8 @@
     resets_sent[port].push_back(frame);
   endfunction
 
-  // First frames at their phases, then a frame queued whenever a port has
-  // only its current one
+  // First frames at their phases, then a frame queued whenever a port holds
+  // at most one
   task automatic resets_traffic();
     int order[8] = '{0, 4, 1, 5, 2, 6, 3, 7};
     foreach (resets_sent[port]) resets_sent[port].delete();
@@ -617,7 +620,8 @@
   endfunction
 
   // Writes from bytes 138, 141 and 144 end the reset near byte 330 in this
-  // testbench, in plain payload. The later ones end it on the run.
+  // testbench, in plain payload. The later ones end it from byte 400 to 414,
+  // three times on the run.
   task automatic test_rx_reset_cut();
     int writes[8] = '{138, 141, 144, 214, 217, 220, 223, 226};
     int on_run    = 0;

@@ -74,7 +74,11 @@ after that of N6 port 1, N6 port 2 after that of N3 port 2).
 
 After, on the tests of 7d68a95, the whole short set passed, 10 of 10 in
 5 min 3 s on three jobs, and `make unit-io` passed with 174, 16, 20, 36,
-1,928 and 47 checks.
+1,928 and 47 checks. The same held with main merged (cf58cae, RTL with the
+register master and table link synchronizers): 10 of 10 in 4 min 22 s, the
+same six unit figures, the same reset phases in resets and rx_reset_cut,
+and errored_frames, port_counters and clock_monitors of the
+`TB_MORE_TESTS` build passed.
 
 Run times are listed below. The two resets runs were made side by side, and
 so were the two rx runs.

@@ -87,8 +87,9 @@ out, and since reads have no side effects, words fetched past the end of a
 burst are simply dropped. A write word is taken at its eighth rising edge,
 and a partial word at CS_N rising is dropped. Written words wait in an
 8-entry FIFO until the register bus has taken them, and CS_N rising does not
-clear them. A word that finds the FIFO full is lost and sets IRQ_STATUS
-bit 18. Timing is given in Specification section 12.4.
+clear them. A read that follows writes still waiting in the FIFO is fetched
+after them and can be late. A word that finds the FIFO full is lost and
+sets IRQ_STATUS bit 18. Timing is given in Specification section 12.4.
 
 2.2 Register Bus
 ================
@@ -96,9 +97,10 @@ bit 18. Timing is given in Specification section 12.4.
 Inside the card one register bus master in clk_core serves the host port,
 one access at a time, in the order the words arrive. Every slave
 acknowledges every access in its range, including unused offsets, which
-read 0 and ignore writes. Register reads have no side effects anywhere on
-the card. An access to a unit whose clock domain is in reset is held until
-the reset ends.
+read 0 and ignore writes. Addresses outside the ranges of section 3.1 are
+acknowledged, read 0 and ignore writes as well. Register reads have no side
+effects anywhere on the card. An access to a unit whose clock domain is in
+reset is held until the reset ends.
 
 ======================================================================
 3 Register Map
@@ -143,7 +145,7 @@ Offset  Name             Access  Reset       Content
                                              port n, [16] N6 MDIO done, [17] N3 MDIO done, [18]
                                              host write word lost, [19] host read word
                                              late
-0x014   IRQ_ENABLE       RW      0           same bits as IRQ_STATUS
+0x014   IRQ_ENABLE       RW      0           [19:0] every bit kept as written, [31:20] read 0
 0x018   IRQ_PENDING      RO                  IRQ_STATUS and IRQ_ENABLE
 0x020   RESET_REQUEST    W1S     0           [0] clk_core, [1] clk_sram, [2] clk_tx, [15:8]
                                              receive domain of port n, read as 1 while pending
@@ -180,7 +182,7 @@ Offset  Name            Access  Content
 0x0C    HANDLE          RW      [14:0] counter handle
 0x10    COMMAND         RW      a write of [3:0] starts the command with that opcode
 0x14    STATUS          RO      [3:0] status, [7:4] opcode, [8] busy, [9] table ready, [20:16]
-                                moves made, [25:24] ways in which the key was found
+                                moves made, key found in [24] way 0 and [25] way 1
 0x18    RESULT_FIELDS   RO      [11:0] session, [13:12] qf, [15] blocked, [28:16] meter of the
                                 entry found
 0x1C    RESULT_HANDLE   RO      [14:0] handle of the entry found
@@ -216,13 +218,22 @@ Offset     Name         Access  Reset       Content
 0x3C       TX_BYTES     RW      0           bytes sent, destination address to FCS
 0x40 + 4r  DROP[r]      RW      0           frames dropped for reason r = 1 to 10 (downlink
                                             of the lane)
-0xC0       RX_FRAMES    W0      0           good frames received
-0xC4       RX_BYTES     W0      0           bytes of good frames, destination address to FCS
-0xC8       RX_ERRORS    W0      0           FCS, rx_er and giant frames
-0xCC       RX_RUNTS     W0      0           frames under 64 bytes with FCS
+0xC0       RX_FRAMES    W0      0           frames of 64 to 1,600 bytes with a good FCS and
+                                            no rx_er, also those dropped later (an N6 frame
+                                            over 1,522 bytes is counted and dropped as
+                                            LENGTH)
+0xC4       RX_BYTES     W0      0           bytes of the frames in RX_FRAMES, destination
+                                            address to FCS
+0xC8       RX_ERRORS    W0      0           frames of any length with a bad FCS or with
+                                            rx_er from the first preamble byte on, a frame
+                                            cut by RX_DV falling included, and giant frames
+0xCC       RX_RUNTS     W0      0           frames under 64 bytes with a good FCS and no
+                                            rx_er
 0xD0       RX_OVERFLOW  W0      0           spells of a full receive FIFO
 0xD4       CLOCK_LOSS   W0      0           receive clock losses
-0xD8       RX_STATUS    RO                  [0] receive clock lost now
+0xD8       RX_STATUS    RO                  [0] 1 from the loss of the receive clock until
+                                            the clock monitor releases the port, also while
+                                            STATUS[8 + n] shows the clock present again
 =========  ===========  ======  ==========  ================================================
 
 The registers of an N3 block (p = 4 to 7) are listed below. The receive
@@ -252,9 +263,10 @@ N3 TX_FRAMES and TX_BYTES count the downlink frames and the ARP and echo
 replies sent on the port, and N6 TX_FRAMES and TX_BYTES the uplink frames,
 each with max(L, 60) + 4 bytes. A frame is counted once the MAC has taken
 its last byte, also when a transmit reset then cuts its padding or FCS
-(Specification section 3.4). Drop reasons that cannot occur in a block
-read 0 and ignore writes. These are reasons 11 to 13 in an N6 block and 3
-to 6 in an N3 block. After a clk_core reset the counters are cleared within
+(Specification section 3.4). A preamble with no SFD is ignored and not
+counted, unless rx_er was asserted in it, which counts one RX_ERRORS. Drop
+reasons that cannot occur in a block read 0 and ignore writes. These are
+reasons 11 to 13 in an N6 block and 3 to 6 in an N3 block. After a clk_core reset the counters are cleared within
 32 clk_core cycles, during which the lane takes no frame, a read of a
 drop or transmit counter (0x38 to 0x74) answers 0 and a write to one waits
 for the clear to end. The receive counters (0xC0 to 0xD4) are already
@@ -353,8 +365,9 @@ Code  Status       Meaning
 2     OK           command done
 3     EXISTS       INSERT of a key already present, nothing written
 4     NOT_FOUND    key not present, nothing written
-5     REFUSED      INSERT with no chain within CHAIN_MAX, nothing written, REFUSED_IRQ
-                   set and REFUSED_COUNT incremented
+5     REFUSED      INSERT with no chain within CHAIN_MAX, nothing written, the counter
+                   words of the handle included, REFUSED_IRQ set and REFUSED_COUNT
+                   incremented
 6     ABORTED      a clk_sram reset came before the command's result reached clk_core, or
                    a clk_core reset came before the command ended
 7     BAD_OPCODE   opcode 0 or above 8, nothing done
@@ -396,6 +409,7 @@ Bit    Source                                  Set while
 1      usage records pending (upgrade image)   record FIFO not empty
 7:2    unused                                  read 0
 15:8   receive clock of port n lost            active while the port's receive domain is held
+                                               for clock loss (CLOCK_LOST)
 16     N6 MDIO transfer done                   pulse at the end of the transfer
 17     N3 MDIO transfer done                   pulse at the end of the transfer
 18     host write word lost                    pulse when the host write FIFO was full
@@ -474,7 +488,8 @@ Access cut by rst_core          An access still in progress behind the core     
                                 staged, because the reset has emptied the shadow.
 Accesses after RESET_REQUEST    The reset starts 8 to 10 osc_25 cycles after the    3.4       not tested
                                 reset controller takes the request, some 0.3 to
-                                0.4 us after the request write completes. Accesses
+                                0.4 us after the request write completes, or for
+                                clk_sram once the table has acknowledged. Accesses
                                 that reach the register bus in that time are made
                                 before the reset, and a clk_core reset then clears
                                 the counters, staged words and stream command
@@ -520,11 +535,18 @@ Command and rst_sram            The reset is granted only between two bursts of 
 rst_sram during a drain         A DELETE, MODIFY, BLOCK or UNBLOCK in its drain     6.10,     tb_stream_table
                                 goes on counting the drain in clk_core through a    13.1
                                 clk_sram reset and ends OK at the drain bound.
-Command just after a reset      A command given within three clk_core cycles of     3.3, 3.4  not tested
-                                the end of a clk_core or clk_sram reset, or while
-                                the table is cleared after a card reset, ends at
-                                once with NOT_READY and does nothing. The host
-                                gives it again.
+Command just after a reset      A command given while rst_sram is high, within      3.3, 3.4  not tested
+                                three clk_core cycles of the end of a clk_core or
+                                clk_sram reset, or while the table is cleared
+                                after a card reset, ends at once with NOT_READY
+                                and does nothing. The host gives it again.
+clk_sram reset in the clear     A clk_sram reset requested while the table is       3.3, 3.4  clear_sram_reset,
+                                cleared after a card reset waits for the end of               tb_stream_table
+                                the clear, up to 3.5 ms, with every reset issued              (clk_sram reset
+                                with it. RESET_REQUEST reads its bits as 1 until              alone)
+                                then, and table ready (STATUS[9]) reads 1 only
+                                after the whole clear. A clk_core reset leaves the
+                                clear running, and a card reset starts it again.
 Lookup and a table reset        While the table is cleared after a card reset       3.3, 3.4  tb_stream_table,
                                 every lookup answers MISS without reading the                 sram_reset
                                 SRAM. Lookups waiting or in flight at a clk_sram
@@ -711,10 +733,13 @@ Requests on one meter           In one cycle the refresh goes first, then a host
 Refresh and a frame             Both are pipeline operations in grant order. A      7.2       tb_meter_bank
                                 refresh changes no color, because it only moves
                                 tokens forward to the current tick.
-Host read and frames            Each read is one pipeline operation and returns     7.2       tb_meter_bank
-                                the word as left by every operation granted before
-                                it. Words of one meter read one after another can
-                                fall on either side of a frame.
+Host read and frames            Each read is one pipeline operation. A state read   7.2       tb_meter_bank,
+                                returns the word as left by every operation                   tb_meter_reads,
+                                granted six or more cycles before it, and the                 read_budget
+                                operations of the five cycles after those fall
+                                after it. A profile read returns the last commit.
+                                Words of one meter read one after another can fall
+                                on either side of a frame.
 ==============================  ==================================================  ========  ==================
 
 8.8 Sessions and Peers

@@ -32,7 +32,11 @@ placed at 0x400000 as the golden image.
 
 The N6 receive MAC of port n checks preamble, SFD, FCS and length, strips
 preamble, SFD and FCS, and writes the frame into a receive FIFO that crosses
-from the port's receive clock to clk_core. The parser takes the stream key
+from the port's receive clock to clk_core. A frame is taken after any
+number of preamble bytes before its SFD, none included, and after a gap of
+any length, but an SFD straight after a gap of one byte time is missed when
+the frame before it was good and its length is not a multiple of four bytes.
+The parser takes the stream key
 (destination MAC, VLAN ID and PCP, 63 bits) from the first 16 bytes and
 issues a lookup to the stream table. VLAN IDs 0 and 4095 are ordinary key
 values, and DEI is ignored. The egress class is taken from PCP through the
@@ -246,7 +250,8 @@ Lookup responses                      clk_sram, clk_core    Gray         6.7 ns
 Stream commands                       clk_core, clk_sram    handshake    6.7 ns
 Stream command results                clk_sram, clk_core    handshake    11.1 ns
 Table ready                           clk_sram, clk_core    level        11.1 ns
-Table link resets                     clk_core, clk_sram    reset        period
+Table link reset, clk_core half       clk_sram, clk_core    level        11.1 ns
+Table link reset, clk_sram half       clk_core, clk_sram    reset        period
 Descriptor write pointer, time base   clk_core, clk_tx      Gray         8.0 ns
 Class 0 hold                          clk_core, clk_tx      level        8.0 ns
 Age limit                             clk_core, clk_tx      handshake    8.0 ns
@@ -256,6 +261,7 @@ Lower-class frame on the wire         clk_tx, clk_core      handshake    11.1 ns
 Frames sent                           clk_tx, clk_core      handshake    11.1 ns
 Reply slot counts                     clk_core, clk_tx      Gray, both   8.0 ns
 Egress and transmit report resets     clk_core, clk_tx      reset        period
+Egress reset, clk_core half           clk_tx, clk_core      level        11.1 ns
 ====================================  ====================  ===========  =======
 
 Egress, lane and table crossings exist once per lane or once per table
@@ -278,11 +284,14 @@ After a card reset every register holds its reset value, every port is empty
 and every counter is zero. The stream table region of the SRAM (524,288
 words) is cleared before the first lookup, which takes 3.5 ms at one write
 per clk_sram cycle. Until the clear ends every lookup answers a miss without
-reading the SRAM, and stream commands end at once with NOT_READY. The stream
-counter region is not cleared, and an INSERT clears its handle's two counter
-words before it writes the entry. Sessions, peers, meters and profiles are
-not cleared by hardware, so the host must write every entry it uses after a
-card reset, and every session it does not use with valid = 0.
+reading the SRAM, and stream commands end at once with NOT_READY. Only a
+further card reset stops the clear, and it starts again from word 0. A
+clk_core reset does not reach it, and a clk_sram reset requested during it
+waits for its end (section 3.4). The stream counter region is not cleared,
+and an INSERT clears its handle's two counter words before it writes the
+entry. Sessions, peers, meters and profiles are not cleared by hardware, so
+the host must write every entry it uses after a card reset, and every
+session it does not use with valid = 0.
 
 3.4 Domain Resets
 =================
@@ -295,8 +304,14 @@ has completed before the reset starts. A clk_sram request first asks the
 stream table to quiesce. The table finishes its current move, makes its
 posted writes, waits four clk_sram cycles for the last of them to leave the
 pads, holds every further table write and acknowledges, and only
-then is rst_sram issued, so no entry is torn. The receive clock monitor also
-resets a receive domain (section 3.5).
+then is rst_sram issued, so no entry is torn. The table never acknowledges
+before or during its clear after a card reset, because a clk_sram reset
+would end the clear with the table reported ready. A clk_sram request made
+during the clear therefore waits up to 3.5 ms, together with every domain
+reset issued with it, and its bit of RESET_REQUEST reads 1 until the reset
+has run. The reset controller stops asking for the clear when it issues the
+first clk_sram reset, which the acknowledge places after the clear. The
+receive clock monitor also resets a receive domain (section 3.5).
 
 No port accepts a transfer while the logic behind it is in reset. A receive
 MAC in reset ignores RX_CTL, a FIFO or handshake whose far side is in reset
@@ -321,16 +336,18 @@ every ready it drives is low and its receive lane stream offers no word.
 Session requests carry no ready, and none is given in that cycle, because a
 lane asks for a session only after its receive port, held until the same
 edge, has delivered the first words of a frame. A register access is first
-sampled by a unit at the second edge after rst_core falls, because the
-register bus master holds it while rst_core is high and issues it from a
+sampled by a unit at the fourth edge after rst_core falls, because the
+register bus master takes rst_core through a two-stage synchronizer of its
+own, holds the access while that copy is high and issues it from a
 flip-flop.
 
 ==============  =============================================  =============================================
 Reset           Clears                                         Seen by the other domains
 ==============  =============================================  =============================================
 rst_rx[n]       receive MAC n and its FIFO, the frame being    The lane stream of port n ends the open frame
-                received                                       with an errored end (RX_ERROR) and then stays
-                                                               idle.
+                received. The MAC ignores the rest of that     with an errored end (RX_ERROR) and then stays
+                frame and takes the next frame that starts     idle.
+                after RX_DV has been low.
 rst_core        lanes, meter pipeline, session access, egress  Lookups, meter operations and counter updates
                 write sides, transmit report crossings, every  in flight are lost. A stream command in
                 counter kept in clk_core, clock monitors,      progress reads ABORTED, and the engine makes
@@ -448,7 +465,7 @@ and no waiting report is overwritten.
 rst_tx stops the MAC at once, so a cut frame leaves the wire within one
 clk_tx cycle, and a wire_free set for the whole frame is late but never
 early. A clk_core reset does not reach the MAC, which ends the frame on the
-wire with at most the two bytes in its register slice, the padding of a
+wire with at most two further bytes of any value, the padding of a
 short frame, the FCS and the gap, about 64 byte times in all. That is
 shorter than the 640 ns (80 byte times) of a clk_core reset, so wire_free
 and the time base restart from 0 together.
@@ -463,13 +480,14 @@ monitor in clk_core synchronizes. The sequence on a lost clock is:
    rst_rx[n] is asserted, the frame in progress is ended with an errored
    end and its buffer space returned, CLOCK_LOSS of the port counts the
    event, and the port's bit of IRQ_STATUS is set.
-2. While the clock is lost, RX_STATUS[0] of the port reads 1 and the
+2. Until the monitor releases the port, its RX_STATUS[0] reads 1 and the
    port's receive counters stay readable, because they are kept in
    clk_core.
 3. When toggle edges have been seen for 9,000 cycles (100 us) with no gap
    of 2 us, rst_rx[n] is released through the receive domain's
    synchronizer, the FIFO pointers restart from zero on both sides, and
-   reception resumes at the next SFD.
+   reception resumes with the next frame that starts after RX_DV has been
+   low.
 
 Transmission on the same port goes on throughout, because it runs on clk_tx.
 
@@ -582,15 +600,16 @@ echo requests leave this sequence at step 3 (section 4.4).
 =====  ==========================================================  ==========
 Step   Condition for the frame to go on                            Reason
 =====  ==========================================================  ==========
-1      FCS good, no rx_er or alignment error, at most 1,600        RX_ERROR
-       bytes with FCS
+1      FCS good, no rx_er from the first preamble byte on, no      RX_ERROR
+       alignment error, at most 1,600 bytes with FCS
 2      at least 64 bytes with FCS                                  LENGTH
 3      EtherType 0x0800 and destination MAC equal to the port's    HEADER
        mac
-4      IPv4 version 4, IHL 5, header checksum good, destination    HEADER
-       the port's ipv4, MF clear and fragment offset 0 (DF
-       ignored), protocol 17, total length at least 44 and
-       14 + total length within the frame without FCS
+4      IPv4 version 4, IHL 5, ones' complement sum over the        HEADER
+       header 0xFFFF (IETF RFC 1071, section 1), destination the
+       port's ipv4, MF clear and fragment offset 0 (DF ignored),
+       protocol 17, total length at least 44 and 14 + total
+       length within the frame without FCS
 5      UDP destination port 2152 (source port, UDP length and      HEADER
        checksum not checked)
 6      GTP-U version 1, PT 1, message type 0xFF, E set (S and PN   HEADER
@@ -631,7 +650,8 @@ which the transmitter serves after class 0 and ahead of the class 1 ring. A
 reply also takes a token from a bucket of two, which gains one token every
 8 us (at each change of bit 3 of the microsecond count), so that a flood
 of requests takes at most 84 byte times in 8 us of the N3 wire from the
-lower downlink classes. A request that finds both reply slots taken, or no
+lower downlink classes. The bucket is full after a card or clk_core reset.
+A request that finds both reply slots taken, or no
 token, is dropped and counted as QUEUE in the N3 port block. An echo reply
 carries identification 0, because a datagram sent with DF set and no
 fragments has no use for it (IETF RFC 6864, section 4.1), so the port's
@@ -716,7 +736,8 @@ ARP and echo requests are answered there in the same order (section 4.4).
 5 Drop Reasons and Counters
 ======================================================================
 
-Every discarded frame has one 4-bit drop reason. Each port has one 32-bit
+Every discarded frame has one 4-bit drop reason. A downlink frame takes the
+first failing reason in the order of the codes 1 to 9. Each port has one 32-bit
 counter per reason that can occur on it, and a frame of an installed stream
 dropped for reasons 5 to 9 is also counted in the stream's dropped-frame
 word, which keeps the last reason (section 6.8). The reasons and the
@@ -1045,7 +1066,26 @@ A host write of a meter's state sets tc, tp and profile, and sets last to
 the tick of the cycle in which the commit is granted. A host write of a
 profile replaces its four fields at once. Both enter the pipeline as one
 operation from the shadow of section 8.4, so no frame sees a half-written
-meter or profile. Meter state and profiles are kept by a clk_core reset, but
+meter or profile. Writes are acknowledged when they leave the last stage.
+
+Host reads are answered before the last stage, so that a burst keeps the
+register read rate of section 12.4. A state read is answered from stage 3
+with the EBR word, over which the result about to be written and the two
+results written since its EBR read are forwarded. It returns the state left
+by every operation granted six or more cycles before it, and the five
+operations granted after those are ordered after the read. A profile read
+is answered from the profile EBR at stage 4, since profiles change only by
+host commits, which hold the issue until they are written. The cycles from
+request to acknowledge are listed below.
+
+=============  ======================  ==============================
+Read           Request to acknowledge  With the refresh granted first
+=============  ======================  ==============================
+Meter state    5 clk_core cycles       6 clk_core cycles
+Profile        6 clk_core cycles       7 clk_core cycles
+=============  ======================  ==============================
+
+Meter state and profiles are kept by a clk_core reset, but
 the time base restarts at 0, so the first operation on a meter after the
 reset may fill its token counts up to cbs and pbs.
 
@@ -1406,11 +1446,12 @@ behind the wire. Times are compared by their signed 16-bit difference, which
 is right while they lie within 32,767 byte times (262 us) of each other.
 backlog_end is moved up to now_bt in every clk_core cycle in which it has
 fallen behind, and wire_free is kept no more than 16,384 byte times behind
-now_bt, so neither can wrap into the future. A verdict is late only when its
-lookup waits out clk_sram resets, and a class 0 frame whose verdict comes
-more than 262 us late would be admitted with a wrong residence. Only a host
-that keeps clk_sram in reset that long by repeated requests can cause it.
-C0_LIMIT is given in ns (0 to 65,535) and used in byte times, truncated.
+now_bt, so neither can wrap into the future. A verdict can be late without
+any reset, even on an idle port, so a C0_LIMIT close to F can refuse a lone
+frame, and a class 0 frame whose verdict comes more than 262 us late would
+be admitted with a wrong residence. Only a host that keeps clk_sram in reset
+that long by repeated requests can cause it. C0_LIMIT is given in ns (0 to
+65,535) and used in byte times, truncated.
 
 Each lane keeps the spans of its admitted class 0 frames in a queue of four
 (class0_excuse). Spans end in the order of admission and t_pin moves back
@@ -1862,9 +1903,12 @@ Margin                                                       37.8
 Fetches are serial on the one register bus, so word k of a burst must be
 usable 320 + 160 k ns after the address edge. A register slave must
 therefore sustain one read every 12 clk_core cycles and answer the first
-within 14. A session burst locks to its slot period of 9 cycles (100 ns per
-word), and the loop from one host slot to the next read fills that period
-with no cycle to spare, so nothing can be added to the session read path.
+within 14. The bus master and the bridge slice add 5 cycles between a
+slave's acknowledge and its next request. A session burst locks to its slot
+period of 9 cycles (100 ns per word), and the loop from one host slot to the
+next read fills that period with no cycle to spare, so nothing can be added
+to the session read path. A meter state burst takes 10 cycles a word and a
+profile burst 11, one more when the refresh is granted first (section 7.2).
 A word that is still late reads 0xFFFFFFFF, its fetch is dropped on
 arrival, every later word reads its own value, and IRQ_STATUS bit 19 is set
 (Interface, section 6).
@@ -1955,13 +1999,15 @@ min 3 s in all, every run well under the 300 s limit.
 ==============================  ====================  ==============================  ===========  ========
 Run                             Planted fault         Result                          States       Time
 ==============================  ====================  ==============================  ===========  ========
-stream_table                    none                  no error                        2,645,008    51-57 s
+stream_table                    none                  no error                        2,665,721    41 s
 rmw_meters                      none                  no error                        2,636,400    71-85 s
 rmw_counters                    none                  no error                        23,856       1 s
-stream_table_nonatomic          lookup burst split    torn entry hit                  78           0 s
-stream_table_nodrain            done without drain    blocked stream left after done  2,115        0 s
-stream_table_nocopy             copy not taken as     chain abandoned at a copy       67,031       2 s
+stream_table_nonatomic          lookup burst split    torn entry hit                  79           0 s
+stream_table_nodrain            done without drain    blocked stream left after done  2,164        0 s
+stream_table_nocopy             copy not taken as     chain abandoned at a copy       67,776       1 s
                                 free
+stream_table_clearcut           clk_sram reset        torn entry hit                  220          0 s
+                                granted in the clear
 rmw_noforward                   no write-back         meter update lost or doubled    25,479       0 s
                                 forward
 rmw_noshadow                    no host shadow        meter update lost or doubled    9,640        0 s
@@ -1971,8 +2017,8 @@ rmw_nomerge                     no pending merge      report differs from sequen
 Each counterexample, and each cover trace worth keeping, is kept as a test
 case in tests/cases/murphi/ (torn_burst, block_drain, modify_retry,
 two_moves, copy_reclaim, meter_forward_back, meter_host_write,
-counter_merge and report_order). The stream_table rows were run again on two
-threads after the copy rule of section 6.5 was added.
+counter_merge, report_order and clear_cut). The stream_table rows were run
+again on two threads after the clear rule (rule 5 below) was added.
 
 13.1 Stream Table
 =================
@@ -2008,7 +2054,10 @@ Writing and running the model settled these rules:
    clk_sram reset does not reach, so the reset can come during a drain, and
    the command still ends OK at the drain bound (section 6.10).
 5. A card reset may tear a slot, so lookups and commands are refused until
-   the table region is cleared (section 3.3).
+   the table region is cleared (section 3.3). A host clk_sram reset may be
+   requested during the clear but is taken only after it. Taken during it,
+   the reset ends the clear and a lookup hits the torn slot (case
+   clear_cut).
 6. An insertion chain that reads the key of the slot before it has met the
    second copy of an entry left by a clk_sram reset, and ends there with the
    entry moved over its own copy. Without this rule the chain comes back to
@@ -2049,7 +2098,9 @@ read data is answered with the data and the increments before it, one report
 per word at a time. The model leaves out the meter arithmetic itself
 (checked bit for bit by the reference model's unit tests), arbitration among
 several requesters in one cycle, a full pending-write table, counter
-saturation, and resets during the pipelines.
+saturation, resets during the pipelines, and host reads of meter state and
+profiles, which write nothing and are checked against the sequential model
+by tb_meter_bank.
 
 ======================================================================
 14 Rules from the Further Review
@@ -2094,6 +2145,7 @@ A Comparison of ZBT SRAMs and Late Write SRAMs (IDT AN-204)        Comparison
 IEEE 802.3                                                         clause 22.3.4, MDIO timing
 3GPP TS 29.281 (GTP-U)                                             5.1 header, 7.2 echo messages
 3GPP TS 38.415 (PDU session user plane protocol)                   5.5.2 PDU session container
+IETF RFC 1071 (Computing the Internet Checksum)                    1 checking a checksum
 IETF RFC 6864 (IPv4 ID field)                                      4.1 atomic datagrams
 =================================================================  ==========================================
 

@@ -545,14 +545,16 @@
   endtask
 
   `include "tb_tests_control.svh"
+  `include "tb_tests_table_clear.svh"
+  `include "tb_tests_reads.svh"
 
   // ==========================================================================
   // resets
   // ==========================================================================
-  // Each domain is reset alone in mid-traffic. A register write issued in the
-  // reset and a frame on every port follow its end at once. Configuration
-  // must survive every domain reset, so it is set away from its reset values
-  // first.
+  // Each domain is reset alone while every port carries traffic through the
+  // reset and past its end. A register write issued in the reset and a read
+  // follow its end at once. Configuration must survive every domain reset,
+  // so it is set away from its reset values first.
   localparam logic [31:0] RESETS_PCP_CLASS = 32'h0000_16BF;
   localparam int          RESETS_C0_LIMIT  = 1992;
   localparam int          RESETS_UL_LIMIT  = 1984;
@@ -1027,6 +1029,10 @@
       "class0_lag":      fork test_class0_lag(); join
       "resets":          fork test_resets(); join
       "clock_loss":      fork test_clock_loss(); join
+      "clear_sram_reset": fork test_clear_sram_reset(); join
+      "read_budget":     fork test_read_budget(); join
+      "rx_reset_cut":    fork test_rx_reset_cut(); join
+      "rx_lead_error":   fork test_rx_lead_error(); join
       "phy_loopback":    fork test_phy_loopback(); join
       "qspi_loopback":   fork test_qspi_loopback(); join
       "model_print":     fork test_model_print(); join

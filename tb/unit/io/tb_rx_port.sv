@@ -141,6 +141,11 @@ module tb_rx_port;
     return (p == 0) ? fast.bytes_put : slow.bytes_put;
   endfunction
 
+  task automatic idle(input int p, input int count);
+    if (p == 0) fast.idle(count);
+    else        slow.idle(count);
+  endtask
+
   task automatic wait_bytes(input int p, input int count);
     if (p == 0) wait (fast.bytes_put >= count);
     else        wait (slow.bytes_put >= count);
@@ -257,21 +262,42 @@ module tb_rx_port;
 
   int release_at [2] = '{-1, -1};
 
+  // Everything received up to a good frame sent behind the case
+  task automatic collect_until_good(input int p, input frame_t good, output int errors,
+                                    output frame_t others[$]);
+    result_t got;
+    errors = 0;
+    others = {};
+    send(p, with_fcs(good));
+    forever begin
+      wait (received[p].size() > 0);
+      got = received[p].pop_front();
+      if (got.err) errors++;
+      else if (got.bytes == good) break;
+      else others.push_back(got.bytes);
+    end
+  endtask
+
+  function automatic frame_t nested_frame(input int head, input frame_t inner, input int seed);
+    frame_t outer = make_frame(head + 4, seed);
+    repeat (7) outer.push_back(8'h55);
+    outer.push_back(8'hD5);
+    foreach (inner[i]) outer.push_back(inner[i]);
+    forge_fcs(outer, head, reference_fcs(inner));
+    return outer;
+  endfunction
+
   for (genvar p = 0; p < 2; p++) begin : g_release
     always @(negedge g_port[p].dut.rst_rx) release_at[p] = bytes_put(p);
   end
 
   task automatic reset_inside(input int p);
-    frame_t      inner, outer, good;
+    frame_t      inner, outer;
     logic [31:0] frames_before, errors_before, value;
     int          on_run = 0, earliest = 1 << 30, latest = -1;
 
     inner = make_frame(60, 40);
-    outer = make_frame(CUT_HEAD + 4, 41);
-    repeat (7) outer.push_back(8'h55);
-    outer.push_back(8'hD5);
-    foreach (inner[i]) outer.push_back(inner[i]);
-    forge_fcs(outer, CUT_HEAD, reference_fcs(inner));
+    outer = nested_frame(CUT_HEAD, inner, 41);
     check(reference_fcs(outer) == reference_fcs(inner), "outer FCS forged to the inner frame's");
     outer = with_fcs(outer);
 
@@ -279,9 +305,9 @@ module tb_rx_port;
     read_counter(p, 2, errors_before);
     for (int k = 0; k < CUT_ATTEMPTS; k++) begin
       int base = bytes_put(p) + 8;
-      int cut_errors = 0;
+      int cut_errors;
       int position;
-      result_t got;
+      frame_t others[$];
 
       // Releases swept from ahead of the run to past the inner SFD
       fork
@@ -298,15 +324,10 @@ module tb_rx_port;
       if (position < earliest) earliest = position;
       if (position > latest) latest = position;
 
-      good = make_frame(64, 60 + k);
-      send(p, with_fcs(good));
-      forever begin
-        wait (received[p].size() > 0);
-        got = received[p].pop_front();
-        if (got.err) cut_errors++;
-        else if (got.bytes == good) break;
-        else check(1'b0, $sformatf("port %0d resuming at byte %0d gave a frame of %0d bytes that was not sent",
-                                   p, position, got.bytes.size()));
+      collect_until_good(p, make_frame(64, 60 + k), cut_errors, others);
+      foreach (others[i]) begin
+        check(1'b0, $sformatf("port %0d resuming at byte %0d gave a frame of %0d bytes that was not sent",
+                              p, position, others[i].size()));
       end
       check(cut_errors <= 1, $sformatf("port %0d resuming at byte %0d gave %0d errored ends", p,
                                        position, cut_errors));
@@ -325,6 +346,75 @@ module tb_rx_port;
           $sformatf("RX_ERRORS rose by %0d over %0d cut frames", value - errors_before, CUT_ATTEMPTS));
   endtask
 
+  // --------------------------------------------------------------------------
+  // Receive reset ending at the rise of RX_DV
+  // --------------------------------------------------------------------------
+  localparam int EDGE_PHASES = 3;
+
+  task automatic reset_at_carrier(input int p, input bit nested);
+    frame_t      frame;
+    logic [31:0] frames_before, errors_before, value;
+    string       kind;
+    int          on_phase = 0;
+
+    kind = nested ? "frame with a run" : "plain frame";
+    for (int phase = -EDGE_PHASES; phase <= EDGE_PHASES; phase++) begin
+      bit     taken = phase <= 0;
+      int     rise, position, errors;
+      int     copies = 0;
+      string  name;
+      frame_t others[$];
+
+      frame = nested ? nested_frame(CUT_HEAD, make_frame(60, 40), 42 + phase) : make_frame(100, 50 + phase);
+      read_counter(p, 0, frames_before);
+      read_counter(p, 2, errors_before);
+
+      // Release as the byte that the MAC takes first has been put, because
+      // the two synchronizer edges match the two input register stages
+      rise = bytes_put(p) + RESET_BYTES;
+      rx_reset[p] = 1'b1;
+      fork
+        begin
+          idle(p, RESET_BYTES);
+          send(p, with_fcs(frame));
+        end
+        begin
+          wait_bytes(p, rise + phase + 1);
+          rx_reset[p] = 1'b0;
+        end
+      join
+      position = release_at[p] - INPUT_BYTES - rise;
+      if (position == phase) on_phase++;
+      name = $sformatf("port %0d, %s, first byte %0d from the carrier", p, kind, position);
+
+      // Frame and errored ends
+      collect_until_good(p, make_frame(64, 90 + phase), errors, others);
+      foreach (others[i]) begin
+        if (others[i] == frame) copies++;
+        else check(1'b0, $sformatf("%s: %0d-byte frame that was not sent", name, others[i].size()));
+      end
+      if (taken) begin
+        check(copies == 1 && errors == 0,
+              $sformatf("%s: %0d copies and %0d errored ends, expected 1 and 0", name, copies, errors));
+      end else begin
+        check(copies == 0 && errors <= 1,
+              $sformatf("%s: %0d copies and %0d errored ends, expected 0 and at most 1", name, copies, errors));
+      end
+
+      // Counters
+      repeat (20) @(posedge clk_core);
+      read_counter(p, 0, value);
+      check(value == frames_before + 1 + 32'(taken),
+            $sformatf("%s: RX_FRAMES rose by %0d, expected %0d", name, value - frames_before, 1 + int'(taken)));
+      read_counter(p, 2, value);
+      check(value == errors_before + 32'(errors),
+            $sformatf("%s: RX_ERRORS rose by %0d, %0d errored ends seen", name, value - errors_before, errors));
+    end
+
+    check(on_phase == 2 * EDGE_PHASES + 1,
+          $sformatf("port %0d, %s: %0d of %0d releases on their phase", p, kind, on_phase, 2 * EDGE_PHASES + 1));
+  endtask
+
   initial begin
     repeat (10) @(posedge clk_core);
     rst_card = 1'b0;
@@ -337,6 +427,10 @@ module tb_rx_port;
     run_port(1);
     for (int p = 0; p < 2; p++) lead_errors(p);
     for (int p = 0; p < 2; p++) reset_inside(p);
+    for (int p = 0; p < 2; p++) begin
+      reset_at_carrier(p, 1'b0);
+      reset_at_carrier(p, 1'b1);
+    end
 
     check(received[0].size() == 0 && received[1].size() == 0, "no stray frames");
     check(lost == 2'b00, "no clock loss reported");

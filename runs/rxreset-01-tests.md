@@ -90,16 +90,53 @@ so were the two rx runs.
 | rx_reset_cut | 0.35 ms | 33 s | 32 s |
 | rx_lead_error | 0.34 ms | 32 s | 32 s |
 
+## Release at the rise of RX_DV
+
+A further case of tb_rx_port ends the receive reset of each port with the
+MAC's first byte from three byte times before to three after the first
+preamble byte of a good frame. Every phase is run with a plain 100-byte
+frame and with a frame that holds the run, the SFD and the forged inner
+frame. The case passes when a frame whose carrier rose at or after the
+MAC's first byte arrives whole, once and with RX_FRAMES +1, and when a
+frame whose carrier rose earlier gives no frame and at most one errored
+end. The measured first byte must equal the phase aimed at, and a scratch
+copy that released one byte late failed that check on all four sweeps
+(0 of 7 releases on their phase).
+
+The MAC of 0a5c273 leaves reset in DISCARD and waits for RX_DV to fall,
+so it drops a frame whose carrier rises in its first cycle without an
+errored end. The MAC of main (0d74a42) keeps an unreset copy of RX_DV from
+the cycle before and treats DISCARD as IDLE while that copy is low. The before
+build substituted the file of 0a5c273 on the make command line. The
+results are the bench's summary line.
+
+| Test | Before (0a5c273) | After (0d74a42) |
+|---|---|---|
+| tb_rx_port | 254 passed, 8 failed | 262 passed, 0 failed |
+
+All eight failures were at phase 0, on both ports and both frames:
+
+    FAIL: port 0, plain frame, first byte 0 from the carrier: 0 copies and 0 errored ends, expected 1 and 0
+    FAIL: port 0, plain frame, first byte 0 from the carrier: RX_FRAMES rose by 1, expected 2
+
+On main, `make unit-io` passed with 262, 16, 20, 36, 1,928 and 47 checks.
+With the MAC of cdd681e the bench gave 226 passed and 52 failed, 24 of
+them in this case at phases 1 to 3, where that MAC takes the rest of the
+preamble and delivers the frame.
+
 ## Not checked
 
 The release after a clock loss and after a card reset goes through the
 same receive reset, but no test ends either of them with a frame on RXD.
 The clk_core and receive resets are the only release paths run with
-frames on the wire. The before and after runs use one seed each.
+frames on the wire. The before and after runs use one seed each. The
+release at the rise of RX_DV is run only in the unit bench, with the
+reset request driven straight into the port. The top-level testbench was
+not rebuilt or run for this case, which changes no RTL.
 
 ## Commands
 
-    git show cdd681e:rtl/io/rgmii_rx.sv > $B/rgmii_rx_main.sv
+    git show cdd681e:rtl/io/rgmii_rx.sv > $B/rgmii_rx_main.sv    # 0a5c273 for the release at the rise of RX_DV
     make unit-io BUILD=$B IO_RX="rtl/io/eth_crc_pkg.sv $B/rgmii_rx_main.sv rtl/io/clock_monitor.sv rtl/io/rx_counters.sv rtl/io/rx_port.sv"
     make tb-build BUILD=$B TB_DUT="<rtl/files.f with rgmii_rx.sv replaced> tb/models/ecp5_sim.sv tb/models/sram_nobl.sv"
     bash tb/top/run_tests.sh $B/tb/obj/tb_top $B/run 1 900 "" resets

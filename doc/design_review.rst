@@ -232,8 +232,8 @@ DR-40   The downlink hold starts at word 3, and a   medium    Lower-class picks 
         wire at word 3 lets a lower-class frame               and stamps the words it takes with    (class 0 G-PDUs of 14 to 400
         start after it. A lane stalled at word 3              the last time its input was empty,    inner bytes ending while the
         behind the stream table can lag by about              so a frame that ended in the backlog  lane is held 20 to 150
-        2,060 byte times, and its t_pin is then               is held and its t_pin is never late   cycles)
-        late by as much.                                      (section 9.3). The uplink lane does
+        2,060 byte times, and its t_pin is then               is held and its t_pin is never late   cycles), top-level test
+        late by as much.                                      (section 9.3). The uplink lane does   class0_lag
                                                               the same for the counter clear and
                                                               its full queues.
 DR-41   A 60-byte class 0 frame whose last byte     high      The admission keeps the predicted     model vectors pair-*,

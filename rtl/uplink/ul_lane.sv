@@ -119,8 +119,8 @@ module ul_lane
 
   // Receive lag
   // The session read holds the lane by a bounded time that the receive
-  // allowance covers, so only the counter clear and a full record queue
-  // count as falling behind the wire.
+  // allowance covers, so only the counter clear and a full frame or reply
+  // request queue count as falling behind the wire.
   logic        behind;
   logic [15:0] arrival_bt;
 

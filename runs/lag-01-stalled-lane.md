@@ -73,7 +73,21 @@ seed before and after. The receive_lag cells are on none of them.
 | 5 | 95.68 | 97.85 | 180.80 | 176.03 |
 
 The lane grew from 3,350 to 3,389 LUT4 and from 2,977 to 2,994 flip-flops.
-The mean clk_core of the five seeds fell from 99.8 to 94.3 MHz. The uplink
+The mean clk_core of the five seeds fell from 99.8 to 94.3 MHz. The same
+five seeds on the tree with the pin-level tests and the admission's excuse,
+without and with the fix, gave the opposite, so the spread is placement and
+not the new logic:
+
+| Seed | clk_core without (MHz) | clk_core with (MHz) |
+|---|---|---|
+| 1 | 91.27 | 97.05 |
+| 2 | 97.85 | 97.86 |
+| 3 | 90.17 | 100.91 |
+| 4 | 92.08 | 95.23 |
+| 5 | 98.17 | 90.66 |
+
+Their means are 93.9 and 96.3 MHz, and the worst path of every seed is
+again the counter select (3,426 and 3,464 LUT4). The uplink
 lane, seed 1 only, met both clocks before and after (clk_core 120.32 and
 129.27 MHz, clk_tx 177.78 and 176.12 MHz), growing from 2,328 to 2,369 LUT4.
 
@@ -92,7 +106,7 @@ checks and `make uplink-unit` 116,051, with none failed.
 
 Only seed 1 of the uplink lane was placed and routed out of context, and the
 whole card was not placed and routed. The clk_core loss of the downlink lane out of
-context was not traced beyond the worst path of each seed. The cost of the
+context was traced only to the worst path of each seed. The cost of the
 fix, class 0 frames charged the whole stall and refused although some could
 have left within 2 us, was not measured beyond the counts above, where the
 four-lane class0_lag refused three more of 240. The four-lane class0_lag

@@ -75,7 +75,7 @@ seed before and after. The receive_lag cells are on none of them.
 The lane grew from 3,350 to 3,389 LUT4 and from 2,977 to 2,994 flip-flops.
 The mean clk_core of the five seeds fell from 99.8 to 94.3 MHz. The same
 five seeds on the tree with the pin-level tests and the admission's excuse,
-without and with the fix, gave the opposite, so the spread is placement and
+without and with the fix, went the other way, which points to placement and
 not the new logic:
 
 | Seed | clk_core without (MHz) | clk_core with (MHz) |

@@ -86,13 +86,13 @@ not the new logic:
 | 4 | 92.08 | 95.23 |
 | 5 | 98.17 | 90.66 |
 
-Their means are 93.9 and 96.3 MHz, and the worst path of every seed is
-again the counter select (3,426 and 3,464 LUT4). The uplink
-lane, seed 1 only, met both clocks before and after (clk_core 120.32 and
-129.27 MHz, clk_tx 177.78 and 176.12 MHz), growing from 2,328 to 2,369 LUT4.
+Their means are 93.9 and 96.3 MHz, and the worst path of every seed is again
+the counter select (3,426 and 3,464 LUT4). The uplink lane, seed 1 only, met
+both clocks before and after (clk_core 120.32 and 129.27 MHz, clk_tx 177.78
+and 176.12 MHz), growing from 2,328 to 2,369 LUT4.
 
 line_rate at short size reports the same N3 figures before and after, so
-the lanes were never behind the wire there:
+the new hold cost N3 no time there:
 
 ```
 line_rate: N3 port 0: 211 frames, 48 gaps beyond the IFG, 48 in a class 0 hold, 0 with no frame ready, 0 unexplained
@@ -105,10 +105,10 @@ checks and `make uplink-unit` 116,051, with none failed.
 ## Not checked
 
 Only seed 1 of the uplink lane was placed and routed out of context, and the
-whole card was not placed and routed. The clk_core loss of the downlink lane out of
-context was traced only to the worst path of each seed. The cost of the
-fix, class 0 frames charged the whole stall and refused although some could
-have left within 2 us, was not measured beyond the counts above, where the
-four-lane class0_lag refused three more of 240. The four-lane class0_lag
+whole card was not placed and routed. The clk_core loss of the downlink lane
+out of context was traced only to the worst path of each seed. The cost of
+the fix, class 0 frames charged the whole stall and refused although some
+could have left within 2 us, was not measured beyond the counts above, where
+the four-lane class0_lag refused three more of 240. The four-lane class0_lag
 passes on both trees, so only its two-lane form shows the fault. The long
 set was not run.

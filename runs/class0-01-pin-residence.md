@@ -74,7 +74,10 @@ frame. Two lanes of runts probably ask for fewer lookups than the table
 answers between resets, so the lanes lag the wire too little.
 
 The CI list of `tests/cases/top/short.list`, eight tests and the three
-above, passed 11 of 11 on the repaired RTL.
+above, passed 11 of 11 on the repaired RTL. class0_burst, uplink_class0 and
+shedding passed with `+long` on the same RTL. The RTL of 27d0c95, which
+holds both repairs, passed the three tests above, and the CI list of that
+tree with these tests added (696074c) passed 15 of 15.
 
 ## Checks seen to fail
 

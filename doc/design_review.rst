@@ -244,8 +244,9 @@ DR-41   A 60-byte class 0 frame whose last byte     high      The admission keep
         that frame, which is on the wire, yet its             end of the frame of any class on the  (class 0 frame behind a long
         residence is counted as 1,525 byte times              wire at t_pin (section 9.3), in a     class 0 frame) and
         and it is refused as LATE. Every class 0              cell shared by both lanes.            uplink-unit (class 0
-        frame ending between about 117 and 1,475                                                    admission)
-        byte times after the long one is lost.
+        frame ending between about 117 and 1,475                                                    admission), top-level
+        byte times after the long one is lost.                                                      class0_behind and
+                                                                                                    uplink_class0_behind
 DR-42   The residence that section 9.3 defines and  high      Section 9.3 and every residence       unit targets lane-unit and
         the testbenches measure subtracts every               check of the unit and top-level       uplink-unit, top-level
         interval in which a lower-class frame held            testbenches subtract only the rest    class0_burst and

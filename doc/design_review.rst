@@ -274,6 +274,32 @@ DR-45   A 16-word burst of meter state read at 50   medium    State reads are an
         read 0xFFFFFFFF.                                      A state read no longer sees the
                                                               operations of the five cycles before
                                                               it.
+DR-46   A receive MAC released by any reset while   high      The MAC leaves reset ignoring the     unit target unit-io
+        a frame is on RXD takes a 0x55 run ending             carrier until RX_DV falls, unless     (tb_rx_port), top-level
+        in 0xD5 inside the payload as a preamble              the carrier rose in its first cycle   tests rx_reset_cut and
+        and SFD, and forwards the rest as a frame             (Specification 3.4 and 3.5).          resets
+        that nobody sent when its last four bytes
+        form a good FCS.
+DR-47   RX_ER with RX_DV on a preamble byte or on   medium    The error flag gathers RX_ER from     unit target unit-io
+        the SFD is not sampled, so the frame is               the first preamble byte on, and a     (tb_rx_port), top-level test
+        counted good and forwarded, against IEEE              preamble cut after an errored byte    rx_lead_error
+        802.3 clause 35.                                      counts one RX_ERRORS (Specification
+                                                              4.3).
+DR-48   Reset synchronizer outputs, which rise at   high      The master and the bus stages take    netlist check resets-check
+        no clock edge, are sampled as data by                 rst_core through synchronizers of     (rule R1), run resets-01,
+        flip-flops that the same reset does not               their own. The clk_core halves of     unit targets table-unit,
+        clear: the register bus master and bus                the table link and egress resets are  lane-unit and uplink-unit
+        stages by rst_core, the table link's                  set at once only by rst_core and
+        lookup and command handshakes by rst_sram,            reach the far reset through a
+        the egress pointers and lane commits by               synchronizer (Specification 3.2 and
+        rst_tx. A split capture stops the register            3.4). The meters and sessions are
+        port, doubles or loses a lookup response,             not mended (README).
+        or counts a frame both sent and dropped.
+DR-49   The RESET_REQUEST read-back is the OR of    medium    The reset controller registers the    netlist check resets-check
+        pending and active ahead of a clk_core                read-back as it will be after each    (rule R2), run resets-01
+        synchronizer, so it can read 0 as a bit               edge, with no added latency.
+        moves from one to the other, and the host
+        goes on before its reset.
 ======  ==========================================  ========  ====================================  ============================
 
 ======================================================================

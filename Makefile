@@ -13,7 +13,7 @@ TOP      := upf_top
 RTL_LIST := rtl/files.f
 LPF      := constraints/upf.lpf
 
-.PHONY: all lint test ci model model-test study synth pnr pack seeds release clean
+.PHONY: all lint test ci model model-test study synth pnr pack seeds release clean resets-check resets-cases
 
 all: lint test
 
@@ -25,6 +25,20 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
 	  tb/models/ecp5_sim.sv -f $(RTL_LIST) --top-module $(TOP) 2>&1 | tee $(BUILD)/lint/verilator.log
 	@! grep -q '^%Error' $(BUILD)/lint/verilator.log
+
+# ----------------------------------------------------------------------------
+# Reset fan-out and synchronizer inputs
+# ----------------------------------------------------------------------------
+resets-check:
+	mkdir -p $(BUILD)/resets
+	rm -f $(BUILD)/resets/$(TOP).json
+	TOP=$(TOP) RTL_LIST=$(RTL_LIST) OUT=$(BUILD)/resets/$(TOP).json \
+	  yosys -q -l $(BUILD)/resets/yosys.log -c flow/resets.tcl
+	$(PYTHON) flow/check_resets.py $(BUILD)/resets/$(TOP).json > $(BUILD)/resets/report.txt; \
+	  status=$$?; cat $(BUILD)/resets/report.txt; exit $$status
+
+resets-cases:
+	bash tests/cases/resets/run_cases.sh $(BUILD)/resets/cases
 
 # ----------------------------------------------------------------------------
 # Synthesis, place and route, bitstream

@@ -1,0 +1,601 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_resets.py : reset fan-out and synchronizer inputs in the netlist
+# ============================================================================
+import json
+import re
+import sys
+from collections import defaultdict, deque
+
+# Rules
+#   R1  A net that asserts a reset asynchronously reaches a flip-flop only at
+#       an asynchronous pin, at the data pin of a synchronizer's first stage,
+#       or at a flip-flop that the same reset holds.
+#   R2  The first stage of a synchronizer is driven by one flip-flop or one
+#       input pin, through at most an inverter.
+
+# ----------------------------------------------------------------------------
+# Cell library
+# ----------------------------------------------------------------------------
+BITWISE = {"$and", "$or", "$xor", "$xnor"}
+UNARY_BITWISE = {"$not", "$pos", "$buf"}
+REDUCING = {"$logic_not", "$logic_and", "$logic_or", "$reduce_and", "$reduce_or",
+            "$reduce_bool", "$reduce_xor", "$reduce_xnor", "$eq", "$ne", "$eqx",
+            "$nex", "$lt", "$le", "$gt", "$ge"}
+CARRY = {"$add", "$sub", "$neg"}
+WHOLE = {"$mul", "$div", "$mod", "$divfloor", "$modfloor", "$pow", "$shl", "$shr",
+         "$sshl", "$sshr", "$shift", "$shiftx", "$lut", "$sop", "$alu", "$macc"}
+SELECTING = {"$mux", "$pmux", "$bwmux", "$bmux", "$demux"}
+IGNORED = {"$scopeinfo", "$meminit", "$meminit_v2", "$print", "$check", "$assert",
+           "$assume", "$cover"}
+# Sequential cells after proc, with their sampled and asynchronous pins
+SEQUENTIAL = {
+    "$dff":   (["D"], []),
+    "$dffe":  (["D", "EN"], []),
+    "$sdff":  (["D", "SRST"], []),
+    "$sdffe": (["D", "EN", "SRST"], []),
+    "$sdffce": (["D", "EN", "SRST"], []),
+    "$adff":  (["D"], ["ARST"]),
+    "$adffe": (["D", "EN"], ["ARST"]),
+    "$aldff": (["D"], ["ALOAD", "AD"]),
+    "$aldffe": (["D", "EN"], ["ALOAD", "AD"]),
+    "$dffsr": (["D"], ["SET", "CLR"]),
+    "$dffsre": (["D", "EN"], ["SET", "CLR"]),
+}
+MEMORY_WRITE = "$memwr_v2"
+MEMORY_READ = "$memrd_v2"
+
+
+class NetlistError(Exception):
+    pass
+
+
+def number(text):
+    return int(text, 2) if isinstance(text, str) else int(text)
+
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+class Netlist:
+    def __init__(self, path):
+        try:
+            with open(path, encoding="utf-8") as handle:
+                data = json.load(handle)
+        except (OSError, ValueError) as error:
+            raise NetlistError(f"cannot read {path}: {error}") from error
+        modules = data.get("modules", {})
+        tops = [name for name, module in modules.items()
+                if number(module.get("attributes", {}).get("top", "0"))]
+        if len(tops) != 1:
+            raise NetlistError(f"{path}: expected one top module, found {len(tops)}")
+        self.top = tops[0]
+        module = modules[self.top]
+        self.blackboxes = {name for name, body in modules.items()
+                           if name != self.top and not body.get("cells")}
+        self.directions = {name: {port: info["direction"] for port, info in body.get("ports", {}).items()}
+                           for name, body in modules.items()}
+        self.cells = module.get("cells", {})
+        self.ports = module.get("ports", {})
+        self.names = {}
+        self.async_reg = set()
+        for name, net in module.get("netnames", {}).items():
+            hidden = net.get("hide_name", 0) or "$" in name
+            bits = net["bits"]
+            for index, bit in enumerate(bits):
+                if isinstance(bit, str):
+                    continue
+                label = name if len(bits) == 1 else f"{name}[{index}]"
+                rank = (hidden, label.count("."), len(label))
+                if bit not in self.names or rank < self.names[bit][0]:
+                    self.names[bit] = (rank, label)
+                if net.get("attributes", {}).get("ASYNC_REG", "").upper() in ("TRUE", "1"):
+                    self.async_reg.add(bit)
+
+        self.input_bits = set()
+        for port in self.ports.values():
+            if port["direction"] in ("input", "inout"):
+                self.input_bits.update(b for b in port["bits"] if not isinstance(b, str))
+
+        # combinational dependencies, output bit to input bits
+        self.depends = {}
+        self.position = {}
+        self.readers = defaultdict(list)
+        self.driver = {}
+        self.flops = {}
+        self.sinks = []
+        for name, cell in self.cells.items():
+            self._add_cell(name, cell)
+        for bit in self.input_bits:
+            self.driver.setdefault(bit, ("input", None))
+
+    def name(self, bit):
+        if isinstance(bit, str):
+            return f"constant {bit}"
+        return self.names.get(bit, (None, f"net {bit}"))[1]
+
+    def _add_cell(self, name, cell):
+        kind = cell["type"]
+        pins = cell["connections"]
+        params = cell.get("parameters", {})
+        if kind in IGNORED:
+            return
+        if kind in SEQUENTIAL:
+            sampled, asynchronous = SEQUENTIAL[kind]
+            self.flops[name] = cell
+            for bit in pins["Q"]:
+                self._drive(bit, ("flop", name))
+            for pin in sampled + asynchronous + ["CLK"]:
+                for index, bit in enumerate(pins.get(pin, [])):
+                    if not isinstance(bit, str):
+                        self.readers[bit].append((name, pin, index))
+            return
+        if kind == MEMORY_WRITE:
+            for pin in ("EN", "ADDR", "DATA", "CLK"):
+                for index, bit in enumerate(pins.get(pin, [])):
+                    if not isinstance(bit, str):
+                        self.readers[bit].append((name, pin, index))
+            self.sinks.append(name)
+            return
+        if kind == MEMORY_READ:
+            if number(params.get("CLK_ENABLE", "0")):
+                for pin in ("EN", "ADDR", "ARST", "SRST", "CLK"):
+                    for index, bit in enumerate(pins.get(pin, [])):
+                        if not isinstance(bit, str):
+                            self.readers[bit].append((name, pin, index))
+                for bit in pins["DATA"]:
+                    self._drive(bit, ("memory", name))
+                self.sinks.append(name)
+            else:
+                inputs = [b for b in pins.get("ADDR", []) + pins.get("EN", []) if not isinstance(b, str)]
+                for bit in pins["DATA"]:
+                    self._comb(name, bit, inputs)
+            return
+        if kind in self.blackboxes or not kind.startswith("$"):
+            directions = self.directions.get(kind, {})
+            for pin, bits in pins.items():
+                direction = cell.get("port_directions", {}).get(pin, directions.get(pin))
+                if direction is None:
+                    raise NetlistError(f"cell {name} of type {kind} has pin {pin} of unknown direction")
+                if direction in ("output", "inout"):
+                    for bit in bits:
+                        self._drive(bit, ("blackbox", name))
+            return
+
+        a = pins.get("A", [])
+        b = pins.get("B", [])
+        y = pins.get("Y", [])
+        signed_a = number(params.get("A_SIGNED", "0"))
+        signed_b = number(params.get("B_SIGNED", "0"))
+
+        def extended(bits, index, signed):
+            if index < len(bits):
+                return [bits[index]]
+            return [bits[-1]] if signed and bits else []
+
+        if kind in UNARY_BITWISE:
+            for index, bit in enumerate(y):
+                self._comb(name, bit, extended(a, index, signed_a), index)
+        elif kind in BITWISE:
+            for index, bit in enumerate(y):
+                self._comb(name, bit, extended(a, index, signed_a) + extended(b, index, signed_b), index)
+        elif kind in REDUCING:
+            for index, bit in enumerate(y):
+                self._comb(name, bit, a + b, index)
+        elif kind in CARRY:
+            for index, bit in enumerate(y):
+                self._comb(name, bit, a[:index + 1] + b[:index + 1]
+                           + (a[-1:] if signed_a else []) + (b[-1:] if signed_b else []))
+        elif kind in WHOLE:
+            inputs = [bit for pin, bits in pins.items() if pin not in ("Y", "X", "CO") for bit in bits]
+            for pin in ("Y", "X", "CO"):
+                for bit in pins.get(pin, []):
+                    self._comb(name, bit, inputs)
+        elif kind == "$mux":
+            for index, bit in enumerate(y):
+                self._comb(name, bit, [a[index], b[index]] + pins["S"], index)
+        elif kind == "$bwmux":
+            for index, bit in enumerate(y):
+                self._comb(name, bit, [a[index], b[index], pins["S"][index]], index)
+        elif kind == "$pmux":
+            width = len(y)
+            for index, bit in enumerate(y):
+                self._comb(name, bit, [a[index]] + b[index::width] + pins["S"], index)
+        elif kind == "$bmux":
+            width = len(y)
+            for index, bit in enumerate(y):
+                self._comb(name, bit, a[index::width] + pins["S"], index)
+        elif kind == "$demux":
+            width = len(a)
+            for index, bit in enumerate(y):
+                self._comb(name, bit, [a[index % width]] + pins["S"], index)
+        else:
+            raise NetlistError(f"cell {name} has type {kind}, which this check cannot read")
+
+    def _drive(self, bit, source):
+        if isinstance(bit, str):
+            return
+        if bit in self.driver:
+            raise NetlistError(f"{self.name(bit)} has two drivers")
+        self.driver[bit] = source
+
+    def _comb(self, name, bit, inputs, position=None):
+        if isinstance(bit, str):
+            return
+        self._drive(bit, ("comb", name))
+        self.position[bit] = position
+        inputs = [i for i in inputs if not isinstance(i, str)]
+        self.depends[bit] = (name, inputs)
+        for index in inputs:
+            self.readers[index].append((name, "comb", bit))
+
+    # ------------------------------------------------------------------------
+    # Flip-flop pins
+    # ------------------------------------------------------------------------
+    def async_pins(self, name):
+        """Asynchronous control pins of a flip-flop as (bit, active level, Q index or None)."""
+        cell = self.flops[name]
+        kind = cell["type"]
+        pins = cell["connections"]
+        params = cell.get("parameters", {})
+        result = []
+        if kind in ("$adff", "$adffe"):
+            result.append((pins["ARST"][0], number(params["ARST_POLARITY"]), None))
+        elif kind in ("$aldff", "$aldffe"):
+            result.append((pins["ALOAD"][0], number(params["ALOAD_POLARITY"]), None))
+        elif kind in ("$dffsr", "$dffsre"):
+            set_level = number(params["SET_POLARITY"])
+            clear_level = number(params["CLR_POLARITY"])
+            for index, bit in enumerate(pins["SET"]):
+                result.append((bit, set_level, index))
+            for index, bit in enumerate(pins["CLR"]):
+                result.append((bit, clear_level, index))
+        return result
+
+    def reset_values(self, name):
+        """Q values while the asynchronous control is active, None where not constant."""
+        cell = self.flops[name]
+        kind = cell["type"]
+        pins = cell["connections"]
+        params = cell.get("parameters", {})
+        width = len(pins["Q"])
+        if kind in ("$adff", "$adffe"):
+            text = params["ARST_VALUE"]
+            text = text.rjust(width, "0")[-width:]
+            return [int(c) if c in "01" else None for c in reversed(text)]
+        if kind in ("$aldff", "$aldffe"):
+            return [int(b) if b in ("0", "1") else None for b in pins["AD"]]
+        return [None] * width
+
+
+# ----------------------------------------------------------------------------
+# Three-valued evaluation
+# ----------------------------------------------------------------------------
+def evaluate(netlist, name, index, values):
+    """Known value of output bit index of a combinational cell, or None."""
+    cell = netlist.cells[name]
+    kind = cell["type"]
+    pins = cell["connections"]
+    params = cell.get("parameters", {})
+
+    def value(bit):
+        if bit in ("0", "1"):
+            return int(bit)
+        if isinstance(bit, str):
+            return None
+        return values.get(bit)
+
+    def operand(pin, position):
+        bits = pins.get(pin, [])
+        if position < len(bits):
+            return value(bits[position])
+        if bits and number(params.get(f"{pin}_SIGNED", "0")):
+            return value(bits[-1])
+        return 0
+
+    def truth(pin):
+        bits = [value(bit) for bit in pins.get(pin, [])]
+        if 1 in bits:
+            return 1
+        return 0 if all(v == 0 for v in bits) else None
+
+    if kind in ("$not", "$pos", "$buf"):
+        v = operand("A", index)
+        return v if kind != "$not" or v is None else 1 - v
+    if kind in BITWISE:
+        p, q = operand("A", index), operand("B", index)
+        if kind == "$and":
+            return 0 if 0 in (p, q) else (1 if p == q == 1 else None)
+        if kind == "$or":
+            return 1 if 1 in (p, q) else (0 if p == q == 0 else None)
+        if p is None or q is None:
+            return None
+        return (p ^ q) if kind == "$xor" else 1 - (p ^ q)
+    if kind in ("$logic_not", "$reduce_bool", "$reduce_or", "$logic_and", "$logic_or",
+                "$reduce_and", "$eq", "$ne"):
+        if index:
+            return 0
+        if kind == "$logic_not":
+            v = truth("A")
+            return None if v is None else 1 - v
+        if kind in ("$reduce_bool", "$reduce_or"):
+            return truth("A")
+        if kind == "$reduce_and":
+            bits = [value(bit) for bit in pins["A"]]
+            return 0 if 0 in bits else (1 if all(v == 1 for v in bits) else None)
+        if kind in ("$logic_and", "$logic_or"):
+            p, q = truth("A"), truth("B")
+            if kind == "$logic_and":
+                return 0 if 0 in (p, q) else (1 if p == q == 1 else None)
+            return 1 if 1 in (p, q) else (0 if p == q == 0 else None)
+        width = max(len(pins["A"]), len(pins["B"]))
+        pairs = [(operand("A", i), operand("B", i)) for i in range(width)]
+        if any(p is not None and q is not None and p != q for p, q in pairs):
+            equal = 0
+        elif all(p is not None and q is not None for p, q in pairs):
+            equal = 1
+        else:
+            return None
+        return equal if kind == "$eq" else 1 - equal
+    if kind == "$mux":
+        select = value(pins["S"][0])
+        p, q = value(pins["A"][index]), value(pins["B"][index])
+        if select is not None:
+            return q if select else p
+        return p if p is not None and p == q else None
+    if kind == "$pmux":
+        width = len(pins["Y"])
+        selects = [value(bit) for bit in pins["S"]]
+        choices = [value(pins["B"][k * width + index]) for k in range(len(selects))]
+        if all(v is not None for v in selects):
+            chosen = [c for c, v in zip(choices, selects) if v]
+            if not chosen:
+                return value(pins["A"][index])
+            return chosen[0] if len(chosen) == 1 else None
+        possible = [value(pins["A"][index])] + [c for c, v in zip(choices, selects) if v != 0]
+        return possible[0] if possible[0] is not None and all(c == possible[0] for c in possible) else None
+    return None
+
+
+def assert_forward(netlist, forced):
+    """Propagates forced bit values; returns the values and the flip-flops whose
+    asynchronous control becomes active."""
+    values = dict(forced)
+    held = set()
+    queue = deque(forced)
+    while queue:
+        bit = queue.popleft()
+        for name, pin, extra in netlist.readers.get(bit, ()):
+            if pin == "comb":
+                if extra in values:
+                    continue
+                position = netlist.position[extra]
+                v = None if position is None else evaluate(netlist, name, position, values)
+                if v is not None:
+                    values[extra] = v
+                    queue.append(extra)
+            elif name in netlist.flops and name not in held:
+                for control, level, index in netlist.async_pins(name):
+                    if control == bit and values.get(bit) == level:
+                        held.add(name)
+                        q_bits = netlist.flops[name]["connections"]["Q"]
+                        resets = netlist.reset_values(name)
+                        targets = range(len(q_bits)) if index is None else [index]
+                        for i in targets:
+                            q = q_bits[i]
+                            v = resets[i] if index is None else (1 if pin == "SET" else 0)
+                            if v is not None and not isinstance(q, str) and q not in values:
+                                values[q] = v
+                                queue.append(q)
+                        break
+    return values, held
+
+
+# ----------------------------------------------------------------------------
+# Cones
+# ----------------------------------------------------------------------------
+def cell_label(netlist, name):
+    """Hierarchical register or memory name of a cell."""
+    cell = netlist.cells[name]
+    if "MEMID" in cell.get("parameters", {}):
+        return "memory " + cell["parameters"]["MEMID"].replace("\\", "")
+    text = name.replace("$flatten\\", "").replace("\\", "")
+    if "$driver$" in text:
+        prefix, register = text.split("$driver$", 1)
+        return prefix + register
+    return text
+
+
+def leaves(netlist, bits):
+    """Sequential outputs, inputs and black-box outputs behind combinational logic."""
+    found = set()
+    seen = set()
+    stack = [b for b in bits if not isinstance(b, str)]
+    while stack:
+        bit = stack.pop()
+        if bit in seen:
+            continue
+        seen.add(bit)
+        if bit in netlist.depends:
+            stack.extend(netlist.depends[bit][1])
+        else:
+            found.add(bit)
+    return found
+
+
+def first_stages(netlist):
+    """Flip-flop bits of a synchronizer's first stage: ASYNC_REG bits whose data
+    input is not itself an ASYNC_REG flip-flop."""
+    stages = {}
+    for name, cell in netlist.flops.items():
+        pins = cell["connections"]
+        for index, q in enumerate(pins["Q"]):
+            if q not in netlist.async_reg:
+                continue
+            d = pins["D"][index]
+            if isinstance(d, str):
+                continue
+            kind, source = netlist.driver.get(d, (None, None))
+            if kind == "flop" and d in netlist.async_reg:
+                continue
+            stages[(name, index)] = d
+    return stages
+
+
+def reset_sources(netlist):
+    """Flip-flop bits that, set by their own asynchronous control, assert an
+    asynchronous pin elsewhere. Returns bit -> (value, flip-flops held)."""
+    async_bits = set()
+    for name in netlist.flops:
+        for control, _level, _index in netlist.async_pins(name):
+            if not isinstance(control, str):
+                async_bits.add(control)
+    candidates = set()
+    for bit in leaves(netlist, async_bits):
+        kind, name = netlist.driver.get(bit, (None, None))
+        if kind == "flop" and netlist.async_pins(name):
+            candidates.add(bit)
+
+    sources = {}
+    for bit in candidates:
+        kind, name = netlist.driver[bit]
+        index = netlist.flops[name]["connections"]["Q"].index(bit)
+        value = netlist.reset_values(name)[index]
+        if value is None:
+            continue
+        _values, held = assert_forward(netlist, {bit: value})
+        held.discard(name)
+        if held:
+            sources[bit] = (value, held)
+    return sources
+
+
+# ----------------------------------------------------------------------------
+# Rules
+# ----------------------------------------------------------------------------
+def check(netlist):
+    stages = first_stages(netlist)
+    stage_cells = defaultdict(set)
+    for name, index in stages:
+        stage_cells[name].add(index)
+    sources = reset_sources(netlist)
+    problems = []
+    if not stages:
+        problems.append("no synchronizer first stage (ASYNC_REG flip-flop) in the netlist")
+    if not sources:
+        problems.append("no reset synchronizer output in the netlist")
+
+    # causes of each source's assertion
+    causes = {}
+    for bit in sources:
+        _kind, name = netlist.driver[bit]
+        controls = [c for c, _l, _i in netlist.async_pins(name)]
+        causes[bit] = leaves(netlist, controls)
+
+    covered_memo = {}
+
+    def covered(source, flop, trail=()):
+        """True when every async assertion of source also holds flop."""
+        key = (source, flop)
+        if key in covered_memo:
+            return covered_memo[key]
+        if flop in sources[source][1]:
+            result = True
+        elif source in trail:
+            result = False
+        else:
+            roots = causes[source]
+            result = bool(roots) and all(r in sources and covered(r, flop, trail + (source,))
+                                         for r in roots)
+        covered_memo[key] = result
+        return result
+
+    # R1
+    r1 = defaultdict(lambda: [set(), None])
+    for source in sorted(sources):
+        parent = {source: None}
+        queue = deque([source])
+        while queue:
+            bit = queue.popleft()
+            for name, pin, extra in netlist.readers.get(bit, ()):
+                if pin == "comb":
+                    if extra not in parent:
+                        parent[extra] = bit
+                        queue.append(extra)
+                    continue
+                if name == netlist.driver[source][1]:
+                    continue
+                if name in netlist.flops:
+                    kind = netlist.flops[name]["type"]
+                    sampled, asynchronous = SEQUENTIAL[kind]
+                    if pin in asynchronous:
+                        continue
+                    if pin == "D" and extra in stage_cells.get(name, ()):
+                        continue
+                    if pin != "CLK" and covered(source, name):
+                        continue
+                target = re.sub(r"\[\d+\]$", "", cell_label(netlist, name))
+                entry = r1[(target, pin, source)]
+                entry[0].add(extra)
+                if entry[1] is None:
+                    path = []
+                    walk = bit
+                    while walk is not None:
+                        label = netlist.name(walk)
+                        if walk == source or "$" not in label:
+                            path.append(label)
+                        walk = parent[walk]
+                    entry[1] = list(reversed(path))
+
+    # R2
+    r2 = []
+    for (name, index), d in sorted(stages.items()):
+        bit = d
+        kind, driver = netlist.driver.get(bit, (None, None))
+        if kind == "comb" and netlist.cells[driver]["type"] in ("$not", "$logic_not") \
+                and len(netlist.depends[bit][1]) == 1:
+            bit = netlist.depends[bit][1][0]
+            kind, driver = netlist.driver.get(bit, (None, None))
+        if kind in ("flop", "input", "blackbox"):
+            continue
+        q = netlist.flops[name]["connections"]["Q"][index]
+        roots = sorted(netlist.name(b) for b in leaves(netlist, [d]))
+        gate = netlist.cells[driver]["type"] if kind == "comb" else str(kind)
+        r2.append((cell_label(netlist, name), index, gate, roots))
+
+    return stages, sources, r1, r2, problems
+
+
+def main(path):
+    try:
+        netlist = Netlist(path)
+        stages, sources, r1, r2, problems = check(netlist)
+    except NetlistError as error:
+        print(f"check_resets: {error}")
+        return 1
+
+    print(f"check_resets: {netlist.top}, {len(netlist.flops)} flip-flop cells, "
+          f"{len(stages)} synchronizer first-stage bits, {len(sources)} reset sources")
+    for bit in sorted(sources, key=netlist.name):
+        value, held = sources[bit]
+        print(f"  source {netlist.name(bit)} (asserted {value}) holds {len(held)} flip-flop cells")
+
+    for (register, pin, source), (targets, path) in sorted(r1.items(), key=lambda item: (item[0][0], item[0][1], netlist.name(item[0][2]))):
+        print(f"R1 {register} pin {pin} samples {netlist.name(source)} ({len(targets)} bits)")
+        print(f"     path: {' -> '.join(path)}")
+    for stage, index, gate, roots in r2:
+        shown = ", ".join(roots[:6]) + (f" and {len(roots) - 6} more" if len(roots) > 6 else "")
+        print(f"R2 {stage} bit {index} pin D is driven by {gate} of {shown}")
+    for problem in problems:
+        print(f"check_resets: {problem}")
+
+    failing = len(r1) + len(r2) + len(problems)
+    print(f"check_resets: {len(r1)} R1 and {len(r2)} R2 violations")
+    return 1 if failing else 0
+
+
+if __name__ == "__main__":
+    if len(sys.argv) != 2:
+        print("usage: check_resets.py netlist.json")
+        sys.exit(2)
+    sys.exit(main(sys.argv[1]))

@@ -43,6 +43,7 @@ SEQUENTIAL = {
     "$dffsre": (["D", "EN"], ["SET", "CLR"]),
 }
 MEMORY_WRITE = "$memwr_v2"
+RESET_CELLS = {"reset_sync.sv", "reset_local.sv"}
 MEMORY_READ = "$memrd_v2"
 
 
@@ -423,9 +424,14 @@ def leaves(netlist, bits):
     return found
 
 
+def instance(netlist, name):
+    """Hierarchical instance path of a flip-flop cell."""
+    return cell_label(netlist, name).rpartition(".")[0]
+
+
 def first_stages(netlist):
     """Flip-flop bits of a synchronizer's first stage: ASYNC_REG bits whose data
-    input is not itself an ASYNC_REG flip-flop."""
+    input is not an ASYNC_REG flip-flop of the same instance."""
     stages = {}
     for name, cell in netlist.flops.items():
         pins = cell["connections"]
@@ -436,15 +442,26 @@ def first_stages(netlist):
             if isinstance(d, str):
                 continue
             kind, source = netlist.driver.get(d, (None, None))
-            if kind == "flop" and d in netlist.async_reg:
+            if kind == "flop" and d in netlist.async_reg and instance(netlist, source) == instance(netlist, name):
                 continue
             stages[(name, index)] = d
     return stages
 
 
+def reset_cells(netlist):
+    """Flip-flops of reset_sync and reset_local instances."""
+    cells = set()
+    for name in netlist.flops:
+        source = netlist.cells[name].get("attributes", {}).get("src", "")
+        if source.split(":")[0].rsplit("/", 1)[-1] in RESET_CELLS:
+            cells.add(name)
+    return cells
+
+
 def reset_sources(netlist):
-    """Flip-flop bits that, set by their own asynchronous control, assert an
-    asynchronous pin elsewhere. Returns bit -> (value, flip-flops held)."""
+    """Reset synchronizer outputs, and flip-flop bits that, set by their own
+    asynchronous control, assert an asynchronous pin elsewhere.
+    Returns bit -> (value, flip-flops held)."""
     async_bits = set()
     for name in netlist.flops:
         for control, _level, _index in netlist.async_pins(name):
@@ -456,16 +473,25 @@ def reset_sources(netlist):
         if kind == "flop" and netlist.async_pins(name):
             candidates.add(bit)
 
+    # a stage that only feeds the next stage of its own cell is no output
+    synchronizers = reset_cells(netlist)
+    for name in synchronizers:
+        for bit in netlist.flops[name]["connections"]["Q"]:
+            if any(reader != name for reader, _pin, _extra in netlist.readers.get(bit, ())):
+                candidates.add(bit)
+
     sources = {}
     for bit in candidates:
         kind, name = netlist.driver[bit]
         index = netlist.flops[name]["connections"]["Q"].index(bit)
         value = netlist.reset_values(name)[index]
         if value is None:
+            if name in synchronizers:
+                raise NetlistError(f"reset synchronizer {cell_label(netlist, name)} has no constant reset value")
             continue
         _values, held = assert_forward(netlist, {bit: value})
         held.discard(name)
-        if held:
+        if held or name in synchronizers:
             sources[bit] = (value, held)
     return sources
 
@@ -480,22 +506,34 @@ def check(netlist):
         stage_cells[name].add(index)
     sources = reset_sources(netlist)
     problems = []
+    held_memo = {}
+
+    def holding(bit, value):
+        """Flip-flops held when bit alone takes value."""
+        if (bit, value) not in held_memo:
+            held_memo[(bit, value)] = assert_forward(netlist, {bit: value})[1]
+        return held_memo[(bit, value)]
+
     if not stages:
         problems.append("no synchronizer first stage (ASYNC_REG flip-flop) in the netlist")
     if not sources:
         problems.append("no reset synchronizer output in the netlist")
 
-    # causes of each source's assertion
+    # causes of each source's assertion, with the value that asserts it
     causes = {}
-    for bit in sources:
+    for bit, (value, _held) in sources.items():
         _kind, name = netlist.driver[bit]
         controls = [c for c, _l, _i in netlist.async_pins(name)]
-        causes[bit] = leaves(netlist, controls)
+        roots = []
+        for root in leaves(netlist, controls):
+            asserting = [v for v in (0, 1) if name in holding(root, v)]
+            roots.append((root, asserting[0] if len(asserting) == 1 else None))
+        causes[bit] = roots
 
     covered_memo = {}
 
     def covered(source, flop, trail=()):
-        """True when every async assertion of source also holds flop."""
+        """True when every asynchronous assertion of source also holds flop."""
         key = (source, flop)
         if key in covered_memo:
             return covered_memo[key]
@@ -505,8 +543,10 @@ def check(netlist):
             result = False
         else:
             roots = causes[source]
-            result = bool(roots) and all(r in sources and covered(r, flop, trail + (source,))
-                                         for r in roots)
+            result = bool(roots) and all(
+                value is not None and (flop in holding(root, value)
+                                       or (root in sources and covered(root, flop, trail + (source,))))
+                for root, value in roots)
         covered_memo[key] = result
         return result
 

@@ -265,6 +265,26 @@ after its last word and reaches clk_tx through two synchronizer stages.
 card_rst_n, the PLL lock signals and the MDIO input are asynchronous inputs
 to two-stage synchronizers.
 
+A reset synchronizer (reset_sync, or the unit flip-flop reset_local) is set
+at no edge of the clock it serves, and neither is any logic function of its
+output. Two rules follow for resets and synchronizer inputs, and
+``make resets-check`` checks both in a flat generic netlist of upf_top.
+
+====  ==========================================================================
+Rule  Resets and synchronizer inputs
+====  ==========================================================================
+R1    A reset synchronizer output reaches a flip-flop only at an asynchronous
+      set or reset pin, at the data pin of a synchronizer's first stage, or at
+      the data and enable of a flip-flop that is held asynchronously by every
+      cause that can set that synchronizer. It reaches no synchronous set or
+      reset, no memory port and no other data or enable pin.
+R2    The first stage of every synchronizer is driven by one flip-flop or one
+      input pin, through at most an inverter.
+====  ==========================================================================
+
+Under R1 a flip-flop held by rst_core may read its unit's reset_local copy
+of rst_core, because rst_core is the only cause that sets the copy.
+
 3.3 Card Reset
 ==============
 

@@ -7,13 +7,6 @@ import re
 import sys
 from collections import defaultdict, deque
 
-# Rules
-#   R1  A net that asserts a reset asynchronously reaches a flip-flop only at
-#       an asynchronous pin, at the data pin of a synchronizer's first stage,
-#       or at a flip-flop that the same reset holds.
-#   R2  The first stage of a synchronizer is driven by one flip-flop or one
-#       input pin, through at most an inverter.
-
 # ----------------------------------------------------------------------------
 # Cell library
 # ----------------------------------------------------------------------------
@@ -25,7 +18,6 @@ REDUCING = {"$logic_not", "$logic_and", "$logic_or", "$reduce_and", "$reduce_or"
 CARRY = {"$add", "$sub", "$neg"}
 WHOLE = {"$mul", "$div", "$mod", "$divfloor", "$modfloor", "$pow", "$shl", "$shr",
          "$sshl", "$sshr", "$shift", "$shiftx", "$lut", "$sop", "$alu", "$macc"}
-SELECTING = {"$mux", "$pmux", "$bwmux", "$bmux", "$demux"}
 IGNORED = {"$scopeinfo", "$meminit", "$meminit_v2", "$print", "$check", "$assert",
            "$assume", "$cover"}
 # Sequential cells after proc, with their sampled and asynchronous pins
@@ -43,8 +35,8 @@ SEQUENTIAL = {
     "$dffsre": (["D", "EN"], ["SET", "CLR"]),
 }
 MEMORY_WRITE = "$memwr_v2"
-RESET_CELLS = {"reset_sync.sv", "reset_local.sv"}
 MEMORY_READ = "$memrd_v2"
+RESET_CELLS = {"reset_sync.sv", "reset_local.sv"}
 
 
 class NetlistError(Exception):
@@ -566,8 +558,7 @@ def check(netlist):
                 if name == netlist.driver[source][1]:
                     continue
                 if name in netlist.flops:
-                    kind = netlist.flops[name]["type"]
-                    sampled, asynchronous = SEQUENTIAL[kind]
+                    asynchronous = SEQUENTIAL[netlist.flops[name]["type"]][1]
                     if pin in asynchronous:
                         continue
                     if pin == "D" and extra in stage_cells.get(name, ()):
@@ -598,7 +589,6 @@ def check(netlist):
             kind, driver = netlist.driver.get(bit, (None, None))
         if kind in ("flop", "input", "blackbox"):
             continue
-        q = netlist.flops[name]["connections"]["Q"][index]
         roots = sorted(netlist.name(b) for b in leaves(netlist, [d]))
         gate = netlist.cells[driver]["type"] if kind == "comb" else str(kind)
         r2.append((cell_label(netlist, name), index, gate, roots))
@@ -620,7 +610,8 @@ def main(path):
         value, held = sources[bit]
         print(f"  source {netlist.name(bit)} (asserted {value}) holds {len(held)} flip-flop cells")
 
-    for (register, pin, source), (targets, path) in sorted(r1.items(), key=lambda item: (item[0][0], item[0][1], netlist.name(item[0][2]))):
+    order = sorted(r1.items(), key=lambda item: (item[0][0], item[0][1], netlist.name(item[0][2])))
+    for (register, pin, source), (targets, path) in order:
         print(f"R1 {register} pin {pin} samples {netlist.name(source)} ({len(targets)} bits)")
         print(f"     path: {' -> '.join(path)}")
     for stage, index, gate, roots in r2:

@@ -86,6 +86,8 @@ testbench=$!
 run_step pinplan     bash flow/check_pins.sh
 run_step pnr-cases   bash tests/cases/pnr/run_cases.sh
 run_step lint        make --no-print-directory lint
+run_step resets      make --no-print-directory resets-check
+run_step reset-cases make --no-print-directory resets-cases
 run_step icarus      make --no-print-directory fourstate-build
 run_step model-test  make --no-print-directory model-test
 run_step unit-io     make --no-print-directory unit-io

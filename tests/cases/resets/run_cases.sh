@@ -40,6 +40,8 @@ head -c 4000 "$out/good.json" > "$out/truncated.json"
 
 expect good           0 "0 R1 and 0 R2 violations"
 expect sampled        1 "R1 busy pin D samples rst_domain"
+expect sampled        1 "R1 count pin D samples rst_domain"
+expect sampled        1 "R1 memory memory pin EN samples rst_domain"
 expect gated          1 "R2 either_sync.meta bit 0 pin D is driven by \$or of active, pending"
 expect unsynchronized 1 "no synchronizer first stage"
 expect truncated      1 "cannot read"

@@ -26,12 +26,14 @@ check took 17.6 s with the Yosys run, of which Yosys took about 6 s.
 ## Cases
 
 `make resets-cases` runs the check on four small designs under `tests/cases/resets/`, on a truncated
-netlist and on a missing file. All six gave the expected result.
+netlist and on a missing file. Every case gave the expected exit code and line.
 
 | Case | Exit | Line matched |
 |---|---|---|
 | good | 0 | `0 R1 and 0 R2 violations` |
 | sampled | 1 | `R1 busy pin D samples rst_domain` |
+| sampled | 1 | `R1 count pin D samples rst_domain` (a synchronous reset) |
+| sampled | 1 | `R1 memory memory pin EN samples rst_domain` |
 | gated | 1 | `R2 either_sync.meta bit 0 pin D is driven by $or of active, pending` |
 | unsynchronized | 1 | `no synchronizer first stage` |
 | truncated | 1 | `cannot read` |

@@ -79,6 +79,21 @@ The remaining 384 groups were judged harmless. They fall into the kinds listed b
 | 1 | LED register | It drives an LED only. |
 | 1 | sram_oe_n pad register | The I/O register has no reset, and either value at the first edge is a legal level. |
 
+## Two mends on a copy
+
+To see the violations go away, two mends were applied to an uncommitted copy of the RTL, and the check was
+run again on it. In the first, the reset controller registers the OR of pending and active on osc_25. In
+the second, the register bus master takes rst_core through a sync_2ff of its own, reset by rst_card_core.
+The results are compared below.
+
+| RTL | R1 groups | R2 bits |
+|---|---|---|
+| ec9a089 | 523 | 11 |
+| ec9a089 with both mends | 515 | 0 |
+
+The eight master groups and all eleven R2 bits were gone, and the master's new synchronizer raised no
+violation.
+
 ## Not checked
 
 The judgements above come from reading the RTL and were not proved or simulated. The check finds only

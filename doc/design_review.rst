@@ -20,7 +20,9 @@ and that plan. DR-20 to DR-30 come from that review. DR-31 to DR-33 come from
 directed simulations of stream commands across domain resets, run against
 the Specification on the RTL, and DR-34 to DR-43 from a review of the class
 0 holds and admission of section 9.3 of the Specification, by a reviewer given
-only the requirements and that section. Severity is high
+only the requirements and that section. DR-44 and DR-45 come from directed
+simulations of resets during the table clear and of the quad-SPI read
+budget, run against the Specification on the RTL. Severity is high
 where a requirement fails in normal operation and medium where it fails at a
 limit or in a corner.
 
@@ -222,35 +224,55 @@ DR-39   A padded 14-byte lower-class frame is on    high      A G-PDU whose hold
         leaves after T + 1,632 byte times, 12.4               start it at once (sections 9.1 and    beside a backlog)
         us of residence against 2 us. G-PDUs up               9.3).
         to about 100 bytes longer are exposed.
-DR-40   The downlink hold starts at word 3, and a   medium    Lower-class picks wait for the wire   unit target lane-unit (a
+DR-40   The downlink hold starts at word 3, and a   medium    Lower-class picks wait for the wire   unit targets lane-unit (a
         lower-class frame picked just before it               as in DR-39, which shortens the       64-byte class 0 frame swept
         reaches clk_tx starts up to 23.4 byte                 window to 14.4 byte times and allows  100 byte times either side
-        times later behind another frame. The last            a lag of 33.6. The design does not    of the pick with word 3
-        FCS byte of a 64-byte class 0 frame comes             bound the lag (section 9.3). A lane   taken 31 byte times late,
-        48 byte times after word 3 on RXD, so a               stalled at word 3 behind the stream   and a backlog at line rate)
-        lane more than 24.6 byte times behind the             table can back up its receive FIFO
-        wire at word 3 lets a lower-class frame               to about 2,060 byte times. No fix
-        start after it.                                       yet, listed among the known issues.
-DR-41   A 60-byte class 0 frame whose last byte     high      Not fixed. The residence should be    not tested
-        comes 200 byte times after that of a                  counted from the end of the frame,
-        1,518-byte class 0 frame waits only behind            of any class, that is on the wire at
-        that frame, which is on the wire, yet its             t_pin, with the predicted span of
-        residence is counted as 1,525 byte times              each admitted class 0 frame. README
-        and it is refused as LATE. Every class 0              known issue 8.
-        frame ending between about 117 and 1,475
+        times later behind another frame. The last            a lag of 33.6. A lane that refuses a  of the pick with word 3
+        FCS byte of a 64-byte class 0 frame comes             waiting word is behind the wire       taken 31, 100 and 200 byte
+        48 byte times after word 3 on RXD, so a               until its input is empty, and         times late, and a backlog at
+        lane more than 24.6 byte times behind the             meanwhile holds the lower classes     line rate) and uplink-unit
+        wire at word 3 lets a lower-class frame               and stamps the words it takes with    (class 0 G-PDUs of 14 to 400
+        start after it. A lane stalled at word 3              the last time its input was empty,    inner bytes ending while the
+        behind the stream table can lag by about              so a frame that ended in the backlog  lane is held 20 to 150
+        2,060 byte times, and its t_pin is then               is held and its t_pin is never late   cycles), top-level test
+        late by as much.                                      (section 9.3). The uplink lane does   class0_lag
+                                                              the same for the counter clear and
+                                                              its full queues.
+DR-41   A 60-byte class 0 frame whose last byte     high      The admission keeps the predicted     model vectors pair-*,
+        comes 200 byte times after that of a                  span of each admitted class 0 frame   queued-* (make model-test),
+        1,518-byte class 0 frame waits only behind            and counts the residence from the     unit targets lane-unit
+        that frame, which is on the wire, yet its             end of the frame of any class on the  (class 0 frame behind a long
+        residence is counted as 1,525 byte times              wire at t_pin (section 9.3), in a     class 0 frame) and
+        and it is refused as LATE. Every class 0              cell shared by both lanes.            uplink-unit (class 0
+        frame ending between about 117 and 1,475                                                    admission)
         byte times after the long one is lost.
-DR-42   The residence that section 9.3 defines and  high      Not fixed. The definition and every   not tested
-        the testbenches measure subtracts every               residence monitor should subtract
-        interval in which a lower-class frame held            only the rest of the frame on TXD at
-        the wire, while the requirement excuses               the last byte in, up to its gap.
-        only the frame on the wire at the last                README known issue 8.
-        byte in, so a wait behind a later lower-
+DR-42   The residence that section 9.3 defines and  high      Section 9.3 and every residence       unit targets lane-unit and
+        the testbenches measure subtracts every               check of the unit and top-level       uplink-unit, top-level
+        interval in which a lower-class frame held            testbenches subtract only the rest    class0_burst and
+        the wire, while the requirement excuses               of the frame, of any class, on the    uplink_class0
+        only the frame on the wire at the last                wire at the last byte in, up to the
+        byte in, so a wait behind a later lower-              end of its gap.
         class frame passes unseen.
-DR-43   A residence of exactly C0_LIMIT (2,000 ns)  medium    Not fixed. Discard when the           not tested
-        is admitted, which is not under 2 us, and             residence is at least C0_LIMIT / 8,
-        the excuse counted from wire_free, up to              and count the excuse from wire_free
-        2.6 byte times late, can lengthen a true              - 3. README known issue 8.
+DR-43   A residence of exactly C0_LIMIT (2,000 ns)  medium    A residence of C0_LIMIT / 8 or more   model vectors verdict-2000,
+        is admitted, which is not under 2 us, and             is refused, and the excuse counts     limit-1000, lower-on-wire
+        the excuse counted from wire_free, up to              from wire_free - 3, which is never
+        2.6 byte times late, can lengthen a true              after the true end.
         residence by that much.
+DR-44   A clk_sram reset written 2 us after a card  high      The table grants a clk_sram reset     top-level test
+        reset, inside the table clear, is granted             only in S_READY and S_MOVE, and the   clear_sram_reset, unit
+        at once. The engine restarts without the              clear runs on under the request, so   target table-unit
+        clear and reports the table ready, and                the reset waits for the clear's end   (clearcut) and
+        frames of streams installed before the                (Specification 3.3 and 3.4). A grant  formal/stream_table.m
+        card reset leave on N3 with their old                 therefore proves the clear ended      (clear_cut)
+        sessions.                                             before the clear request is dropped.
+DR-45   A 16-word burst of meter state read at 50   medium    State reads are answered from stage   top-level test
+        MHz takes 16 clk_core cycles a word                   3 with the newest results forwarded,  read_budget, unit targets
+        against the 12 of Specification 12.4,                 and profile reads from stage 4        unit-meter and
+        because the meters answer at the last of              (Specification 7.2), so a meter       unit-meter-reads
+        nine stages, and words from the fifth on              burst takes 10 or 11 cycles a word.
+        read 0xFFFFFFFF.                                      A state read no longer sees the
+                                                              operations of the five cycles before
+                                                              it.
 ======  ==========================================  ========  ====================================  ============================
 
 ======================================================================

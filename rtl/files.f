@@ -9,6 +9,7 @@ rtl/common/reset_local.sv
 rtl/common/pulse_sync.sv
 rtl/common/handshake_sync.sv
 rtl/common/report_sync.sv
+rtl/common/receive_lag.sv
 rtl/common/async_fifo.sv
 rtl/common/reg_slice.sv
 rtl/common/bus_slice.sv
@@ -42,6 +43,7 @@ rtl/lane/dl_ram.sv
 rtl/lane/dl_fifo.sv
 rtl/lane/dl_regs.sv
 rtl/lane/dl_ingress.sv
+rtl/lane/class0_excuse.sv
 rtl/lane/dl_commit.sv
 rtl/lane/dl_tx.sv
 rtl/egress/egress_port.sv

@@ -289,7 +289,7 @@
       previous = ul_version(lane, frame, have_op, op);
       ul_previous += previous;
       model_frame(frame.data);
-      reason = tb_model_uplink(lane, frame.serial, int'(frame.rx_er_at >= 0), int'(frame.bad_fcs),
+      reason = tb_model_uplink(lane, frame.serial, int'(frame.rx_error()), int'(frame.bad_fcs),
                                have_op ? op.now : 0, previous, color, cls, meter, bytes, reply);
       frame.reason = reason;
       frame.color  = color;
@@ -417,7 +417,7 @@
     end
     if (!ul_take(lane, source, source.cls)) return;
     ul_compare(source, out, reply ? "N3" : "N6");
-    sb_wire_busy(port, out, source.cls);
+    sb_wire_busy(port, out);
     if (reply) begin
       ul_replies[lane]++;
       return;

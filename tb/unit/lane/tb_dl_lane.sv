@@ -384,8 +384,9 @@ module tb_dl_lane;
   realtime      out_first;
   realtime      lower_start [$];
   realtime      lower_end [$];
-  realtime      class0_last_departure = 0;
-  realtime      class0_last_excused = 0;
+  realtime      class0_start [$];
+  realtime      class0_end [$];
+  realtime      latency_least = 1.0e9;
   int           gap = 0;
   int           out_frames = 0;
   bit           card_mac = 0;
@@ -524,16 +525,16 @@ module tb_dl_lane;
         dut.egress.transmit.start_class == dut.egress.transmit.skip_class)
       check(0, $sformatf("class %0d head sent and discarded at once", dut.egress.transmit.skip_class));
 
-  // A class 0 frame is excused the rest of a lower-class frame that was on
-  // the wire at its last byte, or the excuse of the class 0 frame it queued
-  // behind.
+  // A class 0 frame is excused only the rest of the frame, of any class,
+  // that was on the wire at its last byte
   function automatic realtime excuse(Frame f);
     realtime own = 0;
     foreach (lower_start[i])
       if (lower_start[i] <= f.eop_time && f.eop_time < lower_end[i])
         own = lower_end[i] - f.eop_time;
-    if (class0_last_departure > f.eop_time && class0_last_excused > own)
-      own = class0_last_excused;
+    foreach (class0_start[i])
+      if (class0_start[i] <= f.eop_time && f.eop_time < class0_end[i])
+        own = class0_end[i] - f.eop_time;
     return own;
   endfunction
 
@@ -586,8 +587,13 @@ module tb_dl_lane;
     end else begin
       realtime residence = out_first - f.eop_time;
       f.excused = excuse(f);
-      class0_last_departure = out_first;
-      class0_last_excused   = f.excused;
+      class0_start.push_back(out_first);
+      class0_end.push_back(busy_until);
+      if (class0_start.size() > 8) begin
+        void'(class0_start.pop_front());
+        void'(class0_end.pop_front());
+      end
+      if (!mac_held && residence < latency_least) latency_least = residence;
       residences.push_back(residence - f.excused);
       if (!mac_held)
         check(residence - f.excused <= 1900.0,
@@ -955,10 +961,15 @@ module tb_dl_lane;
     close_queue_drops("mixed overload");
   endtask
 
+  // Class 0 admission of section 9.3 with this testbench's R of 0
+  localparam realtime SPAN_EARLY_NS = 384.0;
+
   task automatic class0_bursts();
     int counts [16];
     int late = 0;
     realtime backlog_end = 0;
+    realtime span_start [$];
+    realtime span_end [$];
     $display("--- class 0 bursts against a loaded port");
     install(DA_BASE + 96, 500, 7, 60, 60, 0, 60, 0);
     install(DA_BASE + 97, 500, 2, 61, 61, 3, 61, 0);
@@ -973,22 +984,33 @@ module tb_dl_lane;
       end
       idle(30_000);
       backlog_end = 0;
+      span_start.delete();
+      span_end.delete();
       foreach (burst_frames[i]) begin
         realtime eop = burst_frames[i].eop_time;
         realtime ready = eop + 1000.0;
         realtime wire_end = 0;
+        realtime excused_to = eop;
         realtime departure;
         realtime residence;
         bit      is_late;
         bit      borderline;
         foreach (lower_start[k])
           if (lower_start[k] <= eop && eop < lower_end[k]) wire_end = lower_end[k];
+        foreach (span_start[k])
+          if (span_start[k] <= eop && eop < span_end[k] - SPAN_EARLY_NS)
+            excused_to = span_end[k] - SPAN_EARLY_NS;
+        if (wire_end > excused_to) excused_to = wire_end;
         departure = backlog_end > ready ? backlog_end : ready;
         if (wire_end > departure) departure = wire_end;
-        residence = departure - (wire_end > eop ? wire_end : eop);
-        is_late    = residence > 2000.0;
+        residence  = departure - excused_to;
+        is_late    = residence >= 2000.0;
         borderline = residence > 1960.0 && residence < 2040.0;
-        if (!is_late) backlog_end = departure + (60 + 82) * BYTE_NS;
+        if (!is_late) begin
+          backlog_end = departure + (60 + 82) * BYTE_NS;
+          span_start.push_back(departure - 8 * BYTE_NS);
+          span_end.push_back(backlog_end - 8 * BYTE_NS);
+        end
         if (!borderline)
           check((burst_frames[i].verdict == DROP_LATE) == is_late,
                 $sformatf("burst %0d frame %0d admission: verdict %0d, predicted residence %0.0f ns",
@@ -1007,6 +1029,39 @@ module tb_dl_lane;
     counts = '{default: 0};
     counts[DROP_LATE] = late;
     check_drops("class 0", counts);
+    clear_drops();
+  endtask
+
+  // A 64-byte class 0 frame ends on RXD while a 1,522-byte class 0 frame of
+  // the same stream is on N3. It waits only behind the frame on the wire, so
+  // it must be carried, whatever the offset.
+  task automatic class0_behind_class0();
+    int      counts [16];
+    int      carried = 0;
+    realtime longest = 0;
+    $display("--- class 0 frame behind a long class 0 frame on the wire");
+    install(DA_BASE + 98, 510, 7, 62, 62, 0, 62, 0);
+    for (int pair = 0; pair < 8; pair++) begin
+      Frame    long_frame = make_frame(DA_BASE + 98, 510, 7, 1518);
+      Frame    short_frame = make_frame(DA_BASE + 98, 510, 7, 60);
+      realtime offset = 2600.0 + pair * 870.0;
+      send(long_frame);
+      idle(offset - (60 + 24) * BYTE_NS);
+      send(short_frame);
+      idle(24_000 - offset);
+      check(short_frame.verdict == 0,
+            $sformatf("pair %0d: short frame %0.0f ns after the long one gets verdict %0d", pair,
+                      offset, short_frame.verdict));
+      if (short_frame.verdict == 0) carried++;
+      if (short_frame.excused > 0 && residences[$] > longest) longest = residences[$];
+    end
+    drain();
+    check_empty("class 0 pairs");
+    $display("    short frames carried %0d of 8, residence less the wait at most %0.0f ns", carried,
+             longest);
+    counts = '{default: 0};
+    counts[DROP_LATE] = 8 - carried;
+    check_drops("class 0 pairs", counts);
     clear_drops();
   endtask
 
@@ -1822,6 +1877,7 @@ module tb_dl_lane;
   realtime sweep_lag_most = 0;
   realtime sweep_catch_up = 0;
   int      sweep_misses = 0;
+  int      sweep_refused = 0;
 
   always @(posedge clk_tx)
     if (!dut.egress.egress_rst_tx && dut.egress.transmit.start &&
@@ -1884,7 +1940,8 @@ module tb_dl_lane;
     return name;
   endfunction
 
-  task automatic sweep_step(bit ahead, int offset, realtime reference_delay);
+  task automatic sweep_step(bit ahead, int offset, realtime reference_delay, int lag_bt = SWEEP_LAG,
+                            bit may_refuse = 0);
     Frame    c;
     Frame    d;
     realtime origin = 0;
@@ -1913,7 +1970,7 @@ module tb_dl_lane;
         fork
           send_backlogged(c, start);
           begin
-            while ($realtime < start + (24 + SWEEP_LAG) * BYTE_NS - 7 * CORE_HALF)
+            while ($realtime < start + (24 + lag_bt) * BYTE_NS - 7 * CORE_HALF)
               @(negedge clk_core);
             lookup_closed = 0;
           end
@@ -1933,6 +1990,11 @@ module tb_dl_lane;
     if (c.eop_time - last_byte > sweep_catch_up) sweep_catch_up = c.eop_time - last_byte;
     foreach (wire_log[i])
       if (wire_log[i].cls == 0 && wire_log[i].length == c.length + 58) k = i;
+    if (may_refuse && c.verdict == DROP_LATE) begin
+      sweep_refused++;
+      check(k < 0, $sformatf("class 0 frame %0d at offset %0d refused and sent", c.id, offset));
+      return;
+    end
     check(c.verdict == 0 && k >= 0,
           $sformatf("class 0 frame %0d at offset %0d sent, verdict %0d", c.id, offset, c.verdict));
     if (k < 0) return;
@@ -1962,32 +2024,53 @@ module tb_dl_lane;
                     sweep_name(ahead), offset, c.id, residence, excused));
   endtask
 
-  task automatic class0_arrival_sweep();
-    int counts [16];
-    $display("--- class 0 frame arriving around the pick of a long lower-class frame");
+  // Streams of the sweeps and their drop count
+  task automatic sweep_open();
     install(SWEEP_DA, 1500, 7, 160, 160, 0, 160, 0);
     install(SWEEP_DA + 1, 1500, 4, 161, 161, 1, 161, 0);
     install(SWEEP_DA + 3, 1500, 2, 162, 162, 2, 162, 0);
     install(SWEEP_DA + 4, 1500, 2, 163, 163, 2, IDLE_METER, 0);
     meter_delay[IDLE_METER] = IDLE_DELAY;
-    card_mac     = 1;
-    sweep_misses = 0;
+    card_mac      = 1;
+    sweep_misses  = 0;
+    sweep_refused = 0;
+  endtask
+
+  task automatic sweep_close(string scenario);
+    int counts [16];
+    meter_delay.delete();
+    card_mac = 0;
+    check_empty(scenario);
+    counts = '{default: 0};
+    counts[DROP_MISS] = sweep_misses;
+    counts[DROP_LATE] = sweep_refused;
+    check_drops(scenario, counts);
+    clear_drops();
+  endtask
+
+  // First pass without the class 0 frame
+  task automatic sweep_first_pass(bit ahead, output realtime reference_delay);
+    realtime origin = 0;
+    wire_log.delete();
+    wire_logging = 1;
+    sweep_setup(ahead, origin);
+    settle_traffic();
+    wire_logging = 0;
+    mac_held = 0;
+    reference_delay = sweep_reference(ahead) - origin;
+    check(reference_delay > (SWEEP_SPAN + 200) * BYTE_NS,
+          $sformatf("sweep reference %0.1f ns after its origin", reference_delay));
+  endtask
+
+  task automatic class0_arrival_sweep();
+    $display("--- class 0 frame arriving around the pick of a long lower-class frame");
+    sweep_open();
 
     for (int ahead = 1; ahead >= 0; ahead--) begin
-      realtime origin = 0;
       realtime reference_delay;
       int      late_before = sweep_late;
 
-      // First pass without the class 0 frame
-      wire_log.delete();
-      wire_logging = 1;
-      sweep_setup(ahead, origin);
-      settle_traffic();
-      wire_logging = 0;
-      mac_held = 0;
-      reference_delay = sweep_reference(ahead) - origin;
-      check(reference_delay > (SWEEP_SPAN + 200) * BYTE_NS,
-            $sformatf("sweep reference %0.1f ns after its origin", reference_delay));
+      sweep_first_pass(ahead, reference_delay);
 
       sweep_latest    = -1.0e9;
       sweep_window    = -1.0e9;
@@ -2004,13 +2087,46 @@ module tb_dl_lane;
                sweep_latest, sweep_window, sweep_late - late_before, sweep_residence);
     end
 
-    meter_delay.delete();
-    card_mac = 0;
-    check_empty("class 0 arrival sweep");
-    counts = '{default: 0};
-    counts[DROP_MISS] = sweep_misses;
-    check_drops("class 0 arrival sweep", counts);
-    clear_drops();
+    sweep_close("class 0 arrival sweep");
+  endtask
+
+  // ==========================================================================
+  // Class 0 arrival behind a lagging lane
+  // ==========================================================================
+  // The sweep above again, with C's word 3 taken LAG_STEPS byte times after
+  // it arrives, as behind a lookup that waits out a clk_sram reset. C has
+  // then ended in the receive backlog before the lane sees its class. It must
+  // either leave with no lower-class preamble after its last byte and a
+  // residence under 2 us, or be refused as LATE.
+  localparam int LAG_STEPS [2] = '{100, 200};
+  localparam int LAG_STRIDE    = 4;
+
+  task automatic class0_lag_sweep();
+    $display("--- class 0 frame ending in the receive backlog of a stalled lane");
+    sweep_open();
+
+    for (int ahead = 1; ahead >= 0; ahead--) begin
+      realtime reference_delay;
+      sweep_first_pass(ahead, reference_delay);
+
+      foreach (LAG_STEPS[j]) begin
+        int late_before    = sweep_late;
+        int refused_before = sweep_refused;
+        int steps          = 0;
+        sweep_latest    = -1.0e9;
+        sweep_residence = 0;
+        for (int offset = -SWEEP_SPAN; offset <= SWEEP_SPAN; offset += LAG_STRIDE) begin
+          sweep_step(ahead, offset, reference_delay, LAG_STEPS[j], 1);
+          steps++;
+        end
+        $display("    %s, lag %0d byte times: %0d sent, %0d refused, latest lower-class preamble %0.1f ns from the class 0 last byte, %0d after it, residence at most %0.1f ns",
+                 sweep_name(ahead), LAG_STEPS[j], steps - sweep_refused + refused_before,
+                 sweep_refused - refused_before, sweep_latest, sweep_late - late_before,
+                 sweep_residence);
+      end
+    end
+
+    sweep_close("class 0 lag sweep");
   endtask
 
   // ==========================================================================
@@ -2659,6 +2775,7 @@ module tb_dl_lane;
     shedding();
     mixed_overload();
     class0_bursts();
+    class0_behind_class0();
     transmit_reset();
     core_reset();
     age_discard();
@@ -2666,6 +2783,7 @@ module tb_dl_lane;
     aged_overload();
     late_verdict();
     class0_arrival_sweep();
+    class0_lag_sweep();
     lower_line_rate();
     reply_order();
     replies_under_load();
@@ -2673,6 +2791,7 @@ module tb_dl_lane;
     class0_behind_discards();
     transmit_reports();
 
+    $display("class 0 last word to first byte: at least %0.1f ns", latency_least);
     $display("%0d passed, %0d failed", passed, failed);
     lane_exit(failed != 0 ? 1 : 0);
   end

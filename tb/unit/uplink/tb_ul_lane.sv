@@ -574,6 +574,9 @@ module tb_ul_lane;
   realtime      residence_worst = 0;
   realtime      lower_on = -1.0e9;
   realtime      lower_off = -1.0e9;
+  realtime      wire_on [$];
+  realtime      wire_off [$];
+  realtime      latency_least = 1.0e9;
   int           lower_late = 0;
   int           wire_shortfall = 0;
   int           sent_class [4] = '{default: 0};
@@ -662,24 +665,28 @@ module tb_ul_lane;
     sent_lengths.push_back((f.inner.size() < 60 ? 60 : f.inner.size()) + 4);
     sent_class[f.cls]++;
     if (f.cls == 0 && !mac_held) residences.push_back(out_first - f.eop_time);
+    if (f.cls == 0 && !mac_held && out_first - f.eop_time < latency_least)
+      latency_least = out_first - f.eop_time;
     if (f.cls == 0) class0_residence(f);
 
-    // Wire time of a lower-class frame on TXD, from its preamble to the end
-    // of its gap
+    // Wire time of the frame on TXD, from its preamble to the end of its gap
+    wire_on.push_back(out_first + 2 * BYTE_NS);
+    wire_off.push_back($realtime + BYTE_NS * ((f.inner.size() < 60 ? 60 - f.inner.size() : 0) + 20));
     if (f.cls != 0) begin
-      lower_on  = out_first + 2 * BYTE_NS;
-      lower_off = $realtime + BYTE_NS * ((f.inner.size() < 60 ? 60 - f.inner.size() : 0) + 20);
+      lower_on  = wire_on[$];
+      lower_off = wire_off[$];
+    end
+    if (wire_on.size() > 8) begin
+      void'(wire_on.pop_front());
+      void'(wire_off.pop_front());
     end
     out_bytes.delete();
   endfunction
 
   // Residence from the last FCS byte on RXD to the first destination byte on
-  // TXD, less the wait behind a lower-class frame already on the wire. A
-  // frame of 64 inner bytes or more is classified well before its last
-  // byte, so no lower-class frame may start behind it. Shorter frames are
-  // classified up to about 21 byte times after their last byte, and a
-  // lower-class frame that starts in between is excused like one already
-  // on the wire.
+  // TXD, less the rest of the frame of any class on the wire at that last
+  // byte. A frame of 64 inner bytes or more is classified well before its
+  // last byte, so no lower-class frame may start behind it.
   function automatic void class0_residence(Frame f);
     realtime departure = out_third + 2 * BYTE_NS;
     realtime excused = 0;
@@ -691,12 +698,12 @@ module tb_ul_lane;
       check(0, $sformatf("a lower-class frame starts %0.0f ns after the last byte of class 0 frame %0d",
                          lower_on - f.fcs_time, f.id));
     end
-    if (lower_off > f.fcs_time && lower_on < departure)
-      excused = (lower_off < departure ? lower_off : departure) -
-                (lower_on > f.fcs_time ? lower_on : f.fcs_time);
+    foreach (wire_on[i])
+      if (wire_on[i] <= f.fcs_time && wire_off[i] > f.fcs_time)
+        excused = (wire_off[i] < departure ? wire_off[i] : departure) - f.fcs_time;
     residence = departure - f.fcs_time - excused;
     if (residence > residence_worst) residence_worst = residence;
-    check(residence <= real'(limit_ns), $sformatf("class 0 frame %0d residence %0.0f ns", f.id,
+    check(residence < real'(limit_ns), $sformatf("class 0 frame %0d residence %0.0f ns", f.id,
                                                   residence));
 
     // The admission predicts a departure no earlier than the true one. Behind
@@ -1145,6 +1152,16 @@ module tb_ul_lane;
     idle(500);
     send(gpdu(10, 9, 60)); frames++;
     drain("class 0 behind a lower class");
+
+    // A short class 0 frame behind a long class 0 frame on the wire waits
+    // only for that frame
+    for (int i = 0; i < 4; i++) begin
+      send(gpdu(10, 9, 1518)); frames++;
+      idle(2_600 + i * 2_000);
+      send(gpdu(10, 9, 14)); frames++;
+      idle(14_000);
+    end
+    drain("class 0 behind class 0");
 
     // A class 0 frame refused before it is written holds no lower class
     green_limit[0] = 11'd0;
@@ -1626,6 +1643,57 @@ module tb_ul_lane;
     meter_steady    = 0;
     session_slowest = 0;
     check_events("class 0 arrival sweep", frames);
+  endtask
+
+  // Class 0 G-PDUs whose last byte arrives while the lane is held, as by
+  // the counter clear, with class 3 frames waiting for N6. Each is either
+  // refused as LATE or leaves within the limit, its t_pin is never after its
+  // last FCS byte, and no class 3 frame starts behind that byte.
+  localparam int HELD_LENGTHS [3] = '{14, 100, 400};
+  localparam int HELD_CYCLES  [3] = '{20, 60, 150};
+
+  task automatic held_class0();
+    int frames = 0;
+    int held = 0;
+    int refused = tally[DROP_LATE];
+    $display("--- class 0 G-PDUs ending while the lane is held");
+    lower_late      = 0;
+    residence_worst = 0;
+    foreach (HELD_LENGTHS[i])
+      foreach (HELD_CYCLES[j])
+        for (int lead = 0; lead < 3; lead++) begin
+          Frame    f = gpdu(10, 9, HELD_LENGTHS[i]);
+          realtime ends;
+          f.allowed = (1 << SEND) | (1 << DROP_LATE);
+
+          // Class 3 backlog
+          paced = 0;
+          hold_mac();
+          for (int k = 0; k < 4; k++) begin send(gpdu(10, 12, 14)); frames++; end
+          release_mac();
+          paced = 1;
+
+          // The hold starts 8, 40 or 72 byte times before the last FCS byte
+          ends = (wire_free > $realtime ? wire_free : $realtime) + (12 + f.n3.size()) * BYTE_NS;
+          fork
+            send(f);
+            begin
+              while ($realtime < ends - (8 + 32 * lead) * BYTE_NS) @(negedge clk_core);
+              hold = 1'b1;
+              repeat (HELD_CYCLES[j]) @(negedge clk_core);
+              hold = 1'b0;
+            end
+          join
+          frames++;
+          held++;
+          idle(3_000);
+        end
+    drain("class 0 in a held lane");
+    $display("    %0d class 0 frames, %0d refused as LATE, residence at most %0.0f ns, %0d class 3 frames behind a class 0 last byte",
+             held, tally[DROP_LATE] - refused,
+             residence_worst, lower_late);
+    check(lower_late == 0, "no class 3 frame starts behind the last byte of a held class 0 frame");
+    check_events("class 0 in a held lane", frames);
   endtask
 
   // ==========================================================================
@@ -2329,6 +2397,7 @@ module tb_ul_lane;
     class0_admission();
     receive_path();
     class0_hold_start();
+    held_class0();
     class0_arrival_sweep();
     lower_line_rate();
     provisional_cost();
@@ -2343,6 +2412,7 @@ module tb_ul_lane;
 
     $display("class 0 departure behind a lower-class frame: up to %0d byte times after the prediction",
              wire_shortfall);
+    $display("class 0 last word to first byte: at least %0.1f ns", latency_least);
     foreach (failed_kinds[kind]) $display("%6d failed: %s", failed_kinds[kind], kind);
     if (failed != 0)
       $fatal(1, "tb_ul_lane: %0d checks, %0d failed", passed + failed, failed);

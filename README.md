@@ -72,7 +72,7 @@ The table below gives the state of every target.
 | Unit testbenches | pass | io 114, 16, 20, 36, 1,928 and 47 checks, stream table 25,836, 23,569, 251,025 and 667 (with commands cut by clk_core and clk_sram resets, and clk_sram resets inside the start-up clear), meters 780,319 and 5,448,356 with every host read timed, meter read bursts 256, sessions 242,319 and 4,181, downlink lane 97,510 and uplink lane 114,598 (with class 0 behind discarded heads, transmit reports across resets at every phase, and class 0 arrival swept against the lower-class pick), unit netlists 34 of 34 frames and 60,000 block RAM reads equal to the RTL, 0 failed (RTL of ec9a089, the stream table and meters on 00b9028) |
 | Planted faults in CI | pass | 6 rows in `tests/mutations.tsv`, 6 caught, one of them in the uplink (M006, caught by `make uplink-unit`; CI run of f37f3b7) |
 | Four-state run after reset (Icarus) | pass on earlier RTL | no unknown control output in 30,042 pin changes, table clear cut to 4,096 words (commit a5cd33f, and again with the transmit report crossing of 86f5d0d); CI builds it on every change |
-| Resets and synchronizer inputs (Specification section 3.2, R1 and R2) | missed | 523 R1 groups and 11 R2 bits on the RTL of ec9a089 (resets-01, known issue 18) |
+| Resets and synchronizer inputs (Specification section 3.2, R1 and R2) | missed | 184 R1 groups and no R2 bit on the RTL of 27d0c95, down from 523 and 11 on ec9a089 (resets-01, known issue 18) |
 | Pin plan | met | 188 ports on CABGA554 pins, rules checked against the Trellis database |
 | Every clock on the committed seed 3 | met | clk_core 103.07, clk_sram 153.14, clk_tx 132.52 MHz, worst receive clock 154.56 MHz (pnr-20) |
 | One of three other seeds meeting every clock | met | seed 4: clk_core 98.74, clk_sram 150.29, clk_tx 140.25 MHz, every receive clock met; seeds 1 and 2 did not route (pnr-20, known issue 1) |
@@ -171,12 +171,11 @@ by reasoning follow them.
     library.
 17. **Assumptions not checked on hardware**: the IDDRX1F nibble order and the DELAYG tap count of the RGMII
     receive path.
-18. **Resets read as data**: on the RTL of ec9a089 `make resets-check` finds 523 groups of flip-flops or
-    memory pins that read a reset synchronizer output other than at an asynchronous pin, and 11 bits of the
-    reset status synchronizer in the global registers driven by an OR of two flip-flops (resets-01). The ones
-    judged to be faults are these. The register bus master and the bridge acknowledge read rst_core. The
-    table host, its command state and the lanes' lookup and counter handshakes read the clk_core table link
-    reset. The clk_sram lookup epoch reads the clk_sram link reset. The meter and session memories take
-    their write enables from the units' own resets. The lane commit and reply logic reads the egress resets,
-    which a transmit reset sets. The other groups are judged harmless in run resets-01, which gives the
-    reason for each. That judgement was made by reading the RTL and was not proved.
+18. **Resets read as data**: on the RTL of 27d0c95 `make resets-check` finds 184 groups of flip-flops or
+    memory pins that read a reset synchronizer output other than at an asynchronous pin (resets-01). Two
+    kinds are judged to be faults. The write enables of the meter state, profile and history memories are
+    gated by the meters' own reset, and those of the session, peer, shadow and delay memories by the
+    sessions' own reset. Each reset rises at no clk_core edge, so a write can be torn in memories that a
+    clk_core reset keeps. The other 173 groups are judged harmless in run resets-01, which gives the reason
+    for each. That judgement was made by reading the RTL and was not proved, and the check fails on those
+    groups too, because R1 gives them no exception.

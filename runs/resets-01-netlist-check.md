@@ -1,7 +1,7 @@
 # Run resets-01: resets and synchronizer inputs in the netlist
 
 This run adds `make resets-check`, which checks rules R1 and R2 of Specification section 3.2, and applies it
-to the RTL of ec9a089. The netlist is the output of Yosys `read_slang`, `proc`, `flatten` and `opt_clean`,
+to the RTL of ec9a089 and of 27d0c95. The netlist is the output of Yosys `read_slang`, `proc`, `flatten` and `opt_clean`,
 written as JSON (`flow/resets.tcl`). `flow/check_resets.py` reads it.
 
 ## Method
@@ -93,6 +93,36 @@ The results are compared below.
 
 The eight master groups and all eleven R2 bits were gone, and the master's new synchronizer raised no
 violation.
+
+## Result on 27d0c95
+
+The branch was then merged with main at 27d0c95. By then main contained the reset mends of the register bus
+master, the stream table link, the reset status read-back, the egress resets and the register bus stages.
+The check ran in 14.8 s and found 4,999 flip-flop cells, 1,358 first-stage bits and 64 reset sources. It
+still failed:
+
+    R1 memory core.meters.state_mem pin EN samples core.meters.rst_meters (72 bits)
+    R1 memory core.sessions.session_lower pin EN samples core.sessions.rst_sessions (135 bits)
+    check_resets: 184 R1 and 0 R2 violations
+
+The groups are compared below by kind.
+
+| Groups | ec9a089 | 27d0c95 |
+|---|---|---|
+| Faults: bus master, bridge acknowledge, table link, lookup epoch, lane handshakes, egress resets | 128 | 0 |
+| Faults: meter and session memory write enables | 11 | 11 |
+| R2 bits of the reset status | 11 | 0 |
+| Harmless: bus stages, egress pointers, DRAIN_BOUND and AGE_LIMIT, LED, pad | 222 | 4 |
+| Harmless: meter and session unit flip-flops | 113 | 113 |
+| Harmless: data registers with no reset | 34 | 40 |
+| Harmless: FIFO memory write ports | 15 | 16 |
+| All R1 groups | 523 | 184 |
+
+Six data registers of the table host (lk_rsp_handle, lk_rsp_meter, lk_rsp_qf, lk_rsp_session, lk_rsp_hit
+and lk_rsp_blocked) and the lookup_key write enable are still reported. The table link reset is now a
+flip-flop that rst_core sets at once and a clk_sram reset sets on a clk_core edge, and it is a source of its
+own. Their valid flags and lookup_held are held by rst_core, which is the only asynchronous cause of the
+link reset, so they are now harmless and are counted as such above.
 
 ## Not checked
 

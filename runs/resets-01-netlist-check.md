@@ -1,8 +1,8 @@
 # Run resets-01: resets and synchronizer inputs in the netlist
 
 This run adds `make resets-check`, which checks rules R1 and R2 of Specification section 3.2, and applies it
-to the RTL of ec9a089 and of 27d0c95. The netlist is the output of Yosys `read_slang`, `proc`, `flatten` and `opt_clean`,
-written as JSON (`flow/resets.tcl`). `flow/check_resets.py` reads it.
+to the RTL of ec9a089 and of 27d0c95. The netlist is the output of Yosys `read_slang`, `proc`, `flatten` and
+`opt_clean`, written as JSON (`flow/resets.tcl`). `flow/check_resets.py` reads it.
 
 ## Method
 

@@ -18,7 +18,7 @@ The test command, which CI runs through `.ci/run`, is:
 make test
 ```
 
-It runs `flow/ci_steps.sh`. Synthesis followed by place, route and pack of seed 3 (the committed seed, within a
+It runs `flow/ci_steps.sh`. Synthesis followed by place, route and pack of seed 2 (the committed seed, within a
 60-minute limit) and the top-level testbench build start first in the background. Beside them run the tool
 check, the pin plan against the committed LPF, the place-and-route check cases, Verilator lint of the whole
 design, the reset check of the netlist with its own cases, the Icarus build of the four-state run, the reference model's unit tests, the unit testbenches, the unit netlists and the planted-fault run,

@@ -69,7 +69,7 @@ The table below gives the state of every target.
 | Unit testbenches | pass | io 262, 16, 20, 36, 1,928 and 47 checks (receive resets at every phase around RX_DV and inside 0x55 runs, RX_ER before the SFD), stream table 26,099, 23,435, 251,169 and 667 (commands cut by resets, clk_sram resets inside the start-up clear), meters 780,319 and 5,448,356 with every host read timed, meter read bursts 256, sessions 242,319 and 4,181, downlink lane 100,021 and uplink lane 116,053 (class 0 behind a class 0 frame on the wire, behind a stalled lane, behind discarded heads, transmit reports across resets at every phase), 0 failed (27d0c95) |
 | Reset synchronizer outputs and synchronizer inputs in the netlist | partly | `make resets-check`: no logic ahead of any synchronizer (R2), and of 184 groups that read a reset as data (R1), 11 judged faults in the meter and session memories and 173 judged harmless (resets-01, known issue 8); the check is a listed expected failure in CI |
 | Planted faults in CI | pass | 6 rows in `tests/mutations.tsv`, 5 run and caught, M005 with its line gone (`tools/mutate.py run` on 5dca4cd) |
-| Four-state run after reset (Icarus) | FOURSTATE |
+| Four-state run after reset (Icarus) | pass | no unknown control output in 2,457,603 pin changes from 11.9 us to 3,527 us, with the whole 524,288-word table clear (`make fourstate`, 27d0c95); CI builds it on every change |
 | Pin plan | met | 188 ports on CABGA554 pins, rules checked against the Trellis database |
 | Every clock on the committed seed 2 | met | clk_core 100.33, clk_sram 167.08, clk_tx 141.70 MHz, worst receive clock 148.70 MHz (pnr-21) |
 | One of three other seeds meeting every clock | met | seed 1: clk_core 99.94, clk_sram 163.93, clk_tx 138.99 MHz; seed 3 misses clk_core at 88.53 MHz and seed 4 clk_sram at 134.63 MHz (pnr-21, known issue 1) |
@@ -79,14 +79,14 @@ The table below gives the state of every target.
 | Units out of context, a third above their clocks | partly | downlink lane clk_core 114.2 to 132.5 MHz on seeds 1 to 7, 5 of 7 meeting 120 (admission-01); uplink lane both clocks met on seeds 1 to 3 (admission-01); N6 egress 196.31 and 189.43 MHz (met, ooc-04); meter bank clk_core 126.52 MHz (met, ooc-05); stream table clk_core 144.76 to 159.31 MHz (met) and clk_sram 189.72 to 197.51 MHz on seeds 1 to 3 (missed, ooc-05, known issue 2) |
 | Top-level testbench, short set | pass | 15 of 15 on the bench of 4e02b83 and the RTL of 27d0c95, with resets running traffic through and past every reset, rx_reset_cut, rx_lead_error, read_budget, clear_sram_reset, class0_behind, uplink_class0_behind and class0_lag |
 | Register, counter and management tests (`make tb-more`) | pass | all nine pass on the bench of 4e02b83 and the RTL of 27d0c95, counter_clear among them with the held access issued at the third clk_core edge after rst_core falls; register_map reads every register of the Interface document |
-| Long set | LONGSET |
-| Long run, both directions at minimum frames, 32,768 streams | BIDIR |
+| Long set | pass | 27 of 27 with `+long` on the RTL of 27d0c95: the long list, class0_lag, class0_behind, uplink_class0_behind, read_budget and clear_sram_reset (long-04) |
+| Long run, both directions at minimum frames, 32,768 streams | pass | 80,000 frames each way, 80,000 lookups at 5.9525 M/s all answered, 42,675 downlink frames forwarded and the rest shed at the N3 egress, 80,000 uplink frames forwarded, every frame compared with the model, N3 busy 89.60 to 90.00 %, N6 busy 87.49 to 87.50 %, largest class 0 residence 1,462.5 ns downlink and 665.4 ns uplink (long-04) |
 | Start-up with the real reset length and the full table clear | pass on earlier RTL | smoke and uplink_smoke with a reset hold of 2^18 oscillator cycles and the full 524,288-word clear on the RTL of 16a9144 (startup-02, known issue 4) |
 | Class 0 residence under 2 us | met in every test run | measured as the requirement states it, from the last FCS byte on RXD to the first destination address byte on TXD less only the wait behind the frame on the wire at that byte: largest 1,455.6 ns (line_rate), 1,326.1 ns (class0_burst), 1,408.6 ns (class0_lag) and 1,408.0 ns on the uplink (uplink_class0) at short size on 27d0c95; at long size 1,450.7 ns (line_rate), 1,413.7 ns (class0_burst), 1,712.0 ns (qspi_burst) and 1,910.6 ns (class0_lag) on the downlink and 1,408.0 ns on the uplink (long-04) |
 | N3 wire under overload | met | every N3 gap beyond the inter-frame gap while a frame waits lies inside a class 0 hold in which no waiting head fits by the rule of Specification section 9.3: at short size on 27d0c95 N3 busy 91.23 to 95.18 % in line_rate and 85.38 % in shedding; at long size N3 busy 89.67 to 90.32 % in line_rate and 84.70 to 84.72 % in shedding against a ceiling of 84.52 % (long-04) |
 | Line coverage of the RTL, 90 % | met in a rehearsal on earlier RTL | 98.6 % (3,545 of 3,594 lines) on the RTL of bf70164 with all 28 top-level tests then in the bench (tbbuild-01, known issue 3) |
-| Netlist smoke test | GATESIM |
-| CI time, aim of 20 minutes | missed | CITIME |
+| Netlist smoke test | pass on an earlier netlist | smoke and uplink_smoke on the netlist of f17f8d3, output equal to the RTL run (gatesim-02, known issue 4) |
+| CI time, aim of 20 minutes | missed | 34 minutes for `.ci/run` on a clean clone of 5dca4cd, 33 steps passed and the listed reset check failing as expected: synthesis 4 minutes, then place, route and pack of seed 2 26 minutes, the planted faults 16 minutes beside them (known issue 5) |
 | Usage-reporting upgrade | not built | |
 
 Utilization of the whole image (pnr-21, seed 2): 68,253 TRELLIS_COMB of 83,640 (81 %), 43,987 TRELLIS_FF,

@@ -35,7 +35,7 @@ All 27 tests passed. Their figures are given below.
 | uplink_max_burst | 2,000 maximum G-PDUs forwarded, N6 busy 96.38 to 96.39 % |
 | uplink_drops | 45 sent, 5 forwarded, 2 replies, drops by reasons 1, 2, 7, 11, 12 and 13 |
 | sizes, smoke | pass |
-| bidirectional | BIDIR |
+| bidirectional | 80,000 minimum frames each way with 32,768 streams, 80,000 lookups at 5.9525 M/s all answered, 42,675 downlink and 80,000 uplink frames forwarded and compared with the model, N3 busy 89.60 to 90.00 %, N6 busy 87.49 to 87.50 %, largest class 0 residence 1,462.5 ns downlink and 665.4 ns uplink |
 
 The class 0 residences are measured as the requirement states them, less
 only the wait behind the frame on the wire at the last byte in, so they are

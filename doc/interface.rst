@@ -557,15 +557,17 @@ Staged words and rst_core       A clk_core reset empties the session, peer, mete
                                 state and profile shadows. Words staged before it
                                 are dropped, and a word 0 written after it commits
                                 as a word 0 with nothing staged.
-Counter access in the clear     In the 32 clk_core cycles in which the lanes clear  3.4       not tested
+Counter access in the clear     In the 32 clk_core cycles in which the lanes clear  3.4       counter_clear
                                 their counters after a clk_core reset, a counter
                                 read answers 0 and a counter write waits for the
                                 clear to end. Every other register access is made
                                 at once.
 Frames and a reset              As in Specification section 3.4. No port takes a    3.4       resets,
                                 transfer while the logic behind it is in reset,               clock_loss,
-                                and the first transfer after the reset is taken in            tb_resets
-                                its first cycle.
+                                and the first transfer after the reset is taken in            rx_reset_cut,
+                                its first cycle. A receive MAC ignores the rest of            tb_resets,
+                                a frame cut by its reset and takes the next frame             tb_rx_port
+                                whose RX_DV rises at or after the release.
 ==============================  ==================================================  ========  ==================
 
 8.3 Configuration under Traffic

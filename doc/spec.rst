@@ -359,7 +359,9 @@ edge, has delivered the first words of a frame. A register access is first
 sampled by a unit at the fourth edge after rst_core falls, because the
 register bus master takes rst_core through a two-stage synchronizer of its
 own, holds the access while that copy is high and issues it from a
-flip-flop.
+flip-flop. The register bus stages between the master and the units are
+reset synchronously by a copy from a synchronizer of the same kind, so they
+leave the reset in the cycle in which the master takes its first access.
 
 ==============  =============================================  =============================================
 Reset           Clears                                         Seen by the other domains

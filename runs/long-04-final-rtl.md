@@ -43,9 +43,22 @@ not comparable with those of long-03, which subtracted every lower-class
 frame on the wire. Against long-03 on the same traffic, N3 in line_rate is
 busy 89.67 to 90.32 % where it was 92.18 to 92.41 %, and shedding is
 unchanged at 84.70 to 84.72 %. The gap check of both tests passed, so every
-gap lies in a hold in which no waiting head fits. The cause of the fall in
-line_rate was not isolated. Both the hold of a lane behind its receive FIFO
-and the class 0 admission changed since long-03.
+gap lies in a hold in which no waiting head fits. To find where the fall in
+line_rate comes from, line_rate `+long` was run again on the trees before
+the receive-lag hold (6dd8413) and before the new class 0 admission
+(ccd3b76), as listed below.
+
+| Tree | N3 busy | Largest class 0 residence |
+|---|---|---|
+| 27d0c95 (this run) | 89.67 to 90.32 % | 1,450.7 ns |
+| 6dd8413, no receive-lag hold | 89.67 to 90.32 % | 1,450.7 ns |
+| ccd3b76, old admission and residence measure | 89.63 to 90.27 % | 1,957.1 ns (old measure) |
+
+Neither change of this tree moves N3 by more than 0.05 %. The fall came
+between 07f0a8b and ccd3b76, where the transmitter started to pick a
+lower-class frame only when the MAC can start it and no earlier than the
+pad after the last byte (DR-39, DR-40). That commit range was not split
+further.
 
 ## Not checked
 

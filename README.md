@@ -122,8 +122,9 @@ by reasoning follow them.
    again as before tbbuild-01, where one C++ function holding all the tests took 40 minutes at -O1.
 7. **N3 idle under downlink class 0 holds**: a downlink class 0 frame holds the lower classes from its
    word 3 until it starts on N3, so under overload N3 idles about 10 % of the time in line_rate and
-   about 15 % in shedding (long-04). In line_rate N3 was busy 92.2 to 92.4 % on 07f0a8b (long-03) and 89.6
-   to 90.3 % since the lower-class pick waits for the wire (DR-39, DR-40), which was not split further. Section 9.3 of the Specification shows that no lower-class frame can start
+   about 15 % in shedding (long-04). In line_rate N3 was busy 92.2 to 92.4 % on 07f0a8b (long-03) and is
+   89.6 to 90.3 % on ccd3b76 and later. The fall predates this RTL's admission and receive-lag changes, and
+   its cause between those commits was not established. Section 9.3 of the Specification shows that no lower-class frame can start
    inside a hold without delaying the class 0 frame: the held frame can need the wire 125.9 byte times
    after its word 3, and the shortest downlink frame holds N3 for 142 (DR-34, run hold-01). A reply would
    fit within 28.4 byte times of the hold start, and the transmitter leaves that window unused. The lost

@@ -55,10 +55,9 @@ the receive-lag hold (6dd8413) and before the new class 0 admission
 | ccd3b76, old admission and residence measure | 89.63 to 90.27 % | 1,957.1 ns (old measure) |
 
 Neither change of this tree moves N3 by more than 0.05 %. The fall came
-between 07f0a8b and ccd3b76, where the transmitter started to pick a
-lower-class frame only when the MAC can start it and no earlier than the
-pad after the last byte (DR-39, DR-40). That commit range was not split
-further.
+between 07f0a8b and ccd3b76. That range holds, among others, the change
+that picks a lower-class frame only when the MAC can start it (DR-39,
+DR-40), but it was not split further, so the cause is not established.
 
 ## Not checked
 

@@ -347,15 +347,21 @@ see, is listed below.
 
 Inside clk_core, rst_core reaches each large unit through one flip-flop of
 that unit, which is placed among its logic: the core side of each receive
-port, each downlink and uplink lane, the meters, the sessions, the host side
-of the stream table and the register slices between the ports and the
-lanes. The flip-flop is set at once with rst_core and cleared at the first
-clk_core edge after rst_core falls, so every unit leaves a clk_core reset in
-the same cycle, one cycle after rst_core. While a unit's reset is high,
-every ready it drives is low and its receive lane stream offers no word.
-Session requests carry no ready, and none is given in that cycle, because a
-lane asks for a session only after its receive port, held until the same
-edge, has delivered the first words of a frame. A register access is first
+port, each downlink and uplink lane, the host side of the stream table and
+the register slices between the ports and the lanes. The flip-flop is set at
+once with rst_core and cleared at the first clk_core edge after rst_core
+falls, so these units leave a clk_core reset in the same cycle, one cycle
+after rst_core. The meters and the sessions write memories that a clk_core
+reset keeps, and a reset that rises at no clock edge could tear the write in
+progress. They take rst_core through a two-stage synchronizer of their own
+instead, which the card reset sets at once, so their resets rise at the
+second or third clk_core edge after rst_core rises and fall at the second
+edge after it falls. Until then the meters finish the operations that they
+hold and answer them. While a unit's reset is high, every ready it drives
+is low and its receive lane stream offers no word. Session requests carry
+no ready, and none is given before the sessions leave their reset, because
+a lane asks for a session only after its receive port, held until one cycle
+after rst_core, has delivered the first words of a frame. A register access is first
 sampled by a unit at the fourth edge after rst_core falls, because the
 register bus master takes rst_core through a two-stage synchronizer of its
 own, holds the access while that copy is high and issues it from a

@@ -21,6 +21,12 @@ yosys setattr -set keep 1 w:*stages %ci1 t:\$aldff %i
 yosys select -assert-min 10 w:*stages s:1 %i %ci1 t:\$aldff %i
 set unit_resets [scan [yosys tee -q -s result.string select -count w:*stages s:1 %i %ci1 t:\$aldff %i] %d]
 
+# Synchronizer flip-flops stay cells of their own too. The bus stages, the
+# meters and the sessions each take rst_core through a sync_2ff, and merged
+# they would again share one copy across the die.
+yosys select -assert-min 100 w:* a:ASYNC_REG %i %ci1 t:\$aldff %i
+yosys setattr -set keep 1 w:* a:ASYNC_REG %i %ci1 t:\$aldff %i
+
 # ----------------------------------------------------------------------------
 # Map
 # ----------------------------------------------------------------------------

@@ -383,7 +383,7 @@ module upf_core
 `endif
 
   meter_bank meters (
-    .clk_core, .rst_core,
+    .clk_core, .rst_core, .rst_card_core,
     .mt_req_valid, .mt_req_ready, .mt_req_meter, .mt_req_bytes,
     .mt_rsp_valid, .mt_rsp_color,
     .now  (meter_now),
@@ -420,7 +420,7 @@ module upf_core
   logic [1:0]  ul_rsp_flow_cls [4][4];
 
   session_table sessions (
-    .clk_core, .rst_core,
+    .clk_core, .rst_core, .rst_card_core,
     .ss_req_valid, .ss_req_session, .ss_req_qf,
     .ss_rsp_valid, .ss_rsp_session_valid, .ss_rsp_blocked, .ss_rsp_flow_valid,
     .ss_rsp_qfi, .ss_rsp_cls, .ss_rsp_dscp, .ss_rsp_remote_teid,

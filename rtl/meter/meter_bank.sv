@@ -8,6 +8,7 @@ module meter_bank #(
 ) (
   input  logic        clk_core,
   input  logic        rst_core,
+  input  logic        rst_card_core,
 
   input  logic [7:0]  mt_req_valid,
   output logic [7:0]  mt_req_ready,
@@ -32,11 +33,16 @@ module meter_bank #(
   // --------------------------------------------------------------------------
   // Bank reset
   // --------------------------------------------------------------------------
-  // Release comes one cycle after rst_core, and every request ready is low
+  // The bank takes rst_core through a synchronizer, so that its reset rises
+  // and falls at clock edges only. The state and profile memories outlive a
+  // clk_core reset, and a reset at no edge could tear the write in progress.
+  // Release comes two cycles after rst_core, and every request ready is low
   // until then.
   logic rst_meters;
 
-  reset_local bank_reset (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_meters));
+  sync_2ff #(.RESET_VALUE(1'b1)) bank_reset (
+    .clk(clk_core), .rst(rst_card_core), .d(rst_core), .q(rst_meters)
+  );
 
   // --------------------------------------------------------------------------
   // Types

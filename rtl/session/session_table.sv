@@ -5,6 +5,7 @@
 module session_table (
   input  logic        clk_core,
   input  logic        rst_core,
+  input  logic        rst_card_core,
 
   input  logic [3:0]  ss_req_valid,
   input  logic [11:0] ss_req_session [4],
@@ -42,13 +43,23 @@ module session_table (
   // --------------------------------------------------------------------------
   // Table reset
   // --------------------------------------------------------------------------
-  // Release comes one cycle after rst_core. Requests carry no ready, so a
-  // pulse in that cycle would be lost. None comes, because every requester
-  // asks only after a frame's first words, which its port holds in reset
-  // until the same cycle.
+  // The table takes rst_core through a synchronizer, so that its reset rises
+  // and falls at clock edges only, because the session and peer memories
+  // outlive a clk_core reset. Release comes two cycles after rst_core.
+  // Requests carry no ready, so a request before then would be lost. None
+  // comes, because every requester asks only after a frame's first words,
+  // which its port holds in reset until one cycle after rst_core.
   logic rst_sessions;
 
-  reset_local table_reset (.clk(clk_core), .rst_in(rst_core), .rst_out(rst_sessions));
+  sync_2ff #(.RESET_VALUE(1'b1)) table_reset (
+    .clk(clk_core), .rst(rst_card_core), .d(rst_core), .q(rst_sessions)
+  );
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_core)
+    if (rst_sessions && !rst_core && (ss_req_valid != '0 || ul_req_valid != '0))
+      $error("session request lost in the release of the session reset");
+`endif
 
   // --------------------------------------------------------------------------
   // Records

@@ -44,6 +44,7 @@ module tb_qspi_fetch;
   session_table sessions (
     .clk_core            (clk_core),
     .rst_core            (rst_card_core),
+    .rst_card_core       (rst_card_core),
     .ss_req_valid        (4'd0),
     .ss_req_session      (idle_session),
     .ss_req_qf           (idle_qf),

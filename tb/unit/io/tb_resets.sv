@@ -191,6 +191,7 @@ module tb_resets;
   meter_bank meters (
     .clk_core    (clk_core),
     .rst_core    (rst_core),
+    .rst_card_core(rst_card_core),
     .mt_req_valid(mt_req_valid),
     .mt_req_ready(mt_req_ready),
     .mt_req_meter(mt_req_meter),
@@ -216,6 +217,7 @@ module tb_resets;
   session_table sessions (
     .clk_core            (clk_core),
     .rst_core            (rst_core),
+    .rst_card_core       (rst_card_core),
     .ss_req_valid        (ss_req_valid),
     .ss_req_session      (ss_req_session),
     .ss_req_qf           (ss_req_qf),
@@ -250,6 +252,8 @@ module tb_resets;
   logic [2:0] unit_resets;
   logic [2:0] unit_was_reset = 3'b111;
   logic       core_was_reset = 1'b1;
+  logic       core_two_back = 1'b1;
+  logic       card_seen = 1'b0;
   longint     core_cycle = 0;
   longint     meter_grants [$];
   longint     session_asks [$];
@@ -270,13 +274,21 @@ module tb_resets;
   always @(posedge clk_core) begin
     core_cycle     <= core_cycle + 1;
     core_was_reset <= rst_core;
+    core_two_back  <= core_was_reset;
+    card_seen      <= card_seen || rst_card_core;
     unit_was_reset <= unit_resets;
 
-    // Each unit reset is high with rst_core and in the cycle after it
-    if ((rst_core || core_was_reset) && unit_resets != 3'b111)
-      unit_fault($sformatf("unit resets %b released with rst_core", unit_resets));
-    if (!rst_core && !core_was_reset && unit_resets != 3'b000)
-      unit_fault($sformatf("unit resets %b held two cycles after rst_core", unit_resets));
+    // The port's reset is high with rst_core and in the cycle after it. The
+    // meters and sessions take rst_core two edges late through a
+    // synchronizer, or at once with the card reset, which also sets them
+    // before the first clock edge in the card.
+    if ((rst_core || core_was_reset) && !port.rst_port)
+      unit_fault("port reset released with rst_core");
+    if (!rst_core && !core_was_reset && port.rst_port)
+      unit_fault("port reset held two cycles after rst_core");
+    if (card_seen && !rst_card_core && unit_resets[2:1] != {2{core_two_back}})
+      unit_fault($sformatf("meter and session resets %b, rst_core two edges before %b",
+                           unit_resets[2:1], core_two_back));
 
     // No port takes anything while its unit is in reset. The meters and
     // sessions clear their response flip-flops synchronously, so a response
@@ -291,13 +303,13 @@ module tb_resets;
       unit_fault("session response in reset");
 
     // Access in the first cycle after each reset
-    if (unit_was_reset[0] && !port.rst_port && rx_frames == 32'd0)
+    if (card_seen && unit_was_reset[0] && !port.rst_port && rx_frames == 32'd0)
       first_rx_reads++;
-    if (unit_was_reset[1] && !meters.rst_meters) begin
+    if (card_seen && unit_was_reset[1] && !meters.rst_meters) begin
       if (mt_req_valid[0] && mt_req_ready[0]) first_meter_grants++;
       else unit_fault("meter request not taken in the first cycle after reset");
     end
-    if (unit_was_reset[2] && !sessions.rst_sessions) begin
+    if (card_seen && unit_was_reset[2] && !sessions.rst_sessions) begin
       if (ss_req_valid[0]) first_session_asks++;
       else unit_fault("no session request in the first cycle after reset");
     end

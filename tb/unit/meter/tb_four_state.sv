@@ -7,6 +7,12 @@ module tb_four_state;
   logic clk = 1'b0;
   logic rst = 1'b1;
 
+  // The card reset rises just after time 0, as it does from power-up, and
+  // sets the units' reset synchronizers at once.
+  logic rst_card = 1'b0;
+
+  initial #1 rst_card = 1'b1;
+
   always #5 clk = ~clk;
 
   // --------------------------------------------------------------------------
@@ -29,6 +35,7 @@ module tb_four_state;
   meter_bank #(.CYCLES_PER_TICK (16)) meters (
     .clk_core     (clk),
     .rst_core     (rst),
+    .rst_card_core(rst_card),
     .mt_req_valid (mt_req_valid),
     .mt_req_ready (mt_req_ready),
     .mt_req_meter (mt_req_meter),
@@ -75,6 +82,7 @@ module tb_four_state;
   session_table sessions (
     .clk_core             (clk),
     .rst_core             (rst),
+    .rst_card_core        (rst_card),
     .ss_req_valid         (ss_req_valid),
     .ss_req_session       (ss_req_session),
     .ss_req_qf            (ss_req_qf),
@@ -153,7 +161,7 @@ module tb_four_state;
         ul_req_valid[i-4]   <= 1'b0;
         ul_req_session[i-4] <= 12'($urandom_range(4095));
       end
-      if (!rst && since[i] >= 9 && $urandom_range(99) < 50) begin
+      if (!rst && !sessions.rst_sessions && since[i] >= 9 && $urandom_range(99) < 50) begin
         since[i] = 0;
         if (i < 4)
           ss_req_valid[i] <= 1'b1;
@@ -189,6 +197,7 @@ module tb_four_state;
     for (int i = 0; i < 8; i++)
       since[i] = 9;
     repeat (12) @(posedge clk);
+    rst_card = 1'b0;
     rst = 1'b0;
 
     for (int n = 0; n < 40; n++) begin

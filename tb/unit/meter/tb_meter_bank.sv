@@ -16,6 +16,8 @@ module tb_meter_bank #(
   // --------------------------------------------------------------------------
   logic        clk = 1'b0;
   logic        rst = 1'b1;
+  logic        rst_card_core = 1'b0;
+  logic        unit_reset;
 
   logic [7:0]  mt_req_valid = '0;
   logic [7:0]  mt_req_ready;
@@ -33,6 +35,10 @@ module tb_meter_bank #(
 
   always #5 clk = ~clk;
 
+  // The card reset rises just after time 0, as from power-up, and sets the
+  // unit's reset synchronizer at once
+  initial #1 rst_card_core = 1'b1;
+
   meter_bank #(
     .CYCLES_PER_TICK (CYCLES_PER_TICK),
     .NOW_RESET       (NOW_RESET)
@@ -41,6 +47,8 @@ module tb_meter_bank #(
     .rst_core (rst),
     .*
   );
+
+  assign unit_reset = dut.rst_meters;
 
   // --------------------------------------------------------------------------
   // Random numbers
@@ -194,8 +202,8 @@ module tb_meter_bank #(
 
   always @(posedge clk) begin
     cycle     <= cycle + 1;
-    was_reset <= rst;
-    if (rst) begin
+    was_reset <= unit_reset;
+    if (unit_reset) begin
       previous_now = int'(NOW_RESET);
       for (int i = 0; i < 8; i++) begin
         expect_color[i].delete();
@@ -294,7 +302,7 @@ module tb_meter_bank #(
   endfunction
 
   always @(negedge clk) begin
-    if (!rst)
+    if (!unit_reset)
       for (int i = 0; i < 8; i++)
         if (!mt_req_valid[i] || granted[i]) begin
           mt_req_valid[i] <= random_below(100) < load;
@@ -418,7 +426,9 @@ module tb_meter_bank #(
     previous_now = int'(NOW_RESET);
 
     repeat (4) @(posedge clk);
+    rst_card_core = 1'b0;
     rst = 1'b0;
+    @(negedge clk iff !unit_reset);
 
     // profiles and hot meters
     for (int p = 0; p < 16; p++)
@@ -457,6 +467,7 @@ module tb_meter_bank #(
       rst = 1'b1;
       repeat (1 + int'(random_below(12))) @(negedge clk);
       rst = 1'b0;
+      @(negedge clk iff !unit_reset);
       staged_tc = 0; staged_tp = 0; staged_pir = 0; staged_cbs = 0; staged_pbs = 0;
       resets++;
       host_random();

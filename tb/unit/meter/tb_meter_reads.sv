@@ -27,6 +27,7 @@ module tb_meter_reads;
   // --------------------------------------------------------------------------
   logic        clk = 1'b0;
   logic        rst = 1'b1;
+  logic        rst_card_core = 1'b0;
 
   logic [7:0]  mt_req_valid = '0;
   logic [7:0]  mt_req_ready;
@@ -43,6 +44,10 @@ module tb_meter_reads;
   logic [31:0] rb_rdata;
 
   always #5 clk = ~clk;
+
+  // The card reset rises just after time 0, as from power-up, and sets the
+  // unit's reset synchronizer at once
+  initial #1 rst_card_core = 1'b1;
 
   initial
     for (int i = 0; i < 8; i++) begin
@@ -166,6 +171,7 @@ module tb_meter_reads;
 
   initial begin
     repeat (4) @(posedge clk);
+    rst_card_core = 1'b0;
     rst = 1'b0;
     write_tables();
 

@@ -7,9 +7,9 @@ SEED       ?= 1
 VERILATOR  ?= verilator
 UNIT_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3
 
-METER_SOURCES   := rtl/common/reset_local.sv rtl/meter/meter_bank.sv tb/unit/meter/tb_meter_bank.sv
-READS_SOURCES   := rtl/common/reset_local.sv rtl/meter/meter_bank.sv tb/unit/meter/tb_meter_reads.sv
-SESSION_SOURCES := rtl/common/reset_local.sv rtl/session/session_table.sv tb/unit/session/tb_session_table.sv
+METER_SOURCES   := rtl/common/sync_2ff.sv rtl/meter/meter_bank.sv tb/unit/meter/tb_meter_bank.sv
+READS_SOURCES   := rtl/common/sync_2ff.sv rtl/meter/meter_bank.sv tb/unit/meter/tb_meter_reads.sv
+SESSION_SOURCES := rtl/common/sync_2ff.sv rtl/session/session_table.sv tb/unit/session/tb_session_table.sv
 
 .PHONY: unit-meter-session unit-meter unit-meter-reads unit-session unit-four-state
 
@@ -42,7 +42,7 @@ unit-session: $(SESSION_SOURCES)
 IVERILOG ?= iverilog
 VVP      ?= vvp
 
-unit-four-state: rtl/common/reset_local.sv rtl/meter/meter_bank.sv rtl/session/session_table.sv tb/unit/meter/tb_four_state.sv
+unit-four-state: rtl/common/sync_2ff.sv rtl/meter/meter_bank.sv rtl/session/session_table.sv tb/unit/meter/tb_four_state.sv
 	mkdir -p $(UNIT_BUILD)
 	$(IVERILOG) -g2012 -o $(UNIT_BUILD)/four_state.vvp $^
 	$(VVP) -n $(UNIT_BUILD)/four_state.vvp

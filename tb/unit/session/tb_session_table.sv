@@ -16,6 +16,8 @@ module tb_session_table;
   // --------------------------------------------------------------------------
   logic        clk = 1'b0;
   logic        rst = 1'b1;
+  logic        rst_card_core = 1'b0;
+  logic        unit_reset;
 
   logic [3:0]  ss_req_valid = '0;
   logic [11:0] ss_req_session [4];
@@ -45,11 +47,17 @@ module tb_session_table;
 
   always #5 clk = ~clk;
 
+  // The card reset rises just after time 0, as from power-up, and sets the
+  // unit's reset synchronizer at once
+  initial #1 rst_card_core = 1'b1;
+
   session_table dut (
     .clk_core (clk),
     .rst_core (rst),
     .*
   );
+
+  assign unit_reset = dut.rst_sessions;
 
   // --------------------------------------------------------------------------
   // Random numbers
@@ -189,8 +197,8 @@ module tb_session_table;
 
   always @(posedge clk) begin
     cycle     <= cycle + 1;
-    was_reset <= rst;
-    if (rst) begin
+    was_reset <= unit_reset;
+    if (unit_reset) begin
       for (int i = 0; i < 8; i++) begin
         request_cycle[i].delete();
         request_session[i].delete();
@@ -242,15 +250,11 @@ module tb_session_table;
     end
   end
 
-  // The lanes take the core reset through a flip-flop of their own, as the
-  // table does, so they give no request in the cycle after rst falls.
-  logic lanes_held = 1'b1;
-
-  always @(posedge clk or posedge rst)
-    lanes_held <= rst;
-
+  // Requests stop at once with rst and start again only when the table has
+  // left its reset, two cycles after rst, as a lane asks only after a
+  // frame's first words.
   always @(negedge clk) begin
-    if (rst || lanes_held) begin
+    if (rst || unit_reset) begin
       ss_req_valid <= '0;
       ul_req_valid <= '0;
     end else
@@ -396,6 +400,7 @@ module tb_session_table;
       last_request[i] = SPACING;
 
     repeat (4) @(posedge clk);
+    rst_card_core = 1'b0;
     rst = 1'b0;
 
     // hot sessions point at the first four peers

@@ -217,7 +217,10 @@ module table_lookup (
   logic        use_way;
   logic [34:0] hit_fields;
 
-  assign result_current = result_valid && (result_context[1:0] == epoch) && !link_rst;
+  // The link reset holds response_push clear, so it stays out of the word's
+  // load enable, where its route across the die was the slowest path of the
+  // clk_sram side.
+  assign result_current = result_valid && (result_context[1:0] == epoch);
   assign use_way        = !way_hit[0];
   assign hit_fields     = fields[use_way][34:0];
   assign response_done  = result_current || bypass;

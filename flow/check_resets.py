@@ -2,6 +2,7 @@
 # ============================================================================
 # check_resets.py : reset fan-out and synchronizer inputs in the netlist
 # ============================================================================
+import argparse
 import json
 import re
 import sys
@@ -596,9 +597,81 @@ def check(netlist):
     return stages, sources, r1, r2, problems
 
 
-def main(path):
+# ----------------------------------------------------------------------------
+# Waivers
+# ----------------------------------------------------------------------------
+WAIVER_FIELDS = ("rule", "register", "pin", "source", "reason")
+
+
+def name_pattern(*fields):
+    """Tab-joined fields, in which every * stands for one and the same run of
+    characters inside one level of the name."""
+    parts = [re.escape(part) for part in "\t".join(fields).split("*")]
+    pattern = parts[0]
+    for index, part in enumerate(parts[1:]):
+        pattern += (r"([^.\[\]\t]+)" if index == 0 else r"\1") + part
+    return re.compile(pattern + r"\Z")
+
+
+class Waiver:
+    def __init__(self, line, register, pin, source, reason):
+        self.line = line
+        self.register = register
+        self.pin = pin
+        self.source = source
+        self.reason = reason
+        self.used = 0
+        self.group = name_pattern(register, pin, source)
+        self.stage = name_pattern(register)
+
+    def matches(self, register, pin, source):
+        return bool(self.group.match("\t".join((register, pin, source))))
+
+    def matches_stage(self, stage):
+        return self.pin == "D" and bool(self.stage.match(stage))
+
+    def __str__(self):
+        return f"on line {self.line} ({self.register} pin {self.pin} samples {self.source})"
+
+
+def read_waivers(path):
     try:
-        netlist = Netlist(path)
+        with open(path, encoding="utf-8") as handle:
+            lines = handle.read().splitlines()
+    except (OSError, ValueError) as error:
+        raise NetlistError(f"cannot read waivers {path}: {error}") from error
+
+    waivers = []
+    for line, text in enumerate(lines, 1):
+        if not text.strip() or text.startswith("#"):
+            continue
+        where = f"cannot read waivers {path} line {line}"
+        fields = text.split("\t")
+        if len(fields) != len(WAIVER_FIELDS):
+            raise NetlistError(f"{where}: {len(fields)} fields, expected {len(WAIVER_FIELDS)} "
+                               f"separated by tabs ({', '.join(WAIVER_FIELDS)})")
+        if any(not field or field != field.strip() for field in fields):
+            raise NetlistError(f"{where}: a field is empty or has spaces around it")
+        rule, register, pin, source, reason = fields
+        if rule == "R2":
+            raise NetlistError(f"waivers {path} line {line}: R2 violations cannot be waived")
+        if rule != "R1":
+            raise NetlistError(f"{where}: rule {rule}, expected R1")
+        if "*" in pin or " " in pin:
+            raise NetlistError(f"{where}: pin {pin} is not a pin name")
+        waivers.append(Waiver(line, register, pin, source, reason))
+    return waivers
+
+
+def main():
+    parser = argparse.ArgumentParser(prog="check_resets.py")
+    parser.add_argument("netlist", help="flat generic netlist, Yosys JSON")
+    parser.add_argument("--waivers", help="R1 waiver list, tab-separated")
+    arguments = parser.parse_args()
+
+    try:
+        waivers = read_waivers(arguments.waivers) if arguments.waivers else []
+        netlist = Netlist(arguments.netlist)
         stages, sources, r1, r2, problems = check(netlist)
     except NetlistError as error:
         print(f"check_resets: {error}")
@@ -610,23 +683,44 @@ def main(path):
         value, held = sources[bit]
         print(f"  source {netlist.name(bit)} (asserted {value}) holds {len(held)} flip-flop cells")
 
+    unwaived = 0
+    waived = 0
     order = sorted(r1.items(), key=lambda item: (item[0][0], item[0][1], netlist.name(item[0][2])))
     for (register, pin, source), (targets, path) in order:
-        print(f"R1 {register} pin {pin} samples {netlist.name(source)} ({len(targets)} bits)")
+        group = f"R1 {register} pin {pin} samples {netlist.name(source)} ({len(targets)} bits)"
+        matching = [w for w in waivers if w.matches(register, pin, netlist.name(source))]
+        for waiver in matching:
+            waiver.used += 1
+        if len(matching) > 1:
+            problems.append(f"{group} is matched by the waivers on lines "
+                            f"{', '.join(str(w.line) for w in matching)}")
+        if matching:
+            waived += 1
+            print(f"waived {group}")
+        else:
+            unwaived += 1
+            print(group)
         print(f"     path: {' -> '.join(path)}")
+        if matching:
+            print(f"     reason (line {matching[0].line}): {matching[0].reason}")
     for stage, index, gate, roots in r2:
         shown = ", ".join(roots[:6]) + (f" and {len(roots) - 6} more" if len(roots) > 6 else "")
         print(f"R2 {stage} bit {index} pin D is driven by {gate} of {shown}")
+        for waiver in waivers:
+            if waiver.matches_stage(stage):
+                waiver.used += 1
+                problems.append(f"the waiver {waiver} matches R2 {stage} bit {index}, "
+                                "and R2 violations cannot be waived")
+    for waiver in waivers:
+        if not waiver.used:
+            problems.append(f"stale waiver {waiver}: it matches no violation")
     for problem in problems:
         print(f"check_resets: {problem}")
 
-    failing = len(r1) + len(r2) + len(problems)
-    print(f"check_resets: {len(r1)} R1 and {len(r2)} R2 violations")
+    failing = unwaived + len(r2) + len(problems)
+    print(f"check_resets: {unwaived} R1 and {len(r2)} R2 violations, {waived} waived")
     return 1 if failing else 0
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 2:
-        print("usage: check_resets.py netlist.json")
-        sys.exit(2)
-    sys.exit(main(sys.argv[1]))
+    sys.exit(main())

@@ -34,7 +34,8 @@ resets-check:
 	rm -f $(BUILD)/resets/$(TOP).json
 	TOP=$(TOP) RTL_LIST=$(RTL_LIST) OUT=$(BUILD)/resets/$(TOP).json \
 	  yosys -q -l $(BUILD)/resets/yosys.log -c flow/resets.tcl
-	$(PYTHON) flow/check_resets.py $(BUILD)/resets/$(TOP).json > $(BUILD)/resets/report.txt; \
+	$(PYTHON) flow/check_resets.py --waivers flow/resets_waivers.tsv \
+	  $(BUILD)/resets/$(TOP).json > $(BUILD)/resets/report.txt; \
 	  status=$$?; cat $(BUILD)/resets/report.txt; exit $$status
 
 resets-cases:

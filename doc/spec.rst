@@ -291,6 +291,12 @@ R2    The first stage of every synchronizer is driven by one flip-flop or one
 Under R1 a flip-flop held by rst_core may read its unit's reset_local copy
 of rst_core, because rst_core is the only cause that sets the copy.
 
+A group that breaks R1 but whose torn value no reader can use, such as a
+data register whose valid flag the same reset clears, is listed with its
+reason in flow/resets_waivers.tsv. The reasons were judged by reading the
+RTL and are not proved, and the check fails on a row that matches no
+violation.
+
 3.3 Card Reset
 ==============
 

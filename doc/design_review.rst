@@ -285,16 +285,19 @@ DR-47   RX_ER with RX_DV on a preamble byte or on   medium    The error flag gat
         counted good and forwarded, against IEEE              preamble cut after an errored byte    rx_lead_error
         802.3 clause 35.                                      counts one RX_ERRORS (Specification
                                                               4.3).
-DR-48   Reset synchronizer outputs, which rise at   high      The master and the bus stages take    netlist check resets-check
-        no clock edge, are sampled as data by                 rst_core through synchronizers of     (rule R1), run resets-01,
-        flip-flops that the same reset does not               their own. The clk_core halves of     unit targets table-unit,
-        clear: the register bus master and bus                the table link and egress resets are  lane-unit and uplink-unit
-        stages by rst_core, the table link's                  set at once only by rst_core and
-        lookup and command handshakes by rst_sram,            reach the far reset through a
-        the egress pointers and lane commits by               synchronizer (Specification 3.2 and
-        rst_tx. A split capture stops the register            3.4). The meters and sessions are
-        port, doubles or loses a lookup response,             not mended (README).
-        or counts a frame both sent and dropped.
+DR-48   Reset synchronizer outputs, which rise at   high      The master, the bus stages, the       netlist check resets-check
+        no clock edge, are sampled as data by                 meters and the sessions take          (rule R1), runs resets-01
+        flip-flops that the same reset does not               rst_core through synchronizers of     and resets-02, unit targets
+        clear: the register bus master and bus                their own. The clk_core halves of     table-unit, lane-unit,
+        stages by rst_core, the table link's                  the table link and egress resets are  uplink-unit and unit-io
+        lookup and command handshakes by rst_sram,            set at once only by rst_core and      (tb_resets)
+        the egress pointers and lane commits by               reach the far reset through a
+        rst_tx, the meter and session memory                  synchronizer (Specification 3.2 and
+        writes by the units' own resets. A split              3.4). Groups that are left harmless
+        capture stops the register port, doubles              are waived with their reasons.
+        or loses a lookup response, counts a frame
+        both sent and dropped, or tears a memory
+        word that outlives a clk_core reset.
 DR-49   The RESET_REQUEST read-back is the OR of    medium    The reset controller registers the    netlist check resets-check
         pending and active ahead of a clk_core                read-back as it will be after each    (rule R2), run resets-01
         synchronizer, so it can read 0 as a bit               edge, with no added latency.

@@ -202,8 +202,8 @@ DR-36   The downlink hold closes N3 to lower        medium    None. The length o
         class 0 frame of L bytes. Alternating                 lower-class frame fits in a hold      (N3 busy under overload)
         1,518-byte class 0 and class 3 frames                 (DR-34). The lost N3 time is listed
         leave N3 idle 48 % of the time.                       as a known issue of the README.
-DR-37   A verdict more than 32,767 byte times (262  low       None. A verdict is late only by a     not tested
-        us) late wraps in the compare and is                  lookup that waits out clk_sram
+DR-37   A verdict more than 32,767 byte times (262  low       None. A verdict is that late only     not tested
+        us) late wraps in the compare and is                  by a lookup that waits out clk_sram
         admitted with a short residence.                      resets, and only a host that keeps
                                                               clk_sram in reset for 262 us by
                                                               repeated requests reaches it.

@@ -470,7 +470,7 @@ CS_N rising inside a word       A partial write word is dropped, and the words  
                                 fetched ahead for a read are dropped.
 Access in a clk_core reset      Every access, to the global registers as well,      3.4       resets
                                 waits while rst_core is high and is then made. A
-                                clk_core unit first samples it at the second
+                                clk_core unit first samples it at the fourth
                                 clk_core edge after rst_core falls. A read word
                                 that is not ready in time reads 0xFFFFFFFF and
                                 sets IRQ_STATUS bit 19.

@@ -568,6 +568,13 @@ Frames and a reset              As in Specification section 3.4. No port takes a
                                 its first cycle. A receive MAC ignores the rest of            tb_resets,
                                 a frame cut by its reset and takes the next frame             tb_rx_port
                                 whose RX_DV rises at or after the release.
+Release inside a frame          A receive domain released by its clock monitor or   3.3,      rx_release
+                                by a card reset while a frame is on RXD ignores     3.4, 3.5
+                                the rest of that frame, a run of 0x55 ending in
+                                0xD5 in its payload included, and no receive
+                                counter counts anything of it. The next frame
+                                whose RX_DV rises at or after the release is
+                                received and counted.
 ==============================  ==================================================  ========  ==================
 
 8.3 Configuration under Traffic

@@ -1033,6 +1033,7 @@
       "read_budget":     fork test_read_budget(); join
       "rx_reset_cut":    fork test_rx_reset_cut(); join
       "rx_lead_error":   fork test_rx_lead_error(); join
+      "rx_release":      fork test_rx_release(); join
       "phy_loopback":    fork test_phy_loopback(); join
       "qspi_loopback":   fork test_qspi_loopback(); join
       "model_print":     fork test_model_print(); join

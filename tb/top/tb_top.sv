@@ -296,6 +296,7 @@ module tb_top;
   `include "tb_tests.svh"
   `include "tb_tests_uplink.svh"
   `include "tb_tests_class0.svh"
+  `include "tb_tests_release.svh"
 
   // The register, counter, MDIO and monitor tests add half again to the
   // bench's C++, so they are built only where they run.

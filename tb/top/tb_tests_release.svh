@@ -98,7 +98,7 @@
       PHASE_RUN:      begin first = run_at;              last = run_at + RESETS_RUN - 1; aim = run_at + RESETS_RUN / 2; end
       PHASE_RUN_END:  begin first = run_at;              last = run_at + RESETS_RUN - 1; aim = run_at + RESETS_RUN - 4; end
       PHASE_INNER:    begin first = run_at + RESETS_RUN; last = size - 1;                aim = (run_at + RESETS_RUN + size) / 2; end
-      default:        begin first = size;                last = size + 3;                aim = size + 1; end
+      default:        begin first = size;                last = size + 3;                aim = size + 2; end
     endcase
   endfunction
 

@@ -276,8 +276,8 @@ DR-45   A 16-word burst of meter state read at 50   medium    State reads are an
                                                               it.
 DR-46   A receive MAC released by any reset while   high      The MAC leaves reset ignoring the     unit target unit-io
         a frame is on RXD takes a 0x55 run ending             carrier until RX_DV falls, unless     (tb_rx_port), top-level
-        in 0xD5 inside the payload as a preamble              the carrier rose in its first cycle   tests rx_reset_cut and
-        and SFD, and forwards the rest as a frame             (Specification 3.4 and 3.5).          resets
+        in 0xD5 inside the payload as a preamble              the carrier rose in its first cycle   tests rx_reset_cut,
+        and SFD, and forwards the rest as a frame             (Specification 3.4 and 3.5).          resets and rx_release
         that nobody sent when its last four bytes
         form a good FCS.
 DR-47   RX_ER with RX_DV on a preamble byte or on   medium    The error flag gathers RX_ER from     unit target unit-io

@@ -18,7 +18,7 @@ The test command, which CI runs through `.ci/run`, is:
 make test
 ```
 
-It runs `flow/ci_steps.sh`. Synthesis followed by place, route and pack of seed 2 (the committed seed, within a
+It runs `flow/ci_steps.sh`. Synthesis followed by place, route and pack of seed 4 (the committed seed, within a
 60-minute limit) and the top-level testbench build start first in the background. Beside them run the tool
 check, the pin plan against the committed LPF, the place-and-route check cases, Verilator lint of the whole
 design, the reset check of the netlist with its own cases, the Icarus build of the four-state run, the reference model's unit tests, the unit testbenches, the unit netlists and the planted-fault run,
@@ -52,11 +52,10 @@ the stream table image, which the reference model places exactly as the card doe
 
 ## 2 Status
 
-The RTL was last changed in commit 27d0c95. Its place-and-route figures come from run pnr-21
-(`runs/pnr-21-reset-and-admission-fixes.md`), and its short set, unit testbenches, long set and
-management tests were run on it, each row naming the commit of its bench. The netlist simulation
-(gatesim-02), the start-up run (startup-02) and the line coverage come from earlier RTL, named in their
-rows. Other figures name their run or commit.
+The RTL was last changed in commit 83a4302. Its place-and-route figures come from run pnr-22
+(`runs/pnr-22-unit-resets.md`), and its unit testbenches, short set, long set (long-05), management tests,
+start-up run, four-state run, netlist simulation and line coverage were run on it, each row naming its run
+or the commit of its bench. Other figures name their run or commit.
 
 The table below gives the state of every target.
 
@@ -64,34 +63,34 @@ The table below gives the state of every target.
 |---|---|---|
 | Insertion of 32,768 streams within the chain bound | met | every insertion of 4,113 key sets succeeds at bound 16, longest chain 13 (runs/insertion-study.md) |
 | Insertion after a clk_sram reset between two moves | met | table filled to 32,768 streams after the cut, none refused (table-unit fill configuration) |
-| Reference model unit tests | pass | 1,026 passed, 0 failed, the admission vectors of the independent oracle among them (`make model-test`, 27d0c95) |
+| Reference model unit tests | pass | 1,026 passed, 0 failed, the admission vectors of the independent oracle among them (`make model-test`, 83a4302) |
 | Protocol models | pass | both Murphi models clean, seven planted faults caught, with the clear rule of Specification 13.1 (`make model`, two threads, ooc-05) |
-| Unit testbenches | pass | io 262, 16, 20, 36, 1,928 and 47 checks (receive resets at every phase around RX_DV and inside 0x55 runs, RX_ER before the SFD), stream table 26,099, 23,435, 251,169 and 667 (commands cut by resets, clk_sram resets inside the start-up clear), meters 780,319 and 5,448,356 with every host read timed, meter read bursts 256, sessions 242,319 and 4,181, downlink lane 100,021 and uplink lane 116,053 (class 0 behind a class 0 frame on the wire, behind a stalled lane, behind discarded heads, transmit reports across resets at every phase), 0 failed (27d0c95) |
-| Reset synchronizer outputs and synchronizer inputs in the netlist | partly | `make resets-check`: no logic ahead of any synchronizer (R2), and of 184 groups that read a reset as data (R1), 11 judged faults in the meter and session memories and 173 judged harmless (resets-01, known issue 8); the check is a listed expected failure in CI |
-| Planted faults in CI | pass | 6 rows in `tests/mutations.tsv`, 5 run and caught, M005 with its line gone (`tools/mutate.py run` on 5dca4cd) |
-| Four-state run after reset (Icarus) | pass | no unknown control output in 2,457,603 pin changes from 11.9 us to 3,527 us, with the whole 524,288-word table clear (`make fourstate`, 27d0c95); CI builds it on every change |
+| Unit testbenches | pass | io 262, 16, 20, 36, 1,928 and 47 checks (receive resets at every phase around RX_DV and inside 0x55 runs, RX_ER before the SFD, the meter and session resets two edges behind rst_core), stream table 26,099, 23,435, 251,169 and 667 (commands cut by resets, clk_sram resets inside the start-up clear), meters 782,746 and 5,406,009 with every host read timed, meter read bursts 256, sessions 242,813 and four-state 4,183, downlink lane 100,021 and uplink lane 116,053 (class 0 behind a class 0 frame on the wire, behind a stalled lane, behind discarded heads, transmit reports across resets at every phase), 0 failed (83a4302) |
+| Reset synchronizer outputs and synchronizer inputs in the netlist | met | `make resets-check`: no logic ahead of any synchronizer (R2), and no reset synchronizer output read as data (R1) apart from 43 groups waived with their reasons in `flow/resets_waivers.tsv`, judged by reading the RTL (resets-02, known issue 18); CI runs it |
+| Planted faults in CI | pass | MUTANTS_FIGURE |
+| Four-state run after reset (Icarus) | FOURSTATE_STATE | FOURSTATE_FIGURE |
 | Pin plan | met | 188 ports on CABGA554 pins, rules checked against the Trellis database |
-| Every clock on the committed seed 2 | met | clk_core 100.33, clk_sram 167.08, clk_tx 141.70 MHz, worst receive clock 148.70 MHz (pnr-21) |
-| One of three other seeds meeting every clock | met | seed 1: clk_core 99.94, clk_sram 163.93, clk_tx 138.99 MHz; seed 3 misses clk_core at 88.53 MHz and seed 4 clk_sram at 134.63 MHz (pnr-21, known issue 1) |
-| Hold | met on every seed | no violation reported by nextpnr on seeds 1 to 4 (pnr-21; scope in Specification section 3.6) |
-| Clock crossings bounded | met | all 36 listed crossings under their bounds on seeds 1 to 4 (pnr-21) |
-| Bitstream | met | seeds 1 and 2 pack (pnr-21), and CI packs seed 2 |
-| Units out of context, a third above their clocks | partly | downlink lane clk_core 114.2 to 132.5 MHz on seeds 1 to 7, 5 of 7 meeting 120 (admission-01); uplink lane both clocks met on seeds 1 to 3 (admission-01); N6 egress 196.31 and 189.43 MHz (met, ooc-04); meter bank clk_core 126.52 MHz (met, ooc-05); stream table clk_core 144.76 to 159.31 MHz (met) and clk_sram 189.72 to 197.51 MHz on seeds 1 to 3 (missed, ooc-05, known issue 2) |
-| Top-level testbench, short set | pass | 15 of 15 on the bench of 4e02b83 and the RTL of 27d0c95, with resets running traffic through and past every reset, rx_reset_cut, rx_lead_error, read_budget, clear_sram_reset, class0_behind, uplink_class0_behind and class0_lag |
-| Register, counter and management tests (`make tb-more`) | pass | all nine pass on the bench of 4e02b83 and the RTL of 27d0c95, counter_clear among them with the held access issued at the third clk_core edge after rst_core falls; register_map reads every register of the Interface document |
-| Long set | pass | 27 of 27 with `+long` on the RTL of 27d0c95: the long list, class0_lag, class0_behind, uplink_class0_behind, read_budget and clear_sram_reset (long-04) |
-| Long run, both directions at minimum frames, 32,768 streams | pass | 80,000 frames each way, 80,000 lookups at 5.9525 M/s all answered, 42,675 downlink frames forwarded and the rest shed at the N3 egress, 80,000 uplink frames forwarded, every frame compared with the model, N3 busy 89.60 to 90.00 %, N6 busy 87.49 to 87.50 %, largest class 0 residence 1,462.5 ns downlink and 665.4 ns uplink (long-04) |
-| Start-up with the real reset length and the full table clear | pass on earlier RTL | smoke and uplink_smoke with a reset hold of 2^18 oscillator cycles and the full 524,288-word clear on the RTL of 16a9144 (startup-02, known issue 4) |
-| Class 0 residence under 2 us | met in every test run | measured as the requirement states it, from the last FCS byte on RXD to the first destination address byte on TXD less only the wait behind the frame on the wire at that byte: largest 1,455.6 ns (line_rate), 1,326.1 ns (class0_burst), 1,408.6 ns (class0_lag) and 1,408.0 ns on the uplink (uplink_class0) at short size on 27d0c95; at long size 1,450.7 ns (line_rate), 1,413.7 ns (class0_burst), 1,712.0 ns (qspi_burst) and 1,910.6 ns (class0_lag) on the downlink and 1,408.0 ns on the uplink (long-04) |
-| N3 wire under overload | met | every N3 gap beyond the inter-frame gap while a frame waits lies inside a class 0 hold in which no waiting head fits by the rule of Specification section 9.3: at short size on 27d0c95 N3 busy 91.23 to 95.18 % in line_rate and 85.38 % in shedding; at long size N3 busy 89.67 to 90.32 % in line_rate and 84.70 to 84.72 % in shedding against a ceiling of 84.52 % (long-04) |
-| Line coverage of the RTL, 90 % | met in a rehearsal on earlier RTL | 98.6 % (3,545 of 3,594 lines) on the RTL of bf70164 with all 28 top-level tests then in the bench (tbbuild-01, known issue 3) |
-| Netlist smoke test | pass on an earlier netlist | smoke and uplink_smoke on the netlist of f17f8d3, output equal to the RTL run (gatesim-02, known issue 4) |
-| CI time, aim of 20 minutes | missed | 34 minutes for `.ci/run` on a clean clone of 5dca4cd, 33 steps passed and the listed reset check failing as expected: synthesis 4 minutes, then place, route and pack of seed 2 26 minutes, the planted faults 16 minutes beside them (known issue 5) |
+| Every clock on the committed seed 4 | met | clk_core 93.88, clk_sram 167.73, clk_tx 148.96 MHz, worst receive clock 155.50 MHz (pnr-22) |
+| One of three other seeds meeting every clock | met | seed 3: clk_core 96.85, clk_sram 177.62, clk_tx 145.86 MHz; seeds 1 and 2 did not finish routing and were stopped after 93 and 81 minutes (pnr-22, known issue 1) |
+| Hold | met on the seeds that route | no violation reported by nextpnr on seeds 3 and 4 (pnr-22; scope in Specification section 3.6) |
+| Clock crossings bounded | met | all 36 listed crossings under their bounds on seeds 3 and 4 (pnr-22) |
+| Bitstream | met | seeds 3 and 4 pack (pnr-22), and CI packs seed 4 |
+| Units out of context, a third above their clocks | partly | downlink lane clk_core 114.2 to 132.5 MHz on seeds 1 to 7, 5 of 7 meeting 120 (admission-01); uplink lane both clocks met on seeds 1 to 3 (admission-01); N6 egress 196.31 and 189.43 MHz (met, ooc-04); meter bank clk_core 133.01 MHz and session table 138.45 MHz (met, pnr-22); stream table clk_core 144.76 to 159.31 MHz (met) and clk_sram 189.72 to 197.51 MHz on seeds 1 to 3 (missed, ooc-05, known issue 2) |
+| Top-level testbench, short set | pass | 16 of 16 on the bench of 1e0b157 and the RTL of 83a4302, with resets running traffic through and past every reset, rx_reset_cut, rx_lead_error, rx_release (clock-loss and card-reset releases inside frames), read_budget, clear_sram_reset, class0_behind, uplink_class0_behind and class0_lag |
+| Register, counter and management tests (`make tb-more`) | TBMORE_STATE | TBMORE_FIGURE |
+| Long set | pass | 27 of 27 with `+long` on the RTL of 83a4302: the long list, rx_release, class0_behind, uplink_class0_behind, read_budget and clear_sram_reset (long-05) |
+| Long run, both directions at minimum frames, 32,768 streams | pass | 80,000 frames each way, 80,000 lookups at 5.9525 M/s all answered, 42,675 downlink frames forwarded and the rest shed at the N3 egress, 80,000 uplink frames forwarded, every frame compared with the model, N3 busy 89.60 to 90.00 %, N6 busy 87.49 to 87.50 %, largest class 0 residence 1,462.5 ns downlink and 665.4 ns uplink (long-05) |
+| Start-up with the real reset length and the full table clear | pass | smoke and uplink_smoke with a reset hold of 2^18 oscillator cycles and the full 524,288-word clear on the RTL of 83a4302 (startup-03) |
+| Class 0 residence under 2 us | met in every test run | measured as the requirement states it, from the last FCS byte on RXD to the first destination address byte on TXD less only the wait behind the frame on the wire at that byte: at long size 1,450.7 ns (line_rate), 1,413.7 ns (class0_burst), 1,712.0 ns (qspi_burst) and 1,803.2 ns (class0_lag) on the downlink and 1,408.0 ns on the uplink (long-05) |
+| N3 wire under overload | met | every N3 gap beyond the inter-frame gap while a frame waits lies inside a class 0 hold in which no waiting head fits by the rule of Specification section 9.3: at long size N3 busy 89.67 to 90.32 % in line_rate and 84.70 to 84.72 % in shedding against a ceiling of 84.52 % (long-05) |
+| Line coverage of the RTL, 90 % | COVERAGE_STATE | COVERAGE_FIGURE |
+| Netlist smoke test | GATESIM_STATE | GATESIM_FIGURE |
+| CI time, aim of 20 minutes | missed | CI_FIGURE |
 | Usage-reporting upgrade | not built | |
 
-Utilization of the whole image (pnr-21, seed 2): 68,253 TRELLIS_COMB of 83,640 (81 %), 43,987 TRELLIS_FF,
+Utilization of the whole image (pnr-22, seed 4): 68,289 TRELLIS_COMB of 83,640 (81 %), 43,991 TRELLIS_FF,
 155 DP16KD of 208, 4 MULT18X18D, 918 LUT RAM slices, 188 of 365 I/O, 14 primary clocks. Synthesis gives
-42,837 LUT4 and 7,561 CCU2C (`make usage`). The requirements' LUT and EBR counts are estimates and were not
+42,869 LUT4 and 7,563 CCU2C. The requirements' LUT and EBR counts are estimates and were not
 used as targets.
 
 ## 3 Known Issues

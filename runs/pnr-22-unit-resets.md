@@ -59,6 +59,17 @@ I/O, 14 DCCA. Synthesis gave 42,869 LUT4, 7,563 CCU2C and 44,126 FF, so
 the reset copies and the kept synchronizers added 32 LUT4 and 4 FF to
 pnr-21. The placement of seed 4 is in pnr-22-placement.png.
 
+## Units out of context
+
+The two units whose RTL changed were placed and routed alone with
+`make ooc OOC_UNITS="meter_bank session_table"` at 120 MHz, a third above
+clk_core. Both meet.
+
+    meter_bank     clk_core      133.01 MHz (target 120 MHz)
+    session_table  clk_core      138.45 MHz (target 120 MHz)
+
+The meter bank gave 126.52 MHz on 00b9028 (ooc-05).
+
 ## Not checked
 
 Only the committed seed is placed again by CI. Hold is checked as nextpnr

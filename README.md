@@ -84,7 +84,7 @@ The table below gives the state of every target.
 | Class 0 residence under 2 us | met in every test run | measured as the requirement states it, from the last FCS byte on RXD to the first destination address byte on TXD less only the wait behind the frame on the wire at that byte: at long size 1,450.7 ns (line_rate), 1,413.7 ns (class0_burst), 1,712.0 ns (qspi_burst) and 1,803.2 ns (class0_lag) on the downlink and 1,408.0 ns on the uplink (long-05) |
 | N3 wire under overload | met | every N3 gap beyond the inter-frame gap while a frame waits lies inside a class 0 hold in which no waiting head fits by the rule of Specification section 9.3: at long size N3 busy 89.67 to 90.32 % in line_rate and 84.70 to 84.72 % in shedding against a ceiling of 84.52 % (long-05) |
 | Line coverage of the RTL, 90 % | COVERAGE_STATE | COVERAGE_FIGURE |
-| Netlist smoke test | GATESIM_STATE | GATESIM_FIGURE |
+| Netlist smoke test | pass | smoke and uplink_smoke on the netlist of 83a4302, with the full reset hold, forward the same frames at the same times as the RTL run (gatesim-03) |
 | CI time, aim of 20 minutes | missed | CI_FIGURE |
 | Usage-reporting upgrade | not built | |
 
@@ -108,7 +108,6 @@ by reasoning follow them.
    197.51 MHz against 200, ooc-05), with its worst path in the scheduler, the group word load or the counter
    engine depending on the seed. The downlink lane meets clk_core alone on 5 of 7 seeds (admission-01).
 COVERAGE_ISSUE
-GATESIM_ISSUE
 CI_ISSUE
 6. **Test dispatch**: the bench builds in minutes only because `run_test` calls every test inside a fork of
    its own. A test called there directly is inlined into the test selection process, and the build slows

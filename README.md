@@ -77,7 +77,7 @@ The table below gives the state of every target.
 | Bitstream | met | seeds 3 and 4 pack (pnr-22), and CI packs seed 4 |
 | Units out of context, a third above their clocks | partly | downlink lane clk_core 114.2 to 132.5 MHz on seeds 1 to 7, 5 of 7 meeting 120 (admission-01); uplink lane both clocks met on seeds 1 to 3 (admission-01); N6 egress 196.31 and 189.43 MHz (met, ooc-04); meter bank clk_core 133.01 MHz and session table 138.45 MHz (met, pnr-22); stream table clk_core 144.76 to 159.31 MHz (met) and clk_sram 189.72 to 197.51 MHz on seeds 1 to 3 (missed, ooc-05, known issue 2) |
 | Top-level testbench, short set | pass | 16 of 16 on the bench of 1e0b157 and the RTL of 83a4302, with resets running traffic through and past every reset, rx_reset_cut, rx_lead_error, rx_release (clock-loss and card-reset releases inside frames), read_budget, clear_sram_reset, class0_behind, uplink_class0_behind and class0_lag |
-| Register, counter and management tests (`make tb-more`) | TBMORE_STATE | TBMORE_FIGURE |
+| Register, counter and management tests (`make tb-more`) | pass | all nine pass on the bench of 1e0b157 and the RTL of 83a4302, counter_clear among them with the held access issued at the third clk_core edge after rst_core falls; register_map reads every register of the Interface document |
 | Long set | pass | 27 of 27 with `+long` on the RTL of 83a4302: the long list, rx_release, class0_behind, uplink_class0_behind, read_budget and clear_sram_reset (long-05) |
 | Long run, both directions at minimum frames, 32,768 streams | pass | 80,000 frames each way, 80,000 lookups at 5.9525 M/s all answered, 42,675 downlink frames forwarded and the rest shed at the N3 egress, 80,000 uplink frames forwarded, every frame compared with the model, N3 busy 89.60 to 90.00 %, N6 busy 87.49 to 87.50 %, largest class 0 residence 1,462.5 ns downlink and 665.4 ns uplink (long-05) |
 | Start-up with the real reset length and the full table clear | pass | smoke and uplink_smoke with a reset hold of 2^18 oscillator cycles and the full 524,288-word clear on the RTL of 83a4302 (startup-03) |

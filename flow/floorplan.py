@@ -5,6 +5,7 @@
 # comes from FLOORPLAN, and the fill of every region goes to FLOORPLAN_REPORT.
 import collections
 import os
+import re
 import sys
 
 sys.path.insert(0, "flow")
@@ -14,12 +15,15 @@ from place_map import FABRIC, REGION_ATTRIBUTE, read_regions  # noqa: E402
 # refused, because the die is 81 % full and unconstrained units share it.
 FILL_LIMIT = 0.70
 
-# Ports that tie cells into one placement cluster (carry chains, wide
-# functions, distributed RAM). A cluster is legal only if every member lies
-# in its region, and the static legaliser never gives up on one that cannot,
-# so every cluster is given one region.
+# Ports that tie cells into one placement cluster: carry chains, wide
+# functions, distributed RAM, and every flip-flop with the LUT that drives its
+# DI. A cluster is legal only if every member lies in its region, and the
+# static legaliser never gives up on one that cannot, so every cluster is
+# given one region. The RAMW block cells of a distributed RAM have no nets and
+# join it by name.
 CLUSTER_OUT = {"FCO", "OFX", "WCKO", "WREO"} | {f"WDO{i}" for i in range(4)} | {f"WADO{i}" for i in range(4)}
-CLUSTER_IN = {"F1"}
+CLUSTER_IN = {"F1", "DI"}
+RAMW_BLOCK = re.compile(r"\$RAMW_BLOCK\d$")
 
 regions = read_regions(os.environ["FLOORPLAN"])
 by_length = sorted(regions, key=lambda row: -len(row[0]))
@@ -65,6 +69,11 @@ for name, cell in ctx.cells:
         linked = port_name in CLUSTER_IN or net.driver.port in CLUSTER_OUT
         if linked and driver in kind_of and root(driver) != root(name):
             parent[root(name)] = root(driver)
+    block = RAMW_BLOCK.search(name)
+    if block:
+        slice_name = name[:block.start()] + "$RAMW_SLICE"
+        if slice_name in kind_of and root(slice_name) != root(name):
+            parent[root(name)] = root(slice_name)
 
 groups = collections.defaultdict(list)
 for name in kind_of:

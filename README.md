@@ -83,7 +83,7 @@ The table below gives the state of every target.
 | Start-up with the real reset length and the full table clear | pass | smoke and uplink_smoke with a reset hold of 2^18 oscillator cycles and the full 524,288-word clear on the RTL of 83a4302 (startup-03) |
 | Class 0 residence under 2 us | met in every test run | measured as the requirement states it, from the last FCS byte on RXD to the first destination address byte on TXD less only the wait behind the frame on the wire at that byte: at long size 1,450.7 ns (line_rate), 1,413.7 ns (class0_burst), 1,712.0 ns (qspi_burst) and 1,803.2 ns (class0_lag) on the downlink and 1,408.0 ns on the uplink (long-05) |
 | N3 wire under overload | met | every N3 gap beyond the inter-frame gap while a frame waits lies inside a class 0 hold in which no waiting head fits by the rule of Specification section 9.3: at long size N3 busy 89.67 to 90.32 % in line_rate and 84.70 to 84.72 % in shedding against a ceiling of 84.52 % (long-05) |
-| Line coverage of the RTL, 90 % | COVERAGE_STATE | COVERAGE_FIGURE |
+| Line coverage of the RTL, 90 % | met | 98.4 % (3,681 of 3,742 lines) with 37 top-level tests on the RTL of 83a4302, every directory of rtl/ at 96.4 % or more and rgmii_rx.sv lowest at 86.0 % (coverage-01) |
 | Netlist smoke test | pass | smoke and uplink_smoke on the netlist of 83a4302, with the full reset hold, forward the same frames at the same times as the RTL run (gatesim-03) |
 | CI time, aim of 20 minutes | missed | 47 minutes for `.ci/run` on a clean clone of b708462, 35 steps passed, on a machine shared with four place-and-route runs and the coverage run: synthesis 7 minutes, then place, route and pack of seed 4 36 minutes, the planted faults 19 minutes beside them; 33 minutes on a clean clone of 6f0e82a beside synthesis and unit testbenches (known issue 5) |
 | Usage-reporting upgrade | not built | |
@@ -107,7 +107,6 @@ by reasoning follow them.
 2. **Units out of context**: the stream table misses clk_sram alone on seeds 1 to 3 (193.57, 189.72 and
    197.51 MHz against 200, ooc-05), with its worst path in the scheduler, the group word load or the counter
    engine depending on the seed. The downlink lane meets clk_core alone on 5 of 7 seeds (admission-01).
-COVERAGE_ISSUE
 5. **CI time**: CI synthesizes, places and routes the committed seed before it packs. Place and route
    alone takes about 25 to 36 minutes, and CI gives it 60 minutes. Earlier attempts to shorten place and
    route are in pnr-06 and pnr-09.

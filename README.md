@@ -66,7 +66,7 @@ The table below gives the state of every target.
 | Reference model unit tests | pass | 1,026 passed, 0 failed, the admission vectors of the independent oracle among them (`make model-test`, 83a4302) |
 | Protocol models | pass | both Murphi models clean, seven planted faults caught, with the clear rule of Specification 13.1 (`make model`, two threads, ooc-05) |
 | Unit testbenches | pass | io 262, 16, 20, 36, 1,928 and 47 checks (receive resets at every phase around RX_DV and inside 0x55 runs, RX_ER before the SFD, the meter and session resets two edges behind rst_core), stream table 26,099, 23,435, 251,169 and 667 (commands cut by resets, clk_sram resets inside the start-up clear), meters 782,746 and 5,406,009 with every host read timed, meter read bursts 256, sessions 242,813 and four-state 4,183, downlink lane 100,021 and uplink lane 116,053 (class 0 behind a class 0 frame on the wire, behind a stalled lane, behind discarded heads, transmit reports across resets at every phase), 0 failed (83a4302) |
-| Reset synchronizer outputs and synchronizer inputs in the netlist | met | `make resets-check`: no logic ahead of any synchronizer (R2), and no reset synchronizer output read as data (R1) apart from 43 groups waived with their reasons in `flow/resets_waivers.tsv`, judged by reading the RTL (resets-02, known issue 19); CI runs it |
+| Reset synchronizer outputs and synchronizer inputs in the netlist | met | `make resets-check`: no logic ahead of any synchronizer (R2), and no reset synchronizer output read as data (R1) apart from 43 groups waived with their reasons in `flow/resets_waivers.tsv`, judged by reading the RTL (resets-02, known issue 17); CI runs it |
 | Planted faults in CI | pass | 6 rows in `tests/mutations.tsv`, 5 run and caught, M005 with its line gone (`tools/mutate.py run` in the CI dry run of b708462) |
 | Four-state run after reset (Icarus) | pass | no unknown control output in 2,457,603 pin changes from 11.9 us to 3,527 us, with the whole 524,288-word table clear (`make fourstate`, 83a4302, 75 minutes); CI builds it on every change |
 | Pin plan | met | 188 ports on CABGA554 pins, rules checked against the Trellis database |
@@ -85,7 +85,7 @@ The table below gives the state of every target.
 | N3 wire under overload | met | every N3 gap beyond the inter-frame gap while a frame waits lies inside a class 0 hold in which no waiting head fits by the rule of Specification section 9.3: at long size N3 busy 89.67 to 90.32 % in line_rate and 84.70 to 84.72 % in shedding against a ceiling of 84.52 % (long-05) |
 | Line coverage of the RTL, 90 % | met | 98.4 % (3,681 of 3,742 lines) with 37 top-level tests on the RTL of 83a4302, every directory of rtl/ at 96.4 % or more and rgmii_rx.sv lowest at 86.0 % (coverage-01) |
 | Netlist smoke test | pass | smoke and uplink_smoke on the netlist of 83a4302, with the full reset hold, forward the same frames at the same times as the RTL run (gatesim-03) |
-| CI time, aim of 20 minutes | missed | 47 minutes for `.ci/run` on a clean clone of b708462, 35 steps passed, on a machine shared with four place-and-route runs and the coverage run: synthesis 7 minutes, then place, route and pack of seed 4 36 minutes, the planted faults 19 minutes beside them; 33 minutes on a clean clone of 6f0e82a beside synthesis and unit testbenches (known issue 5) |
+| CI time, aim of 20 minutes | missed | 47 minutes for `.ci/run` on a clean clone of b708462, 35 steps passed, on a machine shared with four place-and-route runs and the coverage run: synthesis 7 minutes, then place, route and pack of seed 4 36 minutes, the planted faults 19 minutes beside them; 33 minutes on a clean clone of 6f0e82a beside synthesis and unit testbenches (known issue 3) |
 | Usage-reporting upgrade | not built | |
 
 Utilization of the whole image (pnr-22, seed 4): 68,289 TRELLIS_COMB of 83,640 (81 %), 43,991 TRELLIS_FF,
@@ -107,13 +107,13 @@ by reasoning follow them.
 2. **Units out of context**: the stream table misses clk_sram alone on seeds 1 to 3 (193.57, 189.72 and
    197.51 MHz against 200, ooc-05), with its worst path in the scheduler, the group word load or the counter
    engine depending on the seed. The downlink lane meets clk_core alone on 5 of 7 seeds (admission-01).
-5. **CI time**: CI synthesizes, places and routes the committed seed before it packs. Place and route
+3. **CI time**: CI synthesizes, places and routes the committed seed before it packs. Place and route
    alone takes about 25 to 36 minutes, and CI gives it 60 minutes. Earlier attempts to shorten place and
    route are in pnr-06 and pnr-09.
-6. **Test dispatch**: the bench builds in minutes only because `run_test` calls every test inside a fork of
+4. **Test dispatch**: the bench builds in minutes only because `run_test` calls every test inside a fork of
    its own. A test called there directly is inlined into the test selection process, and the build slows
    again as before tbbuild-01, where one C++ function holding all the tests took 40 minutes at -O1.
-7. **N3 idle under downlink class 0 holds**: a downlink class 0 frame holds the lower classes from its
+5. **N3 idle under downlink class 0 holds**: a downlink class 0 frame holds the lower classes from its
    word 3 until it starts on N3, so under overload N3 idles about 10 % of the time in line_rate and
    about 15 % in shedding (long-05). In line_rate N3 was busy 92.2 to 92.4 % on 07f0a8b (long-03) and is
    89.6 to 90.3 % on ccd3b76 and later (long-04, long-05). The fall predates the admission and receive-lag
@@ -122,44 +122,44 @@ by reasoning follow them.
    after its word 3, and the shortest downlink frame holds N3 for 142 (DR-34, run hold-01). A reply would
    fit within 28.4 byte times of the hold start, and the transmitter leaves that window unused. The lost
    time is the cost of never delaying a class 0 frame (DR-36).
-8. **Class 0 frames behind a lagging lane**: a lane that refuses a waiting word, as during a clk_sram
+6. **Class 0 frames behind a lagging lane**: a lane that refuses a waiting word, as during a clk_sram
    reset, holds the lower classes until its input is empty and stamps the words it takes meanwhile with the
    last time its input was empty (Specification section 9.3, DR-40, lag-01). A class 0 frame that ends in
    such a backlog is therefore charged the whole stall and is refused as LATE unless the stall was short,
    even where it could have left within 2 us, and the port of the lower classes idles while the lane is
    behind. class0_lag refuses 9 to 27 of 100 class 0 frames near clk_sram resets on each of six seeds
    (long-05).
-9. **Found by reading and not run**: a session commit cut by a clk_core reset is repeated with an empty
+7. **Found by reading and not run**: a session commit cut by a clk_core reset is repeated with an empty
    shadow and can leave a session valid with stale flows, if the host writes within about 0.35 us after a
    RESET_REQUEST; a bus write whose acknowledge is lost in a clk_core reset might be repeated by the bus
    master; the register bus master may hold three words in its read FIFO where the Interface document,
    section 2.1, says two; and the uplink reply builder takes the N6 egress reset rather than the reset of
    the N3 egress that its replies go to.
-10. **Hold** is checked only as nextpnr-ecp5 analyses it: register to register inside each clock, on global
-    networks taken as free of skew, at one corner. Global network skew, crossings (bounded by their routed
-    delay instead) and pin paths (budgets only) are not checked by any tool (Specification section 3.6).
-11. **Pin timing** (RGMII, SRAM, quad-SPI, MDIO) is budgeted in the specification with assumed data-sheet
-    figures and is not checked by any tool.
-12. **The usage-reporting upgrade is not built.** The flash target places the shipping bitstream in both
+8. **Hold** is checked only as nextpnr-ecp5 analyses it: register to register inside each clock, on global
+   networks taken as free of skew, at one corner. Global network skew, crossings (bounded by their routed
+   delay instead) and pin paths (budgets only) are not checked by any tool (Specification section 3.6).
+9. **Pin timing** (RGMII, SRAM, quad-SPI, MDIO) is budgeted in the specification with assumed data-sheet
+   figures and is not checked by any tool.
+10. **The usage-reporting upgrade is not built.** The flash target places the shipping bitstream in both
     slots, and the record acknowledge rule (DR-16) is specified only.
-13. **Receive FIFO overflow** cannot be forced at the top level, because the simulator does not apply a
+11. **Receive FIFO overflow** cannot be forced at the top level, because the simulator does not apply a
     forced FIFO level to both sides of the port, so the uplink OVERFLOW case is covered by the unit tests
     only.
-14. **Testbench shortcuts**: apart from the start-up run, the top-level testbench holds the card reset for
+12. **Testbench shortcuts**: apart from the start-up run, the top-level testbench holds the card reset for
     2^8 oscillator cycles and clears 4,096 table words instead of 524,288. It builds its C++ at -O1, and
     the long tests preload the table image. The unit testbenches read internal signals.
-15. **Block RAM model**: the netlist simulation's DP16KD model returns the old word when a read meets a
+13. **Block RAM model**: the netlist simulation's DP16KD model returns the old word when a read meets a
     write to the same word on the same edge, as the RTL does, and was not compared with the vendor's
     library.
-16. **Assumptions not checked on hardware**: the IDDRX1F nibble order and the DELAYG tap count of the RGMII
+14. **Assumptions not checked on hardware**: the IDDRX1F nibble order and the DELAYG tap count of the RGMII
     receive path.
-17. **Receive MAC edge cases**: a frame whose SFD comes straight after a gap of one byte time is missed
+15. **Receive MAC edge cases**: a frame whose SFD comes straight after a gap of one byte time is missed
     when the frame before it was good and not a multiple of four bytes long (Specification section 1.1).
     No top-level test releases a reset at the rise of RX_DV (the unit bench does), and rx_release aims
     its releases four bytes after it at the earliest.
-18. **Meter reads and operations in flight**: a host read of meter state sees the operations granted six
+16. **Meter reads and operations in flight**: a host read of meter state sees the operations granted six
     or more clk_core cycles before it, and the five granted after that are ordered after the read
     (Interface section 8.7), which keeps the read budget of Specification section 12.4.
-19. **Reset check waivers**: the 43 groups that `make resets-check` waives are judged harmless by reading
+17. **Reset check waivers**: the 43 groups that `make resets-check` waives are judged harmless by reading
     the RTL (resets-02). The reasons were neither proved nor simulated, and the check finds only
     synchronizers built from ASYNC_REG flip-flops.

@@ -67,7 +67,7 @@ The table below gives the state of every target.
 | Protocol models | pass | both Murphi models clean, seven planted faults caught, with the clear rule of Specification 13.1 (`make model`, two threads, ooc-05) |
 | Unit testbenches | pass | io 262, 16, 20, 36, 1,928 and 47 checks (receive resets at every phase around RX_DV and inside 0x55 runs, RX_ER before the SFD, the meter and session resets two edges behind rst_core), stream table 26,099, 23,435, 251,169 and 667 (commands cut by resets, clk_sram resets inside the start-up clear), meters 782,746 and 5,406,009 with every host read timed, meter read bursts 256, sessions 242,813 and four-state 4,183, downlink lane 100,021 and uplink lane 116,053 (class 0 behind a class 0 frame on the wire, behind a stalled lane, behind discarded heads, transmit reports across resets at every phase), 0 failed (83a4302) |
 | Reset synchronizer outputs and synchronizer inputs in the netlist | met | `make resets-check`: no logic ahead of any synchronizer (R2), and no reset synchronizer output read as data (R1) apart from 43 groups waived with their reasons in `flow/resets_waivers.tsv`, judged by reading the RTL (resets-02, known issue 17); CI runs it |
-| Planted faults in CI | pass | 6 rows in `tests/mutations.tsv`, 5 run and caught, M005 with its line gone (`tools/mutate.py run` in the CI dry run of b708462) |
+| Planted faults in CI | pass | 6 rows in `tests/mutations.tsv`, 5 run and caught, M005 with its line gone (`tools/mutate.py run` in the CI dry run of de77ca6) |
 | Four-state run after reset (Icarus) | pass | no unknown control output in 2,457,603 pin changes from 11.9 us to 3,527 us, with the whole 524,288-word table clear (`make fourstate`, 83a4302, 75 minutes); CI builds it on every change |
 | Pin plan | met | 188 ports on CABGA554 pins, rules checked against the Trellis database |
 | Every clock on the committed seed 4 | met | clk_core 93.88, clk_sram 167.73, clk_tx 148.96 MHz, worst receive clock 155.50 MHz (pnr-22) |
@@ -85,7 +85,7 @@ The table below gives the state of every target.
 | N3 wire under overload | met | every N3 gap beyond the inter-frame gap while a frame waits lies inside a class 0 hold in which no waiting head fits by the rule of Specification section 9.3: at long size N3 busy 89.67 to 90.32 % in line_rate and 84.70 to 84.72 % in shedding against a ceiling of 84.52 % (long-05) |
 | Line coverage of the RTL, 90 % | met | 98.4 % (3,681 of 3,742 lines) with 37 top-level tests on the RTL of 83a4302, every directory of rtl/ at 96.4 % or more and rgmii_rx.sv lowest at 86.0 % (coverage-01) |
 | Netlist smoke test | pass | smoke and uplink_smoke on the netlist of 83a4302, with the full reset hold, forward the same frames at the same times as the RTL run (gatesim-03) |
-| CI time, aim of 20 minutes | missed | 47 minutes for `.ci/run` on a clean clone of b708462, 35 steps passed, on a machine shared with four place-and-route runs and the coverage run: synthesis 7 minutes, then place, route and pack of seed 4 36 minutes, the planted faults 19 minutes beside them; 33 minutes on a clean clone of 6f0e82a beside synthesis and unit testbenches (known issue 3) |
+| CI time, aim of 20 minutes | missed | 41 minutes for `.ci/run` on a clean clone of de77ca6, 35 steps passed, on a machine shared with four place-and-route runs: synthesis 5 minutes, then place, route and pack of seed 4 33 minutes, the planted faults 19 minutes beside them (known issue 3) |
 | Usage-reporting upgrade | not built | |
 
 Utilization of the whole image (pnr-22, seed 4): 68,289 TRELLIS_COMB of 83,640 (81 %), 43,991 TRELLIS_FF,

@@ -153,34 +153,42 @@ its pin, bank, VCCIO and I/O standard.
 =============
 
 The pins are the only placement constraints. Every unit is placed by
-nextpnr's static placer, and the arrangement below is the one the routed
-seeds have shown so far. The stream table fills a band along the top edge,
-under the SRAM pins of banks 0 and 1, because its clk_sram half talks to
-those I/O registers every cycle. Two lanes sit below the table and the
-other two fill the lower half, each with its ring EBRs. Which lane takes
-which place changes with the seed. The meters take the left edge below the N6 ports, and the
-sessions lie in the middle among the lanes. The receive MACs and their
-FIFOs take most of the right half, next to the N3 banks, and a strip at the
-left edge next to the N6 banks. The transmit MACs lie beside their pins.
+nextpnr's static placer. Regions for the receive MACs beside their pins,
+the table's clk_sram side under the SRAM pins and each lane between its two
+ports were honoured by the placer, but none of four seeds routed with them
+(run floorplan-01). They are kept in flow/floorplan.tsv for trials and are
+not given to the release or CI runs.
 
-The cells of each unit, as placed in run pnr-08, and its region are given
-below.
+The stream table fills a band along the top edge, under the SRAM pins,
+because its clk_sram half talks to those I/O registers every cycle. The
+lanes spread across the die between their N6 ports on the left and their
+N3 ports on the right, and which lane takes which place changes with the
+seed. The meters lie below the middle of the die, and the sessions in the
+middle among the lanes. The receive MACs and their FIFOs spread from both
+edges inwards, and the transmit MACs lie beside their pins.
+
+The cells of each unit as placed on the committed seed 4 in run pnr-22 are
+given below, with the box that holds the middle 90 % of them in tile
+columns (X, from the left) and rows (Y, from the top). Logic cells lie in
+X 2 to 124 and Y 2 to 93.
 
 =====================  ================  ====================================
-Unit                   Cells             Region
+Unit                   Cells             Middle 90 %
 =====================  ================  ====================================
-Stream table           13,680            top band, under banks 0 and 1
-Lanes 0 to 3           6,771 to 6,834    below the table and lower half
-Meters                 4,898             left edge
-Sessions               1,959             middle, among the lanes
-Receive MACs           13,200            right half and left edge
-Transmit MACs          1,984             beside their pins
-Other                  6,242             middle
+Stream table           13,979            X9-90, Y2-30, top band
+Downlink lanes 0 to 3  9,558 to 9,594    X17-47 Y50-91, X62-118 Y44-75,
+                                         X30-72 Y12-43, X74-123 Y5-42
+Uplink lanes 0 to 3    6,541 to 6,674    X3-44 Y54-90, X50-116 Y56-76,
+                                         X4-69 Y18-43, X76-111 Y8-43
+Meters                 4,811             X41-64, Y56-91
+Sessions               2,403             X46-86, Y36-52
+Receive MACs           16,083            X6-122, Y16-92, from both edges
+Transmit MACs          2,462             beside their pins
+Other                  9,357             X6-119, Y11-92
 =====================  ================  ====================================
 
 A picture of the placement is kept with each run record in runs/. The EBRs
-used are 115 of 208, so the ring and table memories leave room for the
-upgrade image.
+used are 155 of 208, which leaves room for the upgrade image.
 
 ======================================================================
 3 Clocks and Resets

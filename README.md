@@ -38,7 +38,7 @@ The targets are listed below.
 | `make unit-io`, `table-unit`, `unit-meter-session`, `lane-unit`, `uplink-unit` | unit testbenches |
 | `make tb-short`, `make tb-long` | top-level testbench, CI set and full length (`tests/cases/top/long.list`, about 1.5 h on 3 cores) |
 | `make synth` | Yosys `synth_ecp5 -nowidelut` with `read_slang` |
-| `make pnr SEED=n`, `make pack SEED=n` | nextpnr-ecp5 `--placer static` with its checks, then ecppack |
+| `make pnr SEED=n`, `make pack SEED=n` | nextpnr-ecp5 `--placer static` with its checks, then ecppack; with `FLOORPLAN=flow/floorplan.tsv` in the environment the placer also gets the regions of run floorplan-01, which are not applied otherwise |
 | `make ooc` | the table, meters, sessions, downlink lane, uplink lane and N6 egress placed and routed alone at clocks a third above the card's |
 | `make fourstate`, `fourstate-build`, `gatesim`, `gatesim-units`, `gatesim-models`, `coverage`, `flash` | four-state run and its Icarus build alone, netlist smoke test (smoke and uplink_smoke), unit netlists beside their RTL, check that every netlist cell has a simulation model, line coverage, flash image |
 | `make startup` | smoke and uplink_smoke with the card's full reset hold and the whole 524,288-word table clear |
@@ -103,7 +103,10 @@ by reasoning follow them.
    were stopped after 93 and 81 minutes with 55,215 and 189,959 wires overused (pnr-22). Which seeds route
    changes with small changes of the netlist, and the committed seed moved from 2 to 4 with this RTL. The
    clk_core margin of seed 4 is 4.3 %, on the register bus's address fanout into the session shadow.
-   FLOORPLAN_SENTENCE
+   Placement regions for the receive MACs, the table's clk_sram side and the lanes (`flow/floorplan.tsv`,
+   `FLOORPLAN=flow/floorplan.tsv make pnr`) are honoured by `--placer static`, with 396 of 94,810 cells
+   outside, but they halve the placer's clk_core estimate and none of seeds 1 to 4 routed with them
+   (floorplan-01), so they are not applied.
 2. **Units out of context**: the stream table misses clk_sram alone on seeds 1 to 3 (193.57, 189.72 and
    197.51 MHz against 200, ooc-05), with its worst path in the scheduler, the group word load or the counter
    engine depending on the seed. The downlink lane meets clk_core alone on 5 of 7 seeds (admission-01).

@@ -46,7 +46,8 @@ side. None routed. The results are set beside pnr-22 below.
 | 3 | met, 96.85 / 177.62 / 145.86 MHz | final legalisation still running after 70 minutes |
 | 4 | met, 93.88 / 167.73 / 148.96 MHz | not routed, 287,973 overused after 2,734 s |
 
-The runs were stopped. The placer's estimate of clk_core fell to about
+The runs were stopped. The placed wirelength of seed 1 rose from 456,296 to
+636,515 with the regions, the placer's estimate of clk_core fell to about
 half, and seeds 1 and 2 were left with 1.4 to 3.8 times as many overused
 wires as without regions. A likely cause, not shown by a run, is that the
 lane bands overlap, since each lane must reach both its N6 port on the left

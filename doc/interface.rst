@@ -264,9 +264,10 @@ replies sent on the port, and N6 TX_FRAMES and TX_BYTES the uplink frames,
 each with max(L, 60) + 4 bytes. A frame is counted once the MAC has taken
 its last byte, also when a transmit reset then cuts its padding or FCS
 (Specification section 3.4). A preamble with no SFD is ignored and not
-counted, unless rx_er was asserted in it, which counts one RX_ERRORS. Drop
-reasons that cannot occur in a block read 0 and ignore writes. These are
-reasons 11 to 13 in an N6 block and 3 to 6 in an N3 block. After a clk_core reset the counters are cleared within
+counted, unless rx_er was asserted in it and RX_DV stays high after it,
+which counts one RX_ERRORS. Drop reasons that cannot occur in a block read
+0 and ignore writes. These are reasons 11 to 13 in an N6 block and 3 to 6
+in an N3 block. After a clk_core reset the counters are cleared within
 32 clk_core cycles, during which the lane takes no frame, a read of a
 drop or transmit counter (0x38 to 0x74) answers 0 and a write to one waits
 for the clear to end. The receive counters (0xC0 to 0xD4) are already

@@ -459,9 +459,9 @@ flag that marks a stream command in progress is also cleared by a card reset
 only, so that STATUS shows a command cut by a clk_core reset (section 6.10).
 
 Each egress sends two kinds of report from clk_tx to clk_core, each by a
-handshake of its own. The wire report of a lower-class frame or reply is
-made as its first byte goes out and sets wire_free for class 0 admission
-(section 9.3). The sent report of every frame whose last byte the MAC has
+handshake of its own. The wire report of every frame and reply is made as
+its first byte goes out and gives the wire times of the frame for class 0
+admission (section 9.3). The sent report of every frame whose last byte the MAC has
 taken carries max(L, 60) + 4 bytes and is added to the port's TX_FRAMES
 and TX_BYTES counters (section 9.6). The clk_tx side of both handshakes,
 with the report that waits for each, takes only the clk_core reset of the
@@ -1255,21 +1255,25 @@ last FCS byte on RXD is estimated as t_pin = t - R, and the prediction is:
 
    ready      = max(t_pin + F, t_a + K)
    departure  = max(ready, backlog_end, wire_free + 8)
-   excuse     = max(t_pin, wire_free - 3, span_end - M)
+   excuse     = max(t_pin, wire_end - 3 of the last frame with wire_start <= t_pin)
    residence  = departure - excuse
    residence >= C0_LIMIT / 8 (truncated)  : discard as LATE
-   otherwise  : backlog_end = departure + L + 82, and the frame's span is kept
+   otherwise  : backlog_end = departure + L + 82
 
-The span of an admitted class 0 frame runs from departure - 8 (its first
-preamble byte) to departure + L + 74 (the end of its gap), which is
-span_end. span_end - M enters the excuse only for the span that starts at
-or before t_pin and whose span_end - M lies after t_pin. Every term of the
-excuse is a time by which a frame that started before t_pin has truly
-ended, so the excuse is never larger than the true wait behind the frame
-on the wire, and a residence below the limit is below it on the wire too.
-For wire_free this rests on the holds below, which keep a lower-class
-frame from starting after the last byte of a class 0 frame, except behind
-a downlink lane that lags at word 3.
+The transmitter reports every frame and reply that it starts, of any
+class. The report gives wire_start, the time of the frame's first preamble
+byte, and wire_end, the end of its gap, each 1.2 to 2.6 byte times after
+the true time. Frames start one after another, so the last frame whose
+wire_start is at or before t_pin is the frame on the wire at t_pin, unless
+its wire_end - 3 is not after t_pin. A frame with wire_start at or before
+t_pin truly started before t_pin, and wire_end - 3 is never after its true
+end, so the excuse is never larger than the true wait behind the frame on
+the wire, and a residence below the limit is below it on the wire too.
+wire_free is the wire_end of the last lower-class frame or reply. The
+holds below keep a lower-class frame from starting after the last byte of
+a class 0 frame, except behind a downlink lane that lags at word 3, so the
+departure is not moved by a lower-class frame that starts after the
+admission step.
 
 F = 125 byte times (1,000 ns) is the fixed latency from RXD to TXD and R
 the receive path, 16 byte times (128 ns) on the downlink and 36 byte times
@@ -1281,46 +1285,37 @@ preamble and gap on N3. For an uplink frame the N6 wire time of its inner
 frame, max(L + 4, 64) + 20 byte times, takes the place of L + 82.
 backlog_end is moved up to the current time whenever it falls behind, so it
 is the time at which the class 0 frames already admitted will have left at
-the port rate. wire_free is the time at which a lower-class frame that the
-transmitter has started will have left, with its FCS and gap, as the
-transmitter reports it when it starts the frame. The report is made as the
-first byte of the frame goes out and reaches clk_core 6.2 to 7.6 byte times
-later, and wire_free is set so that it is never earlier than the true end.
-A report already made reaches clk_core through a transmit reset (section
-3.4, rule T4). A lower-class frame delays the departure of the class 0
+the port rate. A wire report already made reaches clk_core through a
+transmit reset (section 3.4, rule T4). A lower-class frame delays the departure of the class 0
 frame and, through backlog_end, of every class 0 frame behind it. Its wait
 is taken out of the residence only for a frame whose t_pin falls inside it.
 On N6 a frame under 60 bytes is counted with its padding.
 
-The constants of the excuse are derived below, with d the shortest time
-from the lane taking the last word to the first destination address byte,
-as the unit testbench of each lane measured it with its table and sessions
-answering at once.
-
-=========  ============  ============  ==========================================
-Constant   Downlink      Uplink        Derivation
-=========  ============  ============  ==========================================
-3          3             3             wire_free lies at most 2.6 byte times late
-d          65 (520 ns)   37 (298 ns)   measured
-M          48            56            F - R - d, rounded up to a multiple of 8
-=========  ============  ============  ==========================================
-
 A predicted departure is never earlier than the true one, because F, K and
 wire_free + 8 are bounds that are never early and backlog_end carries them
-to the frames behind. It is later by at most F - R - d, because t_pin + F
-is t + F - R and the frame cannot leave before t + d. A predicted span
-therefore ends at most 44 byte times (downlink) or 52 byte times (uplink)
-after the true one, and M takes it early by more. A departure set by
-t_a + K is late by K + 2 less the time from the admission step to the
-first byte, at most 7 byte times on the downlink and about 40 on the
-uplink, whose commit writes no header, so M covers it as well.
+to the frames behind. It is later by at most F - R - d, with d the shortest
+time from the lane taking the last word to the first destination address
+byte, because t_pin + F is t + F - R and the frame cannot leave before
+t + d. The unit testbench of each lane measured d as 65 byte times (520 ns)
+on the downlink and 37 (298 ns) on the uplink, with its table and sessions
+answering at once, so a departure is late by at most 44 and 52 byte times.
 
-The excuse costs a frame that waits behind the frame on the wire and behind
-class 0 frames queued after it 8 + M byte times beyond their wire time. On
-the downlink one queued class 0 frame of up to 111 bytes (W = 193 byte
-times) still admits the frame behind it, and one of 112 bytes does not. On
-the uplink the limit is an inner frame of 161 bytes. These cases are among
-the reference model's vectors.
+The excuse ends at the frame on the wire, so a frame behind it is charged
+the wire time of the class 0 frames queued after that frame, the preamble
+of the first of them, the lateness of its prediction and the 3 byte times
+of the excuse. With a departure predicted exactly, one queued class 0
+frame of up to 156 bytes on the downlink (W = 238 byte times) still admits
+the frame behind it, and one of 157 bytes does not. On the uplink the limit
+is an inner frame of 214 bytes. A lateness of F - R - d lowers these
+limits by up to 44 and 52 bytes. These cases are among the reference
+model's vectors.
+
+t_pin is estimated early by R less the true receive path, and wire_start
+is late by up to 2.6 byte times. A class 0 frame whose last byte comes
+within that much of the first preamble byte of the frame ahead is
+therefore charged the whole wire time of that frame and refused. On the
+downlink that is within 6.2 byte times (50 ns) of it, as R is 16 byte
+times and the receive path at least 12.4.
 
 On the downlink a frame of a lower class does not start on N3 while a class
 0 frame is between its classification and the head of its ring. The class
@@ -1495,24 +1490,21 @@ be admitted with a wrong residence. Only a host that keeps clk_sram in reset
 that long by repeated requests can cause it. C0_LIMIT is given in ns (0 to
 65,535) and used in byte times, truncated.
 
-Each lane keeps the spans of its admitted class 0 frames in a queue of four
-(class0_excuse). Spans end in the order of admission and t_pin moves back
-only as noted below, so the head span is dropped once its span_end - M is
-not after the t_pin of the frame in the commit, one span per clk_core cycle,
-and only the head can then hold t_pin. A span that falls more than 16,384
-byte times behind now_bt is dropped too, before the wrapping compare could
-place it in the future. At most three spans are live at a new t_pin on the
-downlink (the frame on the wire, one queued 64-byte frame and the last
-admitted), and four on the uplink, whose shortest frames take 84 byte times
-on N6. A span pushed into a full queue drops the oldest, which can only
-shorten an excuse. A frame stamped while its lane is behind the wire can
-have a t_pin before that of the frame ahead, and the spans retired meanwhile
-can likewise only shorten its excuse. The queue is emptied by a transmit
-reset. The cell registers t_pin and the ended flag of the head, so the head
-settles within six clk_core cycles of a new t_pin and the excuse two cycles
-later. The admission step samples it after the meter's answer, which comes
-out of a pipeline of nine stages, so more than ten cycles after the frame
-enters the commit.
+Each lane keeps the last four wire reports of its port (class0_excuse).
+The excuse is registered four clk_core cycles after t_pin, and its largest
+value is kept while t_pin stays, so frames that start later cannot push
+the frame on the wire out of the four. The report of that frame reaches
+clk_core at most 15.6 byte times after its first preamble byte, which is
+before t_pin. The admission step samples the excuse after the meter's
+answer, which comes out of a pipeline of nine stages, so more than ten
+cycles after the frame enters the commit and more than 14 byte times after
+the report. A frame that enters the commit after four more frames have
+started, such as one stamped while its lane was behind the wire, finds no
+frame on the wire at its t_pin, which can only shorten its excuse. A
+report that falls more than 16,384 byte times behind now_bt is dropped,
+before the wrapping compare could place it in the future. A transmit reset
+empties the reports, because the frame that it cuts ends before its
+wire_end.
 
 A verdict is prompt, so that t_a + K changes nothing, when t_a is at most
 t_pin + F - K, which is t + 45 byte times on the downlink and t + 25 on the
@@ -1522,10 +1514,11 @@ class 3. A hold ends four clk_core cycles after its frame is released by
 the commit, whether the frame is sent or discarded (a miss, a blocked
 stream, a red meter, LATE or a receive error), so a discarded frame never
 holds the lower classes. The shortest G-PDU carries a 14-byte inner frame
-and has 76 bytes with its FCS, and the longest has 1,580. wire_free lies 1.2
-to 2.6 byte times after the true end, because the report reaches clk_core
-6.2 to 7.6 byte times after the frame's first byte and WIRE_TAIL takes 5
-byte times off.
+and has 76 bytes with its FCS, and the longest has 1,580. wire_start and
+wire_end lie 1.2 to 2.6 byte times after the true times, because the
+report reaches clk_core 6.2 to 7.6 byte times after the frame's first
+destination address byte, WIRE_LEAD adds 5 byte times to the preamble and
+WIRE_TAIL takes 5 byte times off the rest.
 
 9.4 Age Discard
 ===============

@@ -33,6 +33,9 @@ module egress_port
   input  logic [15:0] age_limit_us,
   output logic [2:0]  aged_count,
   output logic [15:0] wire_free,
+  output logic        wire_started,
+  output logic [15:0] wire_start,
+  output logic [15:0] wire_end,
   output logic        sent_valid,
   output logic [10:0] sent_bytes,
 
@@ -271,32 +274,38 @@ module egress_port
   end
 
   // --------------------------------------------------------------------------
-  // Wire occupancy of lower classes
+  // Wire occupancy
   // --------------------------------------------------------------------------
-  // The transmitter reports the bytes left of each lower-class frame as the
-  // MAC starts it. wire_free is when that frame and its gap will have
-  // ended, in core byte times. The report counts the bytes from the third
-  // on, is made as the first goes out and reaches clk_core 6.2 to 7.6 byte
-  // times later. WIRE_TAIL adds the first two bytes, the FCS and the gap,
-  // less 5 byte times for the crossing and the step of the time base, so
-  // that wire_free is never early.
+  // The transmitter reports the bytes left of each frame and reply as the
+  // MAC starts it. The report counts the bytes from the third on, is made as
+  // the first goes out and reaches clk_core 6.2 to 7.6 byte times later.
+  // WIRE_TAIL adds the first two bytes, the FCS and the gap, and WIRE_LEAD
+  // the preamble, each less 5 byte times for the crossing and the step of
+  // the time base, so that wire_start and wire_end are never early.
+  // wire_free is the end of the last lower-class frame or reply.
   localparam int WIRE_TAIL = 2 + 4 + 12 - 5;
+  localparam int WIRE_LEAD = 8 + 5;
 
-  logic        lower_report;
-  logic [10:0] lower_length;
+  logic        wire_report;
+  logic        wire_lower;
+  logic [10:0] wire_length;
   logic        wire_arrived;
+  logic        wire_lower_core;
   logic [10:0] wire_rest_core;
+  logic [15:0] wire_end_now;
 
-  report_sync #(.WIDTH(11)) sync_wire (
+  report_sync #(.WIDTH(12)) sync_wire (
     .src_clk    (clk_tx),
     .src_rst    (report_rst_tx),
-    .src_report (lower_report),
-    .src_value  (lower_length),
+    .src_report (wire_report),
+    .src_value  ({wire_lower, wire_length}),
     .dst_clk    (clk_core),
     .dst_rst    (rst_core),
     .dst_valid  (wire_arrived),
-    .dst_value  (wire_rest_core)
+    .dst_value  ({wire_lower_core, wire_rest_core})
   );
+
+  assign wire_end_now = now_bt + {5'd0, wire_rest_core} + 16'(WIRE_TAIL);
 
   // An old end is kept well behind the clock, not pulled up to it, so that
   // it never counts as a wait for a frame still in commit, and never looks
@@ -304,10 +313,19 @@ module egress_port
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core)
       wire_free <= '0;
-    else if (wire_arrived)
-      wire_free <= now_bt + {5'd0, wire_rest_core} + 16'(WIRE_TAIL);
+    else if (wire_arrived && wire_lower_core)
+      wire_free <= wire_end_now;
     else if ($signed(now_bt - wire_free) > 16'sd16384)
       wire_free <= now_bt - 16'd16384;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) wire_started <= 1'b0;
+    else          wire_started <= wire_arrived;
+
+  always_ff @(posedge clk_core) begin
+    wire_start <= now_bt - 16'(WIRE_LEAD);
+    wire_end   <= wire_end_now;
+  end
 
   // --------------------------------------------------------------------------
   // Transmit counting
@@ -456,8 +474,9 @@ module egress_port
     .age_limit          (age_limit_tx),
     .class0_hold        (class0_hold_tx),
     .aged_toggle        (aged_toggle),
-    .lower_report       (lower_report),
-    .lower_length       (lower_length),
+    .wire_report        (wire_report),
+    .wire_lower         (wire_lower),
+    .wire_length        (wire_length),
     .sent_done          (sent_done),
     .sent_length        (sent_length),
     .tx_valid           (tx_valid),

@@ -6,9 +6,8 @@ module dl_commit
   import upf_pkg::*;
   import dl_lane_pkg::*;
 #(
-  parameter int FIXED_BT      = 125,
-  parameter int RECEIVE_BT    = 25,
-  parameter int SPAN_EARLY_BT = 48,
+  parameter int FIXED_BT   = 125,
+  parameter int RECEIVE_BT = 25,
 
   // Idle-port latency from ADMIT to the first DA byte on TXD. The lane takes
   // 47 to 50 byte times to its first byte, and the register slice, preamble
@@ -48,6 +47,9 @@ module dl_commit
   input  logic [12:0]        limit_bt,
   input  logic [15:0]        now_bt,
   input  logic [15:0]        wire_free,
+  input  logic               wire_started,
+  input  logic [15:0]        wire_start,
+  input  logic [15:0]        wire_end,
   input  logic [10:0]        read_pointer [4],
 
   output logic               write_hold,
@@ -102,7 +104,7 @@ module dl_commit
   logic         yellow_over;
   logic [15:0]  t_pin;
   logic [15:0]  ready_time;
-  logic [15:0]  wire_start;
+  logic [15:0]  wire_floor;
   logic [15:0]  excuse_from;
   logic [15:0]  excuse;
   logic [15:0]  residence;
@@ -146,7 +148,7 @@ module dl_commit
       backlog_end <= '0;
       departure   <= '0;
       residence   <= '0;
-      wire_start  <= '0;
+      wire_floor  <= '0;
       excuse_from <= '0;
     end else begin
       if ($signed(backlog_end - now_bt) < 0)
@@ -221,13 +223,13 @@ module dl_commit
         // Class 0 departure prediction
         ADMIT: begin
           departure   <= $signed(backlog_floor - ready_time) > 0 ? backlog_floor : ready_time;
-          wire_start  <= wire_free + 16'd8;
+          wire_floor  <= wire_free + 16'd8;
           excuse_from <= excuse;
           state       <= WIRE_WAIT;
         end
 
         WIRE_WAIT: begin
-          if ($signed(wire_start - departure) > 0) departure <= wire_start;
+          if ($signed(wire_floor - departure) > 0) departure <= wire_floor;
           state <= MEASURE;
         end
 
@@ -269,16 +271,15 @@ module dl_commit
   end
 
   // Wait behind the frame on the wire at t_pin
-  class0_excuse #(.SPAN_EARLY_BT(SPAN_EARLY_BT)) class0_excuse (
+  class0_excuse class0_excuse (
     .clk,
     .rst,
     .clear       (egress_rst),
     .now_bt,
     .t_pin,
-    .wire_free,
-    .admit       (state == ADMIT_CHECK && residence < {3'b000, limit_bt}),
-    .departure,
-    .wire_time   ({5'd0, frame.length} + 16'(WIRE_EXTRA)),
+    .wire_started,
+    .wire_start,
+    .wire_end,
     .excuse_from (excuse)
   );
 

@@ -396,6 +396,9 @@ module dl_lane
   logic [7:0]  desc_read_pointer_core [4];
   logic        class0_done;
   logic [15:0] wire_free;
+  logic        wire_started;
+  logic [15:0] wire_start;
+  logic [15:0] wire_end;
 
   dl_commit #(.FIXED_BT(FIXED_NS / 8), .RECEIVE_BT(RECEIVE_NS / 8)) commit (
     .clk                (clk_core),
@@ -427,6 +430,9 @@ module dl_lane
     .limit_bt           (limit_bt),
     .now_bt             (now_bt),
     .wire_free          (wire_free),
+    .wire_started       (wire_started),
+    .wire_start         (wire_start),
+    .wire_end           (wire_end),
     .read_pointer       (read_pointer_core),
     .write_hold         (write_hold),
     .ring_we            (commit_we),
@@ -489,6 +495,9 @@ module dl_lane
     .age_limit_us,
     .aged_count,
     .wire_free,
+    .wire_started,
+    .wire_start,
+    .wire_end,
     .sent_valid,
     .sent_bytes,
     .reply_valid,

@@ -32,8 +32,9 @@ module dl_tx
   input  logic [15:0]   age_limit,
   input  logic          class0_hold,
   output logic [3:0]    aged_toggle,
-  output logic          lower_report,
-  output logic [10:0]   lower_length,
+  output logic          wire_report,
+  output logic          wire_lower,
+  output logic [10:0]   wire_length,
   output logic          sent_done,
   output logic [10:0]   sent_length,
 
@@ -338,7 +339,7 @@ module dl_tx
       final_byte     <= 1'b0;
       byte_index     <= '0;
       lead_bytes     <= '0;
-      lower_report   <= 1'b0;
+      wire_report    <= 1'b0;
     end else begin
       inflight   <= ring_re || reply_re;
       slots_used <= slots_used + {2'd0, ring_re || reply_re} - {2'd0, word_done};
@@ -414,16 +415,16 @@ module dl_tx
         byte_index <= tx_reply ? 2'd0 : 2'(SKIP_BYTES);
       end
 
-      // Wire report of a lower-class frame
+      // Wire report of every frame and reply
       // The register slice before the MAC holds two bytes, so the third byte
       // is taken as the MAC sends the first. The bytes left from there time
       // the end of the frame for the class 0 admission. A frame under 60
       // bytes is counted with the padding that the MAC adds.
-      lower_report <= 1'b0;
+      wire_report <= 1'b0;
       if (accept && lead_bytes != 2'd3) begin
         lead_bytes <= lead_bytes + 1'b1;
-        if (lead_bytes == 2'd2 && (tx_class != 2'd0 || tx_reply))
-          lower_report <= 1'b1;
+        if (lead_bytes == 2'd2)
+          wire_report <= 1'b1;
       end
 
       if (accept) begin
@@ -449,8 +450,9 @@ module dl_tx
   assign sent_done = accept && tx_last;
 
   always_ff @(posedge clk) begin
-    sent_length  <= frame_bytes;
-    lower_length <= bytes_left > 11'd58 ? bytes_left : 11'd58;
+    sent_length <= frame_bytes;
+    wire_length <= bytes_left > 11'd58 ? bytes_left : 11'd58;
+    wire_lower  <= tx_class != 2'd0 || tx_reply;
   end
 
   // Reply words have prefetch slots of their own, so that no select sits

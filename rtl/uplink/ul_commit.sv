@@ -7,9 +7,8 @@ module ul_commit
   import dl_lane_pkg::*;
   import ul_lane_pkg::*;
 #(
-  parameter int FIXED_BT      = 125,
-  parameter int RECEIVE_BT    = 32,
-  parameter int SPAN_EARLY_BT = 56,
+  parameter int FIXED_BT   = 125,
+  parameter int RECEIVE_BT = 32,
 
   // Idle-port latency from the admission step to the first DA byte on TXD,
   // as on the downlink, whose egress is the same
@@ -42,6 +41,9 @@ module ul_commit
   input  logic [15:0] now_us,
   input  logic [15:0] now_bt,
   input  logic [15:0] wire_free,
+  input  logic        wire_started,
+  input  logic [15:0] wire_start,
+  input  logic [15:0] wire_end,
   input  logic [10:0] read_pointer [4],
 
   output logic        desc_we,
@@ -235,16 +237,15 @@ module ul_commit
   end
 
   // Wait behind the frame on the wire at t_pin
-  class0_excuse #(.SPAN_EARLY_BT(SPAN_EARLY_BT)) class0_excuse (
+  class0_excuse class0_excuse (
     .clk,
     .rst,
     .clear       (egress_rst),
     .now_bt,
     .t_pin,
-    .wire_free,
-    .admit       (state == LIMIT && residence < limit_bt),
-    .departure,
-    .wire_time,
+    .wire_started,
+    .wire_start,
+    .wire_end,
     .excuse_from (excuse)
   );
 

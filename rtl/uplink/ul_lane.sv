@@ -233,6 +233,9 @@ module ul_lane
   logic [8:0]  desc_addr;
   descriptor_t desc_data;
   logic [15:0] wire_free;
+  logic        wire_started;
+  logic [15:0] wire_start;
+  logic [15:0] wire_end;
   logic        class0_done;
 
   ul_commit #(.FIXED_BT(FIXED_NS / 8), .RECEIVE_BT(RECEIVE_NS / 8)) commit (
@@ -259,6 +262,9 @@ module ul_lane
     .now_us             (now_us),
     .now_bt             (now_bt),
     .wire_free          (wire_free),
+    .wire_started       (wire_started),
+    .wire_start         (wire_start),
+    .wire_end           (wire_end),
     .read_pointer       (read_pointer),
     .desc_we            (desc_we),
     .desc_addr          (desc_addr),

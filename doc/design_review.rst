@@ -15,14 +15,17 @@ second review of the same plan, and DR-17 to DR-19 from the interface
 budgets of the Specification. The uplink departs from the plan in its reply
 queue, its echo identification, its hold of the receive lane during the
 session read, its ring test before writing and its unit-local resets, so the
-changed plan was reviewed again, by a reviewer given only the requirements
+changed plan was reviewed again, in a review given only the requirements
 and that plan. DR-20 to DR-30 come from that review. DR-31 to DR-33 come from
 directed simulations of stream commands across domain resets, run against
 the Specification on the RTL, and DR-34 to DR-43 from a review of the class
-0 holds and admission of section 9.3 of the Specification, by a reviewer given
+0 holds and admission of section 9.3 of the Specification, in a review given
 only the requirements and that section. DR-44 and DR-45 come from directed
 simulations of resets during the table clear and of the quad-SPI read
-budget, run against the Specification on the RTL. Severity is high
+budget, run against the Specification on the RTL, DR-46 to DR-49 from
+simulations of the receive MACs and a netlist check of the resets, and
+DR-50 from class 0 pairs swept across the start of the frame ahead on the
+wire, run against the requirements on the RTL. Severity is high
 where a requirement fails in normal operation and medium where it fails at a
 limit or in a corner.
 
@@ -238,12 +241,12 @@ DR-40   The downlink hold starts at word 3, and a   medium    Lower-class picks 
         late by as much.                                      (section 9.3). The uplink lane does   class0_lag
                                                               the same for the counter clear and
                                                               its full queues.
-DR-41   A 60-byte class 0 frame whose last byte     high      The admission keeps the predicted     model vectors pair-*,
-        comes 200 byte times after that of a                  span of each admitted class 0 frame   queued-* (make model-test),
-        1,518-byte class 0 frame waits only behind            and counts the residence from the     unit targets lane-unit
-        that frame, which is on the wire, yet its             end of the frame of any class on the  (class 0 frame behind a long
-        residence is counted as 1,525 byte times              wire at t_pin (section 9.3), in a     class 0 frame) and
-        and it is refused as LATE. Every class 0              cell shared by both lanes.            uplink-unit (class 0
+DR-41   A 60-byte class 0 frame whose last byte     high      The admission counts the residence    model vectors pair-*,
+        comes 200 byte times after that of a                  from the end of the frame of any      queued-* (make model-test),
+        1,518-byte class 0 frame waits only behind            class on the wire at t_pin (section   unit targets lane-unit
+        that frame, which is on the wire, yet its             9.3), in a cell shared by both        (class 0 frame behind a long
+        residence is counted as 1,525 byte times              lanes.                                class 0 frame) and
+        and it is refused as LATE. Every class 0                                                    uplink-unit (class 0
         frame ending between about 117 and 1,475                                                    admission), top-level
         byte times after the long one is lost.                                                      class0_behind and
                                                                                                     uplink_class0_behind
@@ -303,6 +306,14 @@ DR-49   The RESET_REQUEST read-back is the OR of    medium    The reset controll
         synchronizer, so it can read 0 as a bit               edge, with no added latency.
         moves from one to the other, and the host
         goes on before its reset.
+DR-50   A class 0 frame whose last byte comes just  high      The transmitter reports the start     top-level tests
+        after the frame ahead has started on the              and end of every frame and reply it   class0_onwire and
+        wire is refused as LATE, 14 to 200 ns                 sends, and the excuse ends at the     uplink_class0_onwire, model
+        after it on the downlink and up to 375 ns             last reported frame that started at   vectors pair-* (make
+        on the uplink. The excuse looked for the              or before t_pin (Specification 9.3).  model-test), unit targets
+        predicted span of the frame ahead, which                                                    lane-unit and uplink-unit
+        starts up to 44 and 52 byte times after                                                     (wire report times)
+        the true start.
 ======  ==========================================  ========  ====================================  ============================
 
 ======================================================================

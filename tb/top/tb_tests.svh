@@ -1026,6 +1026,7 @@
       "sram_reset":      fork test_sram_reset(); join
       "qspi_burst":      fork test_qspi_burst(); join
       "class0_behind":   fork test_class0_behind(); join
+      "class0_onwire":   fork test_class0_onwire(); join
       "class0_lag":      fork test_class0_lag(); join
       "resets":          fork test_resets(); join
       "clock_loss":      fork test_clock_loss(); join
@@ -1040,6 +1041,7 @@
       "uplink_smoke", "uplink_drops", "uplink_max_burst", "uplink_class0", "uplink_replies",
       "uplink_sessions", "bidirectional", "uplink_class0_behind":
                          fork run_uplink(name); join
+      "uplink_class0_onwire": fork run_uplink(name); join
 `ifdef TB_MORE_TESTS
       "register_map":     fork test_register_map(); join
       "uplink_registers": fork test_uplink_registers(); join

@@ -30,11 +30,15 @@
   realtime pin_reset_from[$];
   realtime pin_reset_until[$];
 
-  // Results of the last check
+  // Class 0 frames that the test judges itself when refused
+  bit      pin_may_refuse[int];
+
+  // Results of the last check, with the residence of each carried frame
   int      pin_carried;
   int      pin_refused;
   int      pin_excused;
   realtime pin_largest;
+  realtime pin_residence[int];
 
   // TX_CTL carries TX_EN on both edges while TX_ER is low, so its level
   // spans a frame from the first preamble byte to the last FCS byte. The
@@ -65,6 +69,7 @@
     end
     pin_class0.delete();
     pin_class.delete();
+    pin_may_refuse.delete();
     pin_reset_from.delete();
     pin_reset_until.delete();
     pin_watch = 1;
@@ -89,6 +94,13 @@
   function automatic int pin_span(int port, realtime at, bit with_gap);
     for (int i = 0; i < pin_fall[port].size(); i++)
       if (pin_rise[port][i] <= at && at <= pin_fall[port][i] + (with_gap ? PIN_GAP_NS : 0.0)) return i;
+    return -1;
+  endfunction
+
+  // TX_CTL span of a frame decoded on a port, or -1
+  function automatic int pin_out_span(int port, int serial);
+    foreach (pin_out_serial[port][i])
+      if (pin_out_serial[port][i] == serial) return pin_span(port, pin_out_first[port][i], 0);
     return -1;
   endfunction
 
@@ -119,6 +131,7 @@
     pin_refused = 0;
     pin_excused = 0;
     pin_largest = 0;
+    pin_residence.delete();
     if (pin_fall[port].size() != pin_out_first[port].size())
       fail($sformatf("port %0d: %0d TX_CTL spans and %0d decoded frames", port,
                      pin_fall[port].size(), pin_out_first[port].size()));
@@ -135,8 +148,9 @@
       if (out < 0) begin
         pin_refused++;
         if (pin_in_reset(frame, lag_ns)) pin_excused++;
-        else fail($sformatf("class 0 %s in at %0.1f ns did not leave on port %0d", frame.describe(),
-                            frame.t_last, port));
+        else if (!pin_may_refuse.exists(frame.serial))
+          fail($sformatf("class 0 %s in at %0.1f ns did not leave on port %0d", frame.describe(),
+                         frame.t_last, port));
         continue;
       end
 
@@ -154,6 +168,7 @@
       ahead = pin_span(port, frame.t_last, 1);
       if (ahead >= 0 && ahead != span) start = pin_fall[port][ahead] + PIN_GAP_NS;
       residence = leave - start;
+      pin_residence[frame.serial] = residence;
       pin_carried++;
       if (residence > pin_largest) pin_largest = residence;
       if (residence >= PIN_LIMIT_NS)
@@ -255,6 +270,154 @@
     reg_read(port_reg(4, PORT_DROPS + 4 * DROP_LATE), late);
     note($sformatf("N3 port 0 LATE count %0d", late));
     pin_check(0, 0.0, 0);
+  endtask
+
+  // ==========================================================================
+  // class0_onwire and uplink_class0_onwire
+  // ==========================================================================
+  // A 1,522-byte class 0 frame, g idle bytes, a 64-byte frame of the same
+  // stream and 20 us of idle, for g from 12 to 75, on lane 1 alone or with
+  // +lanes=4 on every lane, each with a stream and meter of its own. The
+  // uplink sends G-PDUs of one class 0 flow with inner frames of 1,518 and
+  // 14 bytes, the flow of session n on lane n. The short frame's last byte
+  // on RXD (B) moves across the long frame's first preamble byte on TXD
+  // (A). A short frame ending after A waits only behind the frame on the
+  // wire, so it must be carried, and one ending before A may be refused.
+  localparam int ONWIRE_IDLE = 2500;
+
+  // The lane estimates t_pin from the time at which it takes the last word,
+  // which can fall a few byte times early. A short frame ending within this
+  // after A is therefore reported and not failed.
+  localparam realtime ONWIRE_MARGIN_NS = 64.0;
+
+  // Gaps run in the short set as well as every third one. On the downlink B
+  // passes A near g = 20. On the uplink B lies about 260 ns after A at
+  // g = 12, so the smallest gaps come nearest.
+  localparam int ONWIRE_NEAR_FIRST = 18;
+  localparam int ONWIRE_NEAR_LAST  = 23;
+  localparam int UPLINK_NEAR_FIRST = 12;
+  localparam int UPLINK_NEAR_LAST  = 14;
+
+  tb_frame onwire_long  [4][$];
+  tb_frame onwire_short [4][$];
+  int      onwire_gaps  [$];
+
+  function automatic bit onwire_every_lane();
+    return arg_int("lanes", long_run ? 4 : 1) >= 4;
+  endfunction
+
+  function automatic bit onwire_lane(int lane);
+    return onwire_every_lane() || lane == 1;
+  endfunction
+
+  // Every gap with +long, otherwise every third and those near the crossing
+  function automatic void onwire_send(bit uplink);
+    int near_first = uplink ? UPLINK_NEAR_FIRST : ONWIRE_NEAR_FIRST;
+    int near_last  = uplink ? UPLINK_NEAR_LAST : ONWIRE_NEAR_LAST;
+    onwire_gaps.delete();
+    for (int gap = 12; gap <= 75; gap++)
+      if (long_run || (gap - 12) % 3 == 0 || (gap >= near_first && gap <= near_last))
+        onwire_gaps.push_back(gap);
+
+    for (int lane = 0; lane < 4; lane++) begin
+      onwire_long[lane].delete();
+      onwire_short[lane].delete();
+      if (!onwire_lane(lane)) continue;
+      foreach (onwire_gaps[i]) begin
+        stream_t stream = streams[stream_of_class(0, onwire_every_lane() ? lane : 0)];
+        tb_frame first  = uplink ? ul_gpdu(lane, lane, 0, 1518) : sb_frame(lane, stream, 1522);
+        tb_frame second = uplink ? ul_gpdu(lane, lane, 0, 14, onwire_gaps[i]) :
+                                   sb_frame(lane, stream, 64, onwire_gaps[i]);
+        if (i > 0) first.gap = ONWIRE_IDLE;
+        pin_sent(first, 0);
+        pin_sent(second, 0);
+        pin_may_refuse[second.serial] = 1;
+        onwire_long[lane].push_back(first);
+        onwire_short[lane].push_back(second);
+        if (uplink) begin
+          ul_send(first);
+          ul_send(second);
+        end else begin
+          sb_send(first);
+          sb_send(second);
+        end
+      end
+    end
+    note($sformatf("%0d pairs a lane, gaps %0d to %0d", onwire_gaps.size(), onwire_gaps[0],
+                   onwire_gaps[$]));
+  endfunction
+
+  // One line per pair, then the rule after A and the LATE count
+  function automatic void onwire_report(int lane, int port, logic [31:0] late);
+    int pairs   = 0;
+    int refused = 0;
+    int counts[3][2];
+    for (int side = 0; side < 3; side++) counts[side] = '{0, 0};
+
+    foreach (onwire_long[lane][i]) begin
+      tb_frame first   = onwire_long[lane][i];
+      tb_frame second  = onwire_short[lane][i];
+      int      span    = pin_out_span(port, first.serial);
+      bit      carried = pin_residence.exists(second.serial);
+      int      side;
+      realtime after;
+      if (!carried) refused++;
+      if (span < 0) begin
+        note($sformatf("port %0d g %2d: long frame refused, short frame %s", port, onwire_gaps[i],
+                       carried ? "carried" : "refused"));
+        continue;
+      end
+
+      pairs++;
+      after = second.t_last - pin_rise[port][span];
+      side  = (after < 0.0) ? 0 : (after <= ONWIRE_MARGIN_NS) ? 1 : 2;
+      counts[side][carried]++;
+      note($sformatf("port %0d g %2d: B - A %7.1f ns, %s", port, onwire_gaps[i], after,
+                     carried ? $sformatf("carried, residence %0.1f ns", pin_residence[second.serial]) :
+                               "refused"));
+      if (side == 2 && !carried)
+        fail($sformatf("port %0d g %0d: short frame %0d ended %0.1f ns after the long frame's first preamble byte on TXD and was refused",
+                       port, onwire_gaps[i], second.serial, after));
+    end
+
+    note($sformatf("port %0d: %0d pairs, short frames carried and refused %0d and %0d before A, %0d and %0d within %0.0f ns after, %0d and %0d later, LATE count %0d",
+                   port, pairs, counts[0][1], counts[0][0], counts[1][1], counts[1][0],
+                   ONWIRE_MARGIN_NS, counts[2][1], counts[2][0], late));
+    if (pairs == 0) fail($sformatf("port %0d: no long frame left", port));
+    if (late != 32'(refused))
+      fail($sformatf("port %0d: LATE count %0d for %0d refused short frames", port, late, refused));
+  endfunction
+
+  task automatic onwire_check(bit uplink);
+    for (int lane = 0; lane < 4; lane++) begin
+      int          port = uplink ? lane : 4 + lane;
+      logic [31:0] late;
+      if (!onwire_lane(lane)) continue;
+      reg_read(port_reg(uplink ? 4 + lane : lane,
+                        (uplink ? PORT_DROPS : N6_DROPS) + 4 * DROP_LATE), late);
+      pin_check(port, 0.0, 0);
+      onwire_report(lane, port, late);
+    end
+  endtask
+
+  task automatic test_class0_onwire();
+    int count = onwire_every_lane() ? 32 : 8;
+    setup_card(count, 16, count, 8'h80);
+    sb_allow_shed = 1;
+    pin_begin();
+    onwire_send(0);
+    finish_traffic(40, count);
+    onwire_check(0);
+  endtask
+
+  task automatic test_uplink_class0_onwire();
+    ul_allow_shed = 1;
+    ul_quiet_us   = 40;
+    pin_begin();
+    onwire_send(1);
+    wait_sent();
+    #20000;
+    onwire_check(1);
   endtask
 
   // ==========================================================================

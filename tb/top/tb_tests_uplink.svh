@@ -117,6 +117,7 @@
       "uplink_sessions":  test_uplink_sessions();
       "bidirectional":    test_bidirectional();
       "uplink_class0_behind": test_uplink_class0_behind();
+      "uplink_class0_onwire": fork test_uplink_class0_onwire(); join
       default:            fail({"no uplink test named ", name});
     endcase
 

@@ -76,7 +76,8 @@ module dl_regs
   logic        counter_hit;
   logic [3:0]  counter_slot;
   logic        access;
-  logic [31:0] config_value;
+  logic [31:0] n6_config;
+  logic [31:0] n3_config;
 
   assign n6_hit = rb_addr[23:8] == N6_BLOCK && !rb_addr[7];
   assign n3_hit = rb_addr[23:8] == N3_BLOCK && !rb_addr[7];
@@ -107,7 +108,8 @@ module dl_regs
   logic [5:0]  host_offset;
   logic [4:0]  host_address;
   logic [31:0] host_wdata;
-  logic [31:0] host_config;
+  logic [31:0] host_n6_config;
+  logic [31:0] host_n3_config;
   logic        host_write;
   logic        read_host;
   logic        host_swept;
@@ -129,7 +131,8 @@ module dl_regs
       host_offset  <= '0;
       host_address <= '0;
       host_wdata   <= '0;
-      host_config  <= '0;
+      host_n6_config <= '0;
+      host_n3_config <= '0;
       host_swept   <= 1'b0;
     end else begin
       host <= access;
@@ -142,7 +145,8 @@ module dl_regs
         host_offset  <= offset;
         host_address <= {n3_hit, counter_slot};
         host_wdata   <= rb_wdata;
-        host_config  <= config_value;
+        host_n6_config <= n6_config;
+        host_n3_config <= n3_config;
       end
     end
   end
@@ -374,29 +378,31 @@ module dl_regs
   // --------------------------------------------------------------------------
   // Read back
   // --------------------------------------------------------------------------
+  // Each block's value is selected by the offset alone and the block by the
+  // registered hit, so that the block address compare stays out of the mux.
   always_comb begin
-    config_value = '0;
-    if (n6_hit) begin
-      if (offset == 6'h00) config_value = {16'd0, pcp_class};
-      if (offset == 6'h03) config_value = {16'd0, ul_limit_ns};
-      for (int c = 0; c < 4; c++) begin
-        if (offset == 6'(4 + 2*c)) config_value = {21'd0, ul_green_limit[c]};
-        if (offset == 6'(5 + 2*c)) config_value = {21'd0, ul_yellow_limit[c]};
-      end
+    n6_config = '0;
+    if (offset == 6'h00) n6_config = {16'd0, pcp_class};
+    if (offset == 6'h03) n6_config = {16'd0, ul_limit_ns};
+    for (int c = 0; c < 4; c++) begin
+      if (offset == 6'(4 + 2*c)) n6_config = {21'd0, ul_green_limit[c]};
+      if (offset == 6'(5 + 2*c)) n6_config = {21'd0, ul_yellow_limit[c]};
     end
-    if (n3_hit) begin
-      case (offset)
-        6'h00:   config_value = {16'd0, port_mac[47:32]};
-        6'h01:   config_value = port_mac[31:0];
-        6'h02:   config_value = port_ipv4;
-        6'h03:   config_value = {16'd0, limit_ns};
-        6'h0C:   config_value = {sequence_number, identification};
-        default: ;
-      endcase
-      for (int c = 0; c < 4; c++) begin
-        if (offset == 6'(4 + 2*c)) config_value = {21'd0, green_limit[c]};
-        if (offset == 6'(5 + 2*c)) config_value = {21'd0, yellow_limit[c]};
-      end
+  end
+
+  always_comb begin
+    n3_config = '0;
+    case (offset)
+      6'h00:   n3_config = {16'd0, port_mac[47:32]};
+      6'h01:   n3_config = port_mac[31:0];
+      6'h02:   n3_config = port_ipv4;
+      6'h03:   n3_config = {16'd0, limit_ns};
+      6'h0C:   n3_config = {sequence_number, identification};
+      default: ;
+    endcase
+    for (int c = 0; c < 4; c++) begin
+      if (offset == 6'(4 + 2*c)) n3_config = {21'd0, green_limit[c]};
+      if (offset == 6'(5 + 2*c)) n3_config = {21'd0, yellow_limit[c]};
     end
   end
 
@@ -406,7 +412,10 @@ module dl_regs
       rb_rdata <= '0;
     end else begin
       rb_ack <= read_host;
-      if (read_host) rb_rdata <= !host_counter ? host_config : host_swept ? '0 : read_word;
+      if (read_host)
+        rb_rdata <= host_counter ? (host_swept ? '0 : read_word) :
+                    host_n6      ? host_n6_config :
+                    host_n3      ? host_n3_config : '0;
     end
   end
 

@@ -86,7 +86,6 @@ void Card::reset() {
   sessions_.assign(kSessions, Session{});
   peers_.fill(Peer{});
   ports_.fill(PortConfig{});
-  for (int lane = 0; lane < kLanes; ++lane) ports_[n6_port(lane)].span_early_ns = kSpanEarlyN6Ns;
   port_counters_.fill(PortCounters{});
   ident_.fill(0);
   sequence_.fill(0);
@@ -136,14 +135,16 @@ uint64_t Card::wire_ns(bool uplink, size_t length) {
   return 8 * (uint64_t(length) + 82);
 }
 
-uint64_t Card::class0_excuse(const PortConfig& port, const EgressView& egress) {
+// Frames start one after another, so the last one reported to start at or
+// before t_pin is the frame on the wire then, unless it has already ended.
+uint64_t Card::class0_excuse(const EgressView& egress) {
+  const WireSpan* on_wire = nullptr;
+  for (const WireSpan& frame : egress.wire_frames)
+    if (frame.start_ns <= egress.last_byte_ns) on_wire = &frame;
+
   uint64_t from = egress.last_byte_ns;
-  if (egress.wire_free_ns > kWireLateNs)
-    from = std::max(from, egress.wire_free_ns - kWireLateNs);
-  for (const WireSpan& span : egress.class0_spans) {
-    uint64_t end = span.end_ns > port.span_early_ns ? span.end_ns - port.span_early_ns : 0;
-    if (span.start_ns <= egress.last_byte_ns && end > egress.last_byte_ns) from = std::max(from, end);
-  }
+  if (on_wire && on_wire->end_ns > kWireLateNs)
+    from = std::max(from, on_wire->end_ns - kWireLateNs);
   return from;
 }
 
@@ -154,7 +155,7 @@ bool Card::class0_admit(const PortConfig& port, const EgressView& egress, uint64
   uint64_t ready = std::max(egress.last_byte_ns + port.fixed_latency_ns,
                             egress.verdict_ns + kVerdictLatencyNs);
   uint64_t departure = std::max({ready, egress.backlog_end_ns, egress.wire_free_ns + kWireFreeNs});
-  uint64_t residence = departure - class0_excuse(port, egress);
+  uint64_t residence = departure - class0_excuse(egress);
   if (departure_ns) *departure_ns = departure;
   if (residence >= port.residence_limit_ns / 8 * 8) return false;
   if (backlog_end_ns) *backlog_end_ns = departure + wire_ns;

@@ -35,14 +35,11 @@ constexpr int      kReplySlots = 2;     // reply frames an N3 egress holds
 constexpr uint32_t kCounterBase = 0x80000;
 
 // Class 0 admission in ns: latency from the verdict to the first TXD byte
-// (K), the wait after a lower-class frame ends, the most by which wire_free
-// is reported late, and how early a predicted class 0 span is taken to end
-// on N3 (downlink) and N6 (uplink)
+// (K), the wait after a lower-class frame ends, and the most by which a wire
+// report is late
 constexpr uint64_t kVerdictLatencyNs  = 512;
 constexpr uint64_t kWireFreeNs        = 64;
 constexpr uint64_t kWireLateNs        = 24;
-constexpr uint32_t kSpanEarlyN3Ns     = 384;
-constexpr uint32_t kSpanEarlyN6Ns     = 448;
 
 // Ports 0..3 are the N6 side of lanes 0..3, ports 4..7 the N3 side
 constexpr int n6_port(int lane) { return lane; }
@@ -275,7 +272,6 @@ struct PortConfig {
   std::array<uint32_t, kClasses> yellow_words{{768, 768, 768, 768}};
   uint32_t residence_limit_ns = 2000;
   uint32_t fixed_latency_ns   = 1000;   // class 0 admission, set from the RTL
-  uint32_t span_early_ns      = kSpanEarlyN3Ns;
 };
 
 struct PortCounters {
@@ -299,8 +295,8 @@ uint16_t ipv4_checksum(const uint8_t* header, size_t length);
 // Frame-level model
 // ============================================================================
 
-// Predicted wire time of an admitted class 0 frame, from its first preamble
-// byte to the end of its gap
+// Frame or reply on the wire as the transmitter reports it, from its first
+// preamble byte to the end of its gap
 struct WireSpan {
   uint64_t start_ns = 0;
   uint64_t end_ns   = 0;
@@ -314,7 +310,7 @@ struct EgressView {
   uint64_t backlog_end_ns   = 0;   // departure of the class 0 bytes queued ahead
   uint64_t wire_free_ns     = 0;   // end of a lower-class frame on the wire, 0 for none
   int      reply_slots_free = kReplySlots;
-  std::vector<WireSpan> class0_spans;   // admitted class 0 frames, oldest first
+  std::vector<WireSpan> wire_frames;   // reported frames of any class, in start order
 };
 
 // Steps of the uplink checks up to the inner length, without side effects
@@ -392,10 +388,10 @@ class Card {
 
   // Time from which the residence is counted: t_pin, or the end of the frame
   // on the wire at t_pin, by a bound that is never late
-  static uint64_t class0_excuse(const PortConfig& port, const EgressView& egress);
+  static uint64_t class0_excuse(const EgressView& egress);
 
-  // Span of an admitted class 0 frame
-  static WireSpan class0_span(uint64_t departure_ns, uint64_t wire_ns) {
+  // Wire time of a class 0 frame that leaves at its predicted departure
+  static WireSpan class0_wire(uint64_t departure_ns, uint64_t wire_ns) {
     return {departure_ns - kWireFreeNs, departure_ns + wire_ns - kWireFreeNs};
   }
 

@@ -1,6 +1,7 @@
 // ============================================================================
 // test_model.cpp : reference model checks against oracle vectors
 // ============================================================================
+#include <algorithm>
 #include <cstdint>
 #include <cstdio>
 #include <fstream>
@@ -443,12 +444,14 @@ void test_frames(const std::string& directory) {
 // ============================================================================
 
 // Frames offered in order to one port, each admitted one queued behind the
-// ones before it, against the oracle's verdicts and departures
+// ones before it and sent at its predicted departure, against the oracle's
+// verdicts and departures. The lower-class frame of a line is reported
+// among them in start order.
 void test_admission(const std::string& directory) {
   PortConfig port;
   bool uplink = false;
   uint64_t backlog = 0;
-  std::vector<WireSpan> spans;
+  std::vector<WireSpan> sent;
   std::string name;
   int cases = 0;
 
@@ -463,18 +466,17 @@ void test_admission(const std::string& directory) {
       uplink = direction == "uplink";
       port = PortConfig();
       port.residence_limit_ns = limit;
-      port.span_early_ns = uplink ? kSpanEarlyN6Ns : kSpanEarlyN3Ns;
       backlog = 0;
-      spans.clear();
+      sent.clear();
       ++cases;
       continue;
     }
 
     size_t length = 0;
-    uint64_t last_byte = 0, verdict = 0, wire_free = 0, expected_departure = 0;
+    uint64_t last_byte = 0, verdict = 0, wire_start = 0, wire_free = 0, expected_departure = 0;
     std::string reason;
-    if (kind != "frame" || !(fields >> length >> last_byte >> verdict >> wire_free >> reason >>
-                             expected_departure)) {
+    if (kind != "frame" || !(fields >> length >> last_byte >> verdict >> wire_start >> wire_free >>
+                             reason >> expected_departure)) {
       check(false, "admission parse", line);
       continue;
     }
@@ -483,7 +485,12 @@ void test_admission(const std::string& directory) {
     egress.verdict_ns = verdict;
     egress.wire_free_ns = wire_free;
     egress.backlog_end_ns = backlog;
-    egress.class0_spans = spans;
+    egress.wire_frames = sent;
+    if (wire_free != 0) {
+      auto later = std::find_if(egress.wire_frames.begin(), egress.wire_frames.end(),
+                                [&](const WireSpan& frame) { return frame.start_ns > wire_start; });
+      egress.wire_frames.insert(later, WireSpan{wire_start, wire_free});
+    }
     uint64_t departure = 0, backlog_end = 0;
     uint64_t wire = Card::wire_ns(uplink, length);
     bool admitted = Card::class0_admit(port, egress, wire, &departure, &backlog_end);
@@ -494,7 +501,7 @@ void test_admission(const std::string& directory) {
     if (admitted) {
       check(backlog_end == departure + wire, name + " backlog end");
       backlog = backlog_end;
-      spans.push_back(Card::class0_span(departure, wire));
+      sent.push_back(Card::class0_wire(departure, wire));
     }
   }
   check(cases > 0, "admission cases");

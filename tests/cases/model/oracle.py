@@ -123,7 +123,7 @@ def n6_frame(mac, vid, pcp, length, seed=0, tpid=0x8100):
 VERDICT_LATENCY_NS = 512
 WIRE_FREE_NS = 64
 WIRE_LATE_NS = 24
-SPAN_EARLY_NS = {False: 384, True: 448}
+PREAMBLE_NS = 64
 
 
 def wire_time(uplink, length):
@@ -133,29 +133,31 @@ def wire_time(uplink, length):
 
 
 class Port:
-    """One egress port as class 0 admission sees it, in ns."""
+    """One egress port as class 0 admission sees it, in ns. An admitted frame
+    goes on the wire at its predicted departure and is reported exactly."""
 
     def __init__(self, uplink, limit):
         self.uplink = uplink
         self.limit = limit // 8 * 8
-        self.early = SPAN_EARLY_NS[uplink]
         self.backlog = 0
-        self.spans = []
+        self.wire = []
 
-    def offer(self, length, last_byte, verdict, wire_free):
+    def excuse(self, last_byte, lower):
+        frames = sorted(self.wire + lower)
+        started = [end for start, end in frames if start <= last_byte]
+        return max(last_byte, started[-1] - WIRE_LATE_NS) if started else last_byte
+
+    def offer(self, length, last_byte, verdict, wire_start, wire_free):
         departure = max(last_byte + FIXED_LATENCY_NS, verdict + VERDICT_LATENCY_NS, self.backlog)
-        excused_to = last_byte
+        lower = []
         if wire_free:
             departure = max(departure, wire_free + WIRE_FREE_NS)
-            excused_to = max(excused_to, wire_free - WIRE_LATE_NS)
-        for start, end in self.spans:
-            if start <= last_byte < end - self.early:
-                excused_to = max(excused_to, end - self.early)
-        if departure - excused_to >= self.limit:
+            lower = [(wire_start, wire_free)]
+        if departure - self.excuse(last_byte, lower) >= self.limit:
             return "LATE", departure
         wire = wire_time(self.uplink, length)
         self.backlog = departure + wire
-        self.spans.append((departure - 64, departure + wire - 64))
+        self.wire.append((departure - PREAMBLE_NS, departure + wire - PREAMBLE_NS))
         return "NONE", departure
 
 
@@ -165,44 +167,56 @@ def write_admission(path):
     def run(name, uplink, frames, limit=RESIDENCE_NS):
         port = Port(uplink, limit)
         lines.append(f"case {name} {'uplink' if uplink else 'downlink'} {limit}")
-        for length, last_byte, verdict, wire_free in frames:
-            reason, departure = port.offer(length, last_byte, verdict, wire_free)
-            lines.append(f"frame {length} {last_byte} {verdict} {wire_free} {reason} {departure}")
+        for length, last_byte, verdict, wire_start, wire_free in frames:
+            reason, departure = port.offer(length, last_byte, verdict, wire_start, wire_free)
+            lines.append(f"frame {length} {last_byte} {verdict} {wire_start} {wire_free} {reason} "
+                         f"{departure}")
 
     # Back-to-back bursts on an idle port, with a prompt verdict
-    for uplink, length in ((False, 60), (False, 1518), (True, 14), (True, 60), (True, 1518)):
+    for uplink, length, count in ((False, 60, 40), (False, 1518, 60), (True, 14, 12),
+                                  (True, 60, 12), (True, 1518, 12)):
         gap = 8 * (length + (58 + 4 + 20 if uplink else 4 + 20))
         run(f"burst-{length}", uplink,
-            [(length, 100000 + k * gap, 100000 + k * gap + 300, 0) for k in range(12)])
+            [(length, 100000 + k * gap, 100000 + k * gap + 300, 0, 0) for k in range(count)])
 
     # A short frame behind a long class 0 frame on the wire. The long frame
-    # starts about 1 us after its last byte and holds the wire for 12.6 us.
-    for offset in (2600, 4000, 6000, 8700, 12000, 13700):
+    # starts its preamble 936 ns after its last byte and holds the wire for
+    # 12.8 us. A short frame that ends before that preamble is charged the
+    # whole of it.
+    for offset in (928, 936, 944, 2600, 4000, 6000, 8700, 12000, 13700):
         run(f"pair-{offset}", False,
-            [(1518, 100000, 100300, 0), (60, 100000 + offset, 100300 + offset, 0)])
-    run("pair-uplink", True, [(1518, 100000, 100300, 0), (14, 104000, 104300, 0)])
-    for length in (161, 162):
-        run(f"queued-uplink-{length}", True,
-            [(1518, 100000, 100300, 0), (length, 110000, 110300, 0), (14, 110800, 111100, 0)])
+            [(1518, 100000, 100300, 0, 0), (60, 100000 + offset, 100300 + offset, 0, 0)])
+    run("pair-uplink", True, [(1518, 100000, 100300, 0, 0), (14, 104000, 104300, 0, 0)])
 
-    # One frame queued between the frame on the wire and the new one. The
-    # span end is taken 384 ns early on N3, so 111 bytes fit and 112 do
-    # not, and 448 ns early on N6, so 161 bytes fit and 162 do not.
-    for length in (111, 112):
+    # One frame queued between the frame on the wire and the new one, whose
+    # wait behind it is charged. Its wire time fits below 239 byte times,
+    # which takes 156 bytes on N3 and an inner frame of 214 bytes on N6.
+    for length in (156, 157):
         run(f"queued-{length}", False,
-            [(1518, 100000, 100300, 0), (length, 110000, 110300, 0), (60, 110800, 111100, 0)])
+            [(1518, 100000, 100300, 0, 0), (length, 110000, 110300, 0, 0),
+             (60, 110800, 111100, 0, 0)])
+    for length in (214, 215):
+        run(f"queued-uplink-{length}", True,
+            [(1518, 100000, 100300, 0, 0), (length, 110000, 110300, 0, 0),
+             (14, 110800, 111100, 0, 0)])
 
-    # A lower-class frame on the wire, reported up to 2.6 byte times late
+    # A lower-class frame of 1,518 bytes on the wire, and one that ended
     run("lower-on-wire", False,
-        [(60, 100000, 100300, 112000), (60, 100672, 100972, 112000), (60, 101344, 101644, 112000)])
-    run("lower-ended", False, [(60, 100000, 100300, 99000)])
+        [(60, 100000, 100300, 99200, 112000), (60, 100672, 100972, 99200, 112000),
+         (60, 101344, 101644, 99200, 112000)])
+    run("lower-ended", False, [(60, 100000, 100300, 97864, 99000)])
+
+    # A lower-class frame that starts after t_pin delays the departure and is
+    # not excused
+    for start in (99992, 100000, 100008):
+        run(f"lower-start-{start}", False, [(60, 100000, 100300, start, start + 12800)])
 
     # Late verdicts at the limit, which is refused, and the limit truncated
     # to byte times
-    run("verdict-1992", False, [(60, 100000, 100000 + 1480, 0)])
-    run("verdict-2000", False, [(60, 100000, 100000 + 1488, 0)])
-    run("limit-2007", False, [(60, 100000, 100000 + 1487, 0)], limit=2007)
-    run("limit-1000", False, [(60, 100000, 100300, 0)], limit=1000)
+    run("verdict-1992", False, [(60, 100000, 100000 + 1480, 0, 0)])
+    run("verdict-2000", False, [(60, 100000, 100000 + 1488, 0, 0)])
+    run("limit-2007", False, [(60, 100000, 100000 + 1487, 0, 0)], limit=2007)
+    run("limit-1000", False, [(60, 100000, 100300, 0, 0)], limit=1000)
     path.write_text("\n".join(lines) + "\n")
 
 
@@ -773,10 +787,14 @@ FRAMES_HEADER = """# frames.txt : downlink and uplink frames through lane 0
 
 ADMISSION_HEADER = """# admission.txt : class 0 admission on one egress port
 # case name direction limit_ns: a new idle port
-# frame length last_byte_ns verdict_ns wire_free_ns reason departure_ns
+# frame length last_byte_ns verdict_ns wire_start_ns wire_free_ns reason departure_ns
 # length is the N6 frame without FCS, or the inner frame of a G-PDU.
-# wire_free_ns is 0 when no lower-class frame is on the wire. Every frame
-# that is not LATE is admitted and queued behind the ones before it."""
+# wire_start_ns and wire_free_ns are the first preamble byte and the end of
+# the gap of a lower-class frame on the wire, both 0 for none. Every frame
+# that is not LATE is admitted, queued behind the ones before it and put on
+# the wire at its departure, from 64 ns before it to its wire time after.
+# The residence is counted from the later of last_byte_ns and the end less
+# 24 ns of the last frame that started at or before last_byte_ns."""
 
 
 def main():

@@ -386,6 +386,8 @@ module tb_dl_lane;
   realtime      lower_end [$];
   realtime      class0_start [$];
   realtime      class0_end [$];
+  realtime      seen_start [$];
+  realtime      seen_end [$];
   realtime      latency_least = 1.0e9;
   int           gap = 0;
   int           out_frames = 0;
@@ -414,6 +416,13 @@ module tb_dl_lane;
   // waits 24 cycles after each frame and sends no preamble.
   localparam int CARD_GAP      = 15;
   localparam int CARD_PREAMBLE = 9;
+
+  // On the card the register slice, the MAC and its output cells put the
+  // first preamble byte on TX_CTL and TXD three cycles after the slice takes
+  // the first byte, and end the gap 19 cycles after it takes the last byte
+  // and the MAC's padding
+  localparam int PREAMBLE_CYCLES = 3;
+  localparam int GAP_END_CYCLES  = 19;
 
   always @(posedge clk_tx) begin
     if (dut.egress.egress_rst_tx) begin
@@ -551,6 +560,12 @@ module tb_dl_lane;
     out_frames++;
     wire_frames++;
     wire_total += longint'((out_bytes.size() < 60 ? 60 : out_bytes.size()) + 4);
+    seen_start.push_back(out_first);
+    seen_end.push_back(busy_until);
+    if (seen_start.size() > 16) begin
+      void'(seen_start.pop_front());
+      void'(seen_end.pop_front());
+    end
     if (out_bytes.size() == 60) begin
       finish_reply();
       return;
@@ -962,14 +977,17 @@ module tb_dl_lane;
   endtask
 
   // Class 0 admission of section 9.3 with this testbench's R of 0
-  localparam realtime SPAN_EARLY_NS = 384.0;
+  // The excuse is taken from the frames seen on N3, of any class. This MAC
+  // sends no preamble, and the transmitter puts a frame's start five to
+  // seven byte times before its first byte, so a last byte within
+  // START_SLACK_NS of a first byte is not judged.
+  localparam realtime START_SLACK_NS = 64.0;
 
   task automatic class0_bursts();
     int counts [16];
     int late = 0;
+    int judged = 0;
     realtime backlog_end = 0;
-    realtime span_start [$];
-    realtime span_end [$];
     $display("--- class 0 bursts against a loaded port");
     install(DA_BASE + 96, 500, 7, 60, 60, 0, 60, 0);
     install(DA_BASE + 97, 500, 2, 61, 61, 3, 61, 0);
@@ -984,37 +1002,37 @@ module tb_dl_lane;
       end
       idle(30_000);
       backlog_end = 0;
-      span_start.delete();
-      span_end.delete();
       foreach (burst_frames[i]) begin
         realtime eop = burst_frames[i].eop_time;
         realtime ready = eop + 1000.0;
         realtime wire_end = 0;
-        realtime excused_to = eop;
+        realtime on_wire_end = 0;
+        realtime excused_to;
         realtime departure;
         realtime residence;
         bit      is_late;
         bit      borderline;
+        bit      near_start = 0;
         foreach (lower_start[k])
           if (lower_start[k] <= eop && eop < lower_end[k]) wire_end = lower_end[k];
-        foreach (span_start[k])
-          if (span_start[k] <= eop && eop < span_end[k] - SPAN_EARLY_NS)
-            excused_to = span_end[k] - SPAN_EARLY_NS;
-        if (wire_end > excused_to) excused_to = wire_end;
+        foreach (seen_start[k]) begin
+          if (seen_start[k] <= eop) on_wire_end = seen_end[k];
+          if (seen_start[k] > eop - START_SLACK_NS && seen_start[k] < eop + START_SLACK_NS)
+            near_start = 1;
+        end
+        excused_to = on_wire_end - 3 * BYTE_NS > eop ? on_wire_end - 3 * BYTE_NS : eop;
         departure = backlog_end > ready ? backlog_end : ready;
         if (wire_end > departure) departure = wire_end;
         residence  = departure - excused_to;
         is_late    = residence >= 2000.0;
-        borderline = residence > 1960.0 && residence < 2040.0;
-        if (!is_late) begin
-          backlog_end = departure + (60 + 82) * BYTE_NS;
-          span_start.push_back(departure - 8 * BYTE_NS);
-          span_end.push_back(backlog_end - 8 * BYTE_NS);
-        end
-        if (!borderline)
+        borderline = near_start || (residence > 1960.0 && residence < 2040.0);
+        if (!is_late) backlog_end = departure + (60 + 82) * BYTE_NS;
+        if (!borderline) begin
+          judged++;
           check((burst_frames[i].verdict == DROP_LATE) == is_late,
                 $sformatf("burst %0d frame %0d admission: verdict %0d, predicted residence %0.0f ns",
                           burst, i, burst_frames[i].verdict, residence));
+        end
         if (burst_frames[i].verdict == DROP_LATE) late++;
       end
     end
@@ -1024,8 +1042,8 @@ module tb_dl_lane;
     drain();
     check_empty("class 0");
     residences.sort();
-    $display("    late drops %0d, class 0 residences measured %0d, net %0.0f to %0.0f ns",
-             late, residences.size(), residences[0], residences[$]);
+    $display("    late drops %0d, verdicts judged %0d of 21, class 0 residences measured %0d, net %0.0f to %0.0f ns",
+             late, judged, residences.size(), residences[0], residences[$]);
     counts = '{default: 0};
     counts[DROP_LATE] = late;
     check_drops("class 0", counts);
@@ -2184,11 +2202,15 @@ module tb_dl_lane;
   logic        probe_sent_valid;
   logic [10:0] probe_sent_bytes;
   logic        probe_wire_made;
+  logic        probe_wire_made_lower;
   logic [10:0] probe_wire_made_bytes;
   logic        probe_wire_taken;
   logic [10:0] probe_wire_taken_bytes;
   logic        probe_admission;
   logic [15:0] probe_wire_free;
+  logic        probe_wire_started;
+  logic [15:0] probe_wire_start;
+  logic [15:0] probe_wire_end;
   logic [7:0]  probe_class0_pointer;
   logic        probe_class0_eligible;
   logic        probe_class0_discard;
@@ -2197,12 +2219,16 @@ module tb_dl_lane;
   assign probe_tx_reset         = dut.egress.egress_rst_tx;
   assign probe_sent_valid       = dut.sent_valid;
   assign probe_sent_bytes       = dut.sent_bytes;
-  assign probe_wire_made        = dut.egress.lower_report;
-  assign probe_wire_made_bytes  = dut.egress.lower_length;
+  assign probe_wire_made        = dut.egress.wire_report;
+  assign probe_wire_made_lower  = dut.egress.wire_lower;
+  assign probe_wire_made_bytes  = dut.egress.wire_length;
   assign probe_wire_taken       = dut.egress.wire_arrived;
   assign probe_wire_taken_bytes = dut.egress.wire_rest_core;
   assign probe_admission        = dut.commit.state.name() == "ADMIT";
   assign probe_wire_free        = dut.commit.wire_free;
+  assign probe_wire_started     = dut.commit.wire_started;
+  assign probe_wire_start       = dut.commit.wire_start;
+  assign probe_wire_end         = dut.commit.wire_end;
   assign probe_class0_pointer   = dut.egress.transmit.desc_write_pointer[0];
   assign probe_class0_eligible  = dut.egress.transmit.eligible[0];
   assign probe_class0_discard   = dut.egress.transmit.skip_start &&
@@ -2343,6 +2369,42 @@ module tb_dl_lane;
       admissions.push_back('{at: $realtime, now: now_bt, wire_free: probe_wire_free});
     end
   end
+
+  // ==========================================================================
+  // Wire report times
+  // ==========================================================================
+  // The report of every frame and reply must say lower for every frame but
+  // class 0, and with the card's MAC model it must give the start and end on
+  // TXD no earlier than the true times and at most WIRE_LATE_BT later.
+  localparam real WIRE_LATE_BT = 2.6;
+
+  int time_bytes = 0;
+  int time_pcp = 0;
+
+  `include "wire_times.svh"
+
+  always @(posedge clk_tx) begin
+    if (probe_wire_made) mark_wire_time(probe_wire_made_lower);
+    if (probe_tx_reset) begin
+      time_bytes = 0;
+      cut_wire_times();
+    end else if (tx_valid && tx_ready) begin
+      if (time_bytes == 0) open_wire_time($realtime + PREAMBLE_CYCLES * TX_CYCLE, card_mac);
+      if (time_bytes == 58 + 14) time_pcp = int'(tx_data) >> 5;
+      time_bytes++;
+      if (tx_last) begin
+        close_wire_time($realtime + ((time_bytes < 60 ? 60 - time_bytes : 0) + GAP_END_CYCLES) * TX_CYCLE,
+                        time_bytes, time_bytes <= 72 || class_of(time_pcp) != 0);
+        time_bytes = 0;
+      end
+    end
+  end
+
+  always @(posedge clk_core)
+    if (dut.rst_lane)
+      wire_times.delete();
+    else if (probe_wire_started)
+      take_wire_time($realtime - 2 * CORE_HALF, now_bt, real'(dut.remainder) / real'(CORE_MHZ));
 
   // ==========================================================================
   // Class 0 head loads behind discarded heads
@@ -2792,6 +2854,7 @@ module tb_dl_lane;
     transmit_reports();
 
     $display("class 0 last word to first byte: at least %0.1f ns", latency_least);
+    show_wire_times();
     $display("%0d passed, %0d failed", passed, failed);
     lane_exit(failed != 0 ? 1 : 0);
   end

@@ -11,6 +11,7 @@ LANE_RTL     = $(LANE_ROOT)/rtl/pkg/upf_pkg.sv \
                  class0_excuse.sv dl_commit.sv dl_tx.sv dl_regs.sv) \
                $(LANE_ROOT)/rtl/egress/egress_port.sv $(LANE_ROOT)/rtl/lane/dl_lane.sv
 LANE_TB      = $(LANE_ROOT)/tb/unit/lane/tb_dl_lane.sv $(LANE_ROOT)/tb/unit/lane/lane_exit.cpp
+LANE_TB_INC  = $(LANE_ROOT)/tb/models/wire_times.svh
 LANE_VLT     = $(LANE_ROOT)/tb/unit/lane/lint.vlt
 
 .PHONY: lane-unit lane-lint
@@ -18,10 +19,11 @@ LANE_VLT     = $(LANE_ROOT)/tb/unit/lane/lint.vlt
 lane-lint:
 	verilator --lint-only -Wall $(LANE_VLT) $(LANE_RTL) --top-module dl_lane
 
-$(LANE_BUILD)/Vtb_dl_lane: $(LANE_RTL) $(LANE_TB)
+$(LANE_BUILD)/Vtb_dl_lane: $(LANE_RTL) $(LANE_TB) $(LANE_TB_INC)
 	mkdir -p $(LANE_BUILD)
 	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --output-split-cfuncs 0 \
-	  --top-module tb_dl_lane --Mdir $(LANE_BUILD) -o Vtb_dl_lane $(LANE_RTL) $(LANE_TB)
+	  -I$(LANE_ROOT)/tb/models --top-module tb_dl_lane --Mdir $(LANE_BUILD) -o Vtb_dl_lane \
+	  $(LANE_RTL) $(LANE_TB)
 
 lane-unit: $(LANE_BUILD)/Vtb_dl_lane
 	$(LANE_BUILD)/Vtb_dl_lane

@@ -585,9 +585,17 @@ module tb_ul_lane;
   // once and the third as the MAC sends the first after its preamble. That
   // byte is on TXD two byte times later. After the last byte the MAC pads to
   // 60 bytes and sends the FCS and gap.
-  localparam int MAC_PREAMBLE = 9;
-  localparam int MAC_GAP      = 15;
-  localparam int WIRE_SLACK   = 6;
+  localparam int  MAC_PREAMBLE = 9;
+  localparam int  MAC_GAP      = 15;
+  localparam int  WIRE_SLACK   = 6;
+  localparam real WIRE_LATE_BT = 2.6;
+
+  // On the card the register slice, the MAC and its output cells put the
+  // first preamble byte on TX_CTL and TXD three cycles after the slice takes
+  // the first byte, and end the gap 19 cycles after it takes the last byte
+  // and the MAC's padding
+  localparam int PREAMBLE_CYCLES = 3;
+  localparam int GAP_END_CYCLES  = 19;
 
   always @(posedge clk_tx) begin
     if (dut.egress.egress_rst_tx) begin
@@ -1493,12 +1501,15 @@ module tb_ul_lane;
   // then ends on RXD from 100 byte times before the reference to 100 after.
   // No lower-class preamble may start on N6 after C's last FCS byte and
   // before C leaves, and C's residence, less only the frame on TXD at its
-  // last byte, must stay under 2 us.
+  // last byte, must stay under 2 us. C may instead be refused where its t_pin
+  // comes before the reported start of the frame on the wire.
   localparam int SWEEP_SPAN   = 100;
   localparam int IDLE_METER   = 107;
   localparam int IDLE_DELAY   = 200;
 
   realtime lower_pick = 0;
+  int      sweep_refusals = 0;
+  real     sweep_lead_most = -1.0e9;
   int      sweep_late = 0;
   realtime sweep_latest = -1.0e9;
   realtime sweep_residence = 0;
@@ -1547,6 +1558,27 @@ module tb_ul_lane;
     return name;
   endfunction
 
+  // C may be refused only when a lower-class frame started on TXD before its
+  // last FCS byte and a report up to WIRE_LATE_BT late can put that start
+  // after C's t_pin, which section 9.3 charges the whole frame
+  function automatic void sweep_refused(bit ahead, int offset, Frame c);
+    real lead = 1.0e9;
+    foreach (wire_log[i]) begin
+      realtime preamble = wire_log[i].first + PREAMBLE_CYCLES * TX_CYCLE;
+      real     base     = (preamble + CORE_HALF) / BYTE_NS;
+      if (wire_log[i].cls != 0 && preamble <= c.fcs_time && c.fcs_time < wire_log[i].wire_end)
+        lead = real'(int'($signed(c.t_pin - 16'(longint'($floor(base)))))) - (base - $floor(base));
+    end
+    sweep_refusals++;
+    check(lead != 1.0e9, $sformatf("%s offset %0d: class 0 frame %0d refused as LATE with no lower-class frame on the wire at its last byte",
+                                   sweep_name(ahead), offset, c.id));
+    if (lead == 1.0e9) return;
+    if (lead > sweep_lead_most) sweep_lead_most = lead;
+    check(lead < WIRE_LATE_BT,
+          $sformatf("%s offset %0d: class 0 frame %0d refused as LATE with t_pin %0.2f byte times after the start of the frame on the wire",
+                    sweep_name(ahead), offset, c.id, lead));
+  endfunction
+
   task automatic sweep_step(bit ahead, int offset, realtime reference_delay, ref int frames);
     Frame    b;
     Frame    c;
@@ -1560,6 +1592,7 @@ module tb_ul_lane;
     wire_log.delete();
     wire_logging = 1;
     c = gpdu(10, 9, 14);
+    c.allowed = (1 << SEND) | (1 << DROP_LATE);
     fork
       sweep_setup(ahead, origin, b);
       begin
@@ -1577,6 +1610,10 @@ module tb_ul_lane;
     wire_logging = 0;
 
     last_byte = c.fcs_time;
+    if (c.verdict == DROP_LATE) begin
+      sweep_refused(ahead, offset, c);
+      return;
+    end
     k = wire_find(c.id);
     check(c.verdict == SEND && k >= 0,
           $sformatf("class 0 frame %0d at offset %0d sent, verdict %0d", c.id, offset, c.verdict));
@@ -1617,6 +1654,7 @@ module tb_ul_lane;
       realtime origin;
       realtime reference_delay;
       int      late_before = sweep_late;
+      int      refused_before = sweep_refusals;
 
       // First pass without the class 0 frame
       wire_log.delete();
@@ -1633,11 +1671,14 @@ module tb_ul_lane;
       sweep_residence = 0;
       for (int offset = -SWEEP_SPAN; offset <= SWEEP_SPAN; offset++)
         sweep_step(ahead, offset, reference_delay, frames);
-      $display("    %s: latest lower-class preamble %0.1f ns from the class 0 last byte, %0d after it, residence at most %0.1f ns",
+      $display("    %s: latest lower-class preamble %0.1f ns from the class 0 last byte, %0d after it, residence at most %0.1f ns, %0d refused as LATE",
                sweep_name(ahead), sweep_latest,
-               sweep_late - late_before, sweep_residence);
+               sweep_late - late_before, sweep_residence, sweep_refusals - refused_before);
     end
 
+    if (sweep_refusals != 0)
+      $display("    refused class 0 frames: t_pin at most %0.2f byte times after the start of the frame on the wire",
+               sweep_lead_most);
     meter_delay.delete();
     meter_stalls    = 1;
     meter_steady    = 0;
@@ -1833,23 +1874,31 @@ module tb_ul_lane;
   // sent reports are taken at the lane's ports.
   logic        probe_tx_reset;
   logic        probe_wire_made;
+  logic        probe_wire_made_lower;
   logic [10:0] probe_wire_made_bytes;
   logic        probe_wire_taken;
   logic [10:0] probe_wire_taken_bytes;
   logic        probe_admission;
   logic [15:0] probe_wire_free;
+  logic        probe_wire_started;
+  logic [15:0] probe_wire_start;
+  logic [15:0] probe_wire_end;
   logic [7:0]  probe_class0_pointer;
   logic        probe_class0_eligible;
   logic        probe_class0_discard;
   logic        probe_class3_discard;
 
   assign probe_tx_reset         = dut.egress.egress_rst_tx;
-  assign probe_wire_made        = dut.egress.lower_report;
-  assign probe_wire_made_bytes  = dut.egress.lower_length;
+  assign probe_wire_made        = dut.egress.wire_report;
+  assign probe_wire_made_lower  = dut.egress.wire_lower;
+  assign probe_wire_made_bytes  = dut.egress.wire_length;
   assign probe_wire_taken       = dut.egress.wire_arrived;
   assign probe_wire_taken_bytes = dut.egress.wire_rest_core;
   assign probe_admission        = dut.commit.state.name() inside {"ADMIT", "DEPART"};
   assign probe_wire_free        = dut.commit.wire_free;
+  assign probe_wire_started     = dut.commit.wire_started;
+  assign probe_wire_start       = dut.commit.wire_start;
+  assign probe_wire_end         = dut.commit.wire_end;
   assign probe_class0_pointer   = dut.egress.transmit.desc_write_pointer[0];
   assign probe_class0_eligible  = dut.egress.transmit.eligible[0];
   assign probe_class0_discard   = dut.egress.transmit.skip_start &&
@@ -2001,6 +2050,42 @@ module tb_ul_lane;
       admissions.push_back('{at: $realtime, now: now_bt, wire_free: probe_wire_free});
     end
   end
+
+  // ==========================================================================
+  // Wire report times
+  // ==========================================================================
+  // The report of every frame must give its start and end on TXD no earlier
+  // than the true times and at most WIRE_LATE_BT later, and must say lower
+  // for every frame but class 0. A frame that the MAC model holds after its
+  // first byte is not timed, because the card's MAC never pauses.
+  int time_bytes = 0;
+  int time_id = 0;
+
+  `include "wire_times.svh"
+
+  always @(posedge clk_tx) begin
+    if (probe_wire_made) mark_wire_time(probe_wire_made_lower);
+    if (mac_held && time_bytes != 0 && wire_times.size() != 0) wire_times[$].timed = 0;
+    if (probe_tx_reset) begin
+      time_bytes = 0;
+      cut_wire_times();
+    end else if (tx_valid && tx_ready) begin
+      if (time_bytes == 0) open_wire_time($realtime + PREAMBLE_CYCLES * TX_CYCLE, 1);
+      if (time_bytes >= 6 && time_bytes < 10) time_id = (time_id << 8) | int'(tx_data);
+      time_bytes++;
+      if (tx_last) begin
+        close_wire_time($realtime + ((time_bytes < 60 ? 60 - time_bytes : 0) + GAP_END_CYCLES) * TX_CYCLE,
+                        time_bytes, !by_id.exists(time_id) || by_id[time_id].cls != 0);
+        time_bytes = 0;
+      end
+    end
+  end
+
+  always @(posedge clk_core)
+    if (dut.rst)
+      wire_times.delete();
+    else if (probe_wire_started)
+      take_wire_time($realtime - 2 * CORE_HALF, now_bt, real'(byte_remainder) / real'(CORE_MHZ));
 
   // ==========================================================================
   // Class 0 head loads behind discarded heads
@@ -2413,6 +2498,7 @@ module tb_ul_lane;
     $display("class 0 departure behind a lower-class frame: up to %0d byte times after the prediction",
              wire_shortfall);
     $display("class 0 last word to first byte: at least %0.1f ns", latency_least);
+    show_wire_times();
     foreach (failed_kinds[kind]) $display("%6d failed: %s", failed_kinds[kind], kind);
     if (failed != 0)
       $fatal(1, "tb_ul_lane: %0d checks, %0d failed", passed + failed, failed);

@@ -13,6 +13,7 @@ UPLINK_RTL    = $(UPLINK_ROOT)/rtl/pkg/upf_pkg.sv $(UPLINK_ROOT)/rtl/lane/dl_lan
                 $(addprefix $(UPLINK_ROOT)/rtl/uplink/, ul_ingress.sv ul_reply.sv ul_commit.sv \
                   ul_lane.sv)
 UPLINK_TB     = $(UPLINK_ROOT)/tb/unit/uplink/tb_ul_lane.sv
+UPLINK_TB_INC = $(UPLINK_ROOT)/tb/models/wire_times.svh
 UPLINK_VLT    = $(UPLINK_ROOT)/tb/unit/uplink/lint.vlt
 
 .PHONY: uplink-unit uplink-lint uplink-ooc
@@ -20,10 +21,11 @@ UPLINK_VLT    = $(UPLINK_ROOT)/tb/unit/uplink/lint.vlt
 uplink-lint:
 	verilator --lint-only -Wall $(UPLINK_VLT) $(UPLINK_RTL) --top-module ul_lane
 
-$(UPLINK_BUILD)/Vtb_ul_lane: $(UPLINK_RTL) $(UPLINK_TB)
+$(UPLINK_BUILD)/Vtb_ul_lane: $(UPLINK_RTL) $(UPLINK_TB) $(UPLINK_TB_INC)
 	mkdir -p $(UPLINK_BUILD)
 	verilator --binary --timing --timescale 1ns/1fs -j 3 --output-split-cfuncs 0 -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module tb_ul_lane --Mdir $(UPLINK_BUILD) -o Vtb_ul_lane $(UPLINK_RTL) $(UPLINK_TB)
+	  -I$(UPLINK_ROOT)/tb/models --top-module tb_ul_lane --Mdir $(UPLINK_BUILD) -o Vtb_ul_lane \
+	  $(UPLINK_RTL) $(UPLINK_TB)
 
 uplink-unit: $(UPLINK_BUILD)/Vtb_ul_lane
 	$(UPLINK_BUILD)/Vtb_ul_lane

@@ -277,14 +277,15 @@ module egress_port
   // Wire occupancy
   // --------------------------------------------------------------------------
   // The transmitter reports the bytes left of each frame and reply as the
-  // MAC starts it. The report counts the bytes from the third on, is made as
-  // the first goes out and reaches clk_core 6.2 to 7.6 byte times later.
+  // MAC starts it. The report counts the bytes from the third on and is made
+  // as the first goes out. The now_bt that takes it lies 3.8 to 6.2 byte
+  // times after that byte, from the crossing and the step of the time base.
   // WIRE_TAIL adds the first two bytes, the FCS and the gap, and WIRE_LEAD
-  // the preamble, each less 5 byte times for the crossing and the step of
-  // the time base, so that wire_start and wire_end are never early.
-  // wire_free is the end of the last lower-class frame or reply.
-  localparam int WIRE_TAIL = 2 + 4 + 12 - 5;
-  localparam int WIRE_LEAD = 8 + 5;
+  // the preamble, each less 3 byte times, so that wire_start and wire_end
+  // are never early and at most 3.2 byte times late. wire_free is the end of
+  // the last lower-class frame or reply.
+  localparam int WIRE_TAIL = 2 + 4 + 12 - 3;
+  localparam int WIRE_LEAD = 8 + 3;
 
   logic        wire_report;
   logic        wire_lower;

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module class0_excuse #(
-  parameter int WIRE_LATE_BT = 3
+  parameter int WIRE_LATE_BT = 4
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -37,7 +37,7 @@ module class0_excuse #(
   logic [15:0] best;
 
   // Frames started on the wire, newest in entry 0
-  // Starts and ends are reported never early and at most 2.6 byte times
+  // Starts and ends are reported never early and at most 3.2 byte times
   // late, so an end less WIRE_LATE_BT is never late. An entry that falls
   // 16,384 byte times behind now_bt is dropped before the wrapping compare
   // could place it in the future.

@@ -190,7 +190,7 @@ DR-33   Four clk_core resets during one long        medium    A command is marke
 DR-34   A lower-class frame or reply that starts    low       Section 9.3 gives the rule and its    top-level tests line_rate
         inside a downlink class 0 hold would use              figures. A downlink frame holds N3    and shedding (N3 gap check:
         N3 time that the hold leaves idle, if it              for 142 byte times or more and never  no waiting head fits in a
-        left N3 before the held frame could need              fits. A reply fits only within 28.4   hold), run hold-01
+        left N3 before the held frame could need              fits. A reply fits only within 27.8   hold), run hold-01
         the wire.                                             byte times of the hold start, and
                                                               the transmitter leaves that window
                                                               unused.
@@ -259,7 +259,7 @@ DR-42   The residence that section 9.3 defines and  high      Section 9.3 and ev
         class frame passes unseen.
 DR-43   A residence of exactly C0_LIMIT (2,000 ns)  medium    A residence of C0_LIMIT / 8 or more   model vectors verdict-2000,
         is admitted, which is not under 2 us, and             is refused, and the excuse counts     limit-1000, lower-on-wire
-        the excuse counted from wire_free, up to              from wire_free - 3, which is never
+        the excuse counted from wire_free, up to              from wire_end - 4, which is never
         2.6 byte times late, can lengthen a true              after the true end.
         residence by that much.
 DR-44   A clk_sram reset written 2 us after a card  high      The table grants a clk_sram reset     top-level test

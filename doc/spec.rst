@@ -1255,18 +1255,18 @@ last FCS byte on RXD is estimated as t_pin = t - R, and the prediction is:
 
    ready      = max(t_pin + F, t_a + K)
    departure  = max(ready, backlog_end, wire_free + 8)
-   excuse     = max(t_pin, wire_end - 3 of the last frame with wire_start <= t_pin)
+   excuse     = max(t_pin, wire_end - 4 of the last frame with wire_start <= t_pin)
    residence  = departure - excuse
    residence >= C0_LIMIT / 8 (truncated)  : discard as LATE
    otherwise  : backlog_end = departure + L + 82
 
 The transmitter reports every frame and reply that it starts, of any
 class. The report gives wire_start, the time of the frame's first preamble
-byte, and wire_end, the end of its gap, each 1.2 to 2.6 byte times after
+byte, and wire_end, the end of its gap, each 0.8 to 3.2 byte times after
 the true time. Frames start one after another, so the last frame whose
 wire_start is at or before t_pin is the frame on the wire at t_pin, unless
-its wire_end - 3 is not after t_pin. A frame with wire_start at or before
-t_pin truly started before t_pin, and wire_end - 3 is never after its true
+its wire_end - 4 is not after t_pin. A frame with wire_start at or before
+t_pin truly started before t_pin, and wire_end - 4 is never after its true
 end, so the excuse is never larger than the true wait behind the frame on
 the wire, and a residence below the limit is below it on the wire too.
 wire_free is the wire_end of the last lower-class frame or reply. The
@@ -1302,19 +1302,19 @@ answering at once, so a departure is late by at most 44 and 52 byte times.
 
 The excuse ends at the frame on the wire, so a frame behind it is charged
 the wire time of the class 0 frames queued after that frame, the preamble
-of the first of them, the lateness of its prediction and the 3 byte times
+of the first of them, the lateness of its prediction and the 4 byte times
 of the excuse. With a departure predicted exactly, one queued class 0
-frame of up to 156 bytes on the downlink (W = 238 byte times) still admits
-the frame behind it, and one of 157 bytes does not. On the uplink the limit
-is an inner frame of 214 bytes. A lateness of F - R - d lowers these
+frame of up to 155 bytes on the downlink (W = 237 byte times) still admits
+the frame behind it, and one of 156 bytes does not. On the uplink the limit
+is an inner frame of 213 bytes. A lateness of F - R - d lowers these
 limits by up to 44 and 52 bytes. These cases are among the reference
 model's vectors.
 
 t_pin is estimated early by R less the true receive path, and wire_start
-is late by up to 2.6 byte times. A class 0 frame whose last byte comes
+is late by up to 3.2 byte times. A class 0 frame whose last byte comes
 within that much of the first preamble byte of the frame ahead is
 therefore charged the whole wire time of that frame and refused. On the
-downlink that is within 6.2 byte times (50 ns) of it, as R is 16 byte
+downlink that is within 6.8 byte times (54 ns) of it, as R is 16 byte
 times and the receive path at least 12.4.
 
 On the downlink a frame of a lower class does not start on N3 while a class
@@ -1440,7 +1440,7 @@ every queue and pipeline empty, and the shortest that the testbench
 measured is 1,014.7 ns. A lookup answered before the table is ready does
 not read the SRAM, but it is a miss and its frame never needs the wire. A
 frame of W byte times whose first preamble byte goes out at q leaves by
-q + W, and the wire_free that it reports is at most q + W + 2.6. The held
+q + W, and the wire_free that it reports is at most q + W + 3.2. The held
 frame's ready time t_pin + F is at least h + 123, because the lane takes
 its last word 11 cycles or more after word 3. The frame may therefore start
 only if
@@ -1448,13 +1448,13 @@ only if
 ::
 
    q + W  <= h + D        : gone before the held frame needs the wire
-   q + W  <= h + 112.4    : wire_free + 8 <= t_pin + F
+   q + W  <= h + 111.8    : wire_free + 8 <= t_pin + F
 
 In the worst phase of the crossing q is at least h + X + S = h + 14.4, so
-the first condition admits W up to 111.5 byte times and the second up to 98
-byte times. A downlink frame never fits. A reply fits when its preamble
-starts within 28.4 byte times of h. With the MAC idle that is a pick within
-19.4 byte times of h, which is within 14 clk_tx cycles after the
+the first condition admits W up to 111.5 byte times and the second up to
+97.4 byte times. A downlink frame never fits. A reply fits when its
+preamble starts within 27.8 byte times of h. With the MAC idle that is a
+pick within 18.8 byte times of h, which is within 13 clk_tx cycles after the
 transmitter sees class0_hold rise. A reply picked at the last byte of
 another frame waits up to 9 byte times more for that frame's FCS and gap.
 The transmitter does not use this window, and a reply waits out the hold
@@ -1515,10 +1515,12 @@ the commit, whether the frame is sent or discarded (a miss, a blocked
 stream, a red meter, LATE or a receive error), so a discarded frame never
 holds the lower classes. The shortest G-PDU carries a 14-byte inner frame
 and has 76 bytes with its FCS, and the longest has 1,580. wire_start and
-wire_end lie 1.2 to 2.6 byte times after the true times, because the
-report reaches clk_core 6.2 to 7.6 byte times after the frame's first
-destination address byte, WIRE_LEAD adds 5 byte times to the preamble and
-WIRE_TAIL takes 5 byte times off the rest.
+wire_end lie 0.8 to 3.2 byte times after the true times, because the
+now_bt that takes a report lies 3.8 to 6.2 byte times after the frame's
+first destination address byte, from the crossing and the step of the time
+base. WIRE_LEAD adds 3 byte times to the preamble and WIRE_TAIL takes 3
+byte times off the rest. The lane unit testbenches measure both against
+the first preamble byte and the end of the gap on TXD.
 
 9.4 Age Discard
 ===============

@@ -39,7 +39,7 @@ constexpr uint32_t kCounterBase = 0x80000;
 // report is late
 constexpr uint64_t kVerdictLatencyNs  = 512;
 constexpr uint64_t kWireFreeNs        = 64;
-constexpr uint64_t kWireLateNs        = 24;
+constexpr uint64_t kWireLateNs        = 32;
 
 // Ports 0..3 are the N6 side of lanes 0..3, ports 4..7 the N3 side
 constexpr int n6_port(int lane) { return lane; }

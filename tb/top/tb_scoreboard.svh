@@ -627,7 +627,7 @@
   localparam realtime HOLD_D     = 125.9;
   localparam realtime HOLD_X     = 5.4;
   localparam realtime HOLD_S     = 9.0;
-  localparam realtime HOLD_READY = 112.4;
+  localparam realtime HOLD_READY = 111.8;
   localparam realtime REPLY_W    = 84.0;
 
   // The hold starts when the class is known, 16 bytes into the frame and R

@@ -2376,7 +2376,7 @@ module tb_dl_lane;
   // The report of every frame and reply must say lower for every frame but
   // class 0, and with the card's MAC model it must give the start and end on
   // TXD no earlier than the true times and at most WIRE_LATE_BT later.
-  localparam real WIRE_LATE_BT = 2.6;
+  localparam real WIRE_LATE_BT = 3.2;
 
   int time_bytes = 0;
   int time_pcp = 0;

@@ -588,7 +588,7 @@ module tb_ul_lane;
   localparam int  MAC_PREAMBLE = 9;
   localparam int  MAC_GAP      = 15;
   localparam int  WIRE_SLACK   = 6;
-  localparam real WIRE_LATE_BT = 2.6;
+  localparam real WIRE_LATE_BT = 3.2;
 
   // On the card the register slice, the MAC and its output cells put the
   // first preamble byte on TX_CTL and TXD three cycles after the slice takes

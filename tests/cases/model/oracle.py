@@ -122,7 +122,7 @@ def n6_frame(mac, vid, pcp, length, seed=0, tpid=0x8100):
 # ============================================================================
 VERDICT_LATENCY_NS = 512
 WIRE_FREE_NS = 64
-WIRE_LATE_NS = 24
+WIRE_LATE_NS = 32
 PREAMBLE_NS = 64
 
 
@@ -189,13 +189,13 @@ def write_admission(path):
     run("pair-uplink", True, [(1518, 100000, 100300, 0, 0), (14, 104000, 104300, 0, 0)])
 
     # One frame queued between the frame on the wire and the new one, whose
-    # wait behind it is charged. Its wire time fits below 239 byte times,
-    # which takes 156 bytes on N3 and an inner frame of 214 bytes on N6.
-    for length in (156, 157):
+    # wait behind it is charged. Its wire time fits below 238 byte times,
+    # which takes 155 bytes on N3 and an inner frame of 213 bytes on N6.
+    for length in (155, 156):
         run(f"queued-{length}", False,
             [(1518, 100000, 100300, 0, 0), (length, 110000, 110300, 0, 0),
              (60, 110800, 111100, 0, 0)])
-    for length in (214, 215):
+    for length in (213, 214):
         run(f"queued-uplink-{length}", True,
             [(1518, 100000, 100300, 0, 0), (length, 110000, 110300, 0, 0),
              (14, 110800, 111100, 0, 0)])

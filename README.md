@@ -123,7 +123,7 @@ by reasoning follow them.
    changes, and its cause between those commits was not established. Section 9.3 of the Specification
    shows that no lower-class frame can start inside a hold without delaying the class 0 frame: the held frame can need the wire 125.9 byte times
    after its word 3, and the shortest downlink frame holds N3 for 142 (DR-34, run hold-01). A reply would
-   fit within 28.4 byte times of the hold start, and the transmitter leaves that window unused. The lost
+   fit within 27.8 byte times of the hold start, and the transmitter leaves that window unused. The lost
    time is the cost of never delaying a class 0 frame (DR-36).
 6. **Class 0 frames behind a lagging lane**: a lane that refuses a waiting word, as during a clk_sram
    reset, holds the lower classes until its input is empty and stamps the words it takes meanwhile with the

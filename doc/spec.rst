@@ -1760,8 +1760,8 @@ words. The default green threshold is the whole ring (1,024 words), and the
 default yellow threshold is 768 words, which keeps at least 256 words for
 green frames. The class 0 ring holds at most the frame on the wire, the
 class 0 frames queued behind it, whose wire time admission keeps below 250
-- 8 - M = 194 byte times (one frame of up to 111 bytes), and the new frame,
-or 395 + 43 + 395 = 833 words. The default green threshold therefore never
+- 8 - 4 = 238 byte times (one frame of up to 155 bytes), and the new frame,
+or 395 + 54 + 395 = 844 words. The default green threshold therefore never
 cuts an admitted class 0 frame. A yellow class 0 frame near the end of a
 long burst of maximum frames can reach the yellow threshold and is then
 discarded as QUEUE. A full ring

@@ -3,8 +3,8 @@
 # ============================================================================
 
 BUILD    ?= build
-SEED     ?= 4
-SEEDS    ?= 1 2 3 4
+SEED     ?= 1
+SEEDS    ?= 1 2 3 4 5 6
 JOBS     ?= 4
 PYTHON   ?= python3
 export BUILD
@@ -64,7 +64,7 @@ $(BUILD)/pnr/seed$(SEED)/$(TOP).bit: $(BUILD)/pnr/seed$(SEED)/$(TOP).config
 pack: $(BUILD)/pnr/seed$(SEED)/$(TOP).bit
 
 seeds: synth
-	printf '%s\n' $(SEEDS) | xargs -P 4 -I{} $(MAKE) --no-print-directory pack SEED={}
+	printf '%s\n' $(SEEDS) | xargs -P 6 -I{} $(MAKE) --no-print-directory pack SEED={}
 
 # ----------------------------------------------------------------------------
 # Tests

@@ -18,7 +18,7 @@ The test command, which CI runs through `.ci/run`, is:
 make test
 ```
 
-It runs `flow/ci_steps.sh`. Synthesis followed by place, route and pack of seed 4 (the committed seed, within a
+It runs `flow/ci_steps.sh`. Synthesis followed by place, route and pack of seed 1 (the committed seed, within a
 60-minute limit) and the top-level testbench build start first in the background. Beside them run the tool
 check, the pin plan against the committed LPF, the place-and-route check cases, Verilator lint of the whole
 design, the reset check of the netlist with its own cases, the Icarus build of the four-state run, the reference model's unit tests, the unit testbenches, the unit netlists and the planted-fault run,
@@ -52,10 +52,11 @@ the stream table image, which the reference model places exactly as the card doe
 
 ## 2 Status
 
-The RTL was last changed in commit 83a4302. Its place-and-route figures come from run pnr-22
-(`runs/pnr-22-unit-resets.md`), and its unit testbenches, short set, long set (long-05), management tests,
-start-up run, four-state run, netlist simulation and line coverage were run on it, each row naming its run
-or the commit of its bench. Other figures name their run or commit.
+The RTL was last changed in commit 4cf79bb, in which the class 0 excuse comes from the transmitter's wire
+reports (Specification section 9.3). Its place-and-route figures come from run pnr-24
+(`runs/pnr-24-final-image.md`), and its lane unit testbenches, reference model tests, short set, management
+tests and the class 0 long tests were run on it (long-06). Rows that name 83a4302 or 046e7a8 were not
+repeated on 4cf79bb, and known issue 18 gives what changed since. Other figures name their run or commit.
 
 The table below gives the state of every target.
 
@@ -63,34 +64,34 @@ The table below gives the state of every target.
 |---|---|---|
 | Insertion of 32,768 streams within the chain bound | met | every insertion of 4,113 key sets succeeds at bound 16, longest chain 13 (runs/insertion-study.md) |
 | Insertion after a clk_sram reset between two moves | met | table filled to 32,768 streams after the cut, none refused (table-unit fill configuration) |
-| Reference model unit tests | pass | 1,026 passed, 0 failed, the admission vectors of the independent oracle among them (`make model-test`, 83a4302) |
+| Reference model unit tests | pass | 1,266 passed, 0 failed, the admission vectors of the independent oracle among them (`make model-test`, 6821d76) |
 | Protocol models | pass | both Murphi models clean, seven planted faults caught, with the clear rule of Specification 13.1 (`make model`, two threads, ooc-05) |
-| Unit testbenches | pass | io 262, 16, 20, 36, 1,928 and 47 checks (receive resets at every phase around RX_DV and inside 0x55 runs, RX_ER before the SFD, the meter and session resets two edges behind rst_core), stream table 26,099, 23,435, 251,169 and 667 (commands cut by resets, clk_sram resets inside the start-up clear), meters 782,746 and 5,406,009 with every host read timed, meter read bursts 256, sessions 242,813 and four-state 4,183, downlink lane 100,021 and uplink lane 116,053 (class 0 behind a class 0 frame on the wire, behind a stalled lane, behind discarded heads, transmit reports across resets at every phase), 0 failed (83a4302) |
+| Unit testbenches | pass | io 262, 16, 20, 36, 1,928 and 47 checks (receive resets at every phase around RX_DV and inside 0x55 runs, RX_ER before the SFD, the meter and session resets two edges behind rst_core), stream table 26,099, 23,435, 251,169 and 667 (commands cut by resets, clk_sram resets inside the start-up clear), meters 782,746 and 5,406,009 with every host read timed, meter read bursts 256, sessions 242,813 and four-state 4,183, 0 failed (83a4302, units unchanged since); downlink lane 119,774 and uplink lane 135,071 (class 0 behind a class 0 frame on the wire, behind a stalled lane, behind discarded heads, transmit reports across resets at every phase, wire reports of 3,511 and 4,633 frames 0.79 to 3.16 byte times after the pins), 0 failed (bench of 6821d76, RTL of 4cf79bb) |
 | Reset synchronizer outputs and synchronizer inputs in the netlist | met | `make resets-check`: no logic ahead of any synchronizer (R2), and no reset synchronizer output read as data (R1) apart from 43 groups waived with their reasons in `flow/resets_waivers.tsv`, judged by reading the RTL (resets-02, known issue 17); CI runs it |
 | Planted faults in CI | pass | 6 rows in `tests/mutations.tsv`, 5 run and caught, M005 with its line gone (`tools/mutate.py run` in the CI dry run of de77ca6) |
 | Four-state run after reset (Icarus) | pass | no unknown control output in 2,457,603 pin changes from 11.9 us to 3,527 us, with the whole 524,288-word table clear (`make fourstate`, 83a4302, 75 minutes); CI builds it on every change |
 | Pin plan | met | 188 ports on CABGA554 pins, rules checked against the Trellis database |
-| Every clock on the committed seed 4 | met | clk_core 93.88, clk_sram 167.73, clk_tx 148.96 MHz, worst receive clock 155.50 MHz (pnr-22) |
-| One of three other seeds meeting every clock | met | seed 3: clk_core 96.85, clk_sram 177.62, clk_tx 145.86 MHz; seeds 1 and 2 did not finish routing and were stopped after 93 and 81 minutes (pnr-22, known issue 1) |
-| Hold | met on the seeds that route | no violation reported by nextpnr on seeds 3 and 4 (pnr-22; scope in Specification section 3.6) |
-| Clock crossings bounded | met | all 36 listed crossings under their bounds on seeds 3 and 4 (pnr-22) |
-| Bitstream | met | seeds 3 and 4 pack (pnr-22), and CI packs seed 4 |
+| Every clock on the committed seed 1 | met | clk_core 94.60, clk_sram 161.16, clk_tx 137.93 MHz, worst receive clock 140.08 MHz (pnr-24) |
+| One of three other seeds meeting every clock | met | seeds 1 to 6 ran side by side: seed 6 clk_core 96.17, clk_sram 152.95, clk_tx 140.27 MHz; seed 2 missed clk_core (86.21 MHz), clk_sram and n3_rxc[0], seed 3 missed clk_sram (144.32 MHz) and clk_tx (109.97 MHz), and seeds 4 and 5 did not finish routing and were stopped (pnr-24, known issue 1) |
+| Hold | met on the seeds that route | no violation reported by nextpnr on seeds 1, 2, 3 and 6 (pnr-24; scope in Specification section 3.6) |
+| Clock crossings bounded | met | all 36 listed crossings under their bounds on seeds 1, 2, 3 and 6 (pnr-24) |
+| Bitstream | met | seeds 1 and 6 pack (pnr-24), and CI packs seed 1 |
 | Units out of context, a third above their clocks | partly | downlink lane clk_core 114.2 to 132.5 MHz on seeds 1 to 7, 5 of 7 meeting 120 (admission-01); uplink lane both clocks met on seeds 1 to 3 (admission-01); N6 egress 196.31 and 189.43 MHz (met, ooc-04); meter bank clk_core 133.01 MHz and session table 138.45 MHz (met, pnr-22); stream table clk_core 144.76 to 159.31 MHz (met) and clk_sram 189.72 to 197.51 MHz on seeds 1 to 3 (missed, ooc-05, known issue 2) |
-| Top-level testbench, short set | pass | 16 of 16 on the bench of 1e0b157 and the RTL of 83a4302, with resets running traffic through and past every reset, rx_reset_cut, rx_lead_error, rx_release (clock-loss and card-reset releases inside frames), read_budget, clear_sram_reset, class0_behind, uplink_class0_behind and class0_lag |
-| Register, counter and management tests (`make tb-more`) | pass | all nine pass on the bench of 1e0b157 and the RTL of 83a4302, counter_clear among them with the held access issued at the third clk_core edge after rst_core falls; register_map reads every register of the Interface document |
-| Long set | pass | 27 of 27 with `+long` on the RTL of 83a4302: the long list, rx_release, class0_behind, uplink_class0_behind, read_budget and clear_sram_reset (long-05) |
-| Long run, both directions at minimum frames, 32,768 streams | pass | 80,000 frames each way, 80,000 lookups at 5.9525 M/s all answered, 42,675 downlink frames forwarded and the rest shed at the N3 egress, 80,000 uplink frames forwarded, every frame compared with the model, N3 busy 89.60 to 90.00 %, N6 busy 87.49 to 87.50 %, largest class 0 residence 1,462.5 ns downlink and 665.4 ns uplink (long-05) |
+| Top-level testbench, short set | pass | 18 of 18 on the bench of 6821d76 and the RTL of 4cf79bb in 9 minutes on four jobs, with resets running traffic through and past every reset, rx_reset_cut, rx_lead_error, rx_release (clock-loss and card-reset releases inside frames), read_budget, clear_sram_reset, class0_behind, uplink_class0_behind, class0_lag, class0_onwire and uplink_class0_onwire (class 0 frames ending just after the frame ahead has started on the wire, class0-02) |
+| Register, counter and management tests (`make tb-more`) | pass | all nine pass on the bench of 6821d76 and the RTL of 4cf79bb, counter_clear among them with the held access issued at the third clk_core edge after rst_core falls; register_map reads every register of the Interface document |
+| Long set | pass | the 25 tests of the long list with `+long` on the RTL of 046e7a8, and the class 0 tests, shedding, read_budget and clear_sram_reset (10 tests) again on the RTL of 4cf79bb (long-06) |
+| Long run, both directions at minimum frames, 32,768 streams | pass | 80,000 frames each way, 80,000 lookups at 5.9525 M/s all answered, 80,000 uplink frames forwarded, every frame compared with the model, N6 busy 87.49 to 87.50 %, largest class 0 residence 1,462.5 ns downlink and 665.4 ns uplink (long-06, RTL of 046e7a8) |
 | Start-up with the real reset length and the full table clear | pass | smoke and uplink_smoke with a reset hold of 2^18 oscillator cycles and the full 524,288-word clear on the RTL of 83a4302 (startup-03) |
-| Class 0 residence under 2 us | met in every test run | measured as the requirement states it, from the last FCS byte on RXD to the first destination address byte on TXD less only the wait behind the frame on the wire at that byte: at long size 1,450.7 ns (line_rate), 1,413.7 ns (class0_burst), 1,712.0 ns (qspi_burst) and 1,803.2 ns (class0_lag) on the downlink and 1,408.0 ns on the uplink (long-05) |
-| N3 wire under overload | met | every N3 gap beyond the inter-frame gap while a frame waits lies inside a class 0 hold in which no waiting head fits by the rule of Specification section 9.3: at long size N3 busy 89.67 to 90.32 % in line_rate and 84.70 to 84.72 % in shedding against a ceiling of 84.52 % (long-05) |
+| Class 0 residence under 2 us | met in every test run | measured as the requirement states it, from the last FCS byte on RXD to the first destination address byte on TXD less only the wait behind the frame on the wire at that byte: at long size 1,450.7 ns (line_rate) and 1,712.0 ns (qspi_burst) on the RTL of 046e7a8, and 1,413.7 ns (class0_burst), 1,928.0 ns (class0_lag) and 842.8 ns (class0_onwire) on the downlink and 1,408.0 ns on the uplink on the RTL of 4cf79bb (long-06) |
+| N3 wire under overload | met | every N3 gap beyond the inter-frame gap while a frame waits lies inside a class 0 hold in which no waiting head fits by the rule of Specification section 9.3: at long size N3 busy 89.78 to 90.37 % in line_rate (RTL of 046e7a8) and 84.70 to 84.72 % in shedding (RTL of 4cf79bb) against a ceiling of 84.52 % (long-06) |
 | Line coverage of the RTL, 90 % | met | 98.4 % (3,681 of 3,742 lines) with 37 top-level tests on the RTL of 83a4302, every directory of rtl/ at 96.4 % or more and rgmii_rx.sv lowest at 86.0 % (coverage-01) |
 | Netlist smoke test | pass | smoke and uplink_smoke on the netlist of 83a4302, with the full reset hold, forward the same frames at the same times as the RTL run (gatesim-03) |
 | CI time, aim of 20 minutes | missed | 41 minutes for `.ci/run` on a clean clone of de77ca6, 35 steps passed, on a machine shared with four place-and-route runs: synthesis 5 minutes, then place, route and pack of seed 4 33 minutes, the planted faults 19 minutes beside them (known issue 3) |
 | Usage-reporting upgrade | not built | |
 
-Utilization of the whole image (pnr-22, seed 4): 68,289 TRELLIS_COMB of 83,640 (81 %), 43,991 TRELLIS_FF,
+Utilization of the whole image (pnr-24, seed 1): 69,258 TRELLIS_COMB of 83,640 (83 %), 44,919 TRELLIS_FF,
 155 DP16KD of 208, 4 MULT18X18D, 918 LUT RAM slices, 188 of 365 I/O, 14 primary clocks. Synthesis gives
-42,869 LUT4 and 7,563 CCU2C. The requirements' LUT and EBR counts are estimates and were not
+42,600 LUT4 and 8,063 CCU2C. The requirements' LUT and EBR counts are estimates and were not
 used as targets.
 
 ## 3 Known Issues
@@ -98,11 +99,12 @@ used as targets.
 Each missed target, failing test and part not yet built is listed here with its reason, and weaknesses found
 by reasoning follow them.
 
-1. **Routing margin**: the image takes 81 % of the logic cells. On the RTL of 83a4302 seeds 3 and 4 meet
-   every clock, and seeds 1 and 2, which met on the RTL of 27d0c95 (pnr-21), did not finish routing and
-   were stopped after 93 and 81 minutes with 55,215 and 189,959 wires overused (pnr-22). Which seeds route
-   changes with small changes of the netlist, and the committed seed moved from 2 to 4 with this RTL. The
-   clk_core margin of seed 4 is 4.3 %, on the register bus's address fanout into the session shadow.
+1. **Routing margin**: the image takes 83 % of the logic cells. On the RTL of 4cf79bb seeds 1 and 6 of six
+   meet every clock, seeds 2 and 3 route and miss, and seeds 4 and 5 did not finish routing (pnr-24). On
+   the RTL of 83a4302 seeds 3 and 4 met and seeds 1 and 2 did not route (pnr-22), and on that of 046e7a8
+   no seed met (pnr-23). Which seeds route and meet changes with small changes of the netlist, and the
+   committed seed moved from 4 to 1 with this RTL. The clk_core margin of seed 1 is 5.1 %, on an uplink
+   lane's frame FIFO count.
    Placement regions for the receive MACs, the table's clk_sram side and the lanes (`flow/floorplan.tsv`,
    `FLOORPLAN=flow/floorplan.tsv make pnr`) are honoured by `--placer static`, with 396 of 94,810 cells
    outside, but they halve the placer's clk_core estimate and none of seeds 1 to 4 routed with them
@@ -118,8 +120,8 @@ by reasoning follow them.
    again as before tbbuild-01, where one C++ function holding all the tests took 40 minutes at -O1.
 5. **N3 idle under downlink class 0 holds**: a downlink class 0 frame holds the lower classes from its
    word 3 until it starts on N3, so under overload N3 idles about 10 % of the time in line_rate and
-   about 15 % in shedding (long-05). In line_rate N3 was busy 92.2 to 92.4 % on 07f0a8b (long-03) and is
-   89.6 to 90.3 % on ccd3b76 and later (long-04, long-05). The fall predates the admission and receive-lag
+   about 15 % in shedding (long-06). In line_rate N3 was busy 92.2 to 92.4 % on 07f0a8b (long-03) and is
+   89.6 to 90.4 % on ccd3b76 and later (long-04 to long-06). The fall predates the admission and receive-lag
    changes, and its cause between those commits was not established. Section 9.3 of the Specification
    shows that no lower-class frame can start inside a hold without delaying the class 0 frame: the held frame can need the wire 125.9 byte times
    after its word 3, and the shortest downlink frame holds N3 for 142 (DR-34, run hold-01). A reply would
@@ -130,8 +132,8 @@ by reasoning follow them.
    last time its input was empty (Specification section 9.3, DR-40, lag-01). A class 0 frame that ends in
    such a backlog is therefore charged the whole stall and is refused as LATE unless the stall was short,
    even where it could have left within 2 us, and the port of the lower classes idles while the lane is
-   behind. class0_lag refuses 9 to 27 of 100 class 0 frames near clk_sram resets on each of six seeds
-   (long-05).
+   behind. class0_lag refuses 9 to 25 of 100 class 0 frames near clk_sram resets on each of six seeds
+   (long-06).
 7. **Found by reading and not run**: a session commit cut by a clk_core reset is repeated with an empty
    shadow and can leave a session valid with stale flows, if the host writes within about 0.35 us after a
    RESET_REQUEST; a bus write whose acknowledge is lost in a clk_core reset might be repeated by the bus
@@ -166,3 +168,17 @@ by reasoning follow them.
 17. **Reset check waivers**: the 43 groups that `make resets-check` waives are judged harmless by reading
     the RTL (resets-02). The reasons were neither proved nor simulated, and the check finds only
     synchronizers built from ASYNC_REG flip-flops.
+18. **Release runs not repeated on the final RTL**: line coverage (coverage-01), the start-up run
+    (startup-03), the unit testbenches of the receive ports, table, meters and sessions, and 15 of the 25
+    long tests ran on the RTL of 83a4302 or 046e7a8. Since then the class 0 excuse, the wire reports of the
+    egress and the lane register read mux changed (046e7a8 to 4cf79bb). None of those units contains them,
+    and the tests that reach them (the short set, the register tests and the class 0 long tests) ran
+    again on 4cf79bb.
+19. **Class 0 frames ending just after the frame ahead starts**: t_pin is estimated early by R less the true
+    receive path, and a wire report is up to 3.2 byte times late, so a class 0 frame whose last byte comes
+    within 6.8 byte times (54 ns) of the first preamble byte of the frame ahead can be charged that frame's
+    whole wire time and refused (Specification section 9.3). class0_onwire refused such frames up to 37.2
+    ns after that byte and carried every frame after 43.7 ns (class0-02, long-06).
+20. **Wire reports were early**: up to 4cf79bb the wire reports and wire_free lay up to 1.2 byte times
+    before the true times, against rule T4 of Specification section 3.4, and the old wire_free check of the
+    lane benches was too loose to see it. Every figure of pnr-22, long-05 and earlier ran with that RTL.

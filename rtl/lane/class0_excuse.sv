@@ -75,9 +75,9 @@ module class0_excuse #(
       pin_pair  <= '0;
       pin_last  <= '0;
       pin_best  <= '0;
-      candidate <= '{default: '0};
-      pair      <= '{default: '0};
       best      <= '0;
+      for (int i = 0; i < DEPTH; i++) candidate[i] <= '0;
+      for (int i = 0; i < 2; i++) pair[i] <= '0;
     end else begin
       pin <= t_pin;
       for (int i = 0; i < DEPTH; i++)

@@ -52,8 +52,9 @@ the stream table image, which the reference model places exactly as the card doe
 
 ## 2 Status
 
-The RTL was last changed in commit 4cf79bb, in which the class 0 excuse comes from the transmitter's wire
-reports (Specification section 9.3). Its place-and-route figures come from run pnr-24
+The RTL was last changed in commit 4191807, which only rewrites the reset of class0_excuse so that Icarus
+builds it. The change before, 4cf79bb, holds the class 0 excuse from the transmitter's wire reports
+(Specification section 9.3), and the figures below name it. Its place-and-route figures come from run pnr-24
 (`runs/pnr-24-final-image.md`), and its lane unit testbenches, reference model tests, short set, management
 tests and the class 0 long tests were run on it (long-06). Rows that name 83a4302 or 046e7a8 were not
 repeated on 4cf79bb, and known issue 18 gives what changed since. Other figures name their run or commit.
@@ -85,7 +86,7 @@ The table below gives the state of every target.
 | Class 0 residence under 2 us | met in every test run | measured as the requirement states it, from the last FCS byte on RXD to the first destination address byte on TXD less only the wait behind the frame on the wire at that byte: at long size 1,450.7 ns (line_rate) and 1,712.0 ns (qspi_burst) on the RTL of 046e7a8, and 1,413.7 ns (class0_burst), 1,928.0 ns (class0_lag) and 842.8 ns (class0_onwire) on the downlink and 1,408.0 ns on the uplink on the RTL of 4cf79bb (long-06) |
 | N3 wire under overload | met | every N3 gap beyond the inter-frame gap while a frame waits lies inside a class 0 hold in which no waiting head fits by the rule of Specification section 9.3: at long size N3 busy 89.78 to 90.37 % in line_rate (RTL of 046e7a8) and 84.70 to 84.72 % in shedding (RTL of 4cf79bb) against a ceiling of 84.52 % (long-06) |
 | Line coverage of the RTL, 90 % | met | 98.4 % (3,681 of 3,742 lines) with 37 top-level tests on the RTL of 83a4302, every directory of rtl/ at 96.4 % or more and rgmii_rx.sv lowest at 86.0 % (coverage-01) |
-| Netlist smoke test | pass | smoke and uplink_smoke on the netlist of 83a4302, with the full reset hold, forward the same frames at the same times as the RTL run (gatesim-03) |
+| Netlist smoke test | pass | smoke and uplink_smoke on the netlist of 4cf79bb, with the full reset hold, forward the same frames at the same times as the RTL run, largest class 0 residences 760.0 and 649.5 ns (gatesim-04) |
 | CI time, aim of 20 minutes | missed | 41 minutes for `.ci/run` on a clean clone of de77ca6, 35 steps passed, on a machine shared with four place-and-route runs: synthesis 5 minutes, then place, route and pack of seed 4 33 minutes, the planted faults 19 minutes beside them (known issue 3) |
 | Usage-reporting upgrade | not built | |
 
@@ -169,7 +170,7 @@ by reasoning follow them.
     the RTL (resets-02). The reasons were neither proved nor simulated, and the check finds only
     synchronizers built from ASYNC_REG flip-flops.
 18. **Release runs not repeated on the final RTL**: line coverage (coverage-01), the start-up run
-    (startup-03), the unit testbenches of the receive ports, table, meters and sessions, and 15 of the 25
+    (startup-03), the four-state run (83a4302, which CI builds on 4191807), the unit testbenches of the receive ports, table, meters and sessions, and 15 of the 25
     long tests ran on the RTL of 83a4302 or 046e7a8. Since then the class 0 excuse, the wire reports of the
     egress and the lane register read mux changed (046e7a8 to 4cf79bb). None of those units contains them,
     and the tests that reach them (the short set, the register tests and the class 0 long tests) ran

@@ -87,7 +87,7 @@ The table below gives the state of every target.
 | N3 wire under overload | met | every N3 gap beyond the inter-frame gap while a frame waits lies inside a class 0 hold in which no waiting head fits by the rule of Specification section 9.3: at long size N3 busy 89.78 to 90.37 % in line_rate (RTL of 046e7a8) and 84.70 to 84.72 % in shedding (RTL of 4cf79bb) against a ceiling of 84.52 % (long-06) |
 | Line coverage of the RTL, 90 % | met | 98.4 % (3,681 of 3,742 lines) with 37 top-level tests on the RTL of 83a4302, every directory of rtl/ at 96.4 % or more and rgmii_rx.sv lowest at 86.0 % (coverage-01) |
 | Netlist smoke test | pass | smoke and uplink_smoke on the netlist of 4cf79bb, with the full reset hold, forward the same frames at the same times as the RTL run, largest class 0 residences 760.0 and 649.5 ns (gatesim-04) |
-| CI time, aim of 20 minutes | missed | 41 minutes for `.ci/run` on a clean clone of de77ca6, 35 steps passed, on a machine shared with four place-and-route runs: synthesis 5 minutes, then place, route and pack of seed 4 33 minutes, the planted faults 19 minutes beside them (known issue 3) |
+| CI time, aim of 20 minutes | missed | 57 minutes for `.ci/run` on a clean clone of 4191807 with an empty HOME, 37 steps passed, on a machine shared with the netlist simulation: synthesis 4 minutes, then place, route and pack of seed 1 53 minutes (3,161 s of the 3,600 s that CI allows), the planted faults 14 minutes beside them (known issue 3) |
 | Usage-reporting upgrade | not built | |
 
 Utilization of the whole image (pnr-24, seed 1): 69,258 TRELLIS_COMB of 83,640 (83 %), 44,919 TRELLIS_FF,
@@ -114,7 +114,8 @@ by reasoning follow them.
    197.51 MHz against 200, ooc-05), with its worst path in the scheduler, the group word load or the counter
    engine depending on the seed. The downlink lane meets clk_core alone on 5 of 7 seeds (admission-01).
 3. **CI time**: CI synthesizes, places and routes the committed seed before it packs. Place and route
-   alone takes about 25 to 36 minutes, and CI gives it 60 minutes. Earlier attempts to shorten place and
+   of seed 1 took 41 to 53 minutes on a loaded machine, and CI gives it 60 minutes, so on a slower or
+   busier machine the step can time out. Earlier attempts to shorten place and
    route are in pnr-06 and pnr-09.
 4. **Test dispatch**: the bench builds in minutes only because `run_test` calls every test inside a fork of
    its own. A test called there directly is inlined into the test selection process, and the build slows

@@ -28,6 +28,7 @@ module upf_core
   output logic [7:0]  tx_data [8],
   output logic [7:0]  tx_last,
   input  logic [7:0]  tx_ready,
+  input  logic [1:0]  tx_starts [8],
 
   // SRAM pins
   output logic        sram_clk,
@@ -545,7 +546,8 @@ module upf_core
       .tx_valid (tx_valid[4 + n]),
       .tx_data  (tx_data[4 + n]),
       .tx_last  (tx_last[4 + n]),
-      .tx_ready (tx_ready[4 + n])
+      .tx_ready (tx_ready[4 + n]),
+      .tx_starts (tx_starts[4 + n])
     );
 
     // The uplink's receive figure covers the session hold (223 ns in the
@@ -588,7 +590,8 @@ module upf_core
       .tx_valid (tx_valid[n]),
       .tx_data  (tx_data[n]),
       .tx_last  (tx_last[n]),
-      .tx_ready (tx_ready[n])
+      .tx_ready (tx_ready[n]),
+      .tx_starts (tx_starts[n])
     );
   end
 

@@ -36,6 +36,7 @@ module egress_port
   output logic        wire_started,
   output logic [15:0] wire_start,
   output logic [15:0] wire_end,
+  output logic [1:0]  wire_starts,
   output logic        sent_valid,
   output logic [10:0] sent_bytes,
 
@@ -49,7 +50,8 @@ module egress_port
   output logic        tx_valid,
   output logic [7:0]  tx_data,
   output logic        tx_last,
-  input  logic        tx_ready
+  input  logic        tx_ready,
+  input  logic [1:0]  tx_starts
 );
 
   // --------------------------------------------------------------------------
@@ -282,28 +284,31 @@ module egress_port
   // times after that byte, from the crossing and the step of the time base.
   // WIRE_TAIL adds the first two bytes, the FCS and the gap, and WIRE_LEAD
   // the preamble, each less 3 byte times, so that wire_start and wire_end
-  // are never early and at most 3.2 byte times late. wire_free is the end of
-  // the last lower-class frame or reply.
+  // are never early and at most 3.2 byte times late. The report also carries
+  // the MAC's start count with this frame. wire_free is the end of the last
+  // lower-class frame or reply.
   localparam int WIRE_TAIL = 2 + 4 + 12 - 3;
   localparam int WIRE_LEAD = 8 + 3;
 
   logic        wire_report;
   logic        wire_lower;
   logic [10:0] wire_length;
+  logic [1:0]  wire_starts_tx;
   logic        wire_arrived;
   logic        wire_lower_core;
   logic [10:0] wire_rest_core;
+  logic [1:0]  wire_starts_core;
   logic [15:0] wire_end_now;
 
-  report_sync #(.WIDTH(12)) sync_wire (
+  report_sync #(.WIDTH(14)) sync_wire (
     .src_clk    (clk_tx),
     .src_rst    (report_rst_tx),
     .src_report (wire_report),
-    .src_value  ({wire_lower, wire_length}),
+    .src_value  ({wire_lower, wire_starts_tx, wire_length}),
     .dst_clk    (clk_core),
     .dst_rst    (rst_core),
     .dst_valid  (wire_arrived),
-    .dst_value  ({wire_lower_core, wire_rest_core})
+    .dst_value  ({wire_lower_core, wire_starts_core, wire_rest_core})
   );
 
   assign wire_end_now = now_bt + {5'd0, wire_rest_core} + 16'(WIRE_TAIL);
@@ -324,8 +329,9 @@ module egress_port
     else          wire_started <= wire_arrived;
 
   always_ff @(posedge clk_core) begin
-    wire_start <= now_bt - 16'(WIRE_LEAD);
-    wire_end   <= wire_end_now;
+    wire_start  <= now_bt - 16'(WIRE_LEAD);
+    wire_end    <= wire_end_now;
+    wire_starts <= wire_starts_core;
   end
 
   // --------------------------------------------------------------------------
@@ -478,12 +484,14 @@ module egress_port
     .wire_report        (wire_report),
     .wire_lower         (wire_lower),
     .wire_length        (wire_length),
+    .wire_starts        (wire_starts_tx),
     .sent_done          (sent_done),
     .sent_length        (sent_length),
     .tx_valid           (tx_valid),
     .tx_data            (tx_data),
     .tx_last            (tx_last),
-    .tx_ready           (tx_ready)
+    .tx_ready           (tx_ready),
+    .tx_starts          (tx_starts)
   );
 
 endmodule

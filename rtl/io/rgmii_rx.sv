@@ -14,6 +14,9 @@ module rgmii_rx #(
   output logic               rx_clk,
   input  logic               rst_rx,
 
+  input  logic [1:0]         peer_starts,
+  output logic [1:0]         last_starts,
+
   output logic               fifo_wr,
   output logic [35:0]        fifo_data,
   input  logic [FIFO_LOG2:0] fifo_free
@@ -106,6 +109,7 @@ module rgmii_rx #(
       first         <= 1'b1;
       overflow_owed <= 1'b0;
       cut_error     <= 1'b0;
+      last_starts   <= '0;
       fifo_wr       <= 1'b0;
       fifo_data     <= '0;
     end else begin
@@ -147,13 +151,15 @@ module rgmii_rx #(
           end
         end
 
-        // Frame bytes, held back four so the FCS never reaches the FIFO
+        // Frame bytes, held back four so the FCS never reaches the FIFO, and
+        // the start count of the last byte, which goes with the last word
         DATA: begin
           if (dv) begin
-            crc   <= crc_byte(crc, rx_byte);
-            count <= count + 1'b1;
-            bad   <= bad | er;
-            hold  <= {hold[23:0], rx_byte};
+            crc         <= crc_byte(crc, rx_byte);
+            count       <= count + 1'b1;
+            bad         <= bad | er;
+            hold        <= {hold[23:0], rx_byte};
+            last_starts <= peer_starts;
             if (held != 3'd4) held <= held + 1'b1;
 
             if (count == 11'(MAX_BYTES)) begin

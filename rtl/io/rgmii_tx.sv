@@ -2,7 +2,9 @@
 // rgmii_tx.sv : RGMII transmit MAC with output DDR cells
 // ============================================================================
 
-module rgmii_tx (
+module rgmii_tx #(
+  parameter int START_STEP = 0
+) (
   input  logic       clk_tx,
   // The egress also synchronizes rst_tx into clk_core as a level
   /* verilator lint_off SYNCASYNCNET */
@@ -13,6 +15,8 @@ module rgmii_tx (
   input  logic [7:0] tx_data,
   input  logic       tx_last,
   output logic       tx_ready,
+  output logic [1:0] starts,
+  output logic [1:0] starts_gray,
 
   output wire        txc,
   output wire        tx_ctl,
@@ -107,6 +111,26 @@ module rgmii_tx (
         end
 
       endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Frame start count
+  // --------------------------------------------------------------------------
+  // The frames started, modulo 4, step at preamble byte START_STEP. The
+  // receive port of the lane that sends here stamps each frame's last byte
+  // with the Gray code, so the lane can tell which frame was on the wire.
+  logic [1:0] next_starts;
+
+  assign next_starts = starts + 1'b1;
+
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) begin
+      starts      <= '0;
+      starts_gray <= '0;
+    end else if (state == PREAMBLE && step == 4'(START_STEP)) begin
+      starts      <= next_starts;
+      starts_gray <= {next_starts[1], ^next_starts};
     end
   end
 

@@ -19,6 +19,9 @@ module rx_port #(
   input  logic        rst_card,
   input  logic        rst_rx_request,
 
+  // start count of the lane's transmit port, Gray code in clk_tx
+  input  logic [1:0]  peer_starts_gray,
+
   input  logic        clk_core,
   input  logic        rst_core,
   input  logic        flush_request,
@@ -57,10 +60,17 @@ module rx_port #(
   logic                fifo_wr;
   logic [35:0]         fifo_wdata;
   logic [FIFO_LOG2:0]  fifo_free;
+  logic [1:0]          peer_gray;
+  logic [1:0]          peer_starts;
+  logic [1:0]          last_starts;
 
   // A core reset also clears the write side, so both FIFO pointers restart
   // from zero together
   reset_sync rx_reset (.clk(rx_clk), .rst_in(rst_rx_request | lost | rst_port), .rst_out(rst_rx));
+
+  sync_2ff #(.WIDTH(2)) sync_starts (.clk(rx_clk), .rst(rst_rx), .d(peer_starts_gray), .q(peer_gray));
+
+  assign peer_starts = {peer_gray[1], ^peer_gray};
 
   rgmii_rx #(.RX_DELAY_TAPS(RX_DELAY_TAPS), .FIFO_LOG2(FIFO_LOG2)) mac (
     .rxc      (rxc),
@@ -68,6 +78,8 @@ module rx_port #(
     .rxd      (rxd),
     .rx_clk   (rx_clk),
     .rst_rx   (rst_rx),
+    .peer_starts,
+    .last_starts,
     .fifo_wr  (fifo_wr),
     .fifo_data(fifo_wdata),
     .fifo_free(fifo_free)
@@ -89,7 +101,7 @@ module rx_port #(
   logic               lane_down;
   logic               fifo_empty;
   logic               fifo_rd;
-  logic [35:0]        fifo_head;
+  logic [37:0]        fifo_head;
 
   // The port reset reaches the read side and the held words only through
   // their asynchronous resets, which keep them empty, so none of the read
@@ -104,11 +116,11 @@ module rx_port #(
     else          lane_cut <= lost | flush_request;
   end
 
-  async_fifo #(.WIDTH(36), .DEPTH_LOG2(FIFO_LOG2)) fifo (
+  async_fifo #(.WIDTH(38), .DEPTH_LOG2(FIFO_LOG2)) fifo (
     .wr_clk  (rx_clk),
     .wr_rst  (rst_rx),
     .wr_en   (fifo_wr),
-    .wr_data (fifo_wdata),
+    .wr_data ({last_starts, fifo_wdata}),
     .wr_full (),
     .wr_free (fifo_free),
     .rd_clk  (clk_core),
@@ -125,11 +137,11 @@ module rx_port #(
   // Two words held in flip-flops between the block RAM and the lane. The RAM
   // output and its read enable would otherwise sit inside the lane's and the
   // counters' logic paths, which missed 90 MHz on the routed card.
-  logic [35:0] held [2];
+  logic [37:0] held [2];
   logic [1:0]  held_count;
   logic        held_pop;
   logic        fifo_rdata_valid;
-  logic [35:0] fifo_rdata;
+  logic [37:0] fifo_rdata;
 
   assign fifo_rd          = held_count != 2'd2;
   assign fifo_rdata_valid = held_count != 2'd0;
@@ -169,12 +181,13 @@ module rx_port #(
       rx_word.err  = 1'b1;
       rx_word.data = 32'd1;
     end else begin
-      rx_valid     = fifo_rdata_valid;
-      rx_word.sop  = error_end ? !in_frame : fifo_rdata[35];
-      rx_word.eop  = fifo_rdata[34];
-      rx_word.err  = error_end;
-      rx_word.mty  = fifo_rdata[33:32];
-      rx_word.data = fifo_rdata[31:0];
+      rx_valid       = fifo_rdata_valid;
+      rx_word.sop    = error_end ? !in_frame : fifo_rdata[35];
+      rx_word.eop    = fifo_rdata[34];
+      rx_word.err    = error_end;
+      rx_word.mty    = fifo_rdata[33:32];
+      rx_word.starts = fifo_rdata[37:36];
+      rx_word.data   = fifo_rdata[31:0];
     end
   end
 

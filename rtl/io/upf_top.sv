@@ -128,6 +128,10 @@ module upf_top #(
     .clk(clk_core), .rst(rst_core), .d(reset_pulse[10:3]), .q(flush_request)
   );
 
+  // Frame start counts of the transmit ports, clk_tx
+  logic [1:0] tx_starts [8];
+  logic [1:0] tx_starts_gray [8];
+
   for (genvar p = 0; p < 8; p++) begin : g_rx
     logic                port_valid, port_ready, middle_valid, middle_ready;
     upf_pkg::lane_word_t port_word, middle_word;
@@ -143,6 +147,7 @@ module upf_top #(
       .rxd           (rxd[4*p +: 4]),
       .rst_card      (rst_card),
       .rst_rx_request(rst_card | reset_pulse[3+p]),
+      .peer_starts_gray(tx_starts_gray[(p + 4) % 8]),
       .clk_core      (clk_core),
       .rst_core      (rst_core),
       .flush_request (flush_request[p]),
@@ -199,6 +204,8 @@ module upf_top #(
   for (genvar p = 0; p < 8; p++) begin : g_tx
     logic       mac_valid, mac_last, mac_ready;
     logic [7:0] mac_data;
+    logic [1:0] mac_starts, mac_gray;
+    logic [1:0] gray_stage;
 
     reg_slice #(.WIDTH(9)) slice (
       .clk       (clk_tx),
@@ -218,10 +225,29 @@ module upf_top #(
       .tx_data   (mac_data),
       .tx_last   (mac_last),
       .tx_ready  (mac_ready),
+      .starts    (mac_starts),
+      .starts_gray (mac_gray),
       .txc       (txc[p]),
       .tx_ctl    (tx_ctl[p]),
       .txd       (txd[4*p +: 4])
     );
+
+    // The start count reaches the lane's egress and, in Gray code, the
+    // receive port of the other network across the die. Both go through
+    // clk_tx flip-flops first, so that the crossing into rx_clk starts from
+    // a flip-flop that the placer can put near that port. The two stages are
+    // part of the start timing in rgmii_tx.
+    always_ff @(posedge clk_tx or posedge rst_tx) begin
+      if (rst_tx) begin
+        tx_starts[p]      <= '0;
+        gray_stage        <= '0;
+        tx_starts_gray[p] <= '0;
+      end else begin
+        tx_starts[p]      <= mac_starts;
+        gray_stage        <= mac_gray;
+        tx_starts_gray[p] <= gray_stage;
+      end
+    end
   end
 
   assign {n3_txc, n6_txc}       = txc;
@@ -377,6 +403,7 @@ module upf_top #(
     .tx_data    (tx_data),
     .tx_last    (tx_last),
     .tx_ready   (tx_ready),
+    .tx_starts  (tx_starts),
     .sram_clk   (sram_clk),
     .sram_a     (sram_a),
     .sram_dq    (sram_dq),

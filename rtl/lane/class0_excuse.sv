@@ -3,15 +3,18 @@
 // ============================================================================
 
 module class0_excuse #(
-  parameter int WIRE_LATE_BT = 4
+  parameter int WIRE_LATE_BT = 4,
+  parameter int RECEIVE_BT   = 16
 ) (
   input  logic        clk,
   input  logic        rst,
   input  logic        clear,
   input  logic [15:0] now_bt,
   input  logic [15:0] t_pin,
+  input  logic [1:0]  pin_starts,
 
   input  logic        wire_started,
+  input  logic [1:0]  wire_starts,
   input  logic [15:0] wire_start,
   input  logic [15:0] wire_end,
 
@@ -27,8 +30,10 @@ module class0_excuse #(
 
   logic [15:0] start_bt [DEPTH];
   logic [15:0] end_bt   [DEPTH];
+  logic [1:0]  starts   [DEPTH];
   logic [DEPTH-1:0] kept;
   logic [15:0] pin;
+  logic [1:0]  pin_count;
   logic [15:0] pin_pair;
   logic [15:0] pin_last;
   logic [15:0] pin_best;
@@ -57,21 +62,26 @@ module class0_excuse #(
     if (wire_started) begin
       start_bt[0] <= wire_start;
       end_bt[0]   <= wire_end - 16'(WIRE_LATE_BT);
+      starts[0]   <= wire_starts;
       for (int i = 1; i < DEPTH; i++) begin
         start_bt[i] <= start_bt[i - 1];
         end_bt[i]   <= end_bt[i - 1];
+        starts[i]   <= starts[i - 1];
       end
     end
 
   // Excuse, four register stages from t_pin
-  // Only a frame that started at or before t_pin can excuse a wait. Frames
-  // start one after another, so the latest end among them is that of the
-  // frame on the wire at t_pin, or an end before t_pin. The largest excuse
-  // is kept for as long as t_pin stays, so that frames started later do
-  // not push the frame on the wire out of the entries.
+  // The frame on the wire at the last byte is the one whose start count the
+  // receive port took with that byte. The count wraps at four, so an entry
+  // with the same count that started after t_pin + RECEIVE_BT, when the
+  // frame had already reached the lane, is a later frame and excuses
+  // nothing. The largest excuse is kept for as long as t_pin stays, so that
+  // frames started later do not push the frame on the wire out of the
+  // entries.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       pin       <= '0;
+      pin_count <= '0;
       pin_pair  <= '0;
       pin_last  <= '0;
       pin_best  <= '0;
@@ -79,9 +89,11 @@ module class0_excuse #(
       for (int i = 0; i < DEPTH; i++) candidate[i] <= '0;
       for (int i = 0; i < 2; i++) pair[i] <= '0;
     end else begin
-      pin <= t_pin;
+      pin       <= t_pin;
+      pin_count <= pin_starts;
       for (int i = 0; i < DEPTH; i++)
-        candidate[i] <= kept[i] && !clear && $signed(start_bt[i] - pin) <= 0 ?
+        candidate[i] <= kept[i] && !clear && starts[i] == pin_count &&
+                        $signed(start_bt[i] - pin) <= $signed(16'(RECEIVE_BT)) ?
                         later(end_bt[i], pin) : pin;
 
       pin_pair <= pin;

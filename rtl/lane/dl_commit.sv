@@ -50,6 +50,7 @@ module dl_commit
   input  logic               wire_started,
   input  logic [15:0]        wire_start,
   input  logic [15:0]        wire_end,
+  input  logic [1:0]         wire_starts,
   input  logic [10:0]        read_pointer [4],
 
   output logic               write_hold,
@@ -271,13 +272,15 @@ module dl_commit
   end
 
   // Wait behind the frame on the wire at t_pin
-  class0_excuse class0_excuse (
+  class0_excuse #(.RECEIVE_BT(RECEIVE_BT)) class0_excuse (
     .clk,
     .rst,
     .clear       (egress_rst),
     .now_bt,
     .t_pin,
+    .pin_starts  (frame.starts),
     .wire_started,
+    .wire_starts,
     .wire_start,
     .wire_end,
     .excuse_from (excuse)

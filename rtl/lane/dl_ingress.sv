@@ -44,6 +44,7 @@ module dl_ingress
     logic        eop;
     logic        err;
     logic [1:0]  mty;
+    logic [1:0]  starts;
     logic [31:0] data;
     logic [15:0] time_bt;
   } stage_t;
@@ -146,7 +147,7 @@ module dl_ingress
     .clk       (clk),
     .rst       (rst),
     .push      (take),
-    .push_data ({rx_word.eop, rx_word.err, rx_word.mty, rx_word.data, arrival_bt}),
+    .push_data ({rx_word.eop, rx_word.err, rx_word.mty, rx_word.starts, rx_word.data, arrival_bt}),
     .pop       (stage_pop),
     .head      (stage_head),
     .empty     (stage_empty),
@@ -199,6 +200,7 @@ module dl_ingress
   logic        err;
   logic [3:0]  err_reason;
   logic [15:0] t_last;
+  logic [1:0]  starts;
   logic        emit;
   logic        word_fits;
   logic        open_write;
@@ -261,6 +263,7 @@ module dl_ingress
       err         <= 1'b0;
       err_reason  <= '0;
       t_last      <= '0;
+      starts      <= '0;
       fresh       <= 1'b0;
       emit        <= 1'b0;
       for (int c = 0; c < 4; c++) write_pointer[c] <= '0;
@@ -302,6 +305,7 @@ module dl_ingress
           err         <= stage_head.err;
           err_reason  <= stage_head.data[3:0];
           t_last      <= stage_head.time_bt;
+          starts      <= stage_head.starts;
         end
       end
 
@@ -321,6 +325,7 @@ module dl_ingress
   assign frame.footprint  = footprint;
   assign frame.length     = {words, 2'b00} - {9'd0, empty_bytes};
   assign frame.t_last     = t_last;
+  assign frame.starts     = starts;
   assign frame.err        = err;
   assign frame.err_reason = err_reason;
   assign frame.oversize   = words > 9'(MAX_WORDS);

@@ -105,7 +105,8 @@ module dl_lane
   output logic        tx_valid,
   output logic [7:0]  tx_data,
   output logic        tx_last,
-  input  logic        tx_ready
+  input  logic        tx_ready,
+  input  logic [1:0]  tx_starts
 );
 
   // --------------------------------------------------------------------------
@@ -399,6 +400,7 @@ module dl_lane
   logic        wire_started;
   logic [15:0] wire_start;
   logic [15:0] wire_end;
+  logic [1:0]  wire_starts;
 
   dl_commit #(.FIXED_BT(FIXED_NS / 8), .RECEIVE_BT(RECEIVE_NS / 8)) commit (
     .clk                (clk_core),
@@ -433,6 +435,7 @@ module dl_lane
     .wire_started       (wire_started),
     .wire_start         (wire_start),
     .wire_end           (wire_end),
+    .wire_starts        (wire_starts),
     .read_pointer       (read_pointer_core),
     .write_hold         (write_hold),
     .ring_we            (commit_we),
@@ -498,6 +501,7 @@ module dl_lane
     .wire_started,
     .wire_start,
     .wire_end,
+    .wire_starts,
     .sent_valid,
     .sent_bytes,
     .reply_valid,
@@ -507,7 +511,8 @@ module dl_lane
     .tx_valid,
     .tx_data,
     .tx_last,
-    .tx_ready
+    .tx_ready,
+    .tx_starts
   );
 
 endmodule

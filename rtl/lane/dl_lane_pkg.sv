@@ -15,6 +15,7 @@ package dl_lane_pkg;
     logic [8:0]  footprint;
     logic [10:0] length;
     logic [15:0] t_last;
+    logic [1:0]  starts;
     logic        err;
     logic [3:0]  err_reason;
     logic        oversize;

@@ -35,13 +35,15 @@ module dl_tx
   output logic          wire_report,
   output logic          wire_lower,
   output logic [10:0]   wire_length,
+  output logic [1:0]    wire_starts,
   output logic          sent_done,
   output logic [10:0]   sent_length,
 
   output logic          tx_valid,
   output logic [7:0]    tx_data,
   output logic          tx_last,
-  input  logic          tx_ready
+  input  logic          tx_ready,
+  input  logic [1:0]    tx_starts
 );
 
   // --------------------------------------------------------------------------
@@ -453,6 +455,7 @@ module dl_tx
     sent_length <= frame_bytes;
     wire_length <= bytes_left > 11'd58 ? bytes_left : 11'd58;
     wire_lower  <= tx_class != 2'd0 || tx_reply;
+    wire_starts <= tx_starts;
   end
 
   // Reply words have prefetch slots of their own, so that no select sits

@@ -27,6 +27,7 @@ package upf_pkg;
     logic        eop;
     logic        err;
     logic [1:0]  mty;
+    logic [1:0]  starts;
     logic [31:0] data;
   } lane_word_t;
 

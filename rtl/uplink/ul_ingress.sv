@@ -582,6 +582,7 @@ module ul_ingress
   logic        err;
   logic [3:0]  err_reason;
   logic [15:0] t_last;
+  logic [1:0]  starts;
   reply_kind_t reply_kind;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -591,6 +592,7 @@ module ul_ingress
       err         <= 1'b0;
       err_reason  <= '0;
       t_last      <= '0;
+      starts      <= '0;
     end else begin
       emit <= take && rx_word.eop;
       if (take && rx_word.eop) begin
@@ -598,6 +600,7 @@ module ul_ingress
         err         <= rx_word.err;
         err_reason  <= data[3:0];
         t_last      <= arrival_bt;
+        starts      <= rx_word.starts;
       end
     end
   end
@@ -615,6 +618,7 @@ module ul_ingress
   assign frame.length     = inner_length;
   assign frame.meter      = meter;
   assign frame.t_last     = t_last;
+  assign frame.starts     = starts;
   assign frame.err        = err;
   assign frame.err_reason = err_reason;
   assign frame.runt       = frame_bytes < 12'd60;

@@ -72,7 +72,8 @@ module ul_lane
   output logic        tx_valid,
   output logic [7:0]  tx_data,
   output logic        tx_last,
-  input  logic        tx_ready
+  input  logic        tx_ready,
+  input  logic [1:0]  tx_starts
 );
 
   // --------------------------------------------------------------------------
@@ -236,6 +237,7 @@ module ul_lane
   logic        wire_started;
   logic [15:0] wire_start;
   logic [15:0] wire_end;
+  logic [1:0]  wire_starts;
   logic        class0_done;
 
   ul_commit #(.FIXED_BT(FIXED_NS / 8), .RECEIVE_BT(RECEIVE_NS / 8)) commit (
@@ -265,6 +267,7 @@ module ul_lane
     .wire_started       (wire_started),
     .wire_start         (wire_start),
     .wire_end           (wire_end),
+    .wire_starts        (wire_starts),
     .read_pointer       (read_pointer),
     .desc_we            (desc_we),
     .desc_addr          (desc_addr),

@@ -24,6 +24,7 @@ package ul_lane_pkg;
     logic [10:0] length;
     logic [12:0] meter;
     logic [15:0] t_last;
+    logic [1:0]  starts;
     logic        err;
     logic [3:0]  err_reason;
     logic        runt;

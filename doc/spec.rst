@@ -1727,20 +1727,32 @@ times on N6 and leaves every L + 82 byte times on N3, so each frame of a
 back-to-back burst on an idle port waits 58 byte times (464 ns) longer than
 the one before, whatever its size. The residence of frame k excludes only
 the rest of the frame on the wire at its last byte, which for long frames
-is frame k - 1 until the lag has grown to nearly a frame's wire time. A
-burst of 64-byte frames therefore has frame 3 refused as LATE, and a burst
-of 1,522-byte frames frame 26. Every burst carries at least its first three
-frames, of any one size from 64 to 1,522 bytes. A longer burst goes on with
-frames admitted and refused in turn, and (L + 24) / (L + 82) of its frames
-are carried, which is the rate of N3. The cases below are computed with the
+is frame k - 1 until the lag has grown to nearly a frame's wire time, so
+the outcome depends on when frame 0 starts on N3. The 752 to 947 ns
+measured above from the last FCS byte to the first destination address byte
+put that start 86 to 110 byte times after frame 0's last FCS byte on RXD.
+In a burst of 64-byte frames, which arrive every 84 byte times and leave
+every 142, frame 1 has started at the last byte of frame 3 when frame 0
+starts within 110 byte times (252 - 142) of its own last byte. Frame 3 then
+waits only behind frame 1 on the wire and frame 2 queued, and it is
+carried. A burst of 64-byte frames therefore has frame 3 refused as LATE
+when frame 0 starts on N3 more than 110 byte times after its last FCS byte
+on RXD, and frame 4 otherwise. In a burst of 1,522-byte frames frame 25 has
+started at the last byte of frame 26 when that start is within 92 byte
+times (26 x 1,542 - 25 x 1,600), so frame 26 is refused when the start is
+more than 92 byte times after the last byte, and frame 27 otherwise. Every
+burst carries at least its first three frames, of any one size from 64 to
+1,522 bytes. A longer burst goes on with frames admitted and refused in
+turn, and (L + 24) / (L + 82) of its frames are carried, which is the rate
+of N3. The cases below are computed with the
 admission arithmetic of section 9.3.
 
 =================================  =========  =========  ======================
 Burst on an idle port              Arrives    Leaves     Carried
                                    every      every
 =================================  =========  =========  ======================
-Downlink, 64-byte frames           672 ns     1,136 ns   3, then about 3 in 5
-Downlink, 1,522-byte frames        12,336 ns  12,800 ns  26, then 26 in 27
+Downlink, 64-byte frames           672 ns     1,136 ns   3 or 4, then about 3 in 5
+Downlink, 1,522-byte frames        12,336 ns  12,800 ns  26 or 27, then 26 in 27
 Uplink, 14-byte inner frames       768 ns     672 ns     every frame
 Uplink, 60-byte inner frames       1,136 ns   672 ns     every frame
 Uplink, 1,518-byte inner frames    12,800 ns  12,336 ns  every frame

@@ -245,6 +245,7 @@ Receive FIFO pointers (8)             rx_clk[n], clk_core   Gray, both   8.0 ns
 Clock monitor toggle (8)              rx_clk[n], clk_core   level        11.1 ns
 Receive domain reset (8)              clk_core, rx_clk[n]   reset        8.0 ns
 Receive domain reset, divider (8)     osc_25, rx_clk[n]     reset        8.0 ns
+Transmit start count (8)              clk_tx, rx_clk[n]     Gray         8.0 ns
 Host write and read FIFO pointers     sclk, clk_core        Gray, both   11.1 ns
 Lost write word, late read word       sclk, clk_core        pulse        11.1 ns
 sclk logic reset                      osc_25, sclk          reset        20.0 ns
@@ -566,8 +567,10 @@ Global network skew             none
 Inside clk_core each port's frames travel as 32-bit words with start, end,
 error and empty-byte marks (upf_pkg::lane_word_t). The first byte on the
 wire is placed in data[31:24], and at the end mty gives the empty bytes (0
-to 3) at the low end of data. The receive MAC strips preamble, SFD and FCS,
-so a 64-byte frame on the wire is 60 bytes (15 words) here. A frame that
+to 3) at the low end of data. The last word also carries in starts the
+start count of the lane's transmit port at the frame's last FCS byte
+(section 9.3). The receive MAC strips preamble, SFD and FCS, so a 64-byte
+frame on the wire is 60 bytes (15 words) here. A frame that
 fails in the receive MAC is ended by one word with eop and err set, mty 0
 and the reason in data[3:0] (1 RX_ERROR, 2 LENGTH, 14 OVERFLOW), which also
 carries sop when no word of the frame has been passed yet. In the receive

@@ -21,8 +21,12 @@ module tb_rx_port_netlist;
   logic [3:0] rxd;
   wire        rst_core       = rst_card;
   wire        rst_rx_request = rst_card;
+  logic [1:0] peer_starts_gray = '0;
 
   always #(500.0 / 90.0) clk_core = !clk_core;
+
+  // Start count in Gray code, stepping out of step with both clocks
+  always #1013.0 peer_starts_gray = {peer_starts_gray[0], !peer_starts_gray[1]};
 
   rgmii_source phy (.rxc(rxc), .rx_ctl(rx_ctl), .rxd(rxd));
 

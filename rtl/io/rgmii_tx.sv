@@ -2,9 +2,7 @@
 // rgmii_tx.sv : RGMII transmit MAC with output DDR cells
 // ============================================================================
 
-module rgmii_tx #(
-  parameter int START_STEP = 0
-) (
+module rgmii_tx (
   input  logic       clk_tx,
   // The egress also synchronizes rst_tx into clk_core as a level
   /* verilator lint_off SYNCASYNCNET */
@@ -117,9 +115,10 @@ module rgmii_tx #(
   // --------------------------------------------------------------------------
   // Frame start count
   // --------------------------------------------------------------------------
-  // The frames started, modulo 4, step at preamble byte START_STEP. The
-  // receive port of the lane that sends here stamps each frame's last byte
-  // with the Gray code, so the lane can tell which frame was on the wire.
+  // The count of frames started, modulo 4, steps with the first preamble
+  // byte. The receive port of the lane that sends here stamps each frame's
+  // last byte with its Gray code, so the lane can tell which frame was on
+  // the wire.
   logic [1:0] next_starts;
 
   assign next_starts = starts + 1'b1;
@@ -128,7 +127,7 @@ module rgmii_tx #(
     if (rst_tx) begin
       starts      <= '0;
       starts_gray <= '0;
-    end else if (state == PREAMBLE && step == 4'(START_STEP)) begin
+    end else if (state == PREAMBLE && step == 4'd0) begin
       starts      <= next_starts;
       starts_gray <= {next_starts[1], ^next_starts};
     end

@@ -205,7 +205,7 @@ module upf_top #(
     logic       mac_valid, mac_last, mac_ready;
     logic [7:0] mac_data;
     logic [1:0] mac_starts, mac_gray;
-    logic [1:0] gray_stage;
+    logic [1:0] gray_stage [2];
 
     reg_slice #(.WIDTH(9)) slice (
       .clk       (clk_tx),
@@ -233,19 +233,22 @@ module upf_top #(
     );
 
     // The start count reaches the lane's egress and, in Gray code, the
-    // receive port of the other network across the die. Both go through
-    // clk_tx flip-flops first, so that the crossing into rx_clk starts from
-    // a flip-flop that the placer can put near that port. The two stages are
-    // part of the start timing in rgmii_tx.
+    // receive port of the other network across the die. The Gray code takes
+    // three clk_tx stages, which the placer can spread along the way so that
+    // the crossing into rx_clk starts near that port. They also delay the
+    // count by 24 ns, so that the receive port counts a frame once its first
+    // preamble byte is about 12 ns ahead of the last byte on RXD.
     always_ff @(posedge clk_tx or posedge rst_tx) begin
       if (rst_tx) begin
         tx_starts[p]      <= '0;
-        gray_stage        <= '0;
+        gray_stage[0]     <= '0;
+        gray_stage[1]     <= '0;
         tx_starts_gray[p] <= '0;
       end else begin
         tx_starts[p]      <= mac_starts;
-        gray_stage        <= mac_gray;
-        tx_starts_gray[p] <= gray_stage;
+        gray_stage[0]     <= mac_gray;
+        gray_stage[1]     <= gray_stage[0];
+        tx_starts_gray[p] <= gray_stage[1];
       end
     end
   end

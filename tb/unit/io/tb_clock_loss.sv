@@ -45,6 +45,7 @@ module tb_clock_loss;
     .rxd           (rxd),
     .rst_card      (rst_card),
     .rst_rx_request(rst_card),
+    .peer_starts_gray(2'b00),
     .clk_core      (clk_core),
     .rst_core      (rst_core),
     .flush_request (1'b0),

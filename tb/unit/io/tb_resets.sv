@@ -169,6 +169,7 @@ module tb_resets;
     .rxd           (rxd),
     .rst_card      (rst_card),
     .rst_rx_request(rst_card | pulse[3]),
+    .peer_starts_gray(2'b00),
     .clk_core      (clk_core),
     .rst_core      (rst_core),
     .flush_request (1'b0),

@@ -17,6 +17,7 @@ module tb_rgmii_tx;
   logic [7:0] tx_data = '0;
   logic       tx_last = 1'b0;
   logic       tx_ready;
+  logic [1:0] starts, starts_gray;
   wire        txc, tx_ctl;
   wire  [3:0] txd;
 
@@ -29,6 +30,8 @@ module tb_rgmii_tx;
     .tx_data (tx_data),
     .tx_last (tx_last),
     .tx_ready(tx_ready),
+    .starts  (starts),
+    .starts_gray(starts_gray),
     .txc     (txc),
     .tx_ctl  (tx_ctl),
     .txd     (txd)
@@ -64,6 +67,7 @@ module tb_rgmii_tx;
     if (low_en) begin
       if (!in_frame) begin
         gaps.push_back(idle);
+        leads.push_back($realtime - count_at);
         current = {};
       end
       in_frame = 1'b1;
@@ -76,6 +80,25 @@ module tb_rgmii_tx;
       idle++;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Start count against the first preamble byte
+  // --------------------------------------------------------------------------
+  realtime count_at = 0;
+  realtime leads[$];
+  int      count_steps = 0;
+
+  always @(starts) begin
+    if (!rst_tx) begin
+      count_steps++;
+      count_at = $realtime;
+    end
+  end
+
+
+  always @(posedge clk_tx)
+    if (starts_gray != {starts[1], ^starts})
+      check(1'b0, $sformatf("start count %0d with Gray code %b", starts, starts_gray));
 
   // --------------------------------------------------------------------------
   // Byte stream
@@ -154,6 +177,15 @@ module tb_rgmii_tx;
     end else begin
       check(1'b0, "stalled frame not seen");
     end
+
+    // One step of the count a frame, a fixed time ahead of its preamble
+    check(count_steps == $size(lengths) + 1 && starts == 2'($size(lengths) + 1),
+          $sformatf("start count stepped %0d times to %0d for %0d frames", count_steps, starts,
+                    $size(lengths) + 1));
+    foreach (leads[i])
+      check(leads[i] == leads[0], $sformatf("frame %0d: count stepped %0.1f ns before the first preamble byte was seen, frame 0 %0.1f ns",
+                                            i, leads[i], leads[0]));
+    $display("start count steps %0.1f ns before the PHY side sees the first preamble byte", leads[0]);
 
     check(control_errors == 0, $sformatf("%0d bytes with TX_CTL low in the second half", control_errors));
     $display("%0d passed, %0d failed", passed, failed);

@@ -13,6 +13,7 @@ module tb_rx_port;
     frame_t     bytes;
     bit         err;
     logic [3:0] reason;
+    logic [1:0] starts;
   } result_t;
 
   int passed = 0;
@@ -48,6 +49,7 @@ module tb_rx_port;
   logic [1:0]          rx_reset = '0;
   logic [1:0]          flush_meta = '0;
   logic [1:0]          flush = '0;
+  logic [1:0]          peer_gray = '0;
 
   // The host's receive reset reaches the read side through two flip-flops
   // on clk_core, as in the card
@@ -63,6 +65,7 @@ module tb_rx_port;
       .rxd           (rxd[p]),
       .rst_card      (rst_card),
       .rst_rx_request(rst_card | rx_reset[p]),
+      .peer_starts_gray(peer_gray),
       .clk_core      (clk_core),
       .rst_core      (rst_core),
       .flush_request (flush[p]),
@@ -90,12 +93,12 @@ module tb_rx_port;
       if (rx_valid[p] && rx_ready[p]) begin
         if (rx_word[p].sop) partial[p] = {};
         if (rx_word[p].err) begin
-          received[p].push_back('{partial[p], 1'b1, rx_word[p].data[3:0]});
+          received[p].push_back('{partial[p], 1'b1, rx_word[p].data[3:0], rx_word[p].starts});
         end else begin
           for (int b = 0; b < 4 - int'(rx_word[p].mty) || (!rx_word[p].eop && b < 4); b++) begin
             partial[p].push_back(rx_word[p].data[31 - 8*b -: 8]);
           end
-          if (rx_word[p].eop) received[p].push_back('{partial[p], 1'b0, 4'd0});
+          if (rx_word[p].eop) received[p].push_back('{partial[p], 1'b0, 4'd0, rx_word[p].starts});
         end
       end
     end
@@ -415,6 +418,67 @@ module tb_rx_port;
           $sformatf("port %0d, %s: %0d of %0d releases on their phase", p, kind, on_phase, 2 * EDGE_PHASES + 1));
   endtask
 
+  // --------------------------------------------------------------------------
+  // Start count stamp
+  // --------------------------------------------------------------------------
+  // The count is changed at a set time from the last FCS byte put on RXD,
+  // swept in quarter bytes, and the stamp of the frame's last word must
+  // turn from the new count to the old one exactly once.
+  localparam int STAMP_BYTES = 200;
+
+  function automatic logic [1:0] gray(input int count);
+    logic [1:0] binary = 2'(count);
+    return {binary[1], ^binary};
+  endfunction
+
+  task automatic start_stamps(input int p);
+    real     period = (p == 0) ? FAST_NS : SLOW_NS;
+    int      count  = 0;
+    int      last_new = -1000;
+    int      first_old = 1000;
+    result_t got;
+
+    // Count held over the frame
+    for (int k = 0; k < 5; k++) begin
+      count++;
+      peer_gray = gray(count);
+      idle(p, 4);
+      send(p, with_fcs(make_frame(60, 70 + k)));
+      wait (received[p].size() > 0);
+      got = received[p].pop_front();
+      check(!got.err && got.starts == 2'(count),
+            $sformatf("port %0d: stamp %0d with the count held at %0d", p, got.starts, count % 4));
+    end
+
+    // Count changed near the last byte
+    for (int quarter = -24; quarter <= 16; quarter++) begin
+      int base = bytes_put(p);
+      int total = 8 + STAMP_BYTES + 4;
+      fork
+        send(p, with_fcs(make_frame(STAMP_BYTES, 80)));
+        begin
+          wait_bytes(p, base + total - 8);
+          #((8.0 + quarter / 4.0) * period);
+          count++;
+          peer_gray = gray(count);
+        end
+      join
+      wait (received[p].size() > 0);
+      got = received[p].pop_front();
+      check(!got.err, $sformatf("port %0d: frame of the stamp sweep received", p));
+      if (got.starts == 2'(count)) last_new = quarter;
+      else if (got.starts == 2'(count - 1) && quarter < first_old) first_old = quarter;
+      else if (got.starts != 2'(count - 1))
+        check(1'b0, $sformatf("port %0d: stamp %0d for counts %0d and %0d", p, got.starts,
+                              (count - 1) % 4, count % 4));
+    end
+    $display("port %0d: the count is stamped when it changes up to %0.2f byte times after the last byte is put, not from %0.2f",
+             p, last_new / 4.0, first_old / 4.0);
+    check(last_new < first_old && first_old - last_new == 1,
+          $sformatf("port %0d: stamps of the sweep change more than once (new up to %0d, old from %0d quarters)",
+                    p, last_new, first_old));
+  endtask
+
   initial begin
     repeat (10) @(posedge clk_core);
     rst_card = 1'b0;
@@ -426,6 +490,7 @@ module tb_rx_port;
     run_port(0);
     run_port(1);
     for (int p = 0; p < 2; p++) lead_errors(p);
+    for (int p = 0; p < 2; p++) start_stamps(p);
     for (int p = 0; p < 2; p++) reset_inside(p);
     for (int p = 0; p < 2; p++) begin
       reset_at_carrier(p, 1'b0);

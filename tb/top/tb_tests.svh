@@ -1027,6 +1027,7 @@
       "qspi_burst":      fork test_qspi_burst(); join
       "class0_behind":   fork test_class0_behind(); join
       "class0_onwire":   fork test_class0_onwire(); join
+      "class0_onwire_burst": fork test_class0_onwire_burst(); join
       "class0_lag":      fork test_class0_lag(); join
       "resets":          fork test_resets(); join
       "clock_loss":      fork test_clock_loss(); join

@@ -282,13 +282,14 @@
   // 14 bytes, the flow of session n on lane n. The short frame's last byte
   // on RXD (B) moves across the long frame's first preamble byte on TXD
   // (A). A short frame ending after A waits only behind the frame on the
-  // wire, so it must be carried, and one ending before A may be refused.
+  // wire, so it must be carried. One ending before A waits behind the whole
+  // long frame, far over the limit, so it must be refused.
   localparam int ONWIRE_IDLE = 2500;
 
-  // The lane estimates t_pin from the time at which it takes the last word,
-  // which can fall a few byte times early. A short frame ending within this
-  // after A is therefore reported and not failed.
-  localparam realtime ONWIRE_MARGIN_NS = 64.0;
+  // An RXD byte and a TXD byte of unrelated 125 MHz clocks can be ordered
+  // only to within about a byte time each way. A short frame refused within
+  // three byte times after A is therefore reported and not failed.
+  localparam realtime ONWIRE_MARGIN_NS = 24.0;
 
   // Gaps run in the short set as well as every third one. On the downlink B
   // passes A near g = 20. On the uplink B lies about 260 ns after A at
@@ -370,7 +371,7 @@
 
       pairs++;
       after = second.t_last - pin_rise[port][span];
-      side  = (after < 0.0) ? 0 : (after <= ONWIRE_MARGIN_NS) ? 1 : 2;
+      side  = (after < 0.0) ? 0 : (after < ONWIRE_MARGIN_NS) ? 1 : 2;
       counts[side][carried]++;
       note($sformatf("port %0d g %2d: B - A %7.1f ns, %s", port, onwire_gaps[i], after,
                      carried ? $sformatf("carried, residence %0.1f ns", pin_residence[second.serial]) :
@@ -378,6 +379,9 @@
       if (side == 2 && !carried)
         fail($sformatf("port %0d g %0d: short frame %0d ended %0.1f ns after the long frame's first preamble byte on TXD and was refused",
                        port, onwire_gaps[i], second.serial, after));
+      if (side == 0 && carried)
+        fail($sformatf("port %0d g %0d: short frame %0d ended %0.1f ns before the long frame's first preamble byte on TXD and was carried",
+                       port, onwire_gaps[i], second.serial, -after));
     end
 
     note($sformatf("port %0d: %0d pairs, short frames carried and refused %0d and %0d before A, %0d and %0d within %0.0f ns after, %0d and %0d later, LATE count %0d",
@@ -418,6 +422,119 @@
     wait_sent();
     #20000;
     onwire_check(1);
+  endtask
+
+  // ==========================================================================
+  // class0_onwire_burst
+  // ==========================================================================
+  // Bursts of four class 0 frames of one stream, 20 us apart so that each
+  // starts on an idle port, on lane 1 alone or with +lanes=4 on every lane.
+  // Frame 3's last byte on RXD (B) comes near the first preamble byte of
+  // frame 1 on TXD (A), and frame 2 waits between them. With B three byte
+  // times or more after A and frame 1 still on the wire, frame 3 waits
+  // beyond frame 1 only for frame 2 and its own preamble (150 byte times,
+  // 1,200 ns), so it must be carried. With frame 0 on the wire at B it
+  // waits for frames 1 and 2 (2,336 ns), so a carried one fails the
+  // residence check.
+  localparam int BURST_FRAMES = 4;
+
+  // Each burst moves B against A by a shift s of whole byte times. For s
+  // below 0, frame 3 and then frame 2 carry up to six preamble bytes fewer
+  // than seven (the receive MAC takes a preamble of one byte), and for s
+  // above 0 frame 3 has s idle bytes more ahead of it. At s = 0 the burst is
+  // four 64-byte frames back to back with 12-byte gaps.
+  localparam int BURST_FIRST_SHIFT = -12;
+
+  tb_frame burst_frames [4][$];
+  int      burst_shifts [$];
+
+  function automatic void burst_send();
+    int rounds = arg_int("rounds", long_run ? 32 : 20);
+    burst_shifts.delete();
+    for (int round = 0; round < rounds; round++) burst_shifts.push_back(BURST_FIRST_SHIFT + round);
+
+    for (int lane = 0; lane < 4; lane++) begin
+      burst_frames[lane].delete();
+      if (!onwire_lane(lane)) continue;
+      foreach (burst_shifts[round])
+        for (int i = 0; i < BURST_FRAMES; i++) begin
+          int      shift  = burst_shifts[round];
+          stream_t stream = streams[stream_of_class(0, onwire_every_lane() ? lane : 0)];
+          tb_frame frame  = sb_frame(lane, stream, 64, (i == 3 && shift > 0) ? 12 + shift : 12);
+          if (i == 0 && round > 0) frame.gap = ONWIRE_IDLE;
+          if (i == 3 && shift < 0) frame.preamble = 7 - ((shift > -6) ? -shift : 6);
+          if (i == 2 && shift < -6) frame.preamble = 7 - (-6 - shift);
+          pin_sent(frame, 0);
+          if (i == 3) pin_may_refuse[frame.serial] = 1;
+          burst_frames[lane].push_back(frame);
+          sb_send(frame);
+        end
+    end
+    note($sformatf("%0d bursts a lane, shifts %0d to %0d byte times", burst_shifts.size(),
+                   burst_shifts[0], burst_shifts[$]));
+  endfunction
+
+  // One line per burst, then the rule for frame 3 and the LATE count
+  function automatic void burst_report(int lane, int port, logic [31:0] late);
+    int counts[2][2];
+    counts[0] = '{0, 0};
+    counts[1] = '{0, 0};
+
+    foreach (burst_shifts[round]) begin
+      int      base    = BURST_FRAMES * round;
+      tb_frame last    = burst_frames[lane][base + 3];
+      int      span    = pin_out_span(port, burst_frames[lane][base + 1].serial);
+      int      current = pin_span(port, last.t_last, 1);
+      bit      carried = pin_residence.exists(last.serial);
+      string   ahead   = (current < 0) ? "no frame" : "another frame";
+      bit      due;
+      realtime lead;
+      if (span < 0) begin
+        note($sformatf("port %0d shift %3d: frame 1 refused, frame 3 %s", port, burst_shifts[round],
+                       carried ? "carried" : "refused"));
+        continue;
+      end
+
+      for (int k = 0; k < BURST_FRAMES; k++)
+        if (current >= 0 && pin_out_span(port, burst_frames[lane][base + k].serial) == current)
+          ahead = $sformatf("frame %0d", k);
+      lead = last.t_last - pin_rise[port][span];
+      due  = (current == span) && lead >= ONWIRE_MARGIN_NS;
+      counts[due][carried]++;
+      note($sformatf("port %0d shift %3d: B - A %7.1f ns, %s on the wire at B, frame 3 %s", port,
+                     burst_shifts[round], lead, ahead,
+                     carried ? $sformatf("carried, residence %0.1f ns", pin_residence[last.serial]) :
+                               "refused"));
+      if (due && !carried)
+        fail($sformatf("port %0d shift %0d: frame 3 (%0d) ended %0.1f ns after frame 1 started on TXD, with frame 1 on the wire, and was refused",
+                       port, burst_shifts[round], last.serial, lead));
+    end
+
+    note($sformatf("port %0d: frame 3 carried and refused %0d and %0d with frame 1 on the wire from %0.0f ns or more before B, %0d and %0d otherwise, LATE count %0d",
+                   port, counts[1][1], counts[1][0], ONWIRE_MARGIN_NS, counts[0][1], counts[0][0],
+                   late));
+    if (counts[1][0] + counts[1][1] == 0)
+      fail($sformatf("port %0d: no burst had frame 1 on the wire from %0.0f ns or more before frame 3 ended",
+                     port, ONWIRE_MARGIN_NS));
+    if (late != 32'(pin_refused))
+      fail($sformatf("port %0d: LATE count %0d for %0d refused class 0 frames", port, late, pin_refused));
+  endfunction
+
+  task automatic test_class0_onwire_burst();
+    int count = onwire_every_lane() ? 32 : 8;
+    setup_card(count, 16, count, 8'h80);
+    sb_allow_shed = 1;
+    pin_begin();
+    burst_send();
+    finish_traffic(40, count);
+
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [31:0] late;
+      if (!onwire_lane(lane)) continue;
+      reg_read(port_reg(lane, N6_DROPS + 4 * DROP_LATE), late);
+      pin_check(4 + lane, 0.0, 0);
+      burst_report(lane, 4 + lane, late);
+    end
   endtask
 
   // ==========================================================================

@@ -81,6 +81,7 @@ module tb_dl_lane;
   logic [7:0]  tx_data;
   logic        tx_last;
   logic        tx_ready = 1'b1;
+  logic [1:0]  tx_starts = '0;
   logic        reply_valid = 1'b0;
   logic [31:0] reply_data = '0;
   logic        reply_last = 1'b0;
@@ -135,6 +136,8 @@ module tb_dl_lane;
     byte unsigned  data[];
     byte unsigned  n3[];
     realtime       eop_time;
+    realtime       fcs_time;
+    logic [1:0]    starts;
     realtime       excused;
     int            verdict;
   endclass
@@ -384,8 +387,6 @@ module tb_dl_lane;
   realtime      out_first;
   realtime      lower_start [$];
   realtime      lower_end [$];
-  realtime      class0_start [$];
-  realtime      class0_end [$];
   realtime      seen_start [$];
   realtime      seen_end [$];
   realtime      latency_least = 1.0e9;
@@ -534,17 +535,13 @@ module tb_dl_lane;
         dut.egress.transmit.start_class == dut.egress.transmit.skip_class)
       check(0, $sformatf("class %0d head sent and discarded at once", dut.egress.transmit.skip_class));
 
-  // A class 0 frame is excused only the rest of the frame, of any class,
-  // that was on the wire at its last byte
+  // A class 0 frame is excused only the rest of the frame or reply that its
+  // start count names, the last one started at or before its last byte
   function automatic realtime excuse(Frame f);
-    realtime own = 0;
-    foreach (lower_start[i])
-      if (lower_start[i] <= f.eop_time && f.eop_time < lower_end[i])
-        own = lower_end[i] - f.eop_time;
-    foreach (class0_start[i])
-      if (class0_start[i] <= f.eop_time && f.eop_time < class0_end[i])
-        own = class0_end[i] - f.eop_time;
-    return own;
+    realtime named = named_first(f.fcs_time, f.starts);
+    foreach (seen_start[i])
+      if (seen_start[i] == named && seen_end[i] > f.eop_time) return seen_end[i] - f.eop_time;
+    return 0;
   endfunction
 
   function automatic bit on_wire(Frame f);
@@ -602,12 +599,6 @@ module tb_dl_lane;
     end else begin
       realtime residence = out_first - f.eop_time;
       f.excused = excuse(f);
-      class0_start.push_back(out_first);
-      class0_end.push_back(busy_until);
-      if (class0_start.size() > 8) begin
-        void'(class0_start.pop_front());
-        void'(class0_end.pop_front());
-      end
       if (!mac_held && residence < latency_least) latency_least = residence;
       residences.push_back(residence - f.excused);
       if (!mac_held)
@@ -690,12 +681,16 @@ module tb_dl_lane;
   int      core_generation = 0;
   bit      hold_traffic = 0;
 
+  // The last word carries the start count of N3 at the edge that takes it,
+  // which this bench takes as the last FCS byte on RXD. Other words carry a
+  // count two ahead, so that a count taken from any other word is seen.
   task automatic put_word(lane_word_t word);
     bit taken = 0;
     @(negedge clk_core);
     rx_valid = 1'b1;
     rx_word  = word;
     while (!taken) begin
+      rx_word.starts = starts_at($realtime + CORE_HALF) + (word.eop ? 2'd0 : 2'd2);
       #0.5;
       taken = rx_ready;
       @(negedge clk_core);
@@ -731,6 +726,8 @@ module tb_dl_lane;
       put_word(word);
     end
     f.eop_time = $realtime - CORE_HALF;
+    f.fcs_time = f.eop_time;
+    f.starts   = rx_word.starts;
 
     // A frame cut by a core reset is lost and never gets a verdict
     if (f.counted && generation == core_generation) counted_frames.push_back(f);
@@ -977,10 +974,10 @@ module tb_dl_lane;
   endtask
 
   // Class 0 admission of section 9.3 with this testbench's R of 0
-  // The excuse is taken from the frames seen on N3, of any class. This MAC
-  // sends no preamble, and the transmitter puts a frame's start five to
-  // seven byte times before its first byte, so a last byte within
-  // START_SLACK_NS of a first byte is not judged.
+  // The excuse is taken from the frame or reply on N3 that the start count of
+  // the last word names. This MAC sends no preamble, and the transmitter puts
+  // a frame's start five to seven byte times before its first byte, so a last
+  // byte within START_SLACK_NS of a first byte is not judged.
   localparam realtime START_SLACK_NS = 64.0;
 
   task automatic class0_bursts();
@@ -1007,6 +1004,7 @@ module tb_dl_lane;
         realtime ready = eop + 1000.0;
         realtime wire_end = 0;
         realtime on_wire_end = 0;
+        realtime named = named_first(eop, burst_frames[i].starts);
         realtime excused_to;
         realtime departure;
         realtime residence;
@@ -1016,7 +1014,7 @@ module tb_dl_lane;
         foreach (lower_start[k])
           if (lower_start[k] <= eop && eop < lower_end[k]) wire_end = lower_end[k];
         foreach (seen_start[k]) begin
-          if (seen_start[k] <= eop) on_wire_end = seen_end[k];
+          if (seen_start[k] == named) on_wire_end = seen_end[k];
           if (seen_start[k] > eop - START_SLACK_NS && seen_start[k] < eop + START_SLACK_NS)
             near_start = 1;
         end
@@ -1906,18 +1904,22 @@ module tb_dl_lane;
     if (dut.ingress.class0_start) class0_word3 = $realtime;
 
   // As send, but the words that a stall has held back follow one a cycle,
-  // as from the receive FIFO of the card
+  // as from the receive FIFO of the card. The last FCS byte is on RXD when
+  // the wire delivers it, and the start count is taken there.
   task automatic send_backlogged(Frame f, realtime start);
     int words = (f.length + 3) / 4;
     bit taken;
     wire_free = start + (f.length + 24) * BYTE_NS;
     all_frames.push_back(f);
+    f.fcs_time = start + BYTE_NS * (12 + f.length);
     @(negedge clk_core);
     for (int k = 0; k < words; k++) begin
       realtime ready_at = start + BYTE_NS * (k == words - 1 ? 12 + f.length : 8 + 4*k + 4);
       while ($realtime < ready_at) @(negedge clk_core);
       rx_valid = 1'b1;
       rx_word  = lane_word(f, k);
+      rx_word.starts = starts_at(ready_at) + (rx_word.eop ? 2'd0 : 2'd2);
+      if (rx_word.eop) f.starts = rx_word.starts;
       do begin
         #0.5;
         taken = rx_ready;
@@ -2032,7 +2034,7 @@ module tb_dl_lane;
                            sweep_name(ahead), offset, wire_log[i].cls,
                            wire_log[i].length, wire_log[i].preamble - last_byte, c.id, lag));
       end
-      if (wire_log[i].preamble <= last_byte && last_byte < wire_log[i].wire_end)
+      if (wire_log[i].first == named_first(c.fcs_time, c.starts) && last_byte < wire_log[i].wire_end)
         excused = wire_log[i].wire_end - last_byte;
     end
     residence = departure - last_byte - excused;
@@ -2215,6 +2217,14 @@ module tb_dl_lane;
   logic        probe_class0_eligible;
   logic        probe_class0_discard;
   logic        probe_class3_discard;
+  logic [1:0]  probe_wire_starts;
+  logic [15:0] probe_t_pin;
+  logic [15:0] probe_excuse;
+  logic        probe_excuse_clear;
+  logic [15:0] probe_receive_bt;
+  logic [15:0] probe_excuse_late;
+  logic [1:0]  probe_frame_starts;
+  logic [10:0] probe_frame_length;
 
   assign probe_tx_reset         = dut.egress.egress_rst_tx;
   assign probe_sent_valid       = dut.sent_valid;
@@ -2235,6 +2245,14 @@ module tb_dl_lane;
                                   dut.egress.transmit.skip_class == 2'd0;
   assign probe_class3_discard   = dut.egress.transmit.skip_start &&
                                   dut.egress.transmit.skip_class == 2'd3;
+  assign probe_wire_starts      = dut.commit.wire_starts;
+  assign probe_t_pin            = dut.commit.t_pin;
+  assign probe_excuse           = dut.commit.excuse;
+  assign probe_excuse_clear     = dut.commit.class0_excuse.rst || dut.commit.class0_excuse.clear;
+  assign probe_receive_bt       = 16'(dut.commit.class0_excuse.RECEIVE_BT);
+  assign probe_excuse_late      = 16'(dut.commit.class0_excuse.WIRE_LATE_BT);
+  assign probe_frame_starts     = dut.commit.frame.starts;
+  assign probe_frame_length     = dut.commit.frame.length;
 
   // ==========================================================================
   // Wire record and transmit reports
@@ -2389,7 +2407,7 @@ module tb_dl_lane;
       time_bytes = 0;
       cut_wire_times();
     end else if (tx_valid && tx_ready) begin
-      if (time_bytes == 0) open_wire_time($realtime + PREAMBLE_CYCLES * TX_CYCLE, card_mac);
+      if (time_bytes == 0) open_wire_time(card_mac);
       if (time_bytes == 58 + 14) time_pcp = int'(tx_data) >> 5;
       time_bytes++;
       if (tx_last) begin
@@ -2405,6 +2423,21 @@ module tb_dl_lane;
       wire_times.delete();
     else if (probe_wire_started)
       take_wire_time($realtime - 2 * CORE_HALF, now_bt, real'(dut.remainder) / real'(CORE_MHZ));
+
+  // Class 0 admission steps, each the head of the frames awaiting a verdict
+  always @(posedge clk_core)
+    if (!dut.rst_lane && probe_admission) begin
+      Frame f;
+      if (counted_frames.size() == 0) begin
+        check(0, "class 0 admission step without a frame awaiting its verdict");
+      end else begin
+        f = counted_frames[0];
+        check(probe_frame_starts == f.starts && probe_frame_length == 11'(f.length),
+              $sformatf("class 0 frame %0d admitted with start count %0d and %0d bytes, sent with %0d and %0d",
+                        f.id, probe_frame_starts, probe_frame_length, f.starts, f.length));
+        judge_admission($sformatf("class 0 frame %0d", f.id), f.fcs_time, f.starts, 1);
+      end
+    end
 
   // ==========================================================================
   // Class 0 head loads behind discarded heads
@@ -2855,6 +2888,7 @@ module tb_dl_lane;
 
     $display("class 0 last word to first byte: at least %0.1f ns", latency_least);
     show_wire_times();
+    show_report_margin();
     $display("%0d passed, %0d failed", passed, failed);
     lane_exit(failed != 0 ? 1 : 0);
   end

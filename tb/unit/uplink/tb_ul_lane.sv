@@ -100,6 +100,7 @@ module tb_ul_lane;
   logic [7:0]  tx_data;
   logic        tx_last;
   logic        tx_ready = 1'b1;
+  logic [1:0]  tx_starts = '0;
 
   ul_lane #(.LANE(2)) dut (.*);
 
@@ -185,6 +186,8 @@ module tb_ul_lane;
     bit           paced;
     realtime      fcs_time;
     logic [15:0]  fcs_bt;
+    logic [1:0]   starts;
+    realtime      stamp_time;
     logic [15:0]  t_pin;
     logic [15:0]  departure;
   endclass
@@ -574,6 +577,7 @@ module tb_ul_lane;
   realtime      residence_worst = 0;
   realtime      lower_on = -1.0e9;
   realtime      lower_off = -1.0e9;
+  realtime      wire_first_byte [$];
   realtime      wire_on [$];
   realtime      wire_off [$];
   realtime      latency_least = 1.0e9;
@@ -678,6 +682,7 @@ module tb_ul_lane;
     if (f.cls == 0) class0_residence(f);
 
     // Wire time of the frame on TXD, from its preamble to the end of its gap
+    wire_first_byte.push_back(out_first);
     wire_on.push_back(out_first + 2 * BYTE_NS);
     wire_off.push_back($realtime + BYTE_NS * ((f.inner.size() < 60 ? 60 - f.inner.size() : 0) + 20));
     if (f.cls != 0) begin
@@ -685,6 +690,7 @@ module tb_ul_lane;
       lower_off = wire_off[$];
     end
     if (wire_on.size() > 8) begin
+      void'(wire_first_byte.pop_front());
       void'(wire_on.pop_front());
       void'(wire_off.pop_front());
     end
@@ -692,11 +698,13 @@ module tb_ul_lane;
   endfunction
 
   // Residence from the last FCS byte on RXD to the first destination byte on
-  // TXD, less the rest of the frame of any class on the wire at that last
-  // byte. A frame of 64 inner bytes or more is classified well before its
-  // last byte, so no lower-class frame may start behind it.
+  // TXD, less the rest of the frame that the start count of the last word
+  // names, the last one started at or before that byte. A frame of 64 inner
+  // bytes or more is classified well before its last byte, so no lower-class
+  // frame may start behind it.
   function automatic void class0_residence(Frame f);
     realtime departure = out_third + 2 * BYTE_NS;
+    realtime named = named_first(f.stamp_time, f.starts);
     realtime excused = 0;
     realtime residence;
     int      shortfall;
@@ -707,7 +715,7 @@ module tb_ul_lane;
                          lower_on - f.fcs_time, f.id));
     end
     foreach (wire_on[i])
-      if (wire_on[i] <= f.fcs_time && wire_off[i] > f.fcs_time)
+      if (wire_first_byte[i] == named && wire_off[i] > f.fcs_time)
         excused = (wire_off[i] < departure ? wire_off[i] : departure) - f.fcs_time;
     residence = departure - f.fcs_time - excused;
     if (residence > residence_worst) residence_worst = residence;
@@ -762,6 +770,18 @@ module tb_ul_lane;
     rx_valid = 1'b0;
   endtask
 
+  // The last word carries the start count of N6 at its last byte on RXD, or
+  // at its offer when the bench offers it sooner than the wire would. Other
+  // words carry a count two ahead, so that a count taken from any other word
+  // is seen.
+  function automatic void stamp(Frame f, ref lane_word_t word, input realtime last_byte);
+    realtime at = last_byte < $realtime ? last_byte : $realtime;
+    word.starts = starts_at(at) + (word.eop ? 2'd0 : 2'd2);
+    if (!word.eop) return;
+    f.starts     = word.starts;
+    f.stamp_time = at;
+  endfunction
+
   // Lane word k of a frame's N3 bytes
   function automatic lane_word_t n3_word(Frame f, int k);
     lane_word_t word = '0;
@@ -803,6 +823,7 @@ module tb_ul_lane;
       end
       if (paced)
         while ($realtime < due) @(negedge clk_core);
+      stamp(f, word, due - RX_SHARE);
       put_word(word);
       if (paced && int'(($realtime - due) / (4 * BYTE_NS)) > backlog_max)
         backlog_max = int'(($realtime - due) / (4 * BYTE_NS));
@@ -1501,15 +1522,14 @@ module tb_ul_lane;
   // then ends on RXD from 100 byte times before the reference to 100 after.
   // No lower-class preamble may start on N6 after C's last FCS byte and
   // before C leaves, and C's residence, less only the frame on TXD at its
-  // last byte, must stay under 2 us. C may instead be refused where its t_pin
-  // comes before the reported start of the frame on the wire.
+  // last byte, must stay under 2 us. C may instead be refused only where its
+  // start count names no frame still on the wire at its last byte.
   localparam int SWEEP_SPAN   = 100;
   localparam int IDLE_METER   = 107;
   localparam int IDLE_DELAY   = 200;
 
   realtime lower_pick = 0;
   int      sweep_refusals = 0;
-  real     sweep_lead_most = -1.0e9;
   int      sweep_late = 0;
   realtime sweep_latest = -1.0e9;
   realtime sweep_residence = 0;
@@ -1558,25 +1578,17 @@ module tb_ul_lane;
     return name;
   endfunction
 
-  // C may be refused only when a lower-class frame started on TXD before its
-  // last FCS byte and a report up to WIRE_LATE_BT late can put that start
-  // after C's t_pin, which section 9.3 charges the whole frame
+  // C may be refused only when its start count names no frame still on the
+  // wire at its last FCS byte, so that a frame started after that byte would
+  // be charged whole
   function automatic void sweep_refused(bit ahead, int offset, Frame c);
-    real lead = 1.0e9;
-    foreach (wire_log[i]) begin
-      realtime preamble = wire_log[i].first + PREAMBLE_CYCLES * TX_CYCLE;
-      real     base     = (preamble + CORE_HALF) / BYTE_NS;
-      if (wire_log[i].cls != 0 && preamble <= c.fcs_time && c.fcs_time < wire_log[i].wire_end)
-        lead = real'(int'($signed(c.t_pin - 16'(longint'($floor(base)))))) - (base - $floor(base));
-    end
+    realtime named = named_first(c.stamp_time, c.starts);
     sweep_refusals++;
-    check(lead != 1.0e9, $sformatf("%s offset %0d: class 0 frame %0d refused as LATE with no lower-class frame on the wire at its last byte",
-                                   sweep_name(ahead), offset, c.id));
-    if (lead == 1.0e9) return;
-    if (lead > sweep_lead_most) sweep_lead_most = lead;
-    check(lead < WIRE_LATE_BT,
-          $sformatf("%s offset %0d: class 0 frame %0d refused as LATE with t_pin %0.2f byte times after the start of the frame on the wire",
-                    sweep_name(ahead), offset, c.id, lead));
+    foreach (wire_log[i])
+      if (wire_log[i].first == named && c.fcs_time < wire_log[i].wire_end)
+        check(0, $sformatf("%s offset %0d: class 0 frame %0d refused as LATE behind the class %0d frame that its start count names, started %0.1f ns before its last byte",
+                           sweep_name(ahead), offset, c.id, wire_log[i].cls,
+                           c.fcs_time - wire_log[i].first - PREAMBLE_CYCLES * TX_CYCLE));
   endfunction
 
   task automatic sweep_step(bit ahead, int offset, realtime reference_delay, ref int frames);
@@ -1630,7 +1642,7 @@ module tb_ul_lane;
                            sweep_name(ahead), offset, wire_log[i].cls,
                            wire_log[i].length, wire_log[i].preamble - last_byte, c.id));
       end
-      if (wire_log[i].preamble <= last_byte && last_byte < wire_log[i].wire_end)
+      if (wire_log[i].first == named_first(c.stamp_time, c.starts) && last_byte < wire_log[i].wire_end)
         excused = wire_log[i].wire_end - last_byte;
     end
     residence = departure - last_byte - excused;
@@ -1676,9 +1688,6 @@ module tb_ul_lane;
                sweep_late - late_before, sweep_residence, sweep_refusals - refused_before);
     end
 
-    if (sweep_refusals != 0)
-      $display("    refused class 0 frames: t_pin at most %0.2f byte times after the start of the frame on the wire",
-               sweep_lead_most);
     meter_delay.delete();
     meter_stalls    = 1;
     meter_steady    = 0;
@@ -1811,9 +1820,11 @@ module tb_ul_lane;
       f.fcs_time = start + BYTE_NS * (12 + length);
       f.fcs_bt   = bt_at(f.fcs_time);
       for (int k = 0; k < words; k++) begin
-        realtime due = start + RX_SHARE + BYTE_NS * (k == words - 1 ? 12 + length : 8 + 4*k + 4);
+        realtime    due = start + RX_SHARE + BYTE_NS * (k == words - 1 ? 12 + length : 8 + 4*k + 4);
+        lane_word_t word = n3_word(f, k);
         while ($realtime < due) @(negedge clk_core);
-        put_word(n3_word(f, k));
+        stamp(f, word, due - RX_SHARE);
+        put_word(word);
       end
       f.eop_time = $realtime;
       pending.push_back(f);
@@ -1887,6 +1898,15 @@ module tb_ul_lane;
   logic        probe_class0_eligible;
   logic        probe_class0_discard;
   logic        probe_class3_discard;
+  logic        probe_admit_step;
+  logic [1:0]  probe_wire_starts;
+  logic [15:0] probe_t_pin;
+  logic [15:0] probe_excuse;
+  logic        probe_excuse_clear;
+  logic [15:0] probe_receive_bt;
+  logic [15:0] probe_excuse_late;
+  logic [1:0]  probe_frame_starts;
+  logic [10:0] probe_frame_length;
 
   assign probe_tx_reset         = dut.egress.egress_rst_tx;
   assign probe_wire_made        = dut.egress.wire_report;
@@ -1905,6 +1925,15 @@ module tb_ul_lane;
                                   dut.egress.transmit.skip_class == 2'd0;
   assign probe_class3_discard   = dut.egress.transmit.skip_start &&
                                   dut.egress.transmit.skip_class == 2'd3;
+  assign probe_admit_step       = dut.commit.state.name() == "ADMIT";
+  assign probe_wire_starts      = dut.commit.wire_starts;
+  assign probe_t_pin            = dut.commit.t_pin;
+  assign probe_excuse           = dut.commit.excuse;
+  assign probe_excuse_clear     = dut.commit.class0_excuse.rst || dut.commit.class0_excuse.clear;
+  assign probe_receive_bt       = 16'(dut.commit.class0_excuse.RECEIVE_BT);
+  assign probe_excuse_late      = 16'(dut.commit.class0_excuse.WIRE_LATE_BT);
+  assign probe_frame_starts     = dut.commit.frame.starts;
+  assign probe_frame_length     = dut.commit.frame.length;
 
   // ==========================================================================
   // Wire record and transmit reports
@@ -2070,7 +2099,7 @@ module tb_ul_lane;
       time_bytes = 0;
       cut_wire_times();
     end else if (tx_valid && tx_ready) begin
-      if (time_bytes == 0) open_wire_time($realtime + PREAMBLE_CYCLES * TX_CYCLE, 1);
+      if (time_bytes == 0) open_wire_time(1);
       if (time_bytes >= 6 && time_bytes < 10) time_id = (time_id << 8) | int'(tx_data);
       time_bytes++;
       if (tx_last) begin
@@ -2086,6 +2115,22 @@ module tb_ul_lane;
       wire_times.delete();
     else if (probe_wire_started)
       take_wire_time($realtime - 2 * CORE_HALF, now_bt, real'(byte_remainder) / real'(CORE_MHZ));
+
+  // Class 0 admission steps, each the oldest frame without a verdict. Only a
+  // paced frame has its last byte on RXD modelled.
+  always @(posedge clk_core)
+    if (!dut.rst && probe_admit_step) begin
+      Frame f;
+      if (pending.size() == 0) begin
+        check(0, "class 0 admission step without a frame awaiting its verdict");
+      end else begin
+        f = pending[0];
+        check(probe_frame_starts == f.starts && probe_frame_length == 11'(f.inner.size()),
+              $sformatf("class 0 frame %0d admitted with start count %0d and %0d bytes, sent with %0d and %0d",
+                        f.id, probe_frame_starts, probe_frame_length, f.starts, f.inner.size()));
+        judge_admission($sformatf("class 0 frame %0d", f.id), f.stamp_time, f.starts, f.paced);
+      end
+    end
 
   // ==========================================================================
   // Class 0 head loads behind discarded heads
@@ -2499,6 +2544,7 @@ module tb_ul_lane;
              wire_shortfall);
     $display("class 0 last word to first byte: at least %0.1f ns", latency_least);
     show_wire_times();
+    show_report_margin();
     foreach (failed_kinds[kind]) $display("%6d failed: %s", failed_kinds[kind], kind);
     if (failed != 0)
       $fatal(1, "tb_ul_lane: %0d checks, %0d failed", passed + failed, failed);

@@ -680,17 +680,24 @@ module tb_dl_lane;
   realtime wire_free = 0;
   int      core_generation = 0;
   bit      hold_traffic = 0;
+  realtime offered_at = 0;
 
-  // The last word carries the start count of N3 at the edge that takes it,
-  // which this bench takes as the last FCS byte on RXD. Other words carry a
-  // count two ahead, so that a count taken from any other word is seen.
+  // Shortest receive path of the card, from the last FCS byte on RXD to the
+  // lane's input: 66 ns measured to the lane and 33 ns of register slices
+  localparam realtime RX_PATH_NS = 99.0;
+
+  // The last word carries the start count of N3 at its last FCS byte on RXD,
+  // taken RX_PATH_NS before the edge at which the word is first offered.
+  // Other words carry a count two ahead, so that a count taken from any other
+  // word is seen.
   task automatic put_word(lane_word_t word);
     bit taken = 0;
     @(negedge clk_core);
-    rx_valid = 1'b1;
-    rx_word  = word;
+    offered_at     = $realtime + CORE_HALF;
+    rx_valid       = 1'b1;
+    rx_word        = word;
+    rx_word.starts = word.eop ? starts_at(offered_at - RX_PATH_NS) : starts_at(offered_at) + 2'd2;
     while (!taken) begin
-      rx_word.starts = starts_at($realtime + CORE_HALF) + (word.eop ? 2'd0 : 2'd2);
       #0.5;
       taken = rx_ready;
       @(negedge clk_core);
@@ -726,7 +733,7 @@ module tb_dl_lane;
       put_word(word);
     end
     f.eop_time = $realtime - CORE_HALF;
-    f.fcs_time = f.eop_time;
+    f.fcs_time = offered_at - RX_PATH_NS;
     f.starts   = rx_word.starts;
 
     // A frame cut by a core reset is lost and never gets a verdict
@@ -1004,7 +1011,7 @@ module tb_dl_lane;
         realtime ready = eop + 1000.0;
         realtime wire_end = 0;
         realtime on_wire_end = 0;
-        realtime named = named_first(eop, burst_frames[i].starts);
+        realtime named = named_first(burst_frames[i].fcs_time, burst_frames[i].starts);
         realtime excused_to;
         realtime departure;
         realtime residence;

@@ -24,8 +24,8 @@ only the requirements and that section. DR-44 and DR-45 come from directed
 simulations of resets during the table clear and of the quad-SPI read
 budget, run against the Specification on the RTL, DR-46 to DR-49 from
 simulations of the receive MACs and a netlist check of the resets, and
-DR-50 from class 0 pairs swept across the start of the frame ahead on the
-wire, run against the requirements on the RTL. Severity is high
+DR-50 and DR-51 from class 0 pairs and bursts swept across the start of
+the frame ahead on the wire, run against the requirements on the RTL. Severity is high
 where a requirement fails in normal operation and medium where it fails at a
 limit or in a corner.
 
@@ -309,11 +309,19 @@ DR-49   The RESET_REQUEST read-back is the OR of    medium    The reset controll
 DR-50   A class 0 frame whose last byte comes just  high      The transmitter reports the start     top-level tests
         after the frame ahead has started on the              and end of every frame and reply it   class0_onwire and
         wire is refused as LATE, 14 to 200 ns                 sends, and the excuse ends at the     uplink_class0_onwire, model
-        after it on the downlink and up to 375 ns             last reported frame that started at   vectors pair-* (make
-        on the uplink. The excuse looked for the              or before t_pin (Specification 9.3).  model-test), unit targets
-        predicted span of the frame ahead, which                                                    lane-unit and uplink-unit
+        after it on the downlink and up to 375 ns             end of the reported frame that was    vectors pair-* (make
+        on the uplink. The excuse looked for the              on the wire at the last byte, found   model-test), unit targets
+        predicted span of the frame ahead, which              as DR-51 gives (Specification 9.3).   lane-unit and uplink-unit
         starts up to 44 and 52 byte times after                                                     (wire report times)
         the true start.
+DR-51   A class 0 frame whose last byte ends 24 to  high      Each transmit MAC counts the frames   top-level tests
+        54 ns after the frame ahead has started on            it starts, the receive port stamps    class0_onwire,
+        the wire is refused as LATE, also frame 3             every frame with that count at its    uplink_class0_onwire and
+        of a burst of four 64-byte frames with                last byte, and the excuse takes the   class0_onwire_burst (24 ns
+        frame 1 on the wire. t_pin was estimated              reported frame with the stamp's       margin), io unit bench
+        early by up to 3.6 byte times and the                 count (Specification 9.3).            tb_rx_port (stamp sweep),
+        report's wire_start late by up to 3.2.                                                      unit targets lane-unit and
+                                                                                                    uplink-unit
 ======  ==========================================  ========  ====================================  ============================
 
 ======================================================================

@@ -1258,7 +1258,7 @@ last FCS byte on RXD is estimated as t_pin = t - R, and the prediction is:
 
    ready      = max(t_pin + F, t_a + K)
    departure  = max(ready, backlog_end, wire_free + 8)
-   excuse     = max(t_pin, wire_end - 4 of the last frame with wire_start <= t_pin)
+   excuse     = max(t_pin, wire_end - 4 of the frame on the wire at the last byte)
    residence  = departure - excuse
    residence >= C0_LIMIT / 8 (truncated)  : discard as LATE
    otherwise  : backlog_end = departure + L + 82
@@ -1266,12 +1266,33 @@ last FCS byte on RXD is estimated as t_pin = t - R, and the prediction is:
 The transmitter reports every frame and reply that it starts, of any
 class. The report gives wire_start, the time of the frame's first preamble
 byte, and wire_end, the end of its gap, each 0.8 to 3.2 byte times after
-the true time. Frames start one after another, so the last frame whose
-wire_start is at or before t_pin is the frame on the wire at t_pin, unless
-its wire_end - 4 is not after t_pin. A frame with wire_start at or before
-t_pin truly started before t_pin, and wire_end - 4 is never after its true
-end, so the excuse is never larger than the true wait behind the frame on
-the wire, and a residence below the limit is below it on the wire too.
+the true time. Each transmit MAC also counts the frames that it starts,
+modulo 4, and the report carries that count with its own frame included.
+The receive port of the lane that sends on the MAC (N6 port n for N3 port
+n, N3 port n for N6 port n) stamps every frame with the count that it sees
+at the frame's last FCS byte (lane word field starts, section 4.1). The
+frame on the wire at the last byte is the reported frame whose count equals
+the stamp. A frame is counted only once its first preamble byte has left,
+and wire_end - 4 is never after its true end, so the excuse is never larger
+than the true wait behind the frame on the wire, and a residence below the
+limit is below it on the wire too.
+
+The count reaches the receive port in Gray code through three clk_tx
+flip-flops, which delay it by 24 ns, and a two-stage synchronizer, and the
+receive MAC keeps the count of the cycle in which it takes each byte. In
+the card testbench a frame is counted when its first preamble byte on TXD
+leads the last FCS byte on RXD by 12.5 ns and more, and not when it leads
+by 11.7 ns or less. On the card the route into the synchronizer, which is
+bounded at 8 ns (section 3.2), counts a frame later, and the output cells of
+TXD move its preamble up to a few ns later than the testbench models. A
+frame that starts 24 ns or more before the last byte is therefore counted,
+and one that starts after it is not. These card figures are reasoned from
+the bound and the cells, not measured. The count wraps at four, and four
+frames take at least 336 byte times on N3 or N6, so a report with the
+stamp's count whose wire_start lies more than R after t_pin belongs to a
+later frame than the one counted, which had started before the lane took
+the last word, and it is not taken.
+
 wire_free is the wire_end of the last lower-class frame or reply. The
 holds below keep a lower-class frame from starting after the last byte of
 a class 0 frame, except behind a downlink lane that lags at word 3, so the
@@ -1312,13 +1333,6 @@ the frame behind it, and one of 156 bytes does not. On the uplink the limit
 is an inner frame of 213 bytes. A lateness of F - R - d lowers these
 limits by up to 44 and 52 bytes. These cases are among the reference
 model's vectors.
-
-t_pin is estimated early by R less the true receive path, and wire_start
-is late by up to 3.2 byte times. A class 0 frame whose last byte comes
-within that much of the first preamble byte of the frame ahead is
-therefore charged the whole wire time of that frame and refused. On the
-downlink that is within 6.8 byte times (54 ns) of it, as R is 16 byte
-times and the receive path at least 12.4.
 
 On the downlink a frame of a lower class does not start on N3 while a class
 0 frame is between its classification and the head of its ring. The class
@@ -1494,20 +1508,27 @@ that long by repeated requests can cause it. C0_LIMIT is given in ns (0 to
 65,535) and used in byte times, truncated.
 
 Each lane keeps the last four wire reports of its port (class0_excuse).
-The excuse is registered four clk_core cycles after t_pin, and its largest
-value is kept while t_pin stays, so frames that start later cannot push
-the frame on the wire out of the four. The report of that frame reaches
-clk_core at most 15.6 byte times after its first preamble byte, which is
-before t_pin. The admission step samples the excuse after the meter's
-answer, which comes out of a pipeline of nine stages, so more than ten
-cycles after the frame enters the commit and more than 14 byte times after
-the report. A frame that enters the commit after four more frames have
-started, such as one stamped while its lane was behind the wire, finds no
-frame on the wire at its t_pin, which can only shorten its excuse. A
-report that falls more than 16,384 byte times behind now_bt is dropped,
-before the wrapping compare could place it in the future. A transmit reset
-empties the reports, because the frame that it cuts ends before its
-wire_end.
+The excuse is registered four clk_core cycles after t_pin from the reports
+kept by then, and its largest value is kept while t_pin stays, so frames
+that start later cannot push the frame on the wire out of the four. The
+report of the counted frame must therefore be kept four cycles (5.6 byte
+times) before the admission step samples the excuse. The lane unit
+testbenches measured at most 16.9 byte times from a first preamble byte on
+TXD to the report in class0_excuse, and at least 30.4 byte times on the
+downlink and 28.9 on the uplink from a class 0 frame's last FCS byte to its
+admission step, with the downlink's receive path at 12.4 byte times and the
+table, sessions and meters answering at once. The step therefore sees every
+report made by the last byte with at least 6.4 byte times to spare, and
+both testbenches fail when it does not. A frame that enters the commit
+after four more frames have started, such as one stamped while its lane
+was behind the wire, finds no report with its count or an older one that
+ended before its last byte, which can only shorten its excuse. A report
+that falls more than 16,384 byte times behind now_bt is dropped, before the
+wrapping compare could place it in the future. A transmit reset empties the
+reports and returns the start counts to 0, because the frame that it cuts
+ends before its wire_end. A stamp taken before the reset that matches a
+report made after it names a frame that started more than R after t_pin,
+which is not taken.
 
 A verdict is prompt, so that t_a + K changes nothing, when t_a is at most
 t_pin + F - K, which is t + 45 byte times on the downlink and t + 25 on the

@@ -3,7 +3,7 @@
 # ============================================================================
 
 UNIT_BUILD ?= build/unit
-SEED       ?= 1
+BENCH_SEED ?= 1
 VERILATOR  ?= verilator
 UNIT_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3
 
@@ -20,10 +20,10 @@ unit-meter: $(METER_SOURCES)
 	mkdir -p $(UNIT_BUILD)
 	$(VERILATOR) $(UNIT_FLAGS) --top-module tb_meter_bank -GCYCLES_PER_TICK=16 -GNOW_RESET=16\'hFF00 \
 	    -Mdir $(UNIT_BUILD)/meter_fast -o tb_meter_bank $(METER_SOURCES)
-	$(UNIT_BUILD)/meter_fast/tb_meter_bank +seed=$(SEED) +verilator+quiet
+	$(UNIT_BUILD)/meter_fast/tb_meter_bank +seed=$(BENCH_SEED) +verilator+quiet
 	$(VERILATOR) $(UNIT_FLAGS) --top-module tb_meter_bank -GCYCLES_PER_TICK=90 -GNOW_RESET=16\'hE000 \
 	    -Mdir $(UNIT_BUILD)/meter_ship -o tb_meter_bank $(METER_SOURCES)
-	$(UNIT_BUILD)/meter_ship/tb_meter_bank +seed=$(SEED) +verilator+quiet
+	$(UNIT_BUILD)/meter_ship/tb_meter_bank +seed=$(BENCH_SEED) +verilator+quiet
 
 # Host read bursts at the shipping tick, timed against the read budget
 unit-meter-reads: $(READS_SOURCES)
@@ -36,7 +36,7 @@ unit-session: $(SESSION_SOURCES)
 	mkdir -p $(UNIT_BUILD)
 	$(VERILATOR) $(UNIT_FLAGS) --top-module tb_session_table \
 	    -Mdir $(UNIT_BUILD)/session -o tb_session_table $(SESSION_SOURCES)
-	$(UNIT_BUILD)/session/tb_session_table +seed=$(SEED) +verilator+quiet
+	$(UNIT_BUILD)/session/tb_session_table +seed=$(BENCH_SEED) +verilator+quiet
 
 # Four-state run of both units in Icarus, control outputs only.
 IVERILOG ?= iverilog

@@ -163,11 +163,11 @@ The stream table fills a band along the top edge, under the SRAM pins,
 because its clk_sram half talks to those I/O registers every cycle. The
 lanes spread across the die between their N6 ports on the left and their
 N3 ports on the right, and which lane takes which place changes with the
-seed. The meters lie below the middle of the die, and the sessions in the
-middle among the lanes. The receive MACs and their FIFOs spread from both
-edges inwards, and the transmit MACs lie beside their pins.
+seed. The meters and the sessions lie in the middle among the lanes. The
+receive MACs and their FIFOs spread from both edges inwards, and the
+transmit MACs lie beside their pins.
 
-The cells of each unit as placed on the committed seed 4 in run pnr-22 are
+The cells of each unit as placed on the committed seed 10 in run pnr-25 are
 given below, with the box that holds the middle 90 % of them in tile
 columns (X, from the left) and rows (Y, from the top). Logic cells lie in
 X 2 to 124 and Y 2 to 93.
@@ -175,20 +175,20 @@ X 2 to 124 and Y 2 to 93.
 =====================  ================  ====================================
 Unit                   Cells             Middle 90 %
 =====================  ================  ====================================
-Stream table           13,979            X9-90, Y2-30, top band
-Downlink lanes 0 to 3  9,558 to 9,594    X17-47 Y50-91, X62-118 Y44-75,
-                                         X30-72 Y12-43, X74-123 Y5-42
-Uplink lanes 0 to 3    6,541 to 6,674    X3-44 Y54-90, X50-116 Y56-76,
-                                         X4-69 Y18-43, X76-111 Y8-43
-Meters                 4,811             X41-64, Y56-91
-Sessions               2,403             X46-86, Y36-52
-Receive MACs           16,083            X6-122, Y16-92, from both edges
-Transmit MACs          2,462             beside their pins
-Other                  9,357             X6-119, Y11-92
+Stream table           13,979            X43-118, Y2-27, top band
+Downlink lanes 0 to 3  10,017 to 10,240  X38-88 Y67-93, X50-92 Y41-83,
+                                         X7-52 Y7-48, X61-119 Y13-39
+Uplink lanes 0 to 3    6,488 to 6,960    X4-65 Y74-92, X5-80 Y49-72,
+                                         X3-45 Y13-51, X27-100 Y3-37
+Meters                 4,516             X48-119, Y40-63
+Sessions               2,390             X42-78, Y33-62
+Receive MACs           16,389            X8-123, Y23-91, from both edges
+Transmit MACs          2,602             beside their pins
+Other                  9,831             X7-116, Y11-92
 =====================  ================  ====================================
 
 A picture of the placement is kept with each run record in runs/. The EBRs
-used are 155 of 208, which leaves room for the upgrade image.
+used are 163 of 208, which leaves room for the upgrade image.
 
 ======================================================================
 3 Clocks and Resets
@@ -1656,7 +1656,7 @@ them until synthesis of the whole image reports the real figure.
 ===========================================  =================  =====
 Unit                                         Shape              EBR
 ===========================================  =================  =====
-Receive FIFOs, 8 x 512 x 36                  512 x 36           8
+Receive FIFOs, 8 x 512 x 38                  512 x 36, 512 x 2  16
 Port and drop counters                       512 x 36           2
 Stream table FIFOs and pending-write table   512 x 36           6
 Meter state, 8,192 x 72 bits                 512 x 36, 16 x 2   32
@@ -1668,20 +1668,21 @@ N3 descriptor RAMs, 4 x 512 entries          512 x 36, 2 each   8
 N6 egress buffers, 4 x 4,096 x 32            512 x 36, 8 each   32
 N6 descriptor RAMs, 4 x 512 entries          512 x 36, 2 each   8
 Register bus                                 512 x 36           4
-Shipping image                                                  167
+Shipping image                                                  175
 Idle counts and pending flags, 16,384 x 8    2K x 9, 8 x 1      8
 Usage record FIFO                            512 x 36           2
-Upgrade image                                                   177
+Upgrade image                                                   185
 ===========================================  =================  =====
 
-The shipping image needs 80.3 % of the EBR and the upgrade image 85.1 %. The
+The shipping image needs 84.1 % of the EBR and the upgrade image 88.9 %. The
 session entry is 1 + 1 + 20 + 32 + 8 + 13 + 4 x 15 = 135 bits, which fits 15
 blocks of 9 bits, twice in depth. Out-of-context synthesis of the units
 built so far (Yosys synth_ecp5) gives 34 EBR for the meters, 33 for sessions
 and peers, and 10 for one downlink lane, whose descriptor RAM the plan had
 not counted. The N6 descriptor RAMs are counted on the assumption that the
 uplink egress is built the same way. The latest place and route of the card
-without its uplink (runs/pnr-02-registered-crossings.md) used 115 EBR.
+without its uplink (runs/pnr-02-registered-crossings.md) used 115 EBR, and
+the whole shipping image of 16e76db uses 163 (pnr-25).
 
 11.3 Logic
 ==========

@@ -18,7 +18,7 @@ The test command, which CI runs through `.ci/run`, is:
 make test
 ```
 
-It runs `flow/ci_steps.sh`. Synthesis followed by place, route and pack of seed 1 (the committed seed, within a
+It runs `flow/ci_steps.sh`. Synthesis followed by place, route and pack of seed 10 (the committed seed, within a
 60-minute limit) and the top-level testbench build start first in the background. Beside them run the tool
 check, the pin plan against the committed LPF, the place-and-route check cases, Verilator lint of the whole
 design, the reset check of the netlist with its own cases, the Icarus build of the four-state run, the reference model's unit tests, the unit testbenches, the unit netlists and the planted-fault run,
@@ -52,12 +52,12 @@ the stream table image, which the reference model places exactly as the card doe
 
 ## 2 Status
 
-The RTL was last changed in commit 4191807, which only rewrites the reset of class0_excuse so that Icarus
-builds it. The change before, 4cf79bb, holds the class 0 excuse from the transmitter's wire reports
-(Specification section 9.3), and the figures below name it. Its place-and-route figures come from run pnr-24
-(`runs/pnr-24-final-image.md`), and its lane unit testbenches, reference model tests, short set, management
-tests and the class 0 long tests were run on it (long-06). Rows that name 83a4302 or 046e7a8 were not
-repeated on 4cf79bb, and known issue 18 gives what changed since. Other figures name their run or commit.
+The RTL was last changed in commit 16e76db, which finds the frame on the wire at a class 0 frame's last
+byte by the transmit MAC's frame start count (Specification section 9.3), and the figures below name it.
+Its place-and-route figures come from run pnr-25 (`runs/pnr-25-start-count.md`), and its unit
+testbenches, reference model tests, short set, management tests, the whole long list and the netlist smoke
+test were run on it (class0-03, long-07, gatesim-05). Rows that name 83a4302 or 4cf79bb were not repeated
+on 16e76db, and known issue 18 gives what changed since. Other figures name their run or commit.
 
 The table below gives the state of every target.
 
@@ -65,34 +65,34 @@ The table below gives the state of every target.
 |---|---|---|
 | Insertion of 32,768 streams within the chain bound | met | every insertion of 4,113 key sets succeeds at bound 16, longest chain 13 (runs/insertion-study.md) |
 | Insertion after a clk_sram reset between two moves | met | table filled to 32,768 streams after the cut, none refused (table-unit fill configuration) |
-| Reference model unit tests | pass | 1,266 passed, 0 failed, the admission vectors of the independent oracle among them (`make model-test`, 6821d76) |
+| Reference model unit tests | pass | 1,266 passed, 0 failed, the admission vectors of the independent oracle among them (`make model-test`, in the CI dry run of ff73018) |
 | Protocol models | pass | both Murphi models clean, seven planted faults caught, with the clear rule of Specification 13.1 (`make model`, two threads, ooc-05) |
-| Unit testbenches | pass | io 262, 16, 20, 36, 1,928 and 47 checks (receive resets at every phase around RX_DV and inside 0x55 runs, RX_ER before the SFD, the meter and session resets two edges behind rst_core), stream table 26,099, 23,435, 251,169 and 667 (commands cut by resets, clk_sram resets inside the start-up clear), meters 782,746 and 5,406,009 with every host read timed, meter read bursts 256, sessions 242,813 and four-state 4,183, 0 failed (83a4302, units unchanged since); downlink lane 119,774 and uplink lane 135,071 (class 0 behind a class 0 frame on the wire, behind a stalled lane, behind discarded heads, transmit reports across resets at every phase, wire reports of 3,511 and 4,633 frames 0.79 to 3.16 byte times after the pins), 0 failed (bench of 6821d76, RTL of 4cf79bb) |
+| Unit testbenches | pass | io 356, 16, 31, 36, 1,928 and 47 checks (receive resets at every phase around RX_DV and inside 0x55 runs, RX_ER before the SFD, the start count stamp swept across the last byte, one start count step a frame, the meter and session resets two edges behind rst_core), stream table 26,099, 23,435, 251,169 and 667 (commands cut by resets, clk_sram resets inside the start-up clear), meters 796,153 and 5,417,305 with every host read timed, meter read bursts, sessions and four-state 4,183, 0 failed (in the CI dry run of e686a64, and locally at bench seed 1; known issue 20 gives bench seed 10); downlink lane 130,137 and uplink lane 143,081 (class 0 behind a class 0 frame on the wire, behind a stalled lane, behind discarded heads, transmit reports across resets at every phase, wire reports 0.79 to 3.16 byte times after the pins, the start count of every report and last word, the exact excuse at every class 0 admission step, reports at most 16.94 byte times after the first preamble byte against at least 24.88 and 23.38 from the last byte to the last report the admission step sees), 0 failed (RTL of 16e76db, class0-03) |
 | Reset synchronizer outputs and synchronizer inputs in the netlist | met | `make resets-check`: no logic ahead of any synchronizer (R2), and no reset synchronizer output read as data (R1) apart from 43 groups waived with their reasons in `flow/resets_waivers.tsv`, judged by reading the RTL (resets-02, known issue 17); CI runs it |
 | Planted faults in CI | pass | 6 rows in `tests/mutations.tsv`, 5 run and caught, M005 with its line gone (`tools/mutate.py run` in the CI dry run of de77ca6) |
-| Four-state run after reset (Icarus) | pass | no unknown control output in 2,457,603 pin changes from 11.9 us to 3,527 us, with the whole 524,288-word table clear (`make fourstate`, 83a4302, 75 minutes); CI builds it on every change |
+| Four-state run after reset (Icarus) | pass | no unknown control output in 2,457,603 pin changes from 11.9 us to 3,527 us, with the whole 524,288-word table clear (`make fourstate`, 16e76db, 54 minutes); CI builds it on every change |
 | Pin plan | met | 188 ports on CABGA554 pins, rules checked against the Trellis database |
-| Every clock on the committed seed 1 | met | clk_core 94.60, clk_sram 161.16, clk_tx 137.93 MHz, worst receive clock 140.08 MHz (pnr-24) |
-| One of three other seeds meeting every clock | met | seeds 1 to 6 ran side by side: seed 6 clk_core 96.17, clk_sram 152.95, clk_tx 140.27 MHz; seed 2 missed clk_core (86.21 MHz), clk_sram and n3_rxc[0], seed 3 missed clk_sram (144.32 MHz) and clk_tx (109.97 MHz), and seeds 4 and 5 did not finish routing and were stopped (pnr-24, known issue 1) |
-| Hold | met on the seeds that route | no violation reported by nextpnr on seeds 1, 2, 3 and 6 (pnr-24; scope in Specification section 3.6) |
-| Clock crossings bounded | met | all 36 listed crossings under their bounds on seeds 1, 2, 3 and 6 (pnr-24) |
-| Bitstream | met | seeds 1 and 6 pack (pnr-24), and CI packs seed 1 |
+| Every clock on the committed seed 10 | met | clk_core 92.50, clk_sram 163.85, clk_tx 127.80 MHz, worst receive clock 138.37 MHz (pnr-25) |
+| One of three other seeds meeting every clock | missed | seeds 1 to 14 ran in three groups: seeds 2, 3, 5, 7 and 14 route and miss (clk_core 85.16, 89.79, 90.00 and 83.68 MHz on the register bus decode, clk_sram 139.66 and 138.52 MHz on seeds 3 and 14), and the other eight did not finish routing and were stopped (pnr-25, known issue 1) |
+| Hold | met on the seeds that route | no violation reported by nextpnr on seeds 2, 3, 5, 7, 10 and 14 (pnr-25; scope in Specification section 3.6) |
+| Clock crossings bounded | met | all 44 listed crossings under their bounds on seeds 2, 3, 5, 7, 10 and 14, the eight start count crossings in 0.79 to 1.89 ns against 8 ns on seed 10 (pnr-25) |
+| Bitstream | met | seed 10 packs (pnr-25), and CI packs seed 10 |
 | Units out of context, a third above their clocks | partly | downlink lane clk_core 114.2 to 132.5 MHz on seeds 1 to 7, 5 of 7 meeting 120 (admission-01); uplink lane both clocks met on seeds 1 to 3 (admission-01); N6 egress 196.31 and 189.43 MHz (met, ooc-04); meter bank clk_core 133.01 MHz and session table 138.45 MHz (met, pnr-22); stream table clk_core 144.76 to 159.31 MHz (met) and clk_sram 189.72 to 197.51 MHz on seeds 1 to 3 (missed, ooc-05, known issue 2) |
-| Top-level testbench, short set | pass | 18 of 18 on the bench of 6821d76 and the RTL of 4cf79bb in 9 minutes on four jobs, with resets running traffic through and past every reset, rx_reset_cut, rx_lead_error, rx_release (clock-loss and card-reset releases inside frames), read_budget, clear_sram_reset, class0_behind, uplink_class0_behind, class0_lag, class0_onwire and uplink_class0_onwire (class 0 frames ending just after the frame ahead has started on the wire, class0-02) |
-| Register, counter and management tests (`make tb-more`) | pass | all nine pass on the bench of 6821d76 and the RTL of 4cf79bb, counter_clear among them with the held access issued at the third clk_core edge after rst_core falls; register_map reads every register of the Interface document |
-| Long set | pass | the 25 tests of the long list with `+long` on the RTL of 046e7a8, and the class 0 tests, shedding, read_budget and clear_sram_reset (10 tests) again on the RTL of 4cf79bb (long-06) |
-| Long run, both directions at minimum frames, 32,768 streams | pass | 80,000 frames each way, 80,000 lookups at 5.9525 M/s all answered, 80,000 uplink frames forwarded, every frame compared with the model, N6 busy 87.49 to 87.50 %, largest class 0 residence 1,462.5 ns downlink and 665.4 ns uplink (long-06, RTL of 046e7a8) |
+| Top-level testbench, short set | pass | 19 of 19 on the RTL of 16e76db in 10 minutes on four jobs, with resets running traffic through and past every reset, rx_reset_cut, rx_lead_error, rx_release (clock-loss and card-reset releases inside frames), read_budget, clear_sram_reset, class0_behind, uplink_class0_behind, class0_lag, class0_onwire, class0_onwire_burst and uplink_class0_onwire (class 0 frames and bursts ending 24 ns or more after the frame ahead has started on the wire, class0-03) |
+| Register, counter and management tests (`make tb-more`) | pass | all nine pass on the RTL of 16e76db, counter_clear among them with the held access issued at the third clk_core edge after rst_core falls; register_map reads every register of the Interface document |
+| Long set | pass | the 26 tests of the long list with `+long`, and class0_behind, uplink_class0_behind, read_budget and clear_sram_reset with `+long`, on the RTL of 16e76db (long-07) |
+| Long run, both directions at minimum frames, 32,768 streams | pass | 80,000 frames each way, 80,000 lookups at 5.9525 M/s all answered, 80,000 uplink frames forwarded, every frame compared with the model, N6 busy 87.49 to 87.50 %, largest class 0 residence 1,462.5 ns downlink and 665.4 ns uplink (long-07) |
 | Start-up with the real reset length and the full table clear | pass | smoke and uplink_smoke with a reset hold of 2^18 oscillator cycles and the full 524,288-word clear on the RTL of 83a4302 (startup-03) |
-| Class 0 residence under 2 us | met in every test run | measured as the requirement states it, from the last FCS byte on RXD to the first destination address byte on TXD less only the wait behind the frame on the wire at that byte: at long size 1,450.7 ns (line_rate) and 1,712.0 ns (qspi_burst) on the RTL of 046e7a8, and 1,413.7 ns (class0_burst), 1,928.0 ns (class0_lag) and 842.8 ns (class0_onwire) on the downlink and 1,408.0 ns on the uplink on the RTL of 4cf79bb (long-06) |
-| N3 wire under overload | met | every N3 gap beyond the inter-frame gap while a frame waits lies inside a class 0 hold in which no waiting head fits by the rule of Specification section 9.3: at long size N3 busy 89.78 to 90.37 % in line_rate (RTL of 046e7a8) and 84.70 to 84.72 % in shedding (RTL of 4cf79bb) against a ceiling of 84.52 % (long-06) |
+| Class 0 residence under 2 us | met in every test run | measured as the requirement states it, from the last FCS byte on RXD to the first destination address byte on TXD less only the wait behind the frame on the wire at that byte, at long size on the RTL of 16e76db: 1,450.7 ns (line_rate), 1,712.0 ns (qspi_burst), 1,413.7 ns (class0_burst), 1,928.0 ns (class0_lag), 1,458.8 ns (class0_onwire_burst) and 842.8 ns (class0_onwire) on the downlink, 1,408.0 ns (uplink_class0) and 600.1 ns (uplink_class0_onwire) on the uplink (long-07) |
+| N3 wire under overload | met | every N3 gap beyond the inter-frame gap while a frame waits lies inside a class 0 hold in which no waiting head fits by the rule of Specification section 9.3: at long size on the RTL of 16e76db N3 busy 89.79 to 90.37 % in line_rate and 84.70 to 84.72 % in shedding against a ceiling of 84.52 % (long-07) |
 | Line coverage of the RTL, 90 % | met | 98.4 % (3,681 of 3,742 lines) with 37 top-level tests on the RTL of 83a4302, every directory of rtl/ at 96.4 % or more and rgmii_rx.sv lowest at 86.0 % (coverage-01) |
-| Netlist smoke test | pass | smoke and uplink_smoke on the netlist of 4cf79bb, with the full reset hold, forward the same frames at the same times as the RTL run, largest class 0 residences 760.0 and 649.5 ns (gatesim-04) |
-| CI time, aim of 20 minutes | missed | 57 minutes for `.ci/run` on a clean clone of 4191807 with an empty HOME, 37 steps passed, on a machine shared with the netlist simulation: synthesis 4 minutes, then place, route and pack of seed 1 53 minutes (3,161 s of the 3,600 s that CI allows), the planted faults 14 minutes beside them (known issue 3) |
+| Netlist smoke test | pass | smoke and uplink_smoke on the netlist of 16e76db, with the full reset hold, forward the same frames as the RTL run, largest class 0 residences 760.0 and 649.5 ns (gatesim-05) |
+| CI time, aim of 20 minutes | missed | 44 minutes for `.ci/run` on a clean clone of e686a64 with an empty HOME, 38 steps passed, on a machine shared with the four-state run: synthesis 5 minutes, then place, route and pack of seed 10 38 minutes (2,274 s of the 3,600 s that CI allows), the planted faults 18 minutes beside them (known issue 3) |
 | Usage-reporting upgrade | not built | |
 
-Utilization of the whole image (pnr-24, seed 1): 69,258 TRELLIS_COMB of 83,640 (83 %), 44,919 TRELLIS_FF,
-155 DP16KD of 208, 4 MULT18X18D, 918 LUT RAM slices, 188 of 365 I/O, 14 primary clocks. Synthesis gives
-42,600 LUT4 and 8,063 CCU2C. The requirements' LUT and EBR counts are estimates and were not
+Utilization of the whole image (pnr-25, seed 10): 70,090 TRELLIS_COMB of 83,640 (84 %), 45,367 TRELLIS_FF,
+163 DP16KD of 208, 4 MULT18X18D, 926 LUT RAM slices, 188 of 365 I/O, 14 primary clocks. Synthesis gives
+42,812 LUT4 and 8,256 CCU2C. The requirements' LUT and EBR counts are estimates and were not
 used as targets.
 
 ## 3 Known Issues
@@ -100,12 +100,15 @@ used as targets.
 Each missed target, failing test and part not yet built is listed here with its reason, and weaknesses found
 by reasoning follow them.
 
-1. **Routing margin**: the image takes 83 % of the logic cells. On the RTL of 4cf79bb seeds 1 and 6 of six
-   meet every clock, seeds 2 and 3 route and miss, and seeds 4 and 5 did not finish routing (pnr-24). On
-   the RTL of 83a4302 seeds 3 and 4 met and seeds 1 and 2 did not route (pnr-22), and on that of 046e7a8
-   no seed met (pnr-23). Which seeds route and meet changes with small changes of the netlist, and the
-   committed seed moved from 4 to 1 with this RTL. The clk_core margin of seed 1 is 5.1 %, on an uplink
-   lane's frame FIFO count.
+1. **Routing margin**: the image takes 84 % of the logic cells. On the RTL of 16e76db seed 10 of 14
+   meets every clock, seeds 2, 3, 5, 7 and 14 route and miss (clk_core 85.16, 89.79, 90.00 and 83.68 MHz
+   on the register bus decode, clk_sram 139.66 and 138.52 MHz on seeds 3 and 14), and seeds 1, 4, 6, 8, 9,
+   11, 12 and 13 did not finish routing (pnr-25), so the target of one of three other seeds meeting every
+   clock is missed on this RTL. On the RTL of 4cf79bb seeds 1 and 6 met (pnr-24), and which seeds route and meet changes with
+   small changes of the netlist, so the committed seed moved from 1 to 10. The clk_core margin of seed 10
+   is 2.8 %, on the path from the register bridge's address through the slave decode and the acknowledge
+   mux back to the bridge. Registering that decode from the bridge's input takes it out of the cycle without
+   changing any access; it was run in simulation only and is not in the committed RTL (pnr-25).
    Placement regions for the receive MACs, the table's clk_sram side and the lanes (`flow/floorplan.tsv`,
    `FLOORPLAN=flow/floorplan.tsv make pnr`) are honoured by `--placer static`, with 396 of 94,810 cells
    outside, but they halve the placer's clk_core estimate and none of seeds 1 to 4 routed with them
@@ -114,16 +117,16 @@ by reasoning follow them.
    197.51 MHz against 200, ooc-05), with its worst path in the scheduler, the group word load or the counter
    engine depending on the seed. The downlink lane meets clk_core alone on 5 of 7 seeds (admission-01).
 3. **CI time**: CI synthesizes, places and routes the committed seed before it packs. Place and route
-   of seed 1 took 41 to 53 minutes on a loaded machine, and CI gives it 60 minutes, so on a slower or
-   busier machine the step can time out. Earlier attempts to shorten place and
+   of seed 10 took 38 to 40 minutes in two CI dry runs on a loaded machine (seed 1 took 41 to 53 minutes on
+   the RTL before), and CI gives it 60 minutes, so on a slower or busier machine the step can time out. Earlier attempts to shorten place and
    route are in pnr-06 and pnr-09.
 4. **Test dispatch**: the bench builds in minutes only because `run_test` calls every test inside a fork of
    its own. A test called there directly is inlined into the test selection process, and the build slows
    again as before tbbuild-01, where one C++ function holding all the tests took 40 minutes at -O1.
 5. **N3 idle under downlink class 0 holds**: a downlink class 0 frame holds the lower classes from its
    word 3 until it starts on N3, so under overload N3 idles about 10 % of the time in line_rate and
-   about 15 % in shedding (long-06). In line_rate N3 was busy 92.2 to 92.4 % on 07f0a8b (long-03) and is
-   89.6 to 90.4 % on ccd3b76 and later (long-04 to long-06). The fall predates the admission and receive-lag
+   about 15 % in shedding (long-07). In line_rate N3 was busy 92.2 to 92.4 % on 07f0a8b (long-03) and is
+   89.6 to 90.4 % on ccd3b76 and later (long-04 to long-07). The fall predates the admission and receive-lag
    changes, and its cause between those commits was not established. Section 9.3 of the Specification
    shows that no lower-class frame can start inside a hold without delaying the class 0 frame: the held frame can need the wire 125.9 byte times
    after its word 3, and the shortest downlink frame holds N3 for 142 (DR-34, run hold-01). A reply would
@@ -135,7 +138,7 @@ by reasoning follow them.
    such a backlog is therefore charged the whole stall and is refused as LATE unless the stall was short,
    even where it could have left within 2 us, and the port of the lower classes idles while the lane is
    behind. class0_lag refuses 9 to 25 of 100 class 0 frames near clk_sram resets on each of six seeds
-   (long-06).
+   (long-07).
 7. **Found by reading and not run**: a session commit cut by a clk_core reset is repeated with an empty
    shadow and can leave a session valid with stale flows, if the host writes within about 0.35 us after a
    RESET_REQUEST; a bus write whose acknowledge is lost in a clk_core reset might be repeated by the bus
@@ -170,17 +173,19 @@ by reasoning follow them.
 17. **Reset check waivers**: the 43 groups that `make resets-check` waives are judged harmless by reading
     the RTL (resets-02). The reasons were neither proved nor simulated, and the check finds only
     synchronizers built from ASYNC_REG flip-flops.
-18. **Release runs not repeated on the final RTL**: line coverage (coverage-01), the start-up run
-    (startup-03), the four-state run (83a4302, which CI builds on 4191807), the unit testbenches of the receive ports, table, meters and sessions, and 15 of the 25
-    long tests ran on the RTL of 83a4302 or 046e7a8. Since then the class 0 excuse, the wire reports of the
-    egress and the lane register read mux changed (046e7a8 to 4cf79bb). None of those units contains them,
-    and the tests that reach them (the short set, the register tests and the class 0 long tests) ran
-    again on 4cf79bb.
-19. **Class 0 frames ending just after the frame ahead starts**: t_pin is estimated early by R less the true
-    receive path, and a wire report is up to 3.2 byte times late, so a class 0 frame whose last byte comes
-    within 6.8 byte times (54 ns) of the first preamble byte of the frame ahead can be charged that frame's
-    whole wire time and refused (Specification section 9.3). class0_onwire refused such frames up to 37.2
-    ns after that byte and carried every frame after 43.7 ns (class0-02, long-06).
-20. **Wire reports were early**: up to 4cf79bb the wire reports and wire_free lay up to 1.2 byte times
-    before the true times, against rule T4 of Specification section 3.4, and the old wire_free check of the
-    lane benches was too loose to see it. Every figure of pnr-22, long-05 and earlier ran with that RTL.
+18. **Release runs not repeated on the final RTL**: line coverage (coverage-01) and the start-up run
+    (startup-03) ran on the RTL of 83a4302. Since then the class 0 excuse, the wire reports, the lane register
+    read mux and the frame start count changed (046e7a8 to 16e76db), in the lanes, the receive ports and the
+    transmit MACs. The tests that reach them (unit testbenches, short set, register tests, the whole long
+    list, the four-state run and the netlist smoke test) ran on 16e76db.
+19. **Start count timing on the card**: the receive port counts a frame as on the wire when its first
+    preamble byte on TXD leads the last FCS byte on RXD by 12.5 ns or more in the card testbench, and not at
+    11.7 ns (class0-03). On the card the route of the count into the synchronizer (0.79 to 1.89 ns on seed
+    10, bounded at 8 ns) and the TXD and RXD cells move that threshold by a few ns. That it stays between 0
+    and 24 ns is reasoned in Specification section 9.3 and was not measured.
+20. **Meter bench at another seed**: `make unit-meter BENCH_SEED=10` fails two of its 767,417 checks,
+    meters 8,122 and 8,191 not refreshed by the end of the run after 20 core resets, with a worst refresh
+    gap of 12,002 ticks against the 32,768 that the meter arithmetic allows. The bench's own seed 1, which CI
+    runs, passes. The failure was found when the place-and-route seed, which the bench then took as its
+    own, moved to 10, and its cause (the bench's end condition or the refresh sweep after a reset) was not
+    traced.
